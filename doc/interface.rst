@@ -187,7 +187,7 @@ The processing uses the active settings of the frame (section 5.4).
 Every 8-bit code c of each channel is decoded to a 12-bit linear value by one
 piecewise-linear curve with SEGMENTS uniform segments (16, or 8 when the block
 is built so). With F = 8 - log2(SEGMENTS), segment s = floor(c / 2^F) and
-fraction f = c mod 2^F:
+fraction f = c mod 2^F::
 
     lin(c) = clamp(D[s] + floor(((D[s+1] - D[s]) x f + 2^(F-1)) / 2^F), 0, 4095)
 
@@ -210,7 +210,7 @@ and G[n] the linear greens.
 
 Two weight sets of nine signed 7-bit weights in 1/32 steps (-64 to 63) serve
 each filter, and output row y uses set y mod 2. With the area weights A[n]
-and the sharpening weights S[n] of the set:
+and the sharpening weights S[n] of the set::
 
     area  = clamp(floor((sum over n of A[n] x V[n] + 16) / 32), 0, 4095)
     sharp = clamp(floor((sum over n of S[n] x V[n] + 16) / 32), 0, 4095)
@@ -218,7 +218,7 @@ and the sharpening weights S[n] of the set:
 4.4 Gradient, blend and fringe clamp
 ------------------------------------
 
-The green gradient and the blend factor are:
+The green gradient and the blend factor are::
 
     grad  = max(|G[5] - G[3]|, |G[7] - G[1]|)
     alpha = min(255, floor(max(grad - DETECT_THRESHOLD, 0) x DETECT_GAIN / 16))
@@ -256,7 +256,7 @@ Segment  16: start  16: width   w     8: start   8: width    w
 15       3072       1024        10
 =======  =========  ==========  ====  =========  ==========  ====
 
-For a linear value v in segment s, with fraction f = v - B[s]:
+For a linear value v in segment s, with fraction f = v - B[s]::
 
     code(v) = clamp(E[s] + floor(((E[s+1] - E[s]) x f + 2^(w-1)) / 2^w), 0, 1023)
 
@@ -299,8 +299,8 @@ have no effect. Reads of unmapped addresses return 0.
 Every setting has a staged copy, which writes update and reads return, and an
 active copy, which the processing uses. At the edge after the one that samples a
 valid pair with ``in_sof``, the active copy takes the whole staged copy, unless
-HOLD is set in the cycle before that edge. A write performed in that same cycle updates the staged copy only,
-and takes effect at the following ``in_sof``. Software that changes a set of
+HOLD is set in the cycle before that edge. A write performed in that same
+cycle updates the staged copy only, and takes effect at the following ``in_sof``. Software that changes a set of
 knots or weights over several writes sets HOLD first and clears it after the
 last write, so that a frame uses either the old set or the new one.
 
