@@ -1,0 +1,253 @@
+.. ===========================================================================
+.. plan.rst: block plan, budgets, floorplan and clocking
+.. ===========================================================================
+
+====================
+Pisgah-SPR Plan
+====================
+
+1 Design
+========
+
+``spr`` is the subpixel rendering engine of a mobile OLED display driver. It
+sits in the timing controller between the frame-buffer read path, which
+delivers two gamma-encoded RGB pixels per cycle from the west, and the source
+driver data latches on the east side of the die. The panel is a diamond-PenTile
+WQHD OLED (1440x2560), in which every site has a green subpixel and either a
+red or a blue one, in a checkerboard. The behaviour at the ports and registers
+is specified in ``interface.rst``. This document gives the implementation:
+pipeline, memories, budgets, floorplan, power grid, clocking and scan.
+
+The block is hardened flat as one level on IHP SG13G2, with six
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` single-port SRAMs as line buffers, and is
+handed to the DDI top level as one hard macro. A partition boundary would add
+port budgets and a second share of the IR-drop limit without shortening any
+path, so there is none.
+
+2 Clocks, Resets and Modes
+==========================
+
+The two clocks are asynchronous to each other. Their timing is listed below.
+
+===========  ===========  ============  =================  =================
+Clock        func period  shift period  Setup uncertainty  Hold uncertainty
+===========  ===========  ============  =================  =================
+``pclk``     8.695 ns     50 ns         0.26 ns            0.05 ns
+``cfg_clk``  50 ns        50 ns         1.5 ns             0.05 ns
+===========  ===========  ============  =================  =================
+
+The pixel clock is written as 8.695 ns so that rounding never makes the block
+slower than 115 MHz. In ``shift`` both clocks run at 20 MHz, and ``scan_en`` and
+``scan_mode`` are held at 1 by case analysis. In ``func`` both are held at 0.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchroniser (``spr_reset_sync``). With ``scan_mode`` at 1
+the synchroniser is bypassed, so the tester controls reset.
+
+Three kinds of signal cross between the domains: the register request level
+with its held address, data and write flag (``cfg_clk`` to ``pclk``), the
+acknowledge level with its held read data (``pclk`` to ``cfg_clk``), and the
+resets. The levels pass two-stage synchronisers (``spr_sync``), and the held
+words are qualified by them. Every crossing and asynchronous input is bounded
+by ``set_max_delay -ignore_clock_latency`` of 8.0 ns with the hold check cut.
+
+3 Data Flow and Pipeline
+========================
+
+3.1 Units
+---------
+
+The units are listed below in the order of the data flow. Each is one module
+in ``rtl/``.
+
+====================  ==================  ============================================
+Unit                  Module              Instances and function
+====================  ==================  ============================================
+Stream front end      ``spr_stream``      input register, counters, cadence, flush
+                                          sequencer, contract errors, measurements
+Line buffers          ``spr_linebuf``     word assembly, role swap, read and write
+                                          schedule, read registers, six macros
+Gamma decode          ``spr_degamma``     18 (3 rows x 2 columns x 3 channels)
+Window                ``spr_window``      decoded history, edge replication, cadence
+                                          select, colour and weight-set select
+Resampler             ``spr_resample``    2 (one per site), 3x3 area filter
+Sharpness and fringe  ``spr_sharpen``     2, kernel, gradient, blend, fringe clamp
+Gamma encode          ``spr_engamma``     4 (green and red-or-blue of both sites)
+Output                ``spr_output``      output registers and strobes
+Register port         ``spr_regport``     ``cfg_clk`` capture, handshake, read data
+Settings              ``spr_settings``    staged and active settings, status
+Wrappers              ``spr_sram``,       macro, ``sg13g2_slgcp_1`` clock gate,
+                      ``spr_clock_gate``, synchroniser, reset synchroniser
+                      ``spr_sync``,
+                      ``spr_reset_sync``
+====================  ==================  ============================================
+
+3.2 Pipeline
+------------
+
+Cycles are counted from the edge that samples input pair p of row y+1. Output
+pair p of row y leaves at cycle 12. The stages are listed below.
+
+=======  ===============================================================
+Cycle    Stage
+=======  ===============================================================
+0        input register; line-buffer read data of the pair already held
+1-2      decode stages 1 and 2 (knot select and difference, interpolate)
+3-4      pair p+1 arrives and is decoded (cycle 3 at full rate, 4 at half)
+5        window register (cadence select, edge replication, colour select)
+6-7      area filter, sharpening kernel, gradient and green range
+8-9      blend and fringe clamp
+10-11    encode stages 1 and 2
+12       output register
+=======  ===============================================================
+
+Pair p needs column 2p+2, which comes with pair p+1, one cycle later at full
+rate and two at half rate. The window therefore keeps a short history of
+decoded pairs and selects from it by the line's cadence, so that every later
+stage runs at a fixed offset and K = 12 for both cadences.
+
+3.3 Line-buffer schedule
+------------------------
+
+Each line buffer is a row of three macros, one per channel, and a 96-bit word
+at one address holds four pixels. A 1,440-pixel line fills 360 of 512 words.
+The buffer that holds row y-1 (old) and the one that holds row y (current)
+swap roles at each line.
+
+The schedule is driven by the registered input pair and needs no cadence.
+When the input register holds the even pair 2k of a line, both buffers read
+word k+1 at the next edge. When it holds the odd pair 2k+1, word k of row y+1
+is written into the old buffer at the next edge. Even and odd pairs are never
+in the input register together, so the old buffer's macros are read and
+written on different cycles, and every address is read before it is written.
+Word 0 of the next line is read in the blanking, after the partial last word
+of a line with an odd pair count has been written. No read is issued during
+row 0 of a frame, because row 0 has no output.
+
+4 Budgets
+=========
+
+4.1 Timing
+----------
+
+The stage budgets at the slow corner (1.08 V, 125 C, 5% derate) are listed
+below.
+
+==========================  ==============================================
+Path                        Budget
+==========================  ==============================================
+Register to register        8.695 - 0.26 = 8.435 ns, about 8.0 ns of logic
+                            after the 5% derate
+Input to first register     8.695 - 3.5 - 0.26 = 4.94 ns
+Last register to output     8.695 - 4.3 - 0.26 = 4.14 ns
+SRAM read                   clock to output 6.38 to 6.69 ns (6.70 to 7.02
+                            with derate), leaving 1.4 to 1.7 ns for the wire
+                            to the read register and its setup, plus the
+                            0.3 to 0.5 ns by which the macro clock leads
+SRAM input hold             0.70 to 0.85 ns at the slow corner, against a
+                            flip-flop clock to output of about 0.3 ns and
+                            a macro clock 0.3 ns early: about 0.2 ns of
+                            delay is budgeted on each of about 270 inputs
+==========================  ==============================================
+
+The input register takes ``in_valid`` straight into its clock gate, which is
+placed near the west edge, because the 3.5 ns input delay leaves 40% of the
+period spent. Every later gate takes a registered valid.
+
+4.2 Latency and throughput
+--------------------------
+
+A pixel leaves LP + 12 cycles after its sampling edge, which is LP + 13 cycles
+from input pins to output pins, within the bound of LP + 14. Within a line
+the block takes and gives two pixels per cycle. The shortest horizontal
+blanking is 8 cycles (``interface.rst`` section 3.1), so a 1,440-pixel line
+takes 728 cycles, and a 2,560-line frame with the shortest vertical blanking
+of one line and 12 cycles runs at 61.7 Hz.
+
+4.3 Size and area
+-----------------
+
+A count by unit in IHP cells, which have no full adder, gave 37,000 to 40,000
+cells against the planned 34,000: four nine-tap filters 13,000 to 16,000,
+eighteen decoders about 8,000, flip-flops about 4,800 and fanout buffers on the
+shared curves about 1,700. The sizing parameter SEGMENTS (16 or 8) is set by
+the first synthesis to come nearest 34,000 (``runs/synth-sizing.rst``). The
+specification's ceiling is 68,000 cells.
+
+The outline is fixed at RTL freeze from the synthesised area at 53%
+utilisation and an aspect of 1.6:1. With about 0.72 mm2 of standard cells
+(scan flip-flops included) and 6 x 79,720 um2 = 0.478 mm2 of macros, the core
+is (0.72 + 0.478) / 0.53 = 2.26 mm2, about 1,900 x 1,190 um.
+
+5 Floorplan
+===========
+
+The data crosses the block from west to east between two rows of macros. One
+line buffer's three macros sit along the north edge in orientation R0 with
+their pins facing south, the other three along the south edge in MX with their
+pins facing north. Each row is flush with the core edge, with 40 um channels
+between macros, and spans 3 x 416.64 + 2 x 40 = 1,330 um. Between the rows
+lies a logic band of about 1,190 - 2 x 191.34 = 807 um, less a 20 um halo on
+each side. A 20 um halo keeps cells off the macros' other edges.
+
+The stream front end and the write-word assembly sit at the west end, the read
+registers along both pin edges, the decoders and window in the west half of the
+band, the filters and blend in its centre, and the encoders and output
+registers at its east end. The register port and settings sit at the north
+edge beside the north macro row.
+
+Pins are placed by edge: ``in_*`` on the west edge, ``out_*`` on the east edge,
+the clocks, resets and ``reg_*`` on the north edge, and ``scan_*`` on the south
+edge. The clock pins sit on the north edge over the macro channel nearest the
+centre. Signals use Metal1 to TopMetal1, and TopMetal2 belongs to the chip grid.
+
+6 Power Grid
+============
+
+The block's supply pins are ``VDD`` and ``VSS`` straps on TopMetal1, which run
+north-south and are joined from above by the chip grid on TopMetal2. The
+TopMetal1 straps reach the Metal1 rails through stacked vias, because Metal1
+and Metal5 both run east-west in this kit and a Metal5 strap would meet only
+the rail under it. Metal5 straps run east-west over the macros, cross their
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid, and
+join the TopMetal1 straps. The strap pitch is derived from the 3% static drop
+limit in the flow's grid script.
+
+7 Clocking
+==========
+
+Both clocks enter on the north edge. The ``pclk`` root buffer is placed in the
+middle of the logic band, and the tree respects the fanout limit of 8 of the
+IHP library. The macros' clock pins are clocked 0.3 to 0.5 ns ahead of the
+read registers to give the SRAM read path time. Port registers stay within the
+skew that sign-off allows.
+
+Every pipeline stage sits behind an ``sg13g2_slgcp_1`` whose enable is the
+previous stage's valid, so an idle stream stops every datapath clock. The
+staged and active settings are gated by their write and copy strobes, and the
+line-buffer read registers by their read slot. Only the input qualifiers, the
+valid pipeline, counters, synchronisers and the register-port control remain
+ungated, which keeps at least 90% of the flip-flops behind gates. The test
+enable of every gate is ``scan_en``.
+
+8 Scan
+======
+
+Every flip-flop is a scan flip-flop in one of eight chains. Chains 0 to 6 hold
+``pclk`` flip-flops and chain 7 the ``cfg_clk`` flip-flops, so no chain mixes
+clocks, and no chain ends on a synchroniser's first stage. Flip-flops are
+swapped after the floorplan and stitched by location after global placement.
+The macros are not in the chains.
+
+9 Verification
+==============
+
+A bit-exact Python model (``model/spr_model.py``) was written from
+``interface.rst`` before the RTL. The self-checking testbench ``tb/spr_tb.sv``
+is written from the specification with its own reference model, and compares
+one run against vectors of the Python model. Its runs are listed in
+``design_review.rst`` against the findings they cover. Sign-off is the
+installed ``signoff`` command with ``signoff/spr.toml``, and the project's own
+scripts cover the scan flush of every chain, the four-state reset check,
+clock-gating coverage, power at full, half-rate and idle load, utilisation and
+latency.
