@@ -60,27 +60,27 @@ by ``set_max_delay -ignore_clock_latency`` of 8.0 ns with the hold check cut.
 The units are listed below in the order of the data flow. Each is one module
 in ``rtl/``.
 
-====================  ==================  ============================================
-Unit                  Module              Instances and function
-====================  ==================  ============================================
-Stream front end      ``spr_stream``      input register, counters, cadence, flush
-                                          sequencer, contract errors, measurements
-Line buffers          ``spr_linebuf``     word assembly, role swap, read and write
-                                          schedule, read registers, six macros
-Gamma decode          ``spr_degamma``     18 (3 rows x 2 columns x 3 channels)
-Window                ``spr_window``      decoded history, edge replication, cadence
-                                          select, colour and weight-set select
-Resampler             ``spr_resample``    2 (one per site), 3x3 area filter
-Sharpness and fringe  ``spr_sharpen``     2, kernel, gradient, blend, fringe clamp
-Gamma encode          ``spr_engamma``     4 (green and red-or-blue of both sites)
-Output                ``spr_output``      output registers and strobes
-Register port         ``spr_regport``     ``cfg_clk`` capture, handshake, read data
-Settings              ``spr_settings``    staged and active settings, status
-Wrappers              ``spr_sram``,       macro, ``sg13g2_slgcp_1`` clock gate,
-                      ``spr_clock_gate``, synchroniser, reset synchroniser
-                      ``spr_sync``,
-                      ``spr_reset_sync``
-====================  ==================  ============================================
+======================  ======================  ============================================
+Unit                    Module                  Instances and function
+======================  ======================  ============================================
+Stream front end        ``spr_stream``          input register, counters, cadence, flush
+                                                sequencer, contract errors, measurements
+Line buffers            ``spr_linebuf``         word assembly, role swap, read and write
+                                                schedule, read registers, six macros
+Gamma decode            ``spr_degamma``         18 (3 rows x 2 columns x 3 channels)
+Window                  ``spr_window``          decoded history, edge replication, cadence
+                                                select, colour and weight-set select
+Resampler               ``spr_resample``        2 (one per site), 3x3 area filter
+Sharpness and fringe    ``spr_sharpen``         2, kernel, gradient, blend, fringe clamp
+Gamma encode            ``spr_engamma``         4 (green and red-or-blue of both sites)
+Output                  ``spr_output``          output registers and strobes
+Register port           ``spr_regport``         ``cfg_clk`` capture, handshake, read data
+Settings                ``spr_settings``        staged and active settings, status
+Macro wrapper           ``spr_sram``            one ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+Clock gate              ``spr_clock_gate``      one ``sg13g2_slgcp_1``
+Synchronisers           ``spr_sync``,           two-stage level synchroniser and reset
+                        ``spr_reset_sync``      synchroniser with scan bypass
+======================  ======================  ============================================
 
 3.2 Pipeline
 ------------
