@@ -38,7 +38,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/spr_func.sdc", "constraints/spr_shift.sdc"]
+    "sdc": ["constraints/spr_func.sdc"]
   },
   "goal": {"figure": "synth_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
