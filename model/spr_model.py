@@ -220,22 +220,29 @@ def decode_frame(frame, settings):
     return planes
 
 
+def render_row(planes, row, settings):
+    """Sites (green code, red-or-blue code) of one row from decoded planes.
+
+    Rows below the last plane row repeat it, so a partial frame renders its
+    last row as the flushed bottom row.
+    """
+    red, green, blue = planes
+    sites = []
+    for column in range(len(green[row])):
+        plane = red if site_is_red(column, row, settings.phase) else blue
+        greens = window(green, row, column)
+        result = red_or_blue(window(plane, row, column), greens, row, settings)
+        sites.append((
+            encode(greens[4], settings.encode_knots, settings.segments),
+            encode(result, settings.encode_knots, settings.segments),
+        ))
+    return sites
+
+
 def process_frame(frame, settings):
     """Output sites (green code, red-or-blue code) of every row of a frame."""
-    red, green, blue = decode_frame(frame, settings)
-    output = []
-    for row in range(len(frame)):
-        sites = []
-        for column in range(len(frame[row])):
-            plane = red if site_is_red(column, row, settings.phase) else blue
-            greens = window(green, row, column)
-            result = red_or_blue(window(plane, row, column), greens, row, settings)
-            sites.append((
-                encode(greens[4], settings.encode_knots, settings.segments),
-                encode(result, settings.encode_knots, settings.segments),
-            ))
-        output.append(sites)
-    return output
+    planes = decode_frame(frame, settings)
+    return [render_row(planes, row, settings) for row in range(len(frame))]
 
 
 # ------------------------------------------------------------------------------
