@@ -204,12 +204,14 @@ class StreamResult:
         return [(edge, registers.STATUS_NAMES[bit]) for edge, bit in self.errors]
 
 
-def simulate(cycles, accesses=(), resets=(), segments=16):
+def simulate(cycles, accesses=(), resets=(), segments=16, preload=()):
     """Expected outputs of spr for a list of pclk input cycles.
 
     cycles    InputCycle per rising edge of pclk, edge 0 first
-    accesses  Access records, each performed in the pclk cycle it names
+    accesses  Access records, each performed at the edge it names, so a
+              read returns the value held before that edge
     resets    (first, last) edges at which pclk_rst_n is sampled low
+    preload   (address, data) writes performed before edge 0
 
     Returns one OutputCycle per edge (the values launched by that edge),
     None where the output is unspecified, and a data field of None where
@@ -217,6 +219,8 @@ def simulate(cycles, accesses=(), resets=(), segments=16):
     for an access that a reset prevented.
     """
     register_file = registers.RegisterFile(segments)
+    for address, data in preload:
+        register_file.write(address, data)
     front_end = FrontEnd(register_file)
     access_at = {}
     for index, access in enumerate(accesses):

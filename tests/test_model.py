@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import accuracy  # noqa: E402
+import make_cases  # noqa: E402
 import spr_model as model  # noqa: E402
 import spr_registers as registers  # noqa: E402
 import spr_stream as stream  # noqa: E402
@@ -50,6 +51,12 @@ def test_reset_knots_follow_formula(segments):
 def test_accuracy_table_is_current():
     document = accuracy.DOCUMENT.read_text()
     assert accuracy.replace_table(document, accuracy.table_text()) == document
+
+
+@pytest.mark.parametrize("case", make_cases.cases(), ids=lambda case: case[0])
+def test_vector_files_are_current(case):
+    for file_name, text in make_cases.case_files(*case).items():
+        assert (make_cases.CASES_FOLDER / file_name).read_text() == text, file_name
 
 
 def stated_ramp_error(segments):
