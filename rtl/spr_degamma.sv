@@ -25,10 +25,18 @@ module spr_degamma #(
     // ------------------------------------------------------------------------
     // Stage 1: knot select and step
     // ------------------------------------------------------------------------
+    // Segment 2j runs from even knot j to odd knot j, and segment 2j+1 from
+    // odd knot j to even knot j+1. Three half-size multiplexers on the even
+    // and odd knots are smaller than two full ones on the whole table.
     logic [SEGMENT_BITS-1:0]  segment;
     logic [FRACTION_BITS-1:0] fraction;
-    logic [11:0]              lower_table [SEGMENTS];
-    logic [12:0]              upper_table [SEGMENTS];
+    logic [SEGMENT_BITS-1:0]  pair;
+    logic [SEGMENT_BITS-1:0]  pair_next;
+    logic [12:0]              even_table [SEGMENTS/2+1];
+    logic [11:0]              odd_table  [SEGMENTS/2];
+    logic [11:0]              even_low;
+    logic [12:0]              even_high;
+    logic [11:0]              odd;
     logic [11:0]              lower_knot;
     logic [12:0]              upper_knot;
     logic signed [13:0]       step;
@@ -37,15 +45,20 @@ module spr_degamma #(
     assign fraction = code[FRACTION_BITS-1:0];
 
     always_comb begin
-        for (int k = 0; k < SEGMENTS; k++) begin
-            lower_table[k] = knot[k][11:0];
-            upper_table[k] = {1'b0, knot[k+1][11:0]};
+        for (int k = 0; k < SEGMENTS/2; k++) begin
+            even_table[k] = {1'b0, knot[2*k][11:0]};
+            odd_table[k]  = knot[2*k+1][11:0];
         end
-        upper_table[SEGMENTS-1] = knot[SEGMENTS];
+        even_table[SEGMENTS/2] = knot[SEGMENTS];
     end
 
-    assign lower_knot = lower_table[segment];
-    assign upper_knot = upper_table[segment];
+    assign pair       = {1'b0, segment[SEGMENT_BITS-1:1]};
+    assign pair_next  = pair + 1'b1;
+    assign even_low   = even_table[pair][11:0];
+    assign even_high  = even_table[pair_next];
+    assign odd        = odd_table[pair[SEGMENT_BITS-2:0]];
+    assign lower_knot = segment[0] ? odd : even_low;
+    assign upper_knot = segment[0] ? even_high : {1'b0, odd};
     assign step       = {1'b0, upper_knot} - {2'b00, lower_knot};
 
     logic                     stage_1_clk;
