@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gating_coverage.py: share of flip-flops behind clock gates
+# ==============================================================================
+"""Share of flip-flops whose clock comes through an integrated clock gate."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import liberty  # noqa: E402
+import netlist as netlist_reader  # noqa: E402
+
+TARGET_PCT = 90.0
+
+
+def drivers(design, cells, alias):
+    table = {}
+    for instance in design.instances.values():
+        cell = cells.get(instance.cell)
+        if cell is None:
+            raise netlist_reader.NetlistError(f"cell {instance.cell} is missing from Liberty")
+        for pin in cell.outputs:
+            for bit in instance.pins.get(pin, []):
+                table[alias.get(bit, bit)] = (instance, cell)
+    return table
+
+
+def clock_source(net, table, alias):
+    """The first driver behind buffers and inverters: a gate instance, or a port name."""
+    for _ in range(200):
+        net = alias.get(net, net)
+        driver = table.get(net)
+        if driver is None:
+            return "port", net
+        instance, cell = driver
+        if cell.clock_gate:
+            return "gate", instance.name
+        follower = cell.follower()
+        if follower is None:
+            return "logic", instance.name
+        net = instance.net(follower[0])
+    raise netlist_reader.NetlistError(f"clock path at {net} does not end")
+
+
+def group_of(name):
+    """Instance name up to its last hierarchy level, for the ungated summary."""
+    name = re.sub(r"\[\d+\]", "[*]", name)
+    return name.rsplit(".", 1)[0] if "." in name else name.split("[")[0].split("$")[0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("--top", default="spr")
+    parser.add_argument("--liberty", action="append", type=Path, help="default: the kit's slow corner")
+    parser.add_argument("--target", type=float, default=TARGET_PCT)
+    args = parser.parse_args()
+
+    try:
+        cells = liberty.read(args.liberty)
+        design = netlist_reader.read(args.netlist, args.top)
+        alias = design.aliases()
+        table = drivers(design, cells, alias)
+        flops = [instance for instance in design.instances.values()
+                 if cells[instance.cell].sequential == "ff"]
+        sources = {}
+        for flop in flops:
+            clock_pins = sorted(cells[flop.cell].clock_pins)
+            if len(clock_pins) != 1 or flop.net(clock_pins[0]) is None:
+                raise netlist_reader.NetlistError(f"{flop.name} has no single connected clock pin")
+            sources[flop.name] = clock_source(flop.net(clock_pins[0]), table, alias)
+    except (liberty.LibertyError, netlist_reader.NetlistError, OSError) as error:
+        print(f"gating_coverage: FAIL: {error}")
+        return 1
+    if not flops:
+        print("gating_coverage: FAIL: the netlist holds no flip-flop")
+        return 1
+
+    gated = sum(kind == "gate" for kind, _ in sources.values())
+    gates = len({name for kind, name in sources.values() if kind == "gate"})
+    ungated = Counter(group_of(name) for name, (kind, _) in sources.items() if kind != "gate")
+    roots = Counter(f"{kind} {source}" for kind, source in sources.values() if kind != "gate")
+    percent = 100.0 * gated / len(flops)
+
+    print(f"flip_flops          {len(flops)}")
+    print(f"gated_flip_flops    {gated}")
+    print(f"clock_gates_used    {gates}")
+    for root, count in roots.most_common():
+        print(f"ungated_from        {count:6d}  {root}")
+    for group, count in ungated.most_common(12):
+        print(f"ungated_group       {count:6d}  {group}")
+    print(f"gating_coverage_pct {percent:.1f}")
+    if percent < args.target:
+        print(f"gating_coverage: FAIL: {percent:.1f}% is below {args.target:g}%")
+        return 1
+    print(f"gating_coverage: PASS: at least {args.target:g}% of flip-flops are gated")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

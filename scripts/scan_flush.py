@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# scan_flush.py: shift simulation through every scan chain
+# ==============================================================================
+"""Shift a pattern through every scan chain of a stitched netlist."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import liberty  # noqa: E402
+import netlist as netlist_reader  # noqa: E402
+
+CHAINS = 8
+CHECKED_BITS = 64
+SIMULATE = os.environ.get("SIMULATE", "tools/simulate.sh")
+
+
+class ScanError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Chain tracing
+# ------------------------------------------------------------------------------
+def next_stops(net, inverted, design, cells, loads, alias, scan_out):
+    """Scan data pins and scan outputs reached from a net through followers."""
+    stops = []
+    pending = [(net, inverted)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        net = alias.get(net, net)
+        if net in seen:
+            continue
+        seen.add(net)
+        for port, port_net in scan_out.items():
+            if port_net == net:
+                stops.append(("port", port, inverted))
+        for instance, pin in loads.get(net, []):
+            cell = cells.get(instance.cell)
+            if cell is None:
+                continue
+            follower = cell.follower()
+            if cell.sequential == "ff" and pin == "SCD":
+                stops.append(("flop", instance, inverted))
+            elif follower and pin == follower[0]:
+                pending.append((instance.net(follower[1]), inverted ^ follower[2]))
+            elif cell.sequential == "latch" and pin == "D":
+                # a lockup latch passes the bit within the same cycle
+                pending.append((instance.net("Q"), inverted))
+    return stops
+
+
+def trace(design, cells):
+    alias = design.aliases()
+    loads = {}
+    for net, users in design.loads().items():
+        loads.setdefault(alias.get(net, net), []).extend(users)
+    scan_out = {f"scan_out[{index}]": alias.get(f"scan_out[{index}]", f"scan_out[{index}]")
+                for index in range(CHAINS)}
+    unknown = sorted({instance.cell for instance in design.instances.values()} - set(cells))
+    if unknown:
+        raise ScanError("cells missing from Liberty: " + ", ".join(unknown[:5]))
+
+    chains = []
+    for index in range(CHAINS):
+        net = f"scan_in[{index}]"
+        inverted = False
+        flops = []
+        visited = set()
+        while True:
+            stops = next_stops(net, inverted, design, cells, loads, alias, scan_out)
+            if len(stops) != 1:
+                where = flops[-1].name if flops else f"scan_in[{index}]"
+                found = ", ".join(stop[1] if stop[0] == "port" else stop[1].name for stop in stops[:4])
+                raise ScanError(f"chain {index} breaks after {where}: "
+                                f"{len(stops)} scan inputs follow it ({found or 'none'})")
+            kind, target, inverted = stops[0]
+            if kind == "port":
+                if target != f"scan_out[{index}]":
+                    raise ScanError(f"chain {index} ends on {target}")
+                break
+            if target.name in visited:
+                raise ScanError(f"chain {index} loops at {target.name}")
+            visited.add(target.name)
+            flops.append(target)
+            output = target.net("Q")
+            if output is None:
+                output = target.net("Q_N")
+                inverted = not inverted
+            if output is None:
+                raise ScanError(f"chain {index}: {target.name} has no output connected")
+            net = output
+        if not flops:
+            raise ScanError(f"chain {index} holds no flip-flop")
+        chains.append((len(flops), inverted, flops))
+    return chains
+
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+PORT_VALUES = {
+    "pclk_rst_n": "1'b1",
+    "cfg_rst_n": "1'b1",
+    "scan_mode": "1'b1",
+    "scan_en": "1'b1",
+}
+
+
+def testbench(design, chains, top):
+    lengths = ", ".join(str(length) for length, _, _ in chains)
+    inversions = ", ".join(str(int(inverted)) for _, inverted, _ in chains)
+    total = max(length for length, _, _ in chains) + CHECKED_BITS
+    declarations = []
+    connections = []
+    for name, (direction, bits) in design.ports.items():
+        width = f"[{len(bits) - 1}:0] " if design.widths.get(name) else ""
+        if name in ("pclk", "cfg_clk", "scan_in"):
+            connections.append(f".{name}({name})")
+            continue
+        if direction == "input":
+            value = PORT_VALUES.get(name, "'0")
+            declarations.append(f"    logic {width}{name} = {value};")
+        else:
+            declarations.append(f"    wire {width}{name};")
+        connections.append(f".{name}({name})")
+    if "scan_out" not in design.ports or "scan_in" not in design.ports:
+        raise ScanError("the netlist has no scan_in or scan_out port")
+    return f"""`timescale 1ns/1ps
+module scan_flush_tb;
+
+    localparam int CHAINS = {CHAINS};
+    localparam int TOTAL  = {total};
+    localparam int LENGTH   [CHAINS] = '{{{lengths}}};
+    localparam bit INVERTED [CHAINS] = '{{{inversions}}};
+
+    logic pclk = 1'b0;
+    logic cfg_clk = 1'b0;
+    logic [CHAINS-1:0] scan_in = '0;
+{chr(10).join(declarations)}
+
+    {top} dut ({", ".join(connections)});
+
+    bit sent [CHAINS][TOTAL];
+    int mismatches [CHAINS];
+    int checked [CHAINS];
+    logic [31:0] state [CHAINS];
+
+    // Both clocks at the 50 ns shift period, in phase, as no chain mixes them
+    initial begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            state[chain] = 32'h9e3779b9 ^ (chain * 32'h01000193);
+            mismatches[chain] = 0;
+            checked[chain] = 0;
+        end
+        #20;
+        for (int edge_count = 0; edge_count < TOTAL; edge_count++) begin
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                state[chain] = state[chain] ^ (state[chain] << 13);
+                state[chain] = state[chain] ^ (state[chain] >> 17);
+                state[chain] = state[chain] ^ (state[chain] << 5);
+                sent[chain][edge_count] = state[chain][0];
+                scan_in[chain] = state[chain][0];
+            end
+            #5  pclk = 1'b1;
+            cfg_clk = 1'b1;
+            #20;
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                if (edge_count + 1 >= LENGTH[chain]) begin
+                    checked[chain]++;
+                    if (scan_out[chain] !== (sent[chain][edge_count + 1 - LENGTH[chain]] ^ INVERTED[chain])) begin
+                        if (mismatches[chain] < 3)
+                            $display("MISMATCH chain %0d edge %0d scan_out %b expected %b", chain, edge_count + 1,
+                                     scan_out[chain], sent[chain][edge_count + 1 - LENGTH[chain]] ^ INVERTED[chain]);
+                        mismatches[chain]++;
+                    end
+                end
+            end
+            #5  pclk = 1'b0;
+            cfg_clk = 1'b0;
+            #20;
+        end
+        for (int chain = 0; chain < CHAINS; chain++)
+            $display("CHAIN %0d length %0d checked %0d mismatches %0d", chain, LENGTH[chain],
+                     checked[chain], mismatches[chain]);
+        $display("SCAN FLUSH DONE");
+        $finish;
+    end
+
+endmodule
+"""
+
+
+# ------------------------------------------------------------------------------
+# Run and verdict
+# ------------------------------------------------------------------------------
+def judge(log_text, chains):
+    results = {int(match[0]): (int(match[1]), int(match[2]), int(match[3]))
+               for match in re.findall(r"^CHAIN (\d+) length (\d+) checked (\d+) mismatches (\d+)",
+                                       log_text, re.M)}
+    if "SCAN FLUSH DONE" not in log_text or len(results) != CHAINS:
+        raise ScanError("the simulation ended without a result for every chain")
+    failures = 0
+    for index, (length, inverted, _) in enumerate(chains):
+        simulated_length, checked, mismatches = results[index]
+        if simulated_length != length or checked < CHECKED_BITS:
+            raise ScanError(f"chain {index}: simulation checked {checked} bits of length {simulated_length}")
+        verdict = "ok" if mismatches == 0 else "FAIL"
+        failures += mismatches != 0
+        print(f"chain {index}  length {length:5d}  inverted {int(inverted)}  "
+              f"bits {checked:5d}  mismatches {mismatches:5d}  {verdict}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("netlist", type=Path, help="scan-stitched gate netlist")
+    parser.add_argument("--top", default="spr")
+    parser.add_argument("--out", type=Path, default=Path("build/scripts/scan_flush"))
+    parser.add_argument("--liberty", action="append", type=Path, help="default: the kit's slow corner")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
+    args = parser.parse_args()
+
+    try:
+        cells = liberty.read(args.liberty)
+        design = netlist_reader.read(args.netlist, args.top)
+        chains = trace(design, cells)
+    except (ScanError, liberty.LibertyError, netlist_reader.NetlistError, OSError) as error:
+        print(f"scan_flush: FAIL: {error}")
+        return 1
+    print(f"scan_flush: {sum(length for length, _, _ in chains)} flip-flops in {CHAINS} chains")
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    bench = args.out / "scan_flush_tb.sv"
+    bench.write_text(testbench(design, chains, args.top))
+    log = args.out / "simulation.log"
+    command = [SIMULATE, "--cells", "--timeout", str(args.timeout), "scan_flush_tb", str(log),
+               str(bench), str(args.netlist)]
+    status = subprocess.run(command).returncode
+    log_text = log.read_text(errors="replace") if log.is_file() else ""
+    if status != 0:
+        print(f"scan_flush: FAIL: the simulation exited with {status}; see {log}")
+        print("\n".join(log_text.splitlines()[-10:]))
+        return 1
+
+    try:
+        failures = judge(log_text, chains)
+    except ScanError as error:
+        print(f"scan_flush: FAIL: {error}; see {log}")
+        return 1
+    if failures:
+        print(f"scan_flush: FAIL: {failures} of {CHAINS} chains lose or change bits")
+        print("\n".join(line for line in log_text.splitlines() if line.startswith("MISMATCH")))
+        return 1
+    print(f"scan_flush: PASS: every chain shifts {CHECKED_BITS} or more bits unchanged")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
