@@ -281,7 +281,7 @@ def simulate(cycles, accesses=(), resets=(), segments=16, preload=()):
 # ------------------------------------------------------------------------------
 def frame_launches(frame):
     """(launch edge, OutputCycle) of every output pair of a frame."""
-    if frame.settings is None or not frame.pairs or len(frame.rows) < 2 and frame.flush_start is None:
+    if frame.settings is None or not frame.pairs or len(frame.rows) < 2:
         return []
     width = 2 * frame.pairs
     rows = [row[:width] + [(0, 0, 0)] * (width - len(row)) for row in frame.rows]
@@ -313,12 +313,13 @@ def frame_launches(frame):
 def assemble_outputs(length, frames, errors, in_reset, reset_starts):
     frame_starts = sorted(frame.start for frame in frames)
 
-    # Unspecified from an error to 12 cycles after the next in_sof
+    # Unspecified from an error to 12 cycles after the next in_sof, or to a
+    # reset, which forces the outputs low
     unspecified = set()
     for error_edge, _ in errors:
-        later = [start for start in frame_starts if start >= error_edge]
-        last = later[0] + PIPELINE_CYCLES if later else length - 1
-        unspecified.update(range(error_edge, last + 1))
+        ends = [start + PIPELINE_CYCLES for start in frame_starts if start >= error_edge]
+        ends += [reset - 1 for reset in reset_starts if reset > error_edge]
+        unspecified.update(range(error_edge, min(ends, default=length - 1) + 1))
 
     launched = {}
     for frame in frames:

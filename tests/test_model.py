@@ -346,3 +346,12 @@ def test_reset_drops_frame_and_settings():
                for output in result.outputs[SECOND_SOF - 22:SECOND_SOF - 18])
     assert [frame.settings.phase for frame in result.frames] == [1, 0]
     assert [len(rows) for rows in stream.output_rows(result)] == [3, 4]
+
+
+def test_reset_ends_unspecified_outputs():
+    cycles = short_line(list(BASE))
+    reset_edge = BASE_VALID[12] + 2
+    result = stream.simulate(cycles, resets=[(reset_edge, reset_edge)])
+    assert result.outputs[reset_edge - 1] is None
+    assert all(output == stream.OutputCycle(0, 0, 0, 0, 0)
+               for output in result.outputs[reset_edge:SECOND_SOF + 13])
