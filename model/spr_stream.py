@@ -213,9 +213,9 @@ def simulate(cycles, accesses=(), resets=(), segments=16, preload=()):
     resets    (first, last) edges at which pclk_rst_n is sampled low
     preload   (address, data) writes performed before edge 0
 
-    Returns one OutputCycle per edge (the values launched by that edge),
-    None where the output is unspecified, and a data field of None where
-    held data is unknown. reads gives the read data of each access, or None
+    outputs holds one OutputCycle per edge (the values launched by that
+    edge), None where the output is unspecified, with data None where the
+    held data is unknown. reads holds the read data of each access, or None
     for an access that a reset prevented.
     """
     register_file = registers.RegisterFile(segments)
