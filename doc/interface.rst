@@ -151,7 +151,9 @@ Only the first error of a frame is flagged, because the frame is abandoned at
 once. Two errors found in the same cycle set both bits. An early ``in_sof``
 starts the new frame at once, and the last row of the old frame is not output.
 A one-line frame never flushes, and the ``in_sof`` that ends it starts the next
-frame.
+frame. A pair with ``in_sof`` but without ``in_sol`` opens no frame, and still
+loads the active settings (section 5.2). Frames of more than 4,095 lines are
+not flagged, and their HEIGHT is not specified.
 
 Output pairs that leave between the error and the twelfth cycle after the next
 ``in_sof`` are not specified. From then on the output follows the new frame.
