@@ -1,0 +1,99 @@
+# ==============================================================================
+# scripts.mk: project checks and the CI sequence
+# ==============================================================================
+
+SCRIPTS_DIR    ?= build/scripts
+SYNTH_NETLIST  ?= $(SYNTH_DIR)/spr.v
+PLACED_DEF     ?= build/spr/placed.def
+PLACED_NETLIST ?= build/spr/placed.v
+FINAL_DEF      ?= build/spr/final.def
+FINAL_NETLIST  ?= build/spr/final.v
+BENCH_OUT      ?= build/ci-bench
+WORKLOAD_LOG   ?= $(BENCH_OUT)/bench/run.test=workload.log
+SIGNOFF_CONFIG ?= signoff/spr.toml
+PLANNED_UTIL   ?= 53
+
+.PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency project-checks
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+scan-flush:
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) --out $(SCRIPTS_DIR)/scan_flush
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) \
+	    --out $(SCRIPTS_DIR)/reset_xcheck
+
+gating-coverage:
+	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
+	python3 scripts/gating_coverage.py $(FINAL_NETLIST)
+
+power-loads:
+	python3 scripts/power_loads.py --config $(SIGNOFF_CONFIG) --out $(SCRIPTS_DIR)/power
+
+utilisation:
+	python3 scripts/utilisation.py $(PLACED_DEF) --placed --expect $(PLANNED_UTIL)
+	python3 scripts/utilisation.py $(FINAL_DEF) --placed
+
+latency:
+	python3 scripts/latency.py $(WORKLOAD_LOG)
+
+# Every check runs, and the last line counts them
+PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency
+
+project-checks:
+	@$(call run_steps,$(PROJECT_CHECKS))
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+CI_BENCH_CHECKS ?= lock,design,bench
+CI_PLACE        ?= place
+
+.PHONY: ci ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-gating
+
+ci-pytest:
+	python3 -m pytest -q tests/
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out $(BENCH_OUT)
+
+ci-place:
+	$(MAKE) --no-print-directory $(CI_PLACE)
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci-early
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+ci-gating:
+	$(MAKE) --no-print-directory synth
+	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
+
+CI_STEPS := ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-gating
+
+ci:
+	@$(call run_steps,$(CI_STEPS))
+
+# A failed step does not stop the ones after it, but fails the whole run.
+define run_steps
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+    echo "==== $$step"; \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step; then \
+        passed=$$((passed + 1)); result=passed; \
+    else \
+        failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; \
+    fi; \
+    echo "==== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+done; \
+[ -z "$$failures" ] || echo "failed:$$failures"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
