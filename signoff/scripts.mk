@@ -4,6 +4,7 @@
 
 SCRIPTS_DIR    ?= build/scripts
 SYNTH_NETLIST  ?= $(SYNTH_DIR)/spr.v
+FLOORPLAN_DEF  ?= build/spr/1_floorplan.def
 PLACED_DEF     ?= build/spr/placed.def
 PLACED_NETLIST ?= build/spr/placed.v
 FINAL_DEF      ?= build/spr/final.def
@@ -32,8 +33,10 @@ gating-coverage:
 power-loads:
 	python3 scripts/power_loads.py --config $(SIGNOFF_CONFIG) --out $(SCRIPTS_DIR)/power
 
+# The plan fixes utilisation at the floorplan; placement and the tree add to it
 utilisation:
-	python3 scripts/utilisation.py $(PLACED_DEF) --placed --expect $(PLANNED_UTIL)
+	python3 scripts/utilisation.py $(FLOORPLAN_DEF) --expect $(PLANNED_UTIL)
+	python3 scripts/utilisation.py $(PLACED_DEF) --placed
 	python3 scripts/utilisation.py $(FINAL_DEF) --placed
 
 latency:
@@ -51,7 +54,7 @@ project-checks:
 CI_BENCH_CHECKS ?= lock,design,bench
 CI_PLACE        ?= place
 
-.PHONY: ci ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-gating
+.PHONY: ci ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-scan ci-gating
 
 ci-pytest:
 	python3 -m pytest -q tests/
@@ -69,13 +72,16 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci-early
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-scan:
+	python3 scripts/scan_flush.py $(PLACED_NETLIST) --out $(SCRIPTS_DIR)/ci_scan_flush
 
 ci-gating:
 	$(MAKE) --no-print-directory synth
 	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
 
-CI_STEPS := ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-gating
+CI_STEPS := ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-scan ci-gating
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
