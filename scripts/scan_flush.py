@@ -234,7 +234,12 @@ def main():
     except (ScanError, liberty.LibertyError, netlist_reader.NetlistError, OSError) as error:
         print(f"scan_flush: FAIL: {error}")
         return 1
-    print(f"scan_flush: {sum(length for length, _, _ in chains)} flip-flops in {CHAINS} chains")
+    chained = sum(length for length, _, _ in chains)
+    flops = sum(cells[instance.cell].sequential == "ff" for instance in design.instances.values())
+    print(f"scan_flush: {chained} of {flops} flip-flops in {CHAINS} chains")
+    if chained != flops:
+        print(f"scan_flush: FAIL: {flops - chained} flip-flops are in no chain")
+        return 1
 
     args.out.mkdir(parents=True, exist_ok=True)
     bench = args.out / "scan_flush_tb.sv"
