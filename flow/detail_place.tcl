@@ -1,0 +1,73 @@
+# ==============================================================================
+# detail_place.tcl: design repair, legal placement and placed views
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_gplace
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Ports under case analysis are buffered too, so that every net keeps the
+# fanout limit in the modes where the port switches.
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+set group_stage 5_placed
+source [file join [file dirname [info script]] report_groups.tcl]
+
+# scan_en tree
+set level   [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set leaves  0
+set widest  0
+while {[llength $level]} {
+    set next {}
+    foreach net $level {
+        set loads [expr {[llength [$net getITerms]] - ([llength [$net getBTerms]] ? 0 : 1)}]
+        set widest [expr {max($widest, $loads)}]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+                incr buffers
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } else {
+                incr leaves
+            }
+        }
+    }
+    set level $next
+}
+puts "scan_en tree: $buffers buffers, $leaves pins, widest fanout $widest"
+report_design_area
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+save_stage 5_placed
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v

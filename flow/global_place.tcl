@@ -1,0 +1,104 @@
+# ==============================================================================
+# global_place.tcl: timing-driven global placement and stage checks
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_scan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set_max_fanout $max_fanout [current_design]
+global_placement -timing_driven -routability_driven -density $place_density
+global_connect
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The macros' BIST port is tied off with its clock, so its pins are listed as
+# endpoints of a constant clock. Only pins fed by something other than a tie
+# cell count.
+sta::with_output_to_variable setup_report {
+    check_setup -unconstrained_endpoints -no_clock -verbose
+}
+set open_ends 0
+foreach line [split $setup_report \n] {
+    if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+        continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+        set net [[$inst findITerm $pin_name] getNet]
+        set tied 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 0
+            }
+        }
+        if {$tied} {
+            continue
+        }
+    }
+    puts "unconstrained: $inst_name/$pin_name"
+    incr open_ends
+}
+if {$open_ends || [regexp {unclocked|no clock} $setup_report]} {
+    error "$open_ends unconstrained endpoints or unclocked registers"
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set core   [$block getCoreArea]
+set boxes  {}
+set errors 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "macro [$inst getName] leaves the core"
+        incr errors
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        puts "macro [$inst getName] is off the 5 nm grid"
+        incr errors
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        puts "macro [$inst getName] is not fixed"
+        incr errors
+    }
+    foreach other $boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+                && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            puts "macro [$inst getName] overlaps another"
+            incr errors
+        }
+    }
+    lappend boxes $box
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            incr errors
+        }
+    }
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+if {$errors} {
+    error "$errors macro or supply faults"
+}
+
+save_stage 4_gplace

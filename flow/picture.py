@@ -1,0 +1,43 @@
+# ==============================================================================
+# picture.py: layout picture from a stage DEF
+# ==============================================================================
+
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = [
+    f"{platform}/lef/sg13g2_tech.lef",
+    f"{platform}/lef/sg13g2_stdcell.lef",
+    f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+]
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_pin_names = False
+options.lefdef_config.produce_lef_pins = False
+
+# Cells are drawn from their LEF shapes. Without this they stay empty, because
+# the macros name a GDS cell that is not loaded.
+options.lefdef_config.macro_resolution_mode = 1
+
+view = lay.LayoutView()
+view.load_layout(globals()["def"], options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+for name in ("grid-visible", "text-visible", "cell-box-visible", "ghost-cells-visible"):
+    view.set_config(name, "false")
+
+# pin shapes off
+layer = view.begin_layers()
+while not layer.at_end():
+    if ".PIN" in layer.current().source:
+        layer.current().visible = False
+    layer.next()
+
+view.zoom_fit()
+view.save_image(png, 1200, 760)

@@ -1,0 +1,66 @@
+# ==============================================================================
+# settings.tcl: layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+set design_name        spr
+set site_name          CoreSite
+set row_height         3.78
+set site_width         0.48
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_utilisation   0.53
+set core_aspect        1.6
+set core_margin_x      10.08
+set core_margin_y      11.34
+set macro_channel      40.0
+set macro_halo         20.0
+set macro_north        {*u_line0_*}
+set macro_south        {*u_line1_*}
+set logic_band_min     600.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set pin_layer_hor      Metal3
+set pin_layer_ver      Metal4
+set clock_pins         {pclk cfg_clk pclk_rst_n cfg_rst_n}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set signal_layers      Metal2-TopMetal1
+set clock_layers       Metal2-TopMetal1
+set top_layer          TopMetal1
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width         0.44
+set strap_layer        TopMetal1
+set strap_width        4.0
+set strap_spacing      16.0
+set strap_pitch        100.8
+set strap_offset       30.0
+set macro_strap_layer  Metal5
+set macro_strap_width  2.0
+set macro_strap_pitch  15.0
+set macro_strap_offset 5.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chains        8
+set scan_chain_cfg     7
+set scan_band          15.12
+set scan_sync_stages   {*_sync.stage_* *_reset.stage_*}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density      0.62
+set max_fanout         8

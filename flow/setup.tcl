@@ -1,0 +1,42 @@
+# ==============================================================================
+# setup.tcl: libraries, settings and stage input
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir  $::env(LAYOUT_DIR)
+set kit_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rc_file  $platform/setRC.tcl
+set sdc_file $::env(LAYOUT_SDC)
+
+set macro_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Technology and cells
+# ------------------------------------------------------------------------------
+# The platform's technology LEF is the one that sign-off reads. Its via rules
+# have other names than the kit's, and a DEF written with the kit's cannot be
+# read there.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/sg13g2_sram/lef/$macro_master.lef
+
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Stage input
+# ------------------------------------------------------------------------------
+proc load_stage {name} {
+    global out_dir sdc_file rc_file
+    read_db $out_dir/$name.odb
+    read_sdc $sdc_file
+    source $rc_file
+}
+
+proc save_stage {name} {
+    global out_dir
+    write_db $out_dir/$name.odb
+    write_def $out_dir/$name.def
+}
