@@ -2,15 +2,13 @@
 # report_groups.tcl: worst setup paths by group
 # ==============================================================================
 
-proc group_paths {name {option {}} {objects {}}} {
-    global group_rows group_file
-    set args {}
-    if {$option ne ""} {
+proc group_paths {name args} {
+    global group_rows group_path
+    foreach {option objects} $args {
         if {[llength $objects] == 0} {
             lappend group_rows [format "%-10s %10s  %s" $name "-" "no such cells"]
             return
         }
-        set args [list $option $objects]
     }
     set worst {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args] {
@@ -18,27 +16,29 @@ proc group_paths {name {option {}} {objects {}}} {
             set worst $path
         }
     }
-    puts $group_file "\n==== $name"
+    set file [open $group_path a]
+    puts $file "\n==== $name"
+    close $file
     if {$worst eq ""} {
         lappend group_rows [format "%-10s %10s  %s" $name "-" "no paths"]
         return
     }
     lappend group_rows [format "%-10s %10.3f  %s -> %s" $name [get_property $worst slack] \
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-    puts $group_file [sta::with_output_to_variable text {
-        report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
-            -digits 3 {*}$args
-    }]
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 3 {*}$args >> $group_path
 }
 
 set group_rows {}
-set group_file [open $out_dir/$group_stage.timing.rpt w]
+set group_path $out_dir/$group_stage.timing.rpt
+close [open $group_path w]
 set macros  [get_cells -filter "ref_name =~ RM_*" *]
 
 # ------------------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------------------
 group_paths all
+group_paths pclk      -from [get_clocks pclk] -to [get_clocks pclk]
 group_paths sram_read -through [get_pins -of_objects $macros -filter "direction == output"]
 group_paths inputs    -from [get_ports -quiet in_*]
 group_paths outputs   -to [get_ports -quiet out_*]
@@ -49,7 +49,6 @@ group_paths filters   -to [get_cells -quiet *u_resample*]
 group_paths blend     -to [get_cells -quiet *u_sharpen*]
 group_paths encode    -to [get_cells -quiet *_encode*]
 group_paths settings  -to [get_cells -quiet *u_settings*]
-close $group_file
 
 set summary [open $out_dir/$group_stage.groups.rpt w]
 puts $summary [format "%-10s %10s  %s" group "slack (ns)" "worst path"]
