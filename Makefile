@@ -70,9 +70,10 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 # Layout
 # ------------------------------------------------------------------------------
 SYNTH_NETLIST := $(SYNTH_DIR)/spr.v
-PLACED_DEF    ?= build/spr/5_placed.def
+PLACED_DEF    ?= build/spr/placed.def
 
 -include flow/layout.mk
+-include signoff/scripts.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.
@@ -92,5 +93,9 @@ early: $(PLACED_DEF)
 size: synth
 	signoff run $(CONFIG) --only size --out build/signoff-size
 
+# The project's own checks run even when sign-off fails, and either failure fails the target.
 signoff: final
-	signoff run $(CONFIG) --out build/signoff
+	mkdir -p build/signoff
+	signoff run $(CONFIG); echo $$? > build/signoff/status
+	$(MAKE) --no-print-directory project-checks
+	exit $$(cat build/signoff/status)

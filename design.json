@@ -26,11 +26,22 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "spr_tb",
-    "files": ["tb/spr_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": ["tb/spr_ref_pkg.sv", "tb/spr_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/*.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=half_rate",
+      "+test=idle",
+      "+test=settings",
+      "+test=regport",
+      "+test=resets",
+      "+test=widths",
+      "+test=edges",
+      "+test=errors",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/spr_model.py",

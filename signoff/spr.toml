@@ -40,6 +40,14 @@ stage  = "layout"
 reason = "flip-flops are swapped to scan cells and stitched into eight chains by the layout flow after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "no register has a field above bit 12, and unused bits are not stored"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
@@ -53,6 +61,26 @@ scheme = "other"
 from   = ["pclk_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers so that the tester drives reset directly during scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request"]
+reason = "the register request level enters pclk through the two-stage synchroniser u_regport.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.acknowledge"]
+reason = "the acknowledge level returns to cfg_clk through the two-stage synchroniser u_regport.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.access_write", "u_regport.access_address", "u_regport.access_write_data"]
+reason = "direction, address and write data are loaded on cfg_clk when a request is accepted and held until the acknowledge returns, and pclk uses them only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.read_data_held"]
+reason = "read data is loaded on pclk with the access and held until the next access, and cfg_clk loads reg_rdata from it only on the synchronised acknowledge"
 
 # ------------------------------------------------------------------------------
 # Power
