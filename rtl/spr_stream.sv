@@ -115,6 +115,7 @@ module spr_stream (
     logic        line_short;
     logic        over_limit;
     logic        flush_slot;
+    logic        period_due;
     logic        flush_start;
     logic        flush_pair;
     logic [5:0]  error;
@@ -141,7 +142,8 @@ module spr_stream (
 
     // Virtual pairs of the last row start exactly one line period after its in_sol.
     assign flush_slot  = half_rate ? since_pair == 2'd2 : since_pair == 2'd1;
-    assign flush_start = in_gap & ~input_valid & ~row_zero & since_sol == period;
+    assign period_due  = ~row_zero & since_sol == period;
+    assign flush_start = in_gap & ~input_valid & period_due;
     assign flush_pair  = flush_start | (state == FLUSH & ~input_valid & flush_slot);
 
     // ------------------------------------------------------------------------
@@ -153,7 +155,7 @@ module spr_stream (
         error = '0;
 
         error[SOL_MISSING] = (sof_pair & ~input_sol)
-                           | (plain_pair & in_gap)
+                           | (plain_pair & in_gap & ~period_due)
                            | (plain_pair & in_line & column != 10'd0 & ~cadence_slot);
 
         error[WIDTH] = (plain_pair & in_line & column != 10'd0 & cadence_slot & over_limit)
@@ -163,15 +165,16 @@ module spr_stream (
         error[CADENCE] = plain_pair & in_line & column == 10'd0 & ~row_zero
                        & ((since_pair == 2'd2) != half_rate);
 
-        error[PERIOD] = (sol_pair & in_line)
+        error[PERIOD] = (sol_pair & in_line & ~(row_zero & column == 10'd0))
                       | (sol_pair & in_gap & row_zero & since_sol < 18'(min_period))
                       | (sol_pair & in_gap & ~row_zero & since_sol != period)
+                      | (plain_pair & in_gap & period_due)
                       | (input_valid & ~input_sof & in_tail);
 
-        error[SOF_EARLY] = sof_pair & (frame_open | in_tail) & ~row_zero
+        error[SOF_EARLY] = sof_pair & input_sol & (frame_open | in_tail) & ~row_zero
                          & 19'(since_sol) < sof_bound;
 
-        error[FRAME_SHORT] = sof_pair & frame_open & row_zero;
+        error[FRAME_SHORT] = sof_pair & input_sol & frame_open & row_zero;
     end
 
     assign any_error = |error;
@@ -316,7 +319,7 @@ module spr_stream (
     logic line_measured;
     logic period_measured;
 
-    assign line_measured   = ~input_valid & in_line & end_slot;
+    assign line_measured   = in_line & ((~input_valid & end_slot) | sol_pair);
     assign period_measured = sol_pair & frame_open;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -336,7 +339,7 @@ module spr_stream (
                 measured_period <= (since_sol > 18'hFFFF) ? 16'hFFFF : since_sol[15:0];
             end
 
-            if (flush_start) begin
+            if (in_gap & period_due & ~sol_pair & ~sof_pair) begin
                 measured_height <= row + 12'd1;
             end
         end
