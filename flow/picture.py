@@ -40,4 +40,4 @@ while not layer.at_end():
     layer.next()
 
 view.zoom_fit()
-view.save_image(png, 1200, 760)
+view.save_image(png, 800, 500)

@@ -1,0 +1,2 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+002,2026-12-20,0ab4f66,placed,0.213,0.000,-0.552,0.099,,1170005,first placement of the synthesized RTL; ideal clocks; worst path is the register read crossing
