@@ -26,23 +26,25 @@ sta::with_output_to_variable setup_report {
 }
 set open_ends 0
 foreach line [split $setup_report \n] {
-    if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
         continue
     }
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
-        set net [[$inst findITerm $pin_name] getNet]
-        set tied 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT" && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                set tied 0
+    if {[regexp {^(.+)/([^/]+)$} $endpoint -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+            set tied 1
+            foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"
+                        && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                    set tied 0
+                }
+            }
+            if {$tied} {
+                continue
             }
         }
-        if {$tied} {
-            continue
-        }
     }
-    puts "unconstrained: $inst_name/$pin_name"
+    puts "unconstrained: $endpoint"
     incr open_ends
 }
 if {$open_ends || [regexp {unclocked|no clock} $setup_report]} {
