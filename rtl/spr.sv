@@ -135,9 +135,11 @@ module spr #(
     // ------------------------------------------------------------------------
     logic [47:0] pair_data;
     logic        pair_real;
-    logic        pair_write;
+    logic        pair_store;
+    logic        pair_fetch;
+    logic        pair_odd;
+    logic [8:0]  pair_word;
     logic        pair_valid;
-    logic [9:0]  pair_index;
     logic        pair_first;
     logic        pair_last;
     logic        pair_frame_first;
@@ -156,9 +158,11 @@ module spr #(
         .in_data          (in_data),
         .pair_data        (pair_data),
         .pair_real        (pair_real),
-        .pair_write       (pair_write),
+        .pair_store       (pair_store),
+        .pair_fetch       (pair_fetch),
+        .pair_odd         (pair_odd),
+        .pair_word        (pair_word),
         .pair_valid       (pair_valid),
-        .pair_index       (pair_index),
         .pair_first       (pair_first),
         .pair_last        (pair_last),
         .pair_frame_first (pair_frame_first),
@@ -217,9 +221,10 @@ module spr #(
         .scan_en    (scan_en),
         .pair_data  (pair_data),
         .pair_real  (pair_real),
-        .pair_write (pair_write),
-        .pair_valid (pair_valid),
-        .pair_index (pair_index),
+        .pair_store (pair_store),
+        .pair_fetch (pair_fetch),
+        .pair_odd   (pair_odd),
+        .pair_word  (pair_word),
         .row_top    (row_top),
         .line_end   (line_end),
         .row_above  (row_pair[0]),

@@ -11,9 +11,10 @@ module spr_linebuf (
 
     input  wire  [47:0] pair_data,
     input  wire         pair_real,
-    input  wire         pair_write,
-    input  wire         pair_valid,
-    input  wire  [9:0]  pair_index,
+    input  wire         pair_store,
+    input  wire         pair_fetch,
+    input  wire         pair_odd,
+    input  wire  [8:0]  pair_word,
     input  wire         row_top,
     input  wire         line_end,
 
@@ -35,7 +36,7 @@ module spr_linebuf (
     logic [8:0]  saved_word;
     logic        pending;
 
-    assign save = pair_write & ~pair_index[0];
+    assign save = pair_store & ~pair_odd;
 
     spr_clock_gate u_save_gate (
         .clk         (clk),
@@ -46,7 +47,7 @@ module spr_linebuf (
 
     always_ff @(posedge save_clk) begin
         saved_pair <= pair_data;
-        saved_word <= pair_index[9:1];
+        saved_word <= pair_word;
     end
 
     // An odd pair completes its word. A line that ends on an even pair
@@ -55,7 +56,7 @@ module spr_linebuf (
     logic partial_write;
     logic write;
 
-    assign full_write    = pair_write & pair_index[0];
+    assign full_write    = pair_store & pair_odd;
     assign partial_write = line_end & pending;
     assign write         = full_write | partial_write;
 
@@ -93,9 +94,9 @@ module spr_linebuf (
     logic       capture;
     logic       old_line;
 
-    assign read         = (pair_valid & ~pair_index[0]) | prefetch;
+    assign read         = (pair_fetch & ~pair_odd) | prefetch;
     assign read_address = prefetch ? 9'd0 : read_ahead;
-    assign capture      = (pair_valid & pair_index[0]) | prefetched;
+    assign capture      = (pair_fetch & pair_odd) | prefetched;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -109,7 +110,7 @@ module spr_linebuf (
 
             if (line_end) begin
                 read_ahead <= 9'd1;
-            end else if (pair_valid & ~pair_index[0]) begin
+            end else if (pair_fetch & ~pair_odd) begin
                 read_ahead <= read_ahead + 9'd1;
             end
 
@@ -228,7 +229,7 @@ module spr_linebuf (
     logic [47:0]      current_pair;
     logic             half;
 
-    assign half         = pair_index[0];
+    assign half         = pair_odd;
     assign old_word     = old_line ? read_word[1] : read_word[0];
     assign current_word = old_line ? read_word[0] : read_word[1];
 

@@ -16,9 +16,11 @@ module spr_stream (
 
     output logic [47:0] pair_data,
     output logic        pair_real,
-    output logic        pair_write,
+    output logic        pair_store,
+    output logic        pair_fetch,
+    output logic        pair_odd,
+    output logic [8:0]  pair_word,
     output logic        pair_valid,
-    output logic [9:0]  pair_index,
     output logic        pair_first,
     output logic        pair_last,
     output logic        pair_frame_first,
@@ -95,7 +97,8 @@ module spr_stream (
     logic [9:0]  last_column;
     logic [11:0] row;
     logic [17:0] since_sol;
-    logic [17:0] period;
+    logic [17:0] period_before;
+    logic        period_due;
     logic [11:0] min_period;
     logic [18:0] sof_bound;
 
@@ -115,7 +118,6 @@ module spr_stream (
     logic        line_short;
     logic        over_limit;
     logic        flush_slot;
-    logic        period_due;
     logic        flush_start;
     logic        flush_pair;
     logic [5:0]  error;
@@ -123,6 +125,8 @@ module spr_stream (
     logic        frame_open;
     logic        sol_accept;
     logic        plain_accept;
+    logic        pair_write;
+    logic [9:0]  pair_index;
     logic        line_done;
 
     assign sof_pair   = input_valid & input_sof;
@@ -140,9 +144,10 @@ module spr_stream (
     assign line_short   = row_zero ? column == 10'd0 : column != last_column;
     assign over_limit   = row_zero ? next_column == 10'(MAX_PAIRS) : column == last_column;
 
-    // Virtual pairs of the last row start exactly one line period after its in_sol.
+    // Virtual pairs of the last row start exactly one line period after its
+    // in_sol. period_due is registered, so that the macro strobes do not
+    // wait for an 18-bit compare.
     assign flush_slot  = half_rate ? since_pair == 2'd2 : since_pair == 2'd1;
-    assign period_due  = ~row_zero & since_sol == period;
     assign flush_start = in_gap & ~input_valid & period_due;
     assign flush_pair  = flush_start | (state == FLUSH & ~input_valid & flush_slot);
 
@@ -167,7 +172,7 @@ module spr_stream (
 
         error[PERIOD] = (sol_pair & in_line & ~(row_zero & column == 10'd0))
                       | (sol_pair & in_gap & row_zero & since_sol < 18'(min_period))
-                      | (sol_pair & in_gap & ~row_zero & since_sol != period)
+                      | (sol_pair & in_gap & ~row_zero & ~period_due)
                       | (plain_pair & in_gap & period_due)
                       | (input_valid & ~input_sof & in_tail);
 
@@ -187,10 +192,17 @@ module spr_stream (
     assign plain_accept = plain_pair & in_line & ~any_error;
     assign line_done    = ~input_valid & in_line & end_slot & ~line_short;
 
-    assign pair_real  = input_valid;
     assign pair_write = (sof_pair & input_sol) | sol_accept | plain_accept;
     assign pair_valid = sol_accept | (plain_accept & ~row_zero) | flush_pair;
-    assign line_end   = line_done;
+
+    // Line-buffer strobes leave out the contract checks, which matter only
+    // in a frame that is abandoned anyway, to keep the paths to the macros
+    // short.
+    assign pair_real  = input_valid;
+    assign pair_store = input_valid & (input_sof | frame_open);
+    assign pair_fetch = (sol_pair & in_gap) | (plain_pair & in_line & ~row_zero) | flush_pair;
+    assign pair_odd   = ~in_gap & ~column[0] & ~sof_pair;
+    assign line_end   = ~input_valid & in_line & end_slot;
 
     always_comb begin
         if (sof_pair | sol_pair | flush_start) begin
@@ -200,6 +212,7 @@ module spr_stream (
         end
     end
 
+    assign pair_word        = pair_index[9:1];
     assign pair_first       = pair_index == 10'd0;
     assign pair_last        = pair_index == last_column;
     assign pair_frame_first = sol_accept & row_zero;
@@ -223,7 +236,8 @@ module spr_stream (
             last_column <= '0;
             row         <= '0;
             since_sol   <= '0;
-            period      <= '0;
+            period_before <= '0;
+            period_due    <= 1'b0;
             min_period  <= '0;
             sof_bound   <= '0;
             row_top     <= 1'b0;
@@ -261,9 +275,11 @@ module spr_stream (
 
             // second in_sol records the line period
             if (sol_accept & row_zero) begin
-                period    <= since_sol;
-                sof_bound <= {since_sol, 1'b0} + 19'(K);
+                period_before <= since_sol - 18'd1;
+                sof_bound     <= {since_sol, 1'b0} + 19'(K);
             end
+
+            period_due <= ~row_zero & ~sof_pair & ~(pair_write & pair_first) & since_sol == period_before;
 
             // rows
             if (sof_pair) begin
