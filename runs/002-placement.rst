@@ -1,6 +1,6 @@
-============================================
+===============================================
 Run 002: first placement of the synthesized RTL
-============================================
+===============================================
 
 The flow was run through placement on the first netlist of the full RTL
 (``build/synth/spr.v``: 44,148 cells, 4,457 flip-flops, 599,738 um2 of cells),

@@ -5,19 +5,16 @@ Run 003: placement of the revised register port
 The register port was revised after run 002, so that the read data is taken
 into ``read_data_held`` on a clock gated by ``access_valid``. The RTL of the
 working tree at commit 271eb8b (register port and settings not yet committed)
-was copied aside, synthesized (43,972 cells, 4,457 flip-flops), placed with the
-unchanged flow, and the placed netlist was checked against that copy of the
-RTL with ``scan_en`` and ``scan_mode`` held at 0::
+was copied aside, synthesized (43,972 cells, 4,457 flip-flops) and placed with
+the unchanged flow. The equivalence target of the Makefile, given the placed
+netlist with ``EQUIV_SCAN=1``, proved it equal to that copy of the RTL with
+``scan_en`` and ``scan_mode`` held at 0. This covers the flow's own netlist
+edits: buffer removal, the swap to scan flip-flops, the stitching of the eight
+chains with the tie cells of ``scan_out`` taken off, and the repair buffers.
 
-    make eqcheck EQUIV_NETLIST=build/layout-eq/placed.v EQUIV_SCAN=1 ...
-    Verdict: EQUIVALENT (exit 0)
-
-This covers the flow's own netlist edits: buffer removal, the swap to scan
-flip-flops, the stitching of the eight chains with the tie cells of
-``scan_out`` taken off, and the repair buffers. An earlier attempt against the
-RTL of the working tree failed at ``reg_ack``, because ``rtl/spr_regport.sv``
-had changed after ``build/synth/spr.v`` was written. Netlist and RTL must come
-from one copy.
+An earlier attempt against the RTL of the working tree failed at ``reg_ack``,
+because ``rtl/spr_regport.sv`` had changed after ``build/synth/spr.v`` was
+written. Netlist and RTL must come from one copy.
 
 The register read crossing is no longer the worst path. The results of both
 runs are shown below (slow corner, ideal clocks, slack in ns).
