@@ -12,7 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Placement
 # ------------------------------------------------------------------------------
 set_max_fanout $max_fanout [current_design]
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 global_connect
 
 # ------------------------------------------------------------------------------

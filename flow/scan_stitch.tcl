@@ -114,37 +114,33 @@ proc with_stages {inst} {
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
-# Flip-flops of each clock are ordered in bands of rows, alternating direction,
-# up the west half of their strip and down the east half.
-proc band_order {insts ascending} {
-    global scan_band block
-    set band [expr {round($scan_band * [$block getDbUnitsPerMicron])}]
+# Each strip is cut into an even number of columns about scan_column wide, and
+# the chain snakes up and down them, so that it ends at the south edge where
+# it began.
+proc strip_order {insts} {
+    global scan_column block
     set keyed {}
     foreach inst $insts {
         lassign [centre $inst] x y
-        set row [expr {$y / $band}]
-        if {!$ascending} {
-            set row [expr {-$row}]
-        }
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along [$inst getName] $inst]
+        lappend keyed [list $x $y [$inst getName] $inst]
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-        lappend ordered [lindex $entry 3]
-    }
-    return $ordered
-}
+    set keyed [lsort -integer -index 0 [lsort -index 2 $keyed]]
+    set width   [expr {[lindex $keyed end 0] - [lindex $keyed 0 0] + 1}]
+    set target  [expr {$scan_column * [$block getDbUnitsPerMicron]}]
+    set columns [expr {max(2, 2 * round($width / (2.0 * $target)))}]
+    set per_column [expr {double([llength $keyed]) / $columns}]
 
-proc strip_order {insts} {
-    set by_x [lsort -command {apply {{a b} {
-        expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $insts]
-    set half [expr {[llength $by_x] / 2}]
-    set west [band_order [lrange $by_x 0 [expr {$half - 1}]] 1]
-    set east [band_order [lrange $by_x $half end] 0]
     set ordered {}
-    foreach anchor [concat $west $east] {
-        lappend ordered {*}[with_stages $anchor]
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {round($column * $per_column)}]
+        set last  [expr {round(($column + 1) * $per_column) - 1}]
+        set slice [lsort -integer -index 1 [lrange $keyed $first $last]]
+        if {$column % 2} {
+            set slice [lreverse $slice]
+        }
+        foreach entry $slice {
+            lappend ordered {*}[with_stages [lindex $entry 3]]
+        }
     }
     return $ordered
 }

@@ -56,7 +56,7 @@ set macro_strap_offset 5.0
 # ------------------------------------------------------------------------------
 set scan_chains        8
 set scan_chain_cfg     7
-set scan_band          15.12
+set scan_column        30.0
 set scan_sync_stages   {*_sync.stage_* *_reset.stage_*}
 
 # ------------------------------------------------------------------------------
