@@ -25,6 +25,18 @@ name = "shift"
 sdc  = ["constraints/spr_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the limits
+# ------------------------------------------------------------------------------
+# The scan ports carry no data in func, but the last flip-flop of each chain
+# still drives its scan_out, and the flow times the chains in func with scan_en
+# free. They get the pixel ports' budgets there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 4.3]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]
