@@ -138,10 +138,11 @@ module spr_regport (
     // ------------------------------------------------------------------------
     // Release delay
     // ------------------------------------------------------------------------
-    // After pclk_rst_n a performed access can be performed again while the
-    // cfg_clk side may still be loading reg_rdata from an acknowledge that
-    // the reset cut short. Waiting 15 cycles keeps the held read data
-    // stable for three cfg_clk edges after the reset was asserted.
+    // After pclk_rst_n an access already performed can be performed again,
+    // while the cfg_clk side may still load reg_rdata from the acknowledge
+    // that the reset cut short, up to two cfg_clk cycles later. Waiting 15
+    // cycles keeps the held read data unchanged for at least 150 ns after
+    // the reset is asserted.
     always_ff @(posedge pclk or negedge pclk_rst_n) begin
         if (!pclk_rst_n) begin
             release_count <= 4'd0;

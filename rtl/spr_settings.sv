@@ -103,6 +103,7 @@ module spr_settings #(
     // ------------------------------------------------------------------------
     logic write_strobe;
     logic resetting;
+    logic hold;
     logic copy;
     logic active_clk;
 
@@ -113,9 +114,7 @@ module spr_settings #(
     // zero sees no falling reset edge and loads reset values only at a clock.
     assign resetting = !rst_n;
 
-    // HOLD is the value before any write in the same cycle.
-    logic hold;
-
+    // HOLD counts as it was before a write in the same cycle
     assign copy = frame_start && !hold;
 
     spr_clock_gate u_active_gate (
