@@ -423,9 +423,11 @@ Reset            Effect
                  and the measurements to their reset values. The open frame is lost
                  and the block waits for the next ``in_sof``. ``out_valid`` is low from
                  the assertion on. A register access is not performed while the reset
-                 is asserted. A request that is waiting is performed after the
-                 release, and one that was performed just before the assertion may be
-                 performed again after it. ``reg_ack`` never rises for an access
+                 is asserted. A request that is waiting is performed 16 cycles
+                 after the release, and one that was performed just before the
+                 assertion may be performed again after it. The 16 cycles keep a
+                 repeated read from changing the read data while ``cfg_clk``
+                 loads it. ``reg_ack`` never rises for an access
                  that the reset interrupted without performing it.
 ``cfg_rst_n``    Resets the register port: ``reg_ack`` and ``reg_rdata`` go to 0.
                  Settings, status and the pixel path are unchanged. An access in
