@@ -13,10 +13,11 @@ The first complete RTL was synthesized at the slow corner (1.08 V, 125 C)
 against ``constraints/spr_func.sdc``, once for each setting of the curve
 segment count, with ``make sizing``. Registers keep their RTL names and are
 not merged, and the hierarchy is kept after optimisation across module
-borders so that every cell belongs to one unit. The register port and
-settings modules were taken from the working tree at commit 02f8998, before
-they were committed. Both netlists were proved equal to that RTL with
-``scan_en`` held at 0 (``make eqcheck`` at each setting).
+borders so that every cell belongs to one unit. The counts were first taken
+with the register port and settings of the working tree at commit 02f8998, and
+came out the same at commit 452c5c3, where both modules are committed. Both
+netlists were proved equal to the RTL with ``scan_en`` held at 0
+(``make eqcheck`` at each setting).
 
 The synthesis estimate of the layout meets the 8.695 ns clock at both
 settings, with little to spare, and the worst path is the same:
