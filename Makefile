@@ -57,7 +57,7 @@ EQUIV_DIR     ?= build/eqcheck
 
 eqcheck: $(EQUIV_DIR)/passed
 
-$(EQUIV_DIR)/inputs.sha: FORCE
+$(EQUIV_DIR)/inputs.sha: FORCE $(EQUIV_NETLIST)
 	$(call content_stamp,$(EQUIV_NETLIST) $(RTL) $(EQUIV_TOOL_FILES),SEGMENTS=$(SEGMENTS) SCAN=$(EQUIV_SCAN))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
