@@ -10,11 +10,12 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Ports under case analysis are buffered too, so that every net keeps the
-# fanout limit in the modes where the port switches.
+# Every switching port gets its own buffer, clocks aside.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 global_connect
 
 # ------------------------------------------------------------------------------

@@ -1,51 +1,124 @@
 # ==============================================================================
-# layout.mk: floorplan, power grid, scan and placement stages
+# layout.mk: layout stages, final views and hand-off
 # ==============================================================================
 
 LAYOUT_DIR     ?= build/spr
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= constraints/spr_func.sdc
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
+HANDOFF_DIR    ?= build/handoff
 
 LAYOUT_COMMON   = flow/setup.tcl flow/settings.tcl $(LAYOUT_SDC)
+LAYOUT_TIMED    = $(LAYOUT_COMMON) flow/clocks.tcl flow/report_clocks.tcl flow/report_groups.tcl
 LAYOUT_RUN      = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
                   LAYOUT_SDC=$(LAYOUT_SDC) SPR_SCAN_EN_FREE=1 \
                   $(PNR_RUN) -no_splash -threads $(LAYOUT_THREADS)
+LAYOUT_SETTINGS = THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan pdn scan gplace place check-floorplan layout-picture
+.PHONY: floorplan pdn scan gplace place cts groute route final gds handoff \
+        check-floorplan layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
 scan:      $(LAYOUT_DIR)/3_scan.odb
 gplace:    $(LAYOUT_DIR)/4_gplace.odb
 place:     $(LAYOUT_DIR)/5_placed.odb
+cts:       $(LAYOUT_DIR)/6_cts.odb
+groute:    $(LAYOUT_DIR)/7_groute.odb
+route:     $(LAYOUT_DIR)/8_route.odb
+final:     $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+gds:       $(LAYOUT_DIR)/final.gds
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# Each stage's stamp holds the hash of its scripts, its settings and the stamp
+# of the stage before it, so a stage reruns when any of these change in
+# content, and never on a touched date alone.
+$(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_NETLIST) FORCE
+	$(call content_stamp,flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
+	    flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST),$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/2_pdn.sha: $(LAYOUT_DIR)/1_floorplan.sha FORCE
+	$(call content_stamp,flow/pdn.tcl $(LAYOUT_COMMON) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/3_scan.sha: $(LAYOUT_DIR)/2_pdn.sha FORCE
+	$(call content_stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/4_gplace.sha: $(LAYOUT_DIR)/3_scan.sha FORCE
+	$(call content_stamp,flow/global_place.tcl $(LAYOUT_COMMON) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/5_placed.sha: $(LAYOUT_DIR)/4_gplace.sha FORCE
+	$(call content_stamp,flow/detail_place.tcl flow/report_groups.tcl $(LAYOUT_COMMON) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/6_cts.sha: $(LAYOUT_DIR)/5_placed.sha FORCE
+	$(call content_stamp,flow/cts.tcl $(LAYOUT_TIMED) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/7_groute.sha: $(LAYOUT_DIR)/6_cts.sha FORCE
+	$(call content_stamp,flow/global_route.tcl $(LAYOUT_TIMED) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/8_route.sha: $(LAYOUT_DIR)/7_groute.sha FORCE
+	$(call content_stamp,flow/detail_route.tcl $(LAYOUT_COMMON) $<,$(LAYOUT_SETTINGS))
+$(LAYOUT_DIR)/9_final.sha: $(LAYOUT_DIR)/8_route.sha FORCE
+	$(call content_stamp,flow/final.tcl $(LAYOUT_TIMED) $<,$(LAYOUT_SETTINGS))
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
-                               flow/pins.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
-	mkdir -p $(LAYOUT_DIR)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/2_pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/3_scan.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.sha $(LAYOUT_DIR)/2_pdn.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/3_scan.log flow/scan_stitch.tcl
 
 # A constraint that names nothing is only a warning to the timer, so the log
 # of the first timed stage is searched for one.
-$(LAYOUT_DIR)/4_gplace.odb: flow/global_place.tcl $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_gplace.odb: $(LAYOUT_DIR)/4_gplace.sha $(LAYOUT_DIR)/3_scan.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/4_gplace.log flow/global_place.tcl
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|names nothing)' $(LAYOUT_DIR)/4_gplace.log; then \
 	    rm -f $@; echo "constraints name objects that do not exist" >&2; exit 1; fi
 
-$(LAYOUT_DIR)/5_placed.odb: flow/detail_place.tcl flow/report_groups.tcl \
-                            $(LAYOUT_DIR)/4_gplace.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_placed.odb: $(LAYOUT_DIR)/5_placed.sha $(LAYOUT_DIR)/4_gplace.odb
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/5_placed.log flow/detail_place.tcl
 
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/5_placed.odb
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.sha $(LAYOUT_DIR)/5_placed.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/6_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/7_groute.sha $(LAYOUT_DIR)/6_cts.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/7_groute.log flow/global_route.tcl
+
+# Routing must end clean: router markers and antenna violations stop here.
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.sha $(LAYOUT_DIR)/7_groute.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/8_route.log flow/detail_route.tcl
+	@if [ ! -f $(LAYOUT_DIR)/8_route.drc.rpt ] || [ ! -f $(LAYOUT_DIR)/8_route.antenna.rpt ] \
+	        || [ -s $(LAYOUT_DIR)/8_route.drc.rpt ] || grep -q 'violation' $(LAYOUT_DIR)/8_route.antenna.rpt; then \
+	    mv $@ $@.failed; echo "detailed routing left violations" >&2; exit 1; fi
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: \
+        $(LAYOUT_DIR)/9_final.sha $(LAYOUT_DIR)/8_route.odb
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/9_final.log flow/final.tcl
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, from a copy
+# of the SDC without the input driving cells, which name the slow library.
+HANDOFF_RUN = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+              HANDOFF_SDC=$(HANDOFF_DIR)/sdc/spr_func_views.sdc \
+              $(PNR_RUN) -no_splash -threads $(LAYOUT_THREADS)
+
+handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	grep -v '^set_driving_cell' $(LAYOUT_SDC) > $(HANDOFF_DIR)/sdc/spr_func_views.sdc
+	HANDOFF_CORNER=slow $(HANDOFF_RUN) -log $(HANDOFF_DIR)/slow.log flow/handoff.tcl
+	HANDOFF_CORNER=fast $(HANDOFF_RUN) -log $(HANDOFF_DIR)/fast.log flow/handoff.tcl
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/spr.gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/spr.v
+	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/spr.spef
+	ls -l $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -58,6 +131,9 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 	    echo "check_floorplan.py passed a mirrored macro" >&2; exit 1; fi
 	@grep FAIL $(LAYOUT_DIR)/flipped.txt
 
-layout-picture: $(LAYOUT_DIR)/placed.def
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/placed.def
+LAYOUT_PICTURE     ?= $(LAYOUT_DIR)/placed.png
+
+layout-picture: $(LAYOUT_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-	    -rd def=$< -rd png=$(LAYOUT_DIR)/placed.png
+	    -rd def=$< -rd png=$(LAYOUT_PICTURE)

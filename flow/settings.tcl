@@ -64,3 +64,27 @@ set scan_sync_stages   {*_sync.stage_* *_reset.stage_*}
 # ------------------------------------------------------------------------------
 set place_density      0.62
 set max_fanout         8
+set port_buffer_cell   sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+set clock_cells        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell    sg13g2_buf_16
+set clock_root_clock   pclk
+set macro_clock_cell   sg13g2_buf_4
+set macro_clock_lead   0.4
+set macro_clock_window {0.3 0.5}
+set setup_margin       0.05
+set hold_margin        0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Capacity held back for the detailed router by layer. Metal2 carries most pin
+# access, and an open Metal2 slows detailed routing more than anything else.
+set layer_adjustments  {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode_cell         sg13g2_antennanp
+set antenna_margin     10
+set route_iterations   64
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,8 +22,27 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit_dir/sg13g2_sram/lef/$macro_master.lef
 
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# a stage sets timing_corners to {slow fast} before this file is sourced.
+set corner_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+set macro_suffix  [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+
+if {![info exists timing_corners]} {
+    set timing_corners slow
+}
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_option \
+        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib
+    read_liberty {*}$corner_option \
+        $kit_dir/sg13g2_sram/lib/${macro_master}_[dict get $macro_suffix $corner].lib
+}
 
 # ------------------------------------------------------------------------------
 # Stage input

@@ -1,0 +1,54 @@
+# ==============================================================================
+# global_route.tcl: global routes, repair on routed estimates, antennas
+# ==============================================================================
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+set ::clock_tree_built 1
+load_stage 6_cts
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global routes
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -guide_file $out_dir/route.guide \
+    -congestion_report_file $out_dir/7_groute.congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on routed wires
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set_max_fanout $max_fanout [current_design]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -guide_file $out_dir/route.guide \
+    -congestion_report_file $out_dir/7_groute.congestion.rpt -allow_congestion
+global_connect
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set clock_stage 7_groute
+source [file join [file dirname [info script]] report_clocks.tcl]
+set group_stage 7_groute
+source [file join [file dirname [info script]] report_groups.tcl]
+report_design_area
+
+save_stage 7_groute
