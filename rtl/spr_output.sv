@@ -38,12 +38,14 @@ module spr_output (
     end
 
     // The data bank holds the last pair while the stream idles, and is
-    // reset because the port shows 0 before the first pair.
+    // reset because the port shows 0 before the first pair. Its gate also
+    // opens in reset, so that a simulation that starts from a random state
+    // with the reset already low still loads 0 at a clock edge.
     logic data_clk;
 
     spr_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (enable | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
