@@ -271,6 +271,8 @@ module spr #(
         .pair_first       (first_tag[4]),
         .pair_last        (last_tag[4]),
         .row_odd          (odd_tag[4]),
+        .row_start        (valid[0] & first_tag[0]),
+        .row_start_odd    (odd_tag[0]),
         .half_rate        (half_rate),
         .phase            (phase),
         .area_weight      (area_weight),

@@ -13,6 +13,8 @@ module spr_window (
     input  wire                          pair_first,
     input  wire                          pair_last,
     input  wire                          row_odd,
+    input  wire                          row_start,
+    input  wire                          row_start_odd,
     input  wire                          half_rate,
     input  wire                          phase,
     input  wire  [1:0][8:0][6:0]         area_weight,
@@ -109,10 +111,28 @@ module spr_window (
     );
 
     always_ff @(posedge window_clk) begin
-        green_window     <= green_next;
-        value_window     <= value_next;
-        area_weight_row  <= area_weight[row_odd];
-        sharp_weight_row <= sharp_weight[row_odd];
+        green_window <= green_next;
+        value_window <= value_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Weight sets of the row
+    // ------------------------------------------------------------------------
+    // Loaded when the first pair of a row is sampled, four cycles before
+    // its window, and held for the whole row. The previous row has left the
+    // filters by then, because the horizontal blanking is at least 8 cycles.
+    logic weight_clk;
+
+    spr_clock_gate u_weight_gate (
+        .clk         (clk),
+        .enable      (row_start),
+        .test_enable (scan_en),
+        .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+        area_weight_row  <= area_weight[row_start_odd];
+        sharp_weight_row <= sharp_weight[row_start_odd];
     end
 
     // Window order n = 3 x row + column, row 0 above, column 0 left.
