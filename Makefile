@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 SHELL    := /bin/bash
-SEGMENTS ?= 16
+SEGMENTS ?= 8
 CONFIG   := signoff/spr.toml
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/spr_func.sdc

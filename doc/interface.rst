@@ -187,8 +187,9 @@ The processing uses the active settings of the frame (section 5.4).
 ----------------
 
 Every 8-bit code c of each channel is decoded to a 12-bit linear value by one
-piecewise-linear curve with SEGMENTS uniform segments (16, or 8 when the block
-is built so). With F = 8 - log2(SEGMENTS), segment s = floor(c / 2^F) and
+piecewise-linear curve with SEGMENTS uniform segments. The block is built with
+SEGMENTS = 8, the setting nearest the planned size, and the model and the
+tables below also give the 16-segment variant. With F = 8 - log2(SEGMENTS), segment s = floor(c / 2^F) and
 fraction f = c mod 2^F::
 
     lin(c) = clamp(D[s] + floor(((D[s+1] - D[s]) x f + 2^(F-1)) / 2^F), 0, 4095)

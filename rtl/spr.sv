@@ -5,7 +5,7 @@
 `default_nettype none
 
 module spr #(
-    parameter int SEGMENTS = 16
+    parameter int SEGMENTS = 8
 ) (
     input  wire         pclk,
     input  wire         pclk_rst_n,
