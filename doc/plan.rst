@@ -167,17 +167,21 @@ of one line and 12 cycles runs at 61.7 Hz.
 4.3 Size and area
 -----------------
 
-A count by unit in IHP cells, which have no full adder, gave 37,000 to 40,000
-cells against the planned 34,000: four nine-tap filters 13,000 to 16,000,
-eighteen decoders about 8,000, flip-flops about 4,800 and fanout buffers on the
-shared curves about 1,700. The sizing parameter SEGMENTS (16 or 8) is set by
-the first synthesis to come nearest 34,000 (``runs/synth-sizing.rst``). The
-specification's ceiling is 68,000 cells.
+The first synthesis (``runs/synth-sizing.rst``) counted 43,972 cells at
+SEGMENTS = 16 and 40,741 at SEGMENTS = 8, against the 34,000 planned and the
+unit estimate of 37,000 to 40,000. The 18 decoders (10,500 to 12,100 cells)
+and the two sharpening units with their gradient detectors (11,300) take more
+than estimated. SEGMENTS = 8 is the setting nearest the plan, so the block is
+built with it, and the planned size is corrected to 41,000 cells. The
+specification's ceiling is 68,000 cells, and the size check allows 1.5 times
+that.
 
 The outline is fixed at RTL freeze from the synthesised area at 53%
-utilisation and an aspect of 1.6:1. With about 0.72 mm2 of standard cells
-(scan flip-flops included) and 6 x 79,720 um2 = 0.478 mm2 of macros, the core
-is (0.72 + 0.478) / 0.53 = 2.26 mm2, about 1,900 x 1,190 um.
+utilisation and an aspect of 1.6:1. At SEGMENTS = 8 the standard cells take
+0.550 mm2 before scan and 0.610 mm2 with scan flip-flops, and the six macros
+6 x 79,720 um2 = 0.478 mm2, so the core is (0.610 + 0.478) / 0.53 = 2.05 mm2,
+about 1,810 x 1,130 um. The flow computes the outline from the netlist by the
+same rule.
 
 5 Floorplan
 ===========
@@ -187,7 +191,7 @@ line buffer's three macros sit along the north edge in orientation R0 with
 their pins facing south, the other three along the south edge in MX with their
 pins facing north. Each row is flush with the core edge, with 40 um channels
 between macros, and spans 3 x 416.64 + 2 x 40 = 1,330 um. Between the rows
-lies a logic band of about 1,190 - 2 x 191.34 = 807 um, less a 20 um halo on
+lies a logic band of about 1,130 - 2 x 191.34 = 747 um, less a 20 um halo on
 each side. A 20 um halo keeps cells off the macros' other edges.
 
 The stream front end and the write-word assembly sit at the west end, the read
