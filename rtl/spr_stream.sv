@@ -232,14 +232,9 @@ module spr_stream (
             column      <= '0;
             since_pair  <= '0;
             line_half   <= 1'b0;
-            half_rate   <= 1'b0;
-            last_column <= '0;
             row         <= '0;
             since_sol   <= '0;
-            period_before <= '0;
-            period_due    <= 1'b0;
-            min_period  <= '0;
-            sof_bound   <= '0;
+            period_due  <= 1'b0;
             row_top     <= 1'b0;
             row_odd     <= 1'b0;
         end else begin
@@ -260,23 +255,6 @@ module spr_stream (
             // cadence of the line from its second pair
             if (plain_accept & column == 10'd0) begin
                 line_half <= since_pair == 2'd2;
-            end
-
-            // first line records cadence, pair count and the shortest period
-            if (line_done & row_zero) begin
-                half_rate   <= line_half;
-                last_column <= column;
-                if (line_half) begin
-                    min_period <= 12'({line_pairs, 1'b0}) + 12'(BLANKING);
-                end else begin
-                    min_period <= 12'(line_pairs) + 12'(BLANKING);
-                end
-            end
-
-            // second in_sol records the line period
-            if (sol_accept & row_zero) begin
-                period_before <= since_sol - 18'd1;
-                sof_bound     <= {since_sol, 1'b0} + 19'(K);
             end
 
             period_due <= ~row_zero & ~sof_pair & ~(pair_write & pair_first) & since_sol == period_before;
@@ -330,34 +308,125 @@ module spr_stream (
     end
 
     // ------------------------------------------------------------------------
+    // Frame records
+    // ------------------------------------------------------------------------
+    // Records and measurements change a few times a frame, so each bank has
+    // its own gate. The gates also open in reset, so that the reset value is
+    // loaded at a clock edge from any start state.
+    logic        shape_clk;
+    logic        period_clk;
+    logic [11:0] shortest_period;
+
+    always_comb begin
+        if (line_half) begin
+            shortest_period = 12'({line_pairs, 1'b0}) + 12'(BLANKING);
+        end else begin
+            shortest_period = 12'(line_pairs) + 12'(BLANKING);
+        end
+    end
+
+    spr_clock_gate u_shape_gate (
+        .clk         (clk),
+        .enable      ((line_done & row_zero) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (shape_clk)
+    );
+
+    // first line: cadence, pair count and the shortest period
+    always_ff @(posedge shape_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_rate   <= 1'b0;
+            last_column <= '0;
+            min_period  <= '0;
+        end else begin
+            half_rate   <= line_half;
+            last_column <= column;
+            min_period  <= shortest_period;
+        end
+    end
+
+    spr_clock_gate u_period_gate (
+        .clk         (clk),
+        .enable      ((sol_accept & row_zero) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (period_clk)
+    );
+
+    // second in_sol: the line period
+    always_ff @(posedge period_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            period_before <= '0;
+            sof_bound     <= '0;
+        end else begin
+            period_before <= since_sol - 18'd1;
+            sof_bound     <= {since_sol, 1'b0} + 19'(K);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Status and measurements
     // ------------------------------------------------------------------------
     logic line_measured;
     logic period_measured;
+    logic height_measured;
+    logic width_clk;
+    logic measured_period_clk;
+    logic height_clk;
 
     assign line_measured   = in_line & ((~input_valid & end_slot) | sol_pair);
     assign period_measured = sol_pair & frame_open;
+    assign height_measured = in_gap & period_due & ~sol_pair & ~sof_pair;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            status_set      <= '0;
-            measured_width  <= '0;
-            measured_period <= '0;
-            measured_height <= '0;
+            status_set <= '0;
         end else begin
             status_set <= error;
+        end
+    end
 
-            if (line_measured) begin
-                measured_width <= {line_pairs[9:0], 1'b0};
-            end
+    spr_clock_gate u_width_gate (
+        .clk         (clk),
+        .enable      (line_measured | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (width_clk)
+    );
 
-            if (period_measured) begin
-                measured_period <= (since_sol > 18'hFFFF) ? 16'hFFFF : since_sol[15:0];
-            end
+    always_ff @(posedge width_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            measured_width <= '0;
+        end else begin
+            measured_width <= {line_pairs[9:0], 1'b0};
+        end
+    end
 
-            if (in_gap & period_due & ~sol_pair & ~sof_pair) begin
-                measured_height <= row + 12'd1;
-            end
+    spr_clock_gate u_measured_period_gate (
+        .clk         (clk),
+        .enable      (period_measured | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (measured_period_clk)
+    );
+
+    always_ff @(posedge measured_period_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            measured_period <= '0;
+        end else begin
+            measured_period <= (since_sol > 18'hFFFF) ? 16'hFFFF : since_sol[15:0];
+        end
+    end
+
+    spr_clock_gate u_height_gate (
+        .clk         (clk),
+        .enable      (height_measured | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (height_clk)
+    );
+
+    always_ff @(posedge height_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            measured_height <= '0;
+        end else begin
+            measured_height <= row + 12'd1;
         end
     end
 
