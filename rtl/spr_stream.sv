@@ -99,6 +99,7 @@ module spr_stream (
     logic [17:0] since_sol;
     logic [17:0] period_before;
     logic        period_due;
+    logic        continue_odd;
     logic [11:0] min_period;
     logic [18:0] sof_bound;
 
@@ -197,11 +198,12 @@ module spr_stream (
 
     // Line-buffer strobes leave out the contract checks, which matter only
     // in a frame that is abandoned anyway, to keep the paths to the macros
-    // short.
+    // short. pair_odd selects the half word for all 18 decoders, so it comes
+    // from a register of its own that is cleared at the line end.
     assign pair_real  = input_valid;
     assign pair_store = input_valid & (input_sof | frame_open);
     assign pair_fetch = (sol_pair & in_gap) | (plain_pair & in_line & ~row_zero) | flush_pair;
-    assign pair_odd   = ~in_gap & ~column[0] & ~sof_pair;
+    assign pair_odd   = continue_odd & ~(input_valid & (input_sol | input_sof));
     assign line_end   = ~input_valid & in_line & end_slot;
 
     always_comb begin
@@ -235,6 +237,7 @@ module spr_stream (
             row         <= '0;
             since_sol   <= '0;
             period_due  <= 1'b0;
+            continue_odd <= 1'b0;
             row_top     <= 1'b0;
             row_odd     <= 1'b0;
         end else begin
@@ -244,6 +247,12 @@ module spr_stream (
                 since_pair <= 2'd1;
             end else if (since_pair != 2'd3) begin
                 since_pair <= since_pair + 2'd1;
+            end
+
+            if (line_end) begin
+                continue_odd <= 1'b0;
+            end else if (pair_write | flush_pair) begin
+                continue_odd <= ~pair_index[0];
             end
 
             if (pair_write & pair_first) begin
