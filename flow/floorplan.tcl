@@ -38,15 +38,18 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
+# The outline is frozen at the size that 53% utilisation gave the first full
+# netlist. Later netlists keep it, and only their utilisation is reported.
 set core_area   [expr {($cell_area + $macro_area) / $core_utilisation}]
-set core_width  [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%% (%.0f um2 at %.0f%%)" \
     $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $core_area [expr {100 * $core_utilisation}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -15,6 +15,8 @@ set site_width         0.48
 # ------------------------------------------------------------------------------
 set core_utilisation   0.53
 set core_aspect        1.6
+set frozen_core_width  1843.68
+set frozen_core_height 1152.90
 set core_margin_x      10.08
 set core_margin_y      11.34
 set macro_channel      40.0
@@ -83,7 +85,7 @@ set hold_margin        0.1
 # ------------------------------------------------------------------------------
 # Capacity held back for the detailed router by layer. Metal2 carries most pin
 # access, and an open Metal2 slows detailed routing more than anything else.
-set layer_adjustments  {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments  {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell         sg13g2_antennanp
 set antenna_margin     10
 set route_iterations   64
