@@ -230,16 +230,16 @@ module spr_stream (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= IDLE;
-            column      <= '0;
-            since_pair  <= '0;
-            line_half   <= 1'b0;
-            row         <= '0;
-            since_sol   <= '0;
-            period_due  <= 1'b0;
+            state        <= IDLE;
+            column       <= '0;
+            since_pair   <= '0;
+            line_half    <= 1'b0;
+            row          <= '0;
+            since_sol    <= '0;
+            period_due   <= 1'b0;
             continue_odd <= 1'b0;
-            row_top     <= 1'b0;
-            row_odd     <= 1'b0;
+            row_top      <= 1'b0;
+            row_odd      <= 1'b0;
         end else begin
             // pair and line-period counters
             if (pair_write | flush_pair) begin
