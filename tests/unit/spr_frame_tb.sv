@@ -7,7 +7,7 @@
 
 module spr_frame_tb;
 
-    parameter int SEGMENTS = 16;
+    parameter int SEGMENTS = 8;
 
     localparam realtime PCLK_HALF   = 4.3475ns;
     localparam realtime CFG_HALF    = 25ns;

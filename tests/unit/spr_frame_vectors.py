@@ -197,7 +197,7 @@ def write_case(path, cycles, writes, segments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--segments", type=int, choices=(16, 8), default=16)
+    parser.add_argument("--segments", type=int, choices=(16, 8), default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--case", action="append", choices=sorted(CASES) + sorted(ERROR_CASES), help="default: every case")
     parser.add_argument("folder", type=Path)
