@@ -124,6 +124,14 @@ Word 0 of the next line is read in the blanking, after the partial last word
 of a line with an odd pair count has been written. No read is issued during
 row 0 of a frame, because row 0 has no output.
 
+The read registers take the macro output at the edge after the odd pair of
+the word, not at the edge after the read, so that the half-rate schedule needs
+no cadence either. At half rate the macro output must therefore stay valid
+through one cycle without a read. The macro's datasheet shows ``A_DOUT``
+unchanged through write cycles with ``A_REN`` low and through cycles without
+access, and the wrapper never raises ``A_REN`` on a write. Static timing still
+checks the read as a one-cycle path, which is the stricter case.
+
 4 Budgets
 =========
 
