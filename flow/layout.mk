@@ -16,7 +16,7 @@ LAYOUT_RUN      = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 LAYOUT_SETTINGS = THREADS=$(LAYOUT_THREADS)
 
 .PHONY: floorplan pdn scan gplace place cts groute route final gds handoff \
-        check-floorplan layout-picture
+        check-floorplan layout-picture final-picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
@@ -137,3 +137,7 @@ LAYOUT_PICTURE     ?= $(LAYOUT_DIR)/placed.png
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
 	    -rd def=$< -rd png=$(LAYOUT_PICTURE)
+
+final-picture: $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$< -rd png=$(LAYOUT_DIR)/final.png -rd outlines=0

@@ -32,10 +32,15 @@ view.set_config("background-color", "#ffffff")
 for name in ("grid-visible", "text-visible", "cell-box-visible", "ghost-cells-visible"):
     view.set_config(name, "false")
 
-# pin shapes off
+# Pin shapes and Metal1 are hidden. On a routed DEF (-rd outlines=0) the cell
+# outlines go too, because the fillers close every row and cover the wiring.
+show_outlines = globals().get("outlines", "1") != "0"
 layer = view.begin_layers()
 while not layer.at_end():
-    if ".PIN" in layer.current().source:
+    source = layer.current().source
+    if ".PIN" in source or source.startswith("Metal1") or ".OBS" in source:
+        layer.current().visible = False
+    if source.startswith("OUTLINE") and not show_outlines:
         layer.current().visible = False
     layer.next()
 
