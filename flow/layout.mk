@@ -16,7 +16,7 @@ LAYOUT_RUN      = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 LAYOUT_SETTINGS = THREADS=$(LAYOUT_THREADS)
 
 .PHONY: floorplan pdn scan gplace place cts groute route final gds handoff \
-        check-floorplan layout-picture final-picture
+        check-floorplan layout-picture final-picture ir-probe
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
@@ -123,6 +123,10 @@ handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds flow/handoff.tcl
 # ------------------------------------------------------------------------------
 # Checks and pictures
 # ------------------------------------------------------------------------------
+ir-probe: $(LAYOUT_DIR)/final.def
+	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/ir_probe.log flow/ir_probe.tcl
+	@grep -E 'Net  |Worstcase IR drop|Percentage drop' $(LAYOUT_DIR)/ir_probe.log
+
 # The second run must fail, on a copy of the placed DEF with one macro mirrored.
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $<

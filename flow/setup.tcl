@@ -27,8 +27,8 @@ read_lef $kit_dir/sg13g2_sram/lef/$macro_master.lef
 # ------------------------------------------------------------------------------
 # Stages up to placement time the slow corner alone. From the clock tree on,
 # a stage sets timing_corners to {slow fast} before this file is sourced.
-set corner_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
-set macro_suffix  [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+set corner_suffix [dict create slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C]
+set macro_suffix  [dict create slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C]
 
 if {![info exists timing_corners]} {
     set timing_corners slow
