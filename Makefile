@@ -5,7 +5,10 @@
 include tools/tools.mk
 
 SHELL    := /bin/bash
-SEGMENTS ?= 8
+# Curve segment count: the top's own default unless given on the command line
+ifndef SEGMENTS
+SEGMENTS := $(shell sed -n 's/^ *parameter int SEGMENTS *= *\([0-9]*\).*/\1/p' rtl/spr.sv)
+endif
 CONFIG   := signoff/spr.toml
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/spr_func.sdc
