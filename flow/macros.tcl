@@ -67,7 +67,46 @@ puts [format "macro rows: span %.2f um from x %.2f um, logic band %.2f um" \
 # for the read registers, and the far edge is the core boundary.
 cut_rows -halo_width_x $macro_halo -halo_width_y 0
 
+# The macros' N-well runs 0.8 um inside their pin edge. A row whose own N-well
+# side faces that edge would leave under the 1.8 um of P-well that rule NW.b1
+# asks between wells of different nets, so that row is given up over the macro.
 set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [concat $north_row $south_row] {
+    set box    [$inst getBBox]
+    set left   [expr {[$box xMin] - $halo}]
+    set right  [expr {[$box xMax] + $halo}]
+    set facing [expr {[$inst getOrient] eq "R0" ? "R0" : "MX"}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set beside [expr {[$inst getOrient] eq "R0"
+            ? [$row_box yMax] <= [$box yMin] && [$box yMin] - [$row_box yMax] < [$row_box dy]
+            : [$row_box yMin] >= [$box yMax] && [$row_box yMin] - [$box yMax] < [$row_box dy]}]
+        if {!$beside || [$row getOrient] ne $facing
+                || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+            continue
+        }
+        set name   [$row getName]
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set step   [$row getSpacing]
+        set y      [$row_box yMin]
+        set start  [$row_box xMin]
+        set end    [$row_box xMax]
+        odb::dbRow_destroy $row
+        set before [expr {($left - $start) / $step}]
+        if {$before > 0} {
+            odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $before $step
+        }
+        set after_start [expr {$start + int(ceil(($right - $start) / double($step))) * $step}]
+        set after [expr {($end - $after_start) / $step}]
+        if {$after > 0} {
+            odb::dbRow_create $block ${name}_east $site $after_start $y $orient HORIZONTAL $after $step
+        }
+        puts [format "row %s given up from %.2f to %.2f um beside %s" $name \
+            [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] [$inst getName]]
+    }
+}
+
 foreach inst [concat $north_row $south_row] {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]
