@@ -1,0 +1,633 @@
+// ===========================================================================
+// spr_tb_runs.svh: runs of the spr testbench
+// ===========================================================================
+
+// ---------------------------------------------------------------------------
+// workload and half_rate
+// ---------------------------------------------------------------------------
+
+task automatic run_workload(int cadence);
+  spr_frame frame[2];
+  realtime  from_ns;
+  real      frame_cycles;
+
+  input_noise = 1'b0;
+  random_state = 32'h0bad_cafe;
+  foreach (frame[i]) frame[i] = random_frame($sformatf("image%0d", i), 1440, 4, cadence);
+
+  from_ns = $realtime;
+  foreach (frame[i]) send_frame(frame[i]);
+  drain();
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", $realtime);
+
+  if (cadence == 1) begin
+    frame_cycles = 2559.0 * period_seen + frame_gap_seen;
+    note($sformatf("output line period %0d cycles, frame-to-frame gap %0d cycles", period_seen, frame_gap_seen));
+    $display("FIGURE pixels_per_cycle %0.4f", line_rate_sum / line_count);
+    $display("FIGURE frame_hz %0.2f", PIXEL_CLOCK_HZ / frame_cycles);
+  end
+  check_status(0, "after two frames");
+  check_measurements(1440, frame[1].period, 4, "after two frames");
+endtask
+
+// ---------------------------------------------------------------------------
+// idle
+// ---------------------------------------------------------------------------
+
+task automatic run_idle();
+  spr_frame frame;
+  realtime  from_ns;
+
+  input_noise = 1'b0;
+  random_state = 32'h0bad_cafe;
+  frame = random_frame("image0", 1440, 4, 1);
+  send_frame(frame);
+  drain();
+
+  // pclk runs, no valid pair
+  idle(20);
+  from_ns = $realtime;
+  idle(6000);
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", $realtime);
+  check_status(0, "after the idle window");
+endtask
+
+// ---------------------------------------------------------------------------
+// settings
+// ---------------------------------------------------------------------------
+
+int writes_done = 0;
+
+task automatic write_set(int address[$], int data[$]);
+  foreach (address[i]) begin
+    reg_write_value(address[i], data[i]);
+    writes_done++;
+  end
+endtask
+
+// The frame starts once 'after' writes of the set have been acknowledged
+task automatic frame_across_writes(int address[$], int data[$], int after, string name);
+  spr_frame frame = random_frame(name, 4, 3, 1);
+  writes_done = 0;
+  fork
+    write_set(address, data);
+    begin
+      wait (writes_done == after);
+      send_frame(frame);
+    end
+  join
+endtask
+
+function automatic void knot_set(int base, int count, int bits, ref int address[$], ref int data[$]);
+  address.delete();
+  data.delete();
+  for (int k = 0; k < count; k++) begin
+    int old = staged.read(base + k);
+    int value = old + ((k % 2) ? random_range(9, 60) : -random_range(9, 60));
+    address.push_back(base + k);
+    data.push_back(clamp(value, 0, (1 << bits) - 1));
+  end
+endfunction
+
+function automatic void weight_set(int base, ref int address[$], ref int data[$]);
+  address.delete();
+  data.delete();
+  for (int n = 0; n < 9; n++) begin
+    address.push_back(base + n);
+    data.push_back(random_range(-12, 30) & 'hffff);
+  end
+endfunction
+
+task automatic run_settings();
+  int address[$];
+  int data[$];
+  spr_frame frame;
+
+  // decode knots without HOLD, in_sof after the eighth write
+  knot_set('h10, segments + 1, 12, address, data);
+  frame_across_writes(address, data, 8, "decode_split");
+  send_frame(random_frame("decode_new", 4, 3, 1));
+
+  // encode knots under HOLD
+  reg_write_value('h01, 1);
+  knot_set('h30, segments + 1, 10, address, data);
+  frame_across_writes(address, data, 8, "encode_held");
+  send_frame(random_frame("encode_still_held", 4, 3, 1));
+  reg_write_value('h01, 0);
+  send_frame(random_frame("encode_new", 4, 3, 1));
+
+  // a weight set without and with HOLD, in_sof inside the set
+  weight_set('h50, address, data);
+  frame_across_writes(address, data, 4, "area0_split");
+  reg_write_value('h01, 1);
+  weight_set('h80, address, data);
+  frame_across_writes(address, data, 4, "sharp1_held");
+  reg_write_value('h01, 0);
+  send_frame(random_frame("sharp1_new", 4, 3, 1));
+
+  // frames back to back at minimum blanking while a whole set is written
+  address.delete();
+  data.delete();
+  address = '{'h02, 'h08, 'h09, 'h0a};
+  data = '{1, random_range(0, 300), random_range(8, 60), random_range(100, 900)};
+  for (int n = 0; n < 9; n++) begin
+    address.push_back('h60 + n);
+    data.push_back(random_range(-10, 20) & 'hffff);
+    address.push_back('h70 + n);
+    data.push_back(random_range(-20, 40) & 'hffff);
+  end
+  stream_while_writing(address, data, 0);
+  weight_set('h50, address, data);
+  address.push_back('h02);
+  data.push_back(0);
+  stream_while_writing(address, data, 1);
+  drain();
+
+  // cfg_clk stopped across in_sof, after a write and in the middle of one
+  reg_write_value('h09, random_range(8, 60));
+  stop_cfg_clock();
+  send_frame(random_frame("stopped_after_write", 4, 3, 1));
+  start_cfg_clock();
+  fork
+    reg_write_value('h0a, random_range(100, 900));
+    begin
+      wait (reg_req === 1'b1);
+      @(posedge cfg_clk);
+      #2;
+      stop_cfg_clock();
+      idle(10);
+      send_frame(random_frame("stopped_in_write", 4, 3, 1));
+      start_cfg_clock();
+    end
+  join
+  send_frame(random_frame("after_restart", 4, 3, 1));
+  drain();
+  check_status(0, "after the settings frames");
+endtask
+
+task automatic stream_while_writing(int address[$], int data[$], bit held);
+  bit done = 1'b0;
+  int count = 0;
+  fork
+    begin
+      if (held) reg_write_value('h01, 1);
+      write_set(address, data);
+      if (held) reg_write_value('h01, 0);
+      done = 1'b1;
+    end
+    while (!done || count < 2) begin
+      send_frame(random_frame($sformatf("%s%0d", held ? "held" : "stream", count), 4, 2, 1));
+      count = done ? count + 1 : 0;
+    end
+  join
+endtask
+
+task automatic stop_cfg_clock();
+  @(negedge cfg_clk);
+  cfg_running = 1'b0;
+endtask
+
+task automatic start_cfg_clock();
+  cfg_running = 1'b1;
+endtask
+
+// ---------------------------------------------------------------------------
+// regport
+// ---------------------------------------------------------------------------
+
+task automatic run_regport();
+  int rdata;
+  int value;
+  int written[256];
+  spr_frame frame;
+
+  // reset values, read-only and unmapped addresses, back to back
+  for (int address = 0; address < 256; address++) begin
+    value = model_read(address);
+    reg_expect(address, (value < 0) ? 0 : value, "reset value");
+  end
+
+  // every address written, then read back
+  for (int address = 0; address < 256; address++) begin
+    written[address] = next_random() & 'hffff;
+    reg_write_value(address, written[address]);
+  end
+  for (int address = 0; address < 256; address++) begin
+    value = model_read(address);
+    reg_expect(address, (value < 0) ? 0 : value, $sformatf("after writing 0x%04x", written[address]));
+  end
+
+  // a frame under arbitrary curves and weights
+  note($sformatf("HOLD is %0d for the frame under written settings", hold_bit));
+  send_frame(random_frame("written_settings", 64, 3, 1));
+  reg_write_value('h01, 0);
+  send_frame(random_frame("written_settings_active", 64, 3, 1));
+  drain();
+
+  // STATUS bits are write-one-to-clear
+  send_line(random_frame("one_line", 8, 1, 1), 0, 4, 1, 12, 1'b1, 1'b1, 1'b0);
+  idle(30);
+  error_at_next_sof = 1'b1;
+  status_expect |= 'h20;
+  frame = random_frame("after_short", 8, 3, 1);
+  send_frame(frame);
+  drive(1'b1, 1'b0, 1'b1, '1);
+  contract_error(pclk_edge + 1);
+  status_expect |= 'h01;
+  idle(40);
+  check_status('h21, "after FRAME_SHORT and SOL_MISSING");
+  reg_write_value('h03, 'hffc0);
+  check_status('h21, "after writing zeros to its bits");
+  reg_write_value('h03, 'h01);
+  check_status('h20, "after clearing SOL_MISSING");
+  reg_write_value('h03, 'h20);
+  check_status('h00, "after clearing FRAME_SHORT");
+  send_frame(random_frame("resynchronised", 8, 3, 1));
+  drain();
+
+  // measurements polled while the stream moves from full to half rate
+  poll_across_rate_change();
+endtask
+
+task automatic poll_across_rate_change();
+  spr_frame full_frame[2];
+  spr_frame half_frame[2];
+  bit done = 1'b0;
+  int polls = 0;
+  int rdata;
+
+  foreach (full_frame[i]) full_frame[i] = random_frame($sformatf("full%0d", i), 48, 3, 1);
+  foreach (half_frame[i]) half_frame[i] = random_frame($sformatf("half%0d", i), 32, 4, 2);
+  send_frame(full_frame[0]);
+  fork
+    begin
+      send_frame(full_frame[1]);
+      foreach (half_frame[i]) send_frame(half_frame[i]);
+      drain();
+      done = 1'b1;
+    end
+    while (!done) begin
+      int address = 'h04 + polls % 3;
+      reg_read_value(address, rdata);
+      polls++;
+      case (address)
+        'h04: if (rdata != 48 && rdata != 32) fail($sformatf("WIDTH polled as %0d, neither 48 nor 32", rdata));
+        'h05: if (rdata != full_frame[0].period && rdata != half_frame[0].period)
+                fail($sformatf("PERIOD polled as %0d, neither %0d nor %0d", rdata, full_frame[0].period,
+                               half_frame[0].period));
+        default: if (rdata != 3 && rdata != 4) fail($sformatf("HEIGHT polled as %0d, neither 3 nor 4", rdata));
+      endcase
+    end
+  join
+  note($sformatf("%0d measurement reads across the rate change", polls));
+  check_measurements(32, half_frame[1].period, 4, "after the half-rate frames");
+endtask
+
+// ---------------------------------------------------------------------------
+// resets
+// ---------------------------------------------------------------------------
+
+task automatic pclk_reset_pulse();
+  pclk_rst_n = 1'b0;
+  repeat (3) @(posedge pclk);
+  #1 pclk_rst_n = 1'b1;
+endtask
+
+task automatic cfg_reset_pulse();
+  if (reg_req) begin
+    access_cut = 1'b1;
+    reg_req = 1'b0;
+  end
+  cfg_rst_n = 1'b0;
+  repeat (2) @(posedge cfg_clk);
+  #1 cfg_rst_n = 1'b1;
+endtask
+
+task automatic run_resets();
+  spr_frame frame;
+  int value;
+
+  // pclk_rst_n alone in mid-traffic, then in_sof at edges 1 to 4 after a release
+  for (int k = 1; k <= 4; k++) begin
+    reg_write_value('h02, 1);
+    reg_write_value('h09, 40);
+    frame = random_frame($sformatf("cut%0d", k), 64, 4, 1);
+    fork
+      send_frame(frame);
+      begin
+        repeat (frame.period + 20 * k + 13) @(posedge pclk);
+        #(1.7 * k);
+        pclk_reset_pulse();
+      end
+    join
+    check_status(0, "after pairs that no frame took");
+    reg_expect('h09, 16, "DETECT_GAIN after pclk_rst_n");
+    pclk_rst_n = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1 pclk_rst_n = 1'b1;
+    idle(k - 1);
+    send_frame(random_frame($sformatf("sof_at_edge%0d", k), 16, 3, 1), -1, k >= 3);
+    if (k < 3) send_frame(random_frame($sformatf("after_edge%0d", k), 16, 3, 1));
+    drain();
+  end
+
+  // cfg_rst_n alone in mid-traffic
+  reg_write_value('h09, 33);
+  frame = random_frame("cfg_reset_traffic", 64, 4, 1);
+  fork
+    send_frame(frame);
+    begin
+      repeat (frame.period + 17) @(posedge pclk);
+      cfg_reset_pulse();
+    end
+  join
+  drain();
+  reg_expect('h09, 33, "DETECT_GAIN after cfg_rst_n");
+
+  // a request first sampled at edges 1 to 4 after a cfg_rst_n release
+  for (int k = 1; k <= 4; k++) begin
+    cfg_reset_pulse();
+    repeat (k - 1) @(negedge cfg_clk);
+    ack_bound_on = 1'b0;
+    reg_write_value('h08, 100 + k);
+    ack_bound_on = 1'b1;
+    if (ack_edge - cfg_edge_at_release() > ((k < 3) ? 3 : k) + 8)
+      fail($sformatf("request from cycle %0d after cfg_rst_n acknowledged at cycle %0d", k,
+                     ack_edge - cfg_edge_at_release()));
+    reg_expect('h08, 100 + k, $sformatf("DETECT_THRESHOLD written from cycle %0d", k));
+  end
+
+  // cfg_rst_n in the middle of an access, with frames passing
+  cut_accesses(1'b0);
+
+  // pclk_rst_n in the middle of an access
+  cut_accesses(1'b1);
+
+  // a waiting request meets the first pclk cycles after a release
+  for (int offset = 0; offset < 5; offset++) begin
+    value = 200 + offset;
+    pclk_rst_n = 1'b0;
+    ack_bound_on = 1'b0;
+    fork
+      reg_write_value('h0a, value);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge cfg_clk);
+        #(2.0 + offset * pclk_period);
+        pclk_rst_n = 1'b1;
+      end
+    join
+    ack_bound_on = 1'b1;
+    reg_expect('h0a, value, $sformatf("EDGE_THRESHOLD written across a pclk_rst_n release, offset %0d", offset));
+  end
+  send_frame(random_frame("last", 16, 3, 1));
+  drain();
+  check_status(0, "after the reset runs");
+endtask
+
+longint cfg_release_edge = 0;
+
+always @(posedge cfg_rst_n) cfg_release_edge = cfg_edge;
+
+function automatic longint cfg_edge_at_release();
+  return cfg_release_edge;
+endfunction
+
+// Resets land at a spread of offsets across one register write
+task automatic cut_accesses(bit pixel_side);
+  bit done = 1'b0;
+  fork
+    begin
+      for (int offset = 0; offset < 10; offset++) begin
+        int address = pixel_side ? 'h09 : 'h08;
+        int value = random_range(1, 250);
+        ack_bound_on = 1'b0;
+        fork
+          reg_write_value(address, value);
+          begin
+            wait (reg_req === 1'b1);
+            #(3.0 + offset * 27.0);
+            if (pixel_side) begin
+              pclk_rst_n = 1'b0;
+              repeat (4) @(posedge pclk);
+              #1 pclk_rst_n = 1'b1;
+            end else begin
+              cfg_reset_pulse();
+            end
+          end
+        join
+        repeat (3) @(negedge cfg_clk);
+        reg_resolve(address, -1);
+        ack_bound_on = 1'b1;
+      end
+      done = 1'b1;
+    end
+    begin
+      int count = 0;
+      while (!done) begin
+        send_frame(random_frame($sformatf("%s%0d", pixel_side ? "pclk_cut" : "cfg_cut", count), 8, 2, 1));
+        count++;
+      end
+    end
+  join
+  drain();
+endtask
+
+// ---------------------------------------------------------------------------
+// widths
+// ---------------------------------------------------------------------------
+
+task automatic run_widths();
+  int width[8]   = '{4, 4, 6, 6, 1440, 1440, 6, 4};
+  int cadence[8] = '{1, 2, 1, 2, 1, 2, 1, 2};
+  spr_frame frame;
+
+  foreach (width[i]) begin
+    frame = random_frame($sformatf("w%0d_c%0d", width[i], cadence[i]), width[i], 2, cadence[i]);
+    send_frame(frame);
+  end
+  drain();
+  check_measurements(4, frame.period, 2, "after the last frame");
+  check_status(0, "after cadence and width changes");
+endtask
+
+// ---------------------------------------------------------------------------
+// edges
+// ---------------------------------------------------------------------------
+
+task automatic run_edges();
+  spr_frame frame;
+  string    name;
+
+  // corners and edges with distinct values
+  frame = new("distinct", 8, 4, 1);
+  for (int y = 0; y < 4; y++)
+    for (int x = 0; x < 8; x++)
+      frame.set(x, y, {8'(40 + 25 * x + 3 * y), 8'(200 - 20 * y - 7 * x), 8'(13 * x * y + 5)});
+  send_frame(frame);
+
+  // every grey level, two columns each
+  frame = new("grey_ramp", 512, 3, 1);
+  for (int y = 0; y < 3; y++)
+    for (int x = 0; x < 512; x++)
+      frame.set(x, y, {3{8'(x / 2)}});
+  send_frame(frame);
+
+  // every code in every channel, once per line at half rate
+  frame = new("code_ramp", 256, 2, 2);
+  for (int y = 0; y < 2; y++)
+    for (int x = 0; x < 256; x++)
+      frame.set(x, y, {8'(x), 8'(255 - x), 8'(x + 85 * (y + 1))});
+  send_frame(frame);
+
+  // full white
+  drain();
+  white_check = 1;
+  send_frame(flat_frame("white", 16, 3, 24'hffffff));
+  drain();
+  white_check = 0;
+
+  // single-pixel checkerboard and random images in both phases
+  for (int phase = 0; phase < 2; phase++) begin
+    reg_write_value('h02, phase);
+    name = $sformatf("checker_phase%0d", phase);
+    frame = new(name, 16, 4, 1);
+    for (int y = 0; y < 4; y++)
+      for (int x = 0; x < 16; x++)
+        frame.set(x, y, ((x + y) % 2) ? 24'hffffff : 24'h000000);
+    send_frame(frame);
+    send_frame(random_frame($sformatf("random_phase%0d", phase), 32, 5, 1));
+    send_frame(random_frame($sformatf("random_half_phase%0d", phase), 20, 3, 2));
+  end
+  drain();
+  check_status(0, "after the cycle frames");
+endtask
+
+// ---------------------------------------------------------------------------
+// errors
+// ---------------------------------------------------------------------------
+
+task automatic clear_status();
+  reg_write_value('h03, 'h3f);
+  status_expect = 0;
+endtask
+
+task automatic error_result(int bits, string what);
+  spr_frame frame = random_frame({what, "_next"}, 8, 3, 1);
+  idle(40);
+  status_expect = bits;
+  check_status(bits, what);
+  send_frame(frame);
+  drain();
+  check_status(bits, {what, " after a good frame"});
+  clear_status();
+endtask
+
+task automatic run_errors();
+  spr_frame frame;
+  int pairs = 4;
+  int period = 12;
+
+  // pairs with no frame open are ignored
+  frame = random_frame("no_frame", 8, 3, 1);
+  for (int row = 0; row < 3; row++) send_line(frame, row, pairs, 1, period, 1'b1, 1'b0, 1'b0);
+  idle(40);
+  check_status(0, "pairs before any in_sof");
+  send_frame(random_frame("first", 8, 3, 1));
+
+  // SOL_MISSING: a stray pair in the blanking
+  frame = random_frame("stray", 8, 3, 1);
+  send_line(frame, 0, pairs, 1, period, 1'b1, 1'b1, 1'b1);
+  for (int t = 0; t < pairs; t++) drive(1'b1, t == 0, 1'b0, frame.pair_data(1, t));
+  idle(2);
+  drive(1'b1, 1'b0, 1'b0, frame.pair_data(1, 0));
+  contract_error(pclk_edge + 1);
+  idle(period - pairs - 3);
+  send_line(frame, 2, pairs, 1, period, 1'b1, 1'b0, 1'b0);
+  error_result('h01, "SOL_MISSING stray pair");
+
+  // SOL_MISSING: in_sof without in_sol after a complete frame
+  send_frame(random_frame("before_bad_sof", 8, 3, 1));
+  drive(1'b1, 1'b0, 1'b1, frame.pair_data(0, 0));
+  contract_error(pclk_edge + 1);
+  idle(period - 1);
+  send_line(frame, 1, pairs, 1, period, 1'b1, 1'b0, 1'b0);
+  idle(period + 12);
+  error_result('h01, "SOL_MISSING in_sof alone");
+
+  // WIDTH: a short second line
+  frame = random_frame("short_line", 8, 3, 1);
+  send_line(frame, 0, pairs, 1, period, 1'b1, 1'b1, 1'b1);
+  contract_error(pclk_edge + 1 + pairs);
+  send_line(frame, 1, pairs - 1, 1, period, 1'b1, 1'b0, 1'b0);
+  send_line(frame, 2, pairs, 1, period, 1'b1, 1'b0, 1'b0);
+  idle(period + 12);
+  error_result('h02, "WIDTH");
+
+  // CADENCE: the second line at half rate
+  frame = random_frame("cadence", 8, 3, 1, 2 * pairs + 8);
+  send_line(frame, 0, pairs, 1, frame.period, 1'b1, 1'b1, 1'b1);
+  contract_error(pclk_edge + 3);
+  send_line(frame, 1, pairs, 2, frame.period, 1'b1, 1'b0, 1'b0);
+  send_line(frame, 2, pairs, 2, frame.period, 1'b1, 1'b0, 1'b0);
+  idle(frame.period + 12);
+  error_result('h04, "CADENCE");
+
+  // PERIOD: a line one cycle late
+  frame = random_frame("late_sol", 8, 3, 1);
+  send_line(frame, 0, pairs, 1, period, 1'b1, 1'b1, 1'b1);
+  send_line(frame, 1, pairs, 1, period + 1, 1'b1, 1'b0, 1'b0);
+  contract_error(pclk_edge + 1);
+  send_line(frame, 2, pairs, 1, period, 1'b1, 1'b0, 1'b0);
+  idle(period + 12);
+  error_result('h08, "PERIOD late line");
+
+  // PERIOD: seven cycles of horizontal blanking
+  frame = random_frame("short_blanking", 8, 3, 1, pairs + 7);
+  send_line(frame, 0, pairs, 1, frame.period, 1'b1, 1'b1, 1'b1);
+  contract_error(pclk_edge + 2);
+  send_line(frame, 1, pairs, 1, frame.period, 1'b1, 1'b0, 1'b0);
+  send_line(frame, 2, pairs, 1, frame.period, 1'b1, 1'b0, 1'b0);
+  idle(frame.period + 12);
+  error_result('h08, "PERIOD short blanking");
+
+  // PERIOD: a line after the flush of the last row has started
+  frame = random_frame("after_flush", 8, 3, 1);
+  send_frame(frame, 3);
+  drive(1'b1, 1'b1, 1'b0, frame.pair_data(0, 0));
+  contract_error(pclk_edge + 1);
+  idle(3 * period);
+  error_result('h08, "PERIOD line after flush");
+
+  // SOF_EARLY: one cycle short of the minimum vertical blanking
+  send_frame(random_frame("before_early", 8, 3, 1), period + 11);
+  error_at_next_sof = 1'b1;
+  send_frame(random_frame("early", 8, 3, 1));
+  error_result('h10, "SOF_EARLY after a frame");
+
+  // SOF_EARLY: in_sof in place of the third line
+  frame = random_frame("cut_by_sof", 8, 3, 1);
+  send_line(frame, 0, pairs, 1, period, 1'b1, 1'b1, 1'b1);
+  send_line(frame, 1, pairs, 1, period, 1'b1, 1'b0, 1'b1);
+  error_at_next_sof = 1'b1;
+  send_frame(random_frame("inside", 8, 3, 1));
+  error_result('h10, "SOF_EARLY inside a frame");
+
+  // FRAME_SHORT: a frame of one line
+  frame = random_frame("one_line", 8, 1, 1);
+  send_line(frame, 0, pairs, 1, period, 1'b1, 1'b1, 1'b0);
+  idle(period + 12);
+  error_at_next_sof = 1'b1;
+  send_frame(random_frame("after_one_line", 8, 3, 1));
+  error_result('h20, "FRAME_SHORT");
+endtask
+
+// ---------------------------------------------------------------------------
+// vectors
+// ---------------------------------------------------------------------------
+
+task automatic run_vectors();
+  fail("no vector files yet");
+endtask
