@@ -2,3 +2,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,2026-12-20,0ab4f66,placed,0.213,0.000,-0.552,0.099,,1170005,first placement of the synthesized RTL; ideal clocks; worst path is the register read crossing
 003,2026-12-20,271eb8b,placed,0.931,0.000,-0.545,0.099,,1169934,revised register port; placed netlist proved equal to its RTL with scan held off
 004,2026-12-20,e60d5a3,placed,0.925,0.000,-0.564,0.100,,1169107,global placement kept from the stitching sites; scan links 107 mm from 159 mm
+005a,2026-12-20,0b92ea6,routed,1.077,0.000,0.063,,0,1195227,first routed pass; macros clocked from taps 0.34 to 0.49 ns ahead; sign-off slack and clocks and electrical pass
+005b,2026-12-20,4afba04,routed,0.779,0.000,0.082,0,0,1130763,frozen outline; SEGMENTS 8 netlist; Metal2 and Metal3 adjustments 0.40 and 0.30 leave no overflow; flow extraction
+006,2026-12-20,4afba04,signoff,0.989,0.000,0.088,0,3,1130763,first whole sign-off run; three NW.b1 markers along the south macros; workload bench fails on the RTL
+006b,2026-12-20,6fd8650,signoff,1.021,0.000,0.031,0,0,1136489,second whole run; row beside the south macros given up clears NW.b1; power 42.9 mW; IR drop 0.11%
