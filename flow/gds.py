@@ -1,8 +1,6 @@
 # ==============================================================================
 # gds.py: final DEF to GDS with the kit's cell layouts
 # ==============================================================================
-#
-# klayout -zz -r flow/gds.py -rd def=FINAL.def -rd gds=FINAL.gds
 
 import os
 
