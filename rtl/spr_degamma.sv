@@ -32,7 +32,7 @@ module spr_degamma #(
     logic [FRACTION_BITS-1:0] fraction;
     logic [SEGMENT_BITS-1:0]  pair;
     logic [SEGMENT_BITS-1:0]  pair_next;
-    logic [12:0]              even_table [SEGMENTS/2+1];
+    logic [12:0]              even_table [2**SEGMENT_BITS];
     logic [11:0]              odd_table  [SEGMENTS/2];
     logic [11:0]              even_low;
     logic [12:0]              even_high;
@@ -49,7 +49,11 @@ module spr_degamma #(
             even_table[k] = {1'b0, knot[2*k][11:0]};
             odd_table[k]  = knot[2*k+1][11:0];
         end
-        even_table[SEGMENTS/2] = knot[SEGMENTS];
+        // Entries past the last knot are never selected. They repeat it, so
+        // that no index of the select's full range reads an unknown value.
+        for (int k = SEGMENTS/2; k < 2**SEGMENT_BITS; k++) begin
+            even_table[k] = knot[SEGMENTS];
+        end
     end
 
     assign pair       = {1'b0, segment[SEGMENT_BITS-1:1]};
