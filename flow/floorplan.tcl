@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The outline is frozen at the size that 53% utilisation gave the first full
-# netlist. Later netlists keep it, and only their utilisation is reported.
+# The outline is frozen at the size that 53% utilisation gave the netlist at
+# RTL freeze (SEGMENTS = 8). Later netlists keep it, and only their
+# utilisation is reported.
 set core_area   [expr {($cell_area + $macro_area) / $core_utilisation}]
 set core_width  $frozen_core_width
 set core_height $frozen_core_height

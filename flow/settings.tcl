@@ -15,8 +15,8 @@ set site_width         0.48
 # ------------------------------------------------------------------------------
 set core_utilisation   0.53
 set core_aspect        1.6
-set frozen_core_width  1843.68
-set frozen_core_height 1152.90
+set frozen_core_width  1803.36
+set frozen_core_height 1126.44
 set core_margin_x      10.08
 set core_margin_y      11.34
 set macro_channel      40.0
