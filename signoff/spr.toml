@@ -5,6 +5,9 @@
 include = "signoff/spr.limits.toml"
 design  = "design.json"
 
+[vars]
+power_run = "test=workload"
+
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
@@ -97,5 +100,10 @@ reason = "read data is loaded on pclk with the access and held until the next ac
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
+# The bench run that gives the activity is a variable, so that the project's
+# power check can measure the half-rate and idle runs on the same layout. The
+# window is the streaming part of each run, which the bench prints.
 [power]
-workload = "test=workload"
+workload = "$power_run"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
