@@ -187,9 +187,11 @@ that.
 The outline is fixed at RTL freeze from the synthesised area at 53%
 utilisation and an aspect of 1.6:1. At SEGMENTS = 8 the standard cells take
 0.550 mm2 before scan and 0.610 mm2 with scan flip-flops, and the six macros
-6 x 79,720 um2 = 0.478 mm2, so the core is (0.610 + 0.478) / 0.53 = 2.05 mm2,
-about 1,810 x 1,130 um. The flow computes the outline from the netlist by the
-same rule.
+6 x 79,720 um2 = 0.478 mm2, so the core is (0.610 + 0.478) / 0.53 = 2.05 mm2.
+The flow computes the outline from the netlist by the same rule, counting
+flip-flops at their scan size, and the outline frozen at RTL freeze is a core
+of 1,803.36 x 1,126.44 um (3,757 sites by 298 rows, 53.0%) inside a die of
+1,823.52 x 1,149.12 um.
 
 5 Floorplan
 ===========
@@ -199,7 +201,7 @@ line buffer's three macros sit along the north edge in orientation R0 with
 their pins facing south, the other three along the south edge in MX with their
 pins facing north. Each row is flush with the core edge, with 40 um channels
 between macros, and spans 3 x 416.64 + 2 x 40 = 1,330 um. Between the rows
-lies a logic band of about 1,130 - 2 x 191.34 = 747 um, less a 20 um halo on
+lies a logic band of 1,126.44 - 2 x 191.34 = 743.8 um, less a 20 um halo on
 each side. A 20 um halo keeps cells off the macros' other edges.
 
 The stream front end and the write-word assembly sit at the west end, the read
@@ -222,8 +224,28 @@ TopMetal1 straps reach the Metal1 rails through stacked vias, because Metal1
 and Metal5 both run east-west in this kit and a Metal5 strap would meet only
 the rail under it. Metal5 straps run east-west over the macros, cross their
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid, and
-join the TopMetal1 straps. The strap pitch is derived from the 3% static drop
-limit in the flow's grid script.
+join the TopMetal1 straps.
+
+The strap pitch is derived from the 3% static drop limit, 36 mV per rail at
+1.20 V, of which a third (12 mV) is given to the Metal1 rails and the rest to
+vias, straps and the chip grid. The derivation is given below.
+
+==============================  ==================================================
+Step                            Value
+==============================  ==================================================
+Current density                 50 mW of cells over the 0.77 x 1.84 mm logic band,
+                                2.9e-8 A/um2, three times that for local density
+Rail load                       one 3.78 um row: i = 3.3e-7 A/um
+Rail resistance                 0.44 um Metal1: R = 0.307 ohm/um
+Drop between straps at pitch p  i R p^2 / 8, so p is at most 970 um for 12 mV
+Rail current limit              i p / 2 within 0.44 mA: p is at most 2,700 um
+==============================  ==================================================
+
+The pitch chosen is 100.8 um, with strap pairs 4.0 um wide and 16 um apart. It
+is set by the macro grid rather than by the drop, because it puts four pairs
+over each 416.64 um macro to join its Metal5 straps (2.0 um wide at a 15 um
+pitch). The rail drop at that pitch is 0.13 mV. One macro draws up to 4.6 mA,
+about 0.4 mA a Metal5 strap.
 
 7 Clocking
 ==========
