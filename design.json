@@ -28,7 +28,7 @@
     "top": "spr_tb",
     "files": ["tb/spr_ref_pkg.sv", "tb/spr_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases/*.hex"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -269,7 +269,6 @@ package spr_ref_pkg;
         area_sum  += s.area[weight_set][n] * value[n];
         sharp_sum += s.sharp[weight_set][n] * value[n];
       end
-      if (x == 0 && y == 1) $display("MODEL v %p g %p set %0d w %p", value, green, weight_set, s.area[weight_set]);
       area  = clamp((area_sum + 16) >>> 5, 0, 4095);
       sharp = clamp((sharp_sum + 16) >>> 5, 0, 4095);
 
@@ -325,6 +324,51 @@ package spr_ref_pkg;
       int count = 0;
       foreach (alive[c]) count += alive[c];
       return count;
+    endfunction
+  endclass
+
+  // =========================================================================
+  // Register access and stream step
+  // =========================================================================
+
+  class spr_access;
+    bit write;
+    int address;
+    int data;
+    int rdata;
+
+    function new(bit write_in, int address_in, int data_in);
+      write   = write_in;
+      address = address_in;
+      data    = data_in;
+      rdata   = -1;
+    endfunction
+  endclass
+
+  // A line of a frame, one pair, or idle cycles
+  class spr_step;
+    spr_frame  frame;
+    int        row;
+    int        pairs;
+    int        cadence;
+    int        period;
+    bit        sol;
+    bit        sof;
+    bit        expected;
+    bit        valid;
+    bit [47:0] data;
+
+    function new();
+      frame    = null;
+      row      = 0;
+      pairs    = 0;
+      cadence  = 1;
+      period   = 0;
+      sol      = 1'b0;
+      sof      = 1'b0;
+      expected = 1'b0;
+      valid    = 1'b0;
+      data     = '0;
     endfunction
   endclass
 

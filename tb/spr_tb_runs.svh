@@ -295,7 +295,10 @@ task automatic pclk_reset_pulse();
   #1 pclk_rst_n = 1'b1;
 endtask
 
+// The assertion lands 1 ns after the caller's edge, because the port monitor
+// samples at the falling edge of cfg_clk and must see the reset take effect.
 task automatic cfg_reset_pulse();
+  #1;
   if (reg_req) begin
     access_cut = 1'b1;
     reg_req = 1'b0;
@@ -628,6 +631,88 @@ endtask
 // vectors
 // ---------------------------------------------------------------------------
 
+// Words are read one bit wider than the file's, so that bit 100 (bit 24 of a
+// write) stays set past the last word and marks the end in two-state simulation.
+localparam int STREAM_WORDS = 4096;
+localparam int WRITE_WORDS  = 256;
+
+logic [100:0] stream_word[STREAM_WORDS];
+logic [24:0]  write_word[WRITE_WORDS];
+
 task automatic run_vectors();
-  fail("no vector files yet");
+  string case_name[4] = '{"random_8x4", "random_6x3_half", "grey_ramp", "white_8x4"};
+
+  input_noise = 1'b0;
+  output_monitor_on = 1'b0;
+  foreach (case_name[i]) play_case(case_name[i]);
+  check_status(0, "after the vector cases");
 endtask
+
+task automatic play_case(string name);
+  string suffix[2] = '{".stream.hex", ".reg.hex"};
+  int edges = 0;
+  int writes = 0;
+  int pairs = 0;
+  int misses = 0;
+
+  // files
+  foreach (suffix[i]) begin
+    int handle = $fopen({CASE_FOLDER, "/", name, suffix[i]}, "r");
+    if (handle == 0) begin
+      fail($sformatf("case %s: cannot open %s%s", name, name, suffix[i]));
+      return;
+    end
+    $fclose(handle);
+  end
+  foreach (stream_word[i]) stream_word[i] = '1;
+  foreach (write_word[i]) write_word[i] = '1;
+  $readmemh({CASE_FOLDER, "/", name, ".stream.hex"}, stream_word);
+  $readmemh({CASE_FOLDER, "/", name, ".reg.hex"}, write_word);
+  while (edges < STREAM_WORDS && stream_word[edges][100] === 1'b0) edges++;
+  while (writes < WRITE_WORDS && write_word[writes][24] === 1'b0) writes++;
+  if (edges == 0) begin
+    fail($sformatf("case %s: no stream words", name));
+    return;
+  end
+
+  // reset values, then the case's writes
+  pclk_reset_pulse();
+  idle(4);
+  for (int i = 0; i < writes; i++) reg_write_value(write_word[i][23:16], write_word[i][15:0]);
+
+  // stream, one word per edge
+  for (int k = 0; k <= edges; k++) begin
+    @(negedge pclk);
+    if (k > 0) begin
+      if (!vector_matches(name, k - 1, stream_word[k - 1])) misses++;
+      if (stream_word[k - 1][45] && stream_word[k - 1][43]) pairs++;
+    end
+    if (k < edges) begin
+      {in_valid, in_sol, in_sof} = stream_word[k][98:96];
+      in_data = stream_word[k][95:48];
+    end else begin
+      {in_valid, in_sol, in_sof} = 3'b000;
+      in_data = '0;
+    end
+  end
+  note($sformatf("case %s: %0d writes, %0d edges, %0d output pairs, %0d edges differ", name, writes, edges,
+                 pairs, misses));
+endtask
+
+function automatic bit vector_matches(string name, int k, logic [100:0] word);
+  logic [1:0]  mask = word[45:44];
+  logic [3:0]  strobes = word[43:40];
+  logic [39:0] data = word[39:0];
+  bit          same = 1'b1;
+
+  if (mask[1] && {out_valid, out_sol, out_eol, out_sof} !== strobes) begin
+    fail($sformatf("case %s edge %0d: valid, sol, eol, sof %b%b%b%b, expected %b", name, k, out_valid, out_sol,
+                   out_eol, out_sof, strobes));
+    same = 1'b0;
+  end
+  if (mask[0] && out_data !== data) begin
+    fail($sformatf("case %s edge %0d: out_data 0x%010x, expected 0x%010x", name, k, out_data, data));
+    same = 1'b0;
+  end
+  return same;
+endfunction
