@@ -327,4 +327,49 @@ package spr_ref_pkg;
     endfunction
   endclass
 
+  // =========================================================================
+  // Register access and stream step
+  // =========================================================================
+
+  class spr_access;
+    bit write;
+    int address;
+    int data;
+    int rdata;
+
+    function new(bit write_in, int address_in, int data_in);
+      write   = write_in;
+      address = address_in;
+      data    = data_in;
+      rdata   = -1;
+    endfunction
+  endclass
+
+  // A line of a frame, one pair, or idle cycles
+  class spr_step;
+    spr_frame  frame;
+    int        row;
+    int        pairs;
+    int        cadence;
+    int        period;
+    bit        sol;
+    bit        sof;
+    bit        expected;
+    bit        valid;
+    bit [47:0] data;
+
+    function new();
+      frame    = null;
+      row      = 0;
+      pairs    = 0;
+      cadence  = 1;
+      period   = 0;
+      sol      = 1'b0;
+      sof      = 1'b0;
+      expected = 1'b0;
+      valid    = 1'b0;
+      data     = '0;
+    endfunction
+  endclass
+
 endpackage

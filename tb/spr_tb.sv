@@ -221,10 +221,13 @@ module spr_tb;
   bit      ack_bound_on = 1'b1;
   bit      access_cut = 1'b0;
   bit      reset_during_access = 1'b0;
-  longint  request_edge = 0;
   longint  ack_edge = 0;
 
-  task automatic reg_access(input bit write, input int address, input int data, output int rdata);
+  task automatic perform_access(spr_access access);
+    bit     write = access.write;
+    int     address = access.address;
+    int     data = access.data;
+    int     rdata;
     longint first_edge;
     int     expected;
     int     waited;
@@ -238,7 +241,6 @@ module spr_tb;
     reg_req   = 1'b1;
     access_cut = 1'b0;
     first_edge = cfg_edge + 1;
-    request_edge = first_edge;
     bounded = ack_bound_on;
     if (write) begin
       open_address.push_back(address);
@@ -251,13 +253,10 @@ module spr_tb;
       @(negedge cfg_clk);
       waited++;
     end
-    if (access_cut) begin
-      rdata = -1;
-      return;
-    end
+    access.rdata = -1;
+    if (access_cut) return;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for %s of 0x%02x", write ? "write" : "read", address));
-      rdata = -1;
       reg_req = 1'b0;
       return;
     end
@@ -265,6 +264,7 @@ module spr_tb;
     if (bounded && cfg_edge > first_edge + 8)
       fail($sformatf("reg_ack rose %0d cycles after reg_req was sampled (limit 8)", cfg_edge - first_edge));
     rdata = reg_rdata;
+    access.rdata = rdata;
 
     // performed: the model follows unless a reset left the outcome open
     if (write) begin
@@ -294,6 +294,32 @@ module spr_tb;
     reset_during_access = 1'b0;
   endtask
 
+  // Accesses are queued to one process, and pixel steps to another, because
+  // Verilator copies a timed task into every caller and a bench of direct calls
+  // took twenty minutes to build.
+  spr_access access_queue[$];
+  int        accesses_issued = 0;
+  int        accesses_done = 0;
+
+  initial begin : register_master
+    spr_access access;
+    forever begin
+      wait (access_queue.size() > 0);
+      access = access_queue.pop_front();
+      perform_access(access);
+      accesses_done++;
+    end
+  end
+
+  task automatic reg_access(input bit write, input int address, input int data, output int rdata);
+    spr_access access = new(write, address, data);
+    int ticket = accesses_issued;
+    accesses_issued++;
+    access_queue.push_back(access);
+    wait (accesses_done > ticket);
+    rdata = access.rdata;
+  endtask
+
   task automatic reg_write_value(int address, int data);
     int rdata;
     reg_access(1'b1, address, data, rdata);
@@ -310,16 +336,16 @@ module spr_tb;
   endtask
 
   // Reads back an address whose last write a reset may have cut
-  task automatic reg_resolve(int address, int alternative);
+  task automatic reg_resolve(int address);
     int rdata;
     int index = -1;
     foreach (open_address[i])
       if (open_address[i] == address) index = i;
     reg_access(1'b0, address, 0, rdata);
     if (index < 0) return;
-    if (rdata == (open_data[index] & 'hffff) || (staged.maps(address) && rdata == apply_read(address, open_data[index]))) begin
+    if (rdata == apply_read(address, open_data[index])) begin
       hold_bit = model_write(staged, hold_bit, address, open_data[index]);
-    end else if (rdata != staged.read(address) && !(alternative >= 0 && rdata == alternative)) begin
+    end else if (rdata != staged.read(address)) begin
       fail($sformatf("0x%02x reads 0x%04x after a cut write of 0x%04x (old 0x%04x)", address, rdata,
                      open_data[index], staged.read(address)));
     end
@@ -345,12 +371,21 @@ module spr_tb;
 
   always @(posedge cfg_clk) request_sampled = reg_req;
 
-  always @(negedge cfg_rst_n) cfg_reset_seen = 1'b1;
+  realtime     cfg_reset_time = -1.0;
+  longint      cfg_release_edge = 0;
+
+  always @(negedge cfg_rst_n) begin
+    cfg_reset_seen = 1'b1;
+    cfg_reset_time = $realtime;
+  end
+
+  always @(posedge cfg_rst_n) cfg_release_edge = cfg_edge;
 
   always @(negedge cfg_clk) begin
     if (port_monitor_on) begin
+      // a reset that lands on this very edge is judged at the next one
       if (cfg_rst_n === 1'b0) begin
-        if (reg_ack !== 1'b0 || reg_rdata !== 16'h0)
+        if (cfg_reset_time != $realtime && (reg_ack !== 1'b0 || reg_rdata !== 16'h0))
           fail($sformatf("reg_ack %b and reg_rdata 0x%04x during cfg_rst_n", reg_ack, reg_rdata));
       end else if (!cfg_reset_seen) begin
         if ($isunknown({reg_ack, reg_rdata})) fail("reg_ack or reg_rdata unknown");
@@ -369,11 +404,8 @@ module spr_tb;
   // =========================================================================
 
   bit     input_noise = 1'b1;
-  longint last_sol_edge = -1;
-  longint last_sof_edge = -1;
-  int     frame_serial = 0;
 
-  task automatic drive(bit valid, bit sol, bit sof, bit [47:0] data, spr_frame start = null);
+  task automatic drive_cycle(bit valid, bit sol, bit sof, bit [47:0] data, spr_frame start);
     @(negedge pclk);
     if (start != null) start_frame(start, pclk_edge + 1);
     in_valid = valid;
@@ -381,8 +413,6 @@ module spr_tb;
       in_sol  = sol;
       in_sof  = sof;
       in_data = data;
-      if (sol) last_sol_edge = pclk_edge + 1;
-      if (sof) last_sof_edge = pclk_edge + 1;
     end else if (input_noise) begin
       in_sol  = next_random() % 2;
       in_sof  = next_random() % 5 == 0;
@@ -390,23 +420,74 @@ module spr_tb;
     end
   endtask
 
-  task automatic idle(int cycles);
-    repeat (cycles) drive(1'b0, 1'b0, 1'b0, '0);
-  endtask
-
   // One line; pairs and cadence may differ from the frame's to break the contract
-  task automatic send_line(spr_frame frame, int row, int pairs, int cadence, int period, bit sol, bit sof,
-                           bit expected);
-    for (int t = 0; t < period; t++) begin
-      if (t % cadence == 0 && t / cadence < pairs) begin
-        int pair = t / cadence;
+  task automatic play_line(spr_step step);
+    spr_frame frame = step.frame;
+    for (int t = 0; t < step.period; t++) begin
+      if (t % step.cadence == 0 && t / step.cadence < step.pairs) begin
+        int pair = t / step.cadence;
         bit first = (pair == 0);
-        drive(1'b1, first && sol, first && sof, frame.pair_data(row % frame.height, pair % frame.pairs),
-              (first && sof && expected) ? frame : null);
+        drive_cycle(1'b1, first && step.sol, first && step.sof,
+                    frame.pair_data(step.row % frame.height, pair % frame.pairs),
+                    (first && step.sof && step.expected) ? frame : null);
       end else begin
-        drive(1'b0, 1'b0, 1'b0, '0);
+        drive_cycle(1'b0, 1'b0, 1'b0, '0, null);
       end
     end
+  endtask
+
+  spr_step step_queue[$];
+  int      steps_issued = 0;
+  int      steps_done = 0;
+
+  initial begin : pixel_driver
+    spr_step step;
+    forever begin
+      wait (step_queue.size() > 0);
+      step = step_queue.pop_front();
+      if (step.frame != null) play_line(step);
+      else if (step.valid) drive_cycle(1'b1, step.sol, step.sof, step.data, null);
+      else repeat (step.period) drive_cycle(1'b0, 1'b0, 1'b0, '0, null);
+      steps_done++;
+    end
+  end
+
+  // Queues a step and returns once it has been driven
+  task automatic play(spr_step step);
+    int ticket = steps_issued;
+    steps_issued++;
+    step_queue.push_back(step);
+    wait (steps_done > ticket);
+  endtask
+
+  task automatic drive(bit valid, bit sol, bit sof, bit [47:0] data);
+    spr_step step = new();
+    step.valid = valid;
+    step.sol = sol;
+    step.sof = sof;
+    step.data = data;
+    step.period = 1;
+    play(step);
+  endtask
+
+  task automatic idle(int cycles);
+    spr_step step = new();
+    step.period = cycles;
+    if (cycles > 0) play(step);
+  endtask
+
+  task automatic send_line(spr_frame frame, int row, int pairs, int cadence, int period, bit sol, bit sof,
+                           bit expected);
+    spr_step step = new();
+    step.frame = frame;
+    step.row = row;
+    step.pairs = pairs;
+    step.cadence = cadence;
+    step.period = period;
+    step.sol = sol;
+    step.sof = sof;
+    step.expected = expected;
+    play(step);
   endtask
 
   // A whole frame, then blanking so that the next in_sof may follow at once
@@ -415,10 +496,6 @@ module spr_tb;
       send_line(frame, row, frame.pairs, frame.cadence, frame.period, 1'b1, row == 0, expected);
     idle((blanking < 0) ? frame.period + 12 : blanking);
   endtask
-
-  function automatic int min_period(int width, int cadence);
-    return cadence * (width / 2) + 8;
-  endfunction
 
   function automatic spr_frame random_frame(string name, int width, int height, int cadence, int period = -1);
     spr_frame frame = new(name, width, height, cadence, period);
@@ -439,7 +516,6 @@ module spr_tb;
   spr_frame expect_frame[longint];
   int       expect_row[longint];
   int       expect_pair[longint];
-  spr_frame frames[$];
 
   // Unspecified output after a contract error, up to 12 cycles after the next in_sof
   bit     loose = 1'b0;
@@ -462,11 +538,9 @@ module spr_tb;
       error_at_next_sof = 1'b0;
     end
     frame.sof_edge = sof_edge;
-    frame_serial++;
     frame.candidate = next_active();
     frame.prepare();
     active = frame.candidate;
-    frames.push_back(frame);
     if (frame.candidate.size() > 1)
       note($sformatf("frame %s starts with %0d possible settings", frame.name, frame.candidate.size()));
     for (int row = 1; row <= frame.height; row++)
@@ -521,11 +595,11 @@ module spr_tb;
   spr_frame last_out_frame;
   longint period_seen = 0;
   longint frame_gap_seen = 0;
-  longint first_output_edge = -1;
-  longint last_output_edge = -1;
-  int     total_pairs = 0;
+
+  realtime pclk_reset_time = -1.0;
 
   always @(negedge pclk_rst_n) begin
+    pclk_reset_time = $realtime;
     pclk_reset_low_edge = pclk_edge;
     held_data = '0;
     expect_frame.delete();
@@ -545,7 +619,7 @@ module spr_tb;
     bit free = is_loose(cycle);
 
     if (pclk_rst_n === 1'b0 || cycle <= pclk_reset_low_edge) begin
-      if (out_valid !== 1'b0) fail("out_valid is high during pclk_rst_n");
+      if (out_valid !== 1'b0 && pclk_reset_time != $realtime) fail("out_valid is high during pclk_rst_n");
       return;
     end
     if ($isunknown({out_valid, out_sol, out_eol, out_sof})) begin
@@ -612,9 +686,6 @@ module spr_tb;
       fail($sformatf("frame %s row %0d pair %0d: white gives 0x%010x", frame.name, row, pair, out_data));
 
     // throughput figures
-    total_pairs++;
-    if (first_output_edge < 0) first_output_edge = cycle;
-    last_output_edge = cycle;
     if (pair == 0) begin
       line_first_edge = cycle;
       line_pairs = 0;

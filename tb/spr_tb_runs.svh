@@ -168,8 +168,10 @@ task automatic run_settings();
 endtask
 
 task automatic stream_while_writing(int address[$], int data[$], bit held);
-  bit done = 1'b0;
-  int count = 0;
+  string prefix = held ? "held" : "open";
+  bit    done = 1'b0;
+  int    count = 0;
+  int    after = 0;
   fork
     begin
       if (held) reg_write_value('h01, 1);
@@ -177,9 +179,10 @@ task automatic stream_while_writing(int address[$], int data[$], bit held);
       if (held) reg_write_value('h01, 0);
       done = 1'b1;
     end
-    while (!done || count < 2) begin
-      send_frame(random_frame($sformatf("%s%0d", held ? "held" : "stream", count), 4, 2, 1));
-      count = done ? count + 1 : 0;
+    while (!done || after < 2) begin
+      send_frame(random_frame($sformatf("%s%0d", prefix, count), 4, 2, 1));
+      count++;
+      if (done) after++;
     end
   join
 endtask
@@ -356,9 +359,9 @@ task automatic run_resets();
     ack_bound_on = 1'b0;
     reg_write_value('h08, 100 + k);
     ack_bound_on = 1'b1;
-    if (ack_edge - cfg_edge_at_release() > ((k < 3) ? 3 : k) + 8)
+    if (ack_edge - cfg_release_edge > ((k < 3) ? 3 : k) + 8)
       fail($sformatf("request from cycle %0d after cfg_rst_n acknowledged at cycle %0d", k,
-                     ack_edge - cfg_edge_at_release()));
+                     ack_edge - cfg_release_edge));
     reg_expect('h08, 100 + k, $sformatf("DETECT_THRESHOLD written from cycle %0d", k));
   end
 
@@ -385,33 +388,44 @@ task automatic run_resets();
     ack_bound_on = 1'b1;
     reg_expect('h0a, value, $sformatf("EDGE_THRESHOLD written across a pclk_rst_n release, offset %0d", offset));
   end
+
+  // a request waits out a long pclk_rst_n without an acknowledge
+  pclk_rst_n = 1'b0;
+  ack_bound_on = 1'b0;
+  fork
+    reg_write_value('h0a, 321);
+    begin
+      wait (reg_req === 1'b1);
+      repeat (10) begin
+        @(negedge cfg_clk);
+        if (reg_ack !== 1'b0) fail("reg_ack rose while pclk_rst_n was asserted");
+      end
+      pclk_rst_n = 1'b1;
+    end
+  join
+  ack_bound_on = 1'b1;
+  reg_expect('h0a, 321, "EDGE_THRESHOLD written while pclk_rst_n was asserted");
   send_frame(random_frame("last", 16, 3, 1));
   drain();
   check_status(0, "after the reset runs");
 endtask
 
-longint cfg_release_edge = 0;
-
-always @(posedge cfg_rst_n) cfg_release_edge = cfg_edge;
-
-function automatic longint cfg_edge_at_release();
-  return cfg_release_edge;
-endfunction
-
-// Resets land at a spread of offsets across one register write
+// Resets land at a spread of offsets across one register write. PHASE changes
+// every site and a decode knot shows a torn write, so both are written in turn.
 task automatic cut_accesses(bit pixel_side);
-  bit done = 1'b0;
+  string prefix = pixel_side ? "pclk_cut" : "cfg_cut";
+  bit    done = 1'b0;
   fork
     begin
-      for (int offset = 0; offset < 10; offset++) begin
-        int address = pixel_side ? 'h09 : 'h08;
-        int value = random_range(1, 250);
+      for (int offset = 0; offset < 12; offset++) begin
+        int address = (offset % 2) ? 'h12 : 'h02;
+        int value = (offset % 2) ? staged.read('h12) ^ 'h5a5 : staged.read('h02) ^ 1;
         ack_bound_on = 1'b0;
         fork
           reg_write_value(address, value);
           begin
             wait (reg_req === 1'b1);
-            #(3.0 + offset * 27.0);
+            #(3.7 + offset * 23.0);
             if (pixel_side) begin
               pclk_rst_n = 1'b0;
               repeat (4) @(posedge pclk);
@@ -422,7 +436,7 @@ task automatic cut_accesses(bit pixel_side);
           end
         join
         repeat (3) @(negedge cfg_clk);
-        reg_resolve(address, -1);
+        reg_resolve(address);
         ack_bound_on = 1'b1;
       end
       done = 1'b1;
@@ -430,7 +444,7 @@ task automatic cut_accesses(bit pixel_side);
     begin
       int count = 0;
       while (!done) begin
-        send_frame(random_frame($sformatf("%s%0d", pixel_side ? "pclk_cut" : "cfg_cut", count), 8, 2, 1));
+        send_frame(random_frame($sformatf("%s%0d", prefix, count), 8, 2, 1));
         count++;
       end
     end
@@ -610,6 +624,12 @@ task automatic run_errors();
   send_frame(random_frame("early", 8, 3, 1));
   error_result('h10, "SOF_EARLY after a frame");
 
+  // SOF_EARLY: in_sof while the last row is flushed, which is then not output
+  send_frame(random_frame("flushing", 8, 3, 1), 2);
+  error_at_next_sof = 1'b1;
+  send_frame(random_frame("during_flush", 8, 3, 1));
+  error_result('h10, "SOF_EARLY during the flush");
+
   // SOF_EARLY: in_sof in place of the third line
   frame = random_frame("cut_by_sof", 8, 3, 1);
   send_line(frame, 0, pairs, 1, period, 1'b1, 1'b1, 1'b1);
@@ -638,12 +658,13 @@ localparam int WRITE_WORDS  = 256;
 
 logic [100:0] stream_word[STREAM_WORDS];
 logic [24:0]  write_word[WRITE_WORDS];
+spr_frame     case_frame[$];
+int           case_start[$];
 
 task automatic run_vectors();
   string case_name[4] = '{"random_8x4", "random_6x3_half", "grey_ramp", "white_8x4"};
 
   input_noise = 1'b0;
-  output_monitor_on = 1'b0;
   foreach (case_name[i]) play_case(case_name[i]);
   check_status(0, "after the vector cases");
 endtask
@@ -680,9 +701,14 @@ task automatic play_case(string name);
   idle(4);
   for (int i = 0; i < writes; i++) reg_write_value(write_word[i][23:16], write_word[i][15:0]);
 
-  // stream, one word per edge
-  for (int k = 0; k <= edges; k++) begin
+  // stream, one word per edge, with the reference model predicting the same pairs
+  case_frames(name, edges);
+  for (int k = 0, next = 0; k <= edges; k++) begin
     @(negedge pclk);
+    if (next < case_start.size() && case_start[next] == k) begin
+      start_frame(case_frame[next], pclk_edge + 1);
+      next++;
+    end
     if (k > 0) begin
       if (!vector_matches(name, k - 1, stream_word[k - 1])) misses++;
       if (stream_word[k - 1][45] && stream_word[k - 1][43]) pairs++;
@@ -695,9 +721,59 @@ task automatic play_case(string name);
       in_data = '0;
     end
   end
+  drain();
   note($sformatf("case %s: %0d writes, %0d edges, %0d output pairs, %0d edges differ", name, writes, edges,
                  pairs, misses));
 endtask
+
+// Frames of a stream file, each from its in_sof to the next
+function automatic void case_frames(string name, int edges);
+  int first = 0;
+  case_frame.delete();
+  case_start.delete();
+  while (first < edges) begin
+    int last = first + 1;
+    int rows = 0;
+    int pairs = 0;
+    int cadence;
+    int period;
+    int row_start[$];
+    int pair_edge[$];
+    bit [47:0] pair_data[$];
+    spr_frame frame;
+    string frame_name;
+
+    if (stream_word[first][98:96] != 3'b111) begin
+      first++;
+      continue;
+    end
+    while (last < edges && stream_word[last][98:96] != 3'b111) last++;
+    for (int k = first; k < last; k++)
+      if (stream_word[k][98]) begin
+        if (stream_word[k][97]) row_start.push_back(k);
+        if (row_start.size() == 1) pair_edge.push_back(k);
+        pair_data.push_back(stream_word[k][95:48]);
+      end
+    rows = row_start.size();
+    pairs = pair_edge.size();
+    cadence = (pairs > 1) ? pair_edge[1] - pair_edge[0] : 1;
+    period = (rows > 1) ? row_start[1] - row_start[0] : -1;
+    frame_name = $sformatf("%s_%0d", name, case_frame.size());
+    frame = new(frame_name, 2 * pairs, rows, cadence, period);
+    if (pair_data.size() != rows * pairs) begin
+      fail($sformatf("case %s: frame at edge %0d has %0d pairs in %0d lines", name, first, pair_data.size(), rows));
+      return;
+    end
+    foreach (pair_data[i]) begin
+      frame.pixel[2 * i]     = pair_data[i][23:0];
+      frame.pixel[2 * i + 1] = pair_data[i][47:24];
+    end
+    case_frame.push_back(frame);
+    case_start.push_back(first);
+    first = last;
+  end
+  if (case_frame.size() == 0) fail($sformatf("case %s: no frame in the stream", name));
+endfunction
 
 function automatic bit vector_matches(string name, int k, logic [100:0] word);
   logic [1:0]  mask = word[45:44];
