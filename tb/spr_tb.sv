@@ -294,9 +294,9 @@ module spr_tb;
     reset_during_access = 1'b0;
   endtask
 
-  // Accesses are queued to one process, and pixel steps to another, because
-  // Verilator copies a timed task into every caller and a bench of direct calls
-  // took twenty minutes to build.
+  // Accesses are queued to one process, and pixel steps to another, because a
+  // timed task is copied into every caller by Verilator, and a bench of direct
+  // calls took twenty minutes to build.
   spr_access access_queue[$];
   int        accesses_issued = 0;
   int        accesses_done = 0;
@@ -529,7 +529,7 @@ module spr_tb;
 
   // A pair sampled in reset or at the first two edges after it is ignored
   function automatic void start_frame(spr_frame frame, longint sof_edge);
-    if (pclk_rst_n !== 1'b1 || sof_edge - pclk_release_edge < 3) begin
+    if (pclk_rst_n !== 1'b1 || sof_edge - pclk_release_edge < (scan_mode ? 1 : 3)) begin
       note($sformatf("frame %s starts inside pclk_rst_n or its first two edges, and is ignored", frame.name));
       return;
     end

@@ -405,6 +405,20 @@ task automatic run_resets();
   join
   ack_bound_on = 1'b1;
   reg_expect('h0a, 321, "EDGE_THRESHOLD written while pclk_rst_n was asserted");
+
+  // scan_mode bypasses both synchronisers, so edge 1 after a release accepts
+  scan_mode = 1'b1;
+  pclk_rst_n = 1'b0;
+  repeat (3) @(posedge pclk);
+  #1 pclk_rst_n = 1'b1;
+  send_frame(random_frame("bypass_sof_at_edge1", 16, 3, 1));
+  cfg_reset_pulse();
+  reg_write_value('h08, 77);
+  if (ack_edge - cfg_release_edge > 1 + 8)
+    fail($sformatf("with scan_mode, a request from edge 1 acknowledged at edge %0d", ack_edge - cfg_release_edge));
+  reg_expect('h08, 77, "DETECT_THRESHOLD written with scan_mode");
+  drain();
+  scan_mode = 1'b0;
   send_frame(random_frame("last", 16, 3, 1));
   drain();
   check_status(0, "after the reset runs");
@@ -457,8 +471,8 @@ endtask
 // ---------------------------------------------------------------------------
 
 task automatic run_widths();
-  int width[8]   = '{4, 4, 6, 6, 1440, 1440, 6, 4};
-  int cadence[8] = '{1, 2, 1, 2, 1, 2, 1, 2};
+  int width[14]   = '{4, 4, 6, 6, 10, 10, 14, 14, 1440, 1440, 1438, 6, 12, 4};
+  int cadence[14] = '{1, 2, 1, 2, 1, 2, 2, 1, 1, 2, 1, 2, 1, 2};
   spr_frame frame;
 
   foreach (width[i]) begin
@@ -467,6 +481,12 @@ task automatic run_widths();
   end
   drain();
   check_measurements(4, frame.period, 2, "after the last frame");
+
+  // a frame taller than 2,048 lines
+  frame = random_frame("tall", 4, 2050, 1);
+  send_frame(frame);
+  drain();
+  check_measurements(4, frame.period, 2050, "after the tall frame");
   check_status(0, "after cadence and width changes");
 endtask
 
@@ -539,7 +559,10 @@ task automatic error_result(int bits, string what);
   send_frame(frame);
   drain();
   check_status(bits, {what, " after a good frame"});
-  clear_status();
+  reg_write_value('h03, ~bits & 'h3f);
+  check_status(bits, {what, " after clearing the other bits"});
+  reg_write_value('h03, bits);
+  check_status(0, {what, " after clearing its bit"});
 endtask
 
 task automatic run_errors();
@@ -637,6 +660,21 @@ task automatic run_errors();
   error_at_next_sof = 1'b1;
   send_frame(random_frame("inside", 8, 3, 1));
   error_result('h10, "SOF_EARLY inside a frame");
+
+  // WIDTH: a first line of one pair, and one of 721 pairs
+  frame = random_frame("one_pair", 8, 3, 1);
+  send_line(frame, 0, 1, 1, period, 1'b1, 1'b1, 1'b1);
+  contract_error(pclk_edge - period + 2);
+  send_line(frame, 1, 1, 1, period, 1'b1, 1'b0, 1'b0);
+  send_line(frame, 2, 1, 1, period, 1'b1, 1'b0, 1'b0);
+  idle(period + 12);
+  error_result('h02, "WIDTH of one pair");
+  frame = random_frame("too_wide", 1442, 2, 1);
+  send_line(frame, 0, 721, 1, frame.period, 1'b1, 1'b1, 1'b1);
+  contract_error(pclk_edge - frame.period + 1 + 720);
+  send_line(frame, 1, 721, 1, frame.period, 1'b1, 1'b0, 1'b0);
+  idle(frame.period + 12);
+  error_result('h02, "WIDTH of 721 pairs");
 
   // FRAME_SHORT: a frame of one line
   frame = random_frame("one_line", 8, 1, 1);
