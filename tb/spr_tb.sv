@@ -222,6 +222,7 @@ module spr_tb;
   bit      access_cut = 1'b0;
   bit      reset_during_access = 1'b0;
   longint  ack_edge = 0;
+  longint  ack_latency_min = 1000;
 
   task automatic perform_access(spr_access access);
     bit     write = access.write;
@@ -261,6 +262,8 @@ module spr_tb;
       return;
     end
     ack_edge = cfg_edge;
+    if (bounded && !reset_during_access && cfg_edge - first_edge < ack_latency_min)
+      ack_latency_min = cfg_edge - first_edge;
     if (bounded && cfg_edge > first_edge + 8)
       fail($sformatf("reg_ack rose %0d cycles after reg_req was sampled (limit 8)", cfg_edge - first_edge));
     rdata = reg_rdata;

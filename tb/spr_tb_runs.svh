@@ -359,10 +359,14 @@ task automatic run_resets();
     ack_bound_on = 1'b0;
     reg_write_value('h08, 100 + k);
     ack_bound_on = 1'b1;
+    // accepted at edge 3 at the earliest, so never sooner than the fastest access after it
     if (ack_edge - cfg_release_edge > ((k < 3) ? 3 : k) + 8)
-      fail($sformatf("request from cycle %0d after cfg_rst_n acknowledged at cycle %0d", k,
+      fail($sformatf("request from edge %0d after cfg_rst_n acknowledged at edge %0d", k,
                      ack_edge - cfg_release_edge));
-    reg_expect('h08, 100 + k, $sformatf("DETECT_THRESHOLD written from cycle %0d", k));
+    if (ack_edge - cfg_release_edge < ((k < 3) ? 3 : k) + ack_latency_min)
+      fail($sformatf("request from edge %0d after cfg_rst_n acknowledged at edge %0d, before edge 3 + %0d",
+                     k, ack_edge - cfg_release_edge, ack_latency_min));
+    reg_expect('h08, 100 + k, $sformatf("DETECT_THRESHOLD written from edge %0d", k));
   end
 
   // cfg_rst_n in the middle of an access, with frames passing
