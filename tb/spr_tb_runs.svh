@@ -311,6 +311,73 @@ task automatic cfg_reset_pulse();
   #1 cfg_rst_n = 1'b1;
 endtask
 
+realtime pclk_release_time = 0.0;
+realtime ack_rise_time = 0.0;
+
+always @(posedge pclk_rst_n) pclk_release_time = $realtime;
+always @(posedge reg_ack) ack_rise_time = $realtime;
+
+// The master keeps reg_req high after the acknowledge while pclk_rst_n makes
+// the read happen again. reg_rdata must keep the first result.
+task automatic held_read_across_pclk_reset();
+  int waited = 0;
+
+  reg_write_value('h09, 77);
+  @(negedge cfg_clk);
+  reg_write = 1'b0;
+  reg_addr  = 8'h09;
+  reg_req   = 1'b1;
+  while (reg_ack !== 1'b1 && waited < 20) begin
+    @(negedge cfg_clk);
+    waited++;
+  end
+  if (reg_ack !== 1'b1 || reg_rdata !== 16'd77)
+    fail($sformatf("held read of 0x09: reg_ack %b, reg_rdata 0x%04x, expected 1 and 0x004d", reg_ack, reg_rdata));
+
+  pclk_rst_n = 1'b0;
+  repeat (3) @(posedge pclk);
+  #1 pclk_rst_n = 1'b1;
+  repeat (12) @(negedge cfg_clk);
+  if (reg_ack !== 1'b1 || reg_rdata !== 16'd77)
+    fail($sformatf("held read of 0x09 repeated after pclk_rst_n: reg_ack %b, reg_rdata 0x%04x, expected 1 and 0x004d",
+                   reg_ack, reg_rdata));
+
+  reg_req = 1'b0;
+  waited = 0;
+  while (reg_ack !== 1'b0 && waited < 20) begin
+    @(negedge cfg_clk);
+    waited++;
+  end
+  if (reg_ack !== 1'b0) fail("reg_ack stays high after the held read");
+  reset_during_access = 1'b0;
+  master_ready_time = $realtime;
+endtask
+
+// cfg_rst_n pulses shorter than a cfg_clk cycle, at a spread of offsets
+// across a write, also catch the acknowledge of a write that pclk performed
+task automatic short_cfg_resets();
+  for (int offset = 0; offset < 10; offset++) begin
+    int value = staged.read('h08) ^ 'h155;
+    ack_bound_on = 1'b0;
+    fork
+      reg_write_value('h08, value);
+      begin
+        wait (reg_req === 1'b1);
+        #(4.0 + offset * 11.0);
+        if (reg_req) begin
+          access_cut = 1'b1;
+          reg_req = 1'b0;
+        end
+        cfg_rst_n = 1'b0;
+        #4 cfg_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge cfg_clk);
+    reg_resolve('h08);
+    ack_bound_on = 1'b1;
+  end
+endtask
+
 task automatic run_resets();
   spr_frame frame;
   int value;
@@ -390,8 +457,17 @@ task automatic run_resets();
       end
     join
     ack_bound_on = 1'b1;
+
+    // performed at edge 18 at the earliest, and seen after two more cfg_clk edges
+    if (ack_rise_time < pclk_release_time + 17.0 * pclk_period + 2.0 * cfg_period - 1.0)
+      fail($sformatf("reg_ack rose %0.1f ns after the pclk_rst_n release, before an access 16 cycles after it",
+                     ack_rise_time - pclk_release_time));
     reg_expect('h0a, value, $sformatf("EDGE_THRESHOLD written across a pclk_rst_n release, offset %0d", offset));
   end
+
+  // a read held across pclk_rst_n, and short cfg_rst_n pulses
+  held_read_across_pclk_reset();
+  short_cfg_resets();
 
   // a request waits out a long pclk_rst_n without an acknowledge
   pclk_rst_n = 1'b0;
