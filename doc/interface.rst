@@ -101,7 +101,8 @@ between one ``in_sof`` and the next.
 - Every line of a frame has the same number of pairs P (2 to 720, so the
   width W = 2P is 4 to 1,440 pixels), the same cadence C and the same line
   period LP, the number of cycles from one ``in_sol`` to the next.
-- The horizontal blanking LP - C x P is at least 8 cycles.
+- The horizontal blanking LP - C x P is at least 8 cycles, and LP is at most
+  131,065 cycles.
 - A frame has at least 2 lines and at most 4,095.
 - The next ``in_sof`` comes at least 2 x LP + 12 cycles after the last
   ``in_sol`` of the previous frame, which is one line period plus K = 12 cycles
@@ -151,7 +152,9 @@ Only the first error of a frame is flagged, because the frame is abandoned at
 once. Two errors found in the same cycle set both bits. An early ``in_sof``
 starts the new frame at once, and the last row of the old frame is not output.
 A one-line frame never flushes, and the ``in_sof`` that ends it starts the next
-frame. A pair with ``in_sof`` but without ``in_sol`` opens no frame, and still
+frame. The cycles since the last ``in_sol`` are counted up to 262,143 and held
+there, so after lines longer than 131,065 cycles the next ``in_sof`` is always
+flagged SOF_EARLY. A pair with ``in_sof`` but without ``in_sol`` opens no frame, and still
 loads the active settings (section 5.2). Frames of more than 4,095 lines are
 not flagged, and their HEIGHT is not specified.
 

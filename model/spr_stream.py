@@ -17,6 +17,8 @@ PIPELINE_CYCLES = 12
 MIN_BLANKING = 8
 MAX_PAIRS = 720
 PERIOD_LIMIT = 0xFFFF
+# Cycles since the last in_sol are counted up to this value and held there
+SINCE_SOL_LIMIT = 2**18 - 1
 
 CLOSED = "closed"
 LINES = "lines"
@@ -99,7 +101,7 @@ class FrontEnd:
         if self.state == LINES:
             errors.add(registers.FRAME_SHORT if self.lines == 1 else registers.SOF_EARLY)
         elif self.state == FLUSH:
-            if edge - self.line_start < 2 * self.frame.period + PIPELINE_CYCLES:
+            if min(edge - self.line_start, SINCE_SOL_LIMIT) < 2 * self.frame.period + PIPELINE_CYCLES:
                 errors.add(registers.SOF_EARLY)
         self.close(edge)
         self.frames.append(Frame(edge))
