@@ -373,7 +373,8 @@ Address    Name              Type  Reset   Content
 
 With SEGMENTS = 8 only knots 0 to 8 exist, and 0x19 to 0x20 and 0x39 to 0x40
 are unmapped. A write of 1 to a STATUS bit clears it. An error in the same
-cycle as the clear sets it again. WIDTH and PERIOD are updated at each line,
+cycle as the clear sets it again. WIDTH and PERIOD are updated at each line (the gap between frames is not a
+line period),
 HEIGHT when the flush of a frame's last row starts, so a read returns one
 consistent value.
 
@@ -416,7 +417,7 @@ synchroniser in its own domain. Counting the first rising edge of the clock
 after the reset input rises as edge 1, the domain leaves reset after edge 2, and
 the first transfer accepted is the one sampled at edge 3. A pair or a request
 sampled at edges 1 and 2 is ignored. With ``scan_mode`` at 1 the synchroniser
-is bypassed.
+is bypassed, and the transfer sampled at edge 1 is accepted.
 
 The effect of each reset alone is given below.
 
