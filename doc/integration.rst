@@ -12,19 +12,23 @@ Pisgah-SPR Integration Notes
 ``spr`` is delivered as one hard macro. ``make handoff`` builds the views
 below from a clean checkout into ``build/handoff/``.
 
-=====================  =========================================================
-View                   Content
-=====================  =========================================================
-``spr.gds``            layout, Metal1 to TopMetal1, with the six SRAM macros
-``spr.lef``            abstract with pins, obstructions and supply straps
-``spr_slow.lib``       timing view at slow_1p08V_125C
-``spr_fast.lib``       timing view at fast_1p32V_m40C
-``spr.v``              scan-inserted netlist
-``spr.spef``           parasitics of the final layout
-``spr_func.sdc``,      constraints of the two modes
-``spr_shift.sdc``
-``power.rst``          standard-cell power at full, half-rate and idle load
-=====================  =========================================================
+============================  ==================================================
+View                          Content
+============================  ==================================================
+``spr.gds``                   layout, Metal1 to TopMetal1, with the six SRAMs
+``spr.lef``                   abstract with pins, obstructions and supply straps
+``spr_slow.lib``              timing view at slow_1p08V_125C
+``spr_fast.lib``              timing view at fast_1p32V_m40C
+``spr.v``                     scan-inserted netlist
+``spr.spef``                  parasitics of the final layout
+``sdc/spr_func.sdc``,         constraints of the two modes, and the functional
+``sdc/spr_shift.sdc``,        one without driving cells from which the timing
+``sdc/spr_func_views.sdc``    views were written
+============================  ==================================================
+
+Standard-cell power at full, half-rate and idle load is measured by
+``make power-loads`` on the final layout and reported in the README and the
+sign-off run record.
 
 Each timing view is written in a session with only its own corner loaded, so
 the fast view carries the fast clock-to-output and shows hold at the top.
