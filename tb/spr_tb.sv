@@ -587,6 +587,7 @@ module spr_tb;
   bit          output_monitor_on = 1'b0;
   logic [39:0] held_data = '0;
   int          white_check = 0;
+  bit          latency_figures = 1'b0;
   longint      pclk_reset_low_edge = -1;
 
   // figures
@@ -684,6 +685,11 @@ module spr_tb;
       fail($sformatf("frame %s row %0d pair %0d: out_data 0x%010x, expected 0x%010x (site %0d: %0d %0d, site %0d: %0d %0d)",
                      frame.name, row, pair, out_data, want, 2 * pair, want[9:0], want[19:10], 2 * pair + 1,
                      want[29:20], want[39:30]));
+    end
+    // latency figures: from the edge that sampled the row's first pair to the edge that launches it
+    if (latency_figures && matched && pair == 0) begin
+      $display("FIGURE latency_cycles %0d", cycle - (frame.sof_edge + longint'(row) * frame.period));
+      $display("FIGURE line_period_cycles %0d", frame.period);
     end
     if (white_check > 0 && out_data !== {4{10'd1023}})
       fail($sformatf("frame %s row %0d pair %0d: white gives 0x%010x", frame.name, row, pair, out_data));

@@ -16,8 +16,10 @@ task automatic run_workload(int cadence);
   foreach (frame[i]) frame[i] = random_frame($sformatf("image%0d", i), 1440, 4, cadence);
 
   from_ns = $realtime;
+  latency_figures = (cadence == 1);
   foreach (frame[i]) send_frame(frame[i]);
   drain();
+  latency_figures = 1'b0;
   $display("FIGURE power_from_ns %0.1f", from_ns);
   $display("FIGURE power_to_ns %0.1f", $realtime);
 
