@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/scripts/power"))
     parser.add_argument("--reuse", action="store_true", help="read the reports of an earlier run")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each power run")
+    parser.add_argument("--cores", type=int, default=4, help="cores for each power run")
     args = parser.parse_args()
 
     cell_mw = {}
@@ -39,7 +40,8 @@ def main():
         out = args.out / load
         # The configuration selects the bench run through its [vars] entry power_run
         if not args.reuse:
-            command = ["signoff", "run", args.config, "--only", "power", "-D", f"power_run={run}",
+            command = ["signoff", "run", args.config, "--only", "power", "-j", str(args.cores),
+                       "-D", f"power_run={run}",
                        "--out", str(out)]
             print("power_loads:", " ".join(command), flush=True)
             try:
