@@ -44,6 +44,11 @@ leaves free. The block's own static drop must stay within its share of the
 chip's IR-drop budget, because the drops of the levels add. The figure of the
 signed-off layout is given in the README.
 
+Each input pin has an antenna diode beside its first gate, and ``spr.lef``
+gives every pin's gate, diffusion and partial metal areas for the top's
+antenna check. Outputs are driven by port buffers. A gate of the top level that
+an output drives is protected by the top's own antenna repair.
+
 3 Clocks and Resets
 ===================
 

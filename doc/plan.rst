@@ -215,6 +215,11 @@ the clocks, resets and ``reg_*`` on the north edge, and ``scan_*`` on the south
 edge. The clock pins sit on the north edge over the macro channel nearest the
 centre. Signals use Metal1 to TopMetal1, and TopMetal2 belongs to the chip grid.
 
+Every input pin has an antenna diode (``sg13g2_antennanp``) placed beside its
+first gate. The top level's wire to the pin is not seen by the block's own
+antenna repair, and the diode lets it be long. The abstract gives each pin's
+gate and diffusion area, so the top's antenna check counts the diode.
+
 6 Power Grid
 ============
 

@@ -13,6 +13,34 @@ set block [ord::get_db_block]
 # Every switching port gets its own buffer, clocks aside.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# An antenna diode beside the first gate of every input. The top level routes
+# to these pins on its own metal, which this block's antenna repair never sees
+# and its abstract does not describe, so the gate is protected here.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set input_diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$bterm getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set gate [$iterm getInst]
+            break
+        }
+    }
+    if {$gate eq ""} {
+        continue
+    }
+    set diode [odb::dbInst_create $block $diode_master [regsub -all {[^A-Za-z0-9_]} "input_diode_[$bterm getName]" _]]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    incr input_diodes
+}
+puts "input antenna diodes: $input_diodes"
+
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
