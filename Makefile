@@ -97,8 +97,11 @@ size: synth
 	signoff run $(CONFIG) --only size --out build/signoff-size
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
+SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_OUT   ?= build/signoff/spr
+
 signoff: final
-	mkdir -p build/signoff
-	signoff run $(CONFIG); echo $$? > build/signoff/status
-	$(MAKE) --no-print-directory project-checks
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > build/signoff/status
+	$(MAKE) --no-print-directory project-checks WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log
 	exit $$(cat build/signoff/status)
