@@ -14,8 +14,8 @@ requirements and the plan, in three passes (ordinary operation, limits and mode
 changes, budgets). A second reading of the plan later added cases R-1 and R-2.
 Each finding below gives the failing case, its severity, the fix, and the
 testbench run (``+test=NAME`` of ``tb/spr_tb.sv``) or flow run that covers it.
-The status column says whether that test or run has been made on the current
-design, and with what result.
+The status column gives the result of that test or run on the frozen design.
+Run numbers refer to the records in ``runs/``.
 
 1.1 First review
 ----------------
@@ -37,79 +37,79 @@ The findings of the first review are listed below.
      - Uniform encoder segments put linear 0 to 255 in one segment, so code 32 encodes to 49 instead of 128 and dark greys miss by up to 80 codes.
      - Encoder segments follow octaves of the linear value, with the upper octaves split (interface 4.5). The accuracy of both curves is stated (interface 4.6).
      - Model grey ramp against the ideal curve (``tests/test_model.py``), ``+test=edges`` (all 256 grey levels, RTL against model)
-     - open
+     - covered: model test passes (worst grey-ramp error +18 codes at SEGMENTS = 8, +6 at 16 from code 16), and the grey ramp vectors match the RTL in ``+test=vectors``
    * - DR-2
      - high
      - A settings copy started by a freeze handshake at ``in_sof`` lands 16 to 40 ``pclk`` cycles late, so rows 0 to 2 of a small frame use old settings, and a ``cfg_rst_n`` near the copy tears it.
      - All registers live in the ``pclk`` domain, and the copy is one ``pclk`` cycle after ``in_sof``. A ``cfg_rst_n`` alone leaves the settings unchanged.
      - ``+test=settings`` (W = 4, minimum LP, new curve just before ``in_sof``, ``cfg_clk`` stopped across it), ``+test=resets``
-     - open
+     - covered: ``+test=settings`` and ``+test=resets`` pass (run 008)
    * - DR-3
      - high
      - A curve written across ``in_sof`` takes effect in part, so a frame can run on a non-monotonic curve or weights that no longer sum to 32.
      - HOLD bit: while it is set the active copy is not updated.
      - ``+test=settings`` (``in_sof`` after the eighth knot write and inside a weight set, with and without HOLD)
-     - open
+     - covered: ``+test=settings`` passes (run 008)
    * - DR-4
      - medium
      - Measurements read through per-bit synchronisers near a change of LP can return a value that was never measured.
      - Measurements are read in the ``pclk`` domain and returned as held read data, a qualified crossing.
      - ``+test=regport`` (polling across a rate change), sign-off ``crossings``
-     - open
+     - covered: ``+test=regport`` passes, and ``crossings`` passes with the read data as a qualified crossing (run 008)
    * - DR-5
      - medium
      - A read schedule that needs the line's cadence at its first edge reads the wrong columns at one of the two cadences.
      - Reads are issued from the registered input pair (even pair reads the next word, odd pair writes the word), so the schedule needs no cadence. Word 0 is prefetched in the blanking. No read in row 0.
      - ``+test=workload``, ``+test=half_rate``, ``+test=widths`` (W = 4, 6, 1,440, cadence change between frames at minimum vertical blanking)
-     - open
+     - covered: ``+test=workload``, ``+test=half_rate`` and ``+test=widths`` pass (run 008)
    * - DR-6
      - medium
      - At half rate the window selection, edge replication and colour select fall in the filter's first stage and cost about 1 ns.
      - A window register at cycle 5, so K = 12 and the latency is LP + 12.
      - Timing report grouped on the filters' first stage, ``+test=half_rate`` (first and last pair of every line)
-     - open
+     - covered: window group +1.085 ns and filters' first stage +0.963 ns at the slow corner (run 007), ``+test=half_rate`` passes
    * - DR-7
      - medium
      - Code 255 never reaches the last knot, so white encodes to 1,019.
      - The last decode knot is the value at code 256, with 13 bits, and the result saturates at 4,095.
      - ``+test=edges`` (flat white gives 1,023 on every subpixel), model test of codes 240 to 255
-     - open
+     - covered: ``+test=edges`` gives 1,023 on every subpixel of a white frame, and the model test of codes 240 to 255 passes
    * - DR-8
      - medium
      - A throughput figure of pixels per cycle cannot fail and does not show 60 Hz.
      - Minimum blanking is specified (8 cycles horizontal, 2 x LP + 12 vertical), and the workload prints the frame rate of 1440x2560 at the blanking it ran.
      - ``+test=workload`` prints ``FIGURE pixels_per_cycle`` and ``FIGURE frame_hz``
-     - open
+     - covered: 2.0 pixels per cycle and 61.68 Hz, both goals pass (run 008)
    * - DR-9
      - high
      - A count by unit gives 37,000 to 40,000 cells, not 34,000.
      - Budget and outline raised, SEGMENTS chosen by trial synthesis, planned size corrected if still off.
      - ``runs/synth-sizing.rst``, sign-off ``size``
-     - open
+     - covered: 43,972 cells at SEGMENTS = 16 and 40,741 at 8 (``runs/synth-sizing.rst``), built at 8, planned size corrected to 41,000, ``size`` passes
    * - DR-10
      - medium
      - Metal5 straps run parallel to the Metal1 rails and feed almost none of them.
      - TopMetal1 straps reach the rails through stacked vias. Metal5 serves only the macro grid.
      - ``signoff run --early`` on the placed DEF, ``grid`` and ``ir`` on the routed layout
-     - open
+     - covered: the early run passes on the placed DEF, and ``grid`` and ``ir`` pass on the routed layout (run 008)
    * - DR-11
      - medium
      - Three macros with 30 um gaps do not fit the row, and the gaps inside two halos hold no buffer.
      - 40 um channels, row span 1,330 um, clock pins over the channel nearest the centre, root buffer in the middle of the band.
      - ``scripts/check_floorplan.py`` in CI, clock tree report of the first full pass
-     - open
+     - covered: the floorplan check passes (16 items), and the clock tree report gives the macro lead and skew (runs 005 and 007)
    * - DR-12
      - medium
      - Macro input hold of 0.70 to 0.85 ns at the slow corner against an early macro clock.
      - About 0.2 ns of hold buffering budgeted on each macro input, hold margin in the flow.
      - Hold slack at the macros' input pins at both corners, first full pass
-     - open
+     - covered: worst hold on the 924 macro input pins 0.162 ns slow and 0.045 ns fast on the flow's extraction (run 007)
    * - DR-13
      - low
      - A pair in the first cycles after ``pclk_rst_n`` rises meets a reset still held in the synchroniser, and a frame is lost without notice.
      - The first accepted cycle after each reset is specified (edge 3), and earlier transfers are ignored.
      - ``+test=resets`` (``in_sof`` and a register access in each of the first four cycles after each reset)
-     - open
+     - covered: ``+test=resets`` passes (run 008)
 
 1.2 Second reading
 ------------------
@@ -128,13 +128,13 @@ The cases of the second reading are listed below.
      - Status
    * - R-1
      - high
-     - A reset of one domain in the middle of an access clears the held address, data and write flag at different times, so another register is written,   h or clears the held read data, so zero is acknowledged as read data.
-     - Held address, data, write flag and read data are registers without reset, changed only while the andshake is idle. After ``cfg_rst_n`` no access starts until the old acknowledge reads low.
+     - A reset of one domain in the middle of an access clears the held address, data and write flag at different times, so another register is written, or clears the held read data, so zero is acknowledged as read data.
+     - Held address, data, write flag and read data are registers without reset, changed only while the handshake is idle. After ``cfg_rst_n`` no access starts until the old acknowledge reads low.
      - ``+test=resets`` (each reset at several offsets across a write and a read)
-     - open
+     - covered: ``+test=resets`` passes (run 008); it catches the register-port mutants that survived an earlier bench (commit 70e1cf8)
    * - R-2
      - medium
      - The end of an access is not defined, so a master that holds ``reg_req`` for back-to-back writes loses the second one.
      - Four-phase handshake specified (interface 5.1): request held until ``reg_ack``, ``reg_ack`` held until ``reg_req`` is low.
      - ``+test=regport`` (back-to-back writes)
-     - open
+     - covered: ``+test=regport`` passes (run 008)
