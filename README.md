@@ -1,0 +1,109 @@
+# Pisgah-SPR
+
+Pisgah-SPR (`spr`) is the subpixel rendering engine of a mobile OLED display
+driver. It takes a gamma-encoded RGB stream of two pixels per cycle and drives
+the source-driver latches of a diamond-PenTile WQHD panel with two sites of
+green and red-or-blue per cycle. Red and blue are resampled in linear light by
+a 3x3 area filter, blended with a sharpening kernel under a green-gradient
+detector, and clamped to the local green range at edges. The block is hardened
+flat on IHP SG13G2 at 115 MHz with six 512x32 single-port SRAMs as line
+buffers, and is handed to chip integration as a hard macro.
+
+<img src="runs/008-final.png" alt="routed layout of spr" width="480">
+
+## Status
+
+The whole sign-off run 008 gave **SIGNOFF PASS** on the layout of commit
+b98fb48 (frozen RTL of commit 00ea1f4, outline frozen at commit e552a35), and
+every script of the project passed on the same layout. The figures below come
+from that run ([runs/008-signoff.rst](runs/008-signoff.rst)). Later commits
+add an antenna diode at each input pin; the layout with them has not yet been
+through a whole sign-off run, so HEAD is not signed off.
+
+The block is flat, so flat timing across a hierarchy does not apply to it.
+
+## Targets and results
+
+The table lists the targets of the specification against run 008 (slow
+corner at 1.08 V and 125 C with 5% OCV for setup, every corner for hold).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| `pclk` setup, func | 115 MHz (8.695 ns), 0.26 ns uncertainty | +1.135 ns slack, TNS 0 | sign-off `slack` |
+| `cfg_clk` setup, func | 20 MHz, 1.5 ns uncertainty | passes (worst path of both clocks +1.135 ns) | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.048 ns slack (fast corner) | sign-off `slack` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | +1.135 ns setup, +0.048 ns hold | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.071 ns (limit 0.5) | sign-off `slack`, `clocks` |
+| Register port budgets | 22 ns in and out | met | sign-off `slack` |
+| Crossings | bounded at 8.0 ns | pass | sign-off `crossings`, `exceptions` |
+| Throughput | 2 pixels a cycle, 60 Hz at 1440x2560 | 2.0, 61.68 Hz | bench `workload` |
+| Latency | fixed, at most LP + 14 | LP + 12 (740 cycles at LP 728) | bench, `make latency` |
+| Idle cell power | at most 15% of full load | 6.7% (2.429 of 36.239 mW) | `make power-loads` |
+| Half-rate cell power | at most 60% of full load | 56.7% (20.547 of 36.239 mW) | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 96.6% of 4,128 | `make gating-coverage` |
+| Static IR drop | 3% per rail | 0.058% (0.70 mV) | sign-off `ir` |
+| Size | about 34,000 cells (estimate) | 40,639 cells at SEGMENTS = 8 | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst) |
+| Outline | 1.6:1 at 53% | core 1,803.36 x 1,126.44 um (1.60:1), 53.0% | `make utilisation` |
+| Layers | Metal1 to TopMetal1 | met | sign-off `routing` |
+| DRC, LVS, antennas | no marker | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
+| Coverage | 90% of lines and branches | 100%, 99.1% | sign-off `coverage` |
+| Mutants | per sign-off | 30 of 30, control 18 of 20 (2 proved equivalent) | sign-off `mutants` |
+
+Full-load power is 45.16 mW, of which 8.92 mW is in the SRAMs (typical
+corner, zero-delay activity of the `workload` run).
+
+## Closed and open
+
+Closed: every sign-off check on the layout of run 008, the power ratios,
+clock gating, scan shift through all eight chains, the four-state reset
+check, utilisation and latency, and each finding of the design review
+([doc/design_review.rst](doc/design_review.rst)). Nothing stands in
+`signoff/pending`.
+
+Open or not checked:
+
+- The layout with input antenna diodes (HEAD) awaits its whole sign-off run.
+- The cell count is 40,639 against the planned 34,000. SEGMENTS = 8 is the
+  smallest setting the specification allows, and the planned size in
+  [doc/plan.rst](doc/plan.rst) was corrected to 41,000. The price is accuracy:
+  the grey ramp misses the ideal 2.2 curve by up to 18 codes, against 6 at
+  SEGMENTS = 16 ([doc/interface.rst](doc/interface.rst) section 4.6).
+- Hold margin at the fast corner is thin (+0.048 ns into the SRAM write data).
+- Density rules were not run, because the block carries no metal fill. The
+  SRAMs are checked as the kit's black boxes. IR drop is static.
+- Two branches stay uncovered: PERIOD saturation and the saturation of the
+  count since `in_sol`, both reachable only with over 65,535 cycles between
+  line starts, which no bench run of the time budget reaches.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
+| [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
+| [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
+| [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
+
+## Building
+
+The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow
+scripts' IHP platform under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3
+with pytest, the synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), and the sign-off command `signoff`, which
+is the project's sign-off. `build/` holds every result and is never committed.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: model tests, bench through sign-off, layout to placement, equivalence, early sign-off, floorplan and scan checks |
+| `make synth` | synthesized netlist and count by unit (`build/synth/`) |
+| `make final` | layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC (`build/handoff/`) |
+| `make signoff` | the whole sign-off run and the project's own checks |
+
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
+sign-off command is installed with the other tools. The project configures it
+in `signoff/` and adds its own scripts only for what it does not measure
+(`signoff/scripts.mk`). Only a run that prints SIGNOFF PASS counts as signed
+off. `make signoff SIGNOFF_FLAGS="-j 8 --release"` applies the release bars.
