@@ -51,7 +51,7 @@ project-checks:
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE        ?= place
 
 .PHONY: ci ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-scan ci-gating

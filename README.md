@@ -96,7 +96,7 @@ is the project's sign-off. `build/` holds every result and is never committed.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench through sign-off, layout to placement, equivalence, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off, layout to placement, equivalence, early sign-off, floorplan and scan checks |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC (`build/handoff/`) |
