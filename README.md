@@ -9,39 +9,38 @@ detector, and clamped to the local green range at edges. The block is hardened
 flat on IHP SG13G2 at 115 MHz with six 512x32 single-port SRAMs as line
 buffers, and is handed to chip integration as a hard macro.
 
-<img src="runs/008-final.png" alt="routed layout of spr" width="480">
+<img src="runs/009-final.png" alt="routed layout of spr" width="480">
 
 ## Status
 
-The whole sign-off run 008 gave **SIGNOFF PASS** on the layout of commit
-b98fb48 (frozen RTL of commit 00ea1f4, outline frozen at commit e552a35), and
-every script of the project passed on the same layout. The figures below come
-from that run ([runs/008-signoff.rst](runs/008-signoff.rst)). Later commits
-add an antenna diode at each input pin; the layout with them has not yet been
-through a whole sign-off run, so HEAD is not signed off.
+The block is **signed off**: the whole sign-off run 009 gave SIGNOFF PASS on
+the layout of commit 35330ba, built from a clean clone by `make signoff`, and
+every script of the project passed on the same layout
+([runs/009-signoff.rst](runs/009-signoff.rst)). The RTL has been frozen since
+commit 00ea1f4 and the outline since commit e552a35. Commits after 35330ba
+change records and documents only. The figures below come from run 009.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 008 (slow
+The table lists the targets of the specification against run 009 (slow
 corner at 1.08 V and 125 C with 5% OCV for setup, every corner for hold).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `pclk` setup, func | 115 MHz (8.695 ns), 0.26 ns uncertainty | +1.135 ns slack, TNS 0 | sign-off `slack` |
-| `cfg_clk` setup, func | 20 MHz, 1.5 ns uncertainty | passes (worst path of both clocks +1.135 ns) | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.048 ns slack (fast corner) | sign-off `slack` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | +1.135 ns setup, +0.048 ns hold | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.071 ns (limit 0.5) | sign-off `slack`, `clocks` |
+| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +1.294 ns worst slack, TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.072 ns worst slack (fast corner) | sign-off `slack` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | +1.446 ns setup, +0.072 ns hold | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.094 ns (limit 0.5) | sign-off `slack`, `clocks` |
 | Register port budgets | 22 ns in and out | met | sign-off `slack` |
 | Crossings | bounded at 8.0 ns | pass | sign-off `crossings`, `exceptions` |
 | Throughput | 2 pixels a cycle, 60 Hz at 1440x2560 | 2.0, 61.68 Hz | bench `workload` |
 | Latency | fixed, at most LP + 14 | LP + 12 (740 cycles at LP 728) | bench, `make latency` |
-| Idle cell power | at most 15% of full load | 6.7% (2.429 of 36.239 mW) | `make power-loads` |
-| Half-rate cell power | at most 60% of full load | 56.7% (20.547 of 36.239 mW) | `make power-loads` |
+| Idle cell power | at most 15% of full load | 6.7% (2.416 of 35.901 mW) | `make power-loads` |
+| Half-rate cell power | at most 60% of full load | 56.8% (20.386 of 35.901 mW) | `make power-loads` |
 | Clock gating | at least 90% of flip-flops | 96.6% of 4,128 | `make gating-coverage` |
-| Static IR drop | 3% per rail | 0.058% (0.70 mV) | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.063% (0.76 mV) | sign-off `ir` |
 | Size | about 34,000 cells (estimate) | 40,639 cells at SEGMENTS = 8 | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst) |
 | Outline | 1.6:1 at 53% | core 1,803.36 x 1,126.44 um (1.60:1), 53.0% | `make utilisation` |
 | Layers | Metal1 to TopMetal1 | met | sign-off `routing` |
@@ -49,31 +48,32 @@ corner at 1.08 V and 125 C with 5% OCV for setup, every corner for hold).
 | Coverage | 90% of lines and branches | 100%, 99.1% | sign-off `coverage` |
 | Mutants | per sign-off | 30 of 30, control 18 of 20 (2 proved equivalent) | sign-off `mutants` |
 
-Full-load power is 45.16 mW, of which 8.92 mW is in the SRAMs (typical
+Full-load power is 44.82 mW, of which 8.92 mW is in the SRAMs (typical
 corner, zero-delay activity of the `workload` run).
 
 ## Closed and open
 
-Closed: every sign-off check on the layout of run 008, the power ratios,
-clock gating, scan shift through all eight chains, the four-state reset
-check, utilisation and latency, and each finding of the design review
+Closed: every sign-off check, the power ratios, clock gating, scan shift
+through all eight chains, the four-state reset check, utilisation and latency,
+and each finding of the design review
 ([doc/design_review.rst](doc/design_review.rst)). Nothing stands in
 `signoff/pending`.
 
 Open or not checked:
 
-- The layout with input antenna diodes (HEAD) awaits its whole sign-off run.
 - The cell count is 40,639 against the planned 34,000. SEGMENTS = 8 is the
   smallest setting the specification allows, and the planned size in
   [doc/plan.rst](doc/plan.rst) was corrected to 41,000. The price is accuracy:
   the grey ramp misses the ideal 2.2 curve by up to 18 codes, against 6 at
   SEGMENTS = 16 ([doc/interface.rst](doc/interface.rst) section 4.6).
-- Hold margin at the fast corner is thin (+0.048 ns into the SRAM write data).
+- Hold margin at the fast corner is thin (+0.072 ns into the SRAM write data).
 - Density rules were not run, because the block carries no metal fill. The
-  SRAMs are checked as the kit's black boxes. IR drop is static.
+  SRAMs are checked as the kit's black boxes. IR drop is static, and power
+  leaves out glitches.
 - Two branches stay uncovered: PERIOD saturation and the saturation of the
   count since `in_sol`, both reachable only with over 65,535 cycles between
   line starts, which no bench run of the time budget reaches.
+- No ECO stage exists, because no violation was left on the routed database.
 
 ## Documents
 
