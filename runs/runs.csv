@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,2026-12-20,e552a35,routed,1.135,0.000,0.048,3,0,1134239,outline frozen at 53% of the SEGMENTS 8 netlist (1803.36 x 1126.44 um core); sign-off layout and timing checks pass
 008,2026-12-20,b98fb48,signoff,1.135,0.000,0.048,3,0,1134243,whole sign-off run at the frozen outline passes (SIGNOFF PASS); power loads 6.7% idle and 56.7% half rate; every project check passes
 009,2026-12-20,35330ba,signoff,1.294,0.000,0.072,0,0,1138042,antenna diode at each input pin; whole sign-off run from a clean clone by make signoff passes (SIGNOFF PASS) and every project check passes
+010,2026-12-20,a034006,signoff,1.294,0.000,0.072,0,0,1138042,release run from a clean clone (make signoff with --release) passes; every recorded figure matches run 009
