@@ -19,7 +19,7 @@ project check. The verdict was::
 The layout came out the same as in run 009, and each of the 21 recorded
 figures matched the record (``PASS record 21 of 21 items passed``): setup
 slack 1.2935 ns, hold slack 0.071733 ns, 40,639 synthesized cells, cell area
-659,720 um2 and 44.817 mW. The project checks ended with ``6 passed, 0
+659,723 um2 and 44.817 mW. The project checks ended with ``6 passed, 0
 failed``, with idle at 6.7% and half rate at 56.8% of full-load cell power.
 
 At a release of over 10,000 cells the command leaves out the kit's extra DRC
