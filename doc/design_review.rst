@@ -103,7 +103,7 @@ The findings of the first review are listed below.
      - Macro input hold of 0.70 to 0.85 ns at the slow corner against an early macro clock.
      - About 0.2 ns of hold buffering budgeted on each macro input, hold margin in the flow.
      - Hold slack at the macros' input pins at both corners, first full pass
-     - covered: worst hold on the 924 macro input pins 0.162 ns slow and 0.045 ns fast on the flow's extraction (run 007)
+     - covered: the block's worst hold is on an SRAM write-data pin, +0.072 ns at the fast corner in sign-off (run 009), and the flow reports all 924 macro input pins at both corners
    * - DR-13
      - low
      - A pair in the first cycles after ``pclk_rst_n`` rises meets a reset still held in the synchroniser, and a frame is lost without notice.

@@ -26,9 +26,18 @@ View                          Content
 ``sdc/spr_func_views.sdc``    views were written
 ============================  ==================================================
 
-Standard-cell power at full, half-rate and idle load is measured by
-``make power-loads`` on the final layout and reported in the README and the
-sign-off run record.
+Power at full, half-rate and idle load is measured by ``make power-loads``
+on the final layout, at the typical corner with the activity of the bench's
+``workload``, ``half_rate`` and ``idle`` runs. The figures of the signed-off
+layout (run 009) are given below.
+
+=========  ==========  ===========  ====================  ===============
+Load       Total (mW)  SRAMs (mW)   Standard cells (mW)   Share of full
+=========  ==========  ===========  ====================  ===============
+Full       44.817      8.915        35.901                100%
+Half rate  22.973      2.587        20.386                56.8%
+Idle       2.418       0.001        2.416                 6.7%
+=========  ==========  ===========  ====================  ===============
 
 Each timing view is written in a session with only its own corner loaded, so
 the fast view carries the fast clock-to-output and shows hold at the top.

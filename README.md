@@ -20,7 +20,7 @@ every script of the project passed on the same layout
 clone of commit a034006 (`--release`, run 010) passed as well, with every
 recorded figure matching run 009. The RTL has been frozen since
 commit 00ea1f4 and the outline since commit e552a35. Commits after 35330ba
-change records and documents only. The figures below come from run 009.
+change records, documents and the CI step list only. The figures below come from run 009.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
