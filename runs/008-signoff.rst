@@ -68,7 +68,7 @@ a word past the end of a line that is never read.
 
 The project's own checks were run on the same layout with ``make`` and their
 targets, and the three power loads with
-``scripts/power_loads.py --cores 4 --out build/lead-power`` beside the
+``scripts/power_loads.py --cores 4``, with an output folder of its own, beside the
 sign-off run. Every one passed.
 
 ============================  ===============================================
