@@ -18,9 +18,10 @@ the layout of commit 35330ba, built from a clean clone by `make signoff`, and
 every script of the project passed on the same layout
 ([runs/009-signoff.rst](runs/009-signoff.rst)). A release run from a clean
 clone of commit a034006 (`--release`, run 010) passed as well, with every
-recorded figure matching run 009. The RTL has been frozen since
-commit 00ea1f4 and the outline since commit e552a35. Commits after 35330ba
-change records, documents and the CI step list only. The figures below come from run 009.
+recorded figure matching run 009. The RTL has been frozen since commit
+00ea1f4 and the outline since commit e552a35. Commits after 35330ba change
+records, documents and the CI step list only. The figures below come from
+run 009.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
