@@ -85,3 +85,7 @@ min    = 2.0
 [[goal]]
 figure = "bench_frame_hz"           # FIGURE frame_hz: 1440x2560 at the run's minimum blanking
 min    = 60.0
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen at RTL freeze: 1,823.52 x 1,149.12 um die, 53% utilisation, 1.6:1
+max    = 2095444
