@@ -15,7 +15,7 @@ SDC_FUNC := constraints/spr_func.sdc
 LIBERTY  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all synth sizing bench early eqcheck size signoff FORCE
+.PHONY: all synth sizing bench early equivalence size signoff FORCE
 all: synth
 
 # ------------------------------------------------------------------------------
@@ -56,9 +56,9 @@ sizing:
 # ------------------------------------------------------------------------------
 EQUIV_NETLIST ?= $(SYNTH_DIR)/spr.v
 EQUIV_SCAN    ?= 0
-EQUIV_DIR     ?= build/eqcheck
+EQUIV_DIR     ?= build/equivalence
 
-eqcheck: $(EQUIV_DIR)/passed
+equivalence: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(EQUIV_NETLIST)
 	$(call content_stamp,$(EQUIV_NETLIST) $(RTL) $(EQUIV_TOOL_FILES),SEGMENTS=$(SEGMENTS) SCAN=$(EQUIV_SCAN))

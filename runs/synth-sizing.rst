@@ -17,7 +17,7 @@ borders so that every cell belongs to one unit. The counts were first taken
 with the register port and settings of the working tree at commit 02f8998, and
 came out the same at commit 452c5c3, where both modules are committed. Both
 netlists were proved equal to the RTL with ``scan_en`` held at 0
-(``make eqcheck`` at each setting).
+(the equivalence target of the Makefile at each setting).
 
 The synthesis estimate of the layout meets the 8.695 ns clock at both
 settings, with little to spare, and the worst path is the same:

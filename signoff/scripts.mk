@@ -54,7 +54,7 @@ project-checks:
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE        ?= place
 
-.PHONY: ci ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-scan ci-gating
+.PHONY: ci ci-pytest ci-bench ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
 
 ci-pytest:
 	python3 -m pytest -q tests/
@@ -65,8 +65,8 @@ ci-bench:
 ci-place:
 	$(MAKE) --no-print-directory $(CI_PLACE)
 
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci-early
@@ -81,7 +81,7 @@ ci-gating:
 	$(MAKE) --no-print-directory synth
 	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
 
-CI_STEPS := ci-pytest ci-bench ci-place ci-eqcheck ci-early ci-floorplan ci-scan ci-gating
+CI_STEPS := ci-pytest ci-bench ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
