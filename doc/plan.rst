@@ -223,6 +223,9 @@ gate and diffusion area, so the top's antenna check counts the diode.
 6 Power Grid
 ============
 
+6.1 Structure
+-------------
+
 The block's supply pins are ``VDD`` and ``VSS`` straps on TopMetal1, which run
 north-south and are joined from above by the chip grid on TopMetal2. The
 TopMetal1 straps reach the Metal1 rails through stacked vias, because Metal1
@@ -231,9 +234,59 @@ the rail under it. Metal5 straps run east-west over the macros, cross their
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid, and
 join the TopMetal1 straps.
 
-The strap pitch is derived from the 3% static drop limit, 36 mV per rail at
-1.20 V, of which a third (12 mV) is given to the Metal1 rails and the rest to
-vias, straps and the chip grid. The derivation is given below.
+6.2 Share of the IR-drop limit
+------------------------------
+
+The specification's limit of 3% per rail, 36 mV at 1.20 V, holds from the
+chip's supply pads to every cell, and the drops of the chip and of the block
+add. The chip's part ends at the TopVia2 cuts where its TopMetal2 grid lands
+on the block's straps, and the block's part starts there. The chip grid
+carries the current of the whole timing controller over millimetres of
+TopMetal2, while the block's drop is set by rails and via stacks within one
+strap pitch, so the chip takes the larger share.
+
+=======  ======  ======  ======================================================
+Level    Share   Drop    Covers
+=======  ======  ======  ======================================================
+Chip     2.0%    24 mV   pads, TopMetal2 grid, TopVia2 cuts onto the straps
+Block    1.0%    12 mV   TopMetal1 straps from the crossings, Metal5 macro
+                         straps, stacked vias, Metal1 rails
+=======  ======  ======  ======================================================
+
+6.3 Chip grid
+-------------
+
+The block's drop is taken with the supplies entering only where the chip grid
+crosses its straps. The chip grid is taken to be the kit's stock TopMetal2
+grid, listed below. Its offset follows from where the top places the block,
+and hardly matters, because every TopMetal1 strap is crossed once a pitch
+whatever the offset.
+
+=======================  ====================================================
+Item                     Value
+=======================  ====================================================
+Layer and direction      TopMetal2, east-west
+Strap width              2.2 um
+Pitch                    75.6 um for each net
+Offset                   VDD 13.6 um above the block's south edge, VSS half a
+                         pitch (37.8 um) above VDD
+Crossings on the block   VDD 16 straps x 18 = 288, VSS 15 x 18 = 270
+=======================  ====================================================
+
+``scripts/chip_grid.py`` writes the crossings from the final DEF as sign-off's
+power sources (``signoff/spr.sources.toml``), so that sign-off's static drop is
+the drop under this grid. ``make ir-chip-grid`` rebuilds the points, fails if
+the committed file differs, and fails if either rail's worst drop in the
+sign-off run exceeds the block's 1.0%.
+
+6.4 Straps
+----------
+
+The block's 12 mV is split into three equal parts of 4 mV, for the Metal1
+rails, the stacked vias from a rail to a strap, and the TopMetal1 and Metal5
+straps. Full-load power is taken as 51.5 mW, the standard cells' 35.9 mW with
+the SRAMs at their access-count power of 15.6 mW (``doc/integration.rst``
+section 1), which is 43 mA a rail.
 
 ==============================  ==================================================
 Step                            Value
@@ -242,15 +295,23 @@ Current density                 50 mW of cells over the 0.77 x 1.84 mm logic ban
                                 2.9e-8 A/um2, three times that for local density
 Rail load                       one 3.78 um row: i = 3.3e-7 A/um
 Rail resistance                 0.44 um Metal1: R = 0.307 ohm/um
-Drop between straps at pitch p  i R p^2 / 8, so p is at most 970 um for 12 mV
+Rail drop at strap pitch p      i R p^2 / 8, so p is at most 560 um for 4 mV
 Rail current limit              i p / 2 within 0.44 mA: p is at most 2,700 um
+Via stack, rail to strap        Via1 to Via4 at 1 x 10 cuts of 20 ohm and TopVia1
+                                at 1 x 4 cuts of 4 ohm: 9 ohm, carrying i p
+Strap between crossings         43 mA over 18 straps, 2.4 mA a strap, fed every
+                                75.6 um, 4.0 um TopMetal1 at 0.021 ohm/sq
 ==============================  ==================================================
 
-The pitch chosen is 100.8 um, with strap pairs 4.0 um wide and 16 um apart. It
-is set by the macro grid rather than by the drop, because it puts four pairs
-over each 416.64 um macro to join its Metal5 straps (2.0 um wide at a 15 um
-pitch). The rail drop at that pitch is 0.13 mV. One macro draws up to 4.6 mA,
-about 0.4 mA a Metal5 strap.
+The pitch chosen is 100.8 um, with strap pairs 4.0 um wide and 16 um apart, and
+the first VSS strap centred 30 um and the first VDD strap 50 um from the
+core's west edge. The pitch is set by the macro grid rather than by the drop, because it
+puts four pairs over each 416.64 um macro to join its Metal5 straps (2.0 um
+wide at a 15 um pitch). At that pitch the rail drops 0.13 mV, a via stack
+carries 33 uA and drops 0.30 mV, and a strap drops 0.01 mV between crossings
+(0.03 mV if every second chip strap were missing). One macro draws up to
+4.6 mA, about 0.4 mA a Metal5 strap. The estimate, about 0.5 mV, is well
+inside the 12 mV share, and the grid is kept as it is for the macro joins.
 
 7 Clocking
 ==========

@@ -13,8 +13,10 @@ BENCH_OUT      ?= build/ci-bench
 WORKLOAD_LOG   ?= $(BENCH_OUT)/bench/run.test=workload.log
 SIGNOFF_CONFIG ?= signoff/spr.toml
 PLANNED_UTIL   ?= 53
+IR_SHARE_PCT   ?= 1.0
 
-.PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency project-checks
+.PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
+        chip-grid-sources project-checks
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -42,8 +44,16 @@ utilisation:
 latency:
 	python3 scripts/latency.py $(WORKLOAD_LOG)
 
+# The block's share of the IR-drop limit, with the supplies fed at the chip
+# grid's crossings (doc/plan.rst section 6), from the sign-off run's drop
+ir-chip-grid:
+	python3 scripts/chip_grid.py check --def $(FINAL_DEF) --ir $(SIGNOFF_OUT)/ir --share-pct $(IR_SHARE_PCT)
+
+chip-grid-sources:
+	python3 scripts/chip_grid.py sources --def $(FINAL_DEF) --sources signoff/spr.sources.toml
+
 # Every check runs, and the last line counts them
-PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency
+PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid
 
 project-checks:
 	@$(call run_steps,$(PROJECT_CHECKS))

@@ -2,7 +2,7 @@
 # spr.toml: sign-off configuration of the spr block
 # ==============================================================================
 
-include = "signoff/spr.limits.toml"
+include = ["signoff/spr.limits.toml", "signoff/spr.sources.toml"]
 design  = "design.json"
 
 [vars]
@@ -100,6 +100,8 @@ reason = "read data is loaded on pclk with the access and held until the next ac
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
+# The supplies enter where the chip's TopMetal2 grid crosses the TopMetal1
+# straps. signoff/spr.sources.toml lists those points.
 # The bench run that gives the activity is a variable, so that the project's
 # power check can measure the half-rate and idle runs on the same layout. The
 # window is the streaming part of each run, which the bench prints.
