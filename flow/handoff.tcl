@@ -4,7 +4,8 @@
 
 # One corner a session: with both loaded, the fast view would take the slow
 # clock-to-output and hide hold misses at the top level.
-set timing_corners [list $::env(HANDOFF_CORNER)]
+set corner $::env(HANDOFF_CORNER)
+set timing_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 
@@ -13,8 +14,7 @@ read_db $out_dir/final.odb
 read_sdc $::env(HANDOFF_SDC)
 read_spef $out_dir/final.spef
 
-write_timing_model -library_name spr_$::env(HANDOFF_CORNER) -cell_name $design_name \
-    $handoff_dir/spr_$::env(HANDOFF_CORNER).lib
-if {$::env(HANDOFF_CORNER) eq "slow"} {
+write_timing_model -library_name spr_$corner -cell_name $design_name $handoff_dir/spr_$corner.lib
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/spr.lef
 }

@@ -102,23 +102,37 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own, from a copy
-# of the SDC without the input driving cells, which name the slow library.
-HANDOFF_RUN = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
-              HANDOFF_SDC=$(HANDOFF_DIR)/sdc/spr_func_views.sdc \
-              $(PNR_RUN) -no_splash -threads $(LAYOUT_THREADS)
+HANDOFF_CORNERS   := slow fast
+HANDOFF_MODES     := func shift
+HANDOFF_THREADS   ?= 4
 
-handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds flow/handoff.tcl
+HANDOFF_SDC_RUN   = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+                    $(STA_RUN) -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_VIEW_RUN  = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+                    $(PNR_RUN) -no_splash -threads $(HANDOFF_THREADS)
+
+# The timing views are written in func, each in a session of its own, from
+# the stand-alone constraints without the input driving cells, which name the
+# slow library.
+handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef \
+         flow/handoff.tcl flow/handoff_sdc.tcl
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sdc
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	grep -v '^set_driving_cell' $(LAYOUT_SDC) > $(HANDOFF_DIR)/sdc/spr_func_views.sdc
-	HANDOFF_CORNER=slow $(HANDOFF_RUN) -log $(HANDOFF_DIR)/slow.log flow/handoff.tcl
-	HANDOFF_CORNER=fast $(HANDOFF_RUN) -log $(HANDOFF_DIR)/fast.log flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/spr.gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/spr.v
 	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/spr.spef
-	ls -l $(HANDOFF_DIR)
+	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    LAYOUT_SDC=constraints/spr_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        $(HANDOFF_SDC_RUN) -log $(HANDOFF_DIR)/reports/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl; \
+	    grep -q '^create_clock' $(HANDOFF_DIR)/sdc/spr_$${mode}_$$corner.sdc; \
+	done; done
+	set -e; for corner in $(HANDOFF_CORNERS); do \
+	    grep -v '^set_driving_cell' $(HANDOFF_DIR)/sdc/spr_func_$$corner.sdc \
+	        > $(HANDOFF_DIR)/reports/spr_func_$${corner}_views.sdc; \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/reports/spr_func_$${corner}_views.sdc \
+	        $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/reports/view_$$corner.log flow/handoff.tcl; \
+	done
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
