@@ -9,10 +9,12 @@ set timing_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 
+# The view is written from the stand-alone constraints of its corner and the
+# parasitics at that corner's RC extreme, as sign-off times the block.
 set handoff_dir $::env(HANDOFF_DIR)
 read_db $out_dir/final.odb
 read_sdc $::env(HANDOFF_SDC)
-read_spef $out_dir/final.spef
+read_spef $handoff_dir/spr_$corner.spef
 
 write_timing_model -library_name spr_$corner -cell_name $design_name $handoff_dir/spr_$corner.lib
 if {$corner eq "slow"} {

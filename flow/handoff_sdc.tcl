@@ -14,7 +14,7 @@ set sdc_name    spr_${mode}_$corner
 # Final layout at this corner
 # ------------------------------------------------------------------------------
 read_def $out_dir/final.def
-read_spef $out_dir/final.spef
+read_spef $handoff_dir/spr_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Reasons of the exceptions

@@ -102,8 +102,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
+# Sign-off times the slow corner at the maximum and the fast corner at the
+# minimum extracted capacitance, 1.12 and 0.88 times the nominal extraction of
+# final.spef. Each corner's parasitics are that file with its capacitance unit
+# scaled, and its constraints and timing view are made from them.
 HANDOFF_CORNERS   := slow fast
 HANDOFF_MODES     := func shift
+HANDOFF_RC_SCALES := slow:1.12 fast:0.88
 HANDOFF_THREADS   ?= 4
 
 HANDOFF_SDC_RUN   = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -121,6 +126,11 @@ handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spe
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/spr.gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/spr.v
 	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/spr.spef
+	[ "$$(grep -m1 '^\*C_UNIT' $(LAYOUT_DIR)/final.spef)" = '*C_UNIT 1 PF' ]
+	set -e; for pair in $(HANDOFF_RC_SCALES); do \
+	    sed "0,/^\*C_UNIT 1 PF\$$/s//*C_UNIT $${pair#*:} PF/" $(LAYOUT_DIR)/final.spef \
+	        > $(HANDOFF_DIR)/spr_$${pair%%:*}.spef; \
+	done
 	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    LAYOUT_SDC=constraints/spr_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	        $(HANDOFF_SDC_RUN) -log $(HANDOFF_DIR)/reports/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl; \
