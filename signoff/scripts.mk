@@ -15,8 +15,10 @@ SIGNOFF_CONFIG ?= signoff/spr.toml
 PLANNED_UTIL   ?= 53
 IR_SHARE_PCT   ?= 1.0
 
+HANDOFF_CHECK_DIR ?= $(SCRIPTS_DIR)/handoff_check
+
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-        chip-grid-sources project-checks
+        chip-grid-sources handoff-check project-checks
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -52,8 +54,14 @@ ir-chip-grid:
 chip-grid-sources:
 	python3 scripts/chip_grid.py sources --def $(FINAL_DEF) --sources signoff/spr.sources.toml
 
+# The views of the hand-off folder against the figures of the sign-off run
+handoff-check: handoff
+	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --rtl rtl/spr.sv \
+	    --out $(HANDOFF_CHECK_DIR) --timer "$(STA_RUN) -no_splash -threads 2"
+
 # Every check runs, and the last line counts them
-PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid
+PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
+                  handoff-check
 
 project-checks:
 	@$(call run_steps,$(PROJECT_CHECKS))

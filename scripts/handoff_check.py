@@ -1,0 +1,483 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# handoff_check.py: hand-off views against the block's sign-off
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from fnmatch import fnmatch
+from pathlib import Path
+
+# ------------------------------------------------------------------------------
+# Tolerances
+# ------------------------------------------------------------------------------
+# The views and the stand-alone constraints are made from the flow's own
+# extraction, scaled to each corner's RC extreme, and from the kit's cell
+# Liberty. Sign-off extracts again with the same rules and reads the flow
+# platform's copy of the cell Liberty, an older revision. On this layout the
+# two extractions put the mean register clock arrival up to 0.03 ns apart, and
+# the two Liberty revisions move an input path by up to 0.05 ns, so a port
+# figure of a view may stand 0.08 ns from sign-off's.
+PORT_TOLERANCE_NS = 0.08
+# The stand-alone file and the project's file are timed on the same netlist
+# and parasitics, and the port delays are written to 1 fs.
+EXACT_TOLERANCE_NS = 0.001
+
+# ------------------------------------------------------------------------------
+# Plan
+# ------------------------------------------------------------------------------
+PIN_GROUPS = [
+    ("pixel input", ["in_*"], "west"),
+    ("pixel output", ["out_*"], "east"),
+    ("clocks", ["pclk", "cfg_clk"], "north"),
+    ("resets", ["pclk_rst_n", "cfg_rst_n"], "north"),
+    ("register port", ["reg_*"], "north"),
+    ("scan", ["scan_*"], "south"),
+]
+EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal4", "south": "Metal4"}
+SUPPLY_LAYER = "TopMetal1"
+CHIP_GRID_LAYER = "TopMetal2"
+
+INPUT_GROUPS = [
+    ("pixel input", ["in_*"]),
+    ("register input", ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]),
+    ("scan input", ["scan_in*"]),
+]
+RESETS = {"pclk_rst_n": "pclk", "cfg_rst_n": "cfg_clk"}
+OUTPUT_GROUPS = [
+    ("pixel output", ["out_*"]),
+    ("register output", ["reg_ack", "reg_rdata*"]),
+    ("scan output", ["scan_out*"]),
+]
+CLOCKS = ["pclk", "cfg_clk"]
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+MODES = ["func", "shift"]
+
+
+class CheckFailed(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, detail, passed):
+        self.failures += 0 if passed else 1
+        print(f"{name:<34} {detail:<66} {'PASS' if passed else 'FAIL'}", flush=True)
+
+    def note(self, name, detail):
+        print(f"{name:<34} {detail}", flush=True)
+
+
+# ------------------------------------------------------------------------------
+# RTL ports and the wrapper
+# ------------------------------------------------------------------------------
+def rtl_ports(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
+    header = re.search(r"\bmodule\s+spr\b.*?\)\s*\(\s*(.*?)\)\s*;", text, re.S)
+    if not header:
+        raise CheckFailed(f"no port list of module spr in {path}")
+    ports = []
+    for declaration in header.group(1).split(","):
+        match = re.fullmatch(r"\s*(input|output)\s+(?:wire|logic|reg)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*",
+                             declaration)
+        if not match:
+            raise CheckFailed(f"port declaration not understood: {declaration.strip()}")
+        direction, high, low, name = match.groups()
+        ports.append((name, direction, None if high is None else (int(high), int(low))))
+    return ports
+
+
+def port_bits(ports):
+    bits = {}
+    for name, direction, width in ports:
+        if width is None:
+            bits[name] = direction
+        else:
+            high, low = width
+            for index in range(min(high, low), max(high, low) + 1):
+                bits[f"{name}[{index}]"] = direction
+    return bits
+
+
+def write_wrapper(ports, path):
+    lines = ["module spr_wrapper ("]
+    declarations = []
+    for name, direction, width in ports:
+        bus = "" if width is None else f"[{width[0]}:{width[1]}] "
+        declarations.append(f"    {direction} wire {bus}{name}")
+    lines.append(",\n".join(declarations))
+    lines.append(");")
+    lines.append("    spr u_spr (")
+    lines.append(",\n".join(f"        .{name}({name})" for name, _, _ in ports))
+    lines.append("    );")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+# ------------------------------------------------------------------------------
+# Timer sessions
+# ------------------------------------------------------------------------------
+def run_session(timer, tcl, out_dir, name, environment):
+    facts = out_dir / f"{name}.tsv"
+    log = out_dir / f"{name}.log"
+    facts.unlink(missing_ok=True)
+    env = dict(os.environ, CHECK_OUT=str(facts), **environment)
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(shlex.split(timer) + [str(tcl)], env=env, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=1800)
+        except subprocess.TimeoutExpired:
+            return name, None, f"{name} session timed out"
+    text = log.read_text(errors="replace")
+    error = re.search(r"^(Error|\[ERROR).*$", text, re.M)
+    if result.returncode != 0 or error or not facts.is_file():
+        reason = error.group(0) if error else f"exit {result.returncode}"
+        return name, None, f"{name} session failed ({reason}), see {log}"
+    rows = [line.rstrip("\n").split("\t") for line in facts.read_text().splitlines() if line]
+    return name, (rows, text), None
+
+
+def port_table(rows):
+    table = {}
+    for row in rows:
+        if row[0] == "port":
+            _, name, direction, setup, hold = row
+            table[name] = (direction, number(setup), number(hold))
+    if not table:
+        raise CheckFailed("the session gave no port slacks")
+    return table
+
+
+def number(text):
+    return None if text == "none" else float(text)
+
+
+def worst(values):
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+def matches(name, patterns):
+    return any(fnmatch(name, pattern) for pattern in patterns)
+
+
+# ------------------------------------------------------------------------------
+# Sign-off figures
+# ------------------------------------------------------------------------------
+def signoff_ports(path):
+    if not path.is_file():
+        raise CheckFailed(f"{path} is missing")
+    setup, hold, instances = {}, {}, {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack":
+            side, kind, value, end, start = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
+            if kind.startswith("output"):
+                port = end
+            elif "/" not in start and kind in ("setup", "recovery", "hold", "removal"):
+                port = start
+            else:
+                continue
+            target = setup if side == "max" else hold
+            target[port] = min(value, target.get(port, value))
+        elif fields[0] == "cell":
+            for instance in fields[3:]:
+                if instance:
+                    instances[instance] = fields[1]
+    if not setup or not instances:
+        raise CheckFailed(f"{path} has no port slacks or no cells")
+    return setup, hold, instances
+
+
+def netlist_instances(path):
+    instances = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    for line in path.read_text().splitlines():
+        match = pattern.match(line)
+        if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+            instances[match.group(2).lstrip("\\")] = match.group(1)
+    return instances
+
+
+# ------------------------------------------------------------------------------
+# Clock tree paths of a timing view
+# ------------------------------------------------------------------------------
+def tree_paths(lib_path, clock, slew):
+    text = lib_path.read_text()
+    templates = {name: [float(value) for value in index.split(",")]
+                 for name, index in re.findall(r"lu_table_template\((\w+)\)\s*\{[^}]*?index_1\(\"([^\"]+)\"\)", text)}
+    start = text.find(f'pin("{clock}")')
+    if start < 0:
+        raise CheckFailed(f"{lib_path.name} has no pin {clock}")
+    end = text.find("pin(", start + 1)
+    block = text[start:end if end > 0 else len(text)]
+    found = {}
+    for kind in ("min", "max"):
+        match = re.search(rf"timing_type\s*:\s*{kind}_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{{\s*values\(\"([^\"]+)\"\)",
+                          block)
+        if not match:
+            raise CheckFailed(f"{lib_path.name} has no {kind}_clock_tree_path on {clock}")
+        index = templates.get(match.group(1))
+        values = [float(value) for value in match.group(2).split(",")]
+        if not index or len(index) != len(values):
+            raise CheckFailed(f"{lib_path.name}: table {match.group(1)} of {clock} not understood")
+        found[kind] = interpolate(index, values, slew)
+    return found["min"], found["max"]
+
+
+def interpolate(index, values, x):
+    if x <= index[0]:
+        return values[0]
+    for number_, (left, right) in enumerate(zip(index, index[1:])):
+        if x <= right:
+            return values[number_] + (values[number_ + 1] - values[number_]) * (x - left) / (right - left)
+    return values[-1]
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+def check_files(report, handoff):
+    names = ["spr.gds", "spr.lef", "spr.v", "spr.spef"]
+    names += [f"spr_{corner}.{suffix}" for corner in CORNERS for suffix in ("lib", "spef")]
+    names += [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    names += [f"reports/spr_{mode}_{corner}.ports.tsv" for mode in MODES for corner in CORNERS]
+    missing = [name for name in names if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
+    report.item("files", f"{len(names) - len(missing)} of {len(names)} present"
+                + (f", missing {' '.join(missing)}" if missing else ""), not missing)
+    stale = [name for name in (handoff / "sdc").glob("*.sdc")
+             if not re.fullmatch(r"spr_(func|shift)_(slow|fast)\.sdc", name.name)] if (handoff / "sdc").is_dir() else []
+    report.item("files sdc", "only stand-alone constraints in sdc/" if not stale
+                else f"other files in sdc/: {' '.join(name.name for name in stale)}", not stale)
+    for name in [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]:
+        path = handoff / name
+        if path.is_file():
+            text = path.read_text()
+            outside = [word for word in ("/opt/signoff", "at_mean_arrival", "-reference_pin", "source ") if word in text]
+            report.item(f"stand-alone {path.stem}", "no sourced file and no reference pin" if not outside
+                        else f"holds {', '.join(outside)}", not outside)
+
+
+def check_pins(report, facts, log, bits):
+    lef_boxes = [row for row in facts if row[0] == "lef_pin"]
+    size = [row for row in facts if row[0] == "size"]
+    if not lef_boxes or not size:
+        raise CheckFailed("no pins or no size read from spr.lef")
+    width, height = float(size[0][1]), float(size[0][2])
+
+    signal_pins = {}
+    supplies = {}
+    for _, name, signal, _, layer, x_low, y_low, x_high, y_high in lef_boxes:
+        box = tuple(float(value) for value in (x_low, y_low, x_high, y_high))
+        if signal in ("POWER", "GROUND"):
+            supplies.setdefault(name, []).append((signal, layer))
+        else:
+            signal_pins.setdefault(name, []).append((layer, box))
+
+    rtl = set(bits)
+    for view, names in [("lef", set(signal_pins)),
+                        ("slow lib", {row[2] for row in facts if row[0] == "lib_pin" and row[1] == "slow"}),
+                        ("fast lib", {row[2] for row in facts if row[0] == "lib_pin" and row[1] == "fast"}),
+                        ("netlist", {row[1] for row in facts if row[0] == "net_port"})]:
+        buses = {name.split("[")[0] for name in names if "[" in name}
+        names = {name for name in names if name not in ("VDD", "VSS") and name not in buses}
+        missing, extra = sorted(rtl - names), sorted(names - rtl)
+        detail = f"{len(names)} pins, {len(rtl)} RTL port bits"
+        if missing:
+            detail += f", missing {' '.join(missing[:4])}" + (" ..." if len(missing) > 4 else "")
+        if extra:
+            detail += f", extra {' '.join(extra[:4])}" + (" ..." if len(extra) > 4 else "")
+        report.item(f"pins {view}", detail, not missing and not extra)
+
+    def edge(box):
+        gaps = {"west": box[0], "east": width - box[2], "south": box[1], "north": height - box[3]}
+        return min(gaps, key=gaps.get)
+
+    for title, patterns, expected in PIN_GROUPS:
+        members = [name for name in signal_pins if matches(name, patterns)]
+        edges = {edge(box) for name in members for _, box in signal_pins[name]}
+        layers = {layer for name in members for layer, _ in signal_pins[name]}
+        passed = bool(members) and edges == {expected} and layers == {EDGE_LAYERS[expected]}
+        report.item(f"side {title}", f"{len(members)} pins on {'/'.join(sorted(edges)) or 'no edge'} "
+                    f"in {'/'.join(sorted(layers)) or 'no layer'}, planned {expected} in {EDGE_LAYERS[expected]}",
+                    passed)
+
+    for name, kind in (("VDD", "POWER"), ("VSS", "GROUND")):
+        shapes = supplies.get(name, [])
+        layers = {layer for _, layer in shapes}
+        passed = bool(shapes) and layers == {SUPPLY_LAYER} and {signal for signal, _ in shapes} == {kind}
+        report.item(f"supply {name}", f"{len(shapes)} shapes on {'/'.join(sorted(layers)) or 'no layer'}, "
+                    f"planned {SUPPLY_LAYER}", passed)
+    grid = sum(1 for row in lef_boxes if row[4] == CHIP_GRID_LAYER)
+    grid += sum(1 for row in facts if row[0] == "obstruction" and row[1] == CHIP_GRID_LAYER)
+    report.item("supply chip grid", f"{grid} shapes on {CHIP_GRID_LAYER}, which the chip grid owns", grid == 0)
+
+    whole = re.search(r"Found (\d+) unannotated drivers", log)
+    partial = re.search(r"Found (\d+) partially unannotated drivers", log)
+    if whole is None or partial is None:
+        raise CheckFailed("no parasitic annotation report for spr.spef")
+    report.item("netlist spr.spef", f"{whole.group(1)} drivers without parasitics, {partial.group(1)} partly without",
+                whole.group(1) == "0" and partial.group(1) == "0")
+
+
+def compare(report, name, view, signoff, tolerance):
+    if view is None or signoff is None:
+        report.item(name, f"view {fmt(view)} sign-off {fmt(signoff)}: a figure is missing", False)
+        return
+    difference = view - signoff
+    report.item(name, f"view {view:8.3f} sign-off {signoff:8.3f} difference {difference:+.3f} (within {tolerance})",
+                abs(difference) <= tolerance)
+
+
+def fmt(value):
+    return "none" if value is None else f"{value:.3f}"
+
+
+def check_view(report, corner, rows, lib_path, signoff_dir):
+    view = port_table(rows)
+    setup, hold, _ = signoff_ports(signoff_dir / "timing" / "func" / CORNERS[corner] / "sta.tsv")
+    for direction, groups in (("input", INPUT_GROUPS), ("output", OUTPUT_GROUPS)):
+        for title, patterns in groups:
+            ports = [port for port, (side, _, _) in view.items() if side == direction and matches(port, patterns)]
+            if not ports:
+                raise CheckFailed(f"no {title} ports in the wrapper")
+            compare(report, f"{corner} {title} setup", worst(view[port][1] for port in ports),
+                    worst(setup.get(port) for port in ports), PORT_TOLERANCE_NS)
+            compare(report, f"{corner} {title} hold", worst(view[port][2] for port in ports),
+                    worst(hold.get(port) for port in ports), PORT_TOLERANCE_NS)
+
+    figures = json.loads((signoff_dir / "report.json").read_text())["figures"]
+    trees = {}
+    for clock in CLOCKS:
+        pin = [row for row in rows if row[0] == "clock_pin" and row[1] == clock]
+        if not pin or "none" in pin[0][2:]:
+            raise CheckFailed(f"no arrival or slew at u_spr/{clock}")
+        early, late, slew = (float(value) for value in pin[0][2:])
+        trees[clock] = tree_paths(lib_path, clock, slew)
+        key = f"clock_arrival_{clock}_func_{CORNERS[corner]}_ns"
+        if key not in figures:
+            raise CheckFailed(f"report.json has no {key}")
+        mean = figures[key]
+        low, high = early + trees[clock][0], late + trees[clock][1]
+        inside = low - PORT_TOLERANCE_NS <= mean <= high + PORT_TOLERANCE_NS
+        report.item(f"{corner} {clock} insertion", f"view {low:.3f} to {high:.3f} sign-off mean {mean:.3f} "
+                    f"(within {PORT_TOLERANCE_NS} of the range)", inside)
+
+    # The reset bound ignores clock latency, which the view's arcs hold, so the
+    # view credits the capturing register's latency: at most its clock's
+    # longest tree path.
+    for port, clock in RESETS.items():
+        if port not in view or view[port][1] is None or setup.get(port) is None:
+            report.item(f"{corner} {port} bound", f"view {fmt(view.get(port, (0, None))[1])} sign-off "
+                        f"{fmt(setup.get(port))}: a figure is missing", False)
+            continue
+        credit = view[port][1] - setup[port]
+        longest = trees[clock][1]
+        report.item(f"{corner} {port} bound", f"view {view[port][1]:8.3f} sign-off {setup[port]:8.3f} "
+                    f"difference {credit:+.3f} (0 to {longest:.3f} of {clock} latency)",
+                    -PORT_TOLERANCE_NS <= credit <= longest + PORT_TOLERANCE_NS)
+
+
+def check_netlist(report, mode, corner, rows, handoff):
+    timed = port_table(rows)
+    recorded = {}
+    path = handoff / "reports" / f"spr_{mode}_{corner}.ports.tsv"
+    for line in path.read_text().splitlines()[1:]:
+        name, direction, setup, hold = line.split("\t")
+        recorded[name] = (direction, number(setup), number(hold))
+    if set(recorded) != set(timed):
+        report.item(f"{mode} {corner} stand-alone sdc", "port lists differ from the project table", False)
+        return
+    largest, where = 0.0, "none"
+    for port, (_, setup, hold) in recorded.items():
+        for side, project, plain in (("setup", setup, timed[port][1]), ("hold", hold, timed[port][2])):
+            if (project is None) != (plain is None):
+                largest, where = float("inf"), f"{port} {side}"
+            elif project is not None and abs(project - plain) > largest:
+                largest, where = abs(project - plain), f"{port} {side}"
+    report.item(f"{mode} {corner} stand-alone sdc",
+                f"{len(recorded)} ports, largest difference from the project sdc {largest:.6f} ns ({where})",
+                largest <= EXACT_TOLERANCE_NS)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the hand-off views against the block's sign-off figures.")
+    parser.add_argument("--handoff", type=Path, required=True, help="hand-off folder")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off output folder of the same layout")
+    parser.add_argument("--rtl", type=Path, required=True, help="RTL top level with the port list")
+    parser.add_argument("--out", type=Path, required=True, help="folder for the wrapper, logs and facts")
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
+    args = parser.parse_args()
+
+    report = Report()
+    args.out.mkdir(parents=True, exist_ok=True)
+    tcl = Path(__file__).with_suffix(".tcl").resolve()
+    handoff = args.handoff.resolve()
+
+    try:
+        check_files(report, handoff)
+        ports = rtl_ports(args.rtl)
+        bits = port_bits(ports)
+        wrapper = args.out.resolve() / "spr_wrapper.v"
+        write_wrapper(ports, wrapper)
+
+        signoff_instances = signoff_ports(args.signoff / "timing" / "func" / CORNERS["slow"] / "sta.tsv")[2]
+        instances = netlist_instances(handoff / "spr.v")
+        differing = sum(1 for name in set(instances) | set(signoff_instances)
+                        if instances.get(name) != signoff_instances.get(name))
+        report.item("sign-off layout", f"{len(instances)} netlist instances, {differing} differ from the "
+                    f"sign-off run in {args.signoff}", differing == 0 and bool(instances))
+
+        sessions = {"pins": {"CHECK_PART": "pins"}}
+        for corner in CORNERS:
+            sessions[f"view_{corner}"] = {"CHECK_PART": "view", "CHECK_CORNER": corner, "CHECK_WRAPPER": str(wrapper)}
+            for mode in MODES:
+                sessions[f"netlist_{mode}_{corner}"] = {"CHECK_PART": "netlist", "CHECK_CORNER": corner,
+                                                        "CHECK_MODE": mode}
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            runs = [pool.submit(run_session, args.timer, tcl, args.out, name,
+                                dict(environment, CHECK_HANDOFF=str(handoff)))
+                    for name, environment in sessions.items()]
+            results = {}
+            for run in runs:
+                name, result, error = run.result()
+                results[name] = result
+                if error:
+                    report.item(f"session {name}", error, False)
+
+        for name in sessions:
+            result = results.get(name)
+            if result is None:
+                continue
+            rows, log = result
+            try:
+                if name == "pins":
+                    check_pins(report, rows, log, bits)
+                elif name.startswith("view_"):
+                    corner = name.split("_")[1]
+                    check_view(report, corner, rows, handoff / f"spr_{corner}.lib", args.signoff)
+                else:
+                    _, mode, corner = name.split("_")
+                    check_netlist(report, mode, corner, rows, handoff)
+            except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
+                report.item(name, f"cannot be checked: {error}", False)
+        report.note("shift", "the timing views are written in func, so shift is timed by the block's own "
+                    "sign-off only; its stand-alone constraints are checked on the netlist view above")
+    except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
+        report.item("check", f"cannot run: {error}", False)
+
+    print("PASS" if report.failures == 0 else "FAIL")
+    return 0 if report.failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
