@@ -168,7 +168,8 @@ close $stream
 # reference pin and a -min one from the early arrival, both with this corner's
 # derates, for inputs and outputs alike, and credits no reconvergence
 # pessimism. The input delay therefore grows by that arrival and the output
-# delay shrinks by it.
+# delay shrinks by it. Arrivals are read only after the port slacks, because
+# an arrival asked for before the first timing update crashes the timer.
 proc clock_window {pin clock} {
     set object [get_pins $pin]
     set clocks [lmap arriving [get_property $object clocks] { get_name $arriving }]

@@ -93,6 +93,8 @@ if {$part eq "view"} {
     read_verilog $::env(CHECK_WRAPPER)
     link_design spr_wrapper
     read_sdc $handoff_dir/sdc/spr_func_$corner.sdc
+    # The slacks come first: an arrival asked for before the first timing
+    # update crashes the timer.
     port_slacks
     foreach clock {pclk cfg_clk} {
         set pin [get_pins u_spr/$clock]
