@@ -20,10 +20,16 @@ View                          Content
 ``spr_slow.lib``              timing view at slow_1p08V_125C
 ``spr_fast.lib``              timing view at fast_1p32V_m40C
 ``spr.v``                     scan-inserted netlist
-``spr.spef``                  parasitics of the final layout
-``sdc/spr_func.sdc``,         constraints of the two modes, and the functional
-``sdc/spr_shift.sdc``,        one without driving cells from which the timing
-``sdc/spr_func_views.sdc``    views were written
+``spr.spef``                  parasitics of the final layout, nominal extraction
+``spr_slow.spef``,            the same parasitics at the slow and fast RC
+``spr_fast.spef``             corners, capacitance times 1.12 and 0.88
+``sdc/spr_func_slow.sdc``,    stand-alone constraints of ``func`` and ``shift``
+``sdc/spr_func_fast.sdc``,    at each corner, with every port delay as a
+``sdc/spr_shift_slow.sdc``,   plain value and a written reason for each
+``sdc/spr_shift_fast.sdc``    exception
+``reports/``                  logs, the port slacks of the project constraints
+                              and the constraint files the views were written
+                              from
 ============================  ==================================================
 
 Power at full, half-rate and idle load is measured by ``make power-loads``
@@ -39,8 +45,66 @@ Half rate  22.973      2.587        20.386                56.8%
 Idle       2.418       0.001        2.416                 6.7%
 =========  ==========  ===========  ====================  ===============
 
-Each timing view is written in a session with only its own corner loaded, so
-the fast view carries the fast clock-to-output and shows hold at the top.
+1.1 Constraints
+---------------
+
+The block's own constraints time every port against the mean clock arrival
+at the port registers, through a ``-reference_pin`` that sign-off's helper
+picks once the clock tree is built. The hand-off resolves that reference to
+plain values, one file for each mode and corner, because the pin exists in the
+netlist view but not in the Liberty views, and its latency differs between the
+corners (1.45 ns slow and 0.60 ns fast in run 009), so a value that is right at
+one corner is wrong at the other.
+
+OpenSTA takes a ``-max`` port delay from the late arrival of the clock at the
+reference pin and a ``-min`` delay from the early arrival, both with the
+corner's 5% derates, and credits no reconvergence pessimism on such paths.
+The stand-alone files therefore add the late arrival to ``-max`` input delays
+and the early arrival to ``-min`` input delays, and subtract the same arrivals
+from output delays, so the ``-min`` output delays are negative. Each file names
+its reference pin and both arrivals. The arrivals of the current layout are
+listed below.
+
+=========  ======  ==============  =============
+Clock      Corner  Early (ns)      Late (ns)
+=========  ======  ==============  =============
+pclk       slow    1.380           1.564
+cfg_clk    slow    0.747           0.849
+pclk       fast    0.542           0.620
+cfg_clk    fast    0.299           0.342
+=========  ======  ==============  =============
+
+On the netlist view (``spr.v`` with the corner's SPEF) the setup and hold
+slack of every port under a stand-alone file equals that under the project's
+file within 0.001 ns, in both modes and at both corners. The files are written
+by ``flow/handoff_sdc.tcl`` from the final layout, and each exception carries
+the reason given in ``constraints/``.
+
+1.2 Timing Views
+----------------
+
+Each timing view is written in ``func`` in a session with only its own corner
+loaded, so the fast view carries the fast clock-to-output. It is written from
+the stand-alone file of its corner without the ``set_driving_cell`` lines,
+which name the slow library, and from the parasitics at that corner's RC
+extreme, as sign-off times the block. The views' setup and hold arcs already
+contain the block's derates, while the clock-to-output arcs take the derates
+of the top, which must be the 5% of the stand-alone files to reproduce the
+block's figures.
+
+The views hold no ``shift`` timing, so shift is timed by the block's own
+sign-off only. The reset inputs are bounded to 8 ns with
+``-ignore_clock_latency``, which a view cannot follow because its arcs contain
+the clock latency. At the top these inputs therefore show up to one insertion
+delay more slack than the block's own sign-off gives (7.09 ns slow for
+``cfg_rst_n``).
+
+``make handoff-check`` reads only the hand-off folder, the kit and the RTL's
+port list. It compares the pins, their edges and layers and the supplies of
+the views with the plan, and the port timing of a wrapper on each view with
+the figures of the sign-off run of the same layout, within 0.08 ns. The
+derivation of that tolerance is given in ``scripts/handoff_check.py``.
+``make signoff`` runs it with the other project checks.
 
 2 Placement and Supplies
 ========================

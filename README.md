@@ -102,7 +102,8 @@ is the project's sign-off. `build/` holds every result and is never committed.
 | `make ci` | the test command: model tests, bench, coverage and mutants through sign-off, layout to placement, equivalence, early sign-off, floorplan and scan checks |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC (`build/handoff/`) |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner (`build/handoff/`) |
+| `make handoff-check` | the hand-off views against the sign-off run of the same layout (`scripts/handoff_check.py`) |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
