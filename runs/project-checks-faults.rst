@@ -26,3 +26,48 @@ Check                            Bad input                                      
 
 The floorplan check fails on a mirrored macro in every run of
 ``make check-floorplan``, which CI calls.
+
+Hand-off check
+==============
+
+``scripts/handoff_check.py`` was run on hand-off folders made bad from the
+views of the run 009 layout, which ``make handoff`` had built into
+``build/handoff-dev``. Each bad folder links every file of the good one but
+the file named below. The sign-off output was that of run 009 on the same
+layout, except in the third run. The command was::
+
+    python3 scripts/handoff_check.py --handoff build/handoff-check-dev/bad-lef \
+        --signoff /var/cache/pisgah-spr/release-build/signoff/spr --rtl rtl/spr.sv \
+        --out build/handoff-check-dev/bad-lef-run --timer "openroad -no_init -exit -no_splash -threads 2"
+
+with ``bad-sdc`` in place of ``bad-lef`` for the second run, and with the good
+folder and ``--signoff build/signoff-final`` for the third. The good folder
+passes all 57 items. Each bad run ended with ``FAIL`` and exit 1, and the
+failing lines are counted below.
+
+===============================================  ==================  ==========
+Bad input                                        Folder              Failing
+===============================================  ==================  ==========
+``spr.lef`` without ``PIN in_data[5]``           ``bad-lef``         3
+``sdc/spr_func_slow.sdc`` and ``_fast`` holding  ``bad-sdc``         14
+the ``shift`` files
+sign-off output of run 008, another layout       ``handoff-dev``     7
+===============================================  ==================  ==========
+
+Some of the lines printed by the first run::
+
+    pins lef                 159 pins, 160 RTL port bits, missing in_data[5]                 FAIL
+    slow pixel input setup   view -5.064 sign-off 3.362 difference -8.426 (within 0.08)      FAIL
+
+Some of the lines printed by the second run::
+
+    slow pixel input setup     view 28.177 sign-off 3.362 difference +24.815 (within 0.08)   FAIL
+    slow register input setup  view 26.603 sign-off 24.623 difference +1.980 (within 0.08)   FAIL
+    func slow stand-alone sdc  160 ports, largest difference from the project sdc
+                               25.654345 ns (out_data[13] setup)                             FAIL
+
+Some of the lines printed by the third run::
+
+    sign-off layout          126814 netlist instances, 40740 differ from the sign-off
+                             run in build/signoff-final                                      FAIL
+    slow pixel input setup   view 3.372 sign-off 3.205 difference +0.167 (within 0.08)       FAIL
