@@ -81,8 +81,9 @@ check read the kit's (revision 0.1.4), whose tables and pin capacitance
 ranges differ. On the netlist with sign-off's own slow SPEF, the kit's copy
 moved the setup and hold slack of ``in_data[0]`` by 0.045 ns (3.990 to 3.945
 and 0.451 to 0.405) and the mean ``pclk`` arrival by 0.001 ns. The two
-extractions put the mean ``pclk`` arrival 0.021 ns apart at the slow corner.
-The check's tolerance of 0.08 ns is the sum of the two.
+extractions put the mean ``pclk`` arrival 0.021 ns apart at the slow corner,
+and a view's tables stand up to 0.013 ns from the netlist they were written
+from. The check's tolerance of 0.08 ns is the sum of the three.
 
 The reset inputs differ by design. Their 8 ns bound ignores clock latency,
 which the views hold in their arcs, so the views read 0.629 ns (``cfg_rst_n``)

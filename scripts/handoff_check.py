@@ -21,8 +21,9 @@ from pathlib import Path
 # extraction, scaled to each corner's RC extreme, and from the kit's cell
 # Liberty. Sign-off extracts again with the same rules and reads the flow
 # platform's copy of the cell Liberty, an older revision. On this layout the
-# two extractions put the mean register clock arrival up to 0.03 ns apart, and
-# the two Liberty revisions move an input path by up to 0.05 ns, so a port
+# two extractions put the mean register clock arrival 0.02 ns apart, the two
+# Liberty revisions move an input path by up to 0.05 ns, and a view's tables
+# stand up to 0.01 ns from the netlist they were written from, so a port
 # figure of a view may stand 0.08 ns from sign-off's.
 PORT_TOLERANCE_NS = 0.08
 # The stand-alone file and the project's file are timed on the same netlist
