@@ -49,8 +49,8 @@ Idle       2.418       0.001        2.416                 6.7%
 ---------------
 
 The block's own constraints time every port against the mean clock arrival
-at the port registers, through a ``-reference_pin`` that sign-off's helper
-picks once the clock tree is built. The hand-off resolves that reference to
+at the port registers, through a ``-reference_pin`` that sign-off's
+``/opt/signoff/sdc.tcl`` picks once the clock tree is built. The hand-off resolves that reference to
 plain values, one file for each mode and corner, because the pin exists in the
 netlist view but not in the Liberty views, and its latency differs between the
 corners (1.45 ns slow and 0.60 ns fast in run 009), so a value that is right at
