@@ -29,6 +29,39 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# repair_design can put a slew buffer between an input pin and its antenna
+# diode, which then guards only the buffer's output. Such a diode goes back
+# onto the pin's net, beside the pin's first gate.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set diode [$block findInst [regsub -all {[^A-Za-z0-9_]} "input_diode_[$bterm getName]" _]]
+    if {$diode eq "NULL"} {
+        continue
+    }
+    set net   [$bterm getNet]
+    set anode [$diode findITerm A]
+    if {[[$anode getNet] getName] eq [$net getName]} {
+        continue
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set gate [$iterm getInst]
+            break
+        }
+    }
+    if {$gate eq ""} {
+        continue
+    }
+    $anode disconnect
+    $anode connect $net
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    puts "antenna diode of [$bterm getName] moved back onto the pin net, beside [$gate getName]"
+}
 detailed_placement
 global_route -end_incremental -guide_file $out_dir/route.guide \
     -congestion_report_file $out_dir/7_groute.congestion.rpt -allow_congestion
@@ -40,6 +73,19 @@ global_connect
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement
 global_connect
+
+# Repair after placement must leave each input's diode on the pin's own net
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set masters [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] && $diode_cell ni $masters} {
+        lappend bare_inputs [$bterm getName]
+    }
+}
+puts "inputs without an antenna diode on the pin net: [llength $bare_inputs] $bare_inputs"
 
 # ------------------------------------------------------------------------------
 # Reports
