@@ -329,6 +329,28 @@ def check_pins(report, facts, log, bits):
                 whole.group(1) == "0" and partial.group(1) == "0")
 
 
+def check_antennas(report, lef_path):
+    """Every input pin that reaches a gate also carries a diode's diffusion."""
+    text = lef_path.read_text()
+    inputs, bare = 0, []
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END (\S+)", text, re.S | re.M):
+        name, body = match.group(1), match.group(2)
+        if match.group(3) != name:
+            raise CheckFailed(f"{lef_path.name}: pin {name} not understood")
+        if "DIRECTION INPUT" not in body:
+            continue
+        gate = sum(float(value) for value in re.findall(r"ANTENNAGATEAREA ([\d.]+)", body))
+        diffusion = sum(float(value) for value in re.findall(r"ANTENNADIFFAREA ([\d.]+)", body))
+        if gate > 0:
+            inputs += 1
+            if diffusion <= 0:
+                bare.append(name)
+    if inputs == 0:
+        raise CheckFailed(f"{lef_path.name} has no input pin with a gate area")
+    report.item("antenna input diodes", f"{inputs - len(bare)} of {inputs} inputs with a gate carry a diode"
+                + (f", none on {' '.join(bare[:4])}" if bare else ""), not bare)
+
+
 def compare(report, name, view, signoff, tolerance):
     if view is None or signoff is None:
         report.item(name, f"view {fmt(view)} sign-off {fmt(signoff)}: a figure is missing", False)
@@ -426,6 +448,7 @@ def main():
 
     try:
         check_files(report, handoff)
+        check_antennas(report, handoff / "spr.lef")
         ports = rtl_ports(args.rtl)
         bits = port_bits(ports)
         wrapper = args.out.resolve() / "spr_wrapper.v"
