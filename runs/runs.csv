@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,2026-12-20,b98fb48,signoff,1.135,0.000,0.048,3,0,1134243,whole sign-off run at the frozen outline passes (SIGNOFF PASS); power loads 6.7% idle and 56.7% half rate; every project check passes
 009,2026-12-20,35330ba,signoff,1.294,0.000,0.072,0,0,1138042,antenna diode at each input pin; whole sign-off run from a clean clone by make signoff passes (SIGNOFF PASS) and every project check passes
 010,2026-12-20,a034006,signoff,1.294,0.000,0.072,0,0,1138042,release run from a clean clone (make signoff with --release) passes; every recorded figure matches run 009
+011,2026-12-20,4983c1a,signoff,1.294,0.000,0.072,0,0,1138042,outline goal in the limits and supplies fed at the chip-grid crossings; whole sign-off run from a clean clone passes (SIGNOFF PASS) and all seven project checks pass; IR 0.064% against a 1.0% share
