@@ -71,3 +71,34 @@ Some of the lines printed by the third run::
     sign-off layout          126814 netlist instances, 40740 differ from the sign-off
                              run in build/signoff-final                                      FAIL
     slow pixel input setup   view 3.372 sign-off 3.205 difference +0.167 (within 0.08)       FAIL
+
+The antenna item added later to the same check fails on the abstract of the
+run 009 layout, where a slew buffer stood between ``cfg_rst_n`` and its
+diode::
+
+    antenna input diodes     87 of 88 inputs with a gate carry a diode, none on cfg_rst_n   FAIL
+
+Chip-grid IR check and SRAM access power
+========================================
+
+``scripts/chip_grid.py`` was run on the drop of ``signoff run --only ir`` on
+the run 009 layout, each with a configuration that included other power
+sources. With the supplies fed at one point a rail, on the strap nearest the
+block's centre, the check failed::
+
+    VDD worst drop  22.901 mV  1.908%  share 1.00%  FAIL  at FILLER_187_3736 (1805.2800, 718.2000)
+    VSS worst drop  22.048 mV  1.837%  share 1.00%  FAIL  at FILLER_197_3745 (1809.6000, 759.7800)
+    chip_grid: FAIL
+
+It also printed that the one-point sources did not match the straps of the
+final DEF. A chip grid with every second TopMetal2 strap removed (a pitch of
+151.2 um, 144 points a rail) did not fail: the worst drop rose from 0.771 to
+0.809 mV (0.067%), because the rails and the via stacks set the drop. So a
+grid with every second strap missing is no bad input for this block, and the
+check was seen to fail only on the one-point feed.
+
+``scripts/power_loads.py --reuse`` was run on a copy of the three power
+reports in which the half-rate activity had lost the ``A_REN`` line of one
+macro, and failed::
+
+    power_loads: FAIL: no SRAM access counts for half load: ... u_linebuf.u_line1_red.u_macro lacks the activity of ['A_REN']
