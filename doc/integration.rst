@@ -32,19 +32,6 @@ View                          Content
                               from
 ============================  ==================================================
 
-Power at full, half-rate and idle load is measured by ``make power-loads``
-on the final layout, at the typical corner with the activity of the bench's
-``workload``, ``half_rate`` and ``idle`` runs. The figures of the signed-off
-layout (run 009) are given below.
-
-=========  ==========  ===========  ====================  ===============
-Load       Total (mW)  SRAMs (mW)   Standard cells (mW)   Share of full
-=========  ==========  ===========  ====================  ===============
-Full       44.817      8.915        35.901                100%
-Half rate  22.973      2.587        20.386                56.8%
-Idle       2.418       0.001        2.416                 6.7%
-=========  ==========  ===========  ====================  ===============
-
 1.1 Constraints
 ---------------
 
@@ -53,8 +40,8 @@ at the port registers, through a ``-reference_pin`` that sign-off's
 ``/opt/signoff/sdc.tcl`` picks once the clock tree is built. The hand-off resolves that reference to
 plain values, one file for each mode and corner, because the pin exists in the
 netlist view but not in the Liberty views, and its latency differs between the
-corners (1.45 ns slow and 0.60 ns fast in run 009), so a value that is right at
-one corner is wrong at the other.
+corners (section 4), so a value that is right at one corner is wrong at the
+other.
 
 OpenSTA takes a ``-max`` port delay from the late arrival of the clock at the
 reference pin and a ``-min`` delay from the early arrival, both with the
@@ -62,16 +49,16 @@ corner's 5% derates, and credits no reconvergence pessimism on such paths.
 The stand-alone files therefore add the late arrival to ``-max`` input delays
 and the early arrival to ``-min`` input delays, and subtract the same arrivals
 from output delays, so the ``-min`` output delays are negative. Each file names
-its reference pin and both arrivals. The arrivals of the current layout are
-listed below.
+its reference pin and both arrivals. The arrivals of the layout of run 012
+are listed below.
 
 =========  ======  ==============  =============
 Clock      Corner  Early (ns)      Late (ns)
 =========  ======  ==============  =============
-pclk       slow    1.380           1.564
-cfg_clk    slow    0.747           0.849
-pclk       fast    0.542           0.620
-cfg_clk    fast    0.299           0.342
+pclk       slow    1.377           1.568
+cfg_clk    slow    0.749           0.850
+pclk       fast    0.540           0.622
+cfg_clk    fast    0.297           0.345
 =========  ======  ==============  =============
 
 On the netlist view (``spr.v`` with the corner's SPEF) the setup and hold
@@ -96,8 +83,8 @@ The views hold no ``shift`` timing, so shift is timed by the block's own
 sign-off only. The reset inputs are bounded to 8 ns with
 ``-ignore_clock_latency``, which a view cannot follow because its arcs contain
 the clock latency. At the top these inputs therefore show up to one insertion
-delay more slack than the block's own sign-off gives (7.09 ns slow for
-``cfg_rst_n``).
+delay more slack than the block's own sign-off gives (at the slow corner of
+run 012, 0.630 ns more on ``cfg_rst_n`` and 1.183 ns more on ``pclk_rst_n``).
 
 ``make handoff-check`` reads only the hand-off folder, the kit and the RTL's
 port list. It compares the pins, their edges and layers and the supplies of
@@ -106,36 +93,159 @@ the figures of the sign-off run of the same layout, within 0.08 ns. The
 derivation of that tolerance is given in ``scripts/handoff_check.py``.
 ``make signoff`` runs it with the other project checks.
 
-2 Placement and Supplies
-========================
+2 Pins
+======
 
-The pins are on the edges named in ``plan.rst`` section 5: pixel input west,
-pixel output and strobes east, clocks, resets and register port north, scan
-south. The block's supply pins are ``VDD`` and ``VSS`` straps on TopMetal1,
-running north-south. The chip grid joins them from TopMetal2, which the block
-leaves free. The block's own static drop must stay within its share of the
-chip's IR-drop budget, because the drops of the levels add. The figure of the
-signed-off layout is given in the README.
+Every signal pin is a 0.2 um wide Metal3 or Metal4 shape at the die edge that
+its interface faces. Every port delay counts from the mean arrival of its
+clock at the block's registers, and the insertion delays of section 4 give
+that arrival at each corner. The pins are listed below by interface, with
+their positions along the edge measured from the die's south-west corner.
 
-Each input pin has an antenna diode beside its first gate, and ``spr.lef``
-gives every pin's gate, diffusion and partial metal areas for the top's
-antenna check. Outputs are driven by port buffers. A gate of the top level that
-an output drives is protected by the top's own antenna repair.
+==================  ====================  =====  ============  ======  ========  ===============================
+Interface           Ports                 Dir    Side, um      Layer   Clock     Budget (func)
+==================  ====================  =====  ============  ======  ========  ===============================
+Pixel input         ``in_valid``,         in     west,         Metal3  pclk      input delay 3.5 ns max, 0 min
+                    ``in_sol``,                  y 241 to 709
+                    ``in_sof``,
+                    ``in_data[47:0]``
+Pixel output        ``out_valid``,        out    east,         Metal3  pclk      output delay 4.3 ns max, 0 min,
+                    ``out_sol``,                 y 638 to 873                    20 fF load
+                    ``out_eol``,
+                    ``out_sof``,
+                    ``out_data[39:0]``
+Register requests   ``reg_req``,          in     north,        Metal4  cfg_clk   input delay 22 ns max, 0 min
+                    ``reg_write``,               x 11 to 223
+                    ``reg_addr[7:0]``,
+                    ``reg_wdata[15:0]``
+Register replies    ``reg_ack``,          out    north,        Metal4  cfg_clk   output delay 22 ns max, 0 min,
+                    ``reg_rdata[15:0]``          x 167 to 225                    10 fF load
+Clocks              ``pclk``,             in     north,        Metal4  own       115 MHz and 20 MHz
+                    ``cfg_clk``                  x 703, 664
+Resets              ``pclk_rst_n``,       in     north,        Metal4  none      8 ns from the pin to the
+                    ``cfg_rst_n``                x 669, 667                      synchroniser
+Scan control        ``scan_en``,          in     south,        Metal4  both      held at 0
+                    ``scan_mode``                x 225, 223
+Scan data           ``scan_in[7:0]``,     in,    south,        Metal4  both      3.5 ns in and 4.3 ns out, chains
+                    ``scan_out[7:0]``     out    x 11 to 1615                    0 to 6 on pclk and 7 on cfg_clk
+==================  ====================  =====  ============  ======  ========  ===============================
 
-3 Clocks and Resets
+In ``shift`` every port has 20 ns of input and output delay on its clock at
+20 MHz, with ``scan_en`` and ``scan_mode`` held at 1. ``reg_wdata[15:13]``
+are not read, because no register has a field above bit 12. The side and
+layer of every group, and the pin counts of the abstract, both timing views
+and the netlist against the RTL's 160 ports, are checked by
+``make handoff-check`` (run 012).
+
+3 Supplies and IR Drop
+======================
+
+The block's supply pins are ``VDD`` and ``VSS`` straps on TopMetal1, running
+north-south over the whole die height, 18 of each. The block uses no
+TopMetal2, which belongs to the chip grid. The straps are listed below in die
+coordinates.
+
+=======  =========  ==========  ============  ====================================
+Net      Layer      Width (um)  Pitch (um)    Strap centres (um)
+=======  =========  ==========  ============  ====================================
+``VSS``  TopMetal1  4.0         100.8         x = 40.08, then every 100.8 to 1,753.68
+``VDD``  TopMetal1  4.0         100.8         x = 60.08, then every 100.8 to 1,773.68
+=======  =========  ==========  ============  ====================================
+
+The block's IR-drop figure assumes the chip grid given below, the kit's stock
+TopMetal2 grid, which feeds the straps only where it crosses them
+(``plan.rst`` section 6.3). A grid at another offset crosses the straps as
+often, and the drop depends little on where the grid enters. On the run 009
+layout a grid at twice the pitch raised it by 0.04 mV
+(``runs/project-checks-faults.rst``).
+
+=======================  ====================================================
+Item                     Value
+=======================  ====================================================
+Layer and direction      TopMetal2, east-west
+Strap width              2.2 um
+Pitch                    75.6 um for each net
+Offset                   ``VDD`` 13.6 um above the block's south edge, ``VSS``
+                         37.8 um above ``VDD``
+Feed points              ``VDD`` 288, ``VSS`` 270
+=======================  ====================================================
+
+The specification's limit of 3% per rail is shared between the levels,
+because their drops add. The block takes 1.0% (12 mV at 1.20 V) and leaves
+2.0% (24 mV) to the pads, the chip grid and its TopVia2 cuts onto the straps
+(``plan.rst`` section 6.2). The block's worst static drop under that grid at
+full load is given below (run 012, sign-off ``ir`` at the typical corner and
+``make ir-chip-grid``).
+
+=======  ==========  ===============  ===========
+Rail     Worst drop  Share of 1.20 V  Block share
+=======  ==========  ===============  ===========
+``VDD``  0.633 mV    0.053%           1.0%
+``VSS``  0.775 mV    0.065%           1.0%
+=======  ==========  ===============  ===========
+
+The drop is taken at the power engine's figure, which underrates the SRAMs by
+6.7 mW (section 5). At their access-count power 15% more current flows in
+all, which leaves the drop far inside the block's share.
+
+4 Clocks and Resets
 ===================
 
 ``pclk`` (115 MHz) and ``cfg_clk`` (20 MHz) are asynchronous. The block's
-inputs and outputs are timed against the mean clock arrival at its port
-registers, so the top's ``pclk`` tree must deliver the clock to the macro's
-``pclk`` pin with the insertion delay given in the timing view.
+inputs and outputs are timed against the mean clock arrival at its
+registers. The insertion delay from the clock pin to the register clock pins
+and its spread are given below (run 012, 5% derate midway, with the
+stand-alone constraints' driver at the pin). The top must balance its own
+registers that talk to the block against the mean arrival.
+
+=======  ======  ==============  =========  =========  ==============
+Clock    Corner  Registers (ns)  Mean (ns)  Skew (ns)  Port skew (ns)
+=======  ======  ==============  =========  =========  ==============
+pclk     slow    1.359 to 1.611  1.460      0.252      0.101
+pclk     fast    0.554 to 0.674  0.605      0.119      0.050
+cfg_clk  slow    0.782 to 0.798  0.789      0.016      0.010
+cfg_clk  fast    0.322 to 0.327  0.324      0.005      0.003
+=======  ======  ==============  =========  =========  ==============
+
+Port skew is the largest distance of a port register's clock from the mean.
+The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of the registers, so the
+timing views' clock-tree paths, which include them, reach lower than the
+register range.
 
 Each reset may be asserted at any time, alone or together. After a release,
 the first pixel pair and the first register request are taken at the third
 rising edge of their clock (``interface.rst`` section 6.1). Only
 ``pclk_rst_n`` returns the settings to their reset values.
 
-4 Stream and Strobes
+5 Power
+=======
+
+Power at full, half-rate and idle load is measured by ``make power-loads`` on
+the final layout at the typical corner, with the activity of the bench's
+``workload``, ``half_rate`` and ``idle`` runs over the window that each run
+prints. The SRAM column is the power from the count of reads and writes, at
+the macro's Liberty energy of 36.0 pJ a read and 42.3 pJ a write. The figures of
+run 012 are listed below.
+
+=========  ==========  ==========  ==========  ====================
+Load       Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share of full
+=========  ==========  ==========  ==========  ====================
+Full       35.910      15.575      51.485      100%
+Half rate  20.391      7.845       28.236      56.8%
+Idle       2.417       0.000       2.417       6.7%
+=========  ==========  ==========  ==========  ====================
+
+Each macro reads on 39.5% and writes on 19.7% of the cycles at full load, and
+on half those shares at half rate. The sign-off power engine gives the SRAMs
+8.915 mW at full load and 2.587 mW at half rate, because it weighs the
+macro's clock energy for each state of ``A_MEN``, ``A_WEN`` and ``A_REN`` by
+the product of the three pins' probabilities, as if they were independent.
+Here a read and a write never meet, so that product underrates every access,
+and falls with the square of the access rate (``runs/011-signoff.rst``
+section 2). The standard-cell figures carry no such error. Glitch power is
+left out, since the activity comes from a simulation without cell delays.
+
+6 Stream and Strobes
 ====================
 
 The frame-buffer read path must keep the stream contract of ``interface.rst``
@@ -145,7 +255,7 @@ leaves LP + 12 ``pclk`` edges after the edge that sampled it, in every frame,
 so the source-driver load strobe can be timed from ``out_eol`` or from the
 input line timing.
 
-5 Programming
+7 Programming
 =============
 
 Settings take effect at the next start of frame. To change a curve or a
@@ -154,10 +264,50 @@ The frame that starts after HOLD is cleared uses the whole new set. STATUS
 reports contract errors of the stream, and WIDTH, PERIOD and HEIGHT report the
 measured geometry.
 
-6 Test
+8 Test
 ======
 
 Scan runs at 20 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
-Chains 0 to 6 are clocked by ``pclk`` and chain 7 by ``cfg_clk``, with their
-inputs and outputs on ``scan_in[7:0]`` and ``scan_out[7:0]``. The SRAM BIST
-pins are tied inactive inside the block and are not brought out.
+The SRAM BIST pins are tied inactive inside the block and are not brought
+out. The chains are listed below (run 012). Each chain shifts unchanged
+through its full length in ``make scan-flush``.
+
+=======  ========  ===========  =================
+Chain    Clock     Flip-flops   Ports
+=======  ========  ===========  =================
+0        pclk      584          ``scan_in[0]``, ``scan_out[0]``
+1        pclk      584          ``scan_in[1]``, ``scan_out[1]``
+2        pclk      583          ``scan_in[2]``, ``scan_out[2]``
+3        pclk      583          ``scan_in[3]``, ``scan_out[3]``
+4        pclk      583          ``scan_in[4]``, ``scan_out[4]``
+5        pclk      583          ``scan_in[5]``, ``scan_out[5]``
+6        pclk      584          ``scan_in[6]``, ``scan_out[6]``
+7        cfg_clk   44           ``scan_in[7]``, ``scan_out[7]``
+=======  ========  ===========  =================
+
+9 Layout Data
+=============
+
+The GDS carries no metal fill, and the block's density rules were not run. The
+top's fill must therefore cover the block's area on every layer, and the
+top's density check covers it.
+
+Every input pin that reaches a gate has an antenna diode (``sg13g2_antennanp``)
+on the pin's own net, beside the pin's first gate, because the top's wire to
+the pin is not seen by the block's antenna repair. ``spr.lef`` gives every
+pin's gate, diffusion and partial metal areas, which the top's antenna check
+counts. The figures for each kind of pin are listed below (run 012).
+
+===========================  =================  ==================  ====================
+Pins                         Gate area (um2)    Diode area (um2)    Metal in the block
+===========================  =================  ==================  ====================
+Pixel inputs (51)            0.109 to 0.213     2.015               2.1 to 3.5 um2
+Register inputs (23)         0.181              2.015               0.1 to 3.4 um2
+Clocks (2)                   1.451              2.015               576.2 to 976.9 um2
+Resets (2)                   0.181 to 0.213     2.015               41.4 to 41.6 um2
+Scan inputs (10)             0.109 to 1.451     2.015               0.1 to 884.5 um2
+===========================  =================  ==================  ====================
+
+Outputs are driven by port buffers. A gate of the top that an output drives
+is protected by the top's own antenna repair. ``make handoff-check`` fails if
+an input that reaches a gate has no diffusion area in the abstract.
