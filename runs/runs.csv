@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,2026-12-20,35330ba,signoff,1.294,0.000,0.072,0,0,1138042,antenna diode at each input pin; whole sign-off run from a clean clone by make signoff passes (SIGNOFF PASS) and every project check passes
 010,2026-12-20,a034006,signoff,1.294,0.000,0.072,0,0,1138042,release run from a clean clone (make signoff with --release) passes; every recorded figure matches run 009
 011,2026-12-20,4983c1a,signoff,1.294,0.000,0.072,0,0,1138042,outline goal in the limits and supplies fed at the chip-grid crossings; whole sign-off run from a clean clone passes (SIGNOFF PASS) and all seven project checks pass; IR 0.064% against a 1.0% share
+012,2026-12-21,7598284,signoff,0.962,0.000,0.061,0,0,1138026,every input diode back on its pin net after repair; whole sign-off run from a clean clone passes (SIGNOFF PASS) and all eight project checks pass with the hand-off check; figures recorded

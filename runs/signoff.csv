@@ -5,16 +5,16 @@ spr,bench_line_period_cycles,728
 spr,bench_pixels_per_cycle,2
 spr,bench_power_from_ns,1153.3
 spr,bench_power_to_ns,64690.8
-spr,cell_area_um2,659723
+spr,cell_area_um2,659707
 spr,core_area_um2,2.03138e+06
 spr,die_area_um2,2.09544e+06
 spr,excepted_endpoints,5042
 spr,exceptions,16
-spr,hold_slack_ns,0.071733
+spr,hold_slack_ns,0.060942
 spr,max_delays_ns,8
 spr,period_ns,8.695
-spr,power_mw,44.8169
-spr,setup_slack_ns,1.29353
+spr,power_mw,44.8253
+spr,setup_slack_ns,0.961665
 spr,synth_cells,40639
 spr,timed_endpoints,19996
-spr,wire_length_um,2.34308e+06
+spr,wire_length_um,2.34282e+06
