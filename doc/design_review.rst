@@ -91,7 +91,7 @@ The findings of the first review are listed below.
      - Metal5 straps run parallel to the Metal1 rails and feed almost none of them.
      - TopMetal1 straps reach the rails through stacked vias. Metal5 serves only the macro grid.
      - ``signoff run --early`` on the placed DEF, ``grid`` and ``ir`` on the routed layout
-     - covered: the early run passes on the placed DEF, and ``grid`` and ``ir`` pass on the routed layout (run 008)
+     - covered: the early run passes on the placed DEF, and ``grid`` and ``ir`` pass on the routed layout (run 008). Fed only at the chip grid's TopMetal2 crossings, the worst drop is 0.775 mV, 0.065% against the block's 1.0% share (run 012)
    * - DR-11
      - medium
      - Three macros with 30 um gaps do not fit the row, and the gaps inside two halos hold no buffer.
@@ -103,7 +103,7 @@ The findings of the first review are listed below.
      - Macro input hold of 0.70 to 0.85 ns at the slow corner against an early macro clock.
      - About 0.2 ns of hold buffering budgeted on each macro input, hold margin in the flow.
      - Hold slack at the macros' input pins at both corners, first full pass
-     - covered: the block's worst hold is on an SRAM write-data pin, +0.072 ns at the fast corner in sign-off (run 009), and the flow reports all 924 macro input pins at both corners
+     - covered: the block's worst hold is on an SRAM write-data pin, +0.061 ns at the fast corner in sign-off (run 012), and the flow reports all 924 macro input pins at both corners
    * - DR-13
      - low
      - A pair in the first cycles after ``pclk_rst_n`` rises meets a reset still held in the synchroniser, and a frame is lost without notice.
