@@ -11,6 +11,19 @@ buffers, and is handed to chip integration as a hard macro.
 
 <img src="runs/012-final.png" alt="routed layout of spr" width="480">
 
+## Release 1.0
+
+Release 1.0 is commit 09325e1. The release run 013, made from a clean clone of
+that commit with `make signoff SIGNOFF_FLAGS="-j 8 --release"` and then
+`make handoff`, gave SIGNOFF PASS with every recorded figure matching run 012,
+and every project check passed, the hand-off check among them
+([runs/013-release.rst](runs/013-release.rst)). The hand-off views are built
+by `make handoff` into `build/handoff/` (GDS, LEF, slow and fast Liberty,
+scan-inserted netlist, SPEF, and stand-alone SDC of each mode and corner), and
+[doc/integration.rst](doc/integration.rst) gives the top level what it needs
+to place, feed, clock and time the macro. Commits after 09325e1 change records
+and documents only.
+
 ## Status
 
 The block is **signed off**: the whole sign-off run 012 gave SIGNOFF PASS on
@@ -18,8 +31,8 @@ the layout of commit 7598284, built from a clean clone by `make signoff`, and
 every project check passed on the same layout, the hand-off check among them
 ([runs/012-signoff.rst](runs/012-signoff.rst)). The outline is a goal of the
 locked limits and was met. The RTL has been frozen since commit 00ea1f4 and
-the outline since commit e552a35. Commits after 7598284 change records and
-documents only. The figures below come from run 012.
+the outline since commit e552a35. The release run 013 rebuilt the same
+layout. The figures below come from run 012.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -86,6 +99,8 @@ Open or not checked:
   count since `in_sol`, both reachable only with over 65,535 cycles between
   line starts, which no bench run of the time budget reaches.
 - No ECO stage exists, because no violation was left on the routed database.
+- The release run leaves out the kit's extra DRC rules at this size. They
+  passed in run 012 on the same layout.
 
 ## Documents
 
