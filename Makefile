@@ -77,6 +77,7 @@ PLACED_DEF    ?= build/spr/placed.def
 
 -include flow/layout.mk
 -include signoff/scripts.mk
+-include flow/eco.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

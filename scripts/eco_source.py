@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_source.py: design file of the patched source copy
+# ==============================================================================
+"""Write the design file of the patched copy, naming the copy's own RTL,
+bench and model files, so that sign-off reads the patched sources. Bench
+runs that the patches add are listed in eco/bench_runs.json."""
+
+import argparse
+import json
+import os
+import sys
+
+
+def relocate(path, copy, copied):
+    top = path.split("/", 1)[0]
+    if top in copied:
+        return os.path.join(copy, path)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--copy", required=True)
+    parser.add_argument("--copied", nargs="+", required=True)
+    parser.add_argument("--runs", default="eco/bench_runs.json")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+    copied = set(args.copied)
+
+    design["files"] = [relocate(p, args.copy, copied) for p in design["files"]]
+    design["inc"] = [relocate(p, args.copy, copied) for p in design["inc"]]
+    bench = design["bench"]
+    bench["files"] = [relocate(p, args.copy, copied) for p in bench["files"]]
+    bench["inc"] = [relocate(p, args.copy, copied) for p in bench["inc"]]
+    bench["data"] = [relocate(p, args.copy, copied) for p in bench["data"]]
+    if design.get("model"):
+        design["model"] = relocate(design["model"], args.copy, copied)
+
+    # runs of the patched bench
+    if os.path.isfile(args.runs):
+        with open(args.runs) as handle:
+            runs = json.load(handle)["plusargs"]
+        for run in runs:
+            if run in bench["plusargs"]:
+                sys.exit(f"eco_source: {args.runs} repeats the run {run}")
+        bench["plusargs"] += runs
+
+    for path in design["files"] + bench["files"]:
+        if not os.path.isfile(path):
+            sys.exit(f"eco_source: {path} is missing from the copy")
+
+    with open(os.path.join(args.copy, "design.json"), "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
