@@ -61,6 +61,10 @@ $(ECO_PATCH): $(ECO_DIR)/patch.sha
 	python3 scripts/eco_patch.py --layout $(ECO_START_DIR)/final.def --netlist $(ECO_SYNTH)/spr.v \
 	    --out $@ --json $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
 
+# The hand-off below runs the release 1.0 recipes with LAYOUT_DIR set to the
+# patched layout; these rules then stay out of that make.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+
 # ------------------------------------------------------------------------------
 # Stages on the routed database
 # ------------------------------------------------------------------------------
@@ -99,6 +103,8 @@ eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 eco-frozen: $(ECO_LAYOUT)/final.def
 	python3 scripts/eco_frozen.py $(ECO_LAYOUT)/eco_cells.txt --toml $(ECO_FROZEN)
 
+endif
+
 # ------------------------------------------------------------------------------
 # Equivalence of the patched layout against the patched RTL
 # ------------------------------------------------------------------------------
@@ -112,3 +118,17 @@ eco-equivalence: $(ECO_LAYOUT)/final.def
 	    --parameter SEGMENTS=$(SEGMENTS) --scan \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 	touch $(ECO_EQUIV_DIR)/passed
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ------------------------------------------------------------------------------
+# The release 1.0 hand-off recipe on the patched layout. The -o options keep
+# that make from rebuilding the layout by the release 1.0 stages, whose rules
+# name the same files once LAYOUT_DIR points here.
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	    -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/final.gds -o $(ECO_LAYOUT)/final.spef \
+	    -o $(ECO_LAYOUT)/final.v
