@@ -18,7 +18,7 @@ ECO_LAYOUT   := $(ECO_DIR)/layout
 eco-source: $(ECO_SRC)/design.json
 
 $(ECO_DIR)/source.sha: FORCE
-	$(call content_stamp,$(ECO_PATCHES) design.json scripts/eco_source.py \
+	$(call content_stamp,$(sort $(wildcard eco/*)) design.json scripts/eco_source.py \
 	    $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*" | sort),)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha

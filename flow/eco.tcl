@@ -206,9 +206,8 @@ note "sweep: [llength $removed] cells removed"
 # ------------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds clock nets too, so the gate drives two
 # leaf buffers of eight registers each.
-set leaf_master  [lindex $clock_cells 0]
+set leaf_master  sg13g2_buf_4
 set clock_reference_registers {u_regport.read_data_held*}
-set eco_setup_margin 0.6
 set clock_buffers {}
 foreach gate $new_gates {
     set gated [odb::dbNet_create $block "[regsub {\.u_gate$} [$gate getName] {}]_gclk"]
@@ -280,6 +279,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
     }
 }
+# The counter's registers stay together at the centre of their aims, so that
+# their leaf clock wires stay short.
+set flop_aims [lmap flop $new_flops {dict get $target [$flop getName]}]
+set flop_centre [list [expr {round([mean [lmap aim $flop_aims {lindex $aim 0}]])}] \
+                      [expr {round([mean [lmap aim $flop_aims {lindex $aim 1}]])}]]
+foreach flop $new_flops {
+    dict set target [$flop getName] $flop_centre
+}
+
 # Clock buffers sit among their registers, and the gate beside them.
 foreach buffer $clock_buffers {
     set leaf [[$buffer findITerm X] getNet]
@@ -635,6 +643,12 @@ foreach net [$block getNets] {
 }
 set_max_fanout $max_fanout [current_design]
 
+# Sign-off times with 5% on-chip variation, so repair sees the same derates.
+# The margin covers the extraction corner and the routes still to come.
+set_timing_derate -late 1.05
+set_timing_derate -early 0.95
+set eco_setup_margin 0.15
+
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
     repair_design
@@ -709,6 +723,7 @@ note "routes: $rerouted nets touched"
 # Timing of the patch
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
+unset_timing_derate
 foreach corner {slow fast} {
     foreach side {max min} {
         set worst ""

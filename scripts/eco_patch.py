@@ -287,6 +287,8 @@ class Patch:
         self.cells = []
         self.nets = {}
         self.extra_loads = defaultdict(int)
+        self.room = {}
+        self.pending = []
 
     def old_usable(self, net):
         """A net that new logic may load: a data net, not a clock or scan link."""
@@ -317,20 +319,25 @@ class Patch:
             return math.inf
         return math.hypot(place[0] - near[0], place[1] - near[1])
 
-    def existing(self, new_net, near):
-        """The nearest layout net of the same function with room for a load."""
+    def candidates(self, signature):
+        return [net for net in self.by_signature.get(signature, []) if self.fanout(net) < MAX_FANOUT]
+
+    def existing(self, new_net):
+        """A layout net of the same function with room for one more load."""
         signature = self.new.value(new_net)
-        candidates = [net for net in self.by_signature.get(signature, [])
-                      if self.fanout(net) < MAX_FANOUT]
-        if not candidates:
-            return None
         if signature in (0, MASK) and new_net not in self.new.constants:
             # A net that only looks constant over the patterns is copied.
             return None
-        return min(candidates, key=lambda net: (self.distance(net, near), net))
+        if signature not in self.room:
+            self.room[signature] = sum(MAX_FANOUT - self.fanout(net) for net in self.candidates(signature))
+        if self.room[signature] <= 0:
+            return None
+        self.room[signature] -= 1
+        return signature
 
     def reference(self, new_net, near):
-        """The patch's source for a new net: a layout net or a copied one."""
+        """The patch's source for a new net: a layout net or a copied one.
+        A layout net is chosen later, once the copied gates have places."""
         if new_net in self.nets:
             return self.nets[new_net]
         if new_net in self.new.driver:
@@ -339,10 +346,11 @@ class Patch:
                 register = re.sub(r"\$_DFF.*$", "", name) if self.new.kind(name) == "flop" else new_net
                 self.nets[new_net] = {"new": layout_name(register)}
                 return self.nets[new_net]
-        found = self.existing(new_net, near)
-        if found is not None:
-            self.extra_loads[found] += 1
-            return {"old": found}
+        signature = self.existing(new_net)
+        if signature is not None:
+            placeholder = {"old": None}
+            self.pending.append((placeholder, signature, near))
+            return placeholder
         if new_net not in self.new.driver:
             raise PatchError(f"net {new_net} of the new netlist has no driver and no match")
         name, pin = self.new.driver[new_net]
@@ -358,6 +366,74 @@ class Patch:
             entry["pins"][input_pin] = self.reference(input_net, near)
         entry["pins"][pin] = {"new": net_name}
         return self.nets[new_net]
+
+
+def settle(patch, endpoints):
+    """Places for the copied gates, and the layout net of each reference.
+
+    A copied gate sits at the mean of what it connects: the drivers of layout
+    nets that have one source only, the gates it feeds and is fed by, and the
+    changed register. Each reference then takes, of the nets with its
+    function, the one nearest the gate that loads it."""
+    old = patch.old
+    cells = patch.cells
+    driver_of = {}
+    for index, cell in enumerate(cells):
+        for pin, reference in cell["pins"].items():
+            if pin in ("X", "Y") and "new" in reference:
+                driver_of[reference["new"]] = index
+    anchors = [[] for _ in cells]
+    links = [set() for _ in cells]
+    for index, cell in enumerate(cells):
+        for pin, reference in cell["pins"].items():
+            if pin in ("X", "Y"):
+                continue
+            if "new" in reference and reference["new"] in driver_of:
+                links[index].add(driver_of[reference["new"]])
+                links[driver_of[reference["new"]]].add(index)
+    for placeholder, signature, near in patch.pending:
+        nets = patch.by_signature[signature]
+        if len(nets) == 1 and nets[0] in old.driver:
+            place = old.places.get(old.driver[nets[0]][0])
+            placeholder["anchor"] = place
+    for index, cell in enumerate(cells):
+        for pin, reference in cell["pins"].items():
+            if pin not in ("X", "Y") and reference.get("anchor"):
+                anchors[index].append(reference["anchor"])
+    for endpoint in endpoints:
+        reference = endpoint["net"]
+        if "new" in reference and reference["new"] in driver_of:
+            place = old.places.get(endpoint["inst"])
+            if place:
+                anchors[driver_of[reference["new"]]].append(place)
+
+    places = [tuple(cell["near"]) if cell["near"] else (0.0, 0.0) for cell in cells]
+    for _ in range(30):
+        moved = []
+        for index in range(len(cells)):
+            points = anchors[index] + [places[other] for other in links[index]]
+            if points:
+                moved.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+            else:
+                moved.append(places[index])
+        places = moved
+    for index, cell in enumerate(cells):
+        cell["near"] = [round(places[index][0], 2), round(places[index][1], 2)]
+
+    consumer = {}
+    for index, cell in enumerate(cells):
+        for pin, reference in cell["pins"].items():
+            if pin not in ("X", "Y") and "new" not in reference:
+                consumer[id(reference)] = places[index]
+    for placeholder, signature, near in patch.pending:
+        where = consumer.get(id(placeholder), near)
+        nets = [net for net in patch.by_signature[signature] if patch.fanout(net) < MAX_FANOUT]
+        if not nets:
+            raise PatchError("a layout net ran out of room for loads")
+        chosen = min(nets, key=lambda net: (patch.distance(net, where), net))
+        patch.extra_loads[chosen] += 1
+        placeholder["old"] = chosen
+        placeholder.pop("anchor", None)
 
 
 def tcl_word(value):
@@ -473,6 +549,8 @@ def main():
             pins[pin] = patch.reference(new.pins[name][pin], centre)
         gates.append({"name": layout_name(name), "master": new.masters[name], "pins": pins,
                       "gclk": layout_name(new.pins[name]["GCLK"]), "near": centre})
+
+    settle(patch, endpoints)
 
     # Cells of the old cones that may go dead once the end points move
     sweep = set()
