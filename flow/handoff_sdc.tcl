@@ -95,6 +95,47 @@ proc call_site {} {
     error "exception not called from $::project_sdc"
 }
 
+# Flow variables that the project constraints read
+set stream [open $sdc_file]
+set flow_variables {}
+foreach {match name} [regexp -all -inline {::env\((\w+)\)} [read $stream]] {
+    lappend flow_variables $name
+}
+close $stream
+
+# The hand-off files speak of the block and its ports only, so a sentence of
+# a reason that names a flow variable is left out and the rest is wrapped again.
+proc block_reason {comment} {
+    set text [join [lmap line $comment { string trim [string range $line 1 end] }] " "]
+    set sentences [split [regsub -all {\.\s+} $text ".\n"] \n]
+    set kept {}
+    foreach sentence $sentences {
+        set named 0
+        foreach name $::flow_variables {
+            incr named [regexp "\\m$name\\M" $sentence]
+        }
+        if {!$named} {
+            lappend kept $sentence
+        }
+    }
+    if {[llength $kept] == [llength $sentences]} {
+        return $comment
+    }
+    if {![llength $kept]} {
+        error "a reason names nothing but flow variables: [join $comment { }]"
+    }
+    set lines {}
+    set line "#"
+    foreach word [regexp -all -inline {\S+} [join $kept " "]] {
+        if {$line ne "#" && [string length "$line $word"] > 78} {
+            lappend lines $line
+            set line "#"
+        }
+        append line " $word"
+    }
+    return [lappend lines $line]
+}
+
 set project_sdc [file normalize $sdc_file]
 set reasons [dict create]
 foreach command $exception_commands {
@@ -278,7 +319,7 @@ dict for {title verbs} $sections {
                 error "no reason in $sdc_file for: $line"
             }
             puts $stream ""
-            puts $stream [join [dict get $reasons $key] \n]
+            puts $stream [join [block_reason [dict get $reasons $key]] \n]
         }
         puts $stream $line
     }

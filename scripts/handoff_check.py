@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import shlex
@@ -19,13 +20,16 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 # The views and the stand-alone constraints are made from the flow's own
 # extraction, scaled to each corner's RC extreme, and from the kit's cell
-# Liberty. Sign-off extracts again with the same rules and reads the flow
-# platform's copy of the cell Liberty, an older revision. On this layout the
-# two extractions put the mean register clock arrival 0.02 ns apart, the two
-# Liberty revisions move an input path by up to 0.05 ns, and a view's tables
-# stand up to 0.01 ns from the netlist they were written from, so a port
-# figure of a view may stand 0.08 ns from sign-off's.
-PORT_TOLERANCE_NS = 0.08
+# Liberty. Sign-off extracts again with the same rules. On the run 009 layout
+# the two extractions put the mean register clock arrival 0.021 ns apart, and
+# a view's tables stand up to 0.013 ns from the netlist they were written
+# from, so a port figure of a view may stand 0.04 ns from sign-off's.
+EXTRACTION_NS = 0.021
+VIEW_TABLES_NS = 0.013
+# A sign-off run on the flow platform's older copy of the cell Liberty
+# (revision 0.1.3, release 1.0) moves an input path by up to 0.045 ns more,
+# which makes 0.08 ns. Only --other-liberty accepts such a run.
+LIBERTY_REVISION_NS = 0.045
 # The stand-alone file and the project's file are timed on the same netlist
 # and parasitics, and the port delays are written to 1 fs.
 EXACT_TOLERANCE_NS = 0.001
@@ -244,6 +248,47 @@ def interpolate(index, values, x):
 
 
 # ------------------------------------------------------------------------------
+# Cell Liberty of the views and of sign-off
+# ------------------------------------------------------------------------------
+def liberty_revision(path):
+    if not path.is_file():
+        raise CheckFailed(f"{path} is missing")
+    with open(path, errors="replace") as stream:
+        header = stream.read(20000)
+    match = re.search(r'revision\s*:\s*"\$Revision:\s*([\w.]+)\s*\$"', header)
+    if not match:
+        raise CheckFailed(f"{path.name} gives no revision")
+    return match.group(1)
+
+
+def signoff_cell_liberty(signoff_dir):
+    script = signoff_dir / "timing" / "func" / CORNERS["slow"] / "sta.tcl"
+    if not script.is_file():
+        raise CheckFailed(f"{script} is missing")
+    match = re.search(r"^set ::so::libs \[list (.*)\]$", script.read_text(), re.M)
+    if not match:
+        raise CheckFailed(f"{script} names no libraries")
+    cells = [Path(name) for name in re.findall(r'"([^"]+)"', match.group(1))
+             if Path(name).name.startswith("sg13g2_stdcell_")]
+    if len(cells) != 1:
+        raise CheckFailed(f"{script} names {len(cells)} cell libraries, not one")
+    return cells[0]
+
+
+def port_tolerance(report, signoff_dir, other_liberty):
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / \
+        f"ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_{CORNERS['slow']}.lib"
+    signed = signoff_cell_liberty(signoff_dir)
+    views, signoff = liberty_revision(kit), liberty_revision(signed)
+    same = views == signoff
+    parts = EXTRACTION_NS + VIEW_TABLES_NS + (0.0 if same else LIBERTY_REVISION_NS)
+    tolerance = math.ceil(round(parts * 100, 6)) / 100
+    report.item("cell liberty", f"views {views} (kit), sign-off {signoff} ({signed.parent}), "
+                f"port tolerance {tolerance} ns", same or other_liberty)
+    return tolerance
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 def check_files(report, handoff):
@@ -265,6 +310,30 @@ def check_files(report, handoff):
             outside = [word for word in ("/opt/signoff", "at_mean_arrival", "-reference_pin", "source ") if word in text]
             report.item(f"stand-alone {path.stem}", "no sourced file and no reference pin" if not outside
                         else f"holds {', '.join(outside)}", not outside)
+    check_flow_variables(report, handoff)
+
+
+def check_flow_variables(report, handoff):
+    """The stand-alone files speak of the block and its ports only.
+
+    A capitalised name with an underscore in a comment is taken for a flow
+    variable unless the netlist view has it (a pin such as RESET_B), and an
+    environment lookup is one wherever it stands.
+    """
+    netlist = handoff / "spr.v"
+    if not netlist.is_file():
+        raise CheckFailed(f"{netlist} is missing")
+    names = set(re.findall(r"[A-Za-z_][\w$]*", netlist.read_text()))
+    pattern = re.compile(r"(?<![\w$./\[])[A-Z][A-Z0-9]*_[A-Z0-9_]*[A-Z0-9](?![\w/\[])")
+    for path in sorted((handoff / "sdc").glob("spr_*.sdc")):
+        found = set()
+        for line in path.read_text().splitlines():
+            if re.search(r"\benv\(|\$::|\$\{", line):
+                found.add(line.strip()[:40])
+            if line.lstrip().startswith("#"):
+                found.update(name for name in pattern.findall(line) if name not in names)
+        report.item(f"flow variables {path.stem}", "none named" if not found
+                    else f"names {' '.join(sorted(found)[:3])}", not found)
 
 
 def check_pins(report, facts, log, bits):
@@ -364,7 +433,7 @@ def fmt(value):
     return "none" if value is None else f"{value:.3f}"
 
 
-def check_view(report, corner, rows, lib_path, signoff_dir):
+def check_view(report, corner, rows, lib_path, signoff_dir, tolerance):
     view = port_table(rows)
     setup, hold, _ = signoff_ports(signoff_dir / "timing" / "func" / CORNERS[corner] / "sta.tsv")
     for direction, groups in (("input", INPUT_GROUPS), ("output", OUTPUT_GROUPS)):
@@ -373,9 +442,9 @@ def check_view(report, corner, rows, lib_path, signoff_dir):
             if not ports:
                 raise CheckFailed(f"no {title} ports in the wrapper")
             compare(report, f"{corner} {title} setup", worst(view[port][1] for port in ports),
-                    worst(setup.get(port) for port in ports), PORT_TOLERANCE_NS)
+                    worst(setup.get(port) for port in ports), tolerance)
             compare(report, f"{corner} {title} hold", worst(view[port][2] for port in ports),
-                    worst(hold.get(port) for port in ports), PORT_TOLERANCE_NS)
+                    worst(hold.get(port) for port in ports), tolerance)
 
     figures = json.loads((signoff_dir / "report.json").read_text())["figures"]
     trees = {}
@@ -390,9 +459,9 @@ def check_view(report, corner, rows, lib_path, signoff_dir):
             raise CheckFailed(f"report.json has no {key}")
         mean = figures[key]
         low, high = early + trees[clock][0], late + trees[clock][1]
-        inside = low - PORT_TOLERANCE_NS <= mean <= high + PORT_TOLERANCE_NS
+        inside = low - tolerance <= mean <= high + tolerance
         report.item(f"{corner} {clock} insertion", f"view {low:.3f} to {high:.3f} sign-off mean {mean:.3f} "
-                    f"(within {PORT_TOLERANCE_NS} of the range)", inside)
+                    f"(within {tolerance} of the range)", inside)
 
     # The reset bound ignores clock latency, which the view's arcs hold, so the
     # view credits the capturing register's latency: at most its clock's
@@ -406,7 +475,7 @@ def check_view(report, corner, rows, lib_path, signoff_dir):
         longest = trees[clock][1]
         report.item(f"{corner} {port} bound", f"view {view[port][1]:8.3f} sign-off {setup[port]:8.3f} "
                     f"difference {credit:+.3f} (0 to {longest:.3f} of {clock} latency)",
-                    -PORT_TOLERANCE_NS <= credit <= longest + PORT_TOLERANCE_NS)
+                    -tolerance <= credit <= longest + tolerance)
 
 
 def check_netlist(report, mode, corner, rows, handoff):
@@ -439,6 +508,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="folder for the wrapper, logs and facts")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
+    parser.add_argument("--other-liberty", action="store_true",
+                        help="accept a sign-off run on another revision of the cell Liberty (release 1.0)")
     args = parser.parse_args()
 
     report = Report()
@@ -448,6 +519,7 @@ def main():
 
     try:
         check_files(report, handoff)
+        tolerance = port_tolerance(report, args.signoff, args.other_liberty)
         check_antennas(report, handoff / "spr.lef")
         ports = rtl_ports(args.rtl)
         bits = port_bits(ports)
@@ -488,7 +560,8 @@ def main():
                     check_pins(report, rows, log, bits)
                 elif name.startswith("view_"):
                     corner = name.split("_")[1]
-                    check_view(report, corner, rows, handoff / f"spr_{corner}.lib", args.signoff)
+                    check_view(report, corner, rows, handoff / f"spr_{corner}.lib", args.signoff,
+                               tolerance)
                 else:
                     _, mode, corner = name.split("_")
                     check_netlist(report, mode, corner, rows, handoff)
