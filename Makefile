@@ -99,10 +99,24 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr
+SIGNOFF_OUT   ?= build/signoff/spr_eco
+ECO_CONFIG    := signoff/spr_eco.toml
 
-signoff: final
+# Release 1.1: the 1.0 database, the ECO on it, and the checks on its layout
+signoff: final eco
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > build/signoff/status
-	$(MAKE) --no-print-directory project-checks WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log
-	exit $$(cat build/signoff/status)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-eco SIGNOFF_OUT=$(SIGNOFF_OUT)
+	exit $$(cat $(SIGNOFF_OUT).status)
+
+# Release 1.0 on its own database
+SIGNOFF_1_0_OUT ?= build/signoff/spr
+
+.PHONY: signoff-1.0
+
+signoff-1.0: final
+	mkdir -p $(SIGNOFF_1_0_OUT)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1_0_OUT); echo $$? > $(SIGNOFF_1_0_OUT).status
+	$(MAKE) --no-print-directory project-checks SIGNOFF_RUN=$(SIGNOFF_1_0_OUT) \
+	    WORKLOAD_LOG=$(SIGNOFF_1_0_OUT)/bench/run.test=workload.log
+	exit $$(cat $(SIGNOFF_1_0_OUT).status)

@@ -65,7 +65,9 @@ On the netlist view (``spr.v`` with the corner's SPEF) the setup and hold
 slack of every port under a stand-alone file equals that under the project's
 file within 0.001 ns, in both modes and at both corners. The files are written
 by ``flow/handoff_sdc.tcl`` from the final layout, and each exception carries
-the reason given in ``constraints/``.
+the reason given in ``constraints/``. A sentence of a reason that names a
+variable of the layout flow is left out, because the handed-off files speak of
+the block and its ports only.
 
 1.2 Timing Views
 ----------------
@@ -86,11 +88,22 @@ the clock latency. At the top these inputs therefore show up to one insertion
 delay more slack than the block's own sign-off gives (at the slow corner of
 run 012, 0.630 ns more on ``cfg_rst_n`` and 1.183 ns more on ``pclk_rst_n``).
 
-``make handoff-check`` reads only the hand-off folder, the kit and the RTL's
-port list. It compares the pins, their edges and layers and the supplies of
-the views with the plan, and the port timing of a wrapper on each view with
-the figures of the sign-off run of the same layout, within 0.08 ns. The
-derivation of that tolerance is given in ``scripts/handoff_check.py``.
+The views are written from the kit's cell Liberty (revision 0.1.4). From
+release 1.1 the block is signed off on the same library, while release 1.0
+was signed off on the flow platform's copy (revision 0.1.3).
+
+``make handoff-check`` reads only the hand-off folder, the kit, the RTL's port
+list and the sign-off run of the same layout. It compares the pins, their
+edges and layers and the supplies of the views with the plan, and the port
+timing of a wrapper on each view with the figures of the sign-off run, within
+0.04 ns. That tolerance is the sum of two parts measured on the run 009
+layout, rounded up: the flow's extraction and sign-off's put the mean register
+clock arrival 0.021 ns apart, and a view's tables stand up to 0.013 ns from
+the netlist they were written from. A sign-off run on the older cell Liberty
+moves an input path by up to 0.045 ns more. The check fails on such a run
+unless ``--other-liberty`` is given, as ``make signoff-1.0`` does, and then
+holds the views to 0.08 ns. It also fails on a stand-alone file that names a
+flow variable.
 ``make signoff`` runs it with the other project checks.
 
 2 Pins
@@ -184,9 +197,10 @@ Rail     Worst drop  Share of 1.20 V  Block share
 ``VSS``  0.775 mV    0.065%           1.0%
 =======  ==========  ===============  ===========
 
-The drop is taken at the power engine's figure, which underrates the SRAMs by
-6.7 mW (section 5). At their access-count power 15% more current flows in
-all, which leaves the drop far inside the block's share.
+The drop of run 012 is taken at the power engine's figure, which underrates
+the SRAMs by 6.7 mW (section 5). At their access-count power 15% more current
+flows in all, which leaves the drop far inside the block's share. From
+release 1.1 the sign-off drop is taken at the full load (section 5).
 
 4 Clocks and Resets
 ===================
@@ -244,6 +258,12 @@ Here a read and a write never meet, so that product underrates every access,
 and falls with the square of the access rate (``runs/011-signoff.rst``
 section 2). The standard-cell figures carry no such error. Glitch power is
 left out, since the activity comes from a simulation without cell delays.
+
+From release 1.1 sign-off adds the part that the engine leaves out at full
+load, 1.209 mW, to each macro (``plan.rst`` section 6.5), so that its power
+and drop carry the full load. ``make power-loads`` takes that constant out of
+every load with the engine's SRAM figure, and still gives the SRAMs by access
+count as above. Release 1.1 also measures power with the kit's cell Liberty.
 
 6 Stream and Strobes
 ====================

@@ -313,6 +313,60 @@ carries 33 uA and drops 0.30 mV, and a strap drops 0.01 mV between crossings
 4.6 mA, about 0.4 mA a Metal5 strap. The estimate, about 0.5 mV, is well
 inside the 12 mV share, and the grid is kept as it is for the macro joins.
 
+6.5 SRAM power in sign-off
+--------------------------
+
+Sign-off's power engine takes the clock energy of each macro from its
+Liberty, which gives one energy for each state of ``A_MEN``, ``A_WEN`` and
+``A_REN``. The engine weighs each state by the product of the three pins'
+duties, as if the pins were independent. In this design a read and a write
+never meet, and ``A_MEN`` is high exactly when one of them is, so the product
+gives the read and write states too little weight and spreads the rest over
+states that never occur. The ``power`` and ``ir`` checks would then leave out
+about 7 mW of the full load. Release 1.1 adds the missing part to each macro
+as ``[power] macro_mw`` in ``signoff/spr_eco.toml``.
+
+The part is derived at the sign-off power corner, the typical corner
+(``typ_1p20V_25C``), whose Liberty the power check reads for the cells and the
+macros. The energy of an access differs by corner (a read takes 29.2 pJ at the
+slow corner, 36.0 pJ at the typical and 45.4 pJ at the fast), so the
+derivation must use the corner of the check. The duties are those of the
+``workload`` run's power window of 7,308 cycles, in which every macro reads
+2,888 times and writes 1,440 times. The states of one macro are listed below.
+
+=======================  ===========  =========  =============  ============
+State of the enables     Energy (pJ)  Share of   Weight in the  Left out
+                                      cycles     power engine   (pJ/cycle)
+=======================  ===========  =========  =============  ============
+Read                     36.010       0.3952     0.1880         +7.464
+Write                    42.316       0.1971     0.0706         +5.352
+Read and write           47.610       0          0.0461         -2.196
+Read without ``A_MEN``   0.323        0          0.1294         -0.042
+Write without ``A_MEN``  0.539        0          0.0486         -0.026
+Both without ``A_MEN``   1.218        0          0.0318         -0.039
+No access                0            0.4077     0.4856         0
+Total                                 1          1              +10.513
+=======================  ===========  =========  =============  ============
+
+At 115.01 MHz the 10.513 pJ a cycle are 1.209 mW a macro and 7.254 mW for the
+six, so ``macro_mw`` is 1.209 mW. With it the engine gives the six macros
+16.170 mW at full load, which is the 15.575 mW of their accesses and the
+0.595 mW that the engine counts itself on the macros' other pins.
+The difference between the access-count figure and the engine's own figure
+(15.575 - 8.915 mW, 1.110 mW a macro) is not the part left out, because it
+would take the power of those pins away as well.
+
+``macro_mw`` is a constant that sign-off adds to every run, whatever its load.
+The ``half_rate`` and ``idle`` runs of ``make power-loads`` carry it too,
+although at half rate the engine leaves out only 0.928 mW a macro, and
+nothing when idle. ``make power-loads`` therefore takes the standard-cell
+power of each load as the total less the engine's SRAM figure, the constant
+included, so that the specification's ratios compare standard cells only, and
+gives the SRAM power of each load by the count of reads and writes. It fails
+if ``macro_mw`` stands more than 2% from what the engine leaves out at full
+load, so that a change of the access schedule is seen. The static drop of
+section 6.2 is taken at the full load.
+
 7 Clocking
 ==========
 
@@ -347,7 +401,27 @@ A bit-exact Python model (``model/spr_model.py``) was written from
 is written from the specification with its own reference model, and compares
 one run against vectors of the Python model. Its runs are listed in
 ``design_review.rst`` against the findings they cover. Sign-off is the
-installed ``signoff`` command with ``signoff/spr.toml``, and the project's own
-scripts cover the scan flush of every chain, the four-state reset check,
-clock-gating coverage, power at full, half-rate and idle load, utilisation and
-latency.
+installed ``signoff`` command, with ``signoff/spr.toml`` for release 1.0 and
+``signoff/spr_eco.toml`` for release 1.1. The project's own scripts cover the
+scan flush of every chain, the four-state reset check, clock-gating coverage,
+power at full, half-rate and idle load, utilisation, latency, the drop under
+the chip grid and the hand-off views.
+
+Release 1.1 is signed off on the cell library that the block is handed off
+with. Its configuration gives each corner the kit's cell Liberty of revision
+0.1.4 (``libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_CORNER.lib``), which the
+flow, the hand-off views and the top level read. Release 1.0 was signed off on
+sign-off's default, the flow platform's copy of revision 0.1.3. The SRAM views
+are the kit's in both releases. The corners are listed below.
+
+===================  ========  ============================  ==========  ===============
+Corner               Role      SRAM view                     Extraction  Checks
+===================  ========  ============================  ==========  ===============
+``slow_1p08V_125C``  slow      ``slow_1p08V_125C``           max RC      setup, hold
+``typ_1p20V_25C``    typical   ``typ_1p20V_25C``             nominal     setup, hold,
+                                                                         power, drop
+``fast_1p32V_m40C``  fast      ``fast_1p32V_m55C``           min RC      setup, hold
+===================  ========  ============================  ==========  ===============
+
+The kit has no SRAM view at -40 C, so the fast corner times the macros with
+their view at -55 C. Both modes are timed at every corner.

@@ -102,3 +102,36 @@ reports in which the half-rate activity had lost the ``A_REN`` line of one
 macro, and failed::
 
     power_loads: FAIL: no SRAM access counts for half load: ... u_linebuf.u_line1_red.u_macro lacks the activity of ['A_REN']
+
+Release 1.1 additions
+=====================
+
+The checks that release 1.1 added or changed were run once on a bad input
+each, made in ``build/`` from the release 1.0 layout and not kept. The good
+input passed every time.
+
+=================================  ===============================================  ==============================================
+Check                              Bad input                                        Result
+=================================  ===============================================  ==============================================
+``scripts/handoff_check.py``       ``sdc/spr_func_slow.sdc`` as written before      ``flow variables spr_func_slow  names
+                                   the fix, whose ``scan_en`` reason names          SPR_SCAN_EN_FREE  FAIL``
+                                   ``SPR_SCAN_EN_FREE``
+``scripts/handoff_check.py``       the sign-off output of a run on the flow         ``cell liberty  views 0.1.4 (kit), sign-off
+                                   platform's cell Liberty, without                 0.1.3 ... port tolerance 0.08 ns  FAIL``
+                                   ``--other-liberty``
+``scripts/scan_flush.py``          final netlist with ``scan_in[0]`` and            ``FAIL: chain 0 on cfg_clk, planned pclk
+                                   ``scan_in[7]``, ``scan_out[0]`` and              alone; chain 7 on pclk, planned cfg_clk
+                                   ``scan_out[7]`` swapped                          alone``
+``scripts/scan_flush.py``          final netlist with chains 1 and 2 swapped at     ``FAIL: 1167 flip-flops changed chains``
+                                   their ports, against ``--start`` of the
+                                   unchanged netlist
+``scripts/power_loads.py``         ``--reuse`` with ``macro_mw`` at 1.110 mW, the   ``macro_mw 1.110  left out at full load
+                                   access-count figure less the engine's            1.209  within 2%  FAIL``
+=================================  ===============================================  ==============================================
+
+The hand-off folder of the first run held the views of the release 1.0 layout
+with the other three stand-alone files written by the fixed
+``flow/handoff_sdc.tcl``, and the sign-off output was a ``--only timing`` run
+with the kit's cell Liberty on the same layout. That folder passes all 63
+items. With ``--other-liberty`` the second run passes, at a tolerance of
+0.08 ns.

@@ -10,6 +10,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 LOADS = [
@@ -20,10 +21,14 @@ LOADS = [
 LIMITS = {"idle": 15.0, "half": 60.0}
 
 SRAM_CELL = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-SRAM_LIBERTY = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / \
-    f"ihp-sg13g2/libs.ref/sg13g2_sram/lib/{SRAM_CELL}_typ_1p20V_25C.lib"
+SRAM_LIBRARIES = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+SRAM_COUNT = 6
 READ_WHEN = "A_MEN & !A_WEN & A_REN"
 WRITE_WHEN = "A_MEN & A_WEN & !A_REN"
+ENABLES = ("A_MEN", "A_WEN", "A_REN")
+# The configured macro_mw must stay within this share of what the engine
+# leaves out at full load.
+MACRO_MW_TOLERANCE = 0.02
 
 
 def clock_energies(liberty):
@@ -43,6 +48,44 @@ def clock_energies(liberty):
     return energies
 
 
+def configured_macro_mw(path):
+    """[power] macro_mw of the SRAM in a configuration and its includes."""
+    found = 0.0
+    pending = [Path(path)]
+    while pending:
+        with open(pending.pop(), "rb") as stream:
+            config = tomllib.load(stream)
+        include = config.get("include", [])
+        pending += [Path(name) for name in ([include] if isinstance(include, str) else include)]
+        found += float(config.get("power", {}).get("macro_mw", {}).get(SRAM_CELL, 0.0))
+    return found
+
+
+def power_corner(report):
+    """The corner that the power check names in its total."""
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        found = re.search(r"\bcorner (\S+)$", item.get("text", "")) if item.get("name") == "total" else None
+        if found:
+            return found.group(1)
+    raise ValueError("the power check names no corner")
+
+
+def engine_share(duty, energies):
+    """Clock energy a cycle (pJ) as the power engine weighs it.
+
+    Each when-condition gets the product of the three enables' duties, as if
+    they were independent.
+    """
+    total = 0.0
+    for when, energy in energies.items():
+        weight = 1.0
+        for literal in when.split("&"):
+            name = literal.strip().lstrip("!")
+            weight *= 1.0 - duty[name][1] if literal.strip().startswith("!") else duty[name][1]
+        total += weight * energy
+    return total
+
+
 def sram_access_power(activity_tcl, energies):
     """SRAM power from the share of cycles with a read and with a write.
 
@@ -59,17 +102,19 @@ def sram_access_power(activity_tcl, energies):
             pins.setdefault(name, {})[found.group(2)] = (float(found.group(3)), float(found.group(4)))
     macros = {}
     for name, duty in sorted(pins.items()):
-        if set(duty) != {"A_CLK", "A_MEN", "A_WEN", "A_REN"}:
-            raise ValueError(f"{activity_tcl}: {name} lacks the activity of {sorted({'A_CLK', 'A_MEN', 'A_WEN', 'A_REN'} - set(duty))}")
+        if set(duty) != {"A_CLK", *ENABLES}:
+            raise ValueError(f"{activity_tcl}: {name} lacks the activity of {sorted({'A_CLK', *ENABLES} - set(duty))}")
         clock_hz = duty["A_CLK"][0] / 2
         reads, writes, enabled = duty["A_REN"][1], duty["A_WEN"][1], duty["A_MEN"][1]
         if abs(enabled - reads - writes) > 1e-3:
             raise ValueError(f"{name}: enable duty {enabled:.4f} is not read {reads:.4f} plus write {writes:.4f}")
+        access_pj = reads * energies[READ_WHEN] + writes * energies[WRITE_WHEN]
         macros[name] = {
             "clock_hz": clock_hz,
             "read_share": reads,
             "write_share": writes,
-            "mw": clock_hz * (reads * energies[READ_WHEN] + writes * energies[WRITE_WHEN]) * 1e-12 * 1e3,
+            "mw": clock_hz * access_pj * 1e-9,
+            "left_out_mw": clock_hz * (access_pj - engine_share(duty, energies)) * 1e-9,
         }
     return macros
 
@@ -93,13 +138,17 @@ def main():
     args = parser.parse_args()
 
     try:
-        energies = clock_energies(SRAM_LIBERTY)
-    except (OSError, ValueError) as error:
-        print(f"power_loads: FAIL: {error}")
+        macro_mw = configured_macro_mw(args.config)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"power_loads: FAIL: {args.config}: {error}")
         return 1
-    print(f"SRAM clock energy per read {energies[READ_WHEN]} pJ, per write {energies[WRITE_WHEN]} pJ ({SRAM_LIBERTY.name})")
+    # macro_mw is a constant of the configuration, added to each SRAM in every
+    # load, so it is taken out again with the engine's SRAM figure.
+    constant_mw = SRAM_COUNT * macro_mw
+    print(f"macro_mw {macro_mw:.3f} for each SRAM in {args.config}, {constant_mw:.3f} mW in every load")
 
-    cell_mw = {}
+    cell_mw, left_out_mw = {}, {}
+    corner, energies = None, None
     for load, run in LOADS:
         out = args.out / load
         # The configuration selects the bench run through its [vars] entry power_run
@@ -118,7 +167,16 @@ def main():
                 return 1
         report = out / "report.json"
         try:
-            figures = power_figures(json.loads(report.read_text()))
+            results = json.loads(report.read_text())
+            figures = power_figures(results)
+            if corner is None:
+                corner = power_corner(results)
+                liberty = SRAM_LIBRARIES / f"{SRAM_CELL}_{corner}.lib"
+                energies = clock_energies(liberty)
+                print(f"SRAM clock energy per read {energies[READ_WHEN]} pJ, per write {energies[WRITE_WHEN]} pJ "
+                      f"({liberty.name}, the power corner)")
+            elif power_corner(results) != corner:
+                raise ValueError(f"corner {power_corner(results)}, not {corner} as the full load")
         except (OSError, ValueError, AttributeError) as error:
             print(f"power_loads: FAIL: no power figures for {load} load: {error}")
             return 1
@@ -135,11 +193,11 @@ def main():
         # underrates a macro that reads or writes on most cycles.
         try:
             macros = sram_access_power(out / "activity" / "activity.tcl", energies)
-        except (OSError, ValueError) as error:
+        except (OSError, ValueError, KeyError) as error:
             print(f"power_loads: FAIL: no SRAM access counts for {load} load: {error}")
             return 1
-        if len(macros) != 6:
-            print(f"power_loads: FAIL: {len(macros)} SRAMs in the activity of the {load} load, not 6")
+        if len(macros) != SRAM_COUNT:
+            print(f"power_loads: FAIL: {len(macros)} SRAMs in the activity of the {load} load, not {SRAM_COUNT}")
             return 1
         access_mw = sum(macro["mw"] for macro in macros.values())
         first = next(iter(macros.values()))
@@ -147,6 +205,9 @@ def main():
         print(f"{load:5s} sram_access_mw {access_mw:9.3f}  over {cycles:.0f} cycles, first macro "
               f"{first['read_share'] * cycles:.0f} reads and {first['write_share'] * cycles:.0f} writes  "
               f"total_by_access_mw {cell_mw[load] + access_mw:9.3f}")
+        left_out_mw[load] = sum(macro["left_out_mw"] for macro in macros.values()) / len(macros)
+        print(f"{load:5s} engine_sram_mw {figures.get('macro_power_mw', 0.0) - constant_mw:9.3f}  without macro_mw, "
+              f"leaving out {left_out_mw[load]:.3f} mW for each SRAM")
 
     failed = False
     for load, limit in LIMITS.items():
@@ -154,6 +215,14 @@ def main():
         verdict = "ok" if percent <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{load}_over_full_pct {percent:6.1f}  limit {limit:4.0f}  {verdict}")
+    if macro_mw == 0.0:
+        print(f"macro_mw not set, so sign-off's power and IR leave out {SRAM_COUNT * left_out_mw['full']:.3f} mW "
+              f"of the SRAMs at full load")
+    else:
+        verdict = "ok" if abs(macro_mw - left_out_mw["full"]) <= MACRO_MW_TOLERANCE * left_out_mw["full"] else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"macro_mw {macro_mw:.3f}  left out at full load {left_out_mw['full']:.3f}  "
+              f"within {100 * MACRO_MW_TOLERANCE:.0f}%  {verdict}")
     if failed:
         print("power_loads: FAIL")
         return 1

@@ -17,6 +17,7 @@ import netlist as netlist_reader  # noqa: E402
 
 CHAINS = 8
 CHECKED_BITS = 64
+CHAIN_CLOCKS = {chain: "pclk" for chain in range(7)} | {7: "cfg_clk"}
 SIMULATE = os.environ.get("SIMULATE", "tools/simulate.sh")
 
 
@@ -100,6 +101,60 @@ def trace(design, cells):
             raise ScanError(f"chain {index} holds no flip-flop")
         chains.append((len(flops), inverted, flops))
     return chains
+
+
+def clock_roots(design, cells, chains):
+    """The clock port of every chained flip-flop, through buffers and clock gates."""
+    alias = design.aliases()
+    drivers = {}
+    for instance in design.instances.values():
+        for pin in cells[instance.cell].outputs:
+            for bit in instance.pins.get(pin, []):
+                drivers[alias.get(bit, bit)] = instance
+    inputs = {alias.get(bit, bit): bit for bit in design.port_bits("input")}
+    roots = {}
+    for _, _, flops in chains:
+        for flop in flops:
+            clock_pins = sorted(cells[flop.cell].clock_pins)
+            net = flop.net(clock_pins[0]) if len(clock_pins) == 1 else None
+            for _ in range(200):
+                net = alias.get(net, net)
+                if net in inputs or net not in drivers:
+                    break
+                driver = drivers[net]
+                cell = cells[driver.cell]
+                follower = cell.follower()
+                if cell.clock_gate and len(cell.clock_pins) == 1:
+                    net = driver.net(next(iter(cell.clock_pins)))
+                elif follower:
+                    net = driver.net(follower[0])
+                else:
+                    break
+            roots[flop.name] = inputs.get(net, f"no port ({net})")
+    return roots
+
+
+def check_clocks(design, cells, chains):
+    roots = clock_roots(design, cells, chains)
+    faults = []
+    for index, (_, _, flops) in enumerate(chains):
+        clocks = sorted({roots[flop.name] for flop in flops})
+        if clocks != [CHAIN_CLOCKS[index]]:
+            faults.append(f"chain {index} on {', '.join(clocks)}, planned {CHAIN_CLOCKS[index]} alone")
+    return faults
+
+
+def compare_start(chains, start_chains):
+    """Each flip-flop of the start keeps its chain; new ones are counted by chain."""
+    before = {flop.name: index for index, (_, _, flops) in enumerate(start_chains) for flop in flops}
+    moved = []
+    for index, (length, _, flops) in enumerate(chains):
+        added = [flop.name for flop in flops if flop.name not in before]
+        moved += [f"{flop.name} from chain {before[flop.name]} to {index}" for flop in flops
+                  if before.get(flop.name, index) != index]
+        print(f"chain {index}  length {start_chains[index][0]:5d} at the start, {length:5d} now, "
+              f"{len(added)} added")
+    return moved
 
 
 # ------------------------------------------------------------------------------
@@ -225,14 +280,24 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/scripts/scan_flush"))
     parser.add_argument("--liberty", action="append", type=Path, help="default: the kit's slow corner")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
+    parser.add_argument("--start", type=Path, help="netlist of the layout that an ECO started from")
     args = parser.parse_args()
 
     try:
         cells = liberty.read(args.liberty)
         design = netlist_reader.read(args.netlist, args.top)
         chains = trace(design, cells)
+        clock_faults = check_clocks(design, cells, chains)
+        moved = compare_start(chains, trace(netlist_reader.read(args.start, args.top), cells)) if args.start else []
     except (ScanError, liberty.LibertyError, netlist_reader.NetlistError, OSError) as error:
         print(f"scan_flush: FAIL: {error}")
+        return 1
+    if clock_faults:
+        print(f"scan_flush: FAIL: {'; '.join(clock_faults)}")
+        return 1
+    print("scan_flush: chains 0 to 6 on pclk alone and chain 7 on cfg_clk alone")
+    if moved:
+        print(f"scan_flush: FAIL: {len(moved)} flip-flops changed chains, first {moved[0]}")
         return 1
     chained = sum(length for length, _, _ in chains)
     flops = sum(cells[instance.cell].sequential == "ff" for instance in design.instances.values())

@@ -4,6 +4,7 @@
 
 SCRIPTS_DIR    ?= build/scripts
 SYNTH_NETLIST  ?= $(SYNTH_DIR)/spr.v
+CHECKED_SYNTH  ?= $(SYNTH_NETLIST)
 FLOORPLAN_DEF  ?= build/spr/1_floorplan.def
 PLACED_DEF     ?= build/spr/placed.def
 PLACED_NETLIST ?= build/spr/placed.v
@@ -12,26 +13,33 @@ FINAL_NETLIST  ?= build/spr/final.v
 BENCH_OUT      ?= build/ci-bench
 WORKLOAD_LOG   ?= $(BENCH_OUT)/bench/run.test=workload.log
 SIGNOFF_CONFIG ?= signoff/spr.toml
+SIGNOFF_RUN    ?= build/signoff/spr
+DESIGN_JSON    ?= design.json
+TOP_RTL        ?= rtl/spr.sv
+START_NETLIST  ?=
 PLANNED_UTIL   ?= 53
 IR_SHARE_PCT   ?= 1.0
 
-HANDOFF_CHECK_DIR ?= $(SCRIPTS_DIR)/handoff_check
+# Release 1.0 was signed off on the flow platform's older cell Liberty
+HANDOFF_CHECK_DIR   ?= $(SCRIPTS_DIR)/handoff_check
+HANDOFF_CHECK_FLAGS ?= --other-liberty
+HANDOFF_BUILD       ?= handoff
 
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-        chip-grid-sources handoff-check project-checks
+        chip-grid-sources handoff-check project-checks project-checks-eco
 
 # ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
 scan-flush:
-	python3 scripts/scan_flush.py $(FINAL_NETLIST) --out $(SCRIPTS_DIR)/scan_flush
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) --out $(SCRIPTS_DIR)/scan_flush $(addprefix --start ,$(START_NETLIST))
 
 reset-xcheck:
-	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) \
+	python3 scripts/reset_xcheck.py --design $(DESIGN_JSON) --netlist $(CHECKED_SYNTH) --netlist $(FINAL_NETLIST) \
 	    --out $(SCRIPTS_DIR)/reset_xcheck
 
 gating-coverage:
-	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
+	python3 scripts/gating_coverage.py $(CHECKED_SYNTH)
 	python3 scripts/gating_coverage.py $(FINAL_NETLIST)
 
 power-loads:
@@ -49,15 +57,16 @@ latency:
 # The block's share of the IR-drop limit, with the supplies fed at the chip
 # grid's crossings (doc/plan.rst section 6), from the sign-off run's drop
 ir-chip-grid:
-	python3 scripts/chip_grid.py check --def $(FINAL_DEF) --ir $(SIGNOFF_OUT)/ir --share-pct $(IR_SHARE_PCT)
+	python3 scripts/chip_grid.py check --def $(FINAL_DEF) --ir $(SIGNOFF_RUN)/ir --share-pct $(IR_SHARE_PCT)
 
 chip-grid-sources:
 	python3 scripts/chip_grid.py sources --def $(FINAL_DEF) --sources signoff/spr.sources.toml
 
 # The views of the hand-off folder against the figures of the sign-off run
-handoff-check: handoff
-	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --rtl rtl/spr.sv \
-	    --out $(HANDOFF_CHECK_DIR) --timer "$(STA_RUN) -no_splash -threads 2"
+handoff-check:
+	$(MAKE) --no-print-directory $(HANDOFF_BUILD)
+	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
+	    --out $(HANDOFF_CHECK_DIR) --timer "$(STA_RUN) -no_splash -threads 2" $(HANDOFF_CHECK_FLAGS)
 
 # Every check runs, and the last line counts them
 PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
@@ -67,18 +76,50 @@ project-checks:
 	@$(call run_steps,$(PROJECT_CHECKS))
 
 # ------------------------------------------------------------------------------
+# Project checks of release 1.1
+# ------------------------------------------------------------------------------
+# The same checks on the ECO's layout and its hand-off views. The floorplan
+# and the placed DEF stay those of release 1.0, which the ECO does not redo,
+# and the scan chains are compared with the netlist that the ECO started from.
+# The patched netlist goes by CHECKED_SYNTH, not SYNTH_NETLIST: that one feeds
+# the layout stages, and the sub-make that brings the start up to date would
+# then lay out the patched netlist in place of release 1.0.
+ECO_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
+                 FINAL_DEF=$(ECO_LAYOUT)/final.def \
+                 FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
+                 START_NETLIST=$(ECO_START_DIR)/final.v \
+                 DESIGN_JSON=$(ECO_SRC)/design.json \
+                 TOP_RTL=$(ECO_SRC)/rtl/spr.sv \
+                 SIGNOFF_CONFIG=signoff/spr_eco.toml \
+                 SIGNOFF_RUN=$(SIGNOFF_OUT) \
+                 WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log \
+                 HANDOFF_CHECK_FLAGS= \
+                 HANDOFF_BUILD=eco-handoff \
+                 HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+                 SCRIPTS_DIR=$(SCRIPTS_DIR)/eco
+
+project-checks-eco:
+	$(MAKE) --no-print-directory project-checks $(ECO_CHECK_VARS)
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE        ?= place
+ECO_BENCH_OUT   ?= build/ci-bench-eco
 
-.PHONY: ci ci-pytest ci-bench ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
+.PHONY: ci ci-pytest ci-bench ci-bench-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
 
 ci-pytest:
 	python3 -m pytest -q tests/
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out $(BENCH_OUT)
+
+# Release 1.1 on the patched copy of the sources
+ci-bench-eco:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/spr_eco.toml --only $(CI_BENCH_CHECKS) --out $(ECO_BENCH_OUT)
 
 ci-place:
 	$(MAKE) --no-print-directory $(CI_PLACE)
@@ -99,7 +140,7 @@ ci-gating:
 	$(MAKE) --no-print-directory synth
 	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
 
-CI_STEPS := ci-pytest ci-bench ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
+CI_STEPS := ci-pytest ci-bench ci-bench-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
