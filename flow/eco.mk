@@ -103,6 +103,16 @@ eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 eco-frozen: $(ECO_LAYOUT)/final.def
 	python3 scripts/eco_frozen.py $(ECO_LAYOUT)/eco_cells.txt --toml $(ECO_FROZEN)
 
+# The die and macros with the cells that the patch added and removed, and a
+# second picture framed on the patch
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd def=$< \
+	    -rd start=$(ECO_START_DIR)/final.def -rd cells=$(ECO_LAYOUT)/eco_cells.txt \
+	    -rd png=$(ECO_LAYOUT)/eco.png -rd zoom=$(ECO_LAYOUT)/eco_zoom.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$< -rd png=$(ECO_LAYOUT)/final.png -rd outlines=0
+
 endif
 
 # ------------------------------------------------------------------------------
