@@ -26,7 +26,7 @@ HANDOFF_CHECK_FLAGS ?= --other-liberty
 HANDOFF_BUILD       ?= handoff
 
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-        chip-grid-sources handoff-check project-checks project-checks-eco
+        chip-grid-sources handoff-check release-1.0-def project-checks project-checks-eco
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -68,9 +68,14 @@ handoff-check:
 	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
 	    --out $(HANDOFF_CHECK_DIR) --timer "$(STA_RUN) -no_splash -threads 2" $(HANDOFF_CHECK_FLAGS)
 
+# The release 1.0 layout that the ECO starts from is byte for byte the DEF
+# that a clean clone of 09325e1 built in run 013 (sha256sum of that file).
+release-1.0-def:
+	sha256sum --check --strict runs/release-1.0-def.sha256
+
 # Every check runs, and the last line counts them
 PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-                  handoff-check
+                  handoff-check release-1.0-def
 
 project-checks:
 	@$(call run_steps,$(PROJECT_CHECKS))
