@@ -127,8 +127,9 @@ Check                              Bad input                                    
                                    unchanged netlist
 ``scripts/power_loads.py``         ``--reuse`` with ``macro_mw`` at 1.110 mW, the   ``macro_mw 1.110  left out at full load
                                    access-count figure less the engine's            1.209  within 2%  FAIL``
-``make release-1.0-def``           ``build/spr/final.def`` with one space added     ``build/spr/final.def: FAILED``, exit 1
-                                   after the first ``COMPONENTS``
+``make release-1.0-def``           a copy of ``build/spr/final.def`` with one       ``/tmp/bad.def: FAILED``, exit 1
+                                   space added after the first ``COMPONENTS``,
+                                   checked against the recorded hash
 =================================  ===============================================  ==============================================
 
 The hand-off folder of the first run held the views of the release 1.0 layout
