@@ -123,7 +123,7 @@ pair. Eight cycles leave three cycles of margin at half rate.
 3.2 Contract errors
 -------------------
 
-A stream that breaks the contract sets a sticky bit in STATUS (section 5.3).
+A stream that breaks the contract sets a sticky bit in STATUS (section 5.4).
 The block then abandons the frame and ignores the stream until the next valid
 pair with ``in_sof``, where it starts a new frame without a reset. The errors
 are listed below.
@@ -155,8 +155,9 @@ A one-line frame never flushes, and the ``in_sof`` that ends it starts the next
 frame. The cycles since the last ``in_sol`` are counted up to 262,143 and held
 there, so after lines longer than 131,065 cycles the next ``in_sof`` is always
 flagged SOF_EARLY. A pair with ``in_sof`` but without ``in_sol`` opens no frame, and still
-loads the active settings (section 5.2). Frames of more than 4,095 lines are
-not flagged, and their HEIGHT is not specified.
+loads the active settings (section 5.2) and counts in LOAD_COUNT (section 5.3).
+Frames of more than 4,095 lines are not flagged, and their HEIGHT is not
+specified.
 
 Output pairs that leave between the error and the twelfth cycle after the next
 ``in_sof`` are not specified. From then on the output follows the new frame.
@@ -184,7 +185,7 @@ the last, and ``out_sof`` the first pair of output row 0.
 
 All arithmetic below is on integers. floor is rounding toward minus infinity,
 so floor((v + 2^(n-1)) / 2^n) rounds half up. clamp(v, a, b) is min(max(v, a), b).
-The processing uses the active settings of the frame (section 5.4).
+The processing uses the active settings of the frame (section 5.2).
 
 4.1 Gamma decode
 ----------------
@@ -338,7 +339,55 @@ cycle updates the staged copy only, and takes effect at the following ``in_sof``
 knots or weights over several writes sets HOLD first and clears it after the
 last write, so that a frame uses either the old set or the new one.
 
-5.3 Register map
+5.3 Load count
+--------------
+
+The register LOAD_COUNT (address 0x07) counts the loads of the active settings
+modulo 65,536, so that software can tell when a set written under HOLD has
+become active. It is new in release 1.1. At release 1.0 the address was
+unmapped and read as 0.
+
+The edge after the one that samples a valid pair with ``in_sof`` is called the
+load edge below, and the cycle before it the load cycle. At a load edge the
+active copy takes the staged copy unless HOLD is set in the load cycle
+(section 5.2), and the count rises by 1 at exactly the load edges at which it
+does. A write of HOLD performed in the load cycle acts only after the load
+edge, as any write in that cycle does. Software reads LOAD_COUNT while HOLD is
+set, clears HOLD, and reads it again until the count differs. The new set is
+active from then on.
+
+The count in each case is given below.
+
+=================================  ====================================================
+Case                               LOAD_COUNT
+=================================  ====================================================
+``in_sof``, HOLD clear             Rises by 1 at the load edge. Pairs with ``in_sof``
+                                   on consecutive cycles count once each.
+HOLD set in the load cycle         Unchanged, and so are the active settings. Clearing
+                                   HOLD loads nothing by itself. The staged copy is
+                                   loaded and counted at the first load edge with
+                                   HOLD clear in its load cycle.
+``in_sof`` without ``in_sol``      Rises by 1 as for a frame start, although the pair
+                                   opens no frame and is flagged SOL_MISSING.
+``in_sof`` with ``in_valid`` low   Unchanged, because no pair is present.
+contract error                     Unchanged by the error itself. An ``in_sof``
+                                   flagged SOF_EARLY or FRAME_SHORT starts a frame and
+                                   counts, and so does the ``in_sof`` that follows an
+                                   abandoned frame.
+``pclk_rst_n`` alone               0 from the assertion on. Pairs sampled at the first
+                                   two edges after the release are ignored (section
+                                   6.1) and not counted.
+``cfg_rst_n`` alone                Unchanged. Loads are counted while ``cfg_rst_n`` is
+                                   asserted, and the first access after the release
+                                   reads the count.
+read in the load cycle             Returns the count before the load. A read in the
+                                   next cycle returns the count after it.
+write to LOAD_COUNT                No effect. The write returns the count, as a read
+                                   in the same cycle does (section 5.1).
+load at a count of 65,535          The count wraps to 0. No bit records the wrap.
+=================================  ====================================================
+
+5.4 Register map
 ----------------
 
 All registers are 16 bits wide, unused bits read 0, and signed fields are read
@@ -358,6 +407,8 @@ Address    Name              Type  Reset   Content
 0x05       PERIOD            RO    0x0000  line period LP of the last line, in cycles,
                                            saturating at 65,535
 0x06       HEIGHT            RO    0x0000  lines H of the last complete frame
+0x07       LOAD_COUNT        RO    0x0000  loads of the active settings, modulo 65,536
+                                           (section 5.3, new in release 1.1)
 0x08       DETECT_THRESHOLD  RW    64      bits 11:0 (staged)
 0x09       DETECT_GAIN       RW    16      bits 7:0 (staged)
 0x0A       EDGE_THRESHOLD    RW    1024    bits 11:0 (staged)
@@ -378,7 +429,7 @@ line period),
 HEIGHT when the flush of a frame's last row starts, so a read returns one
 consistent value.
 
-5.4 Reset values of knots and weights
+5.5 Reset values of knots and weights
 -------------------------------------
 
 The decode knots are D[k] = round(4095 x (k x 2^F / 255)^2.2) and the encode
@@ -424,22 +475,22 @@ The effect of each reset alone is given below.
 ===============  ===================================================================
 Reset            Effect
 ===============  ===================================================================
-``pclk_rst_n``   Resets the pixel path, the staged and active settings, HOLD, STATUS
-                 and the measurements to their reset values. The open frame is lost
-                 and the block waits for the next ``in_sof``. ``out_valid`` is low from
-                 the assertion on. A register access is not performed while the reset
-                 is asserted. A request that is waiting is performed 16 cycles
-                 after the release, and one that was performed just before the
-                 assertion may be performed again after it. The 16 cycles keep a
-                 repeated read from changing the read data while ``cfg_clk``
-                 loads it. ``reg_ack`` never rises for an access
+``pclk_rst_n``   Resets the pixel path, the staged and active settings, HOLD,
+                 STATUS, the measurements and LOAD_COUNT to their reset values. The
+                 open frame is lost and the block waits for the next ``in_sof``.
+                 ``out_valid`` is low from the assertion on. A register access is
+                 not performed while the reset is asserted. A request that is
+                 waiting is performed 16 cycles after the release, and one that was
+                 performed just before the assertion may be performed again after
+                 it. The 16 cycles keep a repeated read from changing the read data
+                 while ``cfg_clk`` loads it. ``reg_ack`` never rises for an access
                  that the reset interrupted without performing it.
 ``cfg_rst_n``    Resets the register port: ``reg_ack`` and ``reg_rdata`` go to 0.
-                 Settings, status and the pixel path are unchanged. An access in
-                 progress is either performed once, whole, or not at all. After the
-                 release, the port accepts a request at edge 3 or later, and only
-                 once the acknowledge of an interrupted access has returned low in
-                 the ``pclk`` domain.
+                 Settings, status, LOAD_COUNT and the pixel path are unchanged. An
+                 access in progress is either performed once, whole, or not at all.
+                 After the release, the port accepts a request at edge 3 or later,
+                 and only once the acknowledge of an interrupted access has returned
+                 low in the ``pclk`` domain.
 ===============  ===================================================================
 
 6.2 Held words

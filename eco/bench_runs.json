@@ -1,0 +1,6 @@
+{
+  "plusargs": [
+    "+test=load_count",
+    "+test=load_wrap"
+  ]
+}
