@@ -138,3 +138,40 @@ The cases of the second reading are listed below.
      - Four-phase handshake specified (interface 5.1): request held until ``reg_ack``, ``reg_ack`` held until ``reg_req`` is low.
      - ``+test=regport`` (back-to-back writes)
      - covered: ``+test=regport`` passes (run 008)
+
+1.3 Review of release 1.0
+-------------------------
+
+Release 1.0 was reviewed after hand-off, and release 1.1 fixes the findings
+listed below. The LOAD_COUNT register of release 1.1 adds no unit to the
+plan's architecture: it sits beside the settings' active copy and is read
+through the existing register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - RR-1
+     - medium
+     - Sign-off times with the flow platform's copy of the cell Liberty (revision 0.1.3), while the flow, the hand-off views and the top read the kit's (0.1.4), so the block is not signed off on the library it is handed off with.
+     - ``signoff/spr_eco.toml`` gives all three corners the kit's cell Liberty (``plan.rst`` section 9). The hand-off check's tolerance is derived again without the revision term (0.04 ns), and the check fails on a sign-off run of another revision.
+     - Sign-off ``slack`` and ``clocks`` of release 1.1, ``make handoff-check`` on its views
+     - covered: run 014 signs off on the kit's Liberty at all three corners (setup +0.722 ns, hold +0.041 ns), and the hand-off check passes 63 of 63 items, the largest port difference 0.035 ns
+   * - RR-2
+     - medium
+     - The power engine weighs the SRAMs' access states as independent, which leaves out about 7 mW of full-load SRAM power, so ``power`` and ``ir`` run at too small a load.
+     - ``[power] macro_mw`` adds 1.209 mW to each macro, derived at the typical corner from the access duties (``plan.rst`` section 6.5). ``make power-loads`` fails if the constant stands over 2% from the part left out.
+     - Sign-off ``power`` and ``ir``, ``make ir-chip-grid`` and ``make power-loads`` of release 1.1
+     - covered: in run 014 sign-off gives the SRAMs 16.170 mW of 52.912 mW and drops 0.644 mV on VDD and 0.788 mV on VSS, and ``make power-loads`` finds ``macro_mw`` within 2% of the part left out
+   * - RR-3
+     - low
+     - The func hand-off SDC carries a comment that names a variable of the layout flow.
+     - ``flow/handoff_sdc.tcl`` leaves out any sentence of a reason that names a flow variable, and the hand-off check fails on a file that names one.
+     - ``make handoff-check`` of release 1.1, and its faults record (``runs/project-checks-faults.rst``)
+     - covered: the hand-off check of run 014 finds no flow variable in the four stand-alone SDCs, and fails on the release 1.0 file

@@ -9,8 +9,10 @@ Pisgah-SPR Integration Notes
 1 Hand-off Views
 ================
 
-``spr`` is delivered as one hard macro. ``make handoff`` builds the views
-below from a clean checkout into ``build/handoff/``.
+``spr`` is delivered as one hard macro. Release 1.1 is the current release
+(section 10). ``make eco-handoff`` builds its views below from a clean checkout
+into ``build/eco/handoff/``, and ``make handoff`` still builds those of release
+1.0 into ``build/handoff/``.
 
 ============================  ==================================================
 View                          Content
@@ -289,7 +291,9 @@ measured geometry.
 
 Scan runs at 20 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
 The SRAM BIST pins are tied inactive inside the block and are not brought
-out. The chains are listed below (run 012). Each chain shifts unchanged
+out. The chains of release 1.1 are listed below (run 014). Release 1.1 added
+the 16 LOAD_COUNT registers to chain 3, which had 583 flip-flops in release
+1.0, so scan patterns must be generated again. Each chain shifts unchanged
 through its full length in ``make scan-flush``.
 
 =======  ========  ===========  =================
@@ -298,7 +302,7 @@ Chain    Clock     Flip-flops   Ports
 0        pclk      584          ``scan_in[0]``, ``scan_out[0]``
 1        pclk      584          ``scan_in[1]``, ``scan_out[1]``
 2        pclk      583          ``scan_in[2]``, ``scan_out[2]``
-3        pclk      583          ``scan_in[3]``, ``scan_out[3]``
+3        pclk      599          ``scan_in[3]``, ``scan_out[3]``
 4        pclk      583          ``scan_in[4]``, ``scan_out[4]``
 5        pclk      583          ``scan_in[5]``, ``scan_out[5]``
 6        pclk      584          ``scan_in[6]``, ``scan_out[6]``
@@ -331,3 +335,41 @@ Scan inputs (10)             0.109 to 1.451     2.015               0.1 to 884.5
 Outputs are driven by port buffers. A gate of the top that an output drives
 is protected by the top's own antenna repair. ``make handoff-check`` fails if
 an input that reaches a gate has no diffusion area in the abstract.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the read-only register LOAD_COUNT at address 0x07, which
+counts the loads of the active settings (``interface.rst`` sections 5.3 and
+5.4). It was made by an ECO on the routed database of release 1.0
+(``plan.rst`` section 10) and signed off in run 014. What changes for the top
+level is listed below.
+
+=======================  =====================================================
+Item                     Change from release 1.0
+=======================  =====================================================
+Register map             LOAD_COUNT at 0x07, read-only. The address read as 0
+                         before.
+Pins                     none: names, sides, layers, shapes and order are
+                         those of release 1.0, as sign-off's frozen check
+                         confirms
+Outline and supplies     none
+LEF                      none: ``spr.lef`` is byte for byte that of release
+                         1.0
+GDS                      new file, with the patched cells and wires
+Timing views, SDC, SPEF  new files from the 1.1 database, to replace those of
+                         release 1.0. Port budgets are unchanged.
+Netlist                  new: 16 flip-flops, a clock gate and two leaf
+                         buffers added; 281 cells added and 140 removed in all
+Scan                     chain 3 holds 599 flip-flops (section 8)
+Clock insertion, slow    ``pclk`` mean 1.466 ns (1.460 ns in 1.0),
+                         ``cfg_clk`` 0.788 ns
+Power, full load         52.9 mW in sign-off, SRAMs at their full load
+                         (section 5); standard cells 36.7 mW
+Static IR drop           VDD 0.644 mV, VSS 0.788 mV under the chip grid
+=======================  =====================================================
+
+Release 1.1 is also signed off on the kit's cell Liberty, which the views are
+written from, so ``make handoff-check`` holds the views to 0.04 ns of the
+sign-off figures (section 1.2). In run 014 the largest difference was
+0.035 ns, on the slow-corner pixel input setup.

@@ -335,9 +335,10 @@ Every setting has a staged copy, which writes update and reads return, and an
 active copy, which the processing uses. At the edge after the one that samples a
 valid pair with ``in_sof``, the active copy takes the whole staged copy, unless
 HOLD is set in the cycle before that edge. A write performed in that same
-cycle updates the staged copy only, and takes effect at the following ``in_sof``. Software that changes a set of
-knots or weights over several writes sets HOLD first and clears it after the
-last write, so that a frame uses either the old set or the new one.
+cycle updates the staged copy only, and takes effect at the following
+``in_sof``. Software that changes a set of knots or weights over several
+writes sets HOLD first and clears it after the last write, so that a frame
+uses either the old set or the new one.
 
 5.3 Load count
 --------------

@@ -425,3 +425,58 @@ Corner               Role      SRAM view                     Extraction  Checks
 
 The kit has no SRAM view at -40 C, so the fast corner times the macros with
 their view at -55 C. Both modes are timed at every corner.
+
+10 Engineering Change of Release 1.1
+====================================
+
+Release 1.1 adds the LOAD_COUNT register (``interface.rst`` section 5.3) to
+the routed database of release 1.0 by a functional ECO. The RTL and scripts
+that build release 1.0 stay unchanged, so ``make final`` still rebuilds its
+database byte for byte. The RTL and bench change is the patch
+``eco/load_count.patch``, which ``make eco-source`` applies to a copy of
+``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``. The copy is synthesized
+with the script and constraints of release 1.0.
+
+The patch is found by ``scripts/eco_patch.py``, which compares the routed
+DEF with the new netlist. Register outputs, ports and macro outputs are
+matched by name, and every other net by a signature of 4,096 random patterns
+over those names. An end point (a register, clock-gate or macro input, or an
+output port) changes when its signature does. Only the 16 held read-data
+registers of the register port change. Their new fan-in cones are copied
+from the netlist gate by gate, until a net is reached whose function the
+layout already carries with room for another load. The copy stops there and
+loads the nearest such net. The signatures only choose where the copy stops,
+and the result is proved by sign-off's ``equiv`` check against the new
+netlist and ``rtl`` check against the patched RTL.
+
+``flow/eco.tcl`` applies the patch to ``build/spr/final.odb`` in the steps
+below.
+
+1. The copied gates, the 16 counter registers as scan flip-flops and their
+   clock gate are created. The held read-data registers are wired to their new
+   cones, and gates of the old cones left without a load are removed.
+2. The clock gate drives two ``sg13g2_buf_4`` leaf buffers of eight registers
+   each, because Liberty's fanout limit of 8 binds clock nets too. It takes
+   its clock from the ungated net of the pixel clock tree that brings the
+   counter to the mean clock arrival of the held read-data registers.
+3. The 16 registers are stitched into the pixel-clock chain whose two
+   neighbours lie nearest them.
+4. Repair sizes and buffers the new cells alone. Every start cell is locked
+   and held by ``dont_touch``, with every net that the patch does not touch.
+   Repair runs with sign-off's 5% on-chip variation and a margin of 0.15 ns.
+5. Each new cell takes the free site nearest its aim, in a hole left by a
+   removed gate or in place of whole fillers, so that no start cell moves.
+   Repair and placement run twice, and the gaps are filled again.
+6. The wires of every touched net are removed, the incremental global route
+   routes them again, and ``flow/eco_route.tcl`` routes them in detail. The
+   router cures antennas, and any that remain get diodes for up to three
+   rounds.
+
+The release 1.0 flow then writes the database, DEF, netlist and parasitics
+(``flow/final.tcl``). ``signoff/spr_eco.toml`` judges the result with the
+same locked limits. Its ``[frozen]`` table holds ports, pins, pin order,
+outline, placement and the clock tree to those of release 1.0, except for the
+cells that ``signoff/spr_eco.frozen.toml`` lists: the removed gates and the
+clock gate, leaf buffers and registers added to the tree. That file is
+generated from the stage's cell list, and ``make eco`` fails if it differs.
+The goals are at most 300 added cells and no moved start cell.

@@ -18,3 +18,22 @@ spr,setup_slack_ns,0.961665
 spr,synth_cells,40639
 spr,timed_endpoints,19996
 spr,wire_length_um,2.34282e+06
+spr_eco,bench_frame_hz,61.68
+spr_eco,bench_latency_cycles,740
+spr_eco,bench_line_period_cycles,728
+spr_eco,bench_pixels_per_cycle,2
+spr_eco,bench_power_from_ns,1153.3
+spr_eco,bench_power_to_ns,64690.8
+spr_eco,cell_area_um2,662015
+spr_eco,core_area_um2,2.03138e+06
+spr_eco,die_area_um2,2.09544e+06
+spr_eco,excepted_endpoints,5076
+spr_eco,exceptions,16
+spr_eco,hold_slack_ns,0.040965
+spr_eco,max_delays_ns,8
+spr_eco,period_ns,8.695
+spr_eco,power_mw,52.9115
+spr_eco,setup_slack_ns,0.721871
+spr_eco,synth_cells,40788
+spr_eco,timed_endpoints,20094
+spr_eco,wire_length_um,2.39184e+06

@@ -9,98 +9,129 @@ detector, and clamped to the local green range at edges. The block is hardened
 flat on IHP SG13G2 at 115 MHz with six 512x32 single-port SRAMs as line
 buffers, and is handed to chip integration as a hard macro.
 
-<img src="runs/012-final.png" alt="routed layout of spr" width="480">
+<img src="runs/014-final.png" alt="routed layout of spr, release 1.1" width="480">
+
+## Release 1.1
+
+Release 1.1 is commit 0785541. It adds the read-only register LOAD_COUNT
+(address 0x07), which counts the loads of the active settings so that
+software can tell when a set written under HOLD has become active
+([doc/interface.rst](doc/interface.rst) section 5.3). The register was added
+by a functional ECO on the routed database of release 1.0, whose RTL and
+scripts are unchanged ([doc/plan.rst](doc/plan.rst) section 10). The RTL and
+bench change is the patch in `eco/`, applied to a copy of the sources. The
+ECO added 281 cells, removed 140 and moved none
+(<a href="runs/014-eco.png">where they went</a>).
+
+Release 1.1 also fixes three findings of a review of release 1.0
+([doc/design_review.rst](doc/design_review.rst) section 1.3): it is signed
+off on the kit's cell Liberty that the views are written from, sign-off's
+power and IR drop carry the SRAMs' full load, and the hand-off SDCs name no
+variable of the layout flow.
+
+Run 014, from a clean clone of 0785541 with
+`make signoff SIGNOFF_FLAGS="-j 8 --record"`, rebuilt release 1.0, applied
+the ECO, and gave SIGNOFF PASS on the 1.1 configuration
+(`signoff/spr_eco.toml`) with the frozen check and the ECO goals. All nine
+project checks passed on the 1.1 layout, the hand-off check among them
+([runs/014-eco-signoff.rst](runs/014-eco-signoff.rst)). `make eco-handoff`
+builds the 1.1 views into `build/eco/handoff/`, and
+[doc/integration.rst](doc/integration.rst) section 10 says what changed for
+the top level: the register map, the timing views and one scan chain, with
+pins, outline and abstract unchanged. Commits after 0785541 change records
+and documents only.
 
 ## Release 1.0
 
-Release 1.0 is commit 09325e1. The release run 013, made from a clean clone of
-that commit with `make signoff SIGNOFF_FLAGS="-j 8 --release"` and then
-`make handoff`, gave SIGNOFF PASS with every recorded figure matching run 012,
-and every project check passed, the hand-off check among them
-([runs/013-release.rst](runs/013-release.rst)). The hand-off views are built
-by `make handoff` into `build/handoff/` (GDS, LEF, slow and fast Liberty,
-scan-inserted netlist, SPEF, and stand-alone SDC of each mode and corner), and
-[doc/integration.rst](doc/integration.rst) gives the top level what it needs
-to place, feed, clock and time the macro. Commits after 09325e1 change records
-and documents only.
+Release 1.0 is commit 09325e1, signed off by run 012 and the release run 013
+([runs/013-release.rst](runs/013-release.rst)). It stays buildable from this
+tree: `make final` rebuilds its database byte for byte (the project check
+`release-1.0-def` compares the DEF with that of run 013), `make handoff`
+builds its views into `build/handoff/`, and `make signoff-1.0` runs its own
+configuration (`signoff/spr.toml`) on it.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run 012 gave SIGNOFF PASS on
-the layout of commit 7598284, built from a clean clone by `make signoff`, and
-every project check passed on the same layout, the hand-off check among them
-([runs/012-signoff.rst](runs/012-signoff.rst)). The outline is a goal of the
-locked limits and was met. The RTL has been frozen since commit 00ea1f4 and
-the outline since commit e552a35. The release run 013 rebuilt the same
-layout. The figures below come from run 012.
-
-The block is flat, so flat timing across a hierarchy does not apply to it.
+Release 1.1 is **signed off**: run 014 gave SIGNOFF PASS and every project
+check passed. The outline is a goal of the locked limits and was met, and the
+locked RTL of release 1.0 is unchanged (`signoff lock` passes). The figures
+below come from run 014. CI (`.ci/run`) passed on a clean clone of 0785541
+with an empty HOME: 9 steps passed, 0 failed, in 6 minutes. The block is flat,
+so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 012 (slow
-corner at 1.08 V and 125 C with 5% OCV for setup, every corner for hold).
+The table lists the targets of the specification and of the ECO against run
+014 (slow corner at 1.08 V and 125 C with 5% OCV for setup, every corner for
+hold, the kit's cell Liberty at every corner).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.962 ns worst slack (the 8 ns bound of the register read crossing), +1.291 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.061 ns worst slack (fast corner) | sign-off `slack` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | +0.962 ns setup, +0.061 ns hold | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.101 ns (limit 0.5) | sign-off `slack`, `clocks` |
+| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.722 ns worst slack (the 8 ns bound of the register read crossing), +0.993 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.041 ns worst slack (fast corner) | sign-off `slack` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | +0.722 ns setup, +0.041 ns hold | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.084 ns (limit 0.5) | sign-off `slack`, `clocks` |
 | Register port budgets | 22 ns in and out | met | sign-off `slack` |
 | Crossings | bounded at 8.0 ns | pass | sign-off `crossings`, `exceptions` |
 | Throughput | 2 pixels a cycle, 60 Hz at 1440x2560 | 2.0, 61.68 Hz | bench `workload` |
 | Latency | fixed, at most LP + 14 | LP + 12 (740 cycles at LP 728) | bench, `make latency` |
-| Idle cell power | at most 15% of full load | 6.7% (2.417 of 35.910 mW) | `make power-loads` |
-| Half-rate cell power | at most 60% of full load | 56.8% (20.391 of 35.910 mW) | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 96.6% of 4,128 | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.065% (0.775 mV), fed only at the chip grid's TopMetal2 crossings | sign-off `ir`, `make ir-chip-grid` |
-| Size | about 34,000 cells (estimate) | 40,639 cells at SEGMENTS = 8 | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst) |
+| Idle cell power | at most 15% of full load | 6.7% (2.463 of 36.741 mW) | `make power-loads` |
+| Half-rate cell power | at most 60% of full load | 56.8% (20.853 of 36.741 mW) | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 96.6% of 4,144 | `make gating-coverage` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.066% (0.788 mV) with the SRAMs at full load, fed only at the chip grid's TopMetal2 crossings | sign-off `ir`, `make ir-chip-grid` |
+| Size | about 34,000 cells (estimate) | 40,788 cells at SEGMENTS = 8 (40,639 in 1.0) | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst) |
 | Outline | 1.6:1 at 53%, frozen | die 1,823.52 x 1,149.12 um (2,095,443 um2, goal at most 2,095,444), core 53.0% | sign-off `goals`, `make utilisation` |
+| ECO size | at most 300 cells added, no start cell moved | 281 added, 0 moved (140 removed, 0 resized, 795 nets rerouted) | sign-off `frozen`, `goals` |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of 1.0 | pass, with the removed and clock-tree cells listed | sign-off `frozen` |
 | Layers | Metal1 to TopMetal1 | met | sign-off `routing` |
-| DRC, LVS, antennas | no marker | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | no marker | 0 (main and extra rules), pass, 0 | sign-off `drc`, `lvs`, `antenna` |
 | Coverage | 90% of lines and branches | 100%, 99.1% | sign-off `coverage` |
-| Mutants | per sign-off | 30 of 30, control 18 of 20 (2 proved equivalent) | sign-off `mutants` |
-| Hand-off views | pins, sides, layers and port timing as signed off | 58 of 58 items within 0.08 ns | `make handoff-check` |
+| Mutants | per sign-off | 30 of 30, control 19 of 20 | sign-off `mutants` |
+| Hand-off views | pins, sides, layers and port timing as signed off | 63 of 63 items within 0.04 ns | `make handoff-check` |
 
-Full-load power is 51.49 mW: 35.91 mW of standard cells and 15.58 mW of SRAM
-by the count of reads and writes (typical corner, zero-delay activity of the
-`workload` run). The sign-off power engine gives 44.83 mW, because it
-underrates the SRAMs ([doc/integration.rst](doc/integration.rst) section 5).
+Full-load power is 52.3 mW by the count of SRAM reads and writes: 36.74 mW
+of standard cells and 15.58 mW of SRAM (typical corner, zero-delay activity
+of the `workload` run). Sign-off gives 52.91 mW, with 1.209 mW a macro added
+for the SRAM power that its engine leaves out
+([doc/plan.rst](doc/plan.rst) section 6.5).
 
 ## Closed and open
 
-Closed: every sign-off check with the outline goal, the power ratios, clock
-gating, scan shift through all eight chains, the four-state reset check,
-utilisation, latency, the block's share of the IR-drop limit under the chip
-grid, the hand-off views against the sign-off figures, and each finding of
-the design review ([doc/design_review.rst](doc/design_review.rst)). Nothing
-stands in `signoff/pending`.
+Closed: every sign-off check of release 1.1 with the frozen check, the
+outline goal and the ECO goals, the power ratios, clock gating, scan shift
+through all eight chains, the four-state reset check, utilisation, latency,
+the block's share of the IR-drop limit under the chip grid, the hand-off
+views against the sign-off figures, the rebuilt release 1.0 layout, and each
+finding of the design reviews ([doc/design_review.rst](doc/design_review.rst)).
+Nothing stands in `signoff/pending`.
 
 Open or not checked:
 
-- The cell count is 40,639 against the planned 34,000. SEGMENTS = 8 is the
+- The cell count is 40,788 against the planned 34,000. SEGMENTS = 8 is the
   smallest setting the specification allows, and the planned size in
   [doc/plan.rst](doc/plan.rst) was corrected to 41,000. The price is accuracy:
   the grey ramp misses the ideal 2.2 curve by up to 18 codes, against 6 at
   SEGMENTS = 16 ([doc/interface.rst](doc/interface.rst) section 4.6).
-- Hold margin at the fast corner is thin (+0.061 ns into the SRAM write data).
+- Hold margin at the fast corner is thin (+0.041 ns into the SRAM write data
+  on the kit's Liberty, +0.061 ns on the platform's copy that release 1.0 was
+  signed off on).
+- The ECO cost the register read crossing 0.165 ns (+0.887 ns on the 1.0
+  layout under the same configuration, +0.722 ns after it).
 - Density rules were not run, because the block carries no metal fill, so the
   top's fill and density check must cover it. The SRAMs are checked as the
-  kit's black boxes. IR drop is static and taken at the power engine's
-  figure, which underrates the SRAMs by 6.7 mW. Power leaves out glitches.
-- Sign-off reads the flow platform's copy of the cell Liberty (revision
-  0.1.3), while the flow and the hand-off views read the kit's (0.1.4). The
-  difference moves port timing by up to 0.045 ns, which the hand-off check's
-  tolerance of 0.08 ns allows for.
+  kit's black boxes. IR drop is static. Power leaves out glitches.
+  `macro_mw` is a constant, so sign-off's half-rate and idle runs carry the
+  full-load SRAM addition, which `make power-loads` takes out.
 - The timing views hold `func` only, so `shift` at the top rests on the
   block's own sign-off. There is no typical-corner view.
 - Two branches stay uncovered: PERIOD saturation and the saturation of the
   count since `in_sol`, both reachable only with over 65,535 cycles between
   line starts, which no bench run of the time budget reaches.
-- No ECO stage exists, because no violation was left on the routed database.
-- The release run leaves out the kit's extra DRC rules at this size. They
-  passed in run 012 on the same layout.
+- One control mutant survives: `pending` of the line buffer never cleared,
+  which rewrites the same word with the same data and cannot be seen at the
+  ports.
+- The sign-off record of release 1.1 (`runs/signoff.csv`, rows `spr_eco`) was
+  written by run 014 itself, so no later run has yet been compared with it.
 
 ## Documents
 
@@ -123,12 +154,15 @@ is the project's sign-off. `build/` holds every result and is never committed.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off, layout to placement, equivalence, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1), layout to placement, equivalence, early sign-off, floorplan and scan checks |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
-| `make final` | layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
-| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner (`build/handoff/`) |
+| `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
+| `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
+| `make eco-handoff` | the hand-off views of release 1.1 (`build/eco/handoff/`) |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner of release 1.0 (`build/handoff/`) |
 | `make handoff-check` | the hand-off views against the sign-off run of the same layout (`scripts/handoff_check.py`) |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | release 1.1: the 1.0 database, the ECO, the whole sign-off run and the project's own checks |
+| `make signoff-1.0` | the same for release 1.0 on its own configuration |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
 sign-off command is installed with the other tools. The project configures it
