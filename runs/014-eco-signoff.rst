@@ -64,6 +64,12 @@ stages took 108 s on 8 threads (04:16:35 to 04:18:23): 11 s synthesis, 11 s
 patch, 64 s edits, repair, placement and global routes, 4 s detailed routes,
 and the final database, parasitics and GDS.
 
+Sign-off's ``equiv`` check proved the 1.1 netlist equal to the patched
+synthesis netlist and its ``rtl`` check to the patched RTL. ``make
+eco-equivalence`` was run afterwards in the working tree on the same layout
+(its DEF has the same sha256) and proved the netlist equal to the patched RTL
+with scan held off: ``Verdict: EQUIVALENT (exit 0)``, in 2.4 minutes.
+
 The frozen check and the goals measured::
 
     cells_added    281   (goal at most 300)
