@@ -149,7 +149,38 @@ at the same time: 9 steps passed, 0 failed, in 6 minutes, with the 1.1
 configuration's lock, design, bench, coverage and mutants on the patched copy
 (122 s).
 
-4. What was not checked
+4. Earlier attempts
+===================
+
+The ECO stage reached its form in four attempts on the working tree, each
+judged by a partial sign-off run (``--only`` with frozen, slack, electrical,
+clocks and routing) on the same 1.0 start. None of them was a clean-clone
+run, and their outputs were not kept.
+
+=======  ==========================================  ===========  ============================================
+Attempt  Stage                                       Cells added  Finding
+=======  ==========================================  ===========  ============================================
+1        copied gates at their smallest size, no     200          setup -0.258 ns on the register read
+         repair                                                   crossing: a ``nand4_1`` and a ``nor4_1``
+                                                                  drove 66 and 76 fF with 1.4 to 1.8 ns slews
+2        repair of the new cells alone, start cells  288          slack, frozen and routing pass; clock slew
+         locked, 0.6 ns margin, two rounds                        189 ps at eight counter registers (limit
+                                                                  150 ps), whose ``buf_2`` leaf spread 190 um
+3        registers kept together, ``buf_4`` leaves   308          over the goal of 300: 100 repair buffers,
+                                                                  49 of them on layout nets that now reached
+                                                                  gates far from their drivers
+4        layout nets chosen nearest their loads,     281          every partial check passes; this is the
+         repair on sign-off's 5% derates with a                   stage of run 014
+         0.15 ns margin
+=======  ==========================================  ===========  ============================================
+
+Between attempts 1 and 2 a check of equivalence was started with the
+synthesis folder of release 1.1 given on make's command line. That setting
+reached the release 1.0 layout stages, which then laid out the patched
+netlist into ``build/spr``. ``make final`` rebuilt the 1.0 layout byte for
+byte, and ``make eco-equivalence`` now calls the equivalence script directly.
+
+5. What was not checked
 =======================
 
 The DRC leaves out density rules, since the block carries no fill. The
