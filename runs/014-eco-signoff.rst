@@ -152,10 +152,10 @@ configuration's lock, design, bench, coverage and mutants on the patched copy
 4. Earlier attempts
 ===================
 
-The ECO stage reached its form in four attempts on the working tree, each
-judged by a partial sign-off run (``--only`` with frozen, slack, electrical,
-clocks and routing) on the same 1.0 start. None of them was a clean-clone
-run, and their outputs were not kept.
+The ECO stage reached its form in four attempts on the working tree. The
+first, second and fourth were judged by partial sign-off runs (``--only``
+with frozen, slack, electrical and clocks), the third by the stage's own
+count. None of them was a clean-clone run, and their outputs were not kept.
 
 =======  ==========================================  ===========  ============================================
 Attempt  Stage                                       Cells added  Finding
