@@ -35,7 +35,10 @@ the ECO, and gave SIGNOFF PASS on the 1.1 configuration
 (`signoff/spr_eco.toml`) with the frozen check and the ECO goals. All nine
 project checks passed on the 1.1 layout, the hand-off check among them
 ([runs/014-eco-signoff.rst](runs/014-eco-signoff.rst)). `make eco-handoff`
-builds the 1.1 views into `build/eco/handoff/`, and
+builds the 1.1 views into `build/eco/handoff/`. The release run 015, from a
+clean clone with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, passed the
+release bars with every recorded figure matching run 014
+([runs/015-release.rst](runs/015-release.rst)).
 [doc/integration.rst](doc/integration.rst) section 10 says what changed for
 the top level: the register map, the timing views and one scan chain, with
 pins, outline and abstract unchanged. Commits after 0785541 change records
@@ -130,8 +133,8 @@ Open or not checked:
 - One control mutant survives: `pending` of the line buffer never cleared,
   which rewrites the same word with the same data and cannot be seen at the
   ports.
-- The sign-off record of release 1.1 (`runs/signoff.csv`, rows `spr_eco`) was
-  written by run 014 itself, so no later run has yet been compared with it.
+- The release run leaves out the kit's extra DRC rules at this size. They
+  passed in run 014 on the same layout.
 
 ## Documents
 
