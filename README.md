@@ -51,7 +51,9 @@ Release 1.0 is commit 09325e1, signed off by run 012 and the release run 013
 tree: `make final` rebuilds its database byte for byte (the project check
 `release-1.0-def` compares the DEF with that of run 013), `make handoff`
 builds its views into `build/handoff/`, and `make signoff-1.0` runs its own
-configuration (`signoff/spr.toml`) on it.
+configuration (`signoff/spr.toml`) on it. Run 016 did so after release 1.1:
+SIGNOFF PASS with every recorded figure matching run 012, and all nine project
+checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
