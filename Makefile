@@ -5,15 +5,28 @@
 include tools/tools.mk
 
 SHELL    := /bin/bash
-# Curve segment count: the top's own default unless given on the command line
-ifndef SEGMENTS
+# Curve segment count: the top's own default
 SEGMENTS := $(shell sed -n 's/^ *parameter int SEGMENTS *= *\([0-9]*\).*/\1/p' rtl/spr.sv)
-endif
 CONFIG   := signoff/spr.toml
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/spr_func.sdc
 LIBERTY  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Release inputs
+# ------------------------------------------------------------------------------
+# Each release builds in folders of its own, from inputs that those folders
+# fix. None of these may be set on the command line or in the environment,
+# so that no setting can build a release folder from another release's
+# sources or netlist.
+RELEASE_INPUTS := SEGMENTS RTL SDC_FUNC LIBERTY SYNTH_DIR SYNTH_NETLIST SYNTH_FILES SYNTH_SEGMENTS \
+                  LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS HANDOFF_THREADS VIEW_LAYOUT VIEW_DIR \
+                  ECO_DIR ECO_SRC ECO_SYNTH ECO_LAYOUT ECO_START_DIR ECO_PATCH ECO_PATCHES ECO_FROZEN \
+                  ECO_HANDOFF_DIR SPARES_DIR SPARES_LAYOUT SPARES_START_DIR SPARES_PLAN SPARES_CONFIG \
+                  SPARES_HANDOFF_DIR
+$(foreach name,$(RELEASE_INPUTS),$(if $(filter command environment,$(origin $(name))),\
+    $(error $(name) is fixed by the release folders and cannot be set from outside)))
 
 .PHONY: all synth sizing bench early equivalence size signoff FORCE
 all: synth
@@ -33,23 +46,37 @@ endef
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-SYNTH_DIR ?= build/synth
+SYNTH_DIR := build/synth
+SIZING_DIRS := build/synth/segments-16 build/synth/segments-8
 
 synth: $(SYNTH_DIR)/spr.v
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(RTL) $(SDC_FUNC) $(SYNTH_TOOL_FILES),SEGMENTS=$(SEGMENTS))
+# One rule for every synthesis folder; each folder fixes its sources and
+# segment count.
+SYNTH_FOLDERS := $(SYNTH_DIR) $(SIZING_DIRS)
 
-$(SYNTH_DIR)/spr.v: $(SYNTH_DIR)/inputs.sha
-	$(SYNTH_RUN) $(SYNTH_DIR) $(SEGMENTS) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(UNIT_COUNTS) $(SYNTH_DIR)/spr_hier.v $(addprefix --lib ,$(LIBERTY)) > $(SYNTH_DIR)/units.txt
-	cat $(SYNTH_DIR)/units.txt
+$(SYNTH_DIR)/inputs.sha $(SYNTH_DIR)/spr.v: private SYNTH_FILES := $(RTL)
+$(SYNTH_DIR)/inputs.sha $(SYNTH_DIR)/spr.v: private SYNTH_SEGMENTS := $(SEGMENTS)
+$(foreach count,16 8,$(eval build/synth/segments-$(count)/inputs.sha build/synth/segments-$(count)/spr.v: \
+    private SYNTH_FILES := $(RTL)))
+$(foreach count,16 8,$(eval build/synth/segments-$(count)/inputs.sha build/synth/segments-$(count)/spr.v: \
+    private SYNTH_SEGMENTS := $(count)))
+
+$(addsuffix /inputs.sha,$(SYNTH_FOLDERS)): FORCE
+	$(call content_stamp,$(SYNTH_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),SEGMENTS=$(SYNTH_SEGMENTS))
+
+define synth_recipe
+	$(SYNTH_RUN) $(@D) $(SYNTH_SEGMENTS) $(SDC_FUNC) $(SYNTH_FILES) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	$(UNIT_COUNTS) $(@D)/spr_hier.v $(addprefix --lib ,$(LIBERTY)) > $(@D)/units.txt
+	cat $(@D)/units.txt
+endef
+
+$(addsuffix /spr.v,$(SYNTH_FOLDERS)): %/spr.v: %/inputs.sha
+	$(synth_recipe)
 
 # Both settings of the curve segment count, for the sizing record
-sizing:
-	$(MAKE) synth SEGMENTS=16 SYNTH_DIR=build/synth/segments-16
-	$(MAKE) synth SEGMENTS=8 SYNTH_DIR=build/synth/segments-8
+sizing: $(addsuffix /spr.v,$(SIZING_DIRS))
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist against the RTL
@@ -78,6 +105,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include flow/layout.mk
 -include signoff/scripts.mk
 -include flow/eco.mk
+-include flow/spares.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

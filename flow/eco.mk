@@ -2,7 +2,7 @@
 # eco.mk: release 1.1 functional ECO on the release 1.0 database
 # ==============================================================================
 
-ECO_DIR      ?= build/eco
+ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := rtl tb model
@@ -31,10 +31,21 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy
 # ------------------------------------------------------------------------------
-# The same script and constraints as release 1.0, on the patched RTL
-eco-synth: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) \
-	    RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
+# The same script and constraints as release 1.0, on the patched RTL. The
+# patches change files but add none, so the copy lists the same files.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO_SYNTH)/inputs.sha $(ECO_SYNTH)/spr.v: private SYNTH_FILES := $(ECO_RTL)
+$(ECO_SYNTH)/inputs.sha $(ECO_SYNTH)/spr.v: private SYNTH_SEGMENTS := $(SEGMENTS)
+
+$(ECO_SYNTH)/inputs.sha: $(ECO_SRC)/design.json FORCE
+	[ "$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" = "$(ECO_RTL)" ]
+	$(call content_stamp,$(SYNTH_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES),SEGMENTS=$(SYNTH_SEGMENTS))
+
+$(ECO_SYNTH)/spr.v: $(ECO_SYNTH)/inputs.sha
+	$(synth_recipe)
+
+eco-synth: $(ECO_SYNTH)/spr.v
 
 # ------------------------------------------------------------------------------
 # Patch
@@ -49,9 +60,7 @@ ECO_RUN        = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_SDC=$(LAYOUT_SDC) SPR_SCAN_EN_F
 
 .PHONY: eco eco-patch eco-frozen
 
-# Synthesis of the copy runs first; its own stamp decides whether it redoes.
-$(ECO_DIR)/patch.sha: $(ECO_SRC)/design.json $(ECO_START_DIR)/final.def FORCE
-	$(MAKE) --no-print-directory eco-synth
+$(ECO_DIR)/patch.sha: $(ECO_SYNTH)/spr.v $(ECO_START_DIR)/final.def FORCE
 	$(call content_stamp,scripts/eco_patch.py scripts/liberty.py scripts/netlist.py \
 	    $(ECO_SYNTH)/spr.v $(ECO_START_DIR)/final.def,)
 
@@ -60,10 +69,6 @@ eco-patch: $(ECO_PATCH)
 $(ECO_PATCH): $(ECO_DIR)/patch.sha
 	python3 scripts/eco_patch.py --layout $(ECO_START_DIR)/final.def --netlist $(ECO_SYNTH)/spr.v \
 	    --out $@ --json $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
-
-# The hand-off below runs the release 1.0 recipes with LAYOUT_DIR set to the
-# patched layout; these rules then stay out of that make.
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 
 # ------------------------------------------------------------------------------
 # Stages on the routed database
@@ -113,8 +118,6 @@ eco-picture: $(ECO_LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
 	    -rd def=$< -rd png=$(ECO_LAYOUT)/final.png -rd outlines=0
 
-endif
-
 # ------------------------------------------------------------------------------
 # Equivalence of the patched layout against the patched RTL
 # ------------------------------------------------------------------------------
@@ -132,13 +135,11 @@ eco-equivalence: $(ECO_LAYOUT)/final.def
 # ------------------------------------------------------------------------------
 # Hand-off views of release 1.1
 # ------------------------------------------------------------------------------
-# The release 1.0 hand-off recipe on the patched layout. The -o options keep
-# that make from rebuilding the layout by the release 1.0 stages, whose rules
-# name the same files once LAYOUT_DIR points here.
-ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+# The release 1.0 recipe on the patched layout, into a folder of its own
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 .PHONY: eco-handoff
-eco-handoff: eco
-	$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	    -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYOUT)/final.gds -o $(ECO_LAYOUT)/final.spef \
-	    -o $(ECO_LAYOUT)/final.v
+eco-handoff: private VIEW_LAYOUT := $(ECO_LAYOUT)
+eco-handoff: private VIEW_DIR    := $(ECO_HANDOFF_DIR)
+eco-handoff: eco $(ECO_LAYOUT)/final.spef flow/handoff.tcl flow/handoff_sdc.tcl
+	$(handoff_recipe)

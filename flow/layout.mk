@@ -2,11 +2,10 @@
 # layout.mk: layout stages, final views and hand-off
 # ==============================================================================
 
-LAYOUT_DIR     ?= build/spr
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC     ?= constraints/spr_func.sdc
-LAYOUT_THREADS ?= 8
-HANDOFF_DIR    ?= build/handoff
+LAYOUT_DIR     := build/spr
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_SDC     := constraints/spr_func.sdc
+LAYOUT_THREADS := 8
 
 LAYOUT_COMMON   = flow/setup.tcl flow/settings.tcl $(LAYOUT_SDC)
 LAYOUT_TIMED    = $(LAYOUT_COMMON) flow/clocks.tcl flow/report_clocks.tcl flow/report_groups.tcl
@@ -109,40 +108,52 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 HANDOFF_CORNERS   := slow fast
 HANDOFF_MODES     := func shift
 HANDOFF_RC_SCALES := slow:1.12 fast:0.88
-HANDOFF_THREADS   ?= 4
+HANDOFF_THREADS   := 4
 
-HANDOFF_SDC_RUN   = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_SDC_RUN   = LAYOUT_DIR=$(VIEW_LAYOUT) HANDOFF_DIR=$(VIEW_DIR) \
                     $(STA_RUN) -no_splash -threads $(HANDOFF_THREADS)
-HANDOFF_VIEW_RUN  = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_VIEW_RUN  = LAYOUT_DIR=$(VIEW_LAYOUT) LAYOUT_SDC=$(LAYOUT_SDC) HANDOFF_DIR=$(VIEW_DIR) \
                     $(PNR_RUN) -no_splash -threads $(HANDOFF_THREADS)
+
+# Each release's views come from its own final layout into its own folder:
+# handoff for release 1.0 here, eco-handoff and spares-handoff in the release
+# 1.1 and 1.2 makefiles.
+HANDOFF_TARGETS := handoff
+
+handoff: private VIEW_LAYOUT := $(LAYOUT_DIR)
+handoff: private VIEW_DIR    := build/handoff
+handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 
 # The timing views are written in func, each in a session of its own, from
 # the stand-alone constraints without the input driving cells, which name the
 # slow library.
-handoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef \
-         flow/handoff.tcl flow/handoff_sdc.tcl
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/spr.gds
-	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/spr.v
-	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/spr.spef
-	[ "$$(grep -m1 '^\*C_UNIT' $(LAYOUT_DIR)/final.spef)" = '*C_UNIT 1 PF' ]
+define handoff_recipe
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/sdc $(VIEW_DIR)/reports
+	cp $(VIEW_LAYOUT)/final.gds $(VIEW_DIR)/spr.gds
+	cp $(VIEW_LAYOUT)/final.v $(VIEW_DIR)/spr.v
+	cp $(VIEW_LAYOUT)/final.spef $(VIEW_DIR)/spr.spef
+	[ "$$(grep -m1 '^\*C_UNIT' $(VIEW_LAYOUT)/final.spef)" = '*C_UNIT 1 PF' ]
 	set -e; for pair in $(HANDOFF_RC_SCALES); do \
-	    sed "0,/^\*C_UNIT 1 PF\$$/s//*C_UNIT $${pair#*:} PF/" $(LAYOUT_DIR)/final.spef \
-	        > $(HANDOFF_DIR)/spr_$${pair%%:*}.spef; \
+	    sed "0,/^\*C_UNIT 1 PF\$$/s//*C_UNIT $${pair#*:} PF/" $(VIEW_LAYOUT)/final.spef \
+	        > $(VIEW_DIR)/spr_$${pair%%:*}.spef; \
 	done
 	set -e; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    LAYOUT_SDC=constraints/spr_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	        $(HANDOFF_SDC_RUN) -log $(HANDOFF_DIR)/reports/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl; \
-	    grep -q '^create_clock' $(HANDOFF_DIR)/sdc/spr_$${mode}_$$corner.sdc; \
+	        $(HANDOFF_SDC_RUN) -log $(VIEW_DIR)/reports/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl; \
+	    grep -q '^create_clock' $(VIEW_DIR)/sdc/spr_$${mode}_$$corner.sdc; \
 	done; done
 	set -e; for corner in $(HANDOFF_CORNERS); do \
-	    grep -v '^set_driving_cell' $(HANDOFF_DIR)/sdc/spr_func_$$corner.sdc \
-	        > $(HANDOFF_DIR)/reports/spr_func_$${corner}_views.sdc; \
-	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/reports/spr_func_$${corner}_views.sdc \
-	        $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/reports/view_$$corner.log flow/handoff.tcl; \
+	    grep -v '^set_driving_cell' $(VIEW_DIR)/sdc/spr_func_$$corner.sdc \
+	        > $(VIEW_DIR)/reports/spr_func_$${corner}_views.sdc; \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(VIEW_DIR)/reports/spr_func_$${corner}_views.sdc \
+	        $(HANDOFF_VIEW_RUN) -log $(VIEW_DIR)/reports/view_$$corner.log flow/handoff.tcl; \
 	done
-	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+	ls -l $(VIEW_DIR) $(VIEW_DIR)/sdc
+endef
+
+handoff: flow/handoff.tcl flow/handoff_sdc.tcl
+	$(handoff_recipe)
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

@@ -19,20 +19,24 @@ TOP_RTL        ?= rtl/spr.sv
 START_NETLIST  ?=
 PLANNED_UTIL   ?= 53
 IR_SHARE_PCT   ?= 1.0
+SPARE_PREFIX   ?=
 
 # Release 1.0 was signed off on the flow platform's older cell Liberty
 HANDOFF_CHECK_DIR   ?= $(SCRIPTS_DIR)/handoff_check
 HANDOFF_CHECK_FLAGS ?= --other-liberty
 HANDOFF_BUILD       ?= handoff
+HANDOFF_VIEWS       ?= build/handoff
 
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-        chip-grid-sources handoff-check release-1.0-def project-checks project-checks-eco
+        chip-grid-sources handoff-check release-1.0-def release-1.1-def spare-check lef-unchanged \
+        project-checks project-checks-eco project-checks-spares
 
 # ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
 scan-flush:
-	python3 scripts/scan_flush.py $(FINAL_NETLIST) --out $(SCRIPTS_DIR)/scan_flush $(addprefix --start ,$(START_NETLIST))
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) --out $(SCRIPTS_DIR)/scan_flush $(addprefix --start ,$(START_NETLIST)) \
+	    $(addprefix --spares ,$(SPARE_PREFIX))
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --design $(DESIGN_JSON) --netlist $(CHECKED_SYNTH) --netlist $(FINAL_NETLIST) \
@@ -40,7 +44,7 @@ reset-xcheck:
 
 gating-coverage:
 	python3 scripts/gating_coverage.py $(CHECKED_SYNTH)
-	python3 scripts/gating_coverage.py $(FINAL_NETLIST)
+	python3 scripts/gating_coverage.py $(FINAL_NETLIST) $(addprefix --spares ,$(SPARE_PREFIX))
 
 power-loads:
 	python3 scripts/power_loads.py --config $(SIGNOFF_CONFIG) --out $(SCRIPTS_DIR)/power
@@ -65,13 +69,34 @@ chip-grid-sources:
 # The views of the hand-off folder against the figures of the sign-off run
 handoff-check:
 	$(MAKE) --no-print-directory $(HANDOFF_BUILD)
-	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
+	python3 scripts/handoff_check.py --handoff $(HANDOFF_VIEWS) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
 	    --out $(HANDOFF_CHECK_DIR) --timer "$(STA_RUN) -no_splash -threads 2" $(HANDOFF_CHECK_FLAGS)
 
 # The release 1.0 layout that the ECO starts from is byte for byte the DEF
 # that a clean clone of 09325e1 built in run 013 (sha256sum of that file).
 release-1.0-def:
 	sha256sum --check --strict runs/release-1.0-def.sha256
+
+# The release 1.1 layout that the spares start from is byte for byte the DEF
+# that the clean clone of 7fe6fd9 built in run 015.
+release-1.1-def:
+	sha256sum --check --strict runs/release-1.1-def.sha256
+
+# ------------------------------------------------------------------------------
+# Spare-cell checks of release 1.2
+# ------------------------------------------------------------------------------
+# The islands against the plan, the reach rule, ties and loads, and which
+# start nets the router touched
+spare-check:
+	python3 scripts/spare_check.py --def $(SPARES_LAYOUT)/final.def --start $(SPARES_START_DIR)/final.def \
+	    --config $(SPARES_CONFIG) --plan $(SPARES_DIR)/plan.json --lef $(SPARES_LEF) --out $(SCRIPTS_DIR)/spare_check
+
+# The spares change nothing at the block's edge, so the abstract is that of
+# release 1.1.
+lef-unchanged:
+	$(MAKE) --no-print-directory eco-handoff spares-handoff
+	cmp $(ECO_HANDOFF_DIR)/spr.lef $(SPARES_HANDOFF_DIR)/spr.lef
+	@echo "lef-unchanged: $(SPARES_HANDOFF_DIR)/spr.lef equals $(ECO_HANDOFF_DIR)/spr.lef"
 
 # Every check runs, and the last line counts them
 PROJECT_CHECKS := scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
@@ -86,9 +111,6 @@ project-checks:
 # The same checks on the ECO's layout and its hand-off views. The floorplan
 # and the placed DEF stay those of release 1.0, which the ECO does not redo,
 # and the scan chains are compared with the netlist that the ECO started from.
-# The patched netlist goes by CHECKED_SYNTH, not SYNTH_NETLIST: that one feeds
-# the layout stages, and the sub-make that brings the start up to date would
-# then lay out the patched netlist in place of release 1.0.
 ECO_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
                  FINAL_DEF=$(ECO_LAYOUT)/final.def \
                  FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
@@ -100,11 +122,36 @@ ECO_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
                  WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log \
                  HANDOFF_CHECK_FLAGS= \
                  HANDOFF_BUILD=eco-handoff \
-                 HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+                 HANDOFF_VIEWS=$(ECO_HANDOFF_DIR) \
                  SCRIPTS_DIR=$(SCRIPTS_DIR)/eco
 
 project-checks-eco:
 	$(MAKE) --no-print-directory project-checks $(ECO_CHECK_VARS)
+
+# ------------------------------------------------------------------------------
+# Project checks of release 1.2
+# ------------------------------------------------------------------------------
+# The release 1.1 checks on the layout with spares and its views, with the
+# spare flip-flops counted apart, and the spare checks themselves. The scan
+# chains are compared with those of release 1.1.
+SPARES_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
+                    FINAL_DEF=$(SPARES_LAYOUT)/final.def \
+                    FINAL_NETLIST=$(SPARES_LAYOUT)/final.v \
+                    START_NETLIST=$(ECO_LAYOUT)/final.v \
+                    SPARE_PREFIX=spare_ \
+                    DESIGN_JSON=$(ECO_SRC)/design.json \
+                    TOP_RTL=$(ECO_SRC)/rtl/spr.sv \
+                    SIGNOFF_CONFIG=signoff/spr_spares.toml \
+                    SIGNOFF_RUN=$(SIGNOFF_OUT) \
+                    WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log \
+                    HANDOFF_CHECK_FLAGS= \
+                    HANDOFF_BUILD=spares-handoff \
+                    HANDOFF_VIEWS=$(SPARES_HANDOFF_DIR) \
+                    SCRIPTS_DIR=$(SCRIPTS_DIR)/spares \
+                    PROJECT_CHECKS="$(PROJECT_CHECKS) release-1.1-def spare-check lef-unchanged"
+
+project-checks-spares:
+	$(MAKE) --no-print-directory project-checks $(SPARES_CHECK_VARS)
 
 # ------------------------------------------------------------------------------
 # CI
