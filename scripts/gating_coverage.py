@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--top", default="spr")
     parser.add_argument("--liberty", action="append", type=Path, help="default: the kit's slow corner")
     parser.add_argument("--target", type=float, default=TARGET_PCT)
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="name prefix of spare flip-flops, tied off and judged apart")
     args = parser.parse_args()
 
     try:
@@ -80,6 +82,17 @@ def main():
         print("gating_coverage: FAIL: the netlist holds no flip-flop")
         return 1
 
+    # Spare flip-flops have their clock tied low and never toggle. They are
+    # judged apart, and the figure is also given with them counted as ungated.
+    spares = {name for name in sources if args.spares and name.startswith(args.spares)}
+    if spares:
+        gated_spares = sum(sources[name][0] == "gate" for name in spares)
+        with_spares = 100.0 * sum(kind == "gate" for kind, _ in sources.values()) / len(flops)
+        print(f"spare_flip_flops    {len(spares)}")
+        print(f"gated_spares        {gated_spares}")
+        print(f"coverage_with_spares_pct {with_spares:.1f}")
+        flops = [flop for flop in flops if flop.name not in spares]
+        sources = {name: source for name, source in sources.items() if name not in spares}
     gated = sum(kind == "gate" for kind, _ in sources.values())
     gates = len({name for kind, name in sources.values() if kind == "gate"})
     ungated = Counter(group_of(name) for name, (kind, _) in sources.items() if kind != "gate")

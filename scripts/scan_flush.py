@@ -281,6 +281,7 @@ def main():
     parser.add_argument("--liberty", action="append", type=Path, help="default: the kit's slow corner")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
     parser.add_argument("--start", type=Path, help="netlist of the layout that an ECO started from")
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare cells, which no chain may hold")
     args = parser.parse_args()
 
     try:
@@ -300,10 +301,19 @@ def main():
         print(f"scan_flush: FAIL: {len(moved)} flip-flops changed chains, first {moved[0]}")
         return 1
     chained = sum(length for length, _, _ in chains)
-    flops = sum(cells[instance.cell].sequential == "ff" for instance in design.instances.values())
-    print(f"scan_flush: {chained} of {flops} flip-flops in {CHAINS} chains")
-    if chained != flops:
-        print(f"scan_flush: FAIL: {flops - chained} flip-flops are in no chain")
+    flops = [instance.name for instance in design.instances.values() if cells[instance.cell].sequential == "ff"]
+    spares = [name for name in flops if args.spares and name.startswith(args.spares)]
+    spares_chained = [flop.name for _, _, members in chains for flop in members if flop.name in set(spares)]
+    if args.spares:
+        print(f"scan_flush: {len(spares)} spare flip-flops ({args.spares}*) counted apart, "
+              f"{len(spares_chained)} of them in a chain")
+        if spares_chained:
+            print(f"scan_flush: FAIL: spare flip-flop {spares_chained[0]} is in a chain")
+            return 1
+    logic_flops = len(flops) - len(spares)
+    print(f"scan_flush: {chained} of {logic_flops} flip-flops in {CHAINS} chains")
+    if chained != logic_flops:
+        print(f"scan_flush: FAIL: {logic_flops - chained} flip-flops are in no chain")
         return 1
 
     args.out.mkdir(parents=True, exist_ok=True)
