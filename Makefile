@@ -127,20 +127,31 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr_eco
-ECO_CONFIG    := signoff/spr_eco.toml
+SIGNOFF_OUT   ?= build/signoff/spr_spares
+SPARES_SIGNOFF_CONFIG := signoff/spr_spares.toml
 
-# Release 1.1: the 1.0 database, the ECO on it, and the checks on its layout
-signoff: final eco
+# Release 1.2: the 1.0 database, the 1.1 ECO on it, the spares on that, and
+# the checks on its layout
+signoff: final eco spares
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory project-checks-eco SIGNOFF_OUT=$(SIGNOFF_OUT)
+	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-spares SIGNOFF_OUT=$(SIGNOFF_OUT)
 	exit $$(cat $(SIGNOFF_OUT).status)
+
+# Release 1.1 on its own database
+SIGNOFF_1_1_OUT ?= build/signoff/spr_eco
+ECO_CONFIG      := signoff/spr_eco.toml
+
+.PHONY: signoff-1.1 signoff-1.0
+
+signoff-1.1: final eco
+	mkdir -p $(SIGNOFF_1_1_OUT)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1_1_OUT); echo $$? > $(SIGNOFF_1_1_OUT).status
+	$(MAKE) --no-print-directory project-checks-eco SIGNOFF_OUT=$(SIGNOFF_1_1_OUT)
+	exit $$(cat $(SIGNOFF_1_1_OUT).status)
 
 # Release 1.0 on its own database
 SIGNOFF_1_0_OUT ?= build/signoff/spr
-
-.PHONY: signoff-1.0
 
 signoff-1.0: final
 	mkdir -p $(SIGNOFF_1_0_OUT)
