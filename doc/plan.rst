@@ -401,8 +401,9 @@ A bit-exact Python model (``model/spr_model.py``) was written from
 is written from the specification with its own reference model, and compares
 one run against vectors of the Python model. Its runs are listed in
 ``design_review.rst`` against the findings they cover. Sign-off is the
-installed ``signoff`` command, with ``signoff/spr.toml`` for release 1.0 and
-``signoff/spr_eco.toml`` for release 1.1. The project's own scripts cover the
+installed ``signoff`` command, with ``signoff/spr.toml`` for release 1.0,
+``signoff/spr_eco.toml`` for release 1.1 and ``signoff/spr_spares.toml`` for
+release 1.2. The project's own scripts cover the
 scan flush of every chain, the four-state reset check, clock-gating coverage,
 power at full, half-rate and idle load, utilisation, latency, the drop under
 the chip grid and the hand-off views.
@@ -480,3 +481,160 @@ cells that ``signoff/spr_eco.frozen.toml`` lists: the removed gates and the
 clock gate, leaf buffers and registers added to the tree. That file is
 generated from the stage's cell list, and ``make eco`` fails if it differs.
 The goals are at most 300 added cells and no moved start cell.
+
+11 Spare Cells of Release 1.2
+=============================
+
+Release 1.2 adds spare cells to the routed database of release 1.1, so that a
+later fix can be made in the metal and via layers alone. The function is
+unchanged: there is no RTL or bench change, and the release 1.1 sources and
+netlist stay the reference. The spares stand in islands, each island a
+complete set of the cells that a fix to this design's control or datapath
+would need, placed in filler sites so that no start cell moves.
+
+11.1 Island mix
+---------------
+
+Each island holds the cells below. The flip-flop and the clock gate are the
+cells that the design's own registers and gates use, so a spare register
+behaves and is timed like its neighbours.
+
+=======  ======================  =====  ==================================================
+Kind     Cell                    Count  Use in a fix
+=======  ======================  =====  ==================================================
+flop     ``sg13g2_sdfrbpq_1``    2      missing or extra pipeline or control register,
+                                        with reset and scan like every register
+icg      ``sg13g2_slgcp_1``      1      clock gate for the spare registers
+nand     ``sg13g2_nand2_1``      2      decode and enable terms
+nor      ``sg13g2_nor2_1``       2      decode and enable terms
+inv      ``sg13g2_inv_2``        2      polarity fixes, or a buffer pair
+aoi      ``sg13g2_a21oi_1``      1      and-or term of a select or a next-state fix
+oai      ``sg13g2_o21ai_1``      1      or-and term of a select or a next-state fix
+xor      ``sg13g2_xor2_1``       1      sign, parity or compare fixes in the datapath
+mux      ``sg13g2_mux2_1``       1      load enable or bypass of a register
+buf      ``sg13g2_buf_8``        1      long fix net across the island's reach
+tielo    ``sg13g2_tielo``        5      ties of the island's 35 spare inputs
+tiehi    ``sg13g2_tiehi``        1      constant one for a fix, unloaded
+=======  ======================  =====  ==================================================
+
+An island has 14 spare cells and 6 tie cells, 20 in all, with a cell width
+of 82.6 um in the rows.
+
+11.2 Island grid
+----------------
+
+Every register of the design, and every cell of the register port and the
+settings, must lie within 200 um (Manhattan, centre to centre) of every cell
+of at least one island. These cells lie in the standard-cell band between the
+two macro rows, from 222.7 um to 926.4 um above the die's south edge outside
+the 20 um macro halos, and across the core width of 1,803.4 um.
+
+The islands form a lattice of rows across the band, every second row shifted
+by half a pitch. With a reach R from an island centre, a column pitch a, a
+row pitch b, and the outer rows a distance e inside the band, the band is
+covered when
+
+- e + a/2 <= R at the band's edges,
+- b/2 + a/4 + k/2 <= R between rows, where k = 44 um is how far the end
+  islands of the shifted rows stand inside the core edge (the window half
+  width of 24 um and a 20 um keep-out), and
+- 2e + 3b = 703.8 um with four rows.
+
+R is 175 um, which leaves 25 um for an island's own extent and small moves.
+The largest pitch that meets all three is 230.5 um, so the band takes eight
+columns: a = 225.4 um, e = 62.3 um and b = 193.1 um. Rows of eight and nine
+islands alternate, 34 in all, and no point of the band is farther than
+175.6 um from a lattice point.
+
+``scripts/spare_plan.py`` then moves each lattice point to the nearest centre
+where a window of 48 x 30.2 um
+
+- lies outside the macro halos and 20 um or more inside the core edge,
+- keeps 20 um from every pin, so that no island blocks a pin's access,
+- crosses no gcell that the routing-usage map shows full, and
+- holds the whole island in free filler runs, every cell placed in filler
+  sites alone.
+
+The routing-usage map is the wire length of the routed release 1.1 layout in
+each 7.2 um gcell and routing layer, over the capacity that global routing
+offered there (the tracks less the flow's layer adjustment). A gcell counts
+as full at 80% of that capacity on any layer from Metal2 to Metal5. Eleven
+gcells are full, all beside the SRAM read-data pins. The densest parts of the
+logic near the macro pins have few runs of free sites as long as the
+flip-flop (16.8 um), so 18 of the 34 lattice points move, by up to 93.6 um.
+The moves leave two groups of registers beyond 200 um. Each gets an infill
+island aimed at its farthest register, which makes 36 islands. The farthest
+register or port cell is then 194.5 um from a whole island.
+
+11.3 Count and ties
+-------------------
+
+The 36 islands hold 720 cells: 504 spare cells and 216 tie cells. The
+release 1.1 layout has 46,223 logic cells (fillers and macros aside), so the
+spares add 1.56%. Every cell count in the documents gives the spares apart.
+
+Every spare input is on a tie-low net of its own island, eight inputs at most
+to a tie cell, because Liberty's fanout limit of 8 holds for tie cells too.
+No input is on a supply rail and none floats. Every spare output is left
+unconnected. The tie-high cell drives nothing: it gives a fix a constant one
+inside the island. The spare flip-flops have their clock, reset, data, scan
+data and scan enable low, so they are held in reset with their clock stopped.
+The spare clock gates have their clock, enable and test enable low. No spare
+toggles, draws clock power, or joins a scan chain or the clock tree. Every
+spare and tie cell is named ``spare_NN_KINDn`` and every tie net
+``spare_NN_loN``, with NN the island, so scripts and sign-off find them by
+that prefix.
+
+11.4 Metal-only fixes
+---------------------
+
+A fix removes a spare's tie wires and routes its pins to the logic in the
+metal and via layers. A spare flip-flop is clocked through its island's clock
+gate. The gate's clock comes from the nearest ungated pixel-clock net that
+has fewer than eight loads. The SRAM clock nets are not used, because a load
+more would shift the lead that the tree stage set for the macros. The gate's
+enable comes from the fix, and its test enable from the scan-enable net of a
+neighbouring register. The flip-flop's reset comes from the reset net of its
+neighbours.
+
+``make spares-clock`` connects each island's gate and first flip-flop that
+way in a trial session, and reports the arrival at the flip-flop against the
+mean arrival of the registers within 200 um at the slow corner, with
+placement parasitics. The nearest such net is 96 um away for half the
+islands and up to 465 um for islands at the band's ends. The spare
+flip-flop then arrives between 0.68 ns before and 0.44 ns after its
+neighbours. A fix must time its own paths with that skew. Where the margin
+is too small, the spare may instead take the gated leaf net of the registers
+that it works with, if that net has a free load.
+
+A spare flip-flop that a fix uses goes onto the scan chain of its clock
+between two neighbours, as the release 1.1 registers did (section 10): the
+neighbour's scan output goes to the spare's scan input, and the spare's
+output to the next register's scan input. The chain grows by one, and the
+test patterns are generated again. A spare left off the chain would leave its
+own logic cone untested.
+
+11.5 Stage and sign-off
+-----------------------
+
+``make spares`` takes ``build/eco/layout/final.odb``, which ``make eco``
+builds, and runs ``flow/spares.tcl`` and ``flow/spares_route.tcl``.
+
+1. Each cell of the plan is checked against the database: only fillers may
+   lie under its sites. Those fillers are removed, and the cell is placed
+   fixed in the row's orientation.
+2. The tie nets are created and connected, the supplies are connected, and
+   the gaps beside the spares are filled again.
+3. The incremental global route routes the 180 tie nets. Every other wire
+   stays. The detailed router routes them, and its repairs move wires of
+   neighbouring nets near the islands.
+4. Antennas are checked, and the release 1.0 final stage writes the
+   database, DEF, netlist and parasitics.
+
+``signoff/spr_spares.toml`` judges the result with the same locked limits and
+the release 1.1 corners and SRAM power. Its ``[frozen]`` table holds ports,
+pins, pin order, outline, placement, clock tree and netlist to release 1.1,
+except for cells named ``spare_*``. The goals are at most 720 added cells and
+no moved, removed or resized start cell. The rerouted nets are recorded, and
+``make spare-check`` lists every rerouted net that is not a tie net with its
+distance from the nearest island.
