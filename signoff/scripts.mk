@@ -28,7 +28,7 @@ HANDOFF_BUILD       ?= handoff
 HANDOFF_VIEWS       ?= build/handoff
 
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-        chip-grid-sources handoff-check release-1.0-def release-1.1-def spare-check lef-unchanged \
+        chip-grid-sources handoff-check release-1.0-def release-1.1-def spare-check spare-check-faults lef-unchanged \
         project-checks project-checks-eco project-checks-spares
 
 # ------------------------------------------------------------------------------
@@ -91,6 +91,19 @@ spare-check:
 	python3 scripts/spare_check.py --def $(SPARES_LAYOUT)/final.def --start $(SPARES_START_DIR)/final.def \
 	    --config $(SPARES_CONFIG) --plan $(SPARES_DIR)/plan.json --lef $(SPARES_LEF) --out $(SCRIPTS_DIR)/spare_check
 
+# Each faulty copy of the layout must fail the spare check: one without island
+# spare_05, and one with an input of that island left open.
+spare-check-faults:
+	mkdir -p $(SCRIPTS_DIR)/spare_faults
+	set -e; for mode in island floating; do \
+	    python3 tests/cases/spare_faults.py $$mode $(SPARES_LAYOUT)/final.def $(SCRIPTS_DIR)/spare_faults/$$mode.def; \
+	    if python3 scripts/spare_check.py --def $(SCRIPTS_DIR)/spare_faults/$$mode.def \
+	            --start $(SPARES_START_DIR)/final.def --config $(SPARES_CONFIG) --plan $(SPARES_DIR)/plan.json \
+	            --lef $(SPARES_LEF) --out $(SCRIPTS_DIR)/spare_faults/$$mode > $(SCRIPTS_DIR)/spare_faults/$$mode.txt; then \
+	        echo "spare_check.py passed the $$mode fault" >&2; exit 1; fi; \
+	    grep FAIL $(SCRIPTS_DIR)/spare_faults/$$mode.txt; \
+	done
+
 # The spares change nothing at the block's edge, so the abstract is that of
 # release 1.1.
 lef-unchanged:
@@ -148,7 +161,7 @@ SPARES_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
                     HANDOFF_BUILD=spares-handoff \
                     HANDOFF_VIEWS=$(SPARES_HANDOFF_DIR) \
                     SCRIPTS_DIR=$(SCRIPTS_DIR)/spares \
-                    PROJECT_CHECKS="$(PROJECT_CHECKS) release-1.1-def spare-check lef-unchanged"
+                    PROJECT_CHECKS="$(PROJECT_CHECKS) release-1.1-def spare-check spare-check-faults lef-unchanged"
 
 project-checks-spares:
 	$(MAKE) --no-print-directory project-checks $(SPARES_CHECK_VARS)
