@@ -175,3 +175,33 @@ through the existing register port.
      - ``flow/handoff_sdc.tcl`` leaves out any sentence of a reason that names a flow variable, and the hand-off check fails on a file that names one.
      - ``make handoff-check`` of release 1.1, and its faults record (``runs/project-checks-faults.rst``)
      - covered: the hand-off check of run 014 finds no flow variable in the four stand-alone SDCs, and fails on the release 1.0 file
+
+1.4 Review of release 1.1
+-------------------------
+
+Release 1.1 was reviewed after its sign-off, and release 1.2, which adds spare
+cells to its database (``plan.rst`` section 11), fixes the findings listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - RR-4
+     - medium
+     - A make variable given on the command line (``SYNTH_DIR``) reaches the release 1.0 layout stages, which then lay another netlist out into the release 1.0 folder.
+     - Every synthesis, layout and hand-off folder takes its sources, netlist and settings from the rule for that folder, and make stops with an error when one of the 32 variables that name them is set on the command line or in the environment.
+     - ``make final SYNTH_DIR=build/eco/synth``; the project checks ``release-1.0-def`` and ``release-1.1-def`` of the release 1.2 run
+     - covered: the command stops before any stage runs, and the clean clone of run 017 rebuilds the 1.0 and 1.1 DEFs byte for byte
+   * - RR-5
+     - low
+     - The fast-corner hold figure (+0.041 ns, into the SRAM write data) rests on the SRAM's -55 C view timed against cells at -40 C, because the kit has no SRAM view at -40 C, and the documents did not say so.
+     - The README's hold row and the integration notes' timing sections say which SRAM view the figure rests on.
+     - README, ``integration.rst`` sections 1.2 and 11
+     - covered
