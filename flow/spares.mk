@@ -67,6 +67,8 @@ spares: $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/final.gds
 spares-picture: $(SPARES_LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spares_picture.py -rd def=$< \
 	    -rd cells=$(SPARES_LAYOUT)/spare_cells.txt -rd png=$(SPARES_LAYOUT)/spares.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$< -rd png=$(SPARES_LAYOUT)/final.png -rd outlines=0
 
 # ------------------------------------------------------------------------------
 # Hand-off views of release 1.2

@@ -138,3 +138,36 @@ with the other three stand-alone files written by the fixed
 with the kit's cell Liberty on the same layout. That folder passes all 63
 items. With ``--other-liberty`` the second run passes, at a tolerance of
 0.08 ns.
+
+Release 1.2 additions
+=====================
+
+The checks that release 1.2 added or changed were run once on a bad input
+each, made from the release 1.2 layout of the working tree (its DEF has the
+sha256 of run 017's). The good input passed every time. The two spare-check
+faults are rebuilt by ``make spare-check-faults``, which is one of the
+project checks of release 1.2 and fails unless both copies fail.
+
+=================================  ===============================================  ==============================================
+Check                              Bad input                                        Result
+=================================  ===============================================  ==============================================
+``scripts/spare_check.py``         the DEF without island ``spare_05`` (its 20      16 items fail, among them ``reach: ... 35 of
+                                   cells and 5 tie nets)                            36 islands whole, 114 beyond 200 um; worst
+                                                                                    297.7 um``
+``scripts/spare_check.py``         the DEF with ``spare_05_nand0/A`` taken off      ``inputs: 1259 of 1260 spare inputs on a
+                                   its tie net                                      tie-low net of their own island
+                                                                                    (spare_05_nand0/A unconnected)  FAIL``
+``scripts/scan_flush.py``          the 1.2 netlist without ``--spares``             ``FAIL: 72 flip-flops are in no chain``
+``scripts/scan_flush.py``          the 1.2 netlist with ``spare_00_flop0``          ``FAIL: chain 2 on no port (spare_00_lo0),
+                                   stitched into chain 2, with ``--spares``         pclk, planned pclk alone``
+``make release-1.1-def``           a copy of ``build/eco/layout/final.def`` with    ``/tmp/bad11.def: FAILED``, exit 1
+                                   one space added after the first
+                                   ``COMPONENTS``, checked against the recorded
+                                   hash
+``make lef-unchanged``             the 1.2 abstract with one space added to its     ``differ: byte 200, line 12``, exit 1
+                                   first ``SIZE`` line
+``Makefile`` release inputs        ``make final SYNTH_DIR=build/eco/synth``, the    ``SYNTH_DIR is fixed by the release folders
+                                   command that relaid release 1.0 in run 014's     and cannot be set from outside.  Stop.``,
+                                   attempts                                         and ``build/spr/final.def`` keeps the hash
+                                                                                    of run 013
+=================================  ===============================================  ==============================================
