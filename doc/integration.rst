@@ -9,10 +9,11 @@ Pisgah-SPR Integration Notes
 1 Hand-off Views
 ================
 
-``spr`` is delivered as one hard macro. Release 1.1 is the current release
-(section 10). ``make eco-handoff`` builds its views below from a clean checkout
-into ``build/eco/handoff/``, and ``make handoff`` still builds those of release
-1.0 into ``build/handoff/``.
+``spr`` is delivered as one hard macro. Release 1.2 is the current release
+(section 11). ``make spares-handoff`` builds its views below from a clean
+checkout into ``build/spares/handoff/``. ``make eco-handoff`` still builds
+those of release 1.1 into ``build/eco/handoff/``, and ``make handoff`` those of
+release 1.0 into ``build/handoff/``.
 
 ============================  ==================================================
 View                          Content
@@ -93,6 +94,13 @@ run 012, 0.630 ns more on ``cfg_rst_n`` and 1.183 ns more on ``pclk_rst_n``).
 The views are written from the kit's cell Liberty (revision 0.1.4). From
 release 1.1 the block is signed off on the same library, while release 1.0
 was signed off on the flow platform's copy (revision 0.1.3).
+
+The fast view and the block's fast-corner hold figure rest on the SRAM's
+view at -55 C, timed against the cells at -40 C, because the kit has no SRAM
+view at -40 C. The thinnest hold margin of the block, +0.041 ns at the fast
+corner in releases 1.1 and 1.2, is on the SRAM write data, so it depends on
+that view's hold constraints. A top that has an SRAM view at -40 C should time
+the block's SRAM inputs again with it.
 
 ``make handoff-check`` reads only the hand-off folder, the kit, the RTL's port
 list and the sign-off run of the same layout. It compares the pins, their
@@ -293,8 +301,9 @@ Scan runs at 20 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
 The SRAM BIST pins are tied inactive inside the block and are not brought
 out. The chains of release 1.1 are listed below (run 014). Release 1.1 added
 the 16 LOAD_COUNT registers to chain 3, which had 583 flip-flops in release
-1.0, so scan patterns must be generated again. Each chain shifts unchanged
-through its full length in ``make scan-flush``.
+1.0, so scan patterns must be generated again. Release 1.2 leaves the chains
+as they are: its 72 spare flip-flops are on no chain. Each chain shifts
+unchanged through its full length in ``make scan-flush``.
 
 =======  ========  ===========  =================
 Chain    Clock     Flip-flops   Ports
@@ -373,3 +382,49 @@ Release 1.1 is also signed off on the kit's cell Liberty, which the views are
 written from, so ``make handoff-check`` holds the views to 0.04 ns of the
 sign-off figures (section 1.2). In run 014 the largest difference was
 0.035 ns, on the slow-corner pixel input setup.
+
+11 Release 1.2
+==============
+
+Release 1.2 adds spare cells to the database of release 1.1, so that a later
+fix can be made in the metal and via layers alone (``plan.rst`` section 11).
+The function and register map are those of release 1.1. It was signed off in
+run 017. What changes for the top level is listed below.
+
+=======================  =====================================================
+Item                     Change from release 1.1
+=======================  =====================================================
+Function, register map   none
+Pins                     none: names, sides, layers, shapes and order are
+                         those of release 1.1, as sign-off's frozen check
+                         confirms
+Outline and supplies     none
+LEF                      none: ``spr.lef`` is byte for byte that of release
+                         1.1
+GDS                      new file, with the spare cells and their tie wires
+Timing views, SDC, SPEF  new files from the 1.2 database, to replace those of
+                         release 1.1. Port budgets are unchanged.
+Netlist                  new: 720 spare and tie cells named ``spare_*``,
+                         with outputs unconnected and inputs on their own
+                         tie-low cells
+Scan                     none: no spare is on a chain (section 8)
+Clock insertion, slow    ``pclk`` mean 1.467 ns (1.466 ns in 1.1),
+                         ``cfg_clk`` 0.788 ns
+Power, full load         52.9 mW in sign-off, as in release 1.1
+Static IR drop           VDD 0.644 mV, VSS 0.789 mV under the chip grid
+=======================  =====================================================
+
+The 36 islands stand in the standard-cell band between the macro rows, in
+four rows (``runs/017-spares.png``). Each holds two scan flip-flops with
+reset, a clock gate, two each of NAND2, NOR2 and inverters, one each of
+AOI21, OAI21, XOR2 and a 2:1 mux, an eight-drive buffer, five tie-low cells
+and a tie-high cell. Every register and every cell of the register port and
+the settings lies within 200 um of a whole island. The spares are held in
+reset with their clock low, so they draw leakage only and add nothing to the
+clock tree or the scan chains.
+
+A metal-only fix of the block removes a spare's tie wires and routes its
+pins. It changes the block's GDS, netlist, SPEF and timing views, but not its
+abstract, as long as the fix stays below TopMetal1 and off the pins. A spare
+flip-flop that a fix uses goes onto a scan chain, which changes that chain's
+length in section 8 and the test patterns.
