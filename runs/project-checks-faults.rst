@@ -166,6 +166,10 @@ Check                              Bad input                                    
                                    hash
 ``make lef-unchanged``             the 1.2 abstract with one space added to its     ``differ: byte 200, line 12``, exit 1
                                    first ``SIZE`` line
+``scripts/handoff_check.py``       the 1.2 hand-off folder with the first net's     ``netlist spr.spef  541 drivers without
+                                   parasitics (``*D_NET *1``) cut from              parasitics, 1 of them on a net (first
+                                   ``spr.spef``                                     u_settings.g_encode\[8\].staged\[0\]$_DFF_PP1_/Q),
+                                                                                    0 partly without  FAIL``
 ``Makefile`` release inputs        ``make final SYNTH_DIR=build/eco/synth``, the    ``SYNTH_DIR is fixed by the release folders
                                    command that relaid release 1.0 in run 014's     and cannot be set from outside.  Stop.``,
                                    attempts                                         and ``build/spr/final.def`` keeps the hash

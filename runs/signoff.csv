@@ -37,3 +37,22 @@ spr_eco,setup_slack_ns,0.721871
 spr_eco,synth_cells,40788
 spr_eco,timed_endpoints,20094
 spr_eco,wire_length_um,2.39184e+06
+spr_spares,bench_frame_hz,61.68
+spr_spares,bench_latency_cycles,740
+spr_spares,bench_line_period_cycles,728
+spr_spares,bench_pixels_per_cycle,2
+spr_spares,bench_power_from_ns,1153.3
+spr_spares,bench_power_to_ns,64690.8
+spr_spares,cell_area_um2,673511
+spr_spares,core_area_um2,2.03138e+06
+spr_spares,die_area_um2,2.09544e+06
+spr_spares,excepted_endpoints,5076
+spr_spares,exceptions,16
+spr_spares,hold_slack_ns,0.04096
+spr_spares,max_delays_ns,8
+spr_spares,period_ns,8.695
+spr_spares,power_mw,52.9161
+spr_spares,setup_slack_ns,0.71357
+spr_spares,synth_cells,40788
+spr_spares,timed_endpoints,20094
+spr_spares,wire_length_um,2.39793e+06

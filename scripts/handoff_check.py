@@ -390,12 +390,20 @@ def check_pins(report, facts, log, bits):
     grid += sum(1 for row in facts if row[0] == "obstruction" and row[1] == CHIP_GRID_LAYER)
     report.item("supply chip grid", f"{grid} shapes on {CHIP_GRID_LAYER}, which the chip grid owns", grid == 0)
 
-    whole = re.search(r"Found (\d+) unannotated drivers", log)
-    partial = re.search(r"Found (\d+) partially unannotated drivers", log)
-    if whole is None or partial is None:
+    # Outputs left open (the spare cells') have no net to extract, so they
+    # are the only drivers that may lack parasitics.
+    listing = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers",
+                        log, re.S)
+    if listing is None:
         raise CheckFailed("no parasitic annotation report for spr.spef")
-    report.item("netlist spr.spef", f"{whole.group(1)} drivers without parasitics, {partial.group(1)} partly without",
-                whole.group(1) == "0" and partial.group(1) == "0")
+    unannotated = {line.strip() for line in listing.group(2).splitlines() if line.strip()}
+    if len(unannotated) != int(listing.group(1)):
+        raise CheckFailed(f"{listing.group(1)} unannotated drivers counted, {len(unannotated)} listed")
+    open_outputs = {row[1] for row in facts if row[0] == "open_output"}
+    wired = sorted(unannotated - open_outputs)
+    report.item("netlist spr.spef", f"{len(unannotated)} drivers without parasitics, {len(wired)} of them on a net"
+                + (f" (first {wired[0]})" if wired else f", {len(open_outputs)} outputs open")
+                + f", {listing.group(3)} partly without", not wired and listing.group(3) == "0")
 
 
 def check_antennas(report, lef_path):

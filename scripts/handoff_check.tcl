@@ -80,7 +80,16 @@ if {$part eq "pins"} {
     }
     read_spef $handoff_dir/spr.spef
     puts "annotation of spr.spef"
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
+
+    # An output on no net has no wire to extract.
+    foreach cell [get_cells *] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+                emit open_output [get_full_name $pin]
+            }
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
