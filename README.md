@@ -9,7 +9,44 @@ detector, and clamped to the local green range at edges. The block is hardened
 flat on IHP SG13G2 at 115 MHz with six 512x32 single-port SRAMs as line
 buffers, and is handed to chip integration as a hard macro.
 
-<img src="runs/014-final.png" alt="routed layout of spr, release 1.1" width="480">
+<img src="runs/017-final.png" alt="routed layout of spr, release 1.2" width="480">
+
+## Release 1.2
+
+Release 1.2 is commit 8f98ee7 (tagged release-1.2 locally). It adds 36 islands of spare cells to the
+routed database of release 1.1, so that a later fix can be made in the metal
+and via layers alone ([doc/plan.rst](doc/plan.rst) section 11). Each island
+holds two scan flip-flops with reset, a clock gate, two each of NAND2, NOR2
+and inverters, one each of AOI21, OAI21, XOR2 and a 2:1 mux, an eight-drive
+buffer, and its five tie-low and one tie-high cells. Every register and every
+cell of the register port and the settings lies within 200 um of a whole
+island (<a href="runs/017-spares.png">where they stand</a>). The spares were
+placed into filler sites by a scripted stage (`make spares`) without moving
+any start cell; their inputs are tied, their outputs unconnected, and the
+spare flip-flops are held in reset with their clock low. The function, RTL and
+bench are those of release 1.1, and the abstract (LEF) is byte for byte that
+of release 1.1.
+
+Release 1.2 also fixes two findings of a review of release 1.1
+([doc/design_review.rst](doc/design_review.rst) section 1.4): no make
+variable set on the command line can build a release folder from other
+inputs any more, and the fast-corner hold figure is marked as resting on the
+SRAM's -55 C view.
+
+Run 017, from a clean clone of f78d2a6 with
+`make signoff SIGNOFF_FLAGS="-j 8 --record"`, rebuilt the release 1.0 and 1.1
+layouts byte for byte, added the spares, and gave SIGNOFF PASS on the 1.2
+configuration (`signoff/spr_spares.toml`) with the frozen check and the
+spare-stage goals ([runs/017-spares-signoff.rst](runs/017-spares-signoff.rst)).
+Twelve of its thirteen project checks passed. The hand-off check failed
+because it took the unconnected spare outputs for drivers without parasitics;
+commit 8f98ee7 fixed the check. The release run 018 from a clean clone of
+8f98ee7, with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF
+PASS with every recorded figure matching run 017, and all thirteen project
+checks passed ([runs/018-release.rst](runs/018-release.rst)).
+[doc/integration.rst](doc/integration.rst) section 11 says what changed for
+the top level. `make spares-handoff` builds the 1.2 views into
+`build/spares/handoff/`.
 
 ## Release 1.1
 
@@ -21,28 +58,16 @@ by a functional ECO on the routed database of release 1.0, whose RTL and
 scripts are unchanged ([doc/plan.rst](doc/plan.rst) section 10). The RTL and
 bench change is the patch in `eco/`, applied to a copy of the sources. The
 ECO added 281 cells, removed 140 and moved none
-(<a href="runs/014-eco.png">where they went</a>).
-
-Release 1.1 also fixes three findings of a review of release 1.0
-([doc/design_review.rst](doc/design_review.rst) section 1.3): it is signed
-off on the kit's cell Liberty that the views are written from, sign-off's
-power and IR drop carry the SRAMs' full load, and the hand-off SDCs name no
-variable of the layout flow.
-
-Run 014, from a clean clone of 0785541 with
-`make signoff SIGNOFF_FLAGS="-j 8 --record"`, rebuilt release 1.0, applied
-the ECO, and gave SIGNOFF PASS on the 1.1 configuration
-(`signoff/spr_eco.toml`) with the frozen check and the ECO goals. All nine
-project checks passed on the 1.1 layout, the hand-off check among them
-([runs/014-eco-signoff.rst](runs/014-eco-signoff.rst)). `make eco-handoff`
-builds the 1.1 views into `build/eco/handoff/`. The release run 015, from a
-clean clone with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, passed the
-release bars with every recorded figure matching run 014
-([runs/015-release.rst](runs/015-release.rst)).
+(<a href="runs/014-eco.png">where they went</a>). Run 014 signed it off from a
+clean clone and the release run 015 passed the release bars
+([runs/014-eco-signoff.rst](runs/014-eco-signoff.rst),
+[runs/015-release.rst](runs/015-release.rst)).
 [doc/integration.rst](doc/integration.rst) section 10 says what changed for
-the top level: the register map, the timing views and one scan chain, with
-pins, outline and abstract unchanged. Commits after 0785541 change records
-and documents only.
+the top level. It stays buildable from this tree: `make eco` rebuilds its
+database byte for byte (the project check `release-1.1-def` compares the DEF
+with that of run 015), `make eco-handoff` builds its views into
+`build/eco/handoff/`, and `make signoff-1.1` runs its own configuration
+(`signoff/spr_eco.toml`) on it.
 
 ## Release 1.0
 
@@ -57,58 +82,61 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 1.1 is **signed off**: run 014 gave SIGNOFF PASS and every project
-check passed. The outline is a goal of the locked limits and was met, and the
+Release 1.2 is **signed off**: run 017 gave SIGNOFF PASS, and the release run
+018 gave SIGNOFF PASS with every project check passing. The outline is a goal of the locked limits and was met, and the
 locked RTL of release 1.0 is unchanged (`signoff lock` passes). The figures
-below come from run 014. CI (`.ci/run`) passed on a clean clone of 0785541
+below come from run 017. CI (`.ci/run`) passed on a clean clone of f78d2a6
 with an empty HOME: 9 steps passed, 0 failed, in 6 minutes. The block is flat,
 so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification and of the ECO against run
-014 (slow corner at 1.08 V and 125 C with 5% OCV for setup, every corner for
-hold, the kit's cell Liberty at every corner).
+The table lists the targets of the specification and of the spare stage
+against run 017 (slow corner at 1.08 V and 125 C with 5% OCV for setup, every
+corner for hold, the kit's cell Liberty at every corner).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.722 ns worst slack (the 8 ns bound of the register read crossing), +0.993 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.041 ns worst slack (fast corner) | sign-off `slack` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | +0.722 ns setup, +0.041 ns hold | sign-off `slack` |
+| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.714 ns worst slack (the 8 ns bound of the register read crossing), +0.981 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.041 ns worst slack, at the fast corner into the SRAM write data; it rests on the SRAM's -55 C view against cells at -40 C, because the kit has no SRAM view at -40 C | sign-off `slack` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | +0.714 ns setup, +0.041 ns hold | sign-off `slack` |
 | Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.084 ns (limit 0.5) | sign-off `slack`, `clocks` |
 | Register port budgets | 22 ns in and out | met | sign-off `slack` |
 | Crossings | bounded at 8.0 ns | pass | sign-off `crossings`, `exceptions` |
 | Throughput | 2 pixels a cycle, 60 Hz at 1440x2560 | 2.0, 61.68 Hz | bench `workload` |
 | Latency | fixed, at most LP + 14 | LP + 12 (740 cycles at LP 728) | bench, `make latency` |
-| Idle cell power | at most 15% of full load | 6.7% (2.463 of 36.741 mW) | `make power-loads` |
-| Half-rate cell power | at most 60% of full load | 56.8% (20.853 of 36.741 mW) | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 96.6% of 4,144 | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.066% (0.788 mV) with the SRAMs at full load, fed only at the chip grid's TopMetal2 crossings | sign-off `ir`, `make ir-chip-grid` |
-| Size | about 34,000 cells (estimate) | 40,788 cells at SEGMENTS = 8 (40,639 in 1.0) | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst) |
+| Idle cell power | at most 15% of full load | 6.7% (2.463 of 36.746 mW, spare leakage included) | `make power-loads` |
+| Half-rate cell power | at most 60% of full load | 56.8% (20.855 of 36.746 mW) | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 96.6% of the 4,144 logic flip-flops; 95.0% with the 72 tied spare flip-flops counted as ungated | `make gating-coverage` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.066% (0.789 mV) with the SRAMs at full load, fed only at the chip grid's TopMetal2 crossings | sign-off `ir`, `make ir-chip-grid` |
+| Size | about 34,000 cells (estimate) | 40,788 logic cells synthesized at SEGMENTS = 8 (40,639 in 1.0); in the layout 46,223 logic cells and 720 spare and tie cells (1.56%) | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst), `make spare-check` |
 | Outline | 1.6:1 at 53%, frozen | die 1,823.52 x 1,149.12 um (2,095,443 um2, goal at most 2,095,444), core 53.0% | sign-off `goals`, `make utilisation` |
-| ECO size | at most 300 cells added, no start cell moved | 281 added, 0 moved (140 removed, 0 resized, 795 nets rerouted) | sign-off `frozen`, `goals` |
-| Frozen layout | ports, pins, pin order, outline, placement and clock tree of 1.0 | pass, with the removed and clock-tree cells listed | sign-off `frozen` |
+| Spare islands | every register and port cell within 200 um of a whole island, 1% to 2% of the logic | 36 islands, worst 194.5 um; 720 cells; inputs tied, outputs open, no spare on a chain or a clock net | `make spare-check` |
+| Spare stage | at most 720 cells added; none moved, removed or resized | 684 counted by sign-off (the 36 tie-high cells have no connection and are not counted), 0 moved, 0 removed, 0 resized; 324 nets rerouted (180 tie nets and 144 start nets within 2.5 um of an island) | sign-off `frozen`, `goals`, `make spare-check` |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree and netlist of 1.1 | pass, spare cells excepted by name | sign-off `frozen` |
 | Layers | Metal1 to TopMetal1 | met | sign-off `routing` |
 | DRC, LVS, antennas | no marker | 0 (main and extra rules), pass, 0 | sign-off `drc`, `lvs`, `antenna` |
 | Coverage | 90% of lines and branches | 100%, 99.1% | sign-off `coverage` |
 | Mutants | per sign-off | 30 of 30, control 19 of 20 | sign-off `mutants` |
-| Hand-off views | pins, sides, layers and port timing as signed off | 63 of 63 items within 0.04 ns | `make handoff-check` |
+| Hand-off views | pins, sides, layers and port timing as signed off; LEF unchanged from 1.1 | 63 of 63 items, ports within 0.04 ns; LEF byte for byte that of 1.1 | `make handoff-check`, `make lef-unchanged` |
 
-Full-load power is 52.3 mW by the count of SRAM reads and writes: 36.74 mW
+Full-load power is 52.3 mW by the count of SRAM reads and writes: 36.75 mW
 of standard cells and 15.58 mW of SRAM (typical corner, zero-delay activity
-of the `workload` run). Sign-off gives 52.91 mW, with 1.209 mW a macro added
+of the `workload` run). Sign-off gives 52.92 mW, with 1.209 mW a macro added
 for the SRAM power that its engine leaves out
-([doc/plan.rst](doc/plan.rst) section 6.5).
+([doc/plan.rst](doc/plan.rst) section 6.5). The spares add 0.15 uW of
+leakage.
 
 ## Closed and open
 
-Closed: every sign-off check of release 1.1 with the frozen check, the
-outline goal and the ECO goals, the power ratios, clock gating, scan shift
-through all eight chains, the four-state reset check, utilisation, latency,
-the block's share of the IR-drop limit under the chip grid, the hand-off
-views against the sign-off figures, the rebuilt release 1.0 layout, and each
-finding of the design reviews ([doc/design_review.rst](doc/design_review.rst)).
-Nothing stands in `signoff/pending`.
+Closed: every sign-off check of release 1.2 with the frozen check, the
+outline goal and the spare-stage goals, the spare checks, the power ratios,
+clock gating, scan shift through all eight chains, the four-state reset
+check, utilisation, latency, the block's share of the IR-drop limit under the
+chip grid, the hand-off views against the sign-off figures, the rebuilt
+release 1.0 and 1.1 layouts, and each finding of the design reviews
+([doc/design_review.rst](doc/design_review.rst)). Nothing stands in
+`signoff/pending`.
 
 Open or not checked:
 
@@ -118,10 +146,17 @@ Open or not checked:
   the grey ramp misses the ideal 2.2 curve by up to 18 codes, against 6 at
   SEGMENTS = 16 ([doc/interface.rst](doc/interface.rst) section 4.6).
 - Hold margin at the fast corner is thin (+0.041 ns into the SRAM write data
-  on the kit's Liberty, +0.061 ns on the platform's copy that release 1.0 was
-  signed off on).
-- The ECO cost the register read crossing 0.165 ns (+0.887 ns on the 1.0
-  layout under the same configuration, +0.722 ns after it).
+  on the kit's Liberty), and it rests on the SRAM's -55 C view.
+- The spare stage's detailed routing moved wires of 144 start nets near the
+  islands, 9 of them leaf nets of the pixel clock tree. Setup on the register
+  read crossing fell from +0.722 to +0.714 ns and on `pclk` register paths
+  from +0.993 to +0.981 ns. No router setting held the other wires fixed.
+- A spare flip-flop used by a fix is clocked from the nearest ungated
+  pixel-clock net with a free load, which lies up to 465 um away and gives
+  between 0.68 ns of early and 0.44 ns of late clock against its neighbours
+  (placement estimate, [doc/plan.rst](doc/plan.rst) section 11.4). Each fix
+  must time that.
+- The ECO of release 1.1 cost the register read crossing 0.165 ns.
 - Density rules were not run, because the block carries no metal fill, so the
   top's fill and density check must cover it. The SRAMs are checked as the
   kit's black boxes. IR drop is static. Power leaves out glitches.
@@ -136,7 +171,7 @@ Open or not checked:
   which rewrites the same word with the same data and cannot be seen at the
   ports.
 - The release run leaves out the kit's extra DRC rules at this size. They
-  passed in run 014 on the same layout.
+  passed in run 017 on the same layout.
 
 ## Documents
 
@@ -155,7 +190,9 @@ The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow
 scripts' IHP platform under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3
 with pytest, the synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), and the sign-off command `signoff`, which
-is the project's sign-off. `build/` holds every result and is never committed.
+is the project's sign-off. `build/` holds every result and is never committed. Each release builds in
+folders of its own from inputs that those folders fix, so make stops if one of
+the variables that name them is set on the command line.
 
 | Command | Result |
 |---|---|
@@ -164,10 +201,13 @@ is the project's sign-off. `build/` holds every result and is never committed.
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
 | `make eco-handoff` | the hand-off views of release 1.1 (`build/eco/handoff/`) |
+| `make spares` | release 1.2: the spare islands placed, tied and routed on the 1.1 database (`build/spares/layout/final.def`, `final.gds`) |
+| `make spares-handoff` | the hand-off views of release 1.2 (`build/spares/handoff/`) |
+| `make spare-check` | the islands against their plan, the 200 um rule, ties, loads and rerouted nets (`scripts/spare_check.py`) |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner of release 1.0 (`build/handoff/`) |
 | `make handoff-check` | the hand-off views against the sign-off run of the same layout (`scripts/handoff_check.py`) |
-| `make signoff` | release 1.1: the 1.0 database, the ECO, the whole sign-off run and the project's own checks |
-| `make signoff-1.0` | the same for release 1.0 on its own configuration |
+| `make signoff` | release 1.2: the 1.0 database, the 1.1 ECO, the spares, the whole sign-off run and the project's own checks |
+| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 and 1.0 on their own configurations and databases |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
 sign-off command is installed with the other tools. The project configures it
