@@ -13,9 +13,9 @@ buffers, and is handed to chip integration as a hard macro.
 
 ## Release 1.2
 
-Release 1.2 is commit 8f98ee7 (tagged release-1.2 locally). It adds 36 islands of spare cells to the
-routed database of release 1.1, so that a later fix can be made in the metal
-and via layers alone ([doc/plan.rst](doc/plan.rst) section 11). Each island
+Release 1.2 is commit 8f98ee7 (tagged release-1.2 locally). It adds 36
+islands of spare cells to the routed database of release 1.1, so that a later
+fix can be made in the metal and via layers alone ([doc/plan.rst](doc/plan.rst) section 11). Each island
 holds two scan flip-flops with reset, a clock gate, two each of NAND2, NOR2
 and inverters, one each of AOI21, OAI21, XOR2 and a 2:1 mux, an eight-drive
 buffer, and its five tie-low and one tie-high cells. Every register and every
@@ -83,11 +83,12 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 ## Status
 
 Release 1.2 is **signed off**: run 017 gave SIGNOFF PASS, and the release run
-018 gave SIGNOFF PASS with every project check passing. The outline is a goal of the locked limits and was met, and the
-locked RTL of release 1.0 is unchanged (`signoff lock` passes). The figures
-below come from run 017. CI (`.ci/run`) passed on a clean clone of f78d2a6
-with an empty HOME: 9 steps passed, 0 failed, in 6 minutes. The block is flat,
-so flat timing across a hierarchy does not apply to it.
+018 gave SIGNOFF PASS with every project check passing. The outline is a goal
+of the locked limits and was met, and the locked RTL of release 1.0 is
+unchanged (`signoff lock` passes). The figures below come from run 017, whose
+recorded figures run 018 matched. CI (`.ci/run`) passed on a clean clone of
+f78d2a6 with an empty HOME: 9 steps passed, 0 failed, in 6 minutes. The block
+is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
@@ -125,7 +126,7 @@ of standard cells and 15.58 mW of SRAM (typical corner, zero-delay activity
 of the `workload` run). Sign-off gives 52.92 mW, with 1.209 mW a macro added
 for the SRAM power that its engine leaves out
 ([doc/plan.rst](doc/plan.rst) section 6.5). The spares add 0.15 uW of
-leakage.
+leakage at the typical corner.
 
 ## Closed and open
 
@@ -150,7 +151,9 @@ Open or not checked:
 - The spare stage's detailed routing moved wires of 144 start nets near the
   islands, 9 of them leaf nets of the pixel clock tree. Setup on the register
   read crossing fell from +0.722 to +0.714 ns and on `pclk` register paths
-  from +0.993 to +0.981 ns. No router setting held the other wires fixed.
+  from +0.993 to +0.981 ns. The stage did not try to hold the other wires in
+  place (for example by routing the tie nets in a session where every other
+  net is a special net).
 - A spare flip-flop used by a fix is clocked from the nearest ungated
   pixel-clock net with a free load, which lies up to 465 um away and gives
   between 0.68 ns of early and 0.44 ns of late clock against its neighbours
@@ -178,7 +181,7 @@ Open or not checked:
 | Document | Content |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified |
-| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO and the release 1.2 spares |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
 | [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
@@ -190,9 +193,10 @@ The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow
 scripts' IHP platform under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3
 with pytest, the synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), and the sign-off command `signoff`, which
-is the project's sign-off. `build/` holds every result and is never committed. Each release builds in
-folders of its own from inputs that those folders fix, so make stops if one of
-the variables that name them is set on the command line.
+is the project's sign-off. `build/` holds every result and is never
+committed. Each release builds in folders of its own from inputs that those
+folders fix, so make stops if one of the variables that name them is set on
+the command line.
 
 | Command | Result |
 |---|---|
