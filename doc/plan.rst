@@ -600,8 +600,9 @@ neighbours.
 ``make spares-clock`` connects each island's gate and first flip-flop that
 way in a trial session, and reports the arrival at the flip-flop against the
 mean arrival of the registers within 200 um at the slow corner, with
-placement parasitics. The nearest such net is 96 um away for half the
-islands and up to 465 um for islands at the band's ends. The spare
+placement parasitics. On the layout of run 017 the nearest such net lies
+within 102 um of half the islands, and up to 465 um from islands at the
+band's ends, because most leaf nets already carry eight loads. The spare
 flip-flop then arrives between 0.68 ns before and 0.44 ns after its
 neighbours. A fix must time its own paths with that skew. Where the margin
 is too small, the spare may instead take the gated leaf net of the registers
