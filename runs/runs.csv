@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,2026-12-21,f863de6,signoff,0.962,0.000,0.061,0,0,1138026,release 1.0 configuration on the 1.0 database after release 1.1 (make signoff-1.0 in the working tree): SIGNOFF PASS with the lock; all 21 recorded figures match run 012; all nine project checks pass
 017,2026-12-21,f78d2a6,signoff,0.714,0.000,0.041,0,0,1151830,release 1.2: 36 spare islands (720 cells) on the rebuilt 1.1 database; whole sign-off of the 1.2 configuration from a clean clone passes (SIGNOFF PASS) with frozen and goals (684 counted as added, 0 moved, removed or resized); 12 of 13 project checks pass, the hand-off check failing on the unconnected spare outputs in the SPEF item; figures recorded
 018,2026-12-21,8f98ee7,signoff,0.714,0.000,0.041,0,0,1151830,release 1.2: release run from a clean clone (make signoff with --release) passes (SIGNOFF PASS); all 21 recorded figures match run 017; all 13 project checks pass; 1.0 and 1.1 DEFs rebuilt byte for byte; layout and views equal to run 017's
+019,2026-12-21,f77ddcf,signoff,0.722,0.000,0.041,0,0,1140334,release 1.1 configuration on the 1.1 database after release 1.2 (make signoff-1.1 in the working tree): SIGNOFF PASS with the lock; all 21 recorded figures match run 014; all nine project checks pass

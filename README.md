@@ -67,7 +67,9 @@ the top level. It stays buildable from this tree: `make eco` rebuilds its
 database byte for byte (the project check `release-1.1-def` compares the DEF
 with that of run 015), `make eco-handoff` builds its views into
 `build/eco/handoff/`, and `make signoff-1.1` runs its own configuration
-(`signoff/spr_eco.toml`) on it.
+(`signoff/spr_eco.toml`) on it. Run 019 did so after release 1.2: SIGNOFF
+PASS with every recorded figure matching run 014, and all nine project checks
+passed ([runs/019-signoff-1.1.rst](runs/019-signoff-1.1.rst)).
 
 ## Release 1.0
 
@@ -86,8 +88,9 @@ Release 1.2 is **signed off**: run 017 gave SIGNOFF PASS, and the release run
 018 gave SIGNOFF PASS with every project check passing. The outline is a goal
 of the locked limits and was met, and the locked RTL of release 1.0 is
 unchanged (`signoff lock` passes). The figures below come from run 017, whose
-recorded figures run 018 matched. CI (`.ci/run`) passed on a clean clone of
-f78d2a6 with an empty HOME: 9 steps passed, 0 failed, in 6 minutes. The block
+recorded figures run 018 matched. CI (`.ci/run`) passed on clean clones of
+f78d2a6 and d81311c with an empty HOME: 9 steps passed, 0 failed, in 6
+minutes. The block
 is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
