@@ -46,7 +46,8 @@ PASS with every recorded figure matching run 017, and all thirteen project
 checks passed ([runs/018-release.rst](runs/018-release.rst)).
 [doc/integration.rst](doc/integration.rst) section 11 says what changed for
 the top level. `make spares-handoff` builds the 1.2 views into
-`build/spares/handoff/`.
+`build/spares/handoff/`. Commits after 8f98ee7 change records and documents
+only.
 
 ## Release 1.1
 
