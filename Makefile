@@ -24,7 +24,8 @@ RELEASE_INPUTS := SEGMENTS RTL SDC_FUNC LIBERTY SYNTH_DIR SYNTH_NETLIST SYNTH_FI
                   LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS HANDOFF_THREADS VIEW_LAYOUT VIEW_DIR \
                   ECO_DIR ECO_SRC ECO_SYNTH ECO_LAYOUT ECO_START_DIR ECO_PATCH ECO_PATCHES ECO_FROZEN \
                   ECO_HANDOFF_DIR SPARES_DIR SPARES_LAYOUT SPARES_START_DIR SPARES_PLAN SPARES_CONFIG \
-                  SPARES_HANDOFF_DIR SPARES_LEF ECO_RTL
+                  SPARES_HANDOFF_DIR SPARES_LEF ECO_RTL ECO_RUNS \
+                  METAL_DIR METAL_SRC METAL_PATCHES METAL_RUNS METAL_SYNTH METAL_LAYOUT METAL_RTL
 $(foreach name,$(RELEASE_INPUTS),$(if $(filter command environment,$(origin $(name))),\
     $(error $(name) is fixed by the release folders and cannot be set from outside)))
 
@@ -106,6 +107,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include signoff/scripts.mk
 -include flow/eco.mk
 -include flow/spares.mk
+-include flow/metal.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

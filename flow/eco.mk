@@ -4,7 +4,8 @@
 
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  := eco/load_count.patch
+ECO_RUNS     := eco/bench_runs.json
 ECO_COPIED   := rtl tb model
 ECO_SYNTH    := $(ECO_DIR)/synth
 ECO_LAYOUT   := $(ECO_DIR)/layout
@@ -18,7 +19,7 @@ ECO_LAYOUT   := $(ECO_DIR)/layout
 eco-source: $(ECO_SRC)/design.json
 
 $(ECO_DIR)/source.sha: FORCE
-	$(call content_stamp,$(sort $(wildcard eco/*)) design.json scripts/eco_source.py \
+	$(call content_stamp,$(ECO_RUNS) $(ECO_PATCHES) design.json scripts/eco_source.py \
 	    $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*" | sort),)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha
@@ -26,7 +27,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	python3 scripts/eco_source.py --design design.json --copy $(ECO_SRC) --copied $(ECO_COPIED)
+	python3 scripts/eco_source.py --design design.json --copy $(ECO_SRC) --copied $(ECO_COPIED) --runs $(ECO_RUNS)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy

@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--copy", required=True)
     parser.add_argument("--copied", nargs="+", required=True)
-    parser.add_argument("--runs", default="eco/bench_runs.json")
+    parser.add_argument("--runs", nargs="+", default=["eco/bench_runs.json"])
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -41,12 +41,12 @@ def main():
         design["model"] = relocate(design["model"], args.copy, copied)
 
     # runs of the patched bench
-    if os.path.isfile(args.runs):
-        with open(args.runs) as handle:
+    for path in args.runs:
+        with open(path) as handle:
             runs = json.load(handle)["plusargs"]
         for run in runs:
             if run in bench["plusargs"]:
-                sys.exit(f"eco_source: {args.runs} repeats the run {run}")
+                sys.exit(f"eco_source: {path} repeats the run {run}")
         bench["plusargs"] += runs
 
     for path in design["files"] + bench["files"]:
