@@ -46,6 +46,12 @@ def clock_source(net, table, alias):
     raise netlist_reader.NetlistError(f"clock path at {net} does not end")
 
 
+def tied_off(source, design, cells):
+    """True when a clock comes from a cell without inputs, a tie cell."""
+    kind, name = source
+    return kind == "logic" and not cells[design.instances[name].cell].inputs
+
+
 def group_of(name):
     """Instance name up to its last hierarchy level, for the ungated summary."""
     name = re.sub(r"\[\d+\]", "[*]", name)
@@ -82,13 +88,20 @@ def main():
         print("gating_coverage: FAIL: the netlist holds no flip-flop")
         return 1
 
-    # Spare flip-flops have their clock tied low and never toggle. They are
-    # judged apart, and the figure is also given with them counted as ungated.
+    # Spare flip-flops with their clock tied low never toggle. They are judged
+    # apart, and the figure is also given with them counted as ungated. A spare
+    # that a fix has clocked is a logic register like any other.
     spares = {name for name in sources if args.spares and name.startswith(args.spares)}
-    if spares:
+    used = {name for name in spares if not tied_off(sources[name], design, cells)}
+    spares -= used
+    if args.spares:
         gated_spares = sum(sources[name][0] == "gate" for name in spares)
         with_spares = 100.0 * sum(kind == "gate" for kind, _ in sources.values()) / len(flops)
-        print(f"spare_flip_flops    {len(spares)}")
+        print(f"spare_flip_flops    {len(spares) + len(used)}")
+        print(f"spares_in_use       {len(used)}")
+        for name in sorted(used):
+            print(f"spare_in_use        {name}  clock from {sources[name][0]} {sources[name][1]}")
+        print(f"tied_off_spares     {len(spares)}")
         print(f"gated_spares        {gated_spares}")
         print(f"coverage_with_spares_pct {with_spares:.1f}")
         flops = [flop for flop in flops if flop.name not in spares]

@@ -103,8 +103,8 @@ def trace(design, cells):
     return chains
 
 
-def clock_roots(design, cells, chains):
-    """The clock port of every chained flip-flop, through buffers and clock gates."""
+def clock_roots(design, cells, flops):
+    """The clock port of each flip-flop, through buffers and clock gates."""
     alias = design.aliases()
     drivers = {}
     for instance in design.instances.values():
@@ -113,29 +113,28 @@ def clock_roots(design, cells, chains):
                 drivers[alias.get(bit, bit)] = instance
     inputs = {alias.get(bit, bit): bit for bit in design.port_bits("input")}
     roots = {}
-    for _, _, flops in chains:
-        for flop in flops:
-            clock_pins = sorted(cells[flop.cell].clock_pins)
-            net = flop.net(clock_pins[0]) if len(clock_pins) == 1 else None
-            for _ in range(200):
-                net = alias.get(net, net)
-                if net in inputs or net not in drivers:
-                    break
-                driver = drivers[net]
-                cell = cells[driver.cell]
-                follower = cell.follower()
-                if cell.clock_gate and len(cell.clock_pins) == 1:
-                    net = driver.net(next(iter(cell.clock_pins)))
-                elif follower:
-                    net = driver.net(follower[0])
-                else:
-                    break
-            roots[flop.name] = inputs.get(net, f"no port ({net})")
+    for flop in flops:
+        clock_pins = sorted(cells[flop.cell].clock_pins)
+        net = flop.net(clock_pins[0]) if len(clock_pins) == 1 else None
+        for _ in range(200):
+            net = alias.get(net, net)
+            if net in inputs or net not in drivers:
+                break
+            driver = drivers[net]
+            cell = cells[driver.cell]
+            follower = cell.follower()
+            if cell.clock_gate and len(cell.clock_pins) == 1:
+                net = driver.net(next(iter(cell.clock_pins)))
+            elif follower:
+                net = driver.net(follower[0])
+            else:
+                break
+        roots[flop.name] = inputs.get(net, f"no port ({net})")
     return roots
 
 
 def check_clocks(design, cells, chains):
-    roots = clock_roots(design, cells, chains)
+    roots = clock_roots(design, cells, [flop for _, _, flops in chains for flop in flops])
     faults = []
     for index, (_, _, flops) in enumerate(chains):
         clocks = sorted({roots[flop.name] for flop in flops})
@@ -154,6 +153,12 @@ def compare_start(chains, start_chains):
                   if before.get(flop.name, index) != index]
         print(f"chain {index}  length {start_chains[index][0]:5d} at the start, {length:5d} now, "
               f"{len(added)} added")
+        names = [flop.name for flop in flops]
+        for name in added:
+            place = names.index(name)
+            previous = names[place - 1] if place > 0 else f"scan_in[{index}]"
+            following = names[place + 1] if place + 1 < len(names) else f"scan_out[{index}]"
+            print(f"chain {index}  {name} at place {place + 1} of {length}, after {previous}, before {following}")
     return moved
 
 
@@ -301,16 +306,28 @@ def main():
         print(f"scan_flush: FAIL: {len(moved)} flip-flops changed chains, first {moved[0]}")
         return 1
     chained = sum(length for length, _, _ in chains)
-    flops = [instance.name for instance in design.instances.values() if cells[instance.cell].sequential == "ff"]
-    spares = [name for name in flops if args.spares and name.startswith(args.spares)]
-    spares_chained = [flop.name for _, _, members in chains for flop in members if flop.name in set(spares)]
+    flops = [instance for instance in design.instances.values() if cells[instance.cell].sequential == "ff"]
+    spares = [flop for flop in flops if args.spares and flop.name.startswith(args.spares)]
+
+    # A spare that a fix clocks from a clock port is logic and must be on a
+    # chain; one with its clock tied off is counted apart and must not be.
+    roots = clock_roots(design, cells, spares)
+    used = {flop.name for flop in spares if not roots[flop.name].startswith("no port")}
+    free = {flop.name for flop in spares} - used
+    on_chain = {flop.name for _, _, members in chains for flop in members}
     if args.spares:
-        print(f"scan_flush: {len(spares)} spare flip-flops ({args.spares}*) counted apart, "
-              f"{len(spares_chained)} of them in a chain")
-        if spares_chained:
-            print(f"scan_flush: FAIL: spare flip-flop {spares_chained[0]} is in a chain")
+        print(f"scan_flush: {len(spares)} spare flip-flops ({args.spares}*), {len(free)} tied off and "
+              f"counted apart, {len(free & on_chain)} of them in a chain")
+        for name in sorted(used):
+            print(f"scan_flush: spare flip-flop {name} clocked from {roots[name]}, "
+                  f"{'in a chain' if name in on_chain else 'in no chain'}")
+        if free & on_chain:
+            print(f"scan_flush: FAIL: spare flip-flop {sorted(free & on_chain)[0]} is in a chain")
             return 1
-    logic_flops = len(flops) - len(spares)
+        if used - on_chain:
+            print(f"scan_flush: FAIL: spare flip-flop {sorted(used - on_chain)[0]} is clocked but in no chain")
+            return 1
+    logic_flops = len(flops) - len(free)
     print(f"scan_flush: {chained} of {logic_flops} flip-flops in {CHAINS} chains")
     if chained != logic_flops:
         print(f"scan_flush: FAIL: {logic_flops - chained} flip-flops are in no chain")
