@@ -316,11 +316,12 @@ def check_reach(report, spares, reach):
                 f"whole, {beyond} beyond {reach:g} um; worst {nearest[worst]:.1f} um, {targets[worst][0]} to {island}")
 
 
-def check_inputs(report, spares):
+def check_inputs(report, spares, names=None, label="spare"):
+    names = spares.cells if names is None else names
     limit = spares.config["tie_max_loads"]
     total = 0
     wrong = []
-    for name in spares.cells:
+    for name in names:
         for pin in spares.pins(name, "inputs"):
             total += 1
             nets = spares.pin_nets.get((name, pin), [])
@@ -333,11 +334,11 @@ def check_inputs(report, spares):
                 if len(drivers) != 1 or not drivers[0].replace("\\", "").startswith(spares.island_of(name) + "_"):
                     wrong.append(f"{name}/{pin} on {nets[0][1]}, not tied low in its island")
     report.item(3, total > 0 and not wrong,
-                f"inputs: {total - len(wrong)} of {total} spare inputs on a tie-low net of their own island"
+                f"inputs: {total - len(wrong)} of {total} {label} inputs on a tie-low net of their own island"
                 f"{sample(wrong)}")
 
     loads = {}
-    for name in spares.cells:
+    for name in names:
         if spares.cells[name]["master"] == spares.config["tie_low"]:
             for pin in spares.pins(name, "outputs"):
                 for section, net in spares.pin_nets.get((name, pin), []):
@@ -348,11 +349,12 @@ def check_inputs(report, spares):
                 f"{len(over)} above {limit}{sample(over)}")
 
 
-def check_outputs(report, spares):
+def check_outputs(report, spares, names=None, label="spare"):
+    names = spares.cells if names is None else names
     total = 0
     alone = 0
     wrong = []
-    for name in spares.cells:
+    for name in names:
         tie_low = spares.cells[name]["master"] == spares.config["tie_low"]
         for pin in spares.pins(name, "outputs"):
             total += 1
@@ -372,27 +374,28 @@ def check_outputs(report, spares):
                          and other in spares.pins(cell, "inputs") for cell, other in others):
                 wrong.append(f"{name}/{pin} drives {nets[0][1]} beyond its island's spare inputs")
     report.item(4, not wrong,
-                f"outputs: {total} spare outputs, {alone} unconnected or alone on their net, "
+                f"outputs: {total} {label} outputs, {alone} unconnected or alone on their net, "
                 f"{total - alone - len(wrong)} tie-low outputs that drive only their own island's spare inputs"
                 f"{sample(wrong)}")
 
 
-def check_isolation(report, spares):
+def check_isolation(report, spares, names=None, label="spare"):
+    names = spares.cells if names is None else names
     nets = set()
-    for name in spares.cells:
+    for name in names:
         for pin in spares.pins(name, "inputs") + spares.pins(name, "outputs"):
             nets.update(spares.pin_nets.get((name, pin), []))
     shared = [net for section, net in nets
               if any(cell not in spares.cells for cell, _pin in spares.net_pins(section, net))]
     report.item(5, not shared,
-                f"isolation: {len(nets)} nets hold spare pins, {len(shared)} of them also another cell or a port"
+                f"isolation: {len(nets)} nets hold {label} pins, {len(shared)} of them also another cell or a port"
                 f"{sample(shared)}")
 
-    clocked = [name for name in spares.cells if "CLK" in spares.pins(name, "inputs")]
+    clocked = [name for name in names if "CLK" in spares.pins(name, "inputs")]
     tied = [name for name in clocked
             if any(section == "nets" and spares.tie_low_net(section, net)
                    for section, net in spares.pin_nets.get((name, "CLK"), []))]
-    report.note(5, f"clock pins: {len(tied)} of {len(clocked)} spare flip-flops and clock gates "
+    report.note(5, f"clock pins: {len(tied)} of {len(clocked)} {label} flip-flops and clock gates "
                    f"have CLK on a tie-low net")
 
 
@@ -447,18 +450,210 @@ def check_routing(report, spares, start, limit, out):
 
 
 # ------------------------------------------------------------------------------
+# Checks of a metal-only fix
+# ------------------------------------------------------------------------------
+def used_spares(spares):
+    """Spares that a fix wired to the logic, as the layout shows them.
+
+    A spare cell is in use once any of its pins is on a net other than its
+    island's tie nets. A tie cell is in use once it drives a cell other than
+    its island's spares, or, for the tie-high cell, anything at all."""
+    used = set()
+    tie_cells = (spares.config["tie_low"], spares.config["tie_high"])
+    for name, component in spares.cells.items():
+        island = spares.island_of(name)
+        own_ties = {net for net in spares.tie_nets if net.startswith(island + "_")}
+        pins = spares.pins(name, "inputs") + spares.pins(name, "outputs")
+        nets = [entry for pin in pins for entry in spares.pin_nets.get((name, pin), [])]
+        if component["master"] not in tie_cells:
+            for section, net in nets:
+                others = [pin for pin in spares.net_pins(section, net) if pin[0] != name]
+                if net not in own_ties and others:
+                    used.add(name)
+        elif component["master"] == spares.config["tie_high"]:
+            if any(len(spares.net_pins(section, net)) > 1 for section, net in nets):
+                used.add(name)
+        else:
+            for section, net in nets:
+                for cell, _pin in spares.net_pins(section, net):
+                    if cell != name and not (cell in spares.cells and spares.island_of(cell) == island):
+                        used.add(name)
+    return used
+
+
+def check_frozen(report, layout, start):
+    new = layout["components"]
+    old = start["components"]
+    added = set(new) - set(old)
+    removed = set(old) - set(new)
+    fields = ("master", "status", "x", "y", "orient")
+    resized = [name for name in set(new) & set(old) if new[name]["master"] != old[name]["master"]]
+    moved = [name for name in set(new) & set(old)
+             if any(new[name][field] != old[name][field] for field in fields[1:])]
+    report.item(2, not (added or removed or resized or moved),
+                f"cells: {len(new)} in the layout, {len(old)} at the start, {len(added)} added{sample(added)}, "
+                f"{len(removed)} removed{sample(removed)}, {len(moved)} moved{sample(moved)}, "
+                f"{len(resized)} with another master{sample(resized)}")
+
+
+def check_used(report, spares, used, fix):
+    listed = {entry["cell"]: entry for entry in fix["used"]}
+    report.note(3, f"{'island':9} {'kind':6} {'cell':18} {'master':17} function")
+    for name in sorted(used, key=lambda name: (spares.island_of(name), name)):
+        function = listed.get(name, {}).get("function", "(not in the fix's plan)")
+        report.note(3, f"{spares.island_of(name):9} {spares.kind_of(name):6} {name:18} "
+                       f"{spares.cells[name]['master']:17} {function}")
+    for name in sorted(used):
+        connections = []
+        for pin in spares.pins(name, "inputs") + spares.pins(name, "outputs"):
+            nets = [net.replace("\\", "") for _section, net in spares.pin_nets.get((name, pin), [])]
+            connections.append(f"{pin} {' '.join(nets) or '-'}")
+        report.note(3, f"{name}: {', '.join(connections)}")
+
+    unlisted = used - set(listed)
+    idle = set(listed) - used
+    report.item(3, bool(used) and not unlisted and not idle,
+                f"used: {len(used)} spares wired to the logic, {len(listed)} in the fix's plan, "
+                f"{len(unlisted)} wired but not listed{sample(unlisted)}, "
+                f"{len(idle)} listed but still tied or missing{sample(idle)}")
+
+    floating = [f"{name}/{pin}" for name in used for pin in spares.pins(name, "inputs")
+                if not spares.pin_nets.get((name, pin))]
+    unloaded = [name for name in used
+                if not any(len(spares.net_pins(section, net)) > 1 for pin in spares.pins(name, "outputs")
+                           for section, net in spares.pin_nets.get((name, pin), []))]
+    report.item(3, not floating and not unloaded,
+                f"used pins: {len(floating)} inputs of used spares unconnected{sample(floating)}, "
+                f"{len(unloaded)} used spares whose output drives nothing{sample(unloaded)}")
+
+
+def check_kinds(report, spares, used):
+    counts = {}
+    for name, component in spares.cells.items():
+        key = (spares.kind_of(name), component["master"])
+        counts.setdefault(key, [0, 0])[name in used] += 1
+    report.note(6, f"{'kind':6} {'master':17} {'free':>5} {'used':>5}")
+    for (kind, master), (free, in_use) in sorted(counts.items()):
+        report.note(6, f"{kind:6} {master:17} {free:5d} {in_use:5d}")
+    report.note(6, f"{'all':6} {'':17} {sum(c[0] for c in counts.values()):5d} "
+                   f"{sum(c[1] for c in counts.values()):5d}")
+
+
+def check_free_reach(report, spares, used, reach):
+    """The reach rule with the free spares alone: every register and port
+    cell must have a free spare of each kind of the mix within reach."""
+    lef = spares.lef
+    units = spares.layout["units"]
+    targets = []
+    for name, component in spares.layout["components"].items():
+        if name in spares.cells:
+            continue
+        if REGISTER.match(component["master"]) or PORT_CELL.match(name.replace("\\", "")):
+            if component["master"] not in lef or component["x"] is None:
+                report.item(7, False, f"free reach: {name} has no size in the LEF or no place")
+                return
+            targets.append((name.replace("\\", ""), centre(component, lef, units)))
+    if not targets:
+        report.item(7, False, "free reach: no register or port cell found")
+        return
+    points = np.array([point for _name, point in targets])
+
+    for entry in spares.config["mix"]:
+        free = [name for name, component in spares.cells.items()
+                if spares.kind_of(name) == entry["kind"] and component["master"] == entry["master"]
+                and name not in used and component["x"] is not None]
+        if not free:
+            report.item(7, False, f"free reach {entry['kind']:5}: no free spare of this kind")
+            continue
+        places = np.array([centre(spares.cells[name], lef, units) for name in free])
+        distance = (np.abs(points[:, None, 0] - places[None, :, 0]) +
+                    np.abs(points[:, None, 1] - places[None, :, 1]))
+        nearest = distance.min(axis=1)
+        worst = int(nearest.argmax())
+        beyond = [targets[index][0] for index in np.nonzero(nearest > reach)[0]]
+        report.item(7, not beyond,
+                    f"free reach {entry['kind']:5}: {len(free)} free, {len(beyond)} of {len(targets)} registers "
+                    f"and port cells beyond {reach:g} um; worst {nearest[worst]:.1f} um, {targets[worst][0]} to "
+                    f"{free[int(distance[worst].argmin())]}{sample(beyond)}")
+
+    # Islands with every spare free, the rule of release 1.2
+    whole = []
+    for island in spares.islands:
+        members = [cell["name"] for cell in island["cells"] if cell["kind"] not in ("tielo", "tiehi")]
+        if all(name in spares.cells and name not in used for name in members):
+            whole.append(np.array([centre(spares.cells[name], lef, units) for name in members]))
+    if whole:
+        farthest = np.stack([(np.abs(points[:, None, 0] - members[None, :, 0]) +
+                              np.abs(points[:, None, 1] - members[None, :, 1])).max(axis=1)
+                             for members in whole], axis=1).min(axis=1)
+        report.note(7, f"whole free islands: {len(whole)} of {len(spares.islands)}, "
+                       f"{int((farthest > reach).sum())} registers and port cells beyond {reach:g} um of one, "
+                       f"worst {farthest.max():.1f} um")
+
+
+def check_fix_nets(report, spares, start, out):
+    new = spares.layout["nets"]
+    old = start["nets"]
+    connected = sorted(net for net in set(new) & set(old)
+                       if sorted(new[net]["pins"]) != sorted(old[net]["pins"]))
+    added = sorted(set(new) - set(old))
+    removed = sorted(set(old) - set(new))
+    rerouted = sorted(net for net in set(new) & set(old)
+                      if net not in connected and new[net]["text"].split() != old[net]["text"].split())
+
+    # Logic pins that the fix moved to another net
+    old_net_of = {pin: net for net, entry in old.items() for pin in entry["pins"]}
+    new_net_of = {pin: net for net, entry in new.items() for pin in entry["pins"]}
+    moved = sorted(pin for pin in set(old_net_of) | set(new_net_of)
+                   if pin[0] not in spares.cells and old_net_of.get(pin) != new_net_of.get(pin))
+    with open(out / "fix_nets.tsv", "w") as table:
+        table.write("net\tchange\n")
+        for kind, nets in (("added", added), ("removed", removed), ("connections", connected),
+                           ("rerouted", rerouted)):
+            for net in nets:
+                table.write(f"{net}\t{kind}\n")
+    rows = [(cell.replace("\\", ""), pin, old_net_of.get((cell, pin), "-").replace("\\", ""),
+             new_net_of.get((cell, pin), "-").replace("\\", "")) for cell, pin in moved]
+    with open(out / "fix_pins.tsv", "w") as table:
+        table.write("cell\tpin\tstart_net\tnet\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+    report.note(8, f"nets: {len(added)} added, {len(removed)} removed, {len(connected)} with other connections, "
+                   f"{len(rerouted)} rerouted with the same connections")
+    for cell, pin, before, after in rows:
+        report.note(8, f"logic pin {cell}/{pin} moved from {before} to {after}")
+
+
+def check_fix(report, spares, start, fix, out):
+    """A release that uses spares in the metal layers, against the layout it started from."""
+    check_counts(report, spares)
+    check_frozen(report, spares.layout, start)
+    used = used_spares(spares)
+    check_used(report, spares, used, fix)
+    free = [name for name in spares.cells if name not in used]
+    check_inputs(report, spares, free, "free spare")
+    check_outputs(report, spares, free, "free spare")
+    check_isolation(report, spares, free, "free spare")
+    check_kinds(report, spares, used)
+    check_free_reach(report, spares, used, spares.config["reach_um"])
+    check_fix_nets(report, spares, start, out)
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="routed release 1.2 DEF")
-    parser.add_argument("--start", required=True, help="routed release 1.1 DEF")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF with spares")
+    parser.add_argument("--start", required=True,
+                        help="routed DEF that the layout started from: release 1.1, or with --fix the spares' own")
     parser.add_argument("--config", required=True, help="flow/spares.json")
     parser.add_argument("--plan", required=True, help="plan.json of scripts/spare_plan.py")
     parser.add_argument("--lef", required=True, help="standard-cell LEF")
     parser.add_argument("--out", type=Path, required=True, help="folder for the report files")
     parser.add_argument("--reroute-limit-um", type=float, default=20.0,
                         help="largest distance of a routing change from an island box")
+    parser.add_argument("--fix", help="plan.json of a metal-only fix, whose 'used' list names the spares it took")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     report = Report()
@@ -477,6 +672,17 @@ def main():
         return report.finish(args.out)
     report.item(0, True, f"read: {len(layout['components'])} components, {len(layout['nets'])} nets, "
                          f"{len(spares.cells)} spares, {len(spares.islands)} planned islands")
+
+    if args.fix:
+        try:
+            fix = json.loads(Path(args.fix).read_text())
+            if not isinstance(fix.get("used"), list) or not all("cell" in entry for entry in fix["used"]):
+                raise ValueError(f"{args.fix}: no 'used' list of cells")
+            start = read_def(args.start)
+            check_fix(report, spares, start, fix, args.out)
+        except (OSError, ValueError, KeyError, IndexError, TypeError, AttributeError) as error:
+            report.item(0, False, f"fix check stopped: {error}")
+        return report.finish(args.out)
 
     try:
         check_counts(report, spares)
