@@ -29,7 +29,9 @@ HANDOFF_VIEWS       ?= build/handoff
 
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
         chip-grid-sources handoff-check release-1.0-def release-1.1-def spare-check spare-check-faults lef-unchanged \
-        project-checks project-checks-eco project-checks-spares
+        project-checks project-checks-eco project-checks-spares \
+        release-1.2-def mask-check mask-check-faults spare-check-metal spare-check-metal-faults \
+        scan-flush-metal-faults lef-unchanged-metal project-checks-metal
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -165,6 +167,110 @@ SPARES_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
 
 project-checks-spares:
 	$(MAKE) --no-print-directory project-checks $(SPARES_CHECK_VARS)
+
+# ------------------------------------------------------------------------------
+# Project checks of release 1.3
+# ------------------------------------------------------------------------------
+METAL_SIGNOFF_OUT ?= build/signoff/spr_metal
+
+# The release 1.2 layout that the fix starts from is byte for byte the DEF of
+# the release run 018.
+release-1.2-def:
+	sha256sum --check --strict runs/release-1.2-def.sha256
+
+# Only the routing layers, their cuts and their pin and text layers may
+# differ from release 1.2.
+mask-check:
+	python3 scripts/mask_check.py $(METAL_LAYOUT)/final.gds --start $(SPARES_LAYOUT)/final.gds \
+	    --out $(SCRIPTS_DIR)/mask_check
+
+# Each copy is compared with the GDS it was made from. A flip-flop moved by
+# one site must fail, and a wire added on Metal2 and Via1 alone must pass.
+mask-check-faults:
+	mkdir -p $(SCRIPTS_DIR)/mask_faults
+	python3 tests/cases/mask_faults.py shift $(METAL_LAYOUT)/final.gds $(SCRIPTS_DIR)/mask_faults/shift.gds
+	if python3 scripts/mask_check.py $(SCRIPTS_DIR)/mask_faults/shift.gds --start $(METAL_LAYOUT)/final.gds \
+	        > $(SCRIPTS_DIR)/mask_faults/shift.txt; then \
+	    echo "mask_check.py passed the moved flip-flop" >&2; exit 1; fi
+	grep -E "^Activ.drawing +1/0 +base|^mask_check: FAIL" $(SCRIPTS_DIR)/mask_faults/shift.txt
+	grep -qE "^Activ.drawing +1/0 +base" $(SCRIPTS_DIR)/mask_faults/shift.txt
+	python3 tests/cases/mask_faults.py wire $(METAL_LAYOUT)/final.gds $(SCRIPTS_DIR)/mask_faults/wire.gds
+	python3 scripts/mask_check.py $(SCRIPTS_DIR)/mask_faults/wire.gds --start $(METAL_LAYOUT)/final.gds \
+	    > $(SCRIPTS_DIR)/mask_faults/wire.txt || { cat $(SCRIPTS_DIR)/mask_faults/wire.txt; exit 1; }
+	grep -E "^Metal2.drawing +10/0 +routing|^mask_check: PASS" $(SCRIPTS_DIR)/mask_faults/wire.txt
+	grep -qE "^Metal2.drawing +10/0 +routing" $(SCRIPTS_DIR)/mask_faults/wire.txt
+	rm -f $(SCRIPTS_DIR)/mask_faults/*.gds
+
+# The spares that the fix wired, those left free, and every cell of release
+# 1.2 in its place
+SPARE_CHECK_METAL = python3 scripts/spare_check.py --start $(SPARES_LAYOUT)/final.def --config $(SPARES_CONFIG) \
+                        --plan $(SPARES_DIR)/plan.json --lef $(SPARES_LEF)
+
+spare-check-metal:
+	$(SPARE_CHECK_METAL) --def $(METAL_LAYOUT)/final.def --fix $(METAL_DIR)/plan.json --out $(SCRIPTS_DIR)/spare_check
+
+# Each fault must fail its own item, whatever the other items give: a logic
+# cell moved one site, a wired spare left out of the fix's list, and an input
+# of island spare_05 taken off its net.
+spare-check-metal-faults:
+	mkdir -p $(SCRIPTS_DIR)/spare_faults
+	python3 tests/cases/metal_faults.py moved $(METAL_LAYOUT)/final.def $(SCRIPTS_DIR)/spare_faults/moved.def
+	python3 tests/cases/metal_faults.py unlisted $(METAL_DIR)/plan.json $(SCRIPTS_DIR)/spare_faults/unlisted.json
+	python3 tests/cases/spare_faults.py floating $(METAL_LAYOUT)/final.def $(SCRIPTS_DIR)/spare_faults/floating.def
+	set -e; faults=$(SCRIPTS_DIR)/spare_faults; \
+	for fault in "moved $$faults/moved.def $(METAL_DIR)/plan.json cells" \
+	             "unlisted $(METAL_LAYOUT)/final.def $$faults/unlisted.json used" \
+	             "floating $$faults/floating.def $(METAL_DIR)/plan.json inputs|used pins"; do \
+	    set -- $$fault; \
+	    name=$$1; \
+	    if $(SPARE_CHECK_METAL) --def $$2 --fix $$3 --out $$faults/$$name > $$faults/$$name.txt; then \
+	        echo "spare_check.py passed the $$name fault" >&2; exit 1; fi; \
+	    shift 3; \
+	    grep -E "^FAIL  [0-9]  ($$*):" $$faults/$$name.txt; \
+	done
+	rm -f $(SCRIPTS_DIR)/spare_faults/*.def
+
+# A spare flip-flop that is clocked must be on a chain: the fix's flip-flop
+# taken off its chain must fail the scan flush.
+scan-flush-metal-faults:
+	mkdir -p $(SCRIPTS_DIR)/scan_faults
+	python3 tests/cases/metal_faults.py unchained $(METAL_LAYOUT)/final.v $(SCRIPTS_DIR)/scan_faults/unchained.v
+	if python3 scripts/scan_flush.py $(SCRIPTS_DIR)/scan_faults/unchained.v --out $(SCRIPTS_DIR)/scan_faults/run \
+	        --start $(SPARES_LAYOUT)/final.v --spares spare_ > $(SCRIPTS_DIR)/scan_faults/unchained.txt; then \
+	    echo "scan_flush.py passed a clocked spare in no chain" >&2; exit 1; fi
+	grep "FAIL: spare flip-flop .* in no chain" $(SCRIPTS_DIR)/scan_faults/unchained.txt
+
+# A fix in the metal layers changes nothing at the block's edge, so the
+# abstract is that of release 1.2.
+lef-unchanged-metal:
+	$(MAKE) --no-print-directory spares-handoff metal-handoff
+	cmp $(SPARES_HANDOFF_DIR)/spr.lef $(METAL_HANDOFF_DIR)/spr.lef
+	@echo "lef-unchanged-metal: $(METAL_HANDOFF_DIR)/spr.lef equals $(SPARES_HANDOFF_DIR)/spr.lef"
+
+# The release 1.2 checks on the fixed layout and its views. The sources and
+# synthesis are those of both patches, the scan chains are compared with
+# those of release 1.2, and a spare flip-flop that the fix clocks counts as
+# logic in the chains and the gating figure.
+METAL_CHECK_VARS = CHECKED_SYNTH=$(METAL_SYNTH)/spr.v \
+                   FINAL_DEF=$(METAL_LAYOUT)/final.def \
+                   FINAL_NETLIST=$(METAL_LAYOUT)/final.v \
+                   START_NETLIST=$(SPARES_LAYOUT)/final.v \
+                   SPARE_PREFIX=spare_ \
+                   DESIGN_JSON=$(METAL_SRC)/design.json \
+                   TOP_RTL=$(METAL_SRC)/rtl/spr.sv \
+                   SIGNOFF_CONFIG=signoff/spr_metal.toml \
+                   SIGNOFF_RUN=$(METAL_SIGNOFF_OUT) \
+                   WORKLOAD_LOG=$(METAL_SIGNOFF_OUT)/bench/run.test=workload.log \
+                   HANDOFF_CHECK_FLAGS= \
+                   HANDOFF_BUILD=metal-handoff \
+                   HANDOFF_VIEWS=$(METAL_HANDOFF_DIR) \
+                   SCRIPTS_DIR=$(SCRIPTS_DIR)/metal \
+                   PROJECT_CHECKS="$(PROJECT_CHECKS) release-1.1-def release-1.2-def mask-check mask-check-faults \
+                                   spare-check-metal spare-check-metal-faults scan-flush-metal-faults \
+                                   lef-unchanged-metal"
+
+project-checks-metal:
+	$(MAKE) --no-print-directory project-checks $(METAL_CHECK_VARS)
 
 # ------------------------------------------------------------------------------
 # CI
