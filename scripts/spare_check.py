@@ -3,7 +3,8 @@
 # spare_check.py: spare-cell islands of release 1.2 against their plan
 # ==============================================================================
 """Holds the routed release 1.2 layout to its spare-cell plan, and lists the
-nets whose routing changed from release 1.1."""
+nets whose routing changed from release 1.1. With --fix, holds the layout of a
+later metal-only fix to the same plan and to the layout that it started from."""
 
 import argparse
 import json
