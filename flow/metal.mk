@@ -101,3 +101,53 @@ $(METAL_LAYOUT)/final.gds: $(METAL_LAYOUT)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@
 
 metal: $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/final.gds
+
+# The die, macros and islands with the used spares and the fix's wires, and
+# a second picture framed on the fix
+.PHONY: metal-picture
+metal-picture: $(METAL_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/metal_picture.py -rd def=$< \
+	    -rd plan=$(METAL_DIR)/plan.json -rd nets=$(METAL_LAYOUT)/metal_nets.txt \
+	    -rd png=$(METAL_LAYOUT)/metal.png -rd zoom=$(METAL_LAYOUT)/metal_zoom.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$< -rd png=$(METAL_LAYOUT)/final.png -rd outlines=0
+
+# ------------------------------------------------------------------------------
+# Timing of the fix
+# ------------------------------------------------------------------------------
+# On the layout and parasitics of the sign-off run, one corner a session: the
+# new register's clock arrival against the registers within 200 um, and the
+# worst paths through the used spares.
+METAL_SIGNOFF_DIR ?= build/signoff/spr_metal
+
+.PHONY: metal-timing
+metal-timing:
+	set -e; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    METAL_CORNER=$$corner METAL_SIGNOFF=$(METAL_SIGNOFF_DIR) METAL_PLAN_JSON=$(METAL_DIR)/plan.json \
+	        $(STA_RUN) -no_splash flow/metal_timing.tcl > $(METAL_DIR)/timing-$$corner.log 2>&1 \
+	        || { tail -5 $(METAL_DIR)/timing-$$corner.log; exit 1; }; \
+	    grep '^metal ' $(METAL_DIR)/timing-$$corner.log; \
+	done
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 1.3
+# ------------------------------------------------------------------------------
+METAL_HANDOFF_DIR := $(METAL_DIR)/handoff
+
+.PHONY: metal-handoff
+metal-handoff: private VIEW_LAYOUT := $(METAL_LAYOUT)
+metal-handoff: private VIEW_DIR    := $(METAL_HANDOFF_DIR)
+metal-handoff: metal $(METAL_LAYOUT)/final.spef flow/handoff.tcl flow/handoff_sdc.tcl
+	$(handoff_recipe)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the fixed layout against the patched RTL
+# ------------------------------------------------------------------------------
+METAL_EQUIV_DIR := $(METAL_DIR)/equivalence
+
+.PHONY: metal-equivalence
+metal-equivalence: $(METAL_LAYOUT)/final.def $(METAL_SYNTH)/spr.v
+	rm -f $(METAL_EQUIV_DIR)/passed
+	$(EQUIV_RUN) --netlist $(METAL_LAYOUT)/final.v --stages $(METAL_SYNTH)/stages --out $(METAL_EQUIV_DIR)/run \
+	    --parameter SEGMENTS=$(SEGMENTS) --scan $(METAL_RTL)
+	touch $(METAL_EQUIV_DIR)/passed

@@ -250,11 +250,22 @@ foreach inst [list $gate_inst $status_inst] {
 # ------------------------------------------------------------------------------
 # Scan chain
 # ------------------------------------------------------------------------------
-# The spare goes between two neighbours of a pclk chain, where the link
-# gains the least wire: the first one's output feeds the spare's scan input,
-# and the spare's output the second one's.
+# The spare goes between two neighbours of a pclk chain that both lie close
+# to it: the first one's output feeds the spare's scan input, and the spare's
+# output the second one's. The link with the shortest way through the spare
+# wins, so that no long scan wire hangs on the new register. The spare's
+# clock comes through its own gate straight off a leaf, ahead of most gated
+# registers, so the register after it must sit on an ungated leaf too, or
+# the shift path into it has almost no hold margin.
+set ungated [dict create]
+foreach net [ungated_nets $clock_root_clock] {
+    dict set ungated [$net getName] 1
+}
 set link {}
 foreach inst $pixel_registers {
+    if {![dict exists $ungated [[[$inst findITerm CLK] getNet] getName]]} {
+        continue
+    }
     set scan_net [[$inst findITerm SCD] getNet]
     if {$scan_net eq "NULL"} {
         continue
@@ -265,17 +276,18 @@ foreach inst $pixel_registers {
         continue
     }
     set before [$driver getInst]
-    set gain [expr {[manhattan $before $status_inst] + [manhattan $status_inst $inst] - [manhattan $before $inst]}]
-    if {$link eq "" || $gain < [lindex $link 0]} {
-        set link [list $gain $before $inst $scan_net]
+    set way [expr {[manhattan $before $status_inst] + [manhattan $status_inst $inst]}]
+    if {$link eq "" || $way < [lindex $link 0]} {
+        set link [list $way $before $inst $scan_net]
     }
 }
 if {$link eq ""} {
     error "no chain link between pclk registers found"
 }
-lassign $link gain before after scan_net
-note [format "scan link: %s -> %s -> %s, %.1f um more wire" [$before getName] [$status_inst getName] \
-    [$after getName] [expr {$gain / double($dbu)}]]
+lassign $link way before after scan_net
+note [format "scan link: %s -> %s -> %s, %.1f um through the spare (%.1f um before)" [$before getName] \
+    [$status_inst getName] [$after getName] [expr {$way / double($dbu)}] \
+    [expr {[manhattan $before $after] / double($dbu)}]]
 reconnect $status_inst SCD $scan_net
 reconnect $after SCD $status_net
 
