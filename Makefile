@@ -25,7 +25,8 @@ RELEASE_INPUTS := SEGMENTS RTL SDC_FUNC LIBERTY SYNTH_DIR SYNTH_NETLIST SYNTH_FI
                   ECO_DIR ECO_SRC ECO_SYNTH ECO_LAYOUT ECO_START_DIR ECO_PATCH ECO_PATCHES ECO_FROZEN \
                   ECO_HANDOFF_DIR SPARES_DIR SPARES_LAYOUT SPARES_START_DIR SPARES_PLAN SPARES_CONFIG \
                   SPARES_HANDOFF_DIR SPARES_LEF ECO_RTL ECO_RUNS \
-                  METAL_DIR METAL_SRC METAL_PATCHES METAL_RUNS METAL_SYNTH METAL_LAYOUT METAL_RTL
+                  METAL_DIR METAL_SRC METAL_PATCHES METAL_RUNS METAL_SYNTH METAL_LAYOUT METAL_RTL METAL_PLAN \
+                  METAL_START_DIR METAL_HANDOFF_DIR
 $(foreach name,$(RELEASE_INPUTS),$(if $(filter command environment,$(origin $(name))),\
     $(error $(name) is fixed by the release folders and cannot be set from outside)))
 
@@ -129,16 +130,29 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr_spares
+SIGNOFF_OUT   ?= build/signoff/spr_metal
+METAL_SIGNOFF_CONFIG := signoff/spr_metal.toml
+
+# Release 1.3: the 1.0 database, the 1.1 ECO on it, the spares on that, the
+# metal-only fix on those, and the checks on its layout. The fix's own timing
+# report reads the sign-off run's parasitics.
+signoff: final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory metal-timing METAL_SIGNOFF_DIR=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-metal SIGNOFF_OUT=$(SIGNOFF_OUT)
+	exit $$(cat $(SIGNOFF_OUT).status)
+
+# Release 1.2 on its own database
+SIGNOFF_1_2_OUT       ?= build/signoff/spr_spares
 SPARES_SIGNOFF_CONFIG := signoff/spr_spares.toml
 
-# Release 1.2: the 1.0 database, the 1.1 ECO on it, the spares on that, and
-# the checks on its layout
-signoff: final eco spares
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory project-checks-spares SIGNOFF_OUT=$(SIGNOFF_OUT)
-	exit $$(cat $(SIGNOFF_OUT).status)
+.PHONY: signoff-1.2
+signoff-1.2: final eco spares
+	mkdir -p $(SIGNOFF_1_2_OUT)
+	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1_2_OUT); echo $$? > $(SIGNOFF_1_2_OUT).status
+	$(MAKE) --no-print-directory project-checks-spares SIGNOFF_OUT=$(SIGNOFF_1_2_OUT)
+	exit $$(cat $(SIGNOFF_1_2_OUT).status)
 
 # Release 1.1 on its own database
 SIGNOFF_1_1_OUT ?= build/signoff/spr_eco
