@@ -157,8 +157,8 @@ SPARES_CHECK_VARS = CHECKED_SYNTH=$(ECO_SYNTH)/spr.v \
                     DESIGN_JSON=$(ECO_SRC)/design.json \
                     TOP_RTL=$(ECO_SRC)/rtl/spr.sv \
                     SIGNOFF_CONFIG=signoff/spr_spares.toml \
-                    SIGNOFF_RUN=$(SIGNOFF_OUT) \
-                    WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log \
+                    SIGNOFF_RUN=$(SIGNOFF_1_2_OUT) \
+                    WORKLOAD_LOG=$(SIGNOFF_1_2_OUT)/bench/run.test=workload.log \
                     HANDOFF_CHECK_FLAGS= \
                     HANDOFF_BUILD=spares-handoff \
                     HANDOFF_VIEWS=$(SPARES_HANDOFF_DIR) \
@@ -171,8 +171,6 @@ project-checks-spares:
 # ------------------------------------------------------------------------------
 # Project checks of release 1.3
 # ------------------------------------------------------------------------------
-METAL_SIGNOFF_OUT ?= build/signoff/spr_metal
-
 # The release 1.2 layout that the fix starts from is byte for byte the DEF of
 # the release run 018.
 release-1.2-def:
@@ -259,8 +257,8 @@ METAL_CHECK_VARS = CHECKED_SYNTH=$(METAL_SYNTH)/spr.v \
                    DESIGN_JSON=$(METAL_SRC)/design.json \
                    TOP_RTL=$(METAL_SRC)/rtl/spr.sv \
                    SIGNOFF_CONFIG=signoff/spr_metal.toml \
-                   SIGNOFF_RUN=$(METAL_SIGNOFF_OUT) \
-                   WORKLOAD_LOG=$(METAL_SIGNOFF_OUT)/bench/run.test=workload.log \
+                   SIGNOFF_RUN=$(SIGNOFF_OUT) \
+                   WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log \
                    HANDOFF_CHECK_FLAGS= \
                    HANDOFF_BUILD=metal-handoff \
                    HANDOFF_VIEWS=$(METAL_HANDOFF_DIR) \
