@@ -50,7 +50,7 @@ elif mode == "unchained":
     following = re.compile(rf"\.SCD\({re.escape(output)}\)")
     if len(following.findall(text)) != 1:
         sys.exit(f"{name}: no single register takes {output} as scan input")
-    text = following.sub(f".SCD({scan_in})", text)
+    text = following.sub(lambda _match: f".SCD({scan_in})", text)
     changed = pins.replace(f".SCD({scan_in})", f".SCD({ties[0]})")
     text = text.replace(flop[0], flop[0].replace(pins, changed), 1)
     print(f"metal_faults: {name} taken off its chain, scan input on {ties[0]}")
