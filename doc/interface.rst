@@ -156,8 +156,22 @@ frame. The cycles since the last ``in_sol`` are counted up to 262,143 and held
 there, so after lines longer than 131,065 cycles the next ``in_sof`` is always
 flagged SOF_EARLY. A pair with ``in_sof`` but without ``in_sol`` opens no frame, and still
 loads the active settings (section 5.2) and counts in LOAD_COUNT (section 5.3).
-Frames of more than 4,095 lines are not flagged, and their HEIGHT is not
-specified.
+
+A frame of more than 4,095 lines sets FRAME_LONG, STATUS bit 6, which is new in
+release 1.3. It is not a contract error, so the frame is not abandoned and a
+later error of the same frame is still flagged. The bit is set at the edge after
+the one that samples the empty cadence slot at the end of line 4,096, which is
+C + 1 edges after the edge that samples the last pair of that line. An access
+performed in the cycle that this edge starts reads the bit set, and one
+performed in the cycle before reads it clear. Every later line of the frame
+sets it again at the same point of that line. A line sets it only if it ends
+without a contract error, so a frame of 4,095 lines, or one abandoned before
+line 4,096 ends, leaves the bit clear. In releases 1.0 to 1.2 such a frame sets
+no bit, and bit 6 reads 0.
+
+The row count stops at 4,095, so the HEIGHT of a frame of more than 4,095 lines
+is not specified, and nor are its output rows from 4,096 on. Rows 0 to 4,095
+are output as in any frame. This holds for every release.
 
 Output pairs that leave between the error and the twelfth cycle after the next
 ``in_sof`` are not specified. From then on the output follows the new frame.
@@ -403,7 +417,9 @@ Address    Name              Type  Reset   Content
 0x02       PHASE             RW    0x0000  bit 0 PHASE, the checkerboard phase (staged)
 0x03       STATUS            W1C   0x0000  sticky contract errors: bit 0 SOL_MISSING,
                                            1 WIDTH, 2 CADENCE, 3 PERIOD, 4 SOF_EARLY,
-                                           5 FRAME_SHORT
+                                           5 FRAME_SHORT. Bit 6 FRAME_LONG, a frame
+                                           of more than 4,095 lines (section 3.2,
+                                           new in release 1.3)
 0x04       WIDTH             RO    0x0000  pixels W of the last complete line
 0x05       PERIOD            RO    0x0000  line period LP of the last line, in cycles,
                                            saturating at 65,535
@@ -425,10 +441,12 @@ Address    Name              Type  Reset   Content
 
 With SEGMENTS = 8 only knots 0 to 8 exist, and 0x19 to 0x20 and 0x39 to 0x40
 are unmapped. A write of 1 to a STATUS bit clears it. An error in the same
-cycle as the clear sets it again. WIDTH and PERIOD are updated at each line (the gap between frames is not a
-line period),
-HEIGHT when the flush of a frame's last row starts, so a read returns one
-consistent value.
+cycle as the clear sets it again. FRAME_LONG likewise stays set when the write
+that clears it is performed in the cycle before its set edge (section 3.2),
+and a write performed in the cycle that the set edge starts clears it. WIDTH
+and PERIOD are updated at each line (the gap between frames is not a line
+period), HEIGHT when the flush of a frame's last row starts, so a read returns
+one consistent value.
 
 5.5 Reset values of knots and weights
 -------------------------------------
