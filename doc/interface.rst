@@ -194,6 +194,19 @@ arrived, and row H-1 leaves with the same latency. The output strobes mark the
 pairs as follows: ``out_sol`` the first pair of each output row, ``out_eol``
 the last, and ``out_sof`` the first pair of output row 0.
 
+3.4 Line-buffer writes
+----------------------
+
+The line-buffer writes are not seen at the ports, but each one costs power, so
+their schedule is given here. Word k of a line holds pairs 2k and 2k+1 of all
+three channels. It is written into the buffer of the line once, when pair 2k+1
+is stored, or at the end of the line for a last word that holds pair 2k alone.
+The words of a complete line are therefore written exactly once each, in order
+from word 0. A line that a contract error or an ``in_sof`` cuts short writes no
+word beyond its last stored pair. Pairs outside a line, and the flush of the
+last row, write nothing. Every write to a macro thus goes either to word 0 or
+to the word after that macro's previous write.
+
 4 Processing
 ============
 

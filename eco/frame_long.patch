@@ -176,6 +176,71 @@
      spr_clock_gate u_width_gate (
          .clk         (clk),
          .enable      (line_measured | ~rst_n),
+--- a/tb/spr_sram_model.sv
++++ b/tb/spr_sram_model.sv
+@@ -0,0 +1,62 @@
++// ===========================================================================
++// spr_sram_model.sv: line-buffer macro model with a write-order check
++// ===========================================================================
++
++`timescale 1ns / 1ps
++
++module RM_IHPSG13_1P_512x32_c2_bm_bist (
++  input  wire        A_CLK,
++  input  wire        A_MEN,
++  input  wire        A_WEN,
++  input  wire        A_REN,
++  input  wire [8:0]  A_ADDR,
++  input  wire [31:0] A_DIN,
++  input  wire        A_DLY,
++  output wire [31:0] A_DOUT,
++  input  wire [31:0] A_BM,
++  input  wire        A_BIST_CLK,
++  input  wire        A_BIST_EN,
++  input  wire        A_BIST_MEN,
++  input  wire        A_BIST_WEN,
++  input  wire        A_BIST_REN,
++  input  wire [8:0]  A_BIST_ADDR,
++  input  wire [31:0] A_BIST_DIN,
++  input  wire [31:0] A_BIST_BM
++);
++
++  SRAM_1P_behavioral_bm_bist #(
++    .P_DATA_WIDTH (32),
++    .P_ADDR_WIDTH (9)
++  ) u_memory (
++    .A_CLK       (A_CLK),
++    .A_MEN       (A_MEN),
++    .A_WEN       (A_WEN),
++    .A_REN       (A_REN),
++    .A_ADDR      (A_ADDR),
++    .A_DLY       (A_DLY),
++    .A_DIN       (A_DIN),
++    .A_DOUT      (A_DOUT),
++    .A_BM        (A_BM),
++    .A_BIST_CLK  (A_BIST_CLK),
++    .A_BIST_EN   (A_BIST_EN),
++    .A_BIST_MEN  (A_BIST_MEN),
++    .A_BIST_WEN  (A_BIST_WEN),
++    .A_BIST_REN  (A_BIST_REN),
++    .A_BIST_ADDR (A_BIST_ADDR),
++    .A_BIST_DIN  (A_BIST_DIN),
++    .A_BIST_BM   (A_BIST_BM)
++  );
++
++  // Write order: every write goes to word 0 or to the word after the
++  // previous write of this macro
++  int last_word = -1;
++
++  always @(posedge A_CLK) begin
++    if (A_MEN === 1'b1 && A_WEN === 1'b1) begin
++      if (A_ADDR != 9'd0 && int'(A_ADDR) != last_word + 1)
++        $error("%m: word %0d written after word %0d, out of the line-buffer write order", A_ADDR, last_word);
++      last_word = int'(A_ADDR);
++    end
++  end
++
++endmodule
 --- a/tb/spr_tb_runs.svh
 +++ b/tb/spr_tb_runs.svh
 @@ -575,6 +575,9 @@
