@@ -112,16 +112,12 @@
      input  wire  [10:0]                  measured_width,
      input  wire  [15:0]                  measured_period,
      input  wire  [11:0]                  measured_height,
-@@ -172,6 +173,33 @@
+@@ -172,6 +173,29 @@
          end
      end
  
-+    // The gate opens only to set or clear the bit, and loading frame_long
-+    // also lets a set win over a clear in the same cycle. Unlike the other
-+    // gates it does not open in reset, because the flip-flop resets
-+    // asynchronously. A two-state simulation that starts with rst_n already
-+    // low sees no reset edge, so there the bit keeps its start value until
-+    // the first set or clear.
++    // The gate opens to set or clear the bit, and in reset like the other
++    // gates. Loading frame_long lets a set win over a clear in the same cycle.
 +    logic frame_long_clear;
 +    logic frame_long_clk;
 +    logic frame_long_status;
@@ -130,7 +126,7 @@
 +
 +    spr_clock_gate u_frame_long_gate (
 +        .clk         (clk),
-+        .enable      (frame_long || frame_long_clear),
++        .enable      (frame_long || frame_long_clear || resetting),
 +        .test_enable (scan_en),
 +        .gated_clk   (frame_long_clk)
 +    );
@@ -146,7 +142,7 @@
      // ------------------------------------------------------------------------
      // Scalar settings
      // ------------------------------------------------------------------------
-@@ -439,7 +467,7 @@
+@@ -439,7 +463,7 @@
              ADDRESS_ID:               fixed_read = BLOCK_ID;
              ADDRESS_CONTROL:          fixed_read = {15'd0, hold};
              ADDRESS_PHASE:            fixed_read = {15'd0, phase_staged};
