@@ -87,14 +87,19 @@ proc manhattan {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Gates of the plan
+# Gates of the plan. A pin on @pixel_reset waits for the reset search below.
 set roles [dict create]
+set reset_pins {}
 foreach gate $metal_gates {
     lassign $gate role name pins
     set inst [find_inst $name]
     dict set roles $role $inst
     note "$role: $name ([[$inst getMaster] getName])"
     dict for {pin net_name} $pins {
+        if {$net_name eq "@pixel_reset"} {
+            lappend reset_pins [list $inst $pin]
+            continue
+        }
         reconnect $inst $pin [net_named $net_name]
     }
 }
@@ -199,6 +204,7 @@ reconnect $gate_inst CLK [lindex $tap 1]
 # Registers without a reset in the RTL have RESET_B tied high, so the reset
 # comes from a neighbour whose RESET_B traces back to the same source as that
 # of the STATUS register, which pclk_rst_n resets through its synchroniser.
+# The new register's RESET_B and the gate enable's reset term take it.
 proc net_source {net} {
     set inverted 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -230,9 +236,14 @@ foreach inst $pixel_registers {
         lappend reset_registers $inst
     }
 }
-lassign [nearest_free_net $status_inst $reset_registers RESET_B] distance net neighbour
-note [format "reset: %s of %s, %.1f um away" [$net getName] [$neighbour getName] [expr {$distance / double($dbu)}]]
-reconnect $status_inst RESET_B $net
+lappend reset_pins [list $status_inst RESET_B]
+foreach entry $reset_pins {
+    lassign $entry inst pin
+    lassign [nearest_free_net $inst $reset_registers RESET_B] distance net neighbour
+    note [format "reset of %s/%s: %s of %s, %.1f um away" [$inst getName] $pin [$net getName] \
+        [$neighbour getName] [expr {$distance / double($dbu)}]]
+    reconnect $inst $pin $net
+}
 
 set scan_registers {}
 foreach inst $pixel_registers {

@@ -110,14 +110,20 @@ SIGNALS = [
 # ------------------------------------------------------------------------------
 # Gates of the fix
 # ------------------------------------------------------------------------------
-# STATUS bit 6 is loaded with the set term whenever the set or the clear term
-# opens its clock gate, so a set in the clearing cycle wins. The multiplexer
-# gives the gate's enable as set OR clear (clear selects clear itself). The
-# read term is ORed into the held read data of bit 6.
+# STATUS bit 6 is loaded with the set term whenever its clock gate opens, so a
+# set in the clearing cycle wins. The gate opens on the set term, on the clear
+# term (a STATUS write with bit 6) and in reset, like the design's other gates.
+# The OAI gives clear or reset from the inverted strobe, the inverted write
+# data and the pixel reset; the multiplexer ORs the set term in (its select is
+# its own A1 input). The read term is ORed into the held read data of bit 6.
+# The pixel reset is an input of the layout stage, which traces it on the
+# clock tree's side of the database.
+PIXEL_RESET = "pixel_reset"
 GATES = [
     ("row_full_inv",  "inv",  {"A": "row_full"},                                  ("Y", "frame_long_row_full_n")),
     ("set",           "nor",  {"A": "line_done_n", "B": "frame_long_row_full_n"}, ("Y", "frame_long_set")),
-    ("clear",         "nor",  {"A": "status_write_n", "B": "write_data_6_n"},     ("Y", "frame_long_clear")),
+    ("clear",         "oai",  {"A1": "status_write_n", "A2": "write_data_6_n", "B1": PIXEL_RESET},
+                              ("Y", "frame_long_clear")),
     ("enable",        "mux",  {"A0": "frame_long_set", "A1": "frame_long_clear", "S": "frame_long_clear"},
                               ("X", "frame_long_enable")),
     ("gate",          "icg",  {"GATE": "frame_long_enable"},                      ("GCLK", "frame_long_clk")),
@@ -129,8 +135,8 @@ GATES = [
 FUNCTIONS = {
     "row_full_inv": "row count not full (4,095)",
     "set":          "FRAME_LONG set: line done with the row count full",
-    "clear":        "FRAME_LONG clear: STATUS write with bit 6",
-    "enable":       "clock gate enable: set or clear",
+    "clear":        "FRAME_LONG clear (STATUS write with bit 6) or reset",
+    "enable":       "clock gate enable: set, clear or reset",
     "gate":         "clock gate of STATUS bit 6",
     "status":       "STATUS bit 6 register",
     "read_aoi":     "read term of STATUS bit 6 with the held read data",
@@ -431,6 +437,8 @@ def main():
                 pins[pin] = nets[signal]
             elif signal == "read_data_6":
                 pins[pin] = read_net
+            elif signal == PIXEL_RESET:
+                pins[pin] = "@" + PIXEL_RESET
             else:
                 pins[pin] = signal
         pins[output_pin] = output_net
