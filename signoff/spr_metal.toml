@@ -65,8 +65,12 @@ output_ns = [0.0, 4.3]
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
+# The bench's model of the line-buffer macro is the kit's, wrapped with a check
+# that each write goes to word 0 or to the word after the macro's previous
+# write (interface.rst section 3.4), so that a needless write fails a run.
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["build/metal/src/tb/spr_sram_model.sv"]
 
 # ------------------------------------------------------------------------------
 # Scan
