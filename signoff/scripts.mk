@@ -277,7 +277,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE        ?= place
 ECO_BENCH_OUT   ?= build/ci-bench-eco
 
-.PHONY: ci ci-pytest ci-bench ci-bench-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
+.PHONY: ci ci-pytest ci-bench ci-bench-eco ci-bench-metal ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
 
 ci-pytest:
 	python3 -m pytest -q tests/
@@ -289,6 +289,13 @@ ci-bench:
 ci-bench-eco:
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/spr_eco.toml --only $(CI_BENCH_CHECKS) --out $(ECO_BENCH_OUT)
+
+# Release 1.3 on the copy with both patches
+METAL_BENCH_OUT ?= build/ci-bench-metal
+
+ci-bench-metal:
+	$(MAKE) --no-print-directory metal-source
+	signoff run signoff/spr_metal.toml --only $(CI_BENCH_CHECKS) --out $(METAL_BENCH_OUT)
 
 ci-place:
 	$(MAKE) --no-print-directory $(CI_PLACE)
@@ -309,7 +316,7 @@ ci-gating:
 	$(MAKE) --no-print-directory synth
 	python3 scripts/gating_coverage.py $(SYNTH_NETLIST)
 
-CI_STEPS := ci-pytest ci-bench ci-bench-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
+CI_STEPS := ci-pytest ci-bench ci-bench-eco ci-bench-metal ci-place ci-equivalence ci-early ci-floorplan ci-scan ci-gating
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
