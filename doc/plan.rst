@@ -639,3 +639,176 @@ except for cells named ``spare_*``. The goals are at most 720 added cells and
 no moved, removed or resized start cell. The rerouted nets are recorded, and
 ``make spare-check`` lists every rerouted net that is not a tie net with its
 distance from the nearest island.
+
+12 Metal-only Fix of Release 1.3
+================================
+
+Release 1.3 adds STATUS bit 6, FRAME_LONG (``interface.rst`` sections 3.2
+and 5.4), to the routed database of release 1.2 with the metal and via layers
+alone. Every cell of release 1.2 keeps its master, name, place and
+orientation, fillers and unused spares included, so the base masks of 1.2
+stay valid. The RTL change is the second patch in ``eco/``, applied after the
+release 1.1 patch to a copy of the sources. The layout takes the same logic
+from spares, and sign-off proves the two equal.
+
+12.1 Logic
+----------
+
+The stream unit already computes the end of a complete line (``line_done``)
+and the saturated row count (``row_full``, row 4,095). Their AND is the set
+term of the new bit, so the fix needs no counter or compare of its own. The
+new register is loaded with the set term whenever its clock gate opens, and
+the gate opens on the set term, on the clear term (a STATUS write with bit 6)
+and in reset, like every other gate of the block. A set in the cycle of the
+clear therefore wins, as for bits 0 to 5, and the register keeps fine-grained
+gating. The read term is ORed into the held read data of bit 6 in the
+register port.
+
+12.2 Used spares
+----------------
+
+``scripts/metal_plan.py`` finds the five logic nets that the fix reads by
+function, not by name. It simulates every net of the release 1.2 layout over
+4,096 random states of the registers involved, with the compared values drawn
+often, and compares each net with the signal as the RTL defines it. Exactly
+one net matched each of ``line_done`` (inverted), ``row_full``, the STATUS
+write strobe (inverted) and the STATUS read select, and one of the buffered
+copies of write data bit 6 (inverted) was taken. The script then tries every
+assignment of the eight gates to the spares of the four islands nearest those
+nets, and keeps the one with the least wire (half perimeters, 1,448 um) that
+leaves each tie net at least one load. Seven fell into island ``spare_21``,
+at (1024, 671) um, which lies 92 um from the STATUS registers. Its OAI21 is
+the only load of its tie net, so the OAI21 of ``spare_22``, 225 um east and
+next to the write data copy, takes the clear term.
+
+===================  ====  ==========================  ============================================
+Spare                Kind  Pins                        Function
+===================  ====  ==========================  ============================================
+``spare_21_inv0``    inv   A: ``row_full``             row count not full
+``spare_21_nor0``    nor   ``line_done`` (inverted),   set: a complete line with the row count full
+                           row count not full
+``spare_22_oai0``    oai   STATUS write (inverted),    clear (STATUS write with bit 6) or reset
+                           write data 6 (inverted),
+                           pixel reset
+``spare_21_mux0``    mux   A0 set, A1 and S clear      gate enable: set, clear or reset
+``spare_21_icg0``    icg   enable, ``pclk`` leaf       clock gate of the new register
+``spare_21_flop1``   flop  D set, gated clock          STATUS bit 6 register
+``spare_21_aoi0``    aoi   read select, bit 6,         read term of bit 6 with the other read terms
+                           other read terms
+``spare_21_inv1``    inv   AOI output                  held read data bit 6
+===================  ====  ==========================  ============================================
+
+The island keeps ``spare_21_flop0``, a NAND2 pair, a NOR2, its OAI21, the
+XOR2 and the eight-drive buffer free, ``spare_22`` keeps all but its OAI21,
+and every other island is untouched: 496 of the 504 spares stay free, tied
+and unloaded.
+
+12.3 Clock, reset and scan
+--------------------------
+
+``flow/metal.tcl`` chooses these connections by query on the database.
+
+- The clock gate takes the nearest ungated ``pclk`` net with a free load,
+  ``clknet_leaf_13_pclk`` (seven loads before, eight after), whose driver
+  lies 44.5 um from the gate. The SRAM clock nets are not used.
+- The register's reset and the OAI's reset term are the pixel domain's
+  synchronised reset. The nearest registers hold RESET_B high, because they
+  have no reset in the RTL, so for each pin the stage takes the nearest
+  register whose RESET_B traces back through buffers to the same source as
+  that of the STATUS register.
+- The scan enables of the gate and the register come from the nearest
+  registers whose scan-enable net traces back to ``scan_en`` through the
+  buffers and inverter pairs of its tree.
+- The register goes into the pclk chain link with the shortest way through
+  it whose second register sits on an ungated leaf:
+  ``u_window.history_2[63]`` to the spare to ``u_stream.row_odd``, 137 um
+  of wire through the spare. The spare's clock comes straight off a leaf
+  through its own gate, 0.28 ns ahead of the gated registers around it at
+  the slow corner. With a gated register after it, the shift path held by
+  only 0.038 ns at the fast corner; with the ungated one it holds by
+  0.099 ns.
+
+12.4 Nets cut and joined
+------------------------
+
+The stage reconnects pins and then removes the wire of every net whose pins
+changed, so that each such net is routed again as a whole. The nets are
+listed below.
+
+==========================================  =====  ================================================
+Nets                                        Count  Change
+==========================================  =====  ================================================
+``frame_long_*``,                           8      new nets between the used spares, the read
+``u_settings.frame_long_status``                   register and the next register of the chain
+``_37869_``, ``_37882_``, ``_38214_``,      5      logic nets that gain a load: line done
+``net1626``, ``_02458_``                           (inverted), row full, STATUS write (inverted),
+                                                   write data 6 (inverted), read select
+``eco_net_105``                             1      other read terms of bit 6: the read register's
+                                                   data pin leaves it, the AOI joins it
+``u_window.history_2[63]``                  1      chain link: the next register's scan input
+                                                   leaves it, the spare's joins it
+``clknet_leaf_13_pclk``, ``net9191``,       5      clock tap, the two reset taps and the two
+``net5949``, ``net4943``, ``net9226``              scan enables
+``spare_21_lo0`` to ``spare_21_lo3``,       5      tie nets that lose the used spares' inputs,
+``spare_22_lo2``                                   each keeping at least one load
+``clknet_leaf_1__34152_``, ``_01687_``,     5      released: their Metal2 ran over a spare output
+``_01819_``, ``net838``, ``_02200_``               that had no net in release 1.2, leaving the
+                                                   router no way in
+==========================================  =====  ================================================
+
+A spare output had no net in release 1.2, so the router was free to run wires
+over it. The stage releases every net with Metal1, Via1 or Metal2 within half
+a Metal2 pitch of a new output pin. One of the five is a gated clock leaf of
+the settings.
+
+12.5 Routing with held wires
+----------------------------
+
+The router loads the wires of a routed design and moves them to make way, and
+neither a FIXED wire type nor dont_touch stops it. ``flow/metal_route.tcl``
+therefore holds every other net for the route: each wire is detached from its
+net, its 761,499 shapes stand in as special wires of the net, and the net is
+marked special, so that the router treats it as fixed metal. The router then
+routes the 30 changed nets, curing antennas with metal bridges alone, since a
+diode or repeater is a cell. Afterwards the special shapes are removed and
+every wire is attached to its net again as it was. The route ended with no
+violation and no antenna, and the DEF of release 1.3 differs from that of
+release 1.2 on exactly the 30 nets of section 12.4: components, pins and
+special nets are equal byte for byte.
+
+12.6 Section 11.4 against the fix
+---------------------------------
+
+The account of section 11.4 held for the clock: the tap is the net that the
+trial named for ``spare_21``, and the trial's skew of 0.27 ns ahead of the
+neighbours (placement parasitics) matched the 0.28 ns of sign-off's
+parasitics. It was incomplete in three places:
+
+1. "The reset net of its neighbours" is the wrong rule on this design. Half
+   the registers near an island have no reset and hold RESET_B high, so the
+   reset must be traced to the pixel reset's source.
+2. A spare's outputs have no way in once other wires pass over them. The
+   release 1.2 stage did not keep them open, so five nets were released.
+3. The scan link is a hold path from an early clock. The neighbour after the
+   spare must be on an ungated leaf, or the shift path needs a delay.
+
+12.7 Stage and sign-off
+-----------------------
+
+``make metal`` runs ``scripts/metal_plan.py``, ``flow/metal.tcl``,
+``flow/metal_route.tcl`` and the release 1.0 final stage, from
+``build/spares/layout/final.odb``, and writes the database, DEF, netlist,
+SPEF and GDS of release 1.3 into ``build/metal/layout/``. ``make
+metal-picture`` draws the used spares and the changed nets over the die, and
+``make metal-timing`` reports the new register's clock arrival and the paths
+through the fix on sign-off's parasitics.
+
+``signoff/spr_metal.toml`` judges the result with the locked limits, the
+release 1.1 corners and SRAM power, and the sources with both patches. Its
+``[frozen]`` table holds the base layers, ports, pins, pin order and outline
+of release 1.2, with no exception. Sign-off keeps unchanged the wire layers
+that the table lists, so it lists the chip grid's TopVia2 and TopMetal2. The
+routing layers from Metal1 to TopMetal1 are the ones that the fix changes: a
+trial with those listed failed on exactly the 30 nets of section 12.4. The
+project's mask check compares the two GDS files layer by layer. The goals
+allow no added, removed, moved or resized cell, and record the rerouted nets.
