@@ -31,7 +31,8 @@ HANDOFF_VIEWS       ?= build/handoff
         chip-grid-sources handoff-check release-1.0-def release-1.1-def spare-check spare-check-faults lef-unchanged \
         project-checks project-checks-eco project-checks-spares \
         release-1.2-def mask-check mask-check-faults spare-check-metal spare-check-metal-faults \
-        scan-flush-metal-faults lef-unchanged-metal project-checks-metal
+        scan-flush-metal-faults lef-unchanged-metal project-checks-metal \
+        frame-long-mutants frame-long-mutants-faults
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -245,6 +246,28 @@ lef-unchanged-metal:
 	cmp $(SPARES_HANDOFF_DIR)/spr.lef $(METAL_HANDOFF_DIR)/spr.lef
 	@echo "lef-unchanged-metal: $(METAL_HANDOFF_DIR)/spr.lef equals $(SPARES_HANDOFF_DIR)/spr.lef"
 
+# Every mutant of the FRAME_LONG logic, one at a time, against the whole
+# bench of the release 1.3 sources: sign-off's mutation check draws at random
+# over the design and seldom reaches the fix's few expressions.
+FRAME_LONG_MUTANTS = python3 scripts/frame_long_mutants.py --design $(METAL_SRC)/design.json \
+                         --model $(METAL_SRC)/tb/spr_sram_model.sv \
+                         --model $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                         --model tests/unit/cells/sg13g2_slgcp_1.sv
+
+frame-long-mutants:
+	$(FRAME_LONG_MUTANTS) --out $(SCRIPTS_DIR)/frame_long_mutants
+	rm -rf $(SCRIPTS_DIR)/frame_long_mutants/*/obj
+
+# A mutant that no port shows (the gate's reset term, which the register's
+# own reset makes redundant) must survive, and the check must fail on it.
+frame-long-mutants-faults:
+	if $(FRAME_LONG_MUTANTS) --mutants tests/cases/frame_long_mutants_fault.json \
+	        --out $(SCRIPTS_DIR)/frame_long_mutants_fault > $(SCRIPTS_DIR)/frame_long_mutants_fault.txt; then \
+	    echo "frame_long_mutants.py passed a mutant that survives" >&2; exit 1; fi
+	grep -E "^FAIL  gate_without_reset +survived|^frame_long_mutants: FAIL" $(SCRIPTS_DIR)/frame_long_mutants_fault.txt
+	grep -qE "^FAIL  gate_without_reset +survived" $(SCRIPTS_DIR)/frame_long_mutants_fault.txt
+	rm -rf $(SCRIPTS_DIR)/frame_long_mutants_fault/*/obj
+
 # The release 1.2 checks on the fixed layout and its views. The sources and
 # synthesis are those of both patches, the scan chains are compared with
 # those of release 1.2, and a spare flip-flop that the fix clocks counts as
@@ -265,7 +288,7 @@ METAL_CHECK_VARS = CHECKED_SYNTH=$(METAL_SYNTH)/spr.v \
                    SCRIPTS_DIR=$(SCRIPTS_DIR)/metal \
                    PROJECT_CHECKS="$(PROJECT_CHECKS) release-1.1-def release-1.2-def mask-check mask-check-faults \
                                    spare-check-metal spare-check-metal-faults scan-flush-metal-faults \
-                                   lef-unchanged-metal"
+                                   lef-unchanged-metal frame-long-mutants frame-long-mutants-faults"
 
 project-checks-metal:
 	$(MAKE) --no-print-directory project-checks $(METAL_CHECK_VARS)
