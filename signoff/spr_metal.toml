@@ -131,7 +131,7 @@ reason = "read data is loaded on pclk with the access and held until the next ac
 # fillers included, so the base masks stay valid (base_layers). Sign-off
 # holds unchanged the wire layers that [frozen] lists, so the list names the
 # two chip-grid layers above the block's routing. The fix changes Metal1 to
-# TopMetal1 and their vias on the 28 nets that the run record lists, and the
+# TopMetal1 and their vias on the 30 nets that the run record lists, and the
 # project's mask check compares the GDS layer by layer.
 [frozen]
 start  = "build/spares/layout/final.def"
