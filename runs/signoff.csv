@@ -37,6 +37,25 @@ spr_eco,setup_slack_ns,0.721871
 spr_eco,synth_cells,40788
 spr_eco,timed_endpoints,20094
 spr_eco,wire_length_um,2.39184e+06
+spr_metal,bench_frame_hz,61.68
+spr_metal,bench_latency_cycles,740
+spr_metal,bench_line_period_cycles,728
+spr_metal,bench_pixels_per_cycle,2
+spr_metal,bench_power_from_ns,1153.3
+spr_metal,bench_power_to_ns,64690.8
+spr_metal,cell_area_um2,673511
+spr_metal,core_area_um2,2.03138e+06
+spr_metal,die_area_um2,2.09544e+06
+spr_metal,excepted_endpoints,5084
+spr_metal,exceptions,16
+spr_metal,hold_slack_ns,0.040951
+spr_metal,max_delays_ns,8
+spr_metal,period_ns,8.695
+spr_metal,power_mw,52.9223
+spr_metal,setup_slack_ns,0.712547
+spr_metal,synth_cells,40755
+spr_metal,timed_endpoints,20102
+spr_metal,wire_length_um,2.39919e+06
 spr_spares,bench_frame_hz,61.68
 spr_spares,bench_latency_cycles,740
 spr_spares,bench_line_period_cycles,728
