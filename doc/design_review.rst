@@ -205,3 +205,35 @@ below.
      - The README's hold row and the integration notes' timing sections say which SRAM view the figure rests on.
      - README, ``integration.rst`` sections 1.2 and 11
      - covered
+
+1.5 Review of release 1.2
+-------------------------
+
+Release 1.2 was reviewed after its sign-off, and release 1.3, which makes a
+functional fix on its spares in the metal and via layers alone (``plan.rst``
+section 12), answers the findings listed below. The review named them R-6 and
+R-7; they are RR-6 and RR-7 here, since R-1 and R-2 name the cases of the
+plan's second reading (section 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - RR-6
+     - medium
+     - The spare stage let the router move 144 start nets near the islands, wires that a metal-only fix would otherwise keep, because the router moves sound wires to make way.
+     - The metal-only stage of release 1.3 holds every net that the fix leaves alone as special wires during detailed routing and puts each wire back after (``flow/metal_route.tcl``). Nets whose Metal2 ran over a spare output are released and listed with their reason.
+     - Sign-off ``frozen`` and ``goals`` of release 1.3 (``nets_rerouted``), ``make spare-check-metal``
+     - covered: run 020 reroutes 30 nets, each listed in ``plan.rst`` section 12.4 (25 that the fix cuts or joins, 5 released over new outputs); the DEF's components, pins and special nets equal release 1.2's
+   * - RR-7
+     - low
+     - The line buffer's control mutant "``pending`` never cleared" survives the mutation check (19 of 20 control mutants killed). It rewrites a word with the data that it holds, which the ports cannot see, but each needless SRAM write costs power that the idle and half-rate targets count.
+     - ``interface.rst`` section 3.4 states the write order of the line-buffer macros, and the release 1.3 bench's model of the macro (``tb/spr_sram_model.sv`` of the patch) fails a run on any write that breaks it. Releases 1.0 to 1.2 keep their bench and figures.
+     - Sign-off ``mutants`` of release 1.3
+     - covered: the mutant (number 97 of run 020's draw) fails the ``edges`` run, and the control figure of run 020 is 20 of 20

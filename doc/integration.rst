@@ -9,9 +9,10 @@ Pisgah-SPR Integration Notes
 1 Hand-off Views
 ================
 
-``spr`` is delivered as one hard macro. Release 1.2 is the current release
-(section 11). ``make spares-handoff`` builds its views below from a clean
-checkout into ``build/spares/handoff/``. ``make eco-handoff`` still builds
+``spr`` is delivered as one hard macro. Release 1.3 is the current release
+(section 12). ``make metal-handoff`` builds its views below from a clean
+checkout into ``build/metal/handoff/``. ``make spares-handoff`` still builds
+those of release 1.2 into ``build/spares/handoff/``, ``make eco-handoff``
 those of release 1.1 into ``build/eco/handoff/``, and ``make handoff`` those of
 release 1.0 into ``build/handoff/``.
 
@@ -294,16 +295,28 @@ The frame that starts after HOLD is cleared uses the whole new set. STATUS
 reports contract errors of the stream, and WIDTH, PERIOD and HEIGHT report the
 measured geometry.
 
+From release 1.3, STATUS bit 6 (FRAME_LONG) flags a frame of more than 4,095
+lines (``interface.rst`` sections 3.2 and 5.4). It is sticky and cleared by
+writing 1, like bits 0 to 5, but it is not a contract error: the frame is
+output as before, and HEIGHT of such a frame is not specified. Software that
+reads HEIGHT should first check that FRAME_LONG is clear. Releases 1.0 to 1.2
+read the bit as 0.
+
 8 Test
 ======
 
 Scan runs at 20 MHz on both clocks with ``scan_mode`` and ``scan_en`` at 1.
 The SRAM BIST pins are tied inactive inside the block and are not brought
-out. The chains of release 1.1 are listed below (run 014). Release 1.1 added
+out. The chains of release 1.1 are listed below (run 014), with the length
+of chain 3 in release 1.3 in brackets. Release 1.1 added
 the 16 LOAD_COUNT registers to chain 3, which had 583 flip-flops in release
 1.0, so scan patterns must be generated again. Release 1.2 leaves the chains
-as they are: its 72 spare flip-flops are on no chain. Each chain shifts
-unchanged through its full length in ``make scan-flush``.
+as they are: its 72 spare flip-flops are on no chain. Release 1.3 puts the
+spare flip-flop of STATUS bit 6 on chain 3, between
+``u_window.history_2[63]`` and ``u_stream.row_odd`` (place 347 from
+``scan_in[3]``), so chain 3 holds 600 flip-flops in release 1.3 and the
+patterns must be generated again. Each chain shifts unchanged through its
+full length in ``make scan-flush``.
 
 =======  ========  ===========  =================
 Chain    Clock     Flip-flops   Ports
@@ -311,7 +324,7 @@ Chain    Clock     Flip-flops   Ports
 0        pclk      584          ``scan_in[0]``, ``scan_out[0]``
 1        pclk      584          ``scan_in[1]``, ``scan_out[1]``
 2        pclk      583          ``scan_in[2]``, ``scan_out[2]``
-3        pclk      599          ``scan_in[3]``, ``scan_out[3]``
+3        pclk      599 (600)    ``scan_in[3]``, ``scan_out[3]``
 4        pclk      583          ``scan_in[4]``, ``scan_out[4]``
 5        pclk      583          ``scan_in[5]``, ``scan_out[5]``
 6        pclk      584          ``scan_in[6]``, ``scan_out[6]``
@@ -428,3 +441,52 @@ pins. It changes the block's GDS, netlist, SPEF and timing views, but not its
 abstract, as long as the fix stays below TopMetal1 and off the pins. A spare
 flip-flop that a fix uses goes onto a scan chain, which changes that chain's
 length in section 8 and the test patterns.
+
+12 Release 1.3
+==============
+
+Release 1.3 adds STATUS bit 6, FRAME_LONG, which flags a frame of more than
+4,095 lines (``interface.rst`` sections 3.2 and 5.4, and section 7 above). The
+fix was made on the database of release 1.2 in the metal and via layers
+alone, from eight of its spare cells (``plan.rst`` section 12), so the base
+masks of release 1.2 stay valid. It was signed off in run 020. What changes
+for the top level is listed below.
+
+=======================  =====================================================
+Item                     Change from release 1.2
+=======================  =====================================================
+Register map             STATUS bit 6 (FRAME_LONG), sticky and cleared by
+                         writing 1. It read as 0 before. The other bits and
+                         registers are unchanged.
+Pins                     none: names, sides, layers, shapes and order are
+                         those of release 1.2, as sign-off's frozen check
+                         confirms
+Outline and supplies     none
+LEF                      none: ``spr.lef`` is byte for byte that of release
+                         1.2
+GDS                      new file. Only Metal1 to TopMetal1 and Via1 to
+                         TopVia1 differ from release 1.2 (``make
+                         mask-check``); every base layer, from the wells to
+                         the contacts, is unchanged
+Timing views, SDC, SPEF  new files from the 1.3 database, to replace those of
+                         release 1.2. Port budgets are unchanged, and the
+                         port timing differs from the sign-off run by at most
+                         0.032 ns.
+Netlist                  new: the same 46,943 cells with the same names; 8
+                         spares (``spare_21_*`` and ``spare_22_oai0``) are
+                         wired to the logic, and 30 nets are changed
+Scan                     chain 3 holds 600 flip-flops, the spare flip-flop
+                         ``spare_21_flop1`` at place 347 (section 8); test
+                         patterns must be generated again
+Clock insertion, slow    ``pclk`` mean 1.467 ns, ``cfg_clk`` 0.788 ns, as in
+                         release 1.2
+Power, full load         52.9 mW in sign-off, as in release 1.2; standard
+                         cells 36.75 mW
+Static IR drop           VDD 0.644 mV, VSS 0.789 mV under the chip grid
+=======================  =====================================================
+
+The 496 spares that the fix left free are still tied and unloaded. Around
+island ``spare_21``, which gave its clock gate, AOI21, mux and both
+inverters, and ``spare_22``, which gave its OAI21, some registers now lie
+farther than 200 um from a free spare of those kinds (up to 262 um), so a
+later fix near the STATUS registers needs longer wires or another island.

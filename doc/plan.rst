@@ -767,8 +767,9 @@ the settings.
 The router loads the wires of a routed design and moves them to make way, and
 neither a FIXED wire type nor dont_touch stops it. ``flow/metal_route.tcl``
 therefore holds every other net for the route: each wire is detached from its
-net, its 761,499 shapes stand in as special wires of the net, and the net is
-marked special, so that the router treats it as fixed metal. The router then
+net, its shapes stand in as special wires of the net (761,443 shapes of
+46,573 nets in run 020), and the net is marked special, so that the router
+treats it as fixed metal. The router then
 routes the 30 changed nets, curing antennas with metal bridges alone, since a
 diode or repeater is a cell. Afterwards the special shapes are removed and
 every wire is attached to its net again as it was. The route ended with no
