@@ -9,7 +9,42 @@ detector, and clamped to the local green range at edges. The block is hardened
 flat on IHP SG13G2 at 115 MHz with six 512x32 single-port SRAMs as line
 buffers, and is handed to chip integration as a hard macro.
 
-<img src="runs/017-final.png" alt="routed layout of spr, release 1.2" width="480">
+<img src="runs/020-final.png" alt="routed layout of spr, release 1.3" width="480">
+
+## Release 1.3
+
+Release 1.3 adds STATUS bit 6, FRAME_LONG, which flags a frame of more than
+4,095 lines, whose HEIGHT is not specified ([doc/interface.rst](doc/interface.rst)
+sections 3.2 and 5.4). The fix was made on the routed database of release
+1.2 in the metal and via layers alone, from eight of its spare cells: every
+cell of release 1.2, fillers and free spares included, keeps its master,
+name, place and orientation, and no cell was added, removed or resized
+([doc/plan.rst](doc/plan.rst) section 12). The RTL, model and bench change is
+a second patch in `eco/` (`eco/frame_long.patch`), applied by make after the
+release 1.1 patch to a copy of the locked sources. The bench of the patched
+sources also checks the line buffer's SRAM write order through a model of the
+macro, which catches the control mutant that survived in release 1.2.
+
+The scripted stage `make metal` finds the logic nets by function, picks
+spares of the right kind in the nearest islands, taps the pixel clock,
+the synchronised pixel reset and the scan enable by query, puts the new
+flip-flop on scan chain 3 (now 600 long), and routes only the 30 changed
+nets with every other wire held in place
+(<a href="runs/020-metal.png">the used spares and their wires</a>). The GDS
+differs from that of release 1.2 in the routing and via layers alone
+(`make mask-check`), and the abstract is byte for byte that of release 1.2.
+
+Run 020, from a clean clone of 801a50f with
+`make signoff SIGNOFF_FLAGS="-j 8 --record"`, rebuilt the release 1.0, 1.1
+and 1.2 layouts byte for byte, made the fix, and gave SIGNOFF PASS on the 1.3
+configuration (`signoff/spr_metal.toml`) with the frozen check and the goals
+of a metal-only change ([runs/020-metal-signoff.rst](runs/020-metal-signoff.rst)).
+Sixteen of its seventeen project checks passed; the spare check failed on the
+200 um rule for the free spares (see below).
+The release run of release 1.3 has not been made yet.
+[doc/integration.rst](doc/integration.rst) section 12 says what changed for
+the top level. `make metal-handoff` builds the 1.3 views into
+`build/metal/handoff/`.
 
 ## Release 1.2
 
@@ -45,9 +80,11 @@ commit 8f98ee7 fixed the check. The release run 018 from a clean clone of
 PASS with every recorded figure matching run 017, and all thirteen project
 checks passed ([runs/018-release.rst](runs/018-release.rst)).
 [doc/integration.rst](doc/integration.rst) section 11 says what changed for
-the top level. `make spares-handoff` builds the 1.2 views into
-`build/spares/handoff/`. Commits after 8f98ee7 change records and documents
-only.
+the top level. It stays buildable from this tree: `make spares` rebuilds its
+database byte for byte (the project check `release-1.2-def` compares the DEF
+with that of run 018), `make spares-handoff` builds the 1.2 views into
+`build/spares/handoff/`, and `make signoff-1.2` runs its own configuration
+(`signoff/spr_spares.toml`) on it.
 
 ## Release 1.1
 
@@ -85,45 +122,46 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 1.2 is **signed off**: run 017 gave SIGNOFF PASS, and the release run
-018 gave SIGNOFF PASS with every project check passing. The outline is a goal
-of the locked limits and was met, and the locked RTL of release 1.0 is
-unchanged (`signoff lock` passes). The figures below come from run 017, whose
-recorded figures run 018 matched. CI (`.ci/run`) passed on clean clones of
-f78d2a6 and d81311c with an empty HOME: 9 steps passed, 0 failed, in 6
-minutes. The block
-is flat, so flat timing across a hierarchy does not apply to it.
+Release 1.3 is **signed off** by sign-off: run 020 gave SIGNOFF PASS on the
+1.3 configuration with the frozen check and the goals of a metal-only change.
+One project check is open: the spare check's 200
+um rule for the free spares (below). The outline is a goal of the locked
+limits and was met, and the locked RTL of release 1.0 is unchanged
+(`signoff lock` passes). The figures below come from run 020. CI (`.ci/run`) passed on a clean clone
+of 801a50f with an empty HOME: 10 steps passed, 0 failed, in 7 minutes.
+The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification and of the spare stage
-against run 017 (slow corner at 1.08 V and 125 C with 5% OCV for setup, every
-corner for hold, the kit's cell Liberty at every corner).
+The table lists the targets of the specification, of the spare stage and of
+the metal-only fix against run 020 (slow corner at 1.08 V and 125 C with 5%
+OCV for setup, every corner for hold, the kit's cell Liberty at every corner).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.714 ns worst slack (the 8 ns bound of the register read crossing), +0.981 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
+| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.713 ns worst slack (the 8 ns bound of the register read crossing), +0.981 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
 | Hold, every mode and corner | 0.05 ns uncertainty | +0.041 ns worst slack, at the fast corner into the SRAM write data; it rests on the SRAM's -55 C view against cells at -40 C, because the kit has no SRAM view at -40 C | sign-off `slack` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | +0.714 ns setup, +0.041 ns hold | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.084 ns (limit 0.5) | sign-off `slack`, `clocks` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | +0.713 ns setup, +0.041 ns hold | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.083 ns (limit 0.5) | sign-off `slack`, `clocks` |
 | Register port budgets | 22 ns in and out | met | sign-off `slack` |
 | Crossings | bounded at 8.0 ns | pass | sign-off `crossings`, `exceptions` |
 | Throughput | 2 pixels a cycle, 60 Hz at 1440x2560 | 2.0, 61.68 Hz | bench `workload` |
 | Latency | fixed, at most LP + 14 | LP + 12 (740 cycles at LP 728) | bench, `make latency` |
-| Idle cell power | at most 15% of full load | 6.7% (2.463 of 36.746 mW, spare leakage included) | `make power-loads` |
-| Half-rate cell power | at most 60% of full load | 56.8% (20.855 of 36.746 mW) | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 96.6% of the 4,144 logic flip-flops; 95.0% with the 72 tied spare flip-flops counted as ungated | `make gating-coverage` |
+| Idle cell power | at most 15% of full load | 6.7% (2.467 of 36.752 mW, spare leakage included) | `make power-loads` |
+| Half-rate cell power | at most 60% of full load | 56.8% (20.861 of 36.752 mW) | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 96.6% of the 4,145 logic flip-flops, the fix's flip-flop behind its own gate; 95.0% with the 71 tied spare flip-flops counted as ungated | `make gating-coverage` |
 | Static IR drop | 3% per rail, of which the block takes 1.0% | 0.066% (0.789 mV) with the SRAMs at full load, fed only at the chip grid's TopMetal2 crossings | sign-off `ir`, `make ir-chip-grid` |
-| Size | about 34,000 cells (estimate) | 40,788 logic cells synthesized at SEGMENTS = 8 (40,639 in 1.0); in the layout 46,223 logic cells and 720 spare and tie cells (1.56%) | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst), `make spare-check` |
+| Size | about 34,000 cells (estimate) | 40,755 logic cells synthesized from the 1.3 sources at SEGMENTS = 8 (40,788 in 1.1, 40,639 in 1.0); in the layout 46,223 logic cells and 720 spare and tie cells, 8 spares of them wired by the fix | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst), `make spare-check-metal` |
 | Outline | 1.6:1 at 53%, frozen | die 1,823.52 x 1,149.12 um (2,095,443 um2, goal at most 2,095,444), core 53.0% | sign-off `goals`, `make utilisation` |
-| Spare islands | every register and port cell within 200 um of a whole island, 1% to 2% of the logic | 36 islands, worst 194.5 um; 720 cells; inputs tied, outputs open, no spare on a chain or a clock net | `make spare-check` |
-| Spare stage | at most 720 cells added; none moved, removed or resized | 684 counted by sign-off (the 36 tie-high cells have no connection and are not counted), 0 moved, 0 removed, 0 resized; 324 nets rerouted (180 tie nets and 144 start nets within 2.5 um of an island) | sign-off `frozen`, `goals`, `make spare-check` |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree and netlist of 1.1 | pass, spare cells excepted by name | sign-off `frozen` |
+| Metal-only fix | no cell added, removed, moved or resized; base layers, ports, pins, pin order and outline of 1.2 | 0, 0, 0, 0; all kept; 30 nets rerouted, each accounted for (25 that the fix changes, 5 released over new spare outputs) | sign-off `frozen`, `goals` |
+| Masks | only routing and via layers differ from 1.2 | 11 layers changed (Metal1 to TopMetal1, Via1 to TopVia1), no base layer | `make mask-check` |
+| Free spares | every register and port cell within 200 um of a free spare of each kind | **not met**: 63 to 70 registers beyond 200 um (worst 262 um) for the clock gate, AOI21, OAI21 and mux, and 54 (worst 254 um) for the inverter, around islands `spare_21` and `spare_22` | `make spare-check-metal` |
+| Scan | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops, chain 3 600 long with the fix's flip-flop | `make scan-flush` |
 | Layers | Metal1 to TopMetal1 | met | sign-off `routing` |
 | DRC, LVS, antennas | no marker | 0 (main and extra rules), pass, 0 | sign-off `drc`, `lvs`, `antenna` |
 | Coverage | 90% of lines and branches | 100%, 99.1% | sign-off `coverage` |
-| Mutants | per sign-off | 30 of 30, control 19 of 20 | sign-off `mutants` |
-| Hand-off views | pins, sides, layers and port timing as signed off; LEF unchanged from 1.1 | 63 of 63 items, ports within 0.04 ns; LEF byte for byte that of 1.1 | `make handoff-check`, `make lef-unchanged` |
+| Mutants | per sign-off | 30 of 30, control 20 of 20; the fix's 11 mutants 11 of 11 | sign-off `mutants`, `make frame-long-mutants` |
+| Hand-off views | pins, sides, layers and port timing as signed off; LEF unchanged from 1.2 | 63 of 63 items, ports within 0.032 ns; LEF byte for byte that of 1.2 | `make handoff-check`, `make lef-unchanged-metal` |
 
 Full-load power is 52.3 mW by the count of SRAM reads and writes: 36.75 mW
 of standard cells and 15.58 mW of SRAM (typical corner, zero-delay activity
@@ -134,35 +172,58 @@ leakage at the typical corner.
 
 ## Closed and open
 
-Closed: every sign-off check of release 1.2 with the frozen check, the
-outline goal and the spare-stage goals, the spare checks, the power ratios,
-clock gating, scan shift through all eight chains, the four-state reset
-check, utilisation, latency, the block's share of the IR-drop limit under the
-chip grid, the hand-off views against the sign-off figures, the rebuilt
-release 1.0 and 1.1 layouts, and each finding of the design reviews
-([doc/design_review.rst](doc/design_review.rst)). Nothing stands in
-`signoff/pending`.
+Closed: every sign-off check of release 1.3 with the frozen check (base
+layers, ports, pins, pin order, outline, and the chip grid's TopVia2 and
+TopMetal2), the outline goal and the goals of a metal-only change, the mask
+check, the power ratios, clock gating, scan shift through all eight chains,
+the four-state reset check, utilisation, latency, the block's share of the
+IR-drop limit under the chip grid, the hand-off views against the sign-off
+figures, the rebuilt release 1.0, 1.1 and 1.2 layouts, the fix's mutants, and
+each finding of the design reviews ([doc/design_review.rst](doc/design_review.rst)).
+Nothing stands in `signoff/pending`.
 
 Open or not checked:
 
-- The cell count is 40,788 against the planned 34,000. SEGMENTS = 8 is the
+- The spare check of release 1.3 fails the 200 um rule for the free spares.
+  Each island holds one clock gate, AOI21, OAI21, mux, XOR2 and buffer, so a
+  fix that takes one of them from an island near the logic leaves the
+  registers around it beyond 200 um of a free one; only the islands at the
+  ends of the band and the two infill islands, 686 um or more from the STATUS
+  registers, could give one up without that. The fix also took both
+  inverters of `spare_21`, which a choice of an inverter of `spare_22` would
+  have avoided; the spare choice weighs wire length and tie loads only
+  ([runs/020-metal-signoff.rst](runs/020-metal-signoff.rst) section 4).
+- `[frozen] layers` of `signoff/spr_metal.toml` lists TopVia2 and TopMetal2,
+  not Metal1 to TopMetal1. Sign-off reads the list as layers whose wires must
+  stay unchanged, so listing the routing layers fails on exactly the fix's 30
+  nets (the trial is in the run 020 record). The routing and via layers are
+  compared with release 1.2 by `make mask-check`, and the base layers by
+  sign-off's `base_layers`.
+- `make metal-equivalence`, the project's eqcheck run of the 1.3 netlist
+  against the 1.3 sources, ended INCONCLUSIVE (exit 2): eqcheck pairs no
+  register with the spare flip-flop and its gate, whose names are the
+  spares'. Sign-off's `equiv` and `rtl` prove the netlist and its synthesis
+  equal to the sources; the `rtl` proof rests on random simulation for 526 of
+  13,432 compare points, as in earlier releases.
+- Sign-off's own mutant draw reached no mutant of the FRAME_LONG logic (nor
+  did draws 1 to 3 of `--seed`); `make frame-long-mutants` takes each of 11
+  in turn instead.
+- A frame of 4,096 lines or more: its HEIGHT, and the output of rows from
+  4,096 on, are not specified in any release ([doc/interface.rst](doc/interface.rst)
+  section 3.2); release 1.3 flags such a frame but does not define them.
+- The cell count is 40,755 against the planned 34,000. SEGMENTS = 8 is the
   smallest setting the specification allows, and the planned size in
   [doc/plan.rst](doc/plan.rst) was corrected to 41,000. The price is accuracy:
   the grey ramp misses the ideal 2.2 curve by up to 18 codes, against 6 at
   SEGMENTS = 16 ([doc/interface.rst](doc/interface.rst) section 4.6).
 - Hold margin at the fast corner is thin (+0.041 ns into the SRAM write data
-  on the kit's Liberty), and it rests on the SRAM's -55 C view.
-- The spare stage's detailed routing moved wires of 144 start nets near the
-  islands, 9 of them leaf nets of the pixel clock tree. Setup on the register
-  read crossing fell from +0.722 to +0.714 ns and on `pclk` register paths
-  from +0.993 to +0.981 ns. The stage did not try to hold the other wires in
-  place (for example by routing the tie nets in a session where every other
-  net is a special net).
-- A spare flip-flop used by a fix is clocked from the nearest ungated
-  pixel-clock net with a free load, which lies up to 465 um away and gives
-  between 0.68 ns of early and 0.44 ns of late clock against its neighbours
-  (placement estimate, [doc/plan.rst](doc/plan.rst) section 11.4). Each fix
-  must time that.
+  on the kit's Liberty), and it rests on the SRAM's -55 C view. The fix's
+  own thinnest hold path, its scan link, holds by 0.098 ns there.
+- The fix's flip-flop is clocked 0.276 ns (slow) and 0.107 ns (fast) ahead
+  of the 437 registers within 200 um, straight off a leaf of the pixel clock;
+  its paths are timed with that lead.
+- The spare stage of release 1.2 moved wires of 144 start nets near the
+  islands; release 1.3 held every wire but the 30 of the fix.
 - The ECO of release 1.1 cost the register read crossing 0.165 ns.
 - Density rules were not run, because the block carries no metal fill, so the
   top's fill and density check must cover it. The SRAMs are checked as the
@@ -174,18 +235,18 @@ Open or not checked:
 - Two branches stay uncovered: PERIOD saturation and the saturation of the
   count since `in_sol`, both reachable only with over 65,535 cycles between
   line starts, which no bench run of the time budget reaches.
-- One control mutant survives: `pending` of the line buffer never cleared,
-  which rewrites the same word with the same data and cannot be seen at the
-  ports.
-- The release run leaves out the kit's extra DRC rules at this size. They
-  passed in run 017 on the same layout.
+- The bench's SRAM write-order check of release 1.3 does not see a line of a
+  single word written twice with word 0 (a write to word 0 is always taken as
+  the start of a line). Releases 1.0 to 1.2 keep their bench, in which the
+  control mutant `pending` never cleared survives (19 of 20).
+- `reg_wdata[15:13]` is unread, as no register has a field above bit 12.
 
 ## Documents
 
 | Document | Content |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified |
-| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO and the release 1.2 spares |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares and the release 1.3 metal-only fix |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
 | [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
@@ -204,7 +265,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1), layout to placement, equivalence, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3), layout to placement, equivalence, early sign-off, floorplan and scan checks |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
@@ -212,10 +273,13 @@ the command line.
 | `make spares` | release 1.2: the spare islands placed, tied and routed on the 1.1 database (`build/spares/layout/final.def`, `final.gds`) |
 | `make spares-handoff` | the hand-off views of release 1.2 (`build/spares/handoff/`) |
 | `make spare-check` | the islands against their plan, the 200 um rule, ties, loads and rerouted nets (`scripts/spare_check.py`) |
+| `make metal` | release 1.3: both patches applied to a copy of the sources and synthesized, and the FRAME_LONG fix wired from spares on the 1.2 database in the metal and via layers (`build/metal/layout/final.def`, `final.gds`) |
+| `make metal-handoff`, `make metal-picture`, `make metal-timing` | the hand-off views of release 1.3 (`build/metal/handoff/`), the picture of the fix, and the fix's paths on sign-off's parasitics |
+| `make spare-check-metal`, `make mask-check`, `make frame-long-mutants` | the used and free spares of the fix, the 1.3 GDS against the 1.2 GDS layer by layer, and the bench against each mutant of the fix's logic |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner of release 1.0 (`build/handoff/`) |
 | `make handoff-check` | the hand-off views against the sign-off run of the same layout (`scripts/handoff_check.py`) |
-| `make signoff` | release 1.2: the 1.0 database, the 1.1 ECO, the spares, the whole sign-off run and the project's own checks |
-| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 and 1.0 on their own configurations and databases |
+| `make signoff` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for releases 1.2, 1.1 and 1.0 on their own configurations and databases |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
 sign-off command is installed with the other tools. The project configures it
