@@ -3,6 +3,14 @@
 # ==============================================================================
 """Prove a gate netlist of spr equal to the RTL with eqcheck.
 
+--rename OLD=NEW gives an instance of the candidate, in eqcheck's copy of
+the netlist only, the name of the register or clock gate that it stands for
+in the RTL. A spare cell that a metal-only fix wires keeps its spare name in
+the layout, and eqcheck finds no relation between the registers while the
+fix's flip-flop and gate have no partner by name. Nets are not renamed, and
+eqcheck still proves every register free (mode replace), so a wrong name can
+only make the proof fail. Each OLD must name exactly one instance.
+
 Exit status is eqcheck's own: only 0 is a pass.
 """
 
@@ -37,6 +45,20 @@ def without_scan_outputs(text):
     return re.sub(r"\boutput\s+(\[7:0\]\s+scan_out\s*;)", r"wire \1", text, count=1)
 
 
+def renamed(text, renames):
+    """The netlist with each instance OLD declared as NEW, as an escaped name."""
+    for rename in renames:
+        old, _, new = rename.partition("=")
+        if not old or not new:
+            raise ValueError(f"--rename {rename}: not OLD=NEW")
+        pattern = re.compile(r"^(\s*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        found = len(pattern.findall(text))
+        if found != 1:
+            raise ValueError(f"--rename {rename}: {found} instances named {old}, not one")
+        text = pattern.sub(lambda match: match[1] + "\\" + new + " " + match[2], text)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, type=Path)
@@ -46,6 +68,8 @@ def main():
     parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="declare candidate instance OLD as NEW in eqcheck's copy of the netlist")
     parser.add_argument("rtl", nargs="+", type=Path)
     args = parser.parse_args()
 
@@ -68,6 +92,11 @@ def main():
 
     # candidate netlist
     text = args.netlist.read_text()
+    try:
+        text = renamed(text, args.rename)
+    except ValueError as error:
+        print(f"candidate refused: {error}", file=sys.stderr)
+        return 5
     (inputs / "net.v").write_text(without_scan_outputs(text) if args.scan else text)
     hints = []
     if args.stages and args.stages.is_dir():
