@@ -145,9 +145,17 @@ metal-handoff: metal $(METAL_LAYOUT)/final.spef flow/handoff.tcl flow/handoff_sd
 # ------------------------------------------------------------------------------
 METAL_EQUIV_DIR := $(METAL_DIR)/equivalence
 
+# The spare flip-flop and clock gate of the fix keep their spare names in the
+# layout. eqcheck's copy of the netlist gives them the names of the RTL's
+# register and gate, which the synthesis of the patched sources gives too,
+# taking the cells from the plan by their role.
+METAL_EQUIV_NAMES := status='u_settings.frame_long_status$$_DFF_PP0_' gate='u_settings.u_frame_long_gate.u_gate'
+
 .PHONY: metal-equivalence
 metal-equivalence: $(METAL_LAYOUT)/final.def $(METAL_SYNTH)/spr.v
 	rm -f $(METAL_EQUIV_DIR)/passed
+	renames=$$(python3 -c 'import json, sys; cells = {entry["role"]: entry["cell"] for entry in json.load(open(sys.argv[1]))["used"]}; print(" ".join(f"--rename={cells[role]}={name}" for role, name in (word.split("=", 1) for word in sys.argv[2:])))' \
+	    $(METAL_DIR)/plan.json $(METAL_EQUIV_NAMES)) && \
 	$(EQUIV_RUN) --netlist $(METAL_LAYOUT)/final.v --stages $(METAL_SYNTH)/stages --out $(METAL_EQUIV_DIR)/run \
-	    --parameter SEGMENTS=$(SEGMENTS) --scan $(METAL_RTL)
+	    --parameter SEGMENTS=$(SEGMENTS) --scan $$renames $(METAL_RTL)
 	touch $(METAL_EQUIV_DIR)/passed
