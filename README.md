@@ -199,12 +199,12 @@ Open or not checked:
   nets (the trial is in the run 020 record). The routing and via layers are
   compared with release 1.2 by `make mask-check`, and the base layers by
   sign-off's `base_layers`.
-- `make metal-equivalence`, the project's eqcheck run of the 1.3 netlist
-  against the 1.3 sources, ended INCONCLUSIVE (exit 2): eqcheck pairs no
-  register with the spare flip-flop and its gate, whose names are the
-  spares'. Sign-off's `equiv` and `rtl` prove the netlist and its synthesis
-  equal to the sources; the `rtl` proof rests on random simulation for 526 of
-  13,432 compare points, as in earlier releases.
+- Sign-off's `rtl` proof of the 1.3 synthesis rests on random simulation for
+  526 of 13,432 compare points, as in earlier releases. `make
+  metal-equivalence` (eqcheck) proves the 1.3 layout netlist equal to the 1.3
+  sources in full, once its copy of the netlist gives the fix's spare
+  flip-flop and gate the RTL's names; on the 1.2 netlist, which lacks the
+  fix, it ends inconclusive (exit 2) rather than with a difference.
 - Sign-off's own mutant draw reached no mutant of the FRAME_LONG logic (nor
   did draws 1 to 3 of `--seed`); `make frame-long-mutants` takes each of 11
   in turn instead.
