@@ -13,7 +13,8 @@ buffers, and is handed to chip integration as a hard macro.
 
 ## Release 1.3
 
-Release 1.3 adds STATUS bit 6, FRAME_LONG, which flags a frame of more than
+Release 1.3 is commit 052ac5d (tagged release-1.3 locally). It adds STATUS
+bit 6, FRAME_LONG, which flags a frame of more than
 4,095 lines, whose HEIGHT is not specified ([doc/interface.rst](doc/interface.rst)
 sections 3.2 and 5.4). The fix was made on the routed database of release
 1.2 in the metal and via layers alone, from eight of its spare cells: every
@@ -40,8 +41,14 @@ and 1.2 layouts byte for byte, made the fix, and gave SIGNOFF PASS on the 1.3
 configuration (`signoff/spr_metal.toml`) with the frozen check and the goals
 of a metal-only change ([runs/020-metal-signoff.rst](runs/020-metal-signoff.rst)).
 Sixteen of its seventeen project checks passed; the spare check failed on the
-200 um rule for the free spares (see below).
-The release run of release 1.3 has not been made yet.
+200 um rule for the free spares (see below). The release run 021 from a
+clean clone of 052ac5d, with `make signoff SIGNOFF_FLAGS="-j 8 --release"`,
+gave SIGNOFF PASS with every recorded figure matching run 020 and the same
+layout and views; 18 of its 19 project checks passed, among them the check
+of the fix's 11 mutants added after run 020, and the spare check failed as
+in run 020 ([runs/021-release.rst](runs/021-release.rst)). Commits after
+052ac5d change records, documents and the separate eqcheck target `make
+metal-equivalence` only.
 [doc/integration.rst](doc/integration.rst) section 12 says what changed for
 the top level. `make metal-handoff` builds the 1.3 views into
 `build/metal/handoff/`.
@@ -123,12 +130,13 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 ## Status
 
 Release 1.3 is **signed off** by sign-off: run 020 gave SIGNOFF PASS on the
-1.3 configuration with the frozen check and the goals of a metal-only change.
-One project check is open: the spare check's 200
-um rule for the free spares (below). The outline is a goal of the locked
-limits and was met, and the locked RTL of release 1.0 is unchanged
-(`signoff lock` passes). The figures below come from run 020. CI (`.ci/run`) passed on a clean clone
-of 801a50f with an empty HOME: 10 steps passed, 0 failed, in 7 minutes.
+1.3 configuration with the frozen check and the goals of a metal-only change,
+and the release run 021 gave SIGNOFF PASS under the release bars. One
+project check is open: the spare check's 200 um rule for the free spares
+(below). The outline is a goal of the locked limits and was met, and the
+locked RTL of release 1.0 is unchanged (`signoff lock` passes, also in both
+runs). The figures below come from run 020, whose recorded figures run 021
+matched. CI_LINE
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
@@ -178,9 +186,11 @@ TopMetal2), the outline goal and the goals of a metal-only change, the mask
 check, the power ratios, clock gating, scan shift through all eight chains,
 the four-state reset check, utilisation, latency, the block's share of the
 IR-drop limit under the chip grid, the hand-off views against the sign-off
-figures, the rebuilt release 1.0, 1.1 and 1.2 layouts, the fix's mutants, and
-each finding of the design reviews ([doc/design_review.rst](doc/design_review.rst)).
-Nothing stands in `signoff/pending`.
+figures, the rebuilt release 1.0, 1.1 and 1.2 layouts, the fix's mutants,
+eqcheck's proof of the 1.3 netlist against the 1.3 sources, and each finding
+of the design reviews ([doc/design_review.rst](doc/design_review.rst)).
+`signoff/pending` holds one row, the project's own (key `spr-project:`), for
+the spare check's free-spare reach below; no sign-off check is pending.
 
 Open or not checked:
 
@@ -240,6 +250,8 @@ Open or not checked:
   the start of a line). Releases 1.0 to 1.2 keep their bench, in which the
   control mutant `pending` never cleared survives (19 of 20).
 - `reg_wdata[15:13]` is unread, as no register has a field above bit 12.
+- The release run leaves out the kit's extra DRC rules at this size. They
+  passed in run 020 on the same layout.
 
 ## Documents
 
