@@ -99,7 +99,7 @@ was signed off on the flow platform's copy (revision 0.1.3).
 The fast view and the block's fast-corner hold figure rest on the SRAM's
 view at -55 C, timed against the cells at -40 C, because the kit has no SRAM
 view at -40 C. The thinnest hold margin of the block, +0.041 ns at the fast
-corner in releases 1.1 and 1.2, is on the SRAM write data, so it depends on
+corner in releases 1.1 to 1.3, is on the SRAM write data, so it depends on
 that view's hold constraints. A top that has an SRAM view at -40 C should time
 the block's SRAM inputs again with it.
 
