@@ -47,8 +47,8 @@ gave SIGNOFF PASS with every recorded figure matching run 020 and the same
 layout and views; 18 of its 19 project checks passed, among them the check
 of the fix's 11 mutants added after run 020, and the spare check failed as
 in run 020 ([runs/021-release.rst](runs/021-release.rst)). Commits after
-052ac5d change records, documents and the separate eqcheck target `make
-metal-equivalence` only.
+052ac5d change records, documents, the pending list and the separate eqcheck
+target `make metal-equivalence` only.
 [doc/integration.rst](doc/integration.rst) section 12 says what changed for
 the top level. `make metal-handoff` builds the 1.3 views into
 `build/metal/handoff/`.
