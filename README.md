@@ -91,7 +91,9 @@ the top level. It stays buildable from this tree: `make spares` rebuilds its
 database byte for byte (the project check `release-1.2-def` compares the DEF
 with that of run 018), `make spares-handoff` builds the 1.2 views into
 `build/spares/handoff/`, and `make signoff-1.2` runs its own configuration
-(`signoff/spr_spares.toml`) on it.
+(`signoff/spr_spares.toml`) on it. Run 022 did so after release 1.3: SIGNOFF
+PASS with every recorded figure matching run 017, and all thirteen project
+checks passed ([runs/022-signoff-1.2.rst](runs/022-signoff-1.2.rst)).
 
 ## Release 1.1
 
