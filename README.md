@@ -138,8 +138,8 @@ project check is open: the spare check's 200 um rule for the free spares
 (below). The outline is a goal of the locked limits and was met, and the
 locked RTL of release 1.0 is unchanged (`signoff lock` passes, also in both
 runs). The figures below come from run 020, whose recorded figures run 021
-matched. CI (`.ci/run`) passed on a clean clone of 3701c42 with an empty
-HOME: 10 steps passed, 0 failed, in 6 minutes.
+matched. CI (`.ci/run`) passed on a clean clone of 3894cb2 with an empty
+HOME: 10 steps passed, 0 failed, in 7 minutes.
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
