@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,2026-12-21,801a50f,signoff,0.713,0.000,0.041,0,0,1151830,release 1.3: FRAME_LONG (STATUS bit 6) wired from 8 spares of release 1.2 in the metal and via layers alone on the rebuilt 1.2 database; whole sign-off of the 1.3 configuration from a clean clone passes (SIGNOFF PASS) with frozen (base layers; TopVia2 and TopMetal2) and goals (0 added, removed, moved or resized; 30 nets rerouted, each accounted); control mutants 20 of 20; 16 of 17 project checks pass, the spare check failing the 200 um rule for free spares of five kinds; figures recorded
 021,2026-12-21,052ac5d,signoff,0.713,0.000,0.041,0,0,1151830,release 1.3: release run from a clean clone (make signoff with --release) passes (SIGNOFF PASS, lock passed); all 21 recorded figures match run 020; 1.0 1.1 and 1.2 DEFs rebuilt byte for byte; layout and views equal to run 020; 18 of 19 project checks pass (frame-long-mutants 11 of 11), the spare check failing the 200 um rule for free spares of five kinds
 022,2026-12-21,3701c42,signoff,0.714,0.000,0.041,0,0,1151830,release 1.2 configuration on the 1.2 database after release 1.3 (make signoff-1.2 in the working tree): SIGNOFF PASS with the lock; all 21 recorded figures match run 017; control mutant pending still survives in the 1.2 bench (19 of 20); all 13 project checks pass
+023,2026-12-21,3894cb2,signoff,0.713,0.000,0.041,0,0,1151830,release bars on the tree after release 1.3 (pending list with one row of the project own; make signoff with --release from a clean clone): SIGNOFF PASS; all 21 recorded figures match run 020; layout and views equal to runs 020 and 021; 18 of 19 project checks pass, the spare check failing as before

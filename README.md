@@ -48,7 +48,9 @@ layout and views; 18 of its 19 project checks passed, among them the check
 of the fix's 11 mutants added after run 020, and the spare check failed as
 in run 020 ([runs/021-release.rst](runs/021-release.rst)). Commits after
 052ac5d change records, documents, the pending list and the separate eqcheck
-target `make metal-equivalence` only.
+target `make metal-equivalence` only; run 023 applied the release bars again
+to the tree at 3894cb2, with the same result
+([runs/023-release-check.rst](runs/023-release-check.rst)).
 [doc/integration.rst](doc/integration.rst) section 12 says what changed for
 the top level. `make metal-handoff` builds the 1.3 views into
 `build/metal/handoff/`.
@@ -133,7 +135,7 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 Release 1.3 is **signed off** by sign-off: run 020 gave SIGNOFF PASS on the
 1.3 configuration with the frozen check and the goals of a metal-only change,
-and the release run 021 gave SIGNOFF PASS under the release bars. One
+and the release runs 021 and 023 gave SIGNOFF PASS under the release bars. One
 project check is open: the spare check's 200 um rule for the free spares
 (below). The outline is a goal of the locked limits and was met, and the
 locked RTL of release 1.0 is unchanged (`signoff lock` passes, also in both
