@@ -138,9 +138,9 @@ Release 1.3 is **signed off** by sign-off: run 020 gave SIGNOFF PASS on the
 and the release runs 021 and 023 gave SIGNOFF PASS under the release bars. One
 project check is open: the spare check's 200 um rule for the free spares
 (below). The outline is a goal of the locked limits and was met, and the
-locked RTL of release 1.0 is unchanged (`signoff lock` passes, also in both
-runs). The figures below come from run 020, whose recorded figures run 021
-matched. CI (`.ci/run`) passed on a clean clone of 3894cb2 with an empty
+locked RTL of release 1.0 is unchanged (`signoff lock` passes, also in runs 020,
+021 and 023). The figures below come from run 020 (commit 801a50f), whose
+recorded figures runs 021 and 023 matched. CI (`.ci/run`) passed on a clean clone of 3894cb2 with an empty
 HOME: 10 steps passed, 0 failed, in 7 minutes.
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
