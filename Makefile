@@ -109,6 +109,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include flow/eco.mk
 -include flow/spares.mk
 -include flow/metal.mk
+-include flow/spr140.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

@@ -5,7 +5,7 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
-load_stage 5_placed
+load_stage $cts_input
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

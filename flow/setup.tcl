@@ -4,6 +4,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's settings over those of the 115 MHz part (release 2.0:
+# flow/settings_140.tcl), named by the grade's makefile
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+    source $::env(LAYOUT_GRADE)
+}
+
 set out_dir  $::env(LAYOUT_DIR)
 set kit_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

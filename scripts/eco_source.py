@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--copy", required=True)
     parser.add_argument("--copied", nargs="+", required=True)
     parser.add_argument("--runs", nargs="+", default=["eco/bench_runs.json"])
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD",
+                        help="give this clock another period and target (ns), as a speed grade does")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -48,6 +50,15 @@ def main():
             if run in bench["plusargs"]:
                 sys.exit(f"eco_source: {path} repeats the run {run}")
         bench["plusargs"] += runs
+
+    # clocks of a speed grade
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco_source: --clock {setting} names no single clock of the design")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
 
     for path in design["files"] + bench["files"]:
         if not os.path.isfile(path):

@@ -1,0 +1,23 @@
+# ==============================================================================
+# settings_140.tcl: layout settings of the 140 MHz grade (release 2.0)
+# ==============================================================================
+# Sourced by flow/setup.tcl after flow/settings.tcl, when the grade's
+# makefile names it. Everything not set here is that of the 115 MHz part:
+# outline, pins, macro rows, power grid, scan, placement and routing.
+
+# ------------------------------------------------------------------------------
+# Macro clock lead
+# ------------------------------------------------------------------------------
+# The SRAM read is the macro's clock to output (6.38 to 6.69 ns at the slow
+# corner, 6.70 to 7.02 ns derated), the read flip-flop's setup (about 0.31 ns)
+# and the setup uncertainty (0.26 ns) within one 7.142 ns period, less the
+# lead of the macro's clock over its read registers. doc/plan.rst section 14.4
+# sizes it against the macros' input setup and hold at both corners.
+set macro_clock_lead   0.85
+
+# ------------------------------------------------------------------------------
+# Spare islands
+# ------------------------------------------------------------------------------
+# The islands are placed after legal placement and before the clock tree,
+# so that the tree reaches the spare flip-flops (doc/plan.rst section 14.6).
+set cts_input          5_spares
