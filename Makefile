@@ -110,6 +110,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include flow/spares.mk
 -include flow/metal.mk
 -include flow/spr140.mk
+-include signoff/scripts_140.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.
@@ -131,18 +132,31 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr_metal
-METAL_SIGNOFF_CONFIG := signoff/spr_metal.toml
+SIGNOFF_OUT   ?= build/signoff/spr_140
+SPR140_SIGNOFF_CONFIG := signoff/spr_140.toml
+
+# Release 2.0: the 140 MHz grade's layout from synthesis, its views and
+# checks. The 115 MHz releases are built too, since their layouts must still
+# come out byte for byte as released.
+signoff: spr140-final final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SPR140_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-140 SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
+	exit $$(cat $(SIGNOFF_OUT).status)
 
 # Release 1.3: the 1.0 database, the 1.1 ECO on it, the spares on that, the
 # metal-only fix on those, and the checks on its layout. The fix's own timing
 # report reads the sign-off run's parasitics.
-signoff: final eco spares metal metal-synth
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory metal-timing METAL_SIGNOFF_DIR=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory project-checks-metal SIGNOFF_OUT=$(SIGNOFF_OUT)
-	exit $$(cat $(SIGNOFF_OUT).status)
+SIGNOFF_1_3_OUT      ?= build/signoff/spr_metal
+METAL_SIGNOFF_CONFIG := signoff/spr_metal.toml
+
+.PHONY: signoff-1.3
+signoff-1.3: final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_1_3_OUT)
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1_3_OUT); echo $$? > $(SIGNOFF_1_3_OUT).status
+	$(MAKE) --no-print-directory metal-timing METAL_SIGNOFF_DIR=$(SIGNOFF_1_3_OUT) || echo 1 > $(SIGNOFF_1_3_OUT).status
+	$(MAKE) --no-print-directory project-checks-metal SIGNOFF_OUT=$(SIGNOFF_1_3_OUT) || echo 1 > $(SIGNOFF_1_3_OUT).status
+	exit $$(cat $(SIGNOFF_1_3_OUT).status)
 
 # Release 1.2 on its own database
 SIGNOFF_1_2_OUT       ?= build/signoff/spr_spares

@@ -63,3 +63,8 @@ puts $summary [format "\nsetup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
     [expr {[sta::worst_slack_cmd min] * 1e9}]]
 close $summary
 puts [read [open $out_dir/$group_stage.groups.rpt]]
+
+# Every endpoint, for the classes of a speed grade's record
+if {[info exists endpoint_report] && $endpoint_report} {
+    source [file join [file dirname [info script]] report_endpoints.tcl]
+}

@@ -21,3 +21,9 @@ set macro_clock_lead   0.85
 # The islands are placed after legal placement and before the clock tree,
 # so that the tree reaches the spare flip-flops (doc/plan.rst section 14.6).
 set cts_input          5_spares
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# Every endpoint's slack after the tree, global routing and extraction
+set endpoint_report    1

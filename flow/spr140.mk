@@ -64,7 +64,8 @@ SPR140_LAYOUT   := $(SPR140_DIR)/layout
 SPR140_NETLIST  := $(SPR140_SYNTH)/spr.v
 SPR140_GRADE    := flow/settings_140.tcl
 SPR140_COMMON    = flow/setup.tcl flow/settings.tcl $(SPR140_GRADE) $(SPR140_SDC)
-SPR140_TIMED     = $(SPR140_COMMON) flow/clocks.tcl flow/report_clocks.tcl flow/report_groups.tcl
+SPR140_TIMED     = $(SPR140_COMMON) flow/clocks.tcl flow/report_clocks.tcl flow/report_groups.tcl \
+                   flow/report_endpoints.tcl
 SPR140_RUN       = LAYOUT_DIR=$(SPR140_LAYOUT) LAYOUT_NETLIST=$(SPR140_NETLIST) \
                    LAYOUT_SDC=$(SPR140_SDC) LAYOUT_GRADE=$(SPR140_GRADE) SPR_SCAN_EN_FREE=1 \
                    $(PNR_RUN) -no_splash -threads $(LAYOUT_THREADS)
@@ -93,7 +94,8 @@ $(SPR140_LAYOUT)/3_scan.sha: $(SPR140_LAYOUT)/2_pdn.sha FORCE
 $(SPR140_LAYOUT)/4_gplace.sha: $(SPR140_LAYOUT)/3_scan.sha FORCE
 	$(call content_stamp,flow/global_place.tcl $(SPR140_COMMON) $<,$(LAYOUT_SETTINGS))
 $(SPR140_LAYOUT)/5_placed.sha: $(SPR140_LAYOUT)/4_gplace.sha FORCE
-	$(call content_stamp,flow/detail_place.tcl flow/report_groups.tcl $(SPR140_COMMON) $<,$(LAYOUT_SETTINGS))
+	$(call content_stamp,flow/detail_place.tcl flow/report_groups.tcl flow/report_endpoints.tcl \
+	    $(SPR140_COMMON) $<,$(LAYOUT_SETTINGS))
 $(SPR140_LAYOUT)/6_cts.sha: $(SPR140_LAYOUT)/$(SPR140_CTS_INPUT).sha FORCE
 	$(call content_stamp,flow/cts.tcl $(SPR140_TIMED) $<,$(LAYOUT_SETTINGS))
 $(SPR140_LAYOUT)/7_groute.sha: $(SPR140_LAYOUT)/6_cts.sha FORCE

@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read the reports of an earlier run")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each power run")
     parser.add_argument("--cores", type=int, default=4, help="cores for each power run")
+    parser.add_argument("--max-full-mw", type=float, help="limit of the standard-cell power at full load")
     args = parser.parse_args()
 
     try:
@@ -215,6 +216,10 @@ def main():
         verdict = "ok" if percent <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{load}_over_full_pct {percent:6.1f}  limit {limit:4.0f}  {verdict}")
+    if args.max_full_mw is not None:
+        verdict = "ok" if cell_mw["full"] <= args.max_full_mw else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"full_cell_mw {cell_mw['full']:9.3f}  limit {args.max_full_mw:.3f}  {verdict}")
     if macro_mw == 0.0:
         print(f"macro_mw not set, so sign-off's power and IR leave out {SRAM_COUNT * left_out_mw['full']:.3f} mW "
               f"of the SRAMs at full load")

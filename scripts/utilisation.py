@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--expect", type=float, help="planned utilisation in percent")
     parser.add_argument("--placed", action="store_true", help="fail if any cell is unplaced")
     parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of --expect")
+    parser.add_argument("--max", type=float, help="ceiling in percent")
     args = parser.parse_args()
 
     try:
@@ -119,6 +120,9 @@ def main():
         return 1
     if args.expect is not None and abs(percent - args.expect) > args.tolerance:
         print(f"utilisation: FAIL: {percent:.1f}% is more than {args.tolerance:g} points from {args.expect:g}%")
+        return 1
+    if args.max is not None and percent > args.max:
+        print(f"utilisation: FAIL: {percent:.1f}% is over the ceiling of {args.max:g}%")
         return 1
     print("utilisation: PASS")
     return 0

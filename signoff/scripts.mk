@@ -19,6 +19,8 @@ TOP_RTL        ?= rtl/spr.sv
 START_NETLIST  ?=
 PLANNED_UTIL   ?= 53
 IR_SHARE_PCT   ?= 1.0
+UTIL_CEILING   ?=
+POWER_FLAGS    ?=
 SPARE_PREFIX   ?=
 
 # Release 1.0 was signed off on the flow platform's older cell Liberty
@@ -50,13 +52,13 @@ gating-coverage:
 	python3 scripts/gating_coverage.py $(FINAL_NETLIST) $(addprefix --spares ,$(SPARE_PREFIX))
 
 power-loads:
-	python3 scripts/power_loads.py --config $(SIGNOFF_CONFIG) --out $(SCRIPTS_DIR)/power
+	python3 scripts/power_loads.py --config $(SIGNOFF_CONFIG) --out $(SCRIPTS_DIR)/power $(POWER_FLAGS)
 
 # The plan fixes utilisation at the floorplan; placement and the tree add to it
 utilisation:
 	python3 scripts/utilisation.py $(FLOORPLAN_DEF) --expect $(PLANNED_UTIL)
-	python3 scripts/utilisation.py $(PLACED_DEF) --placed
-	python3 scripts/utilisation.py $(FINAL_DEF) --placed
+	python3 scripts/utilisation.py $(PLACED_DEF) --placed $(addprefix --max ,$(UTIL_CEILING))
+	python3 scripts/utilisation.py $(FINAL_DEF) --placed $(addprefix --max ,$(UTIL_CEILING))
 
 latency:
 	python3 scripts/latency.py $(WORKLOAD_LOG)
