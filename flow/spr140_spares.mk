@@ -22,10 +22,13 @@ $(SPR140_SPARES)/plan.sha: $(SPR140_LAYOUT)/5_placed.sha FORCE
 	$(call content_stamp,scripts/spare_plan_140.py scripts/spare_plan.py scripts/spare_check.py \
 	    $(SPR140_SPARES_CONFIG) $<,)
 
+# A plan that fails leaves no plan behind, so that no stage runs on an old one.
 $(SPR140_SPARES_PLAN): $(SPR140_SPARES)/plan.sha $(SPR140_LAYOUT)/5_placed.odb
+	rm -f $@ $(SPR140_SPARES)/plan.json
 	python3 scripts/spare_plan_140.py --def $(SPR140_LAYOUT)/5_placed.def --config $(SPR140_SPARES_CONFIG) \
 	    --lef $(SPR140_SPARES_LEF) --macro-lef $(SPR140_MACRO_LEF) --out $(SPR140_SPARES)/plan.json \
-	    --png $(SPR140_SPARES)/plan.png | tee $(SPR140_SPARES)/plan.log
+	    --png $(SPR140_SPARES)/plan.png > $(SPR140_SPARES)/plan.log 2>&1 || { cat $(SPR140_SPARES)/plan.log; exit 1; }
+	cat $(SPR140_SPARES)/plan.log
 
 # ------------------------------------------------------------------------------
 # Spare islands before the clock tree
