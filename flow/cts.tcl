@@ -98,8 +98,12 @@ foreach macro [line_macros] {
 
     # Order the taps by the arrival that a buffer and its wire would give,
     # counting about 0.15 ns for both.
+    # A tap that earlier macros filled to the fanout limit is passed over.
     set ranked [lsort -real -index 0 [lmap tap $taps {
         lassign $tap tap_net arrival box
+        if {[load_count $tap_net] >= $max_fanout} {
+            continue
+        }
         set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / double($dbu)}]
         list [expr {abs($arrival + 0.15 + 0.0002 * $distance - $target)}] $tap_net
     }]]
