@@ -10,7 +10,7 @@ SPR140_MACRO_LEF     := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.l
 
 RELEASE_INPUTS += SPR140_SPARES SPR140_SPARES_CONFIG SPR140_SPARES_PLAN
 
-.PHONY: spr140-spares-plan spare-check-140 spare-check-140-faults scan-flush-140 gating-coverage-140
+.PHONY: spr140-spares-plan spare-check-140 spare-check-140-faults
 
 # ------------------------------------------------------------------------------
 # Plan
@@ -67,14 +67,3 @@ spare-check-140-faults: $(SPR140_LAYOUT)/final.def
 	    grep -E "^FAIL  [0-9]  $$*" $$faults/$$name.txt; \
 	done
 	rm -f $(SCRIPTS_DIR)/spr140/spare_faults/*.def
-
-# ------------------------------------------------------------------------------
-# Scan and clock gating of the grade
-# ------------------------------------------------------------------------------
-# The spare flip-flops are clocked and stitched, so both checks count them as
-# registers: no --spares.
-scan-flush-140: $(SPR140_LAYOUT)/final.def
-	python3 scripts/scan_flush.py $(SPR140_LAYOUT)/final.v --out $(SCRIPTS_DIR)/spr140/scan_flush
-
-gating-coverage-140: $(SPR140_LAYOUT)/final.def
-	python3 scripts/gating_coverage.py $(SPR140_LAYOUT)/final.v

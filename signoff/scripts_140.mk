@@ -14,6 +14,8 @@ release-1.3-def:
 # The base-layer checks of release 1.3 on the new layout and its views, the
 # spare checks with the case of a used-up island, the pin check against the
 # release 1.3 abstract, and the four 115 MHz layouts rebuilt byte for byte.
+# The spare flip-flops are clocked and stitched into the chains, so the scan
+# and gating checks count them as registers.
 # The floorplan figure is the one measured on the grade's first floorplan;
 # the ceiling is that of its trial global route without overflow.
 SPR140_PLANNED_UTIL := 53.6
@@ -26,7 +28,7 @@ SPR140_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
                     FINAL_DEF=$(SPR140_LAYOUT)/final.def \
                     FINAL_NETLIST=$(SPR140_LAYOUT)/final.v \
                     START_NETLIST= \
-                    SPARE_PREFIX=spare_ \
+                    SPARE_PREFIX= \
                     DESIGN_JSON=$(SPR140_SRC)/design.json \
                     TOP_RTL=$(SPR140_SRC)/rtl/spr.sv \
                     SIGNOFF_CONFIG=signoff/spr_140.toml \
