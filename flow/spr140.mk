@@ -28,7 +28,7 @@ spr140-source: $(SPR140_SRC)/design.json
 
 $(SPR140_DIR)/source.sha: FORCE
 	$(call content_stamp,$(SPR140_RUNS) $(SPR140_PATCHES) design.json scripts/eco_source.py \
-	    $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*" | sort),PERIOD=$(SPR140_PERIOD))
+	    $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*" | sort),PERIOD=$(SPR140_PERIOD) SDC=$(SPR140_SDC))
 
 $(SPR140_SRC)/design.json: $(SPR140_DIR)/source.sha
 	rm -rf $(SPR140_SRC)
@@ -36,7 +36,7 @@ $(SPR140_SRC)/design.json: $(SPR140_DIR)/source.sha
 	cp -r $(ECO_COPIED) $(SPR140_SRC)/
 	set -e; for patch in $(SPR140_PATCHES); do patch -p1 -s -d $(SPR140_SRC) < $$patch; done
 	python3 scripts/eco_source.py --design design.json --copy $(SPR140_SRC) --copied $(ECO_COPIED) \
-	    --runs $(SPR140_RUNS) --clock pclk=$(SPR140_PERIOD)
+	    --runs $(SPR140_RUNS) --clock pclk=$(SPR140_PERIOD) --flow-sdc $(SPR140_SDC)
 
 # ------------------------------------------------------------------------------
 # Synthesis at 7.142 ns against the slow corner

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--runs", nargs="+", default=["eco/bench_runs.json"])
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD",
                         help="give this clock another period and target (ns), as a speed grade does")
+    parser.add_argument("--flow-sdc", nargs="+", help="the flow's constraints of a speed grade")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -59,6 +60,9 @@ def main():
             sys.exit(f"eco_source: --clock {setting} names no single clock of the design")
         clocks[0]["period_ns"] = float(period)
         clocks[0]["target_ns"] = float(period)
+
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
 
     for path in design["files"] + bench["files"]:
         if not os.path.isfile(path):
