@@ -818,3 +818,349 @@ routing layers from Metal1 to TopMetal1 are the ones that the fix changes: a
 trial with those listed failed on exactly the 30 nets of section 12.4. The
 project's mask check compares the two GDS files layer by layer. The goals
 allow no added, removed, moved or resized cell, and record the rerouted nets.
+
+13 Speed Grade of Release 2.0
+=============================
+
+Release 2.0 is a second implementation of the block at a pixel clock of
+140 MHz (7.142 ns), enough for a 1440 x 3120 panel at 60 Hz with two pixels a
+cycle. It is a new base-layer layout built from synthesis, and a drop-in for
+the 115 MHz part: the function of release 1.3 (the locked sources with both
+patches of ``eco/``), the latency of LP + 12 cycles, the ports, pin places and
+shapes, the outline, the six macros, ``cfg_clk``, scan shift at 20 MHz, the
+corners, uncertainties, port budgets, power ratios and the IR-drop limit are
+those of the 115 MHz part. Releases 1.0 to 1.3 keep their own folders, scripts
+and sign-off at 115 MHz.
+
+13.1 Budgets
+------------
+
+The stage budgets of section 4.1 at 7.142 ns are listed below, at the slow
+corner with the 5% derate. The register port keeps 26.5 ns on ``cfg_clk``.
+
+==========================  ==============================================
+Path                        Budget
+==========================  ==============================================
+Register to register        7.142 - 0.26 = 6.882 ns, about 6.55 ns of logic
+                            after the derate
+Input to first register     7.142 - 3.5 - 0.26 = 3.382 ns
+Last register to output     7.142 - 4.3 - 0.26 = 2.582 ns
+SRAM read                   clock to output 6.38 to 6.69 ns (6.70 to 7.02 ns
+                            derated), the read flip-flop's setup of about
+                            0.31 ns and 0.26 ns of uncertainty: 7.27 to
+                            7.59 ns against 7.142 ns, so the macro clock must
+                            lead its read registers by 0.13 to 0.45 ns and
+                            the wire's delay
+SRAM input setup            7.142 - 0.26 - lead - macro setup (up to 0.85 ns
+                            on the enables): 5.18 ns at a 0.85 ns lead
+SRAM input hold             macro hold up to 1.38 ns at the slow corner and
+                            0.64 ns at the fast corner, less the lead
+Crossings and resets        7.0 ns from launch to capture, below one period
+``scan_en`` in the flow     the whole period (section 13.5)
+==========================  ==============================================
+
+13.2 Baseline
+-------------
+
+The routed layout of release 1.3, timed at 7.142 ns with the grade's
+constraints (run 024), misses in seven classes at the slow corner. The table
+below gives the failing endpoints of each, from sign-off's endpoint slacks
+sorted by ``scripts/timing_classes.py``.
+
+===========  ========  ========  =======  ==============================================
+Class        WNS (ns)  TNS (ns)  Failing  Cause
+===========  ========  ========  =======  ==============================================
+filter       -0.572    -34.57    150      first resample and sharpen stage, mapped for
+                                          8.695 ns
+reset        -0.370    -1.82     10       recovery from the synchronised pixel reset,
+                                          tree built for 8.695 ns
+decode       -0.362    -4.79     34       segment search of the decoders
+encode       -0.335    -8.46     38       code of the colour encoders
+crossing     -0.287    -1.30     6        register read data against the 7.0 ns bound
+sram_read    -0.286    -1.72     48       macro clock lead of 0.40 to 0.47 ns
+sram_input   -0.059    -0.06     1        one macro enable, after the lead
+===========  ========  ========  =======  ==============================================
+
+The pixel ports keep +1.65 ns (in) and +1.78 ns (out), and hold at the fast
+corner keeps +0.041 ns, so both are figures to hold. The filter, the SRAM
+read and the crossing were expected to miss. The decode and encode stages
+had 1.1 to 1.2 ns to spare at 8.695 ns and lose the whole 1.553 ns, and the
+reset release is a recovery check of ``pclk`` itself.
+
+13.3 Synthesis and area
+-----------------------
+
+Synthesis maps the sources for 7.142 ns at the slow corner. Because the
+synthesis tool keeps no margin of its own, it times the late paths with a
+derate of 1.10, 5% over the layout's, and it builds at its high effort,
+which also builds at the default and keeps the better netlist. Its estimate
+meets 7.142 ns in every class but the SRAM read (-0.02 ns, timed with an ideal
+macro clock, which the lead of section 13.4 pays for). The count by unit is
+given below against the synthesis of the release 1.3 sources at 8.695 ns.
+
+==================  ===============  ===============  =====================  =====================
+Unit                Cells, 8.695 ns  Cells, 7.142 ns  Area, 8.695 ns (um2)   Area, 7.142 ns (um2)
+==================  ===============  ===============  =====================  =====================
+``spr_sharpen``     11,369           11,592           124,436                127,504
+``spr_degamma``     10,567           10,952           131,682                133,872
+``spr_resample``    7,068            6,968            74,322                 74,863
+``spr_engamma``     3,566            3,578            40,508                 40,695
+``spr`` (top)       2,626            2,959            23,300                 25,755
+``spr_window``      2,498            2,487            63,185                 62,681
+``spr_settings``    1,125            1,125            49,803                 49,787
+other units         1,936            1,927            43,965                 43,795
+Total               40,755           41,588           551,201                558,952
+==================  ===============  ===============  =====================  =====================
+
+The faster netlist has 2.0% more cells and 1.4% more area, so the grade's
+area budget is 559,000 um2 of logic before scan. With scan flip-flops the
+cells take 611,219 um2, and the floorplan measures 53.6% of the unchanged
+core, against the 53% rule that fixed the outline from the 1.x netlist. The
+utilisation check of the grade holds the floorplan to 53.6% within 2 points.
+Trial global routes of the grade at 56.4% (no spares) and 57.3% (with spares,
+two netlists and two placement densities) ended with at most one gcell edge
+over the adjusted capacity, with free tracks on it (no overflow on the
+physical tracks). The check's ceiling is that figure rounded up to half a
+point, 57.5%, for the placed and the final layout. The final layout stands at
+57.3%, which leaves 42.7% of the 2,031,377 um2 core free and 0.2 points
+below the ceiling.
+
+13.4 Macro clock lead
+---------------------
+
+Each macro is clocked from its own buffer on the ungated part of the tree,
+chosen after the tree is built for the arrival nearest the target lead over
+the mean of the macro's 32 read registers (section 7). The lead of the grade
+is set to 0.85 ns at the slow corner. The read then has about 0.4 ns to spare
+over the 0.45 ns that the read needs without wire, which covers the read
+data's wires from the macro's pin edge to the registers along it and the
+0.6 ns by which global-route estimates part from extraction here. The input
+setup costs no more than the budget above, since the address and data had
+over 5 ns to spare. Hold into the macros gains the lead.
+
+A tap drives at most eight loads. At this lead all six macros first took the
+same early tap, which then drove nine (sign-off ``electrical``), so a tap net
+that earlier macros filled is passed over.
+
+The leads of the final layout are listed in section 13.8.
+
+13.5 Scan enable in the flow
+----------------------------
+
+The flow's branch of the functional constraints leaves ``scan_en`` free so
+that hold repair sees the shift paths. At 8.695 ns it had a 3.5 ns input
+delay on ``pclk``, which at 7.142 ns makes a class of 8,576 scan-enable and
+test-enable pins that sign-off never times: ``scan_en`` is held at 0 in
+``func`` and moves in ``shift`` at 20 MHz, with 20 ns of its 50 ns. The grade
+gives it a late budget of 0 ns in the flow's branch, which keeps the whole
+period and is stricter than its use, so repair and the routing decision do
+not chase it. With the 3.5 ns budget, the tree stage of the grade closed that
+class at +0.288 ns but left the filter at +0.246 ns and the encoder at
++0.247 ns; with 0 ns, the class has +1.37 ns and the filter +0.405 ns (run 025).
+
+13.6 Layout and closure
+-----------------------
+
+The floorplan, pins, macro rows, power grid, scan and routing settings are
+those of the 115 MHz part; only the netlist, the constraints, the macro clock
+lead and the spare stage differ. Each idea was judged by class on the flow's
+own timing after the tree, with propagated clocks and the macro taps in
+(``flow/report_endpoints.tcl`` writes every endpoint's slack, which
+``scripts/timing_classes.py`` sorts), and confirmed on the routed DEF by
+sign-off's slack check. The first layout met timing, so no change to the
+RTL was needed. The runs that decided are listed below.
+
+=====  ==========================================  =================================
+Run    Change                                      Result
+=====  ==========================================  =================================
+024    release 1.3 at 7.142 ns                     seven classes miss, worst -0.572 ns
+025    synthesis at 7.142 ns, lead 0.85 ns,        met after the tree (+0.386 ns) and
+       ``scan_en`` budget 0 ns                     in sign-off (+0.435 ns setup,
+                                                   +0.060 ns hold)
+025    the same with ``scan_en`` at 3.5 ns         filter +0.246 ns after the tree,
+                                                   kept out
+=====  ==========================================  =================================
+
+13.7 Spare islands
+------------------
+
+Release 2.0 is a new base layout, so its spare islands are placed in the flow
+after legal placement and before the clock tree (stage ``5_spares``), rather
+than into fillers of a routed database as in release 1.2. The spares are
+there for later fixes in the metal and via layers alone, as in sections 11
+and 12.
+
+13.7.1 Reach rule
+~~~~~~~~~~~~~~~~~
+
+The fix of release 1.3 used up most of its nearest island and left 54 to 70
+registers more than 200 um from a free spare of some kinds. For release 2.0
+every register, every cell of the register port and the settings, and every
+port buffer that detailed placement inserts (one a port) must have a spare of
+each kind within 200 um (Manhattan, cell centre to cell centre, as in
+section 11.2) in at least two islands. A fix may then use up its nearest
+island, and every such cell still has each kind within reach. On the placed
+layout these are 4,364 cells: 4,145 registers, 66 cells named
+``u_regport.*`` or ``u_settings.*``, and 153 port buffers.
+
+13.7.2 Island mix
+~~~~~~~~~~~~~~~~~
+
+Each island holds the cells below. The mix is that of section 11.1 with one
+flip-flop in place of two. Every register now sees at least two islands, so
+at least two spare flip-flops, and each spare flip-flop is a clock sink of
+the tree and the widest cell of the island.
+
+=======  ======================  =====  ==========================================
+Kind     Cell                    Count  Connections
+=======  ======================  =====  ==========================================
+flop     ``sg13g2_sdfrbpq_1``    1      CLK on ``pclk``, scan enable and chain link
+                                        as in section 13.7.4, D tied low, RESET_B
+                                        tied high
+icg      ``sg13g2_slgcp_1``      1      all inputs tied low
+nand     ``sg13g2_nand2_1``      2      inputs tied low
+nor      ``sg13g2_nor2_1``       2      inputs tied low
+inv      ``sg13g2_inv_2``        2      input tied low
+aoi      ``sg13g2_a21oi_1``      1      inputs tied low
+oai      ``sg13g2_o21ai_1``      1      inputs tied low
+xor      ``sg13g2_xor2_1``       1      inputs tied low
+mux      ``sg13g2_mux2_1``       1      inputs tied low
+buf      ``sg13g2_buf_8``        1      input tied low
+tielo    ``sg13g2_tielo``        4      26 tied inputs, at most eight a tie
+tiehi    ``sg13g2_tiehi``        1      reset of the island's flip-flop
+=======  ======================  =====  ==========================================
+
+An island has 13 spare cells and 5 tie cells, 18 in all, with 65.8 um of cell
+width in the rows (248.6 um2).
+
+13.7.3 Island places
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_plan_140.py`` plans the islands on ``5_placed.def`` with the
+settings of ``flow/spares_140.json``. A candidate window of 48 x 30.24 um is
+taken every 9.6 um where it
+
+- lies 20 um or more inside the core edge and outside the 20 um macro halos,
+- keeps 20 um from every pin, and
+- leaves the rows in the window at most 80% filled once the island is in.
+
+The planner takes windows one at a time, each time the one with the most
+target cells that still lack a second island within 178 um of its centre,
+and never within 90 um of a window already taken, so that the two islands in
+reach of a cell stand apart. Windows that no cell needs any more are then
+dropped. Each island is packed into free sites of its window, nearest the
+centre first, so that no placed cell moves. The 22 um between 178 and 200 um
+covers the spread of the cells in an island. Where packing leaves a cell
+short, an infill island is aimed at it.
+
+The result on the layout of the grade is given below.
+
+========================  =============================================
+Item                      Value
+========================  =============================================
+Candidate windows         7,724
+Islands                   80 (79 from the windows, 1 infill)
+Cells                     1,440: 1,040 spares and 400 tie cells
+Area                      19,886 um2, 0.98% of the 2,031,377 um2 core
+Utilisation, final        56.4% without spares, 57.3% with them
+========================  =============================================
+
+The islands stand in the logic band between the macro rows, in the columns
+west and east of the macros, and in the north-west corner beside the
+register port. The worst distances over all 4,364 cells are listed below, to
+a spare of each kind in the nearest island and, the rule of section 13.7.1,
+in the second island (``make spare-check-140`` on the final layout).
+
+======  ==================  ==================
+Kind    Nearest island      Second island
+======  ==================  ==================
+flop    182.5 um            193.3 um
+icg     175.9 um            191.8 um
+nand    174.5 um            178.3 um
+nor     169.4 um            182.6 um
+inv     174.4 um            183.4 um
+aoi     179.0 um            188.5 um
+oai     184.4 um            195.3 um
+xor     170.0 um            189.4 um
+mux     184.3 um            196.1 um
+buf     183.1 um            194.0 um
+======  ==================  ==================
+
+13.7.4 Stage
+~~~~~~~~~~~~
+
+``flow/spares_place.tcl`` reads ``5_placed``, adds every cell of the plan
+FIRM at its planned site, connects the ties and saves ``5_spares``, which the
+clock tree starts from. Detailed placement moves no cell there, and the
+timing before the tree equals that of ``5_placed``.
+
+- Logic spares, tie cells and tie nets are dont_touch, so that repair neither
+  removes, resizes nor buffers them. Their outputs stay unconnected.
+- The spare flip-flops are not dont_touch, because a dont_touch sink stops
+  the tree builder. Their FIRM place and their loaded output keep them.
+- Each spare flip-flop has its clock on the ``pclk`` port net, so the tree
+  builds its leaves as for every other register and the flow repairs its
+  setup and hold. A fix therefore finds a spare flip-flop already on a
+  balanced leaf.
+- Its scan enable is the net of the nearest pixel-clock register whose
+  enable net has fewer than eight loads.
+
+13.7.5 Scan
+~~~~~~~~~~~
+
+The release keeps every flip-flop in the eight scan chains, spares included.
+The chains are stitched in stage ``3_scan``, before the spares exist, so the
+spare stage puts each spare flip-flop into the link of chains 0 to 6 whose
+detour through it is shortest: the scan input of a rising-edge pixel-clock
+register moves to the spare's output, and the spare's scan input takes that
+register's old scan net. No spare follows a synchroniser's first stage. The
+chains grow by 80 flip-flops to 4,225, and the shift paths get hold repair in
+the tree stage with the rest. Half of the links cost no extra wire, and the
+islands in the corners west of the macros cost up to 476 um.
+
+The project checks of the grade run the scan flush and the gating count
+without a spare prefix, since the spare flip-flops are clocked and in a
+chain: both count them as registers. With the prefix, the release 1.2 checks
+would take them for spares in use.
+
+13.7.6 Checks
+~~~~~~~~~~~~~
+
+``make spare-check-140`` runs ``scripts/spare_check_140.py`` on the final
+layout. It holds the islands to the plan (counts by kind, names, FIXED places
+and orientations), the ties and their loads, the isolation of the logic
+spares, the spare flip-flops' clock, scan enable and chain links, the 200 um
+reach of every kind, and the reach with each of the 80 islands removed in
+turn. A port buffer that hold repair turned into a delay cell, or that has a
+delay cell between it and its port, still counts by its name.
+
+``make spare-check-140-faults`` must see the check fail on two copies of the
+final layout. In the first, the inverters of ``spare_32`` are taken out; the
+plan lists it as one of exactly two islands with an inverter in reach of 56
+cells. The removal item then fails: without ``spare_28`` 41 registers, and
+without ``spare_45`` 14, have no inverter within 200 um, the worst at
+238.1 um. In the second, one input of ``spare_00_nand0`` is left open, and
+the tie item fails.
+
+13.7.7 Effect on the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below compares the flow's own reports at the slow corner without
+the islands (``5_spares`` equal to ``5_placed``) and with them. Routing ends
+with no router or antenna violation in both.
+
+================================  ==============  ==============
+Report                            Without spares  With spares
+================================  ==============  ==============
+Worst setup slack, tree           0.386 ns        0.530 ns
+Worst setup slack, global route   0.393 ns        0.509 ns
+Worst setup slack, final          0.465 ns        0.390 ns
+Worst hold slack, final           0.067 ns        0.077 ns
+Final design area                 1,145,173 um2   1,164,838 um2
+================================  ==============  ==============
+
+The final worst path moves from the SRAM read (0.465 to 0.600 ns) to the
+first filter stage (0.473 to 0.390 ns), and crosses the box of island
+``spare_58``. The two stages before routing gain where the final figure
+loses 75 ps. Whether the loss comes from the islands' sites or from the
+spread of routing and extraction on a changed tree has not been separated.

@@ -11,7 +11,7 @@
 # The SRAM read is the macro's clock to output (6.38 to 6.69 ns at the slow
 # corner, 6.70 to 7.02 ns derated), the read flip-flop's setup (about 0.31 ns)
 # and the setup uncertainty (0.26 ns) within one 7.142 ns period, less the
-# lead of the macro's clock over its read registers. doc/plan.rst section 14.4
+# lead of the macro's clock over its read registers. doc/plan.rst section 13.4
 # sizes it against the macros' input setup and hold at both corners.
 set macro_clock_lead   0.85
 
@@ -19,7 +19,7 @@ set macro_clock_lead   0.85
 # Spare islands
 # ------------------------------------------------------------------------------
 # The islands are placed after legal placement and before the clock tree,
-# so that the tree reaches the spare flip-flops (doc/plan.rst section 14.6).
+# so that the tree reaches the spare flip-flops (doc/plan.rst section 13.7).
 set cts_input          5_spares
 
 # ------------------------------------------------------------------------------

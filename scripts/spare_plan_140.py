@@ -2,7 +2,7 @@
 # ==============================================================================
 # spare_plan_140.py: spare islands of release 2.0 on the placed layout
 # ==============================================================================
-"""Island places for the spare cells of release 2.0 (doc/spares_140.rst).
+"""Island places for the spare cells of release 2.0 (doc/plan.rst section 13.7).
 
 Every register, every cell of the register port and the settings, and every
 port buffer must have a spare of each kind within reach in two islands or

@@ -19,7 +19,7 @@ release-1.3-def:
 # The floorplan figure is the one measured on the grade's first floorplan;
 # the ceiling is that of its trial global route without overflow.
 SPR140_PLANNED_UTIL := 53.6
-SPR140_UTIL_CEILING := 58.0
+SPR140_UTIL_CEILING := 57.5
 SPR140_POWER_MW     := 49.2
 
 SPR140_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
