@@ -48,3 +48,18 @@ SPR140_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
 
 project-checks-140:
 	$(MAKE) --no-print-directory project-checks $(SPR140_CHECK_VARS)
+
+# ------------------------------------------------------------------------------
+# CI of the grade
+# ------------------------------------------------------------------------------
+# The 2.0 flow to the placed layout with its spare islands, and the early
+# sign-off of its constraints and taps on that DEF
+.PHONY: ci-place-140 ci-early-140
+
+ci-place-140:
+	$(MAKE) --no-print-directory spr140-spares
+
+ci-early-140:
+	signoff run signoff/spr_140.toml --early $(SPR140_LAYOUT)/5_spares.def --out build/ci-early-140
+
+CI_STEPS += ci-place-140 ci-early-140
