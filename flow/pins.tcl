@@ -71,4 +71,10 @@ set_io_pin_constraint -region bottom:[join [lindex $channels 1] -] -pin_names \
 set_io_pin_constraint -region bottom:[join $east_end -] -pin_names \
     [ports_like {scan_in?6? scan_out?6?}]
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2.0
+# A speed grade is a drop-in for the 115 MHz part, so it takes that part's
+# pin places from a table instead of placing its own.
+if {$pin_table ne ""} {
+    source $pin_table
+} else {
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2.0
+}

@@ -31,6 +31,8 @@ set logic_band_min     600.0
 set pin_layer_hor      Metal3
 set pin_layer_ver      Metal4
 set clock_pins         {pclk cfg_clk pclk_rst_n cfg_rst_n}
+# Pin places from a table of another layout, or none to place them here
+set pin_table          ""
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -6,6 +6,13 @@
 # outline, pins, macro rows, power grid, scan, placement and routing.
 
 # ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The pins of the 115 MHz part, written from its final DEF by
+# scripts/pin_table.py
+set pin_table          flow/pins_115.tcl
+
+# ------------------------------------------------------------------------------
 # Macro clock lead
 # ------------------------------------------------------------------------------
 # The SRAM read is the macro's clock to output (6.38 to 6.69 ns at the slow

@@ -85,7 +85,7 @@ spr140-route:     $(SPR140_LAYOUT)/8_route.odb
 spr140-final:     $(SPR140_LAYOUT)/final.def $(SPR140_LAYOUT)/final.gds
 
 $(SPR140_LAYOUT)/1_floorplan.sha: $(SPR140_NETLIST) FORCE
-	$(call content_stamp,flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
+	$(call content_stamp,flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pins_115.tcl \
 	    flow/scan_swap.tcl $(SPR140_COMMON) $(SPR140_NETLIST),$(LAYOUT_SETTINGS))
 $(SPR140_LAYOUT)/2_pdn.sha: $(SPR140_LAYOUT)/1_floorplan.sha FORCE
 	$(call content_stamp,flow/pdn.tcl $(SPR140_COMMON) $<,$(LAYOUT_SETTINGS))
@@ -148,3 +148,16 @@ $(SPR140_LAYOUT)/final.gds: $(SPR140_LAYOUT)/final.def flow/gds.py
 # Spare islands, hand-off views and checks of the grade
 # ------------------------------------------------------------------------------
 -include flow/spr140_spares.mk
+
+# ------------------------------------------------------------------------------
+# Pin table
+# ------------------------------------------------------------------------------
+# The grade takes its signal pins from flow/pins_115.tcl, written from the
+# release 1.3 DEF. This rewrites it, and fails if the committed table differs.
+.PHONY: pin-table-115
+
+pin-table-115: $(METAL_LAYOUT)/final.def
+	mkdir -p $(SPR140_DIR)
+	python3 scripts/pin_table.py $< --out $(SPR140_DIR)/pins_115.tcl \
+	    --source "the 115 MHz part (release 1.3, run 020)"
+	diff flow/pins_115.tcl $(SPR140_DIR)/pins_115.tcl
