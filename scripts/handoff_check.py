@@ -61,8 +61,21 @@ OUTPUT_GROUPS = [
     ("scan output", ["scan_out*"]),
 ]
 CLOCKS = ["pclk", "cfg_clk"]
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
+# Releases 1.0 to 1.3 hand off the slow and fast corners, with timing views
+# in func alone.
+DEFAULT_CORNERS = ["slow", "fast"]
+DEFAULT_VIEW_MODES = ["func"]
+
+
+def view_name(mode, corner):
+    """A func view is named after its corner alone (spr_slow), others after both."""
+    return f"spr_{corner}" if mode == "func" else f"spr_{mode}_{corner}"
+
+
+def view_title(mode, corner):
+    return corner if mode == "func" else f"{mode} {corner}"
 
 
 class CheckFailed(Exception):
@@ -291,19 +304,21 @@ def port_tolerance(report, signoff_dir, other_liberty):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def check_files(report, handoff):
+def check_files(report, handoff, corners, view_modes):
     names = ["spr.gds", "spr.lef", "spr.v", "spr.spef"]
-    names += [f"spr_{corner}.{suffix}" for corner in CORNERS for suffix in ("lib", "spef")]
-    names += [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
-    names += [f"reports/spr_{mode}_{corner}.ports.tsv" for mode in MODES for corner in CORNERS]
+    names += [f"{view_name(mode, corner)}.lib" for mode in view_modes for corner in corners]
+    names += [f"spr_{corner}.spef" for corner in corners]
+    names += [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in corners]
+    names += [f"reports/spr_{mode}_{corner}.ports.tsv" for mode in MODES for corner in corners]
     missing = [name for name in names if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
     report.item("files", f"{len(names) - len(missing)} of {len(names)} present"
                 + (f", missing {' '.join(missing)}" if missing else ""), not missing)
+    expected = {f"spr_{mode}_{corner}.sdc" for mode in MODES for corner in corners}
     stale = [name for name in (handoff / "sdc").glob("*.sdc")
-             if not re.fullmatch(r"spr_(func|shift)_(slow|fast)\.sdc", name.name)] if (handoff / "sdc").is_dir() else []
+             if name.name not in expected] if (handoff / "sdc").is_dir() else []
     report.item("files sdc", "only stand-alone constraints in sdc/" if not stale
                 else f"other files in sdc/: {' '.join(name.name for name in stale)}", not stale)
-    for name in [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]:
+    for name in [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in corners]:
         path = handoff / name
         if path.is_file():
             text = path.read_text()
@@ -336,7 +351,7 @@ def check_flow_variables(report, handoff):
                     else f"names {' '.join(sorted(found)[:3])}", not found)
 
 
-def check_pins(report, facts, log, bits):
+def check_pins(report, facts, log, bits, views):
     lef_boxes = [row for row in facts if row[0] == "lef_pin"]
     size = [row for row in facts if row[0] == "size"]
     if not lef_boxes or not size:
@@ -353,10 +368,12 @@ def check_pins(report, facts, log, bits):
             signal_pins.setdefault(name, []).append((layer, box))
 
     rtl = set(bits)
-    for view, names in [("lef", set(signal_pins)),
-                        ("slow lib", {row[2] for row in facts if row[0] == "lib_pin" and row[1] == "slow"}),
-                        ("fast lib", {row[2] for row in facts if row[0] == "lib_pin" and row[1] == "fast"}),
-                        ("netlist", {row[1] for row in facts if row[0] == "net_port"})]:
+    listed = [("lef", set(signal_pins))]
+    listed += [(f"{view_title(mode, corner)} lib",
+                {row[2] for row in facts if row[0] == "lib_pin" and row[1] == view_name(mode, corner)})
+               for mode, corner in views]
+    listed += [("netlist", {row[1] for row in facts if row[0] == "net_port"})]
+    for view, names in listed:
         buses = {name.split("[")[0] for name in names if "[" in name}
         names = {name for name in names if name not in ("VDD", "VSS") and name not in buses}
         missing, extra = sorted(rtl - names), sorted(names - rtl)
@@ -441,17 +458,18 @@ def fmt(value):
     return "none" if value is None else f"{value:.3f}"
 
 
-def check_view(report, corner, rows, lib_path, signoff_dir, tolerance):
+def check_view(report, mode, corner, rows, lib_path, signoff_dir, tolerance):
     view = port_table(rows)
-    setup, hold, _ = signoff_ports(signoff_dir / "timing" / "func" / CORNERS[corner] / "sta.tsv")
+    setup, hold, _ = signoff_ports(signoff_dir / "timing" / mode / CORNERS[corner] / "sta.tsv")
+    title_prefix = view_title(mode, corner)
     for direction, groups in (("input", INPUT_GROUPS), ("output", OUTPUT_GROUPS)):
         for title, patterns in groups:
             ports = [port for port, (side, _, _) in view.items() if side == direction and matches(port, patterns)]
             if not ports:
                 raise CheckFailed(f"no {title} ports in the wrapper")
-            compare(report, f"{corner} {title} setup", worst(view[port][1] for port in ports),
+            compare(report, f"{title_prefix} {title} setup", worst(view[port][1] for port in ports),
                     worst(setup.get(port) for port in ports), tolerance)
-            compare(report, f"{corner} {title} hold", worst(view[port][2] for port in ports),
+            compare(report, f"{title_prefix} {title} hold", worst(view[port][2] for port in ports),
                     worst(hold.get(port) for port in ports), tolerance)
 
     figures = json.loads((signoff_dir / "report.json").read_text())["figures"]
@@ -462,13 +480,13 @@ def check_view(report, corner, rows, lib_path, signoff_dir, tolerance):
             raise CheckFailed(f"no arrival or slew at u_spr/{clock}")
         early, late, slew = (float(value) for value in pin[0][2:])
         trees[clock] = tree_paths(lib_path, clock, slew)
-        key = f"clock_arrival_{clock}_func_{CORNERS[corner]}_ns"
+        key = f"clock_arrival_{clock}_{mode}_{CORNERS[corner]}_ns"
         if key not in figures:
             raise CheckFailed(f"report.json has no {key}")
         mean = figures[key]
         low, high = early + trees[clock][0], late + trees[clock][1]
         inside = low - tolerance <= mean <= high + tolerance
-        report.item(f"{corner} {clock} insertion", f"view {low:.3f} to {high:.3f} sign-off mean {mean:.3f} "
+        report.item(f"{title_prefix} {clock} insertion", f"view {low:.3f} to {high:.3f} sign-off mean {mean:.3f} "
                     f"(within {tolerance} of the range)", inside)
 
     # The reset bound ignores clock latency, which the view's arcs hold, so the
@@ -476,12 +494,12 @@ def check_view(report, corner, rows, lib_path, signoff_dir, tolerance):
     # longest tree path.
     for port, clock in RESETS.items():
         if port not in view or view[port][1] is None or setup.get(port) is None:
-            report.item(f"{corner} {port} bound", f"view {fmt(view.get(port, (0, None))[1])} sign-off "
+            report.item(f"{title_prefix} {port} bound", f"view {fmt(view.get(port, (0, None))[1])} sign-off "
                         f"{fmt(setup.get(port))}: a figure is missing", False)
             continue
         credit = view[port][1] - setup[port]
         longest = trees[clock][1]
-        report.item(f"{corner} {port} bound", f"view {view[port][1]:8.3f} sign-off {setup[port]:8.3f} "
+        report.item(f"{title_prefix} {port} bound", f"view {view[port][1]:8.3f} sign-off {setup[port]:8.3f} "
                     f"difference {credit:+.3f} (0 to {longest:.3f} of {clock} latency)",
                     -tolerance <= credit <= longest + tolerance)
 
@@ -518,7 +536,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
     parser.add_argument("--other-liberty", action="store_true",
                         help="accept a sign-off run on another revision of the cell Liberty (release 1.0)")
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=DEFAULT_CORNERS,
+                        help="corners handed off (default: slow fast)")
+    parser.add_argument("--view-modes", nargs="+", choices=MODES, default=DEFAULT_VIEW_MODES,
+                        help="modes that have timing views (default: func)")
     args = parser.parse_args()
+    views = [(mode, corner) for mode in args.view_modes for corner in args.corners]
 
     report = Report()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -526,7 +549,7 @@ def main():
     handoff = args.handoff.resolve()
 
     try:
-        check_files(report, handoff)
+        check_files(report, handoff, args.corners, args.view_modes)
         tolerance = port_tolerance(report, args.signoff, args.other_liberty)
         check_antennas(report, handoff / "spr.lef")
         ports = rtl_ports(args.rtl)
@@ -541,12 +564,19 @@ def main():
         report.item("sign-off layout", f"{len(instances)} netlist instances, {differing} differ from the "
                     f"sign-off run in {args.signoff}", differing == 0 and bool(instances))
 
-        sessions = {"pins": {"CHECK_PART": "pins"}}
-        for corner in CORNERS:
-            sessions[f"view_{corner}"] = {"CHECK_PART": "view", "CHECK_CORNER": corner, "CHECK_WRAPPER": str(wrapper)}
+        sessions = {"pins": {"CHECK_PART": "pins",
+                             "CHECK_VIEWS": " ".join(view_name(mode, corner) for mode, corner in views)}}
+        checked = {"pins": None}
+        for corner in args.corners:
+            for mode in args.view_modes:
+                name = f"view_{mode}_{corner}" if mode != "func" else f"view_{corner}"
+                sessions[name] = {"CHECK_PART": "view", "CHECK_CORNER": corner, "CHECK_MODE": mode,
+                                  "CHECK_VIEW": view_name(mode, corner), "CHECK_WRAPPER": str(wrapper)}
+                checked[name] = (mode, corner)
             for mode in MODES:
                 sessions[f"netlist_{mode}_{corner}"] = {"CHECK_PART": "netlist", "CHECK_CORNER": corner,
                                                         "CHECK_MODE": mode}
+                checked[f"netlist_{mode}_{corner}"] = (mode, corner)
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             runs = [pool.submit(run_session, args.timer, tcl, args.out, name,
                                 dict(environment, CHECK_HANDOFF=str(handoff)))
@@ -565,18 +595,19 @@ def main():
             rows, log = result
             try:
                 if name == "pins":
-                    check_pins(report, rows, log, bits)
+                    check_pins(report, rows, log, bits, views)
                 elif name.startswith("view_"):
-                    corner = name.split("_")[1]
-                    check_view(report, corner, rows, handoff / f"spr_{corner}.lib", args.signoff,
-                               tolerance)
+                    mode, corner = checked[name]
+                    check_view(report, mode, corner, rows, handoff / f"{view_name(mode, corner)}.lib",
+                               args.signoff, tolerance)
                 else:
-                    _, mode, corner = name.split("_")
+                    mode, corner = checked[name]
                     check_netlist(report, mode, corner, rows, handoff)
             except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
                 report.item(name, f"cannot be checked: {error}", False)
-        report.note("shift", "the timing views are written in func, so shift is timed by the block's own "
-                    "sign-off only; its stand-alone constraints are checked on the netlist view above")
+        if "shift" not in args.view_modes:
+            report.note("shift", "the timing views are written in func, so shift is timed by the block's own "
+                        "sign-off only; its stand-alone constraints are checked on the netlist view above")
     except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
         report.item("check", f"cannot run: {error}", False)
 

@@ -7,7 +7,8 @@ set handoff_dir $::env(CHECK_HANDOFF)
 set out         [open $::env(CHECK_OUT) w]
 set kit_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro       RM_IHPSG13_1P_512x32_c2_bm_bist
-set corners     [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+set corners     [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} \
+                    fast {fast_1p32V_m40C fast_1p32V_m55C}]
 
 proc emit {args} {
     puts $::out [join $args \t]
@@ -65,10 +66,10 @@ if {$part eq "pins"} {
         emit obstruction [[$box getTechLayer] getName]
     }
 
-    foreach corner {slow fast} {
-        read_liberty $handoff_dir/spr_$corner.lib
-        foreach pin [get_lib_pins spr_$corner/spr/*] {
-            emit lib_pin $corner [get_name $pin] [get_property $pin direction]
+    foreach view $::env(CHECK_VIEWS) {
+        read_liberty $handoff_dir/$view.lib
+        foreach pin [get_lib_pins $view/spr/*] {
+            emit lib_pin $view [get_name $pin] [get_property $pin direction]
         }
     }
 
@@ -98,10 +99,10 @@ if {$part eq "pins"} {
 if {$part eq "view"} {
     set corner $::env(CHECK_CORNER)
     read_kit $corner
-    read_liberty $handoff_dir/spr_$corner.lib
+    read_liberty $handoff_dir/$::env(CHECK_VIEW).lib
     read_verilog $::env(CHECK_WRAPPER)
     link_design spr_wrapper
-    read_sdc $handoff_dir/sdc/spr_func_$corner.sdc
+    read_sdc $handoff_dir/sdc/spr_$::env(CHECK_MODE)_$corner.sdc
     # The slacks come first: an arrival asked for before the first timing
     # update crashes the timer.
     port_slacks
