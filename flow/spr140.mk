@@ -146,3 +146,4 @@ $(SPR140_LAYOUT)/final.gds: $(SPR140_LAYOUT)/final.def flow/gds.py
 # Spare islands, hand-off views and checks of the grade
 # ------------------------------------------------------------------------------
 -include flow/spr140_spares.mk
+-include flow/spr140_handoff.mk
