@@ -14,7 +14,9 @@ Pisgah-SPR Integration Notes
 checkout into ``build/metal/handoff/``. ``make spares-handoff`` still builds
 those of release 1.2 into ``build/spares/handoff/``, ``make eco-handoff``
 those of release 1.1 into ``build/eco/handoff/``, and ``make handoff`` those of
-release 1.0 into ``build/handoff/``.
+release 1.0 into ``build/handoff/``. Release 2.0, the 140 MHz grade, is a new
+layout whose views ``make spr140-handoff`` builds into ``build/spr140/handoff/``,
+with a typical corner and shift views added (section 13).
 
 ============================  ==================================================
 View                          Content
@@ -490,3 +492,218 @@ island ``spare_21``, which gave its clock gate, AOI21, mux and both
 inverters, and ``spare_22``, which gave its OAI21, some registers now lie
 farther than 200 um from a free spare of those kinds (up to 262 um), so a
 later fix near the STATUS registers needs longer wires or another island.
+
+13 Release 2.0
+==============
+
+Release 2.0 is a new base-layer layout of the block with ``pclk`` at 140 MHz
+(7.142 ns), built from synthesis with the function of release 1.3. It replaces
+release 1.3 in the same chip floorplan, so the top must see the same macro at
+its edge and a faster part behind it. ``make spr140-handoff`` builds its views
+into ``build/spr140/handoff/``.
+
+13.1 Equal and Different
+------------------------
+
+What the top sees as equal to release 1.3 is listed below. Each item names
+the check or source that holds it.
+
+=======================  =====================================================
+Item                     Release 2.0 against release 1.3
+=======================  =====================================================
+Function, register map   equal: the locked sources with both patches of
+                         ``eco/``, as in release 1.3 (sections 7 and 12)
+Latency                  equal in cycles, from the same sources: every pixel
+                         leaves LP + 12 ``pclk`` edges after the edge that
+                         sampled it (section 6)
+Outline                  equal: 1,823.52 by 1,149.12 um (``make
+                         pin-check-140``)
+Abstract pins            must be equal in name, direction, use, layer, shape
+                         and position, with only the obstructions free to
+                         differ (``make pin-check-140``, section 13.5)
+Supplies                 equal: the ``VDD`` and ``VSS`` straps of section 3
+                         (``make pin-check-140``)
+Port budgets             equal in ns, against the mean clock arrival
+                         (``constraints/spr_140_func.sdc`` and
+                         ``constraints/spr_140_shift.sdc``)
+=======================  =====================================================
+
+What differs is listed below. The top must take every view of release 2.0,
+not only the Liberty.
+
+=======================  =====================================================
+Item                     Release 2.0 against release 1.3
+=======================  =====================================================
+Maximum frequency        ``pclk`` 140 MHz (7.142 ns) in place of 115 MHz.
+                         ``cfg_clk`` stays at 20 MHz, and shift at 20 MHz.
+Constraints              the new period, and the bounds on the clock-domain
+                         crossings and resets at 7 ns in place of 8 ns
+Liberty                  new views at three corners and in both modes
+                         (section 13.2)
+Netlist                  new synthesis at 7.142 ns: 46,987 cells and the six
+                         SRAMs, fillers not counted, against 46,943. Scan
+                         chains are stitched anew, so test patterns must be
+                         generated again.
+GDS, SPEF                new layout on every layer
+Antenna figures          new: the gate, diffusion and metal areas behind each
+                         pin follow the new layout, so the top's antenna
+                         check must read the 2.0 abstract
+Clock insertion          new figures (section 13.3)
+Power                    higher at full load, since ``pclk`` runs 22%
+                         faster. The figures of release 2.0 are not
+                         measured yet.
+=======================  =====================================================
+
+13.2 Views
+----------
+
+The views of release 2.0 are those of section 1 with a typical corner and
+three shift views added. Each is made as listed below.
+
+==============================  ==============================================
+View                            Made by
+==============================  ==============================================
+``spr.gds``                     the final layout, streamed by KLayout
+``spr.lef``                     the router's abstract writer, in the session
+                                of the slow ``func`` view
+``spr.v``                       the final layout's netlist, with scan
+``spr.spef``                    the flow's nominal extraction of the final
+                                layout
+``spr_slow.spef``,              ``spr.spef`` with the capacitance unit
+``spr_typ.spef``,               scaled by 1.12, 1 and 0.88
+``spr_fast.spef``
+``sdc/spr_func_slow.sdc``,      ``flow/handoff_sdc.tcl`` on the final layout
+``sdc/spr_func_typ.sdc``,       and the corner's SPEF, one session each, from
+``sdc/spr_func_fast.sdc``,      ``constraints/spr_140_func.sdc`` and
+``sdc/spr_shift_slow.sdc``,     ``constraints/spr_140_shift.sdc``
+``sdc/spr_shift_typ.sdc``,
+``sdc/spr_shift_fast.sdc``
+``spr_slow.lib``,               ``flow/handoff.tcl``, one session each, in
+``spr_typ.lib``,                ``func`` with only the corner's libraries
+``spr_fast.lib``                loaded
+``spr_shift_slow.lib``,         the same in ``shift``, under library names of
+``spr_shift_typ.lib``,          their own
+``spr_shift_fast.lib``
+``reports/``                    logs, the port slacks of the project
+                                constraints and the files each view was
+                                written from
+==============================  ==============================================
+
+Each timing view is written from the stand-alone file of its mode and corner
+without the ``set_driving_cell`` lines, which name the slow library, as in
+section 1.2. The ``func`` views keep the names of release 1.3, so a top that
+reads ``spr_slow.lib`` and ``spr_fast.lib`` takes release 2.0 without a
+change of its scripts.
+
+13.3 Typical Corner
+-------------------
+
+The typical corner is 1.20 V and 25 C. Its views are timed with the kit's
+``sg13g2_stdcell_typ_1p20V_25C.lib`` and the SRAM's
+``RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib``, which the kit has at
+this corner, so no view of another temperature stands in as at the fast
+corner (section 1.2). The parasitics are the nominal extraction unscaled,
+because sign-off times its typical corner at the nominal extraction too
+(capacitance times 1, against 1.12 at the slow and 0.88 at the fast corner).
+The typical views serve the top's typical timing and its power analysis,
+which until release 1.3 had the block's own figures alone.
+
+The mean clock arrival at the registers of the first layout of the grade
+(section 13.6) is given below at each corner, from sign-off's ``clocks``
+check with the 5% derate midway. ``pclk`` arrives about 0.4 ns later than
+in release 1.3 (1.467 ns at the slow corner), so the top must balance its
+registers that talk to the block against the new figures.
+
+=======  ======  =========
+Clock    Corner  Mean (ns)
+=======  ======  =========
+pclk     slow    1.877
+pclk     typ     1.161
+pclk     fast    0.749
+cfg_clk  slow    0.733
+cfg_clk  typ     0.462
+cfg_clk  fast    0.306
+=======  ======  =========
+
+13.4 Shift Views
+----------------
+
+Release 2.0 hands off a timing view of ``shift`` at each corner, because the
+top times its scan paths to and from the block in that mode, where every
+flip-flop takes its scan input, every clock gate is held open and the reset
+synchronisers are bypassed. The ``func`` views cannot stand for that: there
+``scan_en`` and ``scan_mode`` are held at 0, so the clock gates and the reset
+paths are those of normal operation. A top that runs several modes loads
+``spr_shift_*.lib`` in its shift mode and ``spr_*.lib`` in ``func``. The
+cell is ``spr`` in every view.
+
+In ``shift`` both clocks run at 20 MHz, every port has 20 ns of input and
+output delay on its clock, and ``scan_en`` and ``scan_mode`` are held at 1.
+The reset inputs are bounded to 7 ns with ``-ignore_clock_latency`` in both
+modes, which a view cannot follow (section 1.2), so the top sees up to one
+insertion delay more slack on them than the block's sign-off gives.
+
+13.5 Checks
+-----------
+
+``make handoff-check-140`` checks every view as section 1.2 describes for
+release 1.3: both modes at the three corners, the port timing of a wrapper on
+each view against the sign-off run of the same layout within 0.04 ns, the
+stand-alone files on the netlist view within 0.001 ns, and the pins, sides,
+supplies and antenna diodes of the abstract. It reads the sign-off run in
+``build/signoff/spr_140`` unless ``SPR140_SIGNOFF_RUN`` names another one of
+the same layout.
+
+``make pin-check-140`` compares ``spr.lef`` with the abstract of release 1.3
+(``scripts/pin_check.py``). The size, the header, the macro's own statements
+and every pin's name, direction, use and port shapes must be equal, and a
+line that the script cannot read fails it. The obstructions are not compared.
+The antenna figures are compared and listed but do not fail the check,
+because they describe the new layout's wiring behind each pin (section 13.1).
+``make pin-check-140-faults`` moves ``in_valid`` two tracks north in a copy
+of the 2.0 abstract, and the check must fail on that pin alone.
+
+13.6 Check Results
+------------------
+
+The checks were run on the first layout of the grade, which ``make
+spr140-final`` builds from the stage scripts of commit 25d9d98, before the
+layout was closed. Sign-off ran only its ``slack`` and ``clocks`` checks on
+that layout (``signoff run signoff/spr_140.toml --only slack,clocks``), and
+both passed. The results are listed below.
+
+===============================  ======  =====================================
+Check                            Result  Detail
+===============================  ======  =====================================
+``make pin-check-140-faults``    passed  the moved ``in_valid`` fails the check
+                                         on that pin alone
+``make pin-check-140``           failed  98 signal pins stand elsewhere on
+                                         their edge: 50 of the 51 pixel
+                                         inputs, all 44 pixel outputs and
+                                         ``scan_out[0]``, ``[1]``, ``[6]``
+                                         and ``[7]``. Size, names,
+                                         directions, layers, the clocks,
+                                         resets, register port, scan inputs
+                                         and supplies are equal.
+Antenna figures                  listed  132 of 162 pins differ from release
+                                         1.3
+``make handoff-check-140``       failed  135 of 137 items passed. The
+                                         ``shift`` views stand 0.041 ns
+                                         (typ) and 0.046 ns (fast) above
+                                         sign-off on the setup slack of
+                                         ``scan_out[7]``, against 0.04 ns.
+===============================  ======  =====================================
+
+The pins moved because the floorplan places each edge's pins by their
+connections within the edge's stretch, so a new netlist gives new
+positions. Release 2.0 can replace release 1.3 only once its floorplan sets
+every pin at the position of release 1.3.
+
+On ``scan_out[7]`` the view agrees with the netlist view under the flow's
+extraction within 0.003 ns, so the difference lies between the flow's
+extraction and sign-off's on that path. It runs about 1.4 mm, from chain 7's
+last flip-flop (``u_regport.reg_rdata[8]``, at x 773 um, y 873 um) to the
+pin at the south edge. The ``func`` views hold the same difference on that
+port (0.046 ns at the fast corner), where it is not the worst of the scan
+outputs and does not show. The 0.04 ns tolerance was measured on the clock
+arrival of the run 009 layout and does not cover this path.
