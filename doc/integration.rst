@@ -670,7 +670,9 @@ The checks were run on the first layout of the grade, which ``make
 spr140-final`` builds from the stage scripts of commit 25d9d98, before the
 layout was closed. Sign-off ran only its ``slack`` and ``clocks`` checks on
 that layout (``signoff run signoff/spr_140.toml --only slack,clocks``), and
-both passed. The results are listed below.
+both passed. ``make handoff-check-140`` read that run through
+``SPR140_SIGNOFF_RUN``. Each target was run as it stands, with its own
+rebuild of the views. The results are listed below.
 
 ===============================  ======  =====================================
 Check                            Result  Detail
