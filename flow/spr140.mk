@@ -162,3 +162,20 @@ pin-table-115: $(METAL_LAYOUT)/final.def
 	python3 scripts/pin_table.py $< --out $(SPR140_DIR)/pins_115.tcl \
 	    --source "the 115 MHz part (release 1.3, run 020)"
 	diff flow/pins_115.tcl $(SPR140_DIR)/pins_115.tcl
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The routed layout, and the worst setup paths of a sign-off run over the die
+SPR140_PATHS_RUN ?= build/signoff/spr_140
+
+.PHONY: spr140-picture spr140-paths-picture
+
+spr140-picture: $(SPR140_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$< -rd png=$(SPR140_LAYOUT)/final.png -rd outlines=0
+
+spr140-paths-picture: $(SPR140_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/paths_picture.py -rd def=$< \
+	    -rd report=$(SPR140_PATHS_RUN)/timing/func/slow_1p08V_125C/setup.rpt \
+	    -rd png=$(SPR140_LAYOUT)/paths.png
