@@ -237,3 +237,84 @@ plan's second reading (section 1.2).
      - ``interface.rst`` section 3.4 states the write order of the line-buffer macros, and the release 1.3 bench's model of the macro (``tb/spr_sram_model.sv`` of the patch) fails a run on any write that breaks it. Releases 1.0 to 1.2 keep their bench and figures.
      - Sign-off ``mutants`` of release 1.3
      - covered: the mutant (number 97 of run 020's draw) fails the ``edges`` run, and the control figure of run 020 is 20 of 20
+
+1.6 Review of the 140 MHz grade plan
+------------------------------------
+
+The plan of release 2.0 (``plan.rst`` section 13) was reviewed against the
+requirements, the grade's locked limits and the released documents before
+layout. The review recomputed the frame-rate goal (61.62 Hz for 1440 x 3120
+at 140 MHz), the power target (49.2 mW), the 7.0 ns crossing bound, the port
+budgets (3.38 ns in, 2.58 ns out) and the die-area goal, and listed the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR-14
+     - high
+     - Ideas judged with ``signoff run --early`` on the placed database see ideal clocks and no parasitics, so a larger macro clock lead or a useful skew is invisible, and global-route estimates part from extraction by several tenths of a nanosecond.
+     - Each idea is judged by class on the flow's own timing after the tree, with propagated clocks and the macro taps, and confirmed on the routed DEF with ``signoff run --only slack``. ``--early`` keeps its job of holding the constraints and taps.
+     - ``flow/report_endpoints.tcl`` and ``scripts/timing_classes.py``; runs 024 and 025
+     - covered: runs 024 and 025 give WNS, TNS and count by class from the flow after the tree, global route and extraction, and from sign-off
+   * - DR-15
+     - medium
+     - A rule that takes one spare of each kind from the nearest island passes a plan that merely doubles the single kinds, and a repeat of the 1.3 fix, which used both inverters of one island, would still leave registers without a free inverter.
+     - Every register, register-port cell and port buffer has each spare kind within 200 um in at least two islands (``plan.rst`` section 13.7).
+     - ``make spare-check-140`` (each of the 80 islands removed in turn), ``make spare-check-140-faults``
+     - covered: see run 026
+   * - DR-16
+     - medium
+     - At 53.0% the 1.x check fails above 638,938 um2 of cells, only 6.8% more than the 1.x netlist, and the 1.x layout already ended at 56.7%.
+     - The 53% rule is stated as the one that fixed the 1.x outline. The grade's utilisation check takes its measured floorplan figure (53.6%) and a ceiling (57.5%) from trial global routes, and its area budget from the first synthesis at 7.142 ns (``plan.rst`` section 13.3).
+     - First synthesis at 7.142 ns counted by unit; ``make utilisation`` of the grade; global route of run 025
+     - covered: 41,588 cells and 558,952 um2 by unit; the final layout's global route ends with no overflow at 57.1%
+   * - DR-17
+     - medium
+     - The flow's branch of the functional constraints gives the freed ``scan_en`` a 3.5 ns input delay, a class of some 4,000 pins at about -0.49 ns at 7.142 ns that sign-off never times.
+     - The branch gives ``scan_en`` a late budget of 0 ns, the whole period, with the reason in ``constraints/spr_140_func.sdc`` (``plan.rst`` section 13.5).
+     - Class list of the flow's timing, run 025
+     - covered: no scan-enable class misses in the flow (+1.37 ns after the tree); with the 3.5 ns budget repair closed it at +0.29 ns and the filter fell from +0.41 to +0.25 ns
+   * - DR-18
+     - low
+     - The baseline expected the pixel ports and hold to fail and left the read flip-flop's setup out of the SRAM read, which puts the needed lead near 0.8 ns.
+     - The expected classes are the filter, the SRAM read and the crossing; ports and hold are figures to hold; the lead is 0.85 ns.
+     - Baseline run 024, by class
+     - covered: the three expected classes miss (-0.57, -0.29, -0.29 ns), ports and hold stay positive, and decode, encode, reset recovery and one macro enable miss as well
+
+1.7 Review of release 1.3
+-------------------------
+
+Release 1.3 was reviewed after its sign-off, and release 2.0 answers the
+findings listed below. The review named them R-8 and R-9; they are RR-8 and
+RR-9 here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - RR-8
+     - medium
+     - After the 1.3 fix, 54 to 70 registers were left beyond 200 um of a free clock gate, inverter, AOI21, OAI21 or mux, because each island holds one of most kinds and the spare choice weighed wire and ties only.
+     - The 2.0 islands are planned so that every register and port cell keeps each kind within 200 um in a second island, so that a fix may use up its nearest island (``plan.rst`` section 13.7). The spare check removes each island in turn.
+     - ``make spare-check-140``, ``make spare-check-140-faults``
+     - covered: see run 026
+   * - RR-9
+     - medium
+     - The released views hold ``func`` only and no typical corner, so the top times scan shift and typical power on the block's word alone.
+     - Release 2.0 hands off Liberty at the slow, typical and fast corners in ``func`` and in ``shift``, SPEF and stand-alone constraints for each mode and corner (``integration.rst`` section 13).
+     - ``make handoff-check-140``
+     - covered: see run 026

@@ -37,12 +37,10 @@ SPR140_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
                     PLANNED_UTIL=$(SPR140_PLANNED_UTIL) \
                     UTIL_CEILING=$(SPR140_UTIL_CEILING) \
                     POWER_FLAGS="--max-full-mw $(SPR140_POWER_MW)" \
-                    HANDOFF_CHECK_FLAGS= \
-                    HANDOFF_BUILD=spr140-handoff \
-                    HANDOFF_VIEWS=$(SPR140_DIR)/handoff \
+                    SPR140_SIGNOFF_RUN=$(SIGNOFF_OUT) \
                     SCRIPTS_DIR=$(SCRIPTS_DIR)/spr140 \
                     PROJECT_CHECKS="scan-flush reset-xcheck gating-coverage power-loads utilisation latency \
-                                    ir-chip-grid handoff-check spare-check-140 spare-check-140-faults \
+                                    ir-chip-grid handoff-check-140 spare-check-140 spare-check-140-faults \
                                     pin-check-140 pin-check-140-faults frame-long-mutants \
                                     release-1.0-def release-1.1-def release-1.2-def release-1.3-def"
 
