@@ -13,9 +13,8 @@
 #   and more where layout would otherwise miss the clock.
 
 lassign $argv out segments sdc
-set late_derate [expr {[info exists ::env(SYNTH_LATE_DERATE)] ? $::env(SYNTH_LATE_DERATE) : 1.10}]
-set effort      [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}]
-puts "synthesis settings: late derate $late_derate, effort $effort"
+set late_derate 1.10
+set effort      high
 set sources [lrange $argv 3 end]
 file mkdir $out
 
