@@ -31,7 +31,7 @@ on the rising edge of that clock, and outputs change only after it.
 =================  =====  =====  =========  ====================================================
 Port               Dir    Width  Clock      Function
 =================  =====  =====  =========  ====================================================
-``pclk``           in     1                 pixel clock, 115 MHz
+``pclk``           in     1                 pixel clock, 115 MHz, or 140 MHz in release 2.0
 ``pclk_rst_n``     in     1                 asynchronous reset of the ``pclk`` domain, active low
 ``cfg_clk``        in     1                 register clock, 20 MHz, asynchronous to ``pclk``
 ``cfg_rst_n``      in     1                 asynchronous reset of the ``cfg_clk`` domain, active low
@@ -112,7 +112,9 @@ between one ``in_sof`` and the next.
 At full rate with W = 1,440 the shortest line period is 728 cycles, and a
 2,560-line frame with the shortest vertical blanking takes
 2,561 x 728 + 12 = 1,864,420 cycles, which is 61.7 frames per second at
-115 MHz. 60 frames per second needs LP of at most 748 cycles.
+115 MHz. 60 frames per second needs LP of at most 748 cycles. The 140 MHz
+grade of release 2.0 serves a 3,120-line frame of the same width: 3,121 x
+728 + 12 = 2,272,100 cycles, which is 61.6 frames per second at 140 MHz.
 
 The minimum horizontal blanking follows from the line-buffer schedule. After the
 last pair of a line, one cycle passes before the missing pair shows the end of
@@ -346,7 +348,7 @@ has been performed in the ``pclk`` domain, with ``reg_rdata`` valid for a read,
 and holds ``reg_ack`` high until ``reg_req`` is low. The master then lowers
 ``reg_req``, and the block lowers ``reg_ack`` a few cycles later. The next
 request may start only once ``reg_ack`` is low. With ``pclk`` running at 115
-MHz, ``reg_ack`` rises within 8 ``cfg_clk`` cycles of the edge that first samples
+MHz or faster, ``reg_ack`` rises within 8 ``cfg_clk`` cycles of the edge that first samples
 ``reg_req`` high, and falls within 8 cycles of the edge that first samples it low.
 
 ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises. For a read it
