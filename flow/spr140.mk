@@ -179,3 +179,17 @@ spr140-paths-picture: $(SPR140_LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/paths_picture.py -rd def=$< \
 	    -rd report=$(SPR140_PATHS_RUN)/timing/func/slow_1p08V_125C/setup.rpt \
 	    -rd png=$(SPR140_LAYOUT)/paths.png
+
+# ------------------------------------------------------------------------------
+# Equivalence of the final netlist against the sources
+# ------------------------------------------------------------------------------
+# eqcheck's proof of the layout netlist, scan chains and spares included,
+# against the sources with both patches, with scan held off
+SPR140_EQUIV_DIR := $(SPR140_DIR)/equivalence
+
+.PHONY: spr140-equivalence
+spr140-equivalence: $(SPR140_LAYOUT)/final.def $(SPR140_SYNTH)/spr.v
+	rm -f $(SPR140_EQUIV_DIR)/passed
+	$(EQUIV_RUN) --netlist $(SPR140_LAYOUT)/final.v --stages $(SPR140_SYNTH)/stages --out $(SPR140_EQUIV_DIR)/run \
+	    --parameter SEGMENTS=$(SEGMENTS) --scan $(SPR140_RTL)
+	touch $(SPR140_EQUIV_DIR)/passed
