@@ -520,7 +520,7 @@ Outline                  equal: 1,823.52 by 1,149.12 um (``make
                          pin-check-140``)
 Abstract pins            must be equal in name, direction, use, layer, shape
                          and position, with only the obstructions free to
-                         differ (``make pin-check-140``, section 13.5)
+                         differ (``make pin-check-140``, section 13.6)
 Supplies                 equal: the ``VDD`` and ``VSS`` straps of section 3
                          (``make pin-check-140``)
 Port budgets             equal in ns, against the mean clock arrival
@@ -540,8 +540,9 @@ Constraints              the new period, and the bounds on the clock-domain
                          crossings and resets at 7 ns in place of 8 ns
 Liberty                  new views at three corners and in both modes
                          (section 13.2)
-Netlist                  new synthesis at 7.142 ns: 46,987 cells and the six
-                         SRAMs, fillers not counted, against 46,943. Scan
+Netlist                  new synthesis at 7.142 ns: 47,816 cells and the six
+                         SRAMs, fillers not counted, against 46,943, with
+                         1,440 spare and tie cells in 80 islands. Scan
                          chains are stitched anew, so test patterns must be
                          generated again.
 GDS, SPEF                new layout on every layer
@@ -549,9 +550,9 @@ Antenna figures          new: the gate, diffusion and metal areas behind each
                          pin follow the new layout, so the top's antenna
                          check must read the 2.0 abstract
 Clock insertion          new figures (section 13.3)
-Power                    higher at full load, since ``pclk`` runs 22%
-                         faster. The figures of release 2.0 are not
-                         measured yet.
+Power                    46.23 mW of standard cells at full load against
+                         36.75 mW, 3.3% more energy a pixel, and 18.96 mW
+                         of SRAM against 15.58 mW (section 5)
 =======================  =====================================================
 
 13.2 Views
@@ -608,24 +609,44 @@ because sign-off times its typical corner at the nominal extraction too
 The typical views serve the top's typical timing and its power analysis,
 which until release 1.3 had the block's own figures alone.
 
-The mean clock arrival at the registers of the first layout of the grade
-(section 13.6) is given below at each corner, from sign-off's ``clocks``
-check with the 5% derate midway. ``pclk`` arrives about 0.4 ns later than
-in release 1.3 (1.467 ns at the slow corner), so the top must balance its
-registers that talk to the block against the new figures.
+The mean clock arrival at the registers of the signed-off layout (run 026)
+is given below at each corner, from sign-off's ``clocks`` check with the 5%
+derate midway. ``pclk`` arrives about 0.4 ns later than in release 1.3
+(1.467 ns at the slow corner), so the top must balance its registers that
+talk to the block against the new figures.
 
 =======  ======  =========
 Clock    Corner  Mean (ns)
 =======  ======  =========
-pclk     slow    1.877
-pclk     typ     1.161
+pclk     slow    1.864
+pclk     typ     1.155
 pclk     fast    0.749
-cfg_clk  slow    0.733
-cfg_clk  typ     0.462
-cfg_clk  fast    0.306
+cfg_clk  slow    0.834
+cfg_clk  typ     0.524
+cfg_clk  fast    0.343
 =======  ======  =========
 
-13.4 Shift Views
+13.4 Power
+----------
+
+Power at 140 MHz is measured as in section 5, on the signed-off layout with
+``macro_mw`` at 1.472 mW, the 10.513 pJ a cycle that the engine leaves out
+(``plan.rst`` section 6.5) at 140.02 MHz. The figures are listed below.
+
+=========  ==========  ==========  ==========  ====================
+Load       Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share of full
+=========  ==========  ==========  ==========  ====================
+Full       46.228      18.962      65.190      100%
+Half rate  26.725      9.551       36.276      57.8%
+Idle       4.157       0.000       4.157       9.0%
+=========  ==========  ==========  ==========  ====================
+
+The standard cells take 3.3% more energy a pixel than in release 1.3
+(36.752 mW at 115 MHz is 44.74 mW at 140 MHz), within the 10% that the
+grade allows (49.2 mW). The idle share rises from 6.7% because the 80 spare
+flip-flops are clocked, and because the tree of the faster clock is larger.
+
+13.5 Shift Views
 ----------------
 
 Release 2.0 hands off a timing view of ``shift`` at each corner, because the
@@ -643,7 +664,7 @@ The reset inputs are bounded to 7 ns with ``-ignore_clock_latency`` in both
 modes, which a view cannot follow (section 1.2), so the top sees up to one
 insertion delay more slack on them than the block's sign-off gives.
 
-13.5 Checks
+13.6 Checks
 -----------
 
 ``make handoff-check-140`` checks every view as section 1.2 describes for
@@ -663,7 +684,7 @@ because they describe the new layout's wiring behind each pin (section 13.1).
 ``make pin-check-140-faults`` moves ``in_valid`` two tracks north in a copy
 of the 2.0 abstract, and the check must fail on that pin alone.
 
-13.6 Check Results
+13.7 Check Results
 ------------------
 
 The checks were run on the first layout of the grade, which ``make
