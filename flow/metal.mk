@@ -146,7 +146,7 @@ metal-handoff: metal $(METAL_LAYOUT)/final.spef flow/handoff.tcl flow/handoff_sd
 METAL_EQUIV_DIR := $(METAL_DIR)/equivalence
 
 # The spare flip-flop and clock gate of the fix keep their spare names in the
-# layout. eqcheck's copy of the netlist gives them the names of the RTL's
+# layout. The equivalence checker's copy of the netlist gives them the names of the RTL's
 # register and gate, which the synthesis of the patched sources gives too,
 # taking the cells from the plan by their role.
 METAL_EQUIV_NAMES := status='u_settings.frame_long_status$$_DFF_PP0_' gate='u_settings.u_frame_long_gate.u_gate'
