@@ -803,11 +803,12 @@ SPEF and GDS of release 1.3 into ``build/metal/layout/``. ``make
 metal-picture`` draws the used spares and the changed nets over the die, and
 ``make metal-timing`` reports the new register's clock arrival and the paths
 through the fix on sign-off's parasitics. ``make metal-equivalence`` proves
-the 1.3 netlist equal to the sources with both patches with eqcheck. The
-spare flip-flop and clock gate keep their spare names in the layout, so
-eqcheck's copy of the netlist declares them under the names of the RTL's
-register and gate, taken from the plan by role; without that, eqcheck found
-no relation between the registers and gave no answer.
+the 1.3 netlist equal to the sources with both patches with the
+equivalence checker. The spare flip-flop and clock gate keep their spare
+names in the layout, so the checker's copy of the netlist declares them
+under the names of the RTL's register and gate, taken from the plan by role;
+without that, the checker found no relation between the registers and gave
+no answer.
 
 ``signoff/spr_metal.toml`` judges the result with the locked limits, the
 release 1.1 corners and SRAM power, and the sources with both patches. Its
