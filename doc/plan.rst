@@ -943,7 +943,11 @@ A tap drives at most eight loads. At this lead all six macros first took the
 same early tap, which then drove nine (sign-off ``electrical``), so a tap net
 that earlier macros filled is passed over.
 
-The leads of the final layout are listed in section 13.8.
+On the signed-off layout (run 026) the leads are 0.74 to 0.91 ns at the slow
+corner and 0.31 to 0.40 ns at the fast corner. The SRAM read has +0.497 ns.
+Into the macros, setup has +1.181 ns at the slow corner (``A_ADDR``) and
++4.606 ns at the fast corner, and hold +0.249 ns at the slow and +0.073 ns at
+the fast corner, both at ``A_DIN`` of ``u_line1_green``.
 
 13.5 Scan enable in the flow
 ----------------------------
@@ -977,10 +981,27 @@ Run    Change                                      Result
 024    release 1.3 at 7.142 ns                     seven classes miss, worst -0.572 ns
 025    synthesis at 7.142 ns, lead 0.85 ns,        met after the tree (+0.386 ns) and
        ``scan_en`` budget 0 ns                     in sign-off (+0.435 ns setup,
-                                                   +0.060 ns hold)
+                                                   +0.060 ns hold); whole sign-off
+                                                   fails the fanout of one macro tap
 025    the same with ``scan_en`` at 3.5 ns         filter +0.246 ns after the tree,
                                                    kept out
+025    spare islands, tap rule                     sign-off +0.308 ns, fanout met;
+                                                   98 pins off their 1.3 places
+025    pins from the release 1.3 table             sign-off +0.332 ns, +0.069 ns
+                                                   hold, no overflow, pins equal
+026    whole sign-off with ``--record``            SIGNOFF PASS (section 13.8)
 =====  ==========================================  =================================
+
+The attempts that failed or were set aside are these. The first layout let
+all six macros take one early tap, which then drove nine loads. The pin
+placer placed the grade's pins by its own netlist, 98 of them off the places
+of release 1.3. The 3.5 ns budget on ``scan_en`` made repair trade the filter
+for a class that sign-off does not time. A placement density of 0.60, a
+netlist synthesised with a late derate of 1.20, and an island mix three
+times as large were tried for the utilisation ceiling; the first two routed
+as the grade does, and the third could not be planned (67 targets lacked a
+second window). A synthesis at the default effort was counted but not laid
+out.
 
 13.7 Spare islands
 ------------------

@@ -18,6 +18,26 @@ spr,setup_slack_ns,0.961665
 spr,synth_cells,40639
 spr,timed_endpoints,19996
 spr,wire_length_um,2.34282e+06
+spr_140,bench_frame_hz,61.68
+spr_140,bench_latency_cycles,740
+spr_140,bench_line_period_cycles,728
+spr_140,bench_pixels_per_cycle,2
+spr_140,bench_power_from_ns,1153.3
+spr_140,bench_power_to_ns,53343.6
+spr_140,cell_area_um2,682378
+spr_140,core_area_um2,2.03138e+06
+spr_140,die_area_um2,2.09544e+06
+spr_140,excepted_endpoints,5084
+spr_140,exceptions,16
+spr_140,frame_hz_1440x3120_140mhz,61.6159
+spr_140,hold_slack_ns,0.069255
+spr_140,max_delays_ns,7
+spr_140,period_ns,7.142
+spr_140,power_mw,65.9047
+spr_140,setup_slack_ns,0.332048
+spr_140,synth_cells,41588
+spr_140,timed_endpoints,20256
+spr_140,wire_length_um,2.32318e+06
 spr_eco,bench_frame_hz,61.68
 spr_eco,bench_latency_cycles,740
 spr_eco,bench_line_period_cycles,728
