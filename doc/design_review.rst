@@ -268,7 +268,7 @@ findings below.
      - medium
      - A rule that takes one spare of each kind from the nearest island passes a plan that merely doubles the single kinds, and a repeat of the 1.3 fix, which used both inverters of one island, would still leave registers without a free inverter.
      - Every register, register-port cell and port buffer has each spare kind within 200 um in at least two islands (``plan.rst`` section 13.7).
-     - ``make spare-check-140`` (each of the 80 islands removed in turn), ``make spare-check-140-faults``
+     - ``make spare-check-140`` (each of the 77 islands removed in turn), ``make spare-check-140-faults``
      - covered: see run 026
    * - DR-16
      - medium

@@ -542,7 +542,7 @@ Liberty                  new views at three corners and in both modes
                          (section 13.2)
 Netlist                  new synthesis at 7.142 ns: 47,816 cells and the six
                          SRAMs, fillers not counted, against 46,943, with
-                         1,440 spare and tie cells in 80 islands. Scan
+                         1,386 spare and tie cells in 77 islands. Scan
                          chains are stitched anew, so test patterns must be
                          generated again.
 GDS, SPEF                new layout on every layer
@@ -643,7 +643,7 @@ Idle       4.157       0.000       4.157       9.0%
 
 The standard cells take 3.3% more energy a pixel than in release 1.3
 (36.752 mW at 115 MHz is 44.74 mW at 140 MHz), within the 10% that the
-grade allows (49.2 mW). The idle share rises from 6.7% because the 80 spare
+grade allows (49.2 mW). The idle share rises from 6.7% because the 77 spare
 flip-flops are clocked, and because the tree of the faster clock is larger.
 
 13.5 Shift Views

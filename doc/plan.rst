@@ -1022,8 +1022,8 @@ port buffer that detailed placement inserts (one a port) must have a spare of
 each kind within 200 um (Manhattan, cell centre to cell centre, as in
 section 11.2) in at least two islands. A fix may then use up its nearest
 island, and every such cell still has each kind within reach. On the placed
-layout these are 4,364 cells: 4,145 registers, 66 cells named
-``u_regport.*`` or ``u_settings.*``, and 153 port buffers.
+layout these are 4,363 cells: 4,145 registers, 66 cells named
+``u_regport.*`` or ``u_settings.*``, and 152 port buffers.
 
 13.7.2 Island mix
 ~~~~~~~~~~~~~~~~~
@@ -1080,32 +1080,33 @@ The result on the layout of the grade is given below.
 ========================  =============================================
 Item                      Value
 ========================  =============================================
-Candidate windows         7,724
-Islands                   80 (79 from the windows, 1 infill)
-Cells                     1,440: 1,040 spares and 400 tie cells
-Area                      19,886 um2, 0.98% of the 2,031,377 um2 core
-Utilisation, final        56.4% without spares, 57.3% with them
+Candidate windows         7,952
+Islands                   77 (76 from the windows, 1 infill)
+Cells                     1,386: 1,001 spares and 385 tie cells
+Area                      19,140 um2, 0.94% of the 2,031,377 um2 core
+Utilisation, final        57.1% with the islands
 ========================  =============================================
 
 The islands stand in the logic band between the macro rows, in the columns
 west and east of the macros, and in the north-west corner beside the
-register port. The worst distances over all 4,364 cells are listed below, to
+register port. The worst distances over all 4,363 cells are listed below, to
 a spare of each kind in the nearest island and, the rule of section 13.7.1,
-in the second island (``make spare-check-140`` on the final layout).
+in the second island (``make spare-check-140`` on the final layout of run
+026).
 
 ======  ==================  ==================
 Kind    Nearest island      Second island
 ======  ==================  ==================
-flop    182.5 um            193.3 um
-icg     175.9 um            191.8 um
-nand    174.5 um            178.3 um
-nor     169.4 um            182.6 um
-inv     174.4 um            183.4 um
-aoi     179.0 um            188.5 um
-oai     184.4 um            195.3 um
-xor     170.0 um            189.4 um
-mux     184.3 um            196.1 um
-buf     183.1 um            194.0 um
+flop    174.9 um            191.5 um
+icg     175.7 um            184.9 um
+nand    164.6 um            187.6 um
+nor     165.5 um            185.3 um
+inv     171.3 um            180.5 um
+aoi     171.4 um            188.6 um
+oai     176.4 um            189.1 um
+xor     173.1 um            195.8 um
+mux     171.3 um            192.7 um
+buf     178.7 um            190.5 um
 ======  ==================  ==================
 
 13.7.4 Stage
@@ -1136,9 +1137,9 @@ spare stage puts each spare flip-flop into the link of chains 0 to 6 whose
 detour through it is shortest: the scan input of a rising-edge pixel-clock
 register moves to the spare's output, and the spare's scan input takes that
 register's old scan net. No spare follows a synchroniser's first stage. The
-chains grow by 80 flip-flops to 4,225, and the shift paths get hold repair in
-the tree stage with the rest. Half of the links cost no extra wire, and the
-islands in the corners west of the macros cost up to 476 um.
+chains grow by 77 flip-flops to 4,222, and the shift paths get hold repair in
+the tree stage with the rest. In run 026, 50 of the 77 links cost no extra
+wire, and the 77 together cost 1,933 um, the longest 446 um.
 
 The project checks of the grade run the scan flush and the gating count
 without a spare prefix, since the spare flip-flops are clocked and in a
@@ -1152,23 +1153,24 @@ would take them for spares in use.
 layout. It holds the islands to the plan (counts by kind, names, FIXED places
 and orientations), the ties and their loads, the isolation of the logic
 spares, the spare flip-flops' clock, scan enable and chain links, the 200 um
-reach of every kind, and the reach with each of the 80 islands removed in
+reach of every kind, and the reach with each of the 77 islands removed in
 turn. A port buffer that hold repair turned into a delay cell, or that has a
 delay cell between it and its port, still counts by its name.
 
 ``make spare-check-140-faults`` must see the check fail on two copies of the
-final layout. In the first, the inverters of ``spare_32`` are taken out; the
-plan lists it as one of exactly two islands with an inverter in reach of 56
-cells. The removal item then fails: without ``spare_28`` 41 registers, and
-without ``spare_45`` 14, have no inverter within 200 um, the worst at
-238.1 um. In the second, one input of ``spare_00_nand0`` is left open, and
-the tie item fails.
+final layout. In the first, the inverters of the island that the most cells
+need as one of exactly two in reach are taken out. In run 026 that is
+``spare_62``, for 46 cells, and the removal item then fails: without
+``spare_55`` 40 cells, and without ``spare_63`` 7, have no inverter within
+200 um, the worst at 285.2 um. In the second, one input of
+``spare_00_nand0`` is left open, and the tie item fails.
 
 13.7.7 Effect on the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below compares the flow's own reports at the slow corner without
-the islands (``5_spares`` equal to ``5_placed``) and with them. Routing ends
+the islands (``5_spares`` equal to ``5_placed``) and with them, on the
+layout before the tap rule and the pin table (run 025 sections 2 and 4). Routing ends
 with no router or antenna violation in both.
 
 ================================  ==============  ==============
@@ -1186,3 +1188,38 @@ first filter stage (0.473 to 0.390 ns), and crosses the box of island
 ``spare_58``. The two stages before routing gain where the final figure
 loses 75 ps. Whether the loss comes from the islands' sites or from the
 spread of routing and extraction on a changed tree has not been separated.
+
+13.8 Stage and sign-off
+-----------------------
+
+``make spr140-final`` builds the grade into ``build/spr140/``: the patched
+copy of the sources with a design file at 7.142 ns (``src/``), synthesis
+(``synth/``), the spare plan (``spares/``) and the layout from floorplan to
+GDS (``layout/``), with the stage scripts of the 115 MHz part and
+``flow/settings_140.tcl``. ``make spr140-handoff`` writes its views
+(``integration.rst`` section 13). ``make signoff`` builds it with the four
+115 MHz layouts and signs it off with ``signoff/spr_140.toml``, which
+includes the grade's locked limits, the corners of release 1.3, ``macro_mw``
+of 1.472 mW for 140 MHz and the grade's constraints, and then runs the
+grade's project checks.
+
+Run 026, from a clean clone of 2de8172, gave SIGNOFF PASS with 29 checks
+passed and its figures recorded. Its main figures are listed below.
+
+=============================  ==============================================
+Figure                         Run 026
+=============================  ==============================================
+Setup, worst                   +0.332 ns (filter, ``u_window.value_window`` to
+                               ``g_site[1].u_sharpen.row_sum_1``)
+Hold, worst                    +0.069 ns, fast corner
+Frame rate, 1440 x 3120        61.62 Hz at 140 MHz (goal at least 60)
+Power, sign-off                65.90 mW at the typical corner
+IR drop                        0.089% (1.06 mV, VSS)
+Clock                          pclk 1.864 ns mean arrival at the slow corner,
+                               skew 0.163 ns, slew 58 ps at the typical
+Cells                          41,588 from synthesis, 47,816 in the layout
+Coverage, mutants              100% of lines, 99.1% of branches; 30 of 30
+                               and 20 of 20 control mutants
+DRC, LVS, antennas             0 with the main and extra rules, pass, 0
+=============================  ==============================================
+
