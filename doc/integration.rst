@@ -687,46 +687,30 @@ of the 2.0 abstract, and the check must fail on that pin alone.
 13.7 Check Results
 ------------------
 
-The checks were run on the first layout of the grade, which ``make
-spr140-final`` builds from the stage scripts of commit 25d9d98, before the
-layout was closed. Sign-off ran only its ``slack`` and ``clocks`` checks on
-that layout (``signoff run signoff/spr_140.toml --only slack,clocks``), and
-both passed. ``make handoff-check-140`` read that run through
-``SPR140_SIGNOFF_RUN``. Each target was run as it stands, with its own
-rebuild of the views. The results are listed below.
+The checks were run on the signed-off layout by run 026, from a clean clone,
+against that run's sign-off (``runs/026-signoff-140.rst``). The results are
+listed below.
 
 ===============================  ======  =====================================
 Check                            Result  Detail
 ===============================  ======  =====================================
+``make pin-check-140``           passed  162 of 162 pins equal in name,
+                                         direction, use, layers, shapes and
+                                         places; the antenna figures of 116
+                                         pins differ and are listed
 ``make pin-check-140-faults``    passed  the moved ``in_valid`` fails the check
                                          on that pin alone
-``make pin-check-140``           failed  98 signal pins stand elsewhere on
-                                         their edge: 50 of the 51 pixel
-                                         inputs, all 44 pixel outputs and
-                                         ``scan_out[0]``, ``[1]``, ``[6]``
-                                         and ``[7]``. Size, names,
-                                         directions, layers, the clocks,
-                                         resets, register port, scan inputs
-                                         and supplies are equal.
-Antenna figures                  listed  132 of 162 pins differ from release
-                                         1.3
-``make handoff-check-140``       failed  135 of 137 items passed. The
-                                         ``shift`` views stand 0.041 ns
-                                         (typ) and 0.046 ns (fast) above
-                                         sign-off on the setup slack of
-                                         ``scan_out[7]``, against 0.04 ns.
+``make handoff-check-140``       passed  138 items: every view of both modes
+                                         at the three corners within 0.04 ns
+                                         of sign-off, the six stand-alone
+                                         files within 0.000004 ns
 ===============================  ======  =====================================
 
-The pins moved because the floorplan places each edge's pins by their
-connections within the edge's stretch, so a new netlist gives new
-positions. Release 2.0 can replace release 1.3 only once its floorplan sets
-every pin at the position of release 1.3.
-
-On ``scan_out[7]`` the view agrees with the netlist view under the flow's
-extraction within 0.003 ns, so the difference lies between the flow's
-extraction and sign-off's on that path. It runs about 1.4 mm, from chain 7's
-last flip-flop (``u_regport.reg_rdata[8]``, at x 773 um, y 873 um) to the
-pin at the south edge. The ``func`` views hold the same difference on that
-port (0.046 ns at the fast corner), where it is not the worst of the scan
-outputs and does not show. The 0.04 ns tolerance was measured on the clock
-arrival of the run 009 layout and does not cover this path.
+The first layout of the grade placed its pins by its own netlist, and the
+pin check found 98 signal pins off their release 1.3 places. The grade's
+floorplan now places every signal pin from a table written from the release
+1.3 DEF (``flow/pins_115.tcl``). On that first layout the ``shift`` views also
+stood 0.041 ns (typical) and 0.046 ns (fast) above sign-off on
+``scan_out[7]``, whose path from chain 7's last flip-flop ran about 1.4 mm
+to the pin; on the signed-off layout the scan outputs stand within 0.026 ns
+of sign-off.
