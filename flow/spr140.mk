@@ -183,8 +183,8 @@ spr140-paths-picture: $(SPR140_LAYOUT)/final.def
 # ------------------------------------------------------------------------------
 # Equivalence of the final netlist against the sources
 # ------------------------------------------------------------------------------
-# eqcheck's proof of the layout netlist, scan chains and spares included,
-# against the sources with both patches, with scan held off
+# The equivalence checker's proof of the layout netlist, scan chains and
+# spares included, against the sources with both patches, with scan held off
 SPR140_EQUIV_DIR := $(SPR140_DIR)/equivalence
 
 .PHONY: spr140-equivalence
