@@ -6,10 +6,49 @@ the source-driver latches of a diamond-PenTile WQHD panel with two sites of
 green and red-or-blue per cycle. Red and blue are resampled in linear light by
 a 3x3 area filter, blended with a sharpening kernel under a green-gradient
 detector, and clamped to the local green range at edges. The block is hardened
-flat on IHP SG13G2 at 115 MHz with six 512x32 single-port SRAMs as line
-buffers, and is handed to chip integration as a hard macro.
+flat on IHP SG13G2 with six 512x32 single-port SRAMs as line buffers, in two
+speed grades: 115 MHz (releases 1.0 to 1.3) and 140 MHz (release 2.0), and is
+handed to chip integration as a hard macro.
 
-<img src="runs/020-final.png" alt="routed layout of spr, release 1.3" width="480">
+<img src="runs/025-final.png" alt="routed layout of spr, release 2.0" width="480">
+
+## Release 2.0
+
+Release 2.0 is the 140 MHz grade (7.142 ns), enough for a 1440x3120 panel at
+60 Hz, and a drop-in for the 115 MHz part in the same chip floorplan. It is a
+new base-layer layout built from synthesis, with the function of release 1.3
+(the locked sources with both patches of `eco/`), the same latency, ports,
+pin places and shapes, outline, macros, corners, port budgets and power
+ratios ([doc/plan.rst](doc/plan.rst) section 13,
+[doc/integration.rst](doc/integration.rst) section 13).
+
+Timed at 7.142 ns, the release 1.3 layout missed in seven classes, worst the
+filter at -0.572 ns ([runs/024-baseline-140.rst](runs/024-baseline-140.rst)).
+Synthesis at 7.142 ns with a 10% late derate, a macro clock lead of 0.85 ns
+and a scan-enable budget in the flow that matches its use closed every class
+on the first layout, without a change to the RTL; the spare islands, a tap
+rule for the macro clocks and the pin places of release 1.3 followed
+([runs/025-layout-140.rst](runs/025-layout-140.rst),
+<a href="runs/025-paths.png">the worst paths over the die</a>). The layout
+carries 77 spare islands placed before the clock tree, planned so that every
+register and port cell keeps each spare kind within 200 um in a second
+island.
+
+Release 2.0 is commit f964bc3 (tagged release-2.0 locally). Run 026, from a
+clean clone of 2de8172 with `make signoff SIGNOFF_FLAGS="-j 8 --record"`,
+built release 2.0 and the four 115 MHz layouts (byte for byte as released),
+gave SIGNOFF PASS on `signoff/spr_140.toml` with every goal, and passed all
+17 project checks of the grade
+([runs/026-signoff-140.rst](runs/026-signoff-140.rst)). Commit f964bc3 adds
+its recorded figures and documents only. The release run 027 from a clean
+clone of f964bc3, with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave
+SIGNOFF PASS with every recorded figure matching run 026
+([runs/027-release-140.rst](runs/027-release-140.rst)).
+[doc/integration.rst](doc/integration.rst) section 13 says what the top
+sees as equal and as different. `make spr140-handoff` builds the 2.0 views
+into `build/spr140/handoff/`: GDS, LEF, netlist, SPEF and stand-alone
+constraints of each corner, and Liberty at the slow, typical and fast
+corners in `func` and in `shift`. `make signoff-1.3` keeps release 1.3.
 
 ## Release 1.3
 
@@ -53,7 +92,10 @@ to the tree at 3894cb2, with the same result
 ([runs/023-release-check.rst](runs/023-release-check.rst)).
 [doc/integration.rst](doc/integration.rst) section 12 says what changed for
 the top level. `make metal-handoff` builds the 1.3 views into
-`build/metal/handoff/`.
+`build/metal/handoff/`. Since release 2.0, `make signoff-1.3` runs its
+configuration on its rebuilt database, which `make signoff` did before, and
+the release 2.0 runs rebuild its DEF byte for byte (project check
+`release-1.3-def`, against run 020).
 
 ## Release 1.2
 
@@ -133,71 +175,98 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 1.3 is **signed off** by sign-off: run 020 gave SIGNOFF PASS on the
-1.3 configuration with the frozen check and the goals of a metal-only change,
-and the release runs 021 and 023 gave SIGNOFF PASS under the release bars. One
-project check is open: the spare check's 200 um rule for the free spares
-(below). The outline is a goal of the locked limits and was met, and the
-locked RTL of release 1.0 is unchanged (`signoff lock` passes, also in runs 020,
-021 and 023). The figures below come from run 020 (commit 801a50f), whose
-recorded figures runs 021 and 023 matched. CI (`.ci/run`) passed on a clean clone of 3894cb2 with an empty
-HOME: 10 steps passed, 0 failed, in 7 minutes.
+Release 2.0 is **signed off** by sign-off: run 026 gave SIGNOFF PASS on the
+2.0 configuration with every goal, and every project check of the grade
+passed, the pin check against the release 1.3 abstract among them. The
+release run 027 gave SIGNOFF PASS under the release bars, with every recorded
+figure matching run 026. Release 1.3 stays signed off at
+115 MHz (runs 020, 021 and 023), with one project check open (its spare
+check's reach for free spares, below), and releases 1.0 to 1.2 stay as
+released. `signoff lock` passes with the limits of both grades. The 2.0
+figures below come from run 026 (commit 2de8172), and the 1.3 figures from
+run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of 437a201
+with an empty HOME: 12 steps passed, 0 failed, in 8 minutes.
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification, of the spare stage and of
-the metal-only fix against run 020 (slow corner at 1.08 V and 125 C with 5%
-OCV for setup, every corner for hold, the kit's cell Liberty at every corner).
+The table lists the targets of the specification against run 026 (release
+2.0, 140 MHz) and run 020 (release 1.3, 115 MHz): slow corner at 1.08 V and
+125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
+every corner.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| `pclk` and `cfg_clk` setup, func | 115 MHz (8.695 ns) and 20 MHz, uncertainty 0.26 and 1.5 ns | +0.713 ns worst slack (the 8 ns bound of the register read crossing), +0.981 ns on `pclk` register paths, TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.041 ns worst slack, at the fast corner into the SRAM write data; it rests on the SRAM's -55 C view against cells at -40 C, because the kit has no SRAM view at -40 C | sign-off `slack` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | +0.713 ns setup, +0.041 ns hold | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | met, port skew 0.083 ns (limit 0.5) | sign-off `slack`, `clocks` |
-| Register port budgets | 22 ns in and out | met | sign-off `slack` |
-| Crossings | bounded at 8.0 ns | pass | sign-off `crossings`, `exceptions` |
-| Throughput | 2 pixels a cycle, 60 Hz at 1440x2560 | 2.0, 61.68 Hz | bench `workload` |
-| Latency | fixed, at most LP + 14 | LP + 12 (740 cycles at LP 728) | bench, `make latency` |
-| Idle cell power | at most 15% of full load | 6.7% (2.467 of 36.752 mW, spare leakage included) | `make power-loads` |
-| Half-rate cell power | at most 60% of full load | 56.8% (20.861 of 36.752 mW) | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 96.6% of the 4,145 logic flip-flops, the fix's flip-flop behind its own gate; 95.0% with the 71 tied spare flip-flops counted as ungated | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.066% (0.789 mV) with the SRAMs at full load, fed only at the chip grid's TopMetal2 crossings | sign-off `ir`, `make ir-chip-grid` |
-| Size | about 34,000 cells (estimate) | 40,755 logic cells synthesized from the 1.3 sources at SEGMENTS = 8 (40,788 in 1.1, 40,639 in 1.0); in the layout 46,223 logic cells and 720 spare and tie cells, 8 spares of them wired by the fix | sign-off `size`, [runs/synth-sizing.rst](runs/synth-sizing.rst), `make spare-check-metal` |
-| Outline | 1.6:1 at 53%, frozen | die 1,823.52 x 1,149.12 um (2,095,443 um2, goal at most 2,095,444), core 53.0% | sign-off `goals`, `make utilisation` |
-| Metal-only fix | no cell added, removed, moved or resized; base layers, ports, pins, pin order and outline of 1.2 | 0, 0, 0, 0; all kept; 30 nets rerouted, each accounted for (25 that the fix changes, 5 released over new spare outputs) | sign-off `frozen`, `goals` |
-| Masks | only routing and via layers differ from 1.2 | 11 layers changed (Metal1 to TopMetal1, Via1 to TopVia1), no base layer | `make mask-check` |
-| Free spares | every register and port cell within 200 um of a free spare of each kind | **not met**: 63 to 70 registers beyond 200 um (worst 262 um) for the clock gate, AOI21, OAI21 and mux, and 54 (worst 254 um) for the inverter, around islands `spare_21` and `spare_22` | `make spare-check-metal` |
-| Scan | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops, chain 3 600 long with the fix's flip-flop | `make scan-flush` |
-| Layers | Metal1 to TopMetal1 | met | sign-off `routing` |
-| DRC, LVS, antennas | no marker | 0 (main and extra rules), pass, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Coverage | 90% of lines and branches | 100%, 99.1% | sign-off `coverage` |
-| Mutants | per sign-off | 30 of 30, control 20 of 20; the fix's 11 mutants 11 of 11 | sign-off `mutants`, `make frame-long-mutants` |
-| Hand-off views | pins, sides, layers and port timing as signed off; LEF unchanged from 1.2 | 63 of 63 items, ports within 0.032 ns; LEF byte for byte that of 1.2 | `make handoff-check`, `make lef-unchanged-metal` |
-
-Full-load power is 52.3 mW by the count of SRAM reads and writes: 36.75 mW
-of standard cells and 15.58 mW of SRAM (typical corner, zero-delay activity
-of the `workload` run). Sign-off gives 52.92 mW, with 1.209 mW a macro added
-for the SRAM power that its engine leaves out
-([doc/plan.rst](doc/plan.rst) section 6.5). The spares add 0.15 uW of
-leakage at the typical corner.
+| Target | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+|---|---|---|---|---|---|
+| `pclk` setup, func | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
+| SRAM read | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
+| Crossings and reset inputs | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
+| Throughput | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
+| Latency | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
+| Full-load cell power | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
+| Idle cell power | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads` |
+| Half-rate cell power | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.088% | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
+| Scan | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
+| Outline | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-140` |
+| Utilisation | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
+| Size | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
+| Spares | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-140`, `make spare-check-metal` |
+| DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
+| Coverage, mutants | per sign-off | pass | per sign-off | 100% lines, 99.1% branches; 30 of 30 | sign-off `coverage`, `mutants` |
+| Hand-off views | every view as signed off, slow, typical and fast, func and shift | every item | func, slow and fast | 63 of 63 | `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
 
-Closed: every sign-off check of release 1.3 with the frozen check (base
-layers, ports, pins, pin order, outline, and the chip grid's TopVia2 and
-TopMetal2), the outline goal and the goals of a metal-only change, the mask
-check, the power ratios, clock gating, scan shift through all eight chains,
-the four-state reset check, utilisation, latency, the block's share of the
-IR-drop limit under the chip grid, the hand-off views against the sign-off
-figures, the rebuilt release 1.0, 1.1 and 1.2 layouts, the fix's mutants,
-eqcheck's proof of the 1.3 netlist against the 1.3 sources, and each finding
-of the design reviews ([doc/design_review.rst](doc/design_review.rst)).
+Closed in release 2.0: every sign-off check of the 2.0 configuration with its
+goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, the die area of
+the 115 MHz part), and every project check of the grade: scan shift through
+all eight chains, the four-state reset check, clock gating both ways,
+utilisation against the measured floorplan figure and the ceiling, latency,
+the three power loads with the 49.2 mW limit, the IR share under the chip
+grid, the spare check with each island removed in turn, the hand-off check
+of every view at three corners in both modes, the pin check against the
+release 1.3 abstract, the fix's mutants, and the 1.0, 1.1, 1.2 and 1.3 DEFs
+rebuilt byte for byte. The findings DR-14 to DR-18 of the grade's plan
+review and RR-8 and RR-9 of the release 1.3 review are answered
+([doc/design_review.rst](doc/design_review.rst) sections 1.6 and 1.7).
+
+Open or not checked in release 2.0:
+
+- The antenna figures of the 2.0 abstract differ from those of release 1.3
+  on 116 of 162 pins, because they describe the new wiring and gates behind
+  each pin. The pin check lists them without failing, so the top's antenna
+  check must read the 2.0 abstract. Size, pin names, directions, uses,
+  layers, shapes and places are equal, and only obstructions otherwise
+  differ.
+- The utilisation ceiling of 57.5% rests on trial global routes at up to
+  57.3% that left no overflow on the physical tracks; no trial above that was
+  routed. The final layout stands at 57.1%.
+- The idle share rose to 9.0% (6.7% in release 1.3), because the 77 spare
+  flip-flops are clocked and the tree of the faster clock is larger.
+- No useful skew, region or RTL change was needed; the only clock-structure
+  change is the 0.85 ns macro clock lead.
+- Sign-off's `rtl` proof rests on random simulation for 527 of 13,432 compare
+  points (degamma `linear`), as in the 1.x releases.
+- The spare flip-flops sit in the pixel-clock chains, which adds 1,933 um of
+  scan wire in all, at most 446 um for one link.
+
+Closed in release 1.3: every sign-off check of release 1.3 with the frozen
+check (base layers, ports, pins, pin order, outline, and the chip grid's
+TopVia2 and TopMetal2), the outline goal and the goals of a metal-only
+change, the mask check, the power ratios, clock gating, scan shift through
+all eight chains, the four-state reset check, utilisation, latency, the
+block's share of the IR-drop limit under the chip grid, the hand-off views
+against the sign-off figures, the rebuilt release 1.0, 1.1 and 1.2 layouts,
+the fix's mutants, eqcheck's proof of the 1.3 netlist against the 1.3
+sources, and each finding of the earlier design reviews.
 `signoff/pending` holds one row, the project's own (key `spr-project:`), for
 the spare check's free-spare reach below; no sign-off check is pending.
 
-Open or not checked:
+Open or not checked in release 1.3 and earlier:
 
 - The spare check of release 1.3 fails the 200 um rule for the free spares.
   Each island holds one clock gate, AOI21, OAI21, mux, XOR2 and buffer, so a
@@ -245,8 +314,9 @@ Open or not checked:
   kit's black boxes. IR drop is static. Power leaves out glitches.
   `macro_mw` is a constant, so sign-off's half-rate and idle runs carry the
   full-load SRAM addition, which `make power-loads` takes out.
-- The timing views hold `func` only, so `shift` at the top rests on the
-  block's own sign-off. There is no typical-corner view.
+- The timing views of releases 1.0 to 1.3 hold `func` only, so `shift` at
+  the top rests on the block's own sign-off, and there is no typical-corner
+  view. Release 2.0 hands off both.
 - Two branches stay uncovered: PERIOD saturation and the saturation of the
   count since `in_sol`, both reachable only with over 65,535 cycles between
   line starts, which no bench run of the time budget reaches.
@@ -263,7 +333,7 @@ Open or not checked:
 | Document | Content |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified |
-| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares and the release 1.3 metal-only fix |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix and the 140 MHz grade of release 2.0 |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
 | [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
@@ -282,7 +352,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3), layout to placement, equivalence, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, and the 2.0 flow to placement with early sign-off |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
@@ -295,7 +365,11 @@ the command line.
 | `make spare-check-metal`, `make mask-check`, `make frame-long-mutants` | the used and free spares of the fix, the 1.3 GDS against the 1.2 GDS layer by layer, and the bench against each mutant of the fix's logic |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner of release 1.0 (`build/handoff/`) |
 | `make handoff-check` | the hand-off views against the sign-off run of the same layout (`scripts/handoff_check.py`) |
-| `make signoff` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
+| `make spr140-synth`, `make spr140-final` | release 2.0: both patches applied to a copy of the sources and synthesized at 7.142 ns, and its layout from floorplan to GDS with the spare islands (`build/spr140/layout/final.def`, `final.gds`) |
+| `make spr140-handoff`, `make spr140-picture`, `make spr140-paths-picture`, `make spr140-equivalence` | the 2.0 views at three corners in both modes (`build/spr140/handoff/`), the layout picture, the worst paths over the die, and eqcheck's proof of the 2.0 layout netlist |
+| `make spare-check-140`, `make pin-check-140`, `make handoff-check-140` | the 2.0 islands with each removed in turn, the 2.0 abstract against that of release 1.3, and every 2.0 view against its sign-off run |
+| `make signoff` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
+| `make signoff-1.3` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for releases 1.2, 1.1 and 1.0 on their own configurations and databases |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The
