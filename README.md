@@ -39,8 +39,11 @@ clean clone of 2de8172 with `make signoff SIGNOFF_FLAGS="-j 8 --record"`,
 built release 2.0 and the four 115 MHz layouts (byte for byte as released),
 gave SIGNOFF PASS on `signoff/spr_140.toml` with every goal, and passed all
 17 project checks of the grade
-([runs/026-signoff-140.rst](runs/026-signoff-140.rst)). Commit f964bc3 adds
-its recorded figures and documents only. The release run 027 from a clean
+([runs/026-signoff-140.rst](runs/026-signoff-140.rst)). The commits from
+there to f964bc3 add the recorded figures, documents and the target `make
+spr140-equivalence`, and write the synthesis settings of the grade into its
+script instead of reading them from the environment, which gives the same
+netlist byte for byte. The release run 027 from a clean
 clone of f964bc3, with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave
 SIGNOFF PASS with every recorded figure matching run 026
 ([runs/027-release-140.rst](runs/027-release-140.rst)).
@@ -209,15 +212,15 @@ every corner.
 | Idle cell power | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads` |
 | Half-rate cell power | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
 | Clock gating | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.088% | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
 | Scan | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
 | Outline | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-140` |
 | Utilisation | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
 | Size | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
 | Spares | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-140`, `make spare-check-metal` |
 | DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | per sign-off | pass | per sign-off | 100% lines, 99.1% branches; 30 of 30 | sign-off `coverage`, `mutants` |
-| Hand-off views | every view as signed off, slow, typical and fast, func and shift | every item | func, slow and fast | 63 of 63 | `make handoff-check-140`, `make handoff-check` |
+| Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
+| Hand-off views | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
 
