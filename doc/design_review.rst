@@ -269,7 +269,7 @@ findings below.
      - A rule that takes one spare of each kind from the nearest island passes a plan that merely doubles the single kinds, and a repeat of the 1.3 fix, which used both inverters of one island, would still leave registers without a free inverter.
      - Every register, register-port cell and port buffer has each spare kind within 200 um in at least two islands (``plan.rst`` section 13.7).
      - ``make spare-check-140`` (each of the 77 islands removed in turn), ``make spare-check-140-faults``
-     - covered: see run 026
+     - covered: runs 026 and 027 pass with every kind within 200 um of all 4,363 targets with any one island removed (worst 195.8 um, XOR2), and the copy without the inverters of ``spare_62`` fails (worst 285.2 um)
    * - DR-16
      - medium
      - At 53.0% the 1.x check fails above 638,938 um2 of cells, only 6.8% more than the 1.x netlist, and the 1.x layout already ended at 56.7%.
@@ -311,10 +311,10 @@ RR-9 here.
      - After the 1.3 fix, 54 to 70 registers were left beyond 200 um of a free clock gate, inverter, AOI21, OAI21 or mux, because each island holds one of most kinds and the spare choice weighed wire and ties only.
      - The 2.0 islands are planned so that every register and port cell keeps each kind within 200 um in a second island, so that a fix may use up its nearest island (``plan.rst`` section 13.7). The spare check removes each island in turn.
      - ``make spare-check-140``, ``make spare-check-140-faults``
-     - covered: see run 026
+     - covered: as DR-15, runs 026 and 027
    * - RR-9
      - medium
      - The released views hold ``func`` only and no typical corner, so the top times scan shift and typical power on the block's word alone.
      - Release 2.0 hands off Liberty at the slow, typical and fast corners in ``func`` and in ``shift``, SPEF and stand-alone constraints for each mode and corner (``integration.rst`` section 13).
      - ``make handoff-check-140``
-     - covered: see run 026
+     - covered: 138 items of the nine Liberty views, the six stand-alone files and the abstract pass in runs 026 and 027

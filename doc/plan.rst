@@ -922,9 +922,10 @@ Trial global routes of the grade at 56.4% (no spares) and 57.3% (with spares,
 two netlists and two placement densities) ended with at most one gcell edge
 over the adjusted capacity, with free tracks on it (no overflow on the
 physical tracks). The check's ceiling is that figure rounded up to half a
-point, 57.5%, for the placed and the final layout. The final layout stands at
-57.3%, which leaves 42.7% of the 2,031,377 um2 core free and 0.2 points
-below the ceiling.
+point, 57.5%, for the placed and the final layout. The signed-off layout,
+with the pins of release 1.3, stands at 57.1% and its global route ends with
+no overflow at all. That leaves 42.9% of the 2,031,377 um2 core free, and
+0.4 points (about 8,000 um2) below the ceiling.
 
 13.4 Macro clock lead
 ---------------------
