@@ -925,7 +925,10 @@ physical tracks). The check's ceiling is that figure rounded up to half a
 point, 57.5%, for the placed and the final layout. The signed-off layout,
 with the pins of release 1.3, stands at 57.1% and its global route ends with
 no overflow at all. That leaves 42.9% of the 2,031,377 um2 core free, and
-0.4 points (about 8,000 um2) below the ceiling.
+0.4 points (about 8,000 um2) below the ceiling. A later trial on the
+signed-off placement, with islands planned for three in reach (113 islands,
+57.6%), also ended its global route with no overflow and met timing there,
+so the ceiling lies below a utilisation that is known to route.
 
 13.4 Macro clock lead
 ---------------------

@@ -150,6 +150,15 @@ a netlist synthesised with a late derate of 1.20, 6,700 um2 larger). Each
 ended with one gcell edge over the adjusted capacity and free tracks on it,
 and none was taken further. The ceiling of the utilisation check is 57.5%.
 
+After the release run 027, one more trial took the signed-off placement
+(``5_placed`` of run 026) with islands planned for three in reach instead of
+two (113 islands, 2,034 cells, 1.38% of the core) through the tree and the
+global route. At 57.6% its global route ended with no overflow::
+
+    Total          1464490        318743           21.76%             0 /  0 /  0
+
+and its timing was met there (setup WNS 0, hold +0.099 ns).
+
 Unchecked
 =========
 

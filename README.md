@@ -245,9 +245,11 @@ Open or not checked in release 2.0:
   check must read the 2.0 abstract. Size, pin names, directions, uses,
   layers, shapes and places are equal, and only obstructions otherwise
   differ.
-- The utilisation ceiling of 57.5% rests on trial global routes at up to
-  57.3% that left no overflow on the physical tracks; no trial above that was
-  routed. The final layout stands at 57.1%.
+- The utilisation ceiling of 57.5% was set from trial global routes at up to
+  57.3% that left no overflow on the physical tracks. A trial after the
+  release at 57.6% (more spare islands) routed globally with no overflow; no
+  trial above that was made, and none was taken to detailed routing. The
+  final layout stands at 57.1%.
 - The idle share rose to 9.0% (6.7% in release 1.3), because the 77 spare
   flip-flops are clocked and the tree of the faster clock is larger.
 - No useful skew, region or RTL change was needed; the only clock-structure
