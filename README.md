@@ -187,8 +187,9 @@ figure matching run 026. Release 1.3 stays signed off at
 check's reach for free spares, below), and releases 1.0 to 1.2 stay as
 released. `signoff lock` passes with the limits of both grades. The 2.0
 figures below come from run 026 (commit 2de8172), and the 1.3 figures from
-run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of 437a201
-with an empty HOME: 12 steps passed, 0 failed, in 8 minutes.
+run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of d1492fb
+with an empty HOME: 12 steps passed, 0 failed, in 9 minutes; later commits
+change documents and records only.
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
