@@ -939,7 +939,8 @@ the mean of the macro's 32 read registers (section 7). The lead of the grade
 is set to 0.85 ns at the slow corner. The read then has about 0.4 ns to spare
 over the 0.45 ns that the read needs without wire, which covers the read
 data's wires from the macro's pin edge to the registers along it and the
-0.6 ns by which global-route estimates part from extraction here. The input
+spread of the taps' arrivals, with room left for the difference between the
+flow's estimates and sign-off's extraction. The input
 setup costs no more than the budget above, since the address and data had
 over 5 ns to spare. Hold into the macros gains the lead.
 
@@ -971,8 +972,9 @@ class at +0.288 ns but left the filter at +0.246 ns and the encoder at
 -----------------------
 
 The floorplan, pins, macro rows, power grid, scan and routing settings are
-those of the 115 MHz part; only the netlist, the constraints, the macro clock
-lead and the spare stage differ. Each idea was judged by class on the flow's
+those of the 115 MHz part, the pins placed from a table of their release 1.3
+places; only the netlist, the constraints, the macro clock lead, the tap rule
+and the spare stage differ. Each idea was judged by class on the flow's
 own timing after the tree, with propagated clocks and the macro taps in
 (``flow/report_endpoints.tcl`` writes every endpoint's slack, which
 ``scripts/timing_classes.py`` sorts), and confirmed on the routed DEF by
