@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,2026-12-21,c810299,routed,0.332,0.000,0.069,0,0,1164836,first layouts of release 2.0: synthesis at 7.142 ns and a 0.85 ns macro clock lead meet the clock on the first layout; tap rule after a fanout of 9; scan_en budget 3.5 ns tried and kept out; spare islands before the tree; pins from the release 1.3 table; sign-off slack electrical and clocks pass
 026,2026-12-21,2de8172,signoff,0.332,0.000,0.069,0,0,1164836,release 2.0 at 140 MHz: whole sign-off of signoff/spr_140.toml from a clean clone passes (SIGNOFF PASS) with every goal (61.62 Hz at 1440x3120); 1.0 to 1.3 DEFs rebuilt byte for byte; 17 of 17 project checks pass including the pin check against 1.3 and the spare check with each island removed; figures recorded
 027,2026-12-21,f964bc3,signoff,0.332,0.000,0.069,0,0,1164836,release 2.0: release run from a clean clone (make signoff with --release) passes (SIGNOFF PASS, lock passed); all 22 recorded figures match run 026; layout and views equal to run 026 but the GDS date stamps; 1.0 to 1.3 DEFs rebuilt byte for byte; 17 of 17 project checks pass
+028,2026-12-21,2776307,signoff,0.713,0.000,0.041,0,0,1151830,release 1.3 configuration after release 2.0 through make signoff-1.3 in the working tree: SIGNOFF PASS with the lock; all 21 recorded figures match run 020; 18 of 19 project checks pass, the spare check failing the 200 um rule for free spares as in runs 020 021 and 023

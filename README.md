@@ -183,9 +183,10 @@ Release 2.0 is **signed off** by sign-off: run 026 gave SIGNOFF PASS on the
 passed, the pin check against the release 1.3 abstract among them. The
 release run 027 gave SIGNOFF PASS under the release bars, with every recorded
 figure matching run 026. Release 1.3 stays signed off at
-115 MHz (runs 020, 021 and 023), with one project check open (its spare
-check's reach for free spares, below), and releases 1.0 to 1.2 stay as
-released. `signoff lock` passes with the limits of both grades. The 2.0
+115 MHz (runs 020, 021 and 023, and run 028 through `make signoff-1.3` after
+release 2.0, every recorded figure matching run 020), with one project check
+open (its spare check's reach for free spares, below), and releases 1.0 to
+1.2 stay as released. `signoff lock` passes with the limits of both grades. The 2.0
 figures below come from run 026 (commit 2de8172), and the 1.3 figures from
 run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of d1492fb
 with an empty HOME: 12 steps passed, 0 failed, in 9 minutes; later commits
