@@ -235,7 +235,9 @@ the three power loads with the 49.2 mW limit, the IR share under the chip
 grid, the spare check with each island removed in turn, the hand-off check
 of every view at three corners in both modes, the pin check against the
 release 1.3 abstract, the fix's mutants, and the 1.0, 1.1, 1.2 and 1.3 DEFs
-rebuilt byte for byte. The findings DR-14 to DR-18 of the grade's plan
+rebuilt byte for byte. Outside `make signoff`, `make spr140-equivalence`
+proves the 2.0 layout netlist, chains and spares included, equal to the
+sources with both patches. The findings DR-14 to DR-18 of the grade's plan
 review and RR-8 and RR-9 of the release 1.3 review are answered
 ([doc/design_review.rst](doc/design_review.rst) sections 1.6 and 1.7).
 
@@ -260,6 +262,9 @@ Open or not checked in release 2.0:
   points (degamma `linear`), as in the 1.x releases.
 - The spare flip-flops sit in the pixel-clock chains, which adds 1,933 um of
   scan wire in all, at most 446 um for one link.
+- The release run 027 leaves out the kit's extra DRC rules at this size;
+  run 026 ran them on the same layout and they passed. Density was not
+  checked, since the block carries no fill.
 
 Closed in release 1.3: every sign-off check of release 1.3 with the frozen
 check (base layers, ports, pins, pin order, outline, and the chip grid's
