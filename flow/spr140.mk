@@ -127,8 +127,13 @@ $(SPR140_LAYOUT)/placed.def $(SPR140_LAYOUT)/placed.v: $(SPR140_LAYOUT)/5_placed
 $(SPR140_LAYOUT)/6_cts.odb: $(SPR140_LAYOUT)/6_cts.sha $(SPR140_LAYOUT)/$(SPR140_CTS_INPUT).odb
 	$(SPR140_RUN) -log $(SPR140_LAYOUT)/6_cts.log flow/cts.tcl
 
+# Detailed routing starts only from a global route without overflow.
 $(SPR140_LAYOUT)/7_groute.odb: $(SPR140_LAYOUT)/7_groute.sha $(SPR140_LAYOUT)/6_cts.odb
 	$(SPR140_RUN) -log $(SPR140_LAYOUT)/7_groute.log flow/global_route.tcl
+	@overflow=$$(awk '/GRT-0096/ {report = 1} report && $$1 == "Total" {total = $$NF} END {print total}' \
+	    $(SPR140_LAYOUT)/7_groute.log); \
+	if [ "$$overflow" != 0 ]; then \
+	    mv $@ $@.failed; echo "global routing ended with an overflow of '$$overflow'" >&2; exit 1; fi
 
 # Routing must end clean: router markers and antenna violations stop here.
 $(SPR140_LAYOUT)/8_route.odb: $(SPR140_LAYOUT)/8_route.sha $(SPR140_LAYOUT)/7_groute.odb
