@@ -974,7 +974,9 @@ class at +0.288 ns but left the filter at +0.246 ns and the encoder at
 The floorplan, pins, macro rows, power grid, scan and routing settings are
 those of the 115 MHz part, the pins placed from a table of their release 1.3
 places; only the netlist, the constraints, the macro clock lead, the tap rule
-and the spare stage differ. Each idea was judged by class on the flow's
+and the spare stage differ. The grade's global-route stage stops on any
+overflow left in its final report, so detailed routing starts only from a
+route without overflow. Each idea was judged by class on the flow's
 own timing after the tree, with propagated clocks and the macro taps in
 (``flow/report_endpoints.tcl`` writes every endpoint's slack, which
 ``scripts/timing_classes.py`` sorts), and confirmed on the routed DEF by
