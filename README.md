@@ -188,9 +188,10 @@ release 2.0, every recorded figure matching run 020), with one project check
 open (its spare check's reach for free spares, below), and releases 1.0 to
 1.2 stay as released. `signoff lock` passes with the limits of both grades. The 2.0
 figures below come from run 026 (commit 2de8172), and the 1.3 figures from
-run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of d1492fb
-with an empty HOME: 12 steps passed, 0 failed, in 9 minutes; later commits
-change documents and records only.
+run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of 877be82
+with an empty HOME: 12 steps passed, 0 failed, in 8 minutes. After the
+release runs, 2f11d1b made the 2.0 global-route stage stop on any overflow;
+a clean-clone build of the 2.0 layout with it gives the same DEF.
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
