@@ -27,8 +27,13 @@ set_timing_derate -late  -net_delay  1.05
 # ------------------------------------------------------------------------------
 # Test mode
 # ------------------------------------------------------------------------------
-# Scan mode is off in functional operation, so the reset synchronisers are not bypassed.
-set_case_analysis 0 [get_ports scan_mode]
+# Scan mode is off in functional operation, so the reset synchronisers are not
+# bypassed. The compact layout's flow sets SPR_SCAN_MODE_FREE to leave it
+# switching, so that repair also meets the 7 ns bound from the reset pins
+# through the bypass, which sign-off times in the shift mode.
+if {![info exists ::env(SPR_SCAN_MODE_FREE)] || !$::env(SPR_SCAN_MODE_FREE)} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Shift is off in functional operation. The layout flow sets SPR_SCAN_EN_FREE
 # to leave scan_en switching, so that the stitched shift paths get hold repair.
