@@ -51,6 +51,12 @@ global_connect
 # ------------------------------------------------------------------------------
 detailed_placement
 optimize_mirroring
+# Near the placement's minimum density no free area is left for the placer's
+# routing spread, so a dense outline anneals the legal placement for wire
+# length and room for routes.
+if {$improve_placement} {
+    improve_placement
+}
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS

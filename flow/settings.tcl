@@ -68,6 +68,7 @@ set scan_sync_stages   {*_sync.stage_* *_reset.stage_*}
 # ------------------------------------------------------------------------------
 set place_density      0.62
 set max_fanout         8
+set improve_placement  0
 set port_buffer_cell   sg13g2_buf_4
 
 # ------------------------------------------------------------------------------
