@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# spare_check_140.py: spare islands of release 2.0 against their plan
+# spare_check_140.py: spare islands of releases 2.0 and 3.0 against their plan
 # ==============================================================================
-"""Holds a layout of release 2.0 to its spare plan: counts, places, ties,
-the spare flip-flops' clock, scan enable and chain links, the 200 um reach
-of every spare kind, and the same reach with each island removed in turn."""
+"""Holds a layout of release 2.0 or 3.0 to its spare plan: counts, places,
+ties, the spare flip-flops' clock, scan enable and chain links, the 200 um
+reach of every spare kind, the same reach with each island removed in turn,
+and, where the configuration sets fix_flops, the spare flip-flops that a fix
+of that many registers finds with each island removed in turn."""
 
 import argparse
 import json
@@ -217,6 +219,65 @@ def check_removal(report, targets, islands, table, reach):
                     f"{reach:g} um{sample(failing)}; worst {worst[0]:.1f} um ({worst[2]} without {worst[1]})")
 
 
+def check_fix_size(report, targets, layout, lef, planned, spares, config):
+    """Each island removed in turn: every target keeps fix_flops spare
+    flip-flops within reach in the other islands."""
+    need = config["fix_flops"]
+    if not isinstance(need, int) or isinstance(need, bool) or need < 1:
+        raise ValueError(f"fix_flops {need!r} is not a count of registers")
+    flop = next((entry for entry in config["mix"] if entry["kind"] == "flop"), None)
+    if flop is None:
+        raise ValueError("the mix holds no flop kind")
+    logic = ", ".join(f"{entry['count']} {entry['kind']}" for entry in config["mix"] if entry["kind"] != "flop")
+    report.note(8, f"fix size: {need} registers, with the logic of one island ({logic})")
+
+    reach = config["reach_um"]
+    islands = sorted({cell["island"] for cell in planned.values()})
+    column = {name: index for index, name in enumerate(islands)}
+    flops = sorted(name for name in spares if planned[name]["kind"] == "flop"
+                   and layout["components"][name]["master"] == flop["master"])
+    if len(flops) < need:
+        raise ValueError(f"{len(flops)} spare flip-flops for a fix of {need} registers")
+    points = np.array([point for _name, point in targets])
+    places = np.array([centre(layout["components"][name], lef, layout["units"]) for name in flops])
+    owners = np.array([column[planned[name]["island"]] for name in flops])
+    distance = np.abs(points[:, None, 0] - places[None, :, 0]) + np.abs(points[:, None, 1] - places[None, :, 1])
+    within = distance <= reach
+    per_island = np.zeros((len(points), len(islands)), dtype=int)
+    np.add.at(per_island.T, owners, within.T)
+    total = within.sum(axis=1)
+    report.note(8, f"fix size: {len(flops)} spare flip-flops in {len(islands)} islands, fewest within "
+                   f"{reach:g} um of a target {int(total.min())}")
+
+    failing = []
+    short_targets = np.zeros(len(points), dtype=bool)
+    fewest = (len(flops) + 1, "", "")
+    farthest = (0.0, "", "")
+    for index, island in enumerate(islands):
+        rest = total - per_island[:, index]
+        short = rest < need
+        if short.any():
+            failing.append((int(short.sum()), island))
+            short_targets |= short
+        target = int(rest.argmin())
+        if rest[target] < fewest[0]:
+            fewest = (int(rest[target]), island, targets[target][0])
+        kept = np.where(owners[None, :] == index, np.inf, distance)
+        nth = np.partition(kept, need - 1, axis=1)[:, need - 1]
+        target = int(nth.argmax())
+        if nth[target] > farthest[0]:
+            farthest = (float(nth[target]), island, targets[target][0])
+    failing.sort(key=lambda entry: (-entry[0], entry[1]))
+    most = ", ".join(f"{island}: {count}" for count, island in failing[:3])
+    most = f" (most short without {most}{' ...' if len(failing) > 3 else ''})" if failing else ""
+    report.item(8, not failing,
+                f"fix size {need} flops: {len(islands)} islands removed in turn, {len(failing)} leave "
+                f"{int(short_targets.sum())} targets with fewer than {need} spare flip-flops within {reach:g} um"
+                f"{most}; fewest {fewest[0]} "
+                f"({fewest[2]} without {fewest[1]}), flip-flop {need} at worst {farthest[0]:.1f} um "
+                f"({farthest[2]} without {farthest[1]})")
+
+
 def check_ties(report, netlist, planned, spares, config):
     limit = config["tie_max_loads"]
     roles = config["flop_pins"]
@@ -324,8 +385,8 @@ def check_flops(report, netlist, planned, spares, config):
 # ------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="layout of release 2.0 with spares")
-    parser.add_argument("--config", required=True, help="flow/spares_140.json")
+    parser.add_argument("--def", dest="def_path", required=True, help="layout of release 2.0 or 3.0 with spares")
+    parser.add_argument("--config", required=True, help="flow/spares_140.json or flow/spares_compact.json")
     parser.add_argument("--plan", required=True, help="plan.json of scripts/spare_plan_140.py")
     parser.add_argument("--lef", required=True, help="standard-cell LEF")
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM macro")
@@ -357,6 +418,8 @@ def main():
         islands, table = distances(targets, layout, lef, planned, spares, config)
         check_reach(report, targets, islands, table, config["reach_um"])
         check_removal(report, targets, islands, table, config["reach_um"])
+        if "fix_flops" in config:
+            check_fix_size(report, targets, layout, lef, planned, spares, config)
         check_ties(report, netlist, planned, spares, config)
         check_logic(report, netlist, planned, spares)
         check_flops(report, netlist, planned, spares, config)

@@ -309,11 +309,23 @@ def main():
     runs = free_runs(layout, lef, rows, halos)
     free_map = FreeSites(runs, units)
 
+    # On a dense layout an island is packed over the standard cells, which the
+    # spare stage's legalisation then moves aside. The window's density still
+    # counts every cell, so the room is made only where it exists around it.
+    pack_runs = runs
+    if config.get("make_room", False):
+        macros_only = dict(layout, components={name: component for name, component in layout["components"].items()
+                                               if lef[component["master"]]["size"][1] > ROW_HEIGHT_UM})
+        pack_runs = free_runs(macros_only, lef, rows, halos)
+
     cells = island_cells(config, lef)
     island_width = sum(cell[3] for cell in cells)
     win_w, win_h = config["window_um"]
     keep_edge = config["edge_keepout_um"]
     keep_pin = config["pin_keepout_um"]
+    # The density is judged over the room that legalisation spreads an island
+    # into, which is the window itself unless the islands make room.
+    room_w, room_h = config.get("room_um", config["window_um"])
 
     def refused(cx, cy):
         """Why a window centred at (cx, cy) may hold no island; empty if it may."""
@@ -327,7 +339,7 @@ def main():
         for px, py in pins:
             if x0 - keep_pin < px < x1 + keep_pin and y0 - keep_pin < py < y1 + keep_pin:
                 return "pin"
-        free, length = free_map.share(x0, y0, x1, y1)
+        free, length = free_map.share(cx - room_w / 2, cy - room_h / 2, cx + room_w / 2, cy + room_h / 2)
         if length == 0 or 1.0 - free + island_width / length > config["density_max"]:
             return "dense"
         return ""
@@ -355,11 +367,20 @@ def main():
     open_site = np.ones(len(sites), dtype=bool)
     missing = np.full(len(points), need)
     chosen = []
+    closer = 0
     while missing.max() > 0:
         gain = np.where(open_site, covers[missing > 0].sum(axis=0), -1)
         best = int(gain.argmax())
         if gain[best] <= 0:
-            raise ValueError(f"{int((missing > 0).sum())} targets are short of islands {spacing} um apart")
+            # Where the spacing leaves a target short, the window nearest to
+            # the others that still serves it is taken.
+            taken = np.zeros(len(sites), dtype=bool)
+            taken[chosen] = True
+            gain = np.where(taken, -1, covers[missing > 0].sum(axis=0))
+            best = int(gain.argmax())
+            if gain[best] <= 0:
+                raise ValueError(f"{int((missing > 0).sum())} targets are short of islands")
+            closer += 1
         chosen.append(best)
         missing = np.maximum(0, missing - covers[:, best])
         open_site &= np.abs(sites[:, 0] - sites[best, 0]) + np.abs(sites[:, 1] - sites[best, 1]) >= spacing
@@ -389,13 +410,13 @@ def main():
             cx, cy = aim_x + dx, aim_y + dy
             if refused(cx, cy):
                 continue
-            placed = spare_plan.pack(cx, cy, win_w / 2, win_h / 2, pack_cells, runs, units)
+            placed = spare_plan.pack(cx, cy, win_w / 2, win_h / 2, pack_cells, pack_runs, units)
             if placed is not None:
                 break
         else:
             raise ValueError(f"no window within {search} um of {source} point {index} ({aim_x:.1f}, {aim_y:.1f})")
         for cell in placed:
-            spare_plan.take(runs, cell["y"], cell["x"], cell["x"] + cell["width"])
+            spare_plan.take(pack_runs, cell["y"], cell["x"], cell["x"] + cell["width"])
             free_map.take(cell["y"], cell["x"], cell["x"] + cell["width"])
         members = [{"name": f"{name}_{kind}{number}", "master": master, "kind": kind, "number": number,
                     "x": cell["x"], "y": cell["y"], "orient": row_orient[cell["y"]]}
@@ -458,6 +479,7 @@ def main():
         "port_buffers": buffers,
         "candidate_windows": len(sites),
         "greedy_islands": greedy_count,
+        "closer_islands": closer,
         "infill_islands": sum(1 for island in islands if island["source"] == "infill"),
         "cells": cell_count,
         "spares": spare_count,
@@ -482,7 +504,7 @@ def main():
         image[int(y0 * scale) - 2:int(y1 * scale) + 3, int(x0 * scale) - 2:int(x1 * scale) + 3] = (0, 0, 255)
     spare_plan.write_png(args.png, image[::-1].copy())
 
-    print(f"spare plan 2.0: {len(islands)} islands ({greedy_count} from {len(sites)} windows, "
+    print(f"spare plan 2.0: {len(islands)} islands ({greedy_count} from {len(sites)} windows, {closer} closer than the spacing, "
           f"{plan['infill_islands']} infill), {cell_count} cells ({spare_count} spares), {area:.0f} um2, "
           f"{plan['core_share_pct']:.2f}% of the core; {len(targets)} targets ({counts['register']} registers, "
           f"{counts['port logic']} port-logic cells, {counts['port buffer']} port buffers)")
