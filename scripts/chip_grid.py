@@ -78,10 +78,10 @@ def feed_points(die_height, straps, pitch, offset, width, layer):
     return points
 
 
-def sources_toml(points, pitch, offset, width):
+def sources_toml(name, points, pitch, offset, width):
     lines = [
         "# " + "=" * 78,
-        "# spr.sources.toml: chip-grid feed points, generated",
+        f"# {name}: chip-grid feed points, generated",
         "# " + "=" * 78,
         "",
         "# Written by scripts/chip_grid.py from the final DEF; do not edit. A TopMetal2",
@@ -132,7 +132,7 @@ def main():
         print(f"chip_grid: FAIL: {error}")
         return 1
     points = feed_points(die_height, straps, args.pitch, args.offset, args.width, args.layer)
-    text = sources_toml(points, args.pitch, args.offset, args.width)
+    text = sources_toml(args.sources.name, points, args.pitch, args.offset, args.width)
 
     if args.action == "sources":
         args.sources.write_text(text)
