@@ -133,17 +133,28 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr_140
+SIGNOFF_OUT   ?= build/signoff/spr_compact
+COMPACT_SIGNOFF_CONFIG := signoff/spr_compact.toml
+
+# Release 3.0: the 140 MHz block on the smaller outline, its views and checks.
+# The earlier releases are built too, since their layouts must still come out
+# byte for byte as released.
+signoff: compact-final spr140-final final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-compact SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
+	exit $$(cat $(SIGNOFF_OUT).status)
+
+# Release 2.0: the 140 MHz grade's layout from synthesis, its views and checks
+SIGNOFF_2_0_OUT       ?= build/signoff/spr_140
 SPR140_SIGNOFF_CONFIG := signoff/spr_140.toml
 
-# Release 2.0: the 140 MHz grade's layout from synthesis, its views and
-# checks. The 115 MHz releases are built too, since their layouts must still
-# come out byte for byte as released.
-signoff: spr140-final final eco spares metal metal-synth
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SPR140_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory project-checks-140 SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
-	exit $$(cat $(SIGNOFF_OUT).status)
+.PHONY: signoff-2.0
+signoff-2.0: spr140-final final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_2_0_OUT)
+	signoff run $(SPR140_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_2_0_OUT); echo $$? > $(SIGNOFF_2_0_OUT).status
+	$(MAKE) --no-print-directory project-checks-140 SIGNOFF_OUT=$(SIGNOFF_2_0_OUT) || echo 1 > $(SIGNOFF_2_0_OUT).status
+	exit $$(cat $(SIGNOFF_2_0_OUT).status)
 
 # Release 1.3: the 1.0 database, the 1.1 ECO on it, the spares on that, the
 # metal-only fix on those, and the checks on its layout. The fix's own timing

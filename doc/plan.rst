@@ -1231,3 +1231,256 @@ Coverage, mutants              100% of lines, 99.1% of branches; 30 of 30
 DRC, LVS, antennas             0 with the main and extra rules, pass, 0
 =============================  ==============================================
 
+
+14 Compact Block of Release 3.0
+===============================
+
+Release 3.0 is the 140 MHz block of release 2.0 on a smaller outline, for a
+display driver whose timing controller has less room. The die must be at most
+four fifths of the 115 MHz part's (1,676,355 um2), 1.6:1 with the long side
+east-west. Everything else is that of release 2.0: the netlist (the same
+synthesis at 7.142 ns of the release 1.3 function), the latency, the port
+names, edges and pin order, the pin layers and shapes, the six macros, the
+clocks, corners, uncertainties, port budgets in ns, power ratios, clock
+gating, the IR-drop share and the spare reach rule. It is a new base-layer
+layout with a new abstract, which the top places in place of the 2.0 one.
+
+14.1 Area budget and outlines
+-----------------------------
+
+The budget below is taken from the 2.0 netlist on the chosen outline (the
+halos and given-up rows from its floorplan, the spares from its plan, the
+tree and repair from its final layout).
+
+===================================================  ============  ==============
+Item                                                 Area (um2)    Note
+===================================================  ============  ==============
+Six macros, 416.64 x 191.34 um                       478,319
+Cells with scan flip-flops, at the floorplan         611,219       41,588 cells
+Clock tree, repair, port buffers and diodes          55,571        after routing
+Spare islands, 63 of 19 cells                        19,661        section 14.8
+Halos, channels and rows given up beside macros      60,412        no cells
+===================================================  ============  ==============
+
+The outline is bounded three ways. Each bound is given as a die at 1.6:1 on
+the 0.48 um site and 3.78 um row grid, with the core inset 10.08 um in x and
+11.34 um in y.
+
+========================================  ==================  ============  =============
+Bound                                     Die (um)            Area (um2)    Of release 2.0
+========================================  ==================  ============  =============
+Die-area goal                             1,636.32 x 1,024.38  1,676,213    80.0%
+Logic band of 600 um (260 rows)           1,608.48 x 1,005.48  1,617,294    77.2%
+Release 2.0 north pins in the west        about 1,598 x 999    about        about 76.2%
+column (section 14.5)                                          1,597,000
+========================================  ==================  ============  =============
+
+The two macro rows keep their 1,330 um span, so the height of the logic band
+between them limits the outline, not its width. The flow stops below a band
+of 600 um (``logic_band_min``), which holds the read registers along both pin
+edges and the decoder, window and filter rows between them. The second limit
+is the pin rule of section 14.5: the west column must hold the 44 north pins
+of the register port at their release 2.0 offsets from its two ends, which
+needs a column of at least 104 um, a core of at least 1,577.6 um wide. The
+two limits fall within one point of each other, so no other arrangement of
+the two rows was needed to reach them. A third macro row, or macros turned on
+their side, would cut the band's width instead and lengthen the west-to-east
+flow, and was not tried.
+
+14.2 Outline trials
+-------------------
+
+The 2.0 netlist was laid out on three outlines, each through placement, the
+spare islands, the clock tree, global route and detailed routing, and each
+routed DEF timed by sign-off's slack check with its own ``--out`` (runs 029
+to 032). Release 2.0 lost 0.11 to 0.22 ns between the flow's timing after the
+tree and sign-off, so the choice rests on sign-off's figures, not the
+tree's. ``make compact-trial-NAME`` builds a trial and
+``make compact-trial-slack-NAME`` times it.
+
+=============  ==============  ======  =======  ========  =====  ===========  ===========  =========
+Trial          Die area (um2)  Band    Util.    Overflow  DRC    After tree   Sign-off     Hold
+                               (um)                                         setup (ns)   (ns)
+=============  ==============  ======  =======  ========  =====  ===========  ===========  =========
+goal (80.0%)   1,676,213       619.0   71.9%    0         0      +0.424       +0.260       +0.072
+two_row        1,617,294       600.1   74.6%    0         0      +0.438       +0.372       +0.085
+(77.2%)
+band585        1,569,206       585.0   77.0%    0         0      +0.348       +0.254       +0.088
+(74.9%)
+=============  ==============  ======  =======  ========  =====  ===========  ===========  =========
+
+Overflow is the global route's, DRC the detailed router's markers, and both
+setup columns are the worst of every class (the flow's after the tree,
+sign-off's on the routed DEF at the slow corner). In every trial the filter
+is the worst class at sign-off (+0.254 to +0.372 ns), followed by the decoder
+(+0.301 to +0.404 ns) and the SRAM read (+0.406 to +0.464 ns); the reset, the
+crossing and the ports keep more than 0.6 ns. Hold is worst at the fast
+corner on scan links.
+
+The release takes the two-row outline, 1,608.48 x 1,005.48 um. It is the
+smallest trial that routes with no overflow and no marker, signs off with
++0.372 ns of setup and +0.085 ns of hold (a margin of at least 0.1 ns setup
+and 0.05 ns hold was asked of a trial, to cover the scatter between layouts
+of the same netlist), and keeps the room of section 14.3. The band585 trial
+routes and times as well, but its west column of 97 um cannot hold the
+register-port pins at their release 2.0 offsets (``reg_write`` would land
+among ``reg_wdata[15:13]``), and its band is below the flow's minimum, which
+was lowered for that trial alone. So the pin rule, not routing or timing, is
+what stops the outline here.
+
+The trials were run three times before these figures. Each earlier round
+found a fault in the flow, not in an outline:
+
+1. With the 2.0 spare plan, islands could be packed only into free sites,
+   and at 69% no window near the south-west corner had room for two islands
+   in reach of its port buffers. Islands are now packed over the cells of
+   their window and legalised around (section 14.8).
+2. The first routed trials signed off at +0.205 ns (goal) and +0.075 ns
+   (two_row), both on the reset pins in the shift mode: ``scan_mode`` bypasses
+   the reset synchronisers there, and sign-off bounds the path from the pin
+   to 1,359 reset pins to 7 ns, which the flow never saw because its
+   functional constraints hold ``scan_mode`` at 0. Repair had built that
+   reset net as chains of ``buf_1`` at fanout 8 (5.1 ns after the bypass
+   multiplexer). The flow's branch of the constraints now leaves
+   ``scan_mode`` free as it does ``scan_en``; the class went to +1.1 to
+   +1.6 ns.
+3. With that, the two-row trial ended its global route with two gcell edges
+   one track over the adjusted capacity (Metal2 and Metal4, both with free
+   tracks; detailed routing left no marker). At 0.62 the placement is at its
+   minimum density, so the placer's routing spread has no room. An annealing
+   pass on the legal placement (``improve_placement``, on in this release's
+   settings) shortened the wires by 2.4% and left no overflow on any trial.
+
+14.3 Room for a fix
+-------------------
+
+The utilisation ceiling of the release comes from a trial on the chosen
+outline taken through detailed routing. The ``two_row_ceiling`` trial plans
+the spare islands for four in reach instead of two, 120 islands, which adds
+about 19,000 um2 of cells spread over the band. It ends at 75.9%, with no
+global-route overflow, no router marker and no antenna violation, and signs
+off at +0.272 ns setup and +0.076 ns hold (run 032). The ceiling of the
+utilisation check is therefore 75.9% for the placed and the final layout.
+
+The release ends at 74.6% (686,451 um2 of cells), so the room below the
+ceiling is 1.3 points of the 1,561,001 um2 core, about 20,000 um2. At the
+layout's mean cell area of 14.4 um2 that is about 1,400 cells, or 310 scan
+flip-flops, for a base-layer functional fix. The fix of release 1.1 took
+181 gates and 16 registers, under 3,500 um2. The same trial on the goal
+outline ended at 73.4% with no overflow.
+
+14.4 Floorplan
+--------------
+
+The floorplan is that of release 2.0 on the smaller core: two rows of three
+macros flush with the north and south core edges, 40 um channels, 20 um
+halos east and west of each macro, and the band of 600.1 um between them.
+The rows start at x = 139.20 um, which leaves a west column of 109.1 um and
+an east column of 109.3 um. The placement keeps the data flow of release
+2.0: the stream front end and write-word assembly at the west end, the read
+registers along both pin edges, decoders and window in the west half, the
+filters and blend across the centre, encoders and output registers at the
+east end. The worst paths over the die (``runs/034-paths.png``) are the
+filter paths from the window into the sharpen and resample sums and the
+decoder's first stage, all within the west half of the band.
+
+The congestion map of the chosen outline (``runs/031-congestion.png``)
+shows the usage by tile and layer. The fullest tiles are on Metal4 and
+Metal5 along a strip across the middle of the band, where the window's
+buses cross to the filters; 3 tiles of 7.2 um are above 90% of their tracks
+(the global router's adjusted capacity leaves them room). The west column
+is the busiest vertical region, with the input pins and the register port.
+
+14.5 Pins
+---------
+
+The pins keep their release 2.0 edges, order, layers and shapes, and move by
+one rule (``flow/pins_rule.tcl``, from the 2.0 table ``flow/pins_115.tcl``):
+
+- A north or south pin lies in one segment of its edge in release 2.0: the
+  west column (core edge to the first halo), channel 1, channel 2 or the
+  east column. It keeps its offset from the nearer end of that segment. No
+  pin lands over a macro or a halo, and the four clock and reset pins stay in
+  channel 1, the west one of the two channels nearest the centre.
+- A west or east pin scales with the die height and is rounded half up to
+  the 0.42 um track grid, in whole nanometres. Every such pin stays in the
+  logic band.
+- The supply pins are the TopMetal1 straps of section 14.6.
+
+``scripts/pin_check_compact.py`` compares the 3.0 abstract with the 2.0
+abstract: names, directions, uses, layers, shapes, edges and order equal,
+every signal pin at the rule's place, the segments and band, and the straps
+by the grid rule. It fails on two neighbouring west pins exchanged (order and
+places) and on a strap moved 5 um (supply item alone).
+
+14.6 Power grid
+---------------
+
+The grid rule is that of release 2.0 on the new core: TopMetal1 straps of
+4 um at a 100.8 um pitch, the first VSS strap centred 30 um and the first VDD
+strap 50 um east of the core's west edge, each over the full die height,
+and Metal5 straps of 2 um at a 15 um pitch over the macros, joined to the
+macros' Metal4 supply pins and to the TopMetal1 straps. On a core of
+1,588.32 um that gives 16 straps a net (18 in release 2.0), each 1,005.48 um
+long. The chip grid's crossings are written from the new DEF into
+``signoff/spr_compact.sources.toml`` (224 feed points on VDD and 208 on VSS),
+and ``make project-checks-compact`` holds the static drop to the block's
+share of 1.0% at full load.
+
+14.7 Closure
+------------
+
+The clock, constraints and classes are those of release 2.0, with two flow
+changes of section 14.2 (``scan_mode`` free in the flow's branch,
+``improve_placement`` after legal placement) and the place density raised
+from 0.62 to 0.64, just above the minimum of 0.62 that the outline leaves.
+No RTL patch, useful skew or region was needed. The macro clock lead of
+0.85 ns is kept. On the release layout the tree gives leads of 0.85 to
+0.89 ns at the slow corner for five macros and 0.71 ns for
+``u_line1_red``, whose nearest tap was a leaf, and 0.30 to 0.39 ns at the
+fast corner; hold into the macros is +0.098 ns at the fast corner.
+
+14.8 Spare islands
+------------------
+
+The islands keep the release 2.0 mix and reach rule, with two spare
+flip-flops in each island (finding DR-21), so that a fix of two new
+registers can use up its nearest island. The plan's window is ten rows tall
+(48 x 37.8 um) for the wider island. At this density the free sites of a
+window cannot hold an island, so the plan packs each island over the cells of
+its window and the spare stage's legal placement moves those cells aside
+(``make_room``). The window's density is judged over a 96 x 60.48 um box
+around it, the room that legalisation spreads the cells into, at most 0.8
+with the island. Islands stand 70 um apart, and a closer island is taken
+where that spacing leaves a target short. On the release layout the plan has
+63 islands of 19 cells (1,197 cells, 882 spares, 19,661 um2).
+
+The fix that the islands carry is two registers, one clock gate and the
+logic of one island (two NAND2, two NOR2, two inverters, an AOI21, an OAI21,
+an XOR2, a MUX2 and a BUF8), with each island removed in turn still leaving
+every kind, and two flip-flops, within 200 um of every register,
+register-port and settings cell and port buffer (``spare-check-compact``).
+
+The spare flip-flops stay clocked from the ungated pixel clock and stitched
+into the scan chains (finding R-10). On release 2.0 (run 026) the idle load
+splits into 1.85% of full-load cell power for the 77 spare flip-flops with
+their share of the clock leaves, 5.24% for the rest of the tree and 1.91%
+for the other cells (``scripts/idle_groups.py``). Unclocked spare flip-flops
+would save the first part, about 0.9 mW, but a fix would then have to tap a
+clock leaf in metal, which release 1.3 showed costs a hold repair at the
+spare (its tap arrived 0.28 ns early at the slow corner), and at 140 MHz
+leaves the fix's setup to that tap. The idle limit of 15% holds with two
+clocked flip-flops an island, so the release keeps them on the tree, where
+a fix's registers are already balanced, tested by the scan flush and
+covered by the tree's hold repair.
+
+14.9 Stage and sign-off
+-----------------------
+
+``make compact-final`` lays out the release into ``build/compact/layout/``
+from the release 2.0 netlist with ``flow/settings_compact.tcl``, and
+``make compact-handoff`` writes its views. ``make signoff`` builds it with the
+five earlier layouts and signs it off with ``signoff/spr_compact.toml``,
+which includes the locked ``signoff/spr_compact.limits.toml``, the corners,
+power setup and design file of release 2.0 and the new chip-grid feed
+points, and then runs the project checks of ``signoff/scripts_compact.mk``.

@@ -172,3 +172,34 @@ $(foreach trial,$(COMPACT_TRIALS) $(COMPACT_CEILING_TRIALS),$(eval $(call compac
 # Hand-off views and checks of the release
 # ------------------------------------------------------------------------------
 -include flow/compact_handoff.mk
+-include signoff/scripts_compact.mk
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The worst setup paths of a sign-off run over the die, with the flow's final
+# report for the classes that sign-off's report leaves out, and the track usage
+# of the routed layout with the global router's congested gcells, which it
+# writes only when some are left. A trial's: make compact-congestion-picture-TRIAL.
+COMPACT_PATHS_RUN ?= build/signoff/spr_compact
+
+.PHONY: compact-paths-picture compact-congestion-picture
+
+compact-paths-picture: $(COMPACT_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/paths_picture.py -rd def=$< \
+	    -rd report=$(COMPACT_PATHS_RUN)/timing/func/slow_1p08V_125C/setup.rpt,$(COMPACT_LAYOUT)/9_final.timing.rpt \
+	    -rd slacks=$(COMPACT_PATHS_RUN)/timing/func/slow_1p08V_125C/sta.tsv \
+	    -rd png=$(COMPACT_LAYOUT)/paths.png
+
+define compact_congestion
+.PHONY: compact-congestion-picture$(2)
+compact-congestion-picture$(2): $(1)/8_route.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_picture.py -rd def=$(1)/8_route.def \
+	    $$$$([ -f $(1)/7_groute.congestion.rpt ] && echo -rd congestion=$(1)/7_groute.congestion.rpt) \
+	    -rd png=$(1)/congestion.png > $(1)/congestion.rpt
+	cat $(1)/congestion.rpt
+endef
+
+$(eval $(call compact_congestion,$(COMPACT_LAYOUT),))
+$(foreach trial,$(COMPACT_TRIALS) $(COMPACT_CEILING_TRIALS),\
+    $(eval $(call compact_congestion,$(COMPACT_TRIALS_DIR)/$(trial),-$(trial))))

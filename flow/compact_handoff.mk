@@ -89,8 +89,11 @@ COMPACT_PIN_FAULTS := $(SCRIPTS_DIR)/compact/pin_faults
 
 .PHONY: pin-check-compact pin-check-compact-faults
 
+# The views are built when missing: handoff-check-compact has just built the
+# 3.0 views, and the 2.0 layout is the one of run 026.
 pin-check-compact:
-	$(MAKE) --no-print-directory compact-handoff spr140-handoff
+	[ -f $(COMPACT_HANDOFF_DIR)/spr.lef ] || $(MAKE) --no-print-directory compact-handoff
+	[ -f $(SPR140_HANDOFF_DIR)/spr.lef ] || $(MAKE) --no-print-directory spr140-handoff
 	$(COMPACT_PIN_CHECK) $(COMPACT_HANDOFF_DIR)/spr.lef --out $(SCRIPTS_DIR)/compact/pin_check
 
 # The 3.0 abstract with two neighbouring west pins exchanged must fail on order

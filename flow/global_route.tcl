@@ -17,6 +17,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes the report only when congestion is left, so an earlier
+# run's report is removed first.
+file delete -force $out_dir/7_groute.congestion.rpt
 global_route -guide_file $out_dir/route.guide \
     -congestion_report_file $out_dir/7_groute.congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
 

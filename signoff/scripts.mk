@@ -22,6 +22,7 @@ IR_SHARE_PCT   ?= 1.0
 UTIL_CEILING   ?=
 POWER_FLAGS    ?=
 SPARE_PREFIX   ?=
+CHIP_GRID_SOURCES ?=
 
 # Release 1.0 was signed off on the flow platform's older cell Liberty
 HANDOFF_CHECK_DIR   ?= $(SCRIPTS_DIR)/handoff_check
@@ -66,7 +67,8 @@ latency:
 # The block's share of the IR-drop limit, with the supplies fed at the chip
 # grid's crossings (doc/plan.rst section 6), from the sign-off run's drop
 ir-chip-grid:
-	python3 scripts/chip_grid.py check --def $(FINAL_DEF) --ir $(SIGNOFF_RUN)/ir --share-pct $(IR_SHARE_PCT)
+	python3 scripts/chip_grid.py check --def $(FINAL_DEF) --ir $(SIGNOFF_RUN)/ir --share-pct $(IR_SHARE_PCT) \
+	    $(addprefix --sources ,$(CHIP_GRID_SOURCES))
 
 chip-grid-sources:
 	python3 scripts/chip_grid.py sources --def $(FINAL_DEF) --sources signoff/spr.sources.toml
