@@ -1,0 +1,44 @@
+.. ===========================================================================
+.. 032-trial-band585.rst: outline trial below the two-row band limit
+.. ===========================================================================
+
+===================================================
+Run 032: outline trial below the two-row band limit
+===================================================
+
+The release 2.0 netlist on a smaller outline, 1,584.48 x 990.36 um
+(1,569,206 um2, 74.9% of release 2.0), whose logic band of 585 um is below
+the flow's 600 um minimum. The trial lowers the minimum to 580 um for itself
+alone (``flow/trials/outline_band585.tcl``), to see whether the read
+registers, window and filters still fit and route. Built and timed with the
+flow of commit dc3ee74.
+
+========================================  ==============================
+Figure                                    Run 032
+========================================  ==============================
+Minimum placement density                 0.651 (target raised to it)
+Spare islands                             63, 1,197 cells, 19,661 um2
+Final utilisation                         77.0% (687,133 um2 of cells)
+Global route overflow                     0 edges
+Detailed route markers, antennas          0, 0
+Flow after the tree, worst                +0.348 ns
+Sign-off setup, slow ``func``             +0.254 ns (filter)
+Sign-off setup, slow ``shift``            +0.633 ns (reset bypass)
+Sign-off hold, fast                       +0.088 ns
+========================================  ==============================
+
+By class in ``func`` at the slow corner: filter +0.254, decode +0.301, SRAM
+read +0.464, encode +0.597, crossing +0.633, scan ports +0.957, reset
++1.275 ns. The congestion map (``runs/032-congestion.png``) has 10 tiles
+above 90% (3 on the two-row outline) and 97 above 80%. The layout is
+``runs/032-band585.png``.
+
+The outline routes and closes, but it cannot take the pins of release 2.0 by
+the rule of ``plan.rst`` section 14.5. Its west column is 97.1 um long, and
+the 41 register-port pins that sit within 95.2 um of the column's east end
+in release 2.0 would begin at 12.00 um, among ``reg_wdata[15:13]`` at 11.52
+to 16.32 um, so the pin order fails (the pin check fails on an
+abstract made by the rule). The rule needs a west column of at least
+104 um, a core at least 1,577.6 um wide. The trial's own floorplan placed
+the pins by the rule regardless, so its timing is that of a layout whose
+pin order is wrong. The outline was rejected for the pins and for its band.
