@@ -188,6 +188,14 @@ foreach inst $registers {
     lappend links [list $inst $driver [centre $inst] [centre $driver]]
 }
 
+# Spare flip-flops whose plan gives no pin the clock role stay unclocked,
+# every input tied low in their island, off the tree and the chains.
+set flops_clocked [expr {"clock" in [dict values $spare_flop_pins]}]
+if {!$flops_clocked} {
+    set logic [concat $logic $flops]
+    set flops {}
+}
+
 set taken [dict create]
 set spare_links 0
 foreach flop $flops {
@@ -291,6 +299,9 @@ close $listing
 
 note [format "spares: %d islands, %d cells added, %d tie nets, %d inputs tied, %d flip-flops on %s and in a chain" \
     [llength $spare_islands] [llength $added] $tie_nets $tied_inputs $spare_links $clock_root_clock]
+if {!$flops_clocked} {
+    note "spare flip-flops held unclocked and off the chains"
+}
 close $report
 
 estimate_parasitics -placement

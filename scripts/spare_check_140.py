@@ -347,7 +347,27 @@ def check_logic(report, netlist, planned, spares):
                 f"net with other cells{sample(shared)}")
 
 
+def check_unclocked_flops(report, netlist, planned, spares, config):
+    """Spare flip-flops held unclocked: clock tied low in the island, output open."""
+    flops = [name for name in spares if planned[name]["kind"] == "flop"]
+    wrong = []
+    for name in flops:
+        net = netlist.net_of.get((name, "CLK"))
+        tie = netlist.driver.get(net) if net else None
+        output = netlist.net_of.get((name, "Q"))
+        if tie is None or tie[0] not in planned or planned[tie[0]]["island"] != planned[name]["island"] \
+                or netlist.layout["components"][tie[0]]["master"] != config["tie_low"] \
+                or (output and netlist.sinks(output)):
+            wrong.append(name)
+    report.item(7, bool(flops) and not wrong,
+                f"flop clocks: {len(flops) - len(wrong)} of {len(flops)} spare flip-flops held unclocked, "
+                f"clock tied low in their island and output open{sample(wrong)}")
+
+
 def check_flops(report, netlist, planned, spares, config):
+    if "clock" not in config["flop_pins"].values():
+        check_unclocked_flops(report, netlist, planned, spares, config)
+        return
     roles = {role: pin for pin, role in config["flop_pins"].items()}
     flops = [name for name in spares if planned[name]["kind"] == "flop"]
     clock, enable, chain = [], [], []
