@@ -53,9 +53,9 @@ detailed_placement
 optimize_mirroring
 # Near the placement's minimum density no free area is left for the placer's
 # routing spread, so a dense outline anneals the legal placement for wire
-# length and room for routes.
-if {$improve_placement} {
-    improve_placement
+# length and room for routes, at the effort that the setting gives.
+if {$improve_placement > 0} {
+    improve_placement -effort $improve_placement
 }
 check_placement
 check_power_grid -net VDD

@@ -27,4 +27,6 @@ set pin_reference_core  {1803.36 1126.44}
 # Placement
 # ------------------------------------------------------------------------------
 set place_density      0.64
-set improve_placement  1
+# Annealing effort after legal placement: from 2 on, its last pass lets the
+# timer judge moves on late paths
+set improve_placement  4

@@ -94,7 +94,7 @@ COMPACT_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
                      FINAL_DEF=$(COMPACT_LAYOUT)/final.def \
                      FINAL_NETLIST=$(COMPACT_LAYOUT)/final.v \
                      START_NETLIST= \
-                     SPARE_PREFIX= \
+                     SPARE_PREFIX=spare_ \
                      DESIGN_JSON=$(SPR140_SRC)/design.json \
                      TOP_RTL=$(SPR140_SRC)/rtl/spr.sv \
                      SIGNOFF_CONFIG=signoff/spr_compact.toml \
