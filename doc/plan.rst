@@ -1248,17 +1248,17 @@ layout with a new abstract, which the top places in place of the 2.0 one.
 14.1 Area budget and outlines
 -----------------------------
 
-The budget below is taken from the 2.0 netlist on the chosen outline (the
-halos and given-up rows from its floorplan, the spares from its plan, the
-tree and repair from its final layout).
+The budget below is taken from the 2.0 netlist on the chosen outline: the
+halos and given-up rows from its floorplan, the spares from its plan, and the
+tree and repair from its final layout.
 
 ===================================================  ============  ==============
 Item                                                 Area (um2)    Note
 ===================================================  ============  ==============
 Six macros, 416.64 x 191.34 um                       478,319
 Cells with scan flip-flops, at the floorplan         611,219       41,588 cells
-Clock tree, repair, port buffers and diodes          55,571        after routing
-Spare islands, 63 of 19 cells                        19,661        section 14.8
+Clock tree, repair, port buffers and diodes          53,734        after routing
+Spare islands, 64 of 20 cells                        20,437        section 14.8
 Halos, channels and rows given up beside macros      60,412        no cells
 ===================================================  ============  ==============
 
@@ -1266,14 +1266,14 @@ The outline is bounded three ways. Each bound is given as a die at 1.6:1 on
 the 0.48 um site and 3.78 um row grid, with the core inset 10.08 um in x and
 11.34 um in y.
 
-========================================  ==================  ============  =============
-Bound                                     Die (um)            Area (um2)    Of release 2.0
-========================================  ==================  ============  =============
-Die-area goal                             1,636.32 x 1,024.38  1,676,213    80.0%
-Logic band of 600 um (260 rows)           1,608.48 x 1,005.48  1,617,294    77.2%
-Release 2.0 north pins in the west        about 1,598 x 999    about        about 76.2%
-column (section 14.5)                                          1,597,000
-========================================  ==================  ============  =============
+========================================  ===================  ============  =============
+Bound                                     Die (um)             Area (um2)    Of release 2.0
+========================================  ===================  ============  =============
+Die-area goal                             1,636.32 x 1,024.38  1,676,213     80.0%
+Logic band of 600 um (260 rows)           1,608.48 x 1,005.48  1,617,294     77.2%
+Release 2.0 north pins in the west        1,597.76 x 997.92    1,594,437     76.1%
+column (section 14.5)
+========================================  ===================  ============  =============
 
 The two macro rows keep their 1,330 um span, so the height of the logic band
 between them limits the outline, not its width. The flow stops below a band
@@ -1282,54 +1282,52 @@ edges and the decoder, window and filter rows between them. The second limit
 is the pin rule of section 14.5: the west column must hold the 44 north pins
 of the register port at their release 2.0 offsets from its two ends, which
 needs a column of at least 104 um, a core of at least 1,577.6 um wide. The
-two limits fall within one point of each other, so no other arrangement of
-the two rows was needed to reach them. A third macro row, or macros turned on
-their side, would cut the band's width instead and lengthen the west-to-east
-flow, and was not tried.
+two limits fall within about a point of each other. A third macro row, or
+macros turned on their side, would cut the band's width instead and
+lengthen the west-to-east flow, and was not tried.
 
 14.2 Outline trials
 -------------------
 
 The 2.0 netlist was laid out on three outlines, each through placement, the
 spare islands, the clock tree, global route and detailed routing, and each
-routed DEF timed by sign-off's slack check with its own ``--out`` (runs 029
-to 032). Release 2.0 lost 0.11 to 0.22 ns between the flow's timing after the
-tree and sign-off, so the choice rests on sign-off's figures, not the
-tree's. ``make compact-trial-NAME`` builds a trial and
-``make compact-trial-slack-NAME`` times it.
+routed DEF timed by sign-off's slack check with its own ``--out`` (runs 030
+to 032, after the earlier rounds of run 029). Release 2.0 lost 0.11 to
+0.22 ns between the flow's timing after the tree and sign-off, so the choice
+rests on sign-off's figures, not the tree's. ``make compact-trial-NAME``
+builds a trial and ``make compact-trial-slack-NAME`` times it.
 
-=============  ==============  ======  =======  ========  =====  ===========  ===========  =========
-Trial          Die area (um2)  Band    Util.    Overflow  DRC    After tree   Sign-off     Hold
-                               (um)                                         setup (ns)   (ns)
-=============  ==============  ======  =======  ========  =====  ===========  ===========  =========
-goal (80.0%)   1,676,213       619.0   71.9%    0         0      +0.424       +0.260       +0.072
-two_row        1,617,294       600.1   74.6%    0         0      +0.438       +0.372       +0.085
-(77.2%)
-band585        1,569,206       585.0   77.0%    0         0      +0.348       +0.254       +0.088
-(74.9%)
-=============  ==============  ======  =======  ========  =====  ===========  ===========  =========
+==============  ==============  ======  ======  ========  =====  ==========  ==========  ========
+Trial           Die area (um2)  Band    Util.   Overflow  DRC    After tree  Sign-off    Hold
+                                (um)                                         setup (ns)  (ns)
+==============  ==============  ======  ======  ========  =====  ==========  ==========  ========
+goal, 80.0%     1,676,213       619.0   71.7%   0         0      +0.444      +0.338      +0.085
+two_row, 77.2%  1,617,294       600.1   74.5%   0         0      +0.432      +0.335      +0.067
+band585, 74.9%  1,569,206       585.0   76.8%   1         0      +0.338      +0.171      +0.051
+==============  ==============  ======  ======  ========  =====  ==========  ==========  ========
 
-Overflow is the global route's, DRC the detailed router's markers, and both
-setup columns are the worst of every class (the flow's after the tree,
-sign-off's on the routed DEF at the slow corner). In every trial the filter
-is the worst class at sign-off (+0.254 to +0.372 ns), followed by the decoder
-(+0.301 to +0.404 ns) and the SRAM read (+0.406 to +0.464 ns); the reset, the
-crossing and the ports keep more than 0.6 ns. Hold is worst at the fast
-corner on scan links.
+Overflow counts the global route's gcell edges over the adjusted capacity,
+DRC the detailed router's markers, and both setup columns are the worst of
+every class (the flow's after the tree, sign-off's on the routed DEF at the
+slow corner). In every trial the filter is the worst class at sign-off
+(+0.171 to +0.338 ns), followed by the decoder (+0.384 to +0.497 ns) and the
+SRAM read (+0.310 to +0.462 ns); the reset, the crossing and the ports keep
+more than 0.9 ns. Hold is worst at the fast corner.
 
 The release takes the two-row outline, 1,608.48 x 1,005.48 um. It is the
 smallest trial that routes with no overflow and no marker, signs off with
-+0.372 ns of setup and +0.085 ns of hold (a margin of at least 0.1 ns setup
++0.335 ns of setup and +0.067 ns of hold (a margin of at least 0.1 ns setup
 and 0.05 ns hold was asked of a trial, to cover the scatter between layouts
 of the same netlist), and keeps the room of section 14.3. The band585 trial
-routes and times as well, but its west column of 97 um cannot hold the
+routes with no marker, but its global route leaves one edge over, it signs
+off with half the setup margin, and its west column of 97 um cannot hold the
 register-port pins at their release 2.0 offsets (``reg_write`` would land
-among ``reg_wdata[15:13]``), and its band is below the flow's minimum, which
-was lowered for that trial alone. So the pin rule, not routing or timing, is
-what stops the outline here.
+among ``reg_wdata[15:13]``). Its band is also below the flow's minimum, which
+was lowered for that trial alone. The pin rule therefore stops the outline
+here before routing or timing does.
 
-The trials were run three times before these figures. Each earlier round
-found a fault in the flow, not in an outline:
+The trials were run four times before these figures (run 029). Each earlier
+round found a fault in the flow, not in an outline:
 
 1. With the 2.0 spare plan, islands could be packed only into free sites,
    and at 69% no window near the south-west corner had room for two islands
@@ -1342,32 +1340,38 @@ found a fault in the flow, not in an outline:
    functional constraints hold ``scan_mode`` at 0. Repair had built that
    reset net as chains of ``buf_1`` at fanout 8 (5.1 ns after the bypass
    multiplexer). The flow's branch of the constraints now leaves
-   ``scan_mode`` free as it does ``scan_en``; the class went to +1.1 to
+   ``scan_mode`` free as it does ``scan_en``; the class went to +0.8 to
    +1.6 ns.
 3. With that, the two-row trial ended its global route with two gcell edges
    one track over the adjusted capacity (Metal2 and Metal4, both with free
    tracks; detailed routing left no marker). At 0.62 the placement is at its
    minimum density, so the placer's routing spread has no room. An annealing
-   pass on the legal placement (``improve_placement``, on in this release's
-   settings) shortened the wires by 2.4% and left no overflow on any trial.
+   pass on the legal placement (``improve_placement``) shortened the wires by
+   2.4% and cleared it.
+4. The release layout with unclocked spares (section 14.8) again left one
+   Metal4 edge over, under a TopMetal1 strap, whose stacked vias to the
+   rails take part of the vertical tracks of every gcell they cross. Raising
+   the annealing effort from 1 to 4, which adds a pass that the timer judges
+   on late paths, shortened the wires by 3.1% and left no overflow on the
+   release outline.
 
 14.3 Room for a fix
 -------------------
 
 The utilisation ceiling of the release comes from a trial on the chosen
 outline taken through detailed routing. The ``two_row_ceiling`` trial plans
-the spare islands for four in reach instead of two, 120 islands, which adds
-about 19,000 um2 of cells spread over the band. It ends at 75.9%, with no
+the spare islands for four in reach instead of two, 125 islands, which adds
+about 21,600 um2 of cells spread over the band. It ends at 75.9%, with no
 global-route overflow, no router marker and no antenna violation, and signs
-off at +0.272 ns setup and +0.076 ns hold (run 032). The ceiling of the
+off at +0.398 ns setup and +0.069 ns hold (run 033). The ceiling of the
 utilisation check is therefore 75.9% for the placed and the final layout.
 
-The release ends at 74.6% (686,451 um2 of cells), so the room below the
-ceiling is 1.3 points of the 1,561,001 um2 core, about 20,000 um2. At the
-layout's mean cell area of 14.4 um2 that is about 1,400 cells, or 310 scan
-flip-flops, for a base-layer functional fix. The fix of release 1.1 took
-181 gates and 16 registers, under 3,500 um2. The same trial on the goal
-outline ended at 73.4% with no overflow.
+The release ends at 74.5% (685,390 um2 of cells), so the room below the
+ceiling is about 21,000 um2 of the 1,561,001 um2 core. At the layout's mean
+cell area of 14.3 um2 that is about 1,450 cells, or 330 scan flip-flops of
+63.5 um2, for a base-layer functional fix. The fix of release 1.1 took 181
+gates and 16 registers, under 3,500 um2. The same trial on the goal outline
+ended at 72.9% with one gcell edge over and no marker.
 
 14.4 Floorplan
 --------------
@@ -1380,16 +1384,16 @@ an east column of 109.3 um. The placement keeps the data flow of release
 2.0: the stream front end and write-word assembly at the west end, the read
 registers along both pin edges, decoders and window in the west half, the
 filters and blend across the centre, encoders and output registers at the
-east end. The worst paths over the die (``runs/034-paths.png``) are the
-filter paths from the window into the sharpen and resample sums and the
-decoder's first stage, all within the west half of the band.
+east end. The worst paths over the die (``runs/035-paths.png``) are the
+filter paths from the window into the sharpen and resample sums, the
+decoder's first stage and the SRAM read.
 
 The congestion map of the chosen outline (``runs/031-congestion.png``)
-shows the usage by tile and layer. The fullest tiles are on Metal4 and
-Metal5 along a strip across the middle of the band, where the window's
-buses cross to the filters; 3 tiles of 7.2 um are above 90% of their tracks
-(the global router's adjusted capacity leaves them room). The west column
-is the busiest vertical region, with the input pins and the register port.
+gives the usage by tile and layer. The fullest tiles are on Metal4, along a
+strip across the middle of the band where the window's buses cross to the
+filters and at the east end; 6 tiles of 7.2 um are above 90% of their tracks
+(the global router's adjusted capacity leaves them room). The west column is
+the busiest vertical region, with the input pins and the register port.
 
 14.5 Pins
 ---------
@@ -1430,15 +1434,13 @@ share of 1.0% at full load.
 14.7 Closure
 ------------
 
-The clock, constraints and classes are those of release 2.0, with two flow
-changes of section 14.2 (``scan_mode`` free in the flow's branch,
-``improve_placement`` after legal placement) and the place density raised
-from 0.62 to 0.64, just above the minimum of 0.62 that the outline leaves.
-No RTL patch, useful skew or region was needed. The macro clock lead of
-0.85 ns is kept. On the release layout the tree gives leads of 0.85 to
-0.89 ns at the slow corner for five macros and 0.71 ns for
-``u_line1_red``, whose nearest tap was a leaf, and 0.30 to 0.39 ns at the
-fast corner; hold into the macros is +0.098 ns at the fast corner.
+The clock, constraints and classes are those of release 2.0, with the flow
+changes of section 14.2 (``scan_mode`` free in the flow's branch, annealing
+after legal placement) and the place density raised from 0.62 to 0.64, just
+above the minimum of 0.62 that the outline leaves. No RTL patch, useful skew
+or region was needed. The macro clock lead of 0.85 ns is kept; the tree
+gives each macro the tap nearest the lead over the mean of its read
+registers, at both corners (figures in run 035).
 
 14.8 Spare islands
 ------------------
@@ -1453,26 +1455,44 @@ its window and the spare stage's legal placement moves those cells aside
 around it, the room that legalisation spreads the cells into, at most 0.8
 with the island. Islands stand 70 um apart, and a closer island is taken
 where that spacing leaves a target short. On the release layout the plan has
-63 islands of 19 cells (1,197 cells, 882 spares, 19,661 um2).
+64 islands of 20 cells (1,280 cells, 896 spares, 20,437 um2).
 
 The fix that the islands carry is two registers, one clock gate and the
 logic of one island (two NAND2, two NOR2, two inverters, an AOI21, an OAI21,
-an XOR2, a MUX2 and a BUF8), with each island removed in turn still leaving
-every kind, and two flip-flops, within 200 um of every register,
+an XOR2, a MUX2 and a BUF8): with each island removed in turn, every kind,
+and two flip-flops, still lie within 200 um of every register,
 register-port and settings cell and port buffer (``spare-check-compact``).
 
-The spare flip-flops stay clocked from the ungated pixel clock and stitched
-into the scan chains (finding R-10). On release 2.0 (run 026) the idle load
-splits into 1.85% of full-load cell power for the 77 spare flip-flops with
-their share of the clock leaves, 5.24% for the rest of the tree and 1.91%
-for the other cells (``scripts/idle_groups.py``). Unclocked spare flip-flops
-would save the first part, about 0.9 mW, but a fix would then have to tap a
-clock leaf in metal, which release 1.3 showed costs a hold repair at the
-spare (its tap arrived 0.28 ns early at the slow corner), and at 140 MHz
-leaves the fix's setup to that tap. The idle limit of 15% holds with two
-clocked flip-flops an island, so the release keeps them on the tree, where
-a fix's registers are already balanced, tested by the scan flush and
-covered by the tree's hold repair.
+The spare flip-flops are held unclocked (finding R-10): every input, the
+clock among them, is tied low in the island, and they sit on no chain. The
+idle load was split by group (``scripts/idle_groups.py``) on release 2.0 and
+on a 3.0 layout with clocked spares, and the table below gives each group's
+share of full-load cell power.
+
+==========================================  ================  ================  ================
+Group, at idle                              2.0, clocked      3.0, clocked      3.0, unclocked
+                                            (run 026)         (run 034)         (run 035)
+==========================================  ================  ================  ================
+Spare flip-flops with their leaf share      1.85%             2.68%             0.00%
+Rest of the clock tree                      5.24%             5.06%             4.53%
+Other cells                                 1.91%             1.86%             1.93%
+Idle share                                  8.99%             9.60%             6.46%
+Full-load cell power                        46.228 mW         47.291 mW         45.515 mW
+==========================================  ================  ================  ================
+
+Clocked, the 126 spare flip-flops of the 3.0 islands drew 1.36 mW at full
+load with their share of the leaves, and the full-load cell power (limit
+46.228 mW) and sign-off's power (66.967 mW, goal at most 65.905 mW) both
+failed. Unclocked, the tree also lost the leaves that fed them, and the
+layout meets both with 0.71 mW to spare. The price is paid by a later fix:
+its new registers must take a clock from a free load of a nearby leaf net in
+metal, and release 1.3 showed that such a tap arrives early (0.28 ns at the
+slow corner there) and sets the fix's hold and setup. A fix must also stitch
+its registers into a chain, and until then the spare flip-flops carry no
+scan test. Gating its spares behind an island clock gate, enabled by
+``scan_en`` for shift, would have kept them on the chains, but with the gate
+clocked in every island it saves an estimated 1.0 mW, too little against the
+limit, and was not laid out.
 
 14.9 Stage and sign-off
 -----------------------

@@ -7,7 +7,7 @@ Run 029: first rounds of the outline trials of release 3.0
 ===============================================================
 
 Run 029 covers the outline trials of release 3.0 before the flow reached the
-state of commit dc3ee74, from which runs 030 to 033 were made. Each round
+state of commit 2b62837, from which runs 030 to 033 were made. Each round
 laid the release 2.0 netlist out on the goal outline (80.0% of the 2.0 die)
 and the two-row outline (77.2%) and timed the routed DEF with
 ``make compact-trial-slack-NAME`` (sign-off's slack check, own ``--out``).
@@ -83,10 +83,31 @@ placement's minimum density on this outline is 0.62 against a target of
 annealing pass on the legal placement (``improve_placement``, a setting of the
 flow that only the 3.0 settings turn on) shortened the half-perimeter wire by
 2.4% (2,118,231 to 2,068,392 um) and the global route then ended with no
-overflow on every trial (runs 030 to 033).
+overflow on every trial of that round.
+
+4 Overflow under a strap
+========================
+
+With the spare flip-flops unclocked (run 034), the release layout on the
+two-row outline ended its global route with one Metal4 edge one track over
+the adjusted capacity, at (158.4, 316.8) um::
+
+    violation type: Vertical congestion
+        comment: capacity:8 usage:9 congestion:1
+        bbox = (158.4000, 316.8000) - (165.6000, 324.0000) on Layer -
+
+The gcell lies under the VDD strap centred at 160.88 um, whose stacked vias
+down to the Metal1 rails take part of the vertical tracks of every gcell they
+cross. Three runs of the global-route stage alone on the same tree, in a
+scratch folder, all ended with that edge over: as it was, with 300
+congestion iterations, and with the Metal2 and Metal4 reserves lowered to
+0.35 and 0.10. Raising the annealing effort after legal placement from 1 to
+4, which adds a pass that the timer judges on late paths, shortened the
+half-perimeter wire by 3.1% and left no overflow; the release takes effort
+4, and runs 030 to 033 were made again with it.
 
 4 Not checked
 =============
 
-The first-round layouts were not kept, and their figures above are from the
+The layouts of the earlier rounds were not kept, and their figures above are from the
 logs of that round. No whole sign-off was run on them.

@@ -11,34 +11,35 @@ The release 2.0 netlist on a smaller outline, 1,584.48 x 990.36 um
 the flow's 600 um minimum. The trial lowers the minimum to 580 um for itself
 alone (``flow/trials/outline_band585.tcl``), to see whether the read
 registers, window and filters still fit and route. Built and timed with the
-flow of commit dc3ee74.
+flow of commit 2b62837.
 
 ========================================  ==============================
 Figure                                    Run 032
 ========================================  ==============================
-Minimum placement density                 0.651 (target raised to it)
-Spare islands                             63, 1,197 cells, 19,661 um2
-Final utilisation                         77.0% (687,133 um2 of cells)
-Global route overflow                     0 edges
+Minimum placement density                 0.651 (above the 0.64 target)
+Spare islands                             68, 1,360 cells, 21,715 um2
+Final utilisation                         76.8%
+Global route overflow                     1 edge (Metal2), free tracks
 Detailed route markers, antennas          0, 0
-Flow after the tree, worst                +0.348 ns
-Sign-off setup, slow ``func``             +0.254 ns (filter)
-Sign-off setup, slow ``shift``            +0.633 ns (reset bypass)
-Sign-off hold, fast                       +0.088 ns
+Flow after the tree, worst                +0.338 ns
+Sign-off setup, slow ``func``             +0.171 ns (filter)
+Sign-off setup, slow ``shift``            +0.948 ns (reset bypass)
+Sign-off hold, fast                       +0.051 ns
 ========================================  ==============================
 
-By class in ``func`` at the slow corner: filter +0.254, decode +0.301, SRAM
-read +0.464, encode +0.597, crossing +0.633, scan ports +0.957, reset
-+1.275 ns. The congestion map (``runs/032-congestion.png``) has 10 tiles
-above 90% (3 on the two-row outline) and 97 above 80%. The layout is
-``runs/032-band585.png``.
+By class in ``func`` at the slow corner: filter +0.171, SRAM read +0.310,
+decode +0.384, encode +0.555, scan ports +0.926, crossing +0.948, reset
++1.504 ns. The global route left one Metal2 edge one track over, at
+(1468.8, 280.8) um, which detailed routing cleared. The congestion map is
+``runs/032-congestion.png`` and the layout ``runs/032-band585.png``.
 
-The outline routes and closes, but it cannot take the pins of release 2.0 by
-the rule of ``plan.rst`` section 14.5. Its west column is 97.1 um long, and
-the 41 register-port pins that sit within 95.2 um of the column's east end
-in release 2.0 would begin at 12.00 um, among ``reg_wdata[15:13]`` at 11.52
-to 16.32 um, so the pin order fails (the pin check fails on an
-abstract made by the rule). The rule needs a west column of at least
-104 um, a core at least 1,577.6 um wide. The trial's own floorplan placed
-the pins by the rule regardless, so its timing is that of a layout whose
-pin order is wrong. The outline was rejected for the pins and for its band.
+The outline routes and times with less margin, and it cannot take the pins
+of release 2.0 by the rule of ``plan.rst`` section 14.5. Its west column is
+97.1 um long, and the 41 register-port pins that sit within 95.2 um of the
+column's east end in release 2.0 would begin at 12.00 um, among
+``reg_wdata[15:13]`` at 11.52 to 16.32 um, so the pin order fails (the pin
+check fails on an abstract made by the rule). The rule needs a west column
+of at least 104 um, a core at least 1,577.6 um wide. The trial's floorplan
+placed the pins by the rule regardless, so its timing is that of a layout
+whose pin order is wrong. The outline was rejected for the pins, for its
+band and for its overflow.

@@ -9,29 +9,28 @@ Run 033: utilisation ceiling trials
 A ceiling trial takes an outline through detailed routing with more cells
 than the release, to find a utilisation that still routes clean. Its spare
 islands are planned for four in reach instead of two
-(``flow/trials/spares_ceiling.json``), which spreads about 18,000 um2 more
+(``flow/trials/spares_ceiling.json``), which spreads about 21,600 um2 more
 cells over the band. Built by ``make compact-trial-two_row_ceiling`` and
-``make compact-trial-goal_ceiling`` with the flow of commit dc3ee74, and the
+``make compact-trial-goal_ceiling`` with the flow of commit 2b62837, and the
 two-row one timed by sign-off.
 
 =================================  ======================  ======================
 Figure                             two_row_ceiling         goal_ceiling
 =================================  ======================  ======================
-Spare islands                      120, 2,280 cells,       123, 2,337 cells,
-                                   37,449 um2              38,385 um2
-Final utilisation                  75.9%                   73.4%
-Global route overflow              0 edges                 0 edges
+Spare islands                      125, 2,500 cells,       125, 2,500 cells,
+                                   39,917 um2              39,917 um2
+Final utilisation                  75.9% (707,019 um2)     72.9%
+Global route overflow              0 edges                 1 edge, free tracks
 Detailed route markers, antennas   0, 0                    0, 0
-Congestion map, tiles over 90%     4                       4
-Sign-off setup, hold               +0.272 ns, +0.076 ns    not run
+Congestion map, tiles over 90%     16                      3
+Sign-off setup, hold               +0.398 ns, +0.069 ns    not run
 =================================  ======================  ======================
 
 The utilisation ceiling of release 3.0 is 75.9%, the two-row trial's, and the
-release ends at 74.6%. The room below the ceiling is 1.3 points of the
-1,561,001 um2 core, about 20,000 um2, or about 1,400 cells at the release's
-mean of 14.3 um2 a cell (``plan.rst`` section 14.3). The two-row ceiling's
-congestion map is ``runs/033-congestion.png`` and its layout
-``runs/033-ceiling.png``.
+release ends at 74.5%. The room below the ceiling is about 21,000 um2, or
+about 1,450 cells at the release's mean of 14.3 um2 a cell (``plan.rst``
+section 14.3). The two-row ceiling's congestion map is
+``runs/033-congestion.png`` and its layout ``runs/033-ceiling.png``.
 
 Not checked: the ceiling trials were judged by the router's own markers and
 antenna check and by sign-off's slack, not by the kit's DRC decks. A
