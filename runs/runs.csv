@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031,2026-12-21,2b62837,routed,0.335,0.000,0.067,0,0,1163709,outline trial at the two-row band limit 1608.48 x 1005.48 (77.2%): 74.5% utilisation; no overflow or marker; sign-off slack filter +0.335 and hold +0.067; chosen for release 3.0 (same DEF)
 032,2026-12-21,2b62837,routed,0.171,0.000,0.051,1,0,1162127,outline trial with a 585 um band 1584.48 x 990.36 (74.9%): 76.8% utilisation; one edge over at global route; no marker; sign-off +0.171 and +0.051; its west column cannot hold the 2.0 pins in order and its band is below 600 um; rejected
 033,2026-12-21,2b62837,routed,0.398,0.000,0.069,0,0,1185338,ceiling trials with islands for four in reach: two-row outline at 75.9% with no overflow or marker signs off +0.398 and +0.069; goal outline at 72.9% with one edge over; utilisation ceiling of release 3.0 set at 75.9%
+034,2026-12-21,dc3ee74,signoff,0.372,0.000,0.085,0,0,1164770,first whole sign-off of release 3.0 in the working tree with clocked spare flip-flops: 28 checks pass (DRC with extra rules); power_mw 66.967 fails its goal of 65.905 and full-load cell power is 47.291 mW against 46.228; spare flip-flops held unclocked after it (45.515 mW)
