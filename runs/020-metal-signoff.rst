@@ -121,13 +121,13 @@ the same layout, failed on exactly the fix's nets::
 Sign-off's ``equiv`` and ``rtl`` checks proved the 1.3 netlist, in which the
 spare flip-flop's output net is named ``u_settings.frame_long_status``, equal
 to the synthesis of the sources with both patches, and that synthesis equal
-to those sources. ``make metal-equivalence`` (the project's eqcheck run on the
+to those sources. ``make metal-equivalence`` (the project's equivalence-checker run on the
 same netlist, in the working tree) first ended ``INCONCLUSIVE (exit 2)``:
-eqcheck found no partner for the spare flip-flop and its clock gate, whose
+the equivalence checker found no partner for the spare flip-flop and its clock gate, whose
 instance names are the spares', and then no relation between the registers.
 Naming the reset instead ran out of its hour, also inconclusive. Commits
 5be7432 and ba49ffc give the two spares the names of the RTL's register and
-gate in eqcheck's copy of the netlist, taken from the plan by role, and the
+gate in the equivalence checker's copy of the netlist, taken from the plan by role, and the
 target then printed ``Verdict: EQUIVALENT (exit 0): the Lean checker accepted
 the certificate of mode replace, with registers free``, in 1.5 minutes. The
 same run on the release 1.2 netlist, which lacks the fix, ended

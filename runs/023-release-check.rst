@@ -7,7 +7,7 @@ Run 023: the release bars on the tree after release 1.3
 ==========================================================
 
 After the release run 021 of commit 052ac5d, later commits changed documents
-and records, added the separate eqcheck target ``make metal-equivalence``,
+and records, added the separate equivalence-checker target ``make metal-equivalence``,
 and put one row of the project's own into ``signoff/pending`` (the spare
 check's free-spare reach, key ``spr-project:``). Run 023 checks that the
 release bars still pass on that tree. It was made from a clean clone of

@@ -89,7 +89,7 @@ gave SIGNOFF PASS with every recorded figure matching run 020 and the same
 layout and views; 18 of its 19 project checks passed, among them the check
 of the fix's 11 mutants added after run 020, and the spare check failed as
 in run 020 ([runs/021-release.rst](runs/021-release.rst)). Commits after
-052ac5d change records, documents, the pending list and the separate eqcheck
+052ac5d change records, documents, the pending list and the separate equivalence-checker
 target `make metal-equivalence` only; run 023 applied the release bars again
 to the tree at 3894cb2, with the same result
 ([runs/023-release-check.rst](runs/023-release-check.rst)).
@@ -274,7 +274,7 @@ change, the mask check, the power ratios, clock gating, scan shift through
 all eight chains, the four-state reset check, utilisation, latency, the
 block's share of the IR-drop limit under the chip grid, the hand-off views
 against the sign-off figures, the rebuilt release 1.0, 1.1 and 1.2 layouts,
-the fix's mutants, eqcheck's proof of the 1.3 netlist against the 1.3
+the fix's mutants, the equivalence checker's proof of the 1.3 netlist against the 1.3
 sources, and each finding of the earlier design reviews.
 `signoff/pending` holds one row, the project's own (key `spr-project:`), for
 the spare check's free-spare reach below; no sign-off check is pending.
@@ -298,7 +298,7 @@ Open or not checked in release 1.3 and earlier:
   sign-off's `base_layers`.
 - Sign-off's `rtl` proof of the 1.3 synthesis rests on random simulation for
   526 of 13,432 compare points, as in earlier releases. `make
-  metal-equivalence` (eqcheck) proves the 1.3 layout netlist equal to the 1.3
+  metal-equivalence` (the equivalence checker) proves the 1.3 layout netlist equal to the 1.3
   sources in full, once its copy of the netlist gives the fix's spare
   flip-flop and gate the RTL's names; on the 1.2 netlist, which lacks the
   fix, it ends inconclusive (exit 2) rather than with a difference.
@@ -379,7 +379,7 @@ the command line.
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and stand-alone SDC of each mode and corner of release 1.0 (`build/handoff/`) |
 | `make handoff-check` | the hand-off views against the sign-off run of the same layout (`scripts/handoff_check.py`) |
 | `make spr140-synth`, `make spr140-final` | release 2.0: both patches applied to a copy of the sources and synthesized at 7.142 ns, and its layout from floorplan to GDS with the spare islands (`build/spr140/layout/final.def`, `final.gds`) |
-| `make spr140-handoff`, `make spr140-picture`, `make spr140-paths-picture`, `make spr140-equivalence` | the 2.0 views at three corners in both modes (`build/spr140/handoff/`), the layout picture, the worst paths over the die, and eqcheck's proof of the 2.0 layout netlist |
+| `make spr140-handoff`, `make spr140-picture`, `make spr140-paths-picture`, `make spr140-equivalence` | the 2.0 views at three corners in both modes (`build/spr140/handoff/`), the layout picture, the worst paths over the die, and the equivalence checker's proof of the 2.0 layout netlist |
 | `make spare-check-140`, `make pin-check-140`, `make handoff-check-140` | the 2.0 islands with each removed in turn, the 2.0 abstract against that of release 1.3, and every 2.0 view against its sign-off run |
 | `make signoff` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
 | `make signoff-1.3` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
