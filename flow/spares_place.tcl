@@ -78,6 +78,11 @@ set tie_nets 0
 set tied_inputs 0
 foreach island $spare_islands {
     foreach tie [dict get $island ties] {
+        # A tie cell with nothing to hold stays a spare with its output open,
+        # since a net without a load has no parasitics to hand off.
+        if {![llength [dict get $tie loads]]} {
+            continue
+        }
         set driver [$block findInst [dict get $tie cell]]
         set net    [odb::dbNet_create $block [dict get $tie net]]
         if {$driver eq "NULL" || $net eq "NULL"} {
