@@ -1301,26 +1301,27 @@ builds a trial and ``make compact-trial-slack-NAME`` times it.
 Trial           Die area (um2)  Band    Util.   Overflow  DRC    After tree  Sign-off    Hold
                                 (um)                                         setup (ns)  (ns)
 ==============  ==============  ======  ======  ========  =====  ==========  ==========  ========
-goal, 80.0%     1,676,213       619.0   71.7%   0         0      +0.444      +0.338      +0.085
-two_row, 77.2%  1,617,294       600.1   74.5%   0         0      +0.432      +0.335      +0.067
-band585, 74.9%  1,569,206       585.0   76.8%   1         0      +0.338      +0.171      +0.051
+goal, 80.0%     1,676,213       619.0   71.7%   0         0      +0.444      +0.346      +0.086
+two_row, 77.2%  1,617,294       600.1   74.5%   0         0      +0.432      +0.322      +0.063
+band585, 74.9%  1,569,206       585.0   76.8%   1         0      +0.338      +0.154      +0.042
 ==============  ==============  ======  ======  ========  =====  ==========  ==========  ========
 
 Overflow counts the global route's gcell edges over the adjusted capacity,
 DRC the detailed router's markers, and both setup columns are the worst of
 every class (the flow's after the tree, sign-off's on the routed DEF at the
 slow corner). In every trial the filter is the worst class at sign-off
-(+0.171 to +0.338 ns), followed by the decoder (+0.384 to +0.497 ns) and the
-SRAM read (+0.310 to +0.462 ns); the reset, the crossing and the ports keep
-more than 0.9 ns. Hold is worst at the fast corner.
+(+0.154 to +0.346 ns), followed by the SRAM read (+0.311 to +0.461 ns) and
+the decoder (+0.393 to +0.520 ns); the reset, the crossing and the ports
+keep more than 0.85 ns. Hold is worst at the fast corner.
 
 The release takes the two-row outline, 1,608.48 x 1,005.48 um. It is the
 smallest trial that routes with no overflow and no marker, signs off with
-+0.335 ns of setup and +0.067 ns of hold (a margin of at least 0.1 ns setup
++0.322 ns of setup and +0.063 ns of hold (a margin of at least 0.1 ns setup
 and 0.05 ns hold was asked of a trial, to cover the scatter between layouts
 of the same netlist), and keeps the room of section 14.3. The band585 trial
 routes with no marker, but its global route leaves one edge over, it signs
-off with half the setup margin, and its west column of 97 um cannot hold the
+off with half the setup margin and +0.042 ns of hold, below the margin, and
+its west column of 97 um cannot hold the
 register-port pins at their release 2.0 offsets (``reg_write`` would land
 among ``reg_wdata[15:13]``). Its band is also below the flow's minimum, which
 was lowered for that trial alone. The pin rule therefore stops the outline
@@ -1384,7 +1385,7 @@ an east column of 109.3 um. The placement keeps the data flow of release
 2.0: the stream front end and write-word assembly at the west end, the read
 registers along both pin edges, decoders and window in the west half, the
 filters and blend across the centre, encoders and output registers at the
-east end. The worst paths over the die (``runs/035-paths.png``) are the
+east end. The worst paths over the die (``runs/036-paths.png``) are the
 filter paths from the window into the sharpen and resample sums, the
 decoder's first stage and the SRAM read.
 
@@ -1440,7 +1441,7 @@ after legal placement) and the place density raised from 0.62 to 0.64, just
 above the minimum of 0.62 that the outline leaves. No RTL patch, useful skew
 or region was needed. The macro clock lead of 0.85 ns is kept; the tree
 gives each macro the tap nearest the lead over the mean of its read
-registers, at both corners (figures in run 035).
+registers, at both corners (figures in run 036).
 
 14.8 Spare islands
 ------------------
@@ -1471,7 +1472,7 @@ share of full-load cell power.
 
 ==========================================  ================  ================  ================
 Group, at idle                              2.0, clocked      3.0, clocked      3.0, unclocked
-                                            (run 026)         (run 034)         (run 035)
+                                            (run 026)         (run 034)         (run 036)
 ==========================================  ================  ================  ================
 Spare flip-flops with their leaf share      1.85%             2.68%             0.00%
 Rest of the clock tree                      5.24%             5.06%             4.53%

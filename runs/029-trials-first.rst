@@ -7,7 +7,7 @@ Run 029: first rounds of the outline trials of release 3.0
 ===============================================================
 
 Run 029 covers the outline trials of release 3.0 before the flow reached the
-state of commit 2b62837, from which runs 030 to 033 were made. Each round
+state of commit 78a0d0c, from which runs 030 to 033 were made. Each round
 laid the release 2.0 netlist out on the goal outline (80.0% of the 2.0 die)
 and the two-row outline (77.2%) and timed the routed DEF with
 ``make compact-trial-slack-NAME`` (sign-off's slack check, own ``--out``).

@@ -9,9 +9,9 @@ Run 031: outline trial at the two-row band limit
 The release 2.0 netlist on the smallest two-row outline that keeps the
 flow's 600 um logic band, 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of
 release 2.0, band 600.1 um). Built by ``make compact-trial-two_row`` and timed
-by ``make compact-trial-slack-two_row`` with the flow of commit 2b62837. The
+by ``make compact-trial-slack-two_row`` with the flow of commit 78a0d0c. The
 release layout (``build/compact/layout``) is this trial: its DEF has the same
-sha256 (63884327...).
+sha256 (e3e05cb6...).
 
 ========================================  ==============================
 Figure                                    Run 031
@@ -22,15 +22,15 @@ Final utilisation                         74.5% (685,390 um2 of cells)
 Global route overflow                     0 edges
 Detailed route markers, antennas          0, 0
 Flow after the tree, worst                +0.432 ns
-Sign-off setup, slow ``func``             +0.335 ns (filter)
-Sign-off setup, slow ``shift``            +0.913 ns (reset bypass)
-Sign-off hold, fast                       +0.067 ns
+Sign-off setup, slow ``func``             +0.322 ns (filter)
+Sign-off setup, slow ``shift``            +0.859 ns (crossing)
+Sign-off hold, fast                       +0.063 ns
 ========================================  ==============================
 
 Sign-off's worst setup by class at the slow corner in ``func``: filter
-+0.335, SRAM read +0.462, decode +0.497, encode +0.579, scan ports +1.091,
-control +1.208, pixel in +1.246, SRAM input +1.269, window +1.273, settings
-+1.309, reset +1.439 ns, crossing +0.912, pixel out +1.763 ns.
++0.322, SRAM read +0.461, decode +0.520, encode +0.556, crossing +0.859,
+pixel in +1.037, scan ports +1.066, control +1.201, SRAM input +1.267,
+settings +1.320, window +1.378, reset +1.483, pixel out +1.782 ns.
 
 The global route's tightest area is (936.0, 374.4) to (964.8, 403.2) um at
 97% of what detailed routing can fill. The congestion map of the chosen

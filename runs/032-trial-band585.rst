@@ -11,7 +11,7 @@ The release 2.0 netlist on a smaller outline, 1,584.48 x 990.36 um
 the flow's 600 um minimum. The trial lowers the minimum to 580 um for itself
 alone (``flow/trials/outline_band585.tcl``), to see whether the read
 registers, window and filters still fit and route. Built and timed with the
-flow of commit 2b62837.
+flow of commit 78a0d0c.
 
 ========================================  ==============================
 Figure                                    Run 032
@@ -22,18 +22,19 @@ Final utilisation                         76.8%
 Global route overflow                     1 edge (Metal2), free tracks
 Detailed route markers, antennas          0, 0
 Flow after the tree, worst                +0.338 ns
-Sign-off setup, slow ``func``             +0.171 ns (filter)
-Sign-off setup, slow ``shift``            +0.948 ns (reset bypass)
-Sign-off hold, fast                       +0.051 ns
+Sign-off setup, slow ``func``             +0.154 ns (filter)
+Sign-off setup, slow ``shift``            +0.907 ns (crossing)
+Sign-off hold, fast                       +0.042 ns
 ========================================  ==============================
 
-By class in ``func`` at the slow corner: filter +0.171, SRAM read +0.310,
-decode +0.384, encode +0.555, scan ports +0.926, crossing +0.948, reset
-+1.504 ns. The global route left one Metal2 edge one track over, at
+By class in ``func`` at the slow corner: filter +0.154, SRAM read +0.311,
+decode +0.393, encode +0.533, crossing +0.907, scan ports +0.972, reset
++1.460 ns. The global route left one Metal2 edge one track over, at
 (1468.8, 280.8) um, which detailed routing cleared. The congestion map is
 ``runs/032-congestion.png`` and the layout ``runs/032-band585.png``.
 
-The outline routes and times with less margin, and it cannot take the pins
+The outline routes and times with less margin, its hold of +0.042 ns is
+below the 0.05 ns asked of a trial, and it cannot take the pins
 of release 2.0 by the rule of ``plan.rst`` section 14.5. Its west column is
 97.1 um long, and the 41 register-port pins that sit within 95.2 um of the
 column's east end in release 2.0 would begin at 12.00 um, among
@@ -42,4 +43,4 @@ check fails on an abstract made by the rule). The rule needs a west column
 of at least 104 um, a core at least 1,577.6 um wide. The trial's floorplan
 placed the pins by the rule regardless, so its timing is that of a layout
 whose pin order is wrong. The outline was rejected for the pins, for its
-band and for its overflow.
+band, its hold margin and its overflow.

@@ -11,7 +11,7 @@ than the release, to find a utilisation that still routes clean. Its spare
 islands are planned for four in reach instead of two
 (``flow/trials/spares_ceiling.json``), which spreads about 21,600 um2 more
 cells over the band. Built by ``make compact-trial-two_row_ceiling`` and
-``make compact-trial-goal_ceiling`` with the flow of commit 2b62837, and the
+``make compact-trial-goal_ceiling`` with the flow of commit 78a0d0c, and the
 two-row one timed by sign-off.
 
 =================================  ======================  ======================

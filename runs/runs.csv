@@ -29,8 +29,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,2026-12-21,f964bc3,signoff,0.332,0.000,0.069,0,0,1164836,release 2.0: release run from a clean clone (make signoff with --release) passes (SIGNOFF PASS, lock passed); all 22 recorded figures match run 026; layout and views equal to run 026 but the GDS date stamps; 1.0 to 1.3 DEFs rebuilt byte for byte; 17 of 17 project checks pass
 028,2026-12-21,2776307,signoff,0.713,0.000,0.041,0,0,1151830,release 1.3 configuration after release 2.0 through make signoff-1.3 in the working tree: SIGNOFF PASS with the lock; all 21 recorded figures match run 020; 18 of 19 project checks pass, the spare check failing the 200 um rule for free spares as in runs 020 021 and 023
 029,2026-12-21,8622027,routed,0.075,0.000,0.061,2,0,1164770,first rounds of the release 3.0 outline trials: the 2.0 spare plan finds no room at 69% (islands now packed over cells and legalised); sign-off's shift-mode reset bypass limits the goal (+0.205) and two-row (+0.075) outlines (flow now leaves scan_mode free); two-row global route 2 edges over (improve_placement)
-030,2026-12-21,2b62837,routed,0.338,0.000,0.085,0,0,1161461,outline trial at the die-area goal 1636.32 x 1024.38 (80.0%): 71.7% utilisation; no overflow or marker; sign-off slack filter +0.338 and hold +0.085; not chosen
-031,2026-12-21,2b62837,routed,0.335,0.000,0.067,0,0,1163709,outline trial at the two-row band limit 1608.48 x 1005.48 (77.2%): 74.5% utilisation; no overflow or marker; sign-off slack filter +0.335 and hold +0.067; chosen for release 3.0 (same DEF)
-032,2026-12-21,2b62837,routed,0.171,0.000,0.051,1,0,1162127,outline trial with a 585 um band 1584.48 x 990.36 (74.9%): 76.8% utilisation; one edge over at global route; no marker; sign-off +0.171 and +0.051; its west column cannot hold the 2.0 pins in order and its band is below 600 um; rejected
-033,2026-12-21,2b62837,routed,0.398,0.000,0.069,0,0,1185338,ceiling trials with islands for four in reach: two-row outline at 75.9% with no overflow or marker signs off +0.398 and +0.069; goal outline at 72.9% with one edge over; utilisation ceiling of release 3.0 set at 75.9%
+030,2026-12-21,78a0d0c,routed,0.346,0.000,0.086,0,0,1161461,outline trial at the die-area goal 1636.32 x 1024.38 (80.0%): 71.7% utilisation; no overflow or marker; sign-off slack filter +0.346 and hold +0.086; not chosen
+031,2026-12-21,78a0d0c,routed,0.322,0.000,0.063,0,0,1163709,outline trial at the two-row band limit 1608.48 x 1005.48 (77.2%): 74.5% utilisation; no overflow or marker; sign-off slack filter +0.322 and hold +0.063; chosen for release 3.0 (same DEF)
+032,2026-12-21,78a0d0c,routed,0.154,0.000,0.042,1,0,1162127,outline trial with a 585 um band 1584.48 x 990.36 (74.9%): 76.8% utilisation; one edge over at global route; no marker; sign-off +0.154 and +0.042 (hold below the 0.05 ns margin); its west column cannot hold the 2.0 pins in order and its band is below 600 um; rejected
+033,2026-12-21,78a0d0c,routed,0.398,0.000,0.069,0,0,1185338,ceiling trials with islands for four in reach: two-row outline at 75.9% with no overflow or marker signs off +0.398 and +0.069; goal outline at 72.9% with one edge over; utilisation ceiling of release 3.0 set at 75.9%
 034,2026-12-21,dc3ee74,signoff,0.372,0.000,0.085,0,0,1164770,first whole sign-off of release 3.0 in the working tree with clocked spare flip-flops: 28 checks pass (DRC with extra rules); power_mw 66.967 fails its goal of 65.905 and full-load cell power is 47.291 mW against 46.228; spare flip-flops held unclocked after it (45.515 mW)
+035,2026-12-21,2b62837,signoff,0.335,0.000,0.067,0,0,1163709,first clean-clone make signoff of release 3.0 with --record: SIGNOFF PASS (28 checks; power 65.191 mW against 65.905) but the hand-off check failed on 64 tie-high nets without a load and so without parasitics; 20 of 21 project checks pass; figures not kept
