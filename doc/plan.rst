@@ -1390,11 +1390,12 @@ filter paths from the window into the sharpen and resample sums, the
 decoder's first stage and the SRAM read.
 
 The congestion map of the chosen outline (``runs/031-congestion.png``)
-gives the usage by tile and layer. The fullest tiles are on Metal4, along a
-strip across the middle of the band where the window's buses cross to the
-filters and at the east end; 6 tiles of 7.2 um are above 90% of their tracks
-(the global router's adjusted capacity leaves them room). The west column is
-the busiest vertical region, with the input pins and the register port.
+gives the usage by tile and layer. The fullest tiles are on Metal3 along the
+pin edge of the north-west macro, where its read data leave it, on a strip
+across the middle of the band where the window's buses cross to the filters,
+and at the east end; 5 tiles of 7.2 um are above 90% of their tracks (the
+global router's adjusted capacity leaves them room). The west column is the
+busiest vertical region, with the input pins and the register port.
 
 14.5 Pins
 ---------

@@ -34,8 +34,8 @@ filter +0.346, decode +0.422, SRAM read +0.459, encode +0.634, settings
 
 The global route's tightest area is (100.8, 561.6) to (129.6, 590.4) um, in
 the west column by the input pins, at 106% of what detailed routing can
-fill. The congestion map (``runs/030-congestion.png``) has 3 tiles of 7.2 um
-above 90% of their tracks, all on Metal4, and Metal2 at most 64%. The layout
+fill. The congestion map (``runs/030-congestion.png``) has 6 tiles of 7.2 um
+above 90% of their tracks, all on Metal4, and Metal2 at most 60%. The layout
 is ``runs/030-goal.png``.
 
 The outline routes and closes with room. It was not chosen because the

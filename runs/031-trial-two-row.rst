@@ -37,14 +37,15 @@ The global route's tightest area is (936.0, 374.4) to (964.8, 403.2) um at
 outline (``runs/031-congestion.png``), from the routed DEF::
 
     layer      dir pitch  wire mm wrong %   mean    p99    max   >80%   >90%
-    Metal2       V  0.48    450.2     6.5  12.6%  43.6%  64.3%      0      0
-    Metal3       H  0.42    680.0     1.0  17.6%  63.4%  88.7%     20      0
-    Metal4       V  0.48    589.5     0.6  17.5%  67.7%  98.0%     47      6
-    max          -     -        -       -  25.5%  71.6%  98.0%     76      6
+    Metal2       V  0.48    449.1     6.5  12.5%  43.6%  70.6%      0      0
+    Metal3       H  0.42    678.4     1.0  17.6%  62.6%  92.6%     13      3
+    Metal4       V  0.48    590.2     0.6  17.5%  68.2%  92.0%     40      2
+    max          -     -        -       -  25.5%  70.8%  92.6%     56      5
 
-The fullest tiles lie on Metal4 along the middle of the band where the
-window's buses cross to the filters, and at the east end; the west column
-carries the most vertical wire. The layout is ``runs/031-two-row.png``.
+The fullest tiles lie on Metal3 along the pin edge of the north-west macro
+(its read data), on a strip across the middle of the band where the window's
+buses cross to the filters, and at the east end; the west column carries the
+most vertical wire. The layout is ``runs/031-two-row.png``.
 
 This outline was chosen (``plan.rst`` section 14.2): the smallest trial that
 routes with no overflow, signs off with more than 0.1 ns of setup and

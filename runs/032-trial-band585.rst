@@ -29,8 +29,8 @@ Sign-off hold, fast                       +0.042 ns
 
 By class in ``func`` at the slow corner: filter +0.154, SRAM read +0.311,
 decode +0.393, encode +0.533, crossing +0.907, scan ports +0.972, reset
-+1.460 ns. The global route left one Metal2 edge one track over, at
-(1468.8, 280.8) um, which detailed routing cleared. The congestion map is
++1.460 ns. The global route left one Metal2 edge one track over, which
+detailed routing cleared. The congestion map is
 ``runs/032-congestion.png`` and the layout ``runs/032-band585.png``.
 
 The outline routes and times with less margin, its hold of +0.042 ns is

@@ -22,7 +22,7 @@ Spare islands                      125, 2,500 cells,       125, 2,500 cells,
 Final utilisation                  75.9% (707,019 um2)     72.9%
 Global route overflow              0 edges                 1 edge, free tracks
 Detailed route markers, antennas   0, 0                    0, 0
-Congestion map, tiles over 90%     16                      3
+Congestion map, tiles over 90%     16                      2
 Sign-off setup, hold               +0.398 ns, +0.069 ns    not run
 =================================  ======================  ======================
 
