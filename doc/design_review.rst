@@ -318,3 +318,89 @@ RR-9 here.
      - Release 2.0 hands off Liberty at the slow, typical and fast corners in ``func`` and in ``shift``, SPEF and stand-alone constraints for each mode and corner (``integration.rst`` section 13).
      - ``make handoff-check-140``
      - covered: 138 items of the nine Liberty views, the six stand-alone files and the abstract pass in runs 026 and 027
+
+1.8 Review of the compact block plan
+------------------------------------
+
+The plan of release 3.0 (``plan.rst`` section 14) was reviewed against the
+requirements, the compact block's locked limits and the released documents
+and flow settings before the outline was fixed. The review recomputed the
+die goal (1,676,355 um2), a core of about 1,617 x 1,001 um, about 72%
+utilisation and a logic band of about 620 um, and listed the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR-19
+     - high
+     - An outline chosen on the flow's timing after the tree with 0.1 ns to spare would sign off at -0.01 to -0.12 ns, since release 2.0 lost 0.11 to 0.22 ns from the tree to sign-off at 57%, and global-route trials cannot give the room for a fix.
+     - Each candidate outline is taken through detailed routing and timed by sign-off's slack check on its routed DEF; the ceiling trial is made on the chosen outline before the outline and abstract are fixed (``plan.rst`` sections 14.2 and 14.3).
+     - ``make compact-trial-NAME`` and ``make compact-trial-slack-NAME``; runs 029 to 033
+     - covered: the three outlines lost 0.07 to 0.16 ns from the tree to sign-off (goal +0.424 to +0.260, two-row +0.438 to +0.372, band585 +0.348 to +0.254 ns); each record gives sign-off's slack by class and the router's markers (0)
+   * - DR-20
+     - medium
+     - Pin places scaled with the edge put ``pclk`` 20.8 um over the middle north macro and 32 other pins over macros, where the SRAM abstract blocks Metal1 and Metal3.
+     - North and south pins keep their release 2.0 offset from the nearer end of their segment (west column, channel, east column), clocks in channel 1, none over a macro; west and east pins scale with the edge (``plan.rst`` section 14.5, ``flow/pins_rule.tcl``).
+     - ``make pin-check-compact``, ``make pin-check-compact-faults``
+     - covered: in run 036 the 3.0 abstract passes the pin check, every one of 160 signal pins at the rule's place, the order equal on every edge, the 65 north and south pins in their segments and the clocks in channel 1 (555.84 to 595.84 um, ``pclk`` at 595.20 um); two exchanged west pins fail on order and places alone
+   * - DR-21
+     - medium
+     - With one spare flip-flop an island, a fix of two registers takes the flip-flops of two islands, and the one-island check passes while about 40 registers are left with no spare flip-flop in reach.
+     - Two flip-flops an island, and a fix-size item that removes each island in turn and asks for two spare flip-flops within 200 um of every target (``plan.rst`` section 14.8).
+     - ``make spare-check-compact``, ``make spare-check-compact-faults``; the item run on the 2.0 layout
+     - covered: in run 036, with each of the 64 islands removed in turn, every target keeps two spare flip-flops within 200 um (worst second flip-flop 180.6 um); the copy without one flip-flop of ``spare_30`` fails the item (184 targets short), and the item on the 2.0 layout fails with 321 targets short
+   * - DR-22
+     - low
+     - Two macro rows stop at the flow's 600 um band, about 77% of the 2.0 die at 1.6:1, and a trial below it stops.
+     - The plan states the limit as a band height, next to the pin rule's own limit of a 104 um west column, and the trial below it lowers the minimum for itself with a written reason (``plan.rst`` section 14.1).
+     - Trial table of ``plan.rst`` section 14.2; run 032
+     - covered: the band585 trial (585 um) routes and signs off at +0.254 ns but fails the pin rule, so the release stops at the two-row limit of 77.2%
+   * - DR-23
+     - low
+     - The supply pins of a smaller outline cannot equal those of release 2.0 (16 straps a net, about 1,002 um long, against 18 and 1,126 um), so a pin check fails on them or skips them unseen.
+     - Signal pins are held to the pin rule and the supply pins to the grid rule: count, width, pitch, offset and full height (``scripts/pin_check_compact.py``).
+     - ``make pin-check-compact``, its moved-strap fault
+     - covered: in run 036 the straps pass by the rule, 16 a net, 4.00 um wide at a 100.80 um pitch, the first VSS and VDD centred 30.00 and 50.00 um from the core edge, each over the full 1,005.48 um; a VDD strap moved 5 um fails the supply item alone
+
+1.9 Review of release 2.0
+-------------------------
+
+Release 2.0 was reviewed after its sign-off, and release 3.0 answers the
+findings listed below. The review named them R-10 to R-12; they are RR-10 to
+RR-12 here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - RR-10
+     - low
+     - The idle share rose from 6.7% (1.3) to 9.0% (2.0), put down to the 77 clocked spare flip-flops and a larger tree, with neither part measured.
+     - ``scripts/idle_groups.py`` splits each load's cell power into the spare flip-flops with their share of the clock leaves, the rest of the tree and the other cells; the spare flip-flops' clock is chosen on that figure (``plan.rst`` section 14.8).
+     - ``make idle-groups`` and its fault case, on 2.0 and 3.0
+     - covered: clocked, the 3.0 spares took 2.68% of full-load cell power at idle and the block over its power limit (run 034); unclocked, idle is 6.46% and full load 45.515 mW (run 036); the table without ``spare_00_flop0`` fails the split
+   * - RR-11
+     - medium
+     - The 2.0 ceiling of 57.5% rests on global routes alone, and the 0.4 points below it are the only documented room for a base-layer fix, which at a denser outline decides whether a functional ECO can be made.
+     - The 3.0 ceiling comes from a trial on the chosen outline taken through detailed routing and sign-off's slack, and the plan states the room below it in um2 and cells (``plan.rst`` section 14.3).
+     - Run 033; ``make utilisation`` with the ceiling
+     - covered: the two-row ceiling trial routes at 75.9% with no overflow or marker and signs off at +0.272 ns; the room is about 20,000 um2 or 1,400 cells
+   * - RR-12
+     - low
+     - The 2.0 worst-paths picture draws seven paths with no legend, so the filter path cannot be told from the long west-to-east path.
+     - ``flow/paths_picture.py`` draws a legend with each path's colour, class, start, end and slack.
+     - ``make compact-paths-picture``; ``runs/034-paths.png``
+     - covered: ``runs/036-paths.png`` draws the worst path of each class over the die with its colour, class, slack, start and end in a legend

@@ -714,3 +714,155 @@ stood 0.041 ns (typical) and 0.046 ns (fast) above sign-off on
 ``scan_out[7]``, whose path from chain 7's last flip-flop ran about 1.4 mm
 to the pin; on the signed-off layout the scan outputs stand within 0.026 ns
 of sign-off.
+
+14 Release 3.0
+==============
+
+Release 3.0 is the 140 MHz block of release 2.0 on a smaller outline. It is a
+new base-layer layout of the same netlist, with a new abstract, so the top
+must place the 3.0 macro in place of the 2.0 one and take every 3.0 view.
+``make compact-handoff`` builds its views into ``build/compact/handoff/``,
+with the same names and the same making as section 13.2.
+
+14.1 Equal and Different
+------------------------
+
+What the top sees as equal to release 2.0 is listed below. Each item names
+the check or source that holds it.
+
+=======================  =====================================================
+Item                     Release 3.0 against release 2.0
+=======================  =====================================================
+Function, register map   equal: the same netlist, synthesised at 7.142 ns from
+                         the sources with both patches of ``eco/``
+                         (``make compact-equivalence`` proves the layout
+                         netlist against those sources)
+Latency                  equal: every pixel leaves LP + 12 ``pclk`` edges
+                         after the edge that sampled it (bench, ``make
+                         latency``)
+Pin names and edges      equal: 160 signal pins and two supplies, each on its
+                         release 2.0 edge (``make pin-check-compact``)
+Pin order                equal along each edge (``make pin-check-compact``)
+Pin layers and shapes    equal: Metal4 on the north and south edges and
+                         Metal3 on the west and east edges, 0.2 x 0.72 um
+Clocks and budgets       equal: ``pclk`` at 7.142 ns, ``cfg_clk`` and shift at
+                         20 MHz, the same port budgets in ns and the same
+                         constraint files
+Timing views             equal in kind and name: Liberty at the slow, typical
+                         and fast corners in ``func`` (``spr_slow.lib``) and
+                         ``shift`` (``spr_shift_slow.lib``), the cell ``spr``
+=======================  =====================================================
+
+What differs is listed below.
+
+=======================  =====================================================
+Item                     Release 3.0 against release 2.0
+=======================  =====================================================
+Size                     1,608.48 x 1,005.48 um (1,617,294 um2) against
+                         1,823.52 x 1,149.12 um (2,095,444 um2), 22.8% less
+Pin places               moved by the rule of ``plan.rst`` section 14.5:
+                         north and south pins keep their offset from the
+                         nearer end of their segment (west column, channel or
+                         east column), west and east pins scale with the
+                         die height; ``pclk`` stands at x = 595.20 um
+Supply straps            16 TopMetal1 straps a net, 4 um at a 100.8 um pitch
+                         over the full height of 1,005.48 um, the first VSS
+                         strap centred 40.08 um and the first VDD strap
+                         60.08 um from the die's west edge, against 18 a
+                         net; the chip grid's crossings are in
+                         ``signoff/spr_compact.sources.toml``
+Abstract                 new: size, pin places, straps, obstructions, and the
+                         antenna figures of 144 of 162 pins
+Netlist, GDS, SPEF       new layout on every layer; 47,833 cells with 1,280
+                         spare and tie cells in 64 islands. The scan chains
+                         are stitched anew, so test patterns must be
+                         generated again; the 128 spare flip-flops are on no
+                         chain.
+Clock insertion          new figures (section 14.2)
+Power                    45.512 mW of standard cells at full load against
+                         46.228 mW, idle 6.5% against 9.0% (section 14.3)
+=======================  =====================================================
+
+14.2 Clock Insertion
+--------------------
+
+The mean clock arrival at the registers of the signed-off layout (run 036)
+is given below at each corner, from sign-off's ``clocks`` check with the 5%
+derate midway. ``pclk`` arrives about 0.15 ns earlier than in release 2.0
+(1.864 ns at the slow corner), so the top must balance its registers that
+talk to the block against the new figures.
+
+=======  ======  =========
+Clock    Corner  Mean (ns)
+=======  ======  =========
+pclk     slow    1.712
+pclk     typ     1.067
+pclk     fast    0.693
+cfg_clk  slow    0.795
+cfg_clk  typ     0.503
+cfg_clk  fast    0.333
+=======  ======  =========
+
+14.3 Power
+----------
+
+Power is measured as in section 13.4, with ``macro_mw`` at 1.472 mW. The
+figures of run 036 are listed below.
+
+=========  ==========  ==========  ==========  ====================
+Load       Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share of full
+=========  ==========  ==========  ==========  ====================
+Full       45.512      18.962      64.474      100%
+Half rate  25.771      9.551       35.322      56.6%
+Idle       2.937       0.000       2.937       6.5%
+=========  ==========  ==========  ==========  ====================
+
+The idle share falls from 9.0% because the spare flip-flops are held
+unclocked (``plan.rst`` section 14.8).
+
+14.4 Checks
+-----------
+
+``make handoff-check-compact`` checks every 3.0 view as section 13.6
+describes for release 2.0, against the sign-off run in
+``build/signoff/spr_compact`` unless ``COMPACT_SIGNOFF_RUN`` names another
+run of the same layout. ``make pin-check-compact`` compares ``spr.lef`` with
+the release 2.0 abstract (``scripts/pin_check_compact.py``): names,
+directions, uses, layers, shapes, edges and order equal, every signal pin at
+the place that the rule gives, the north and south pins in their segments
+with the clocks in channel 1, the west and east pins in the logic band, and
+the straps of each supply by the grid rule (count, width, pitch, offset and
+full height). Every other statement outside the obstructions must be equal
+but the size; antenna figures are listed. ``make pin-check-compact-faults``
+exchanges two neighbouring west pins in a copy of the 3.0 abstract, which
+must fail on order and places alone, and moves one VDD strap 5 um east, which
+must fail on the supply item alone.
+
+14.5 Check Results
+------------------
+
+The checks were run on the signed-off layout by run 036, from a clean clone,
+against that run's sign-off (``runs/036-signoff-compact.rst``). The results
+are listed below.
+
+===============================  ======  =====================================
+Check                            Result  Detail
+===============================  ======  =====================================
+``make pin-check-compact``       passed  160 signal pins at the rule's places
+                                         in the release 2.0 order, on their
+                                         edges, in their segments or the
+                                         band; 16 straps a net by the grid
+                                         rule; antenna figures of 144 pins
+                                         differ and are listed
+``make pin-check-compact-``      passed  two exchanged west pins fail on order
+``faults``                               and places, a moved strap on the
+                                         supply item
+``make handoff-check-compact``   passed  138 items: every view of both modes
+                                         at the three corners within 0.04 ns
+                                         of sign-off, the stand-alone files
+                                         and the abstract
+===============================  ======  =====================================
+
+The first clean-clone run (035) failed the hand-off check on 64 tie-high
+cells whose nets had no load and so no parasitics in the SPEF; the spare
+stage now leaves such an output open (``runs/035-signoff-first.rst``).

@@ -1386,8 +1386,11 @@ an east column of 109.3 um. The placement keeps the data flow of release
 registers along both pin edges, decoders and window in the west half, the
 filters and blend across the centre, encoders and output registers at the
 east end. The worst paths over the die (``runs/036-paths.png``) are the
-filter paths from the window into the sharpen and resample sums, the
-decoder's first stage and the SRAM read.
+filter paths from the window into the sharpen sums, the worst of which runs
+west into the west column, where part of one sharpen stage was placed beside
+the input pins, then the SRAM read, the decoder's first stage and the
+encoder. The register-read crossing runs from the register port in the
+north-west corner to the held read data in the middle of the band.
 
 The congestion map of the chosen outline (``runs/031-congestion.png``)
 gives the usage by tile and layer. The fullest tiles are on Metal3 along the
@@ -1476,17 +1479,18 @@ Group, at idle                              2.0, clocked      3.0, clocked      
                                             (run 026)         (run 034)         (run 036)
 ==========================================  ================  ================  ================
 Spare flip-flops with their leaf share      1.85%             2.68%             0.00%
-Rest of the clock tree                      5.24%             5.06%             4.53%
+Rest of the clock tree                      5.24%             5.06%             4.52%
 Other cells                                 1.91%             1.86%             1.93%
-Idle share                                  8.99%             9.60%             6.46%
-Full-load cell power                        46.228 mW         47.291 mW         45.515 mW
+Idle share                                  8.99%             9.60%             6.45%
+Full-load cell power                        46.228 mW         47.291 mW         45.512 mW
 ==========================================  ================  ================  ================
 
 Clocked, the 126 spare flip-flops of the 3.0 islands drew 1.36 mW at full
 load with their share of the leaves, and the full-load cell power (limit
 46.228 mW) and sign-off's power (66.967 mW, goal at most 65.905 mW) both
 failed. Unclocked, the tree also lost the leaves that fed them, and the
-layout meets both with 0.71 mW to spare. The price is paid by a later fix:
+layout meets both with 0.72 mW to spare (45.512 mW of cells, 65.188 mW at
+sign-off). The price is paid by a later fix:
 its new registers must take a clock from a free load of a nearby leaf net in
 metal, and release 1.3 showed that such a tap arrives early (0.28 ns at the
 slow corner there) and sets the fix's hold and setup. A fix must also stitch

@@ -53,7 +53,8 @@ The spare flip-flops of release 3.0 are held unclocked, every input tied low
 in their island, off the tree and the chains (commit 00ae7b2, ``plan.rst``
 section 14.8). On the rebuilt layout ``scripts/power_loads.py`` gave
 45.515 mW of cells at full load, 65.191 mW at sign-off, idle 6.46% and half
-rate 56.6%; the tree fell to 8.189 mW. Gating the spares behind a clock gate
+rate 56.6%; the tree fell to 8.189 mW. The signed-off layout of run 036 gives
+45.512 mW and 65.188 mW. Gating the spares behind a clock gate
 per island, open for ``scan_en``, would have kept them scan-tested, but the
 gates' own clock load leaves an estimated 46.3 mW, over the limit, so it was
 not laid out. The unclocked spares make a later fix take its registers'

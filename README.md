@@ -7,10 +7,56 @@ green and red-or-blue per cycle. Red and blue are resampled in linear light by
 a 3x3 area filter, blended with a sharpening kernel under a green-gradient
 detector, and clamped to the local green range at edges. The block is hardened
 flat on IHP SG13G2 with six 512x32 single-port SRAMs as line buffers, in two
-speed grades: 115 MHz (releases 1.0 to 1.3) and 140 MHz (release 2.0), and is
-handed to chip integration as a hard macro.
+speed grades, 115 MHz (releases 1.0 to 1.3) and 140 MHz (release 2.0), and at
+140 MHz on an outline 22.8% smaller (release 3.0). It is handed to chip
+integration as a hard macro.
 
-<img src="runs/025-final.png" alt="routed layout of spr, release 2.0" width="480">
+<img src="runs/031-two-row.png" alt="routed layout of spr, release 3.0" width="480">
+
+## Release 3.0
+
+Release 3.0 is the 140 MHz block of release 2.0 on a smaller die, for a
+display driver whose timing controller has less room: 1,608.48 x 1,005.48 um
+(1,617,294 um2), 77.2% of the 2.0 die of 2,095,444 um2 and 3.5% under the
+goal of 1,676,355 um2, still 1.6:1 with the long side east-west. The netlist
+(the same synthesis at 7.142 ns), function, latency, port names, pin edges,
+order, layers and shapes, macros, clocks and port budgets are those of
+release 2.0. The pins move by one rule, the supply straps follow the grid on
+the new core, and the top places a new abstract
+([doc/plan.rst](doc/plan.rst) section 14,
+[doc/integration.rst](doc/integration.rst) section 14).
+
+The 2.0 netlist was taken through detailed routing and timed by sign-off on
+three outlines: the die-area goal (80.0%), the smallest two-row outline with
+the flow's 600 um logic band (77.2%) and a 585 um band (74.9%). All three
+route with no router marker and meet 140 MHz, but the 74.9% outline cannot
+hold the release 2.0 pins in order in its 97 um west column, so the release
+takes 77.2% ([runs/030-trial-goal.rst](runs/030-trial-goal.rst) to
+[runs/032-trial-band585.rst](runs/032-trial-band585.rst)). A ceiling trial on
+the chosen outline routed clean at 75.9%, which leaves about 21,000 um2
+(1,450 cells) for a base-layer fix ([runs/033-ceiling.rst](runs/033-ceiling.rst)).
+The earlier rounds found three faults of the flow, each fixed there
+([runs/029-trials-first.rst](runs/029-trials-first.rst)): the spare plan had
+no room at this density (islands are now packed over cells and legalised
+around), the flow did not see sign-off's 7 ns bound on the reset bypass of
+the shift mode (the flow's constraints now leave `scan_mode` free), and the
+global route left an edge over at the placement's minimum density (an
+annealing pass after legal placement). The spare islands hold two
+flip-flops each, so that a fix of two registers can use up its nearest
+island; clocked, they put the block over its power limit, so they are held
+unclocked ([runs/034-spare-clock.rst](runs/034-spare-clock.rst)).
+
+Run 036, from a clean clone of 78a0d0c with `make signoff SIGNOFF_FLAGS="-j 8
+--record"`, built release 3.0 and the five earlier layouts (byte for byte as
+released), gave SIGNOFF PASS on `signoff/spr_compact.toml` with every goal
+(the die area, 65.188 mW at most 65.905 mW, two pixels a cycle, 61.62 Hz),
+and passed all 21 project checks of the release
+([runs/036-signoff-compact.rst](runs/036-signoff-compact.rst),
+<a href="runs/036-paths.png">the worst paths over the die</a>). The run before
+it, from 2b62837, failed one project check on tie-high nets without a load
+([runs/035-signoff-first.rst](runs/035-signoff-first.rst)). `make
+compact-handoff` builds the 3.0 views into `build/compact/handoff/`, and
+`make signoff-2.0` keeps release 2.0.
 
 ## Release 2.0
 
@@ -178,54 +224,98 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 2.0 is **signed off** by sign-off: run 026 gave SIGNOFF PASS on the
-2.0 configuration with every goal, and every project check of the grade
-passed, the pin check against the release 1.3 abstract among them. The
-release run 027 gave SIGNOFF PASS under the release bars, with every recorded
-figure matching run 026. Release 1.3 stays signed off at
-115 MHz (runs 020, 021 and 023, and run 028 through `make signoff-1.3` after
-release 2.0, every recorded figure matching run 020), with one project check
-open (its spare check's reach for free spares, below), and releases 1.0 to
-1.2 stay as released. `signoff lock` passes with the limits of both grades. The 2.0
-figures below come from run 026 (commit 2de8172), and the 1.3 figures from
-run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of 877be82
-with an empty HOME: 12 steps passed, 0 failed, in 8 minutes. After the
-release runs, 2f11d1b made the 2.0 global-route stage stop on any overflow;
-a clean-clone build of the 2.0 layout with it gives the same DEF.
-The block is flat, so flat timing across a hierarchy does not apply to it.
+Release 3.0 is **signed off** by sign-off: run 036 gave SIGNOFF PASS on the
+3.0 configuration with every goal, the locked power goal among them, and
+every project check of the release passed. Release 2.0 stays signed off at
+140 MHz on its own outline (runs 026 and 027), release 1.3 at 115 MHz (runs
+020, 021, 023 and 028, with one project check open), and releases 1.0 to 1.2
+as released; run 036 rebuilt all five earlier layouts byte for byte.
+`signoff lock` passes with the limits of all three configurations. The 3.0
+figures below come from run 036 (commit 78a0d0c), the 2.0 figures from run
+026 (commit 2de8172) and the 1.3 figures from run 020 (commit 801a50f).
+CI (`.ci/run`) on a clean clone with an empty HOME was last run on 877be82 (release 2.0, 12 steps passed); the 3.0 steps are added and not yet run there. The block is flat, so flat timing across a hierarchy does not
+apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 026 (release
-2.0, 140 MHz) and run 020 (release 1.3, 115 MHz): slow corner at 1.08 V and
+The table lists the targets of the specification against run 036 (release
+3.0, 140 MHz on the smaller outline), run 026 (release 2.0, 140 MHz) and run
+020 (release 1.3, 115 MHz): slow corner at 1.08 V and
 125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
 every corner.
 
-| Target | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
-|---|---|---|---|---|---|
-| `pclk` setup, func | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
-| SRAM read | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
-| Crossings and reset inputs | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
-| Throughput | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
-| Latency | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
-| Full-load cell power | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
-| Idle cell power | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads` |
-| Half-rate cell power | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
-| Scan | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
-| Outline | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-140` |
-| Utilisation | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
-| Size | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
-| Spares | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-140`, `make spare-check-metal` |
-| DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
-| Hand-off views | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-140`, `make handoff-check` |
+| Target | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+|---|---|---|---|---|---|---|---|
+| `pclk` setup, func | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
+| SRAM read | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
+| Crossings and reset inputs | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
+| Throughput | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
+| Latency | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
+| Full-load cell power | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
+| Idle cell power | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
+| Half-rate cell power | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 96.6% of 4,145 (93.8% with the 128 unclocked spares as ungated) | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
+| Scan | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
+| Outline | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-compact`, `make pin-check-140` |
+| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
+| Size | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
+| Spares | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
+| DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
+| Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
+| Hand-off views | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
+
+Closed in release 3.0: every sign-off check of `signoff/spr_compact.toml`
+with its goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, a die
+of 1,617,294 um2 against at most 1,676,355, and sign-off power 65.188 mW
+against at most 65.905), DRC with the kit's main and extra rules, LVS and
+antennas, and every project check of the release: scan shift through all
+eight chains, the four-state reset check, clock gating both ways, utilisation
+against the floorplan figure and the ceiling of a detail-routed trial,
+latency, the three power loads with the 46.228 mW limit, the idle power by
+group, the IR share under the chip grid, the spare check with each island
+removed in turn and a fix of two registers, the hand-off check of every
+view, the pin check against the release 2.0 abstract with the supply straps
+held to the grid rule, the equivalence proof of the layout netlist, the
+fix's mutants, and the 1.0, 1.1, 1.2, 1.3 and 2.0 DEFs rebuilt byte for byte.
+The findings DR-19 to DR-23 of the release's plan review and RR-10 to RR-12
+of the release 2.0 review are answered ([doc/design_review.rst](doc/design_review.rst)
+sections 1.8 and 1.9).
+
+Open or not checked in release 3.0:
+
+- The 128 spare flip-flops are held unclocked, every input tied low, and sit
+  on no scan chain, so the scan target of every flip-flop on a chain holds
+  for the 4,145 working flip-flops only. Clocked and chained, as in release
+  2.0, the spares and their share of the clock leaves took the full-load cell
+  power to 47.291 mW and sign-off's power to 66.967 mW, over both limits
+  (run 034). A fix that uses them must clock them from a free load of a
+  nearby leaf net in metal and stitch them into a chain, and until then
+  they carry no scan test.
+- The power margin is 0.72 mW (1.6% of the cell limit), and power leaves out
+  glitches. The routed wire of the smaller die is no shorter than release
+  2.0's, so the saving came from the spares alone.
+- The antenna figures of the 3.0 abstract differ from release 2.0's on 144 of
+  162 pins, because they describe the new wiring behind each pin. The pin
+  check lists them without failing, so the top's antenna check must read the
+  3.0 abstract.
+- The ceiling trials were judged by the router's markers, its antenna check
+  and sign-off's slack, not by the kit's DRC decks, and no trial above 75.9%
+  was made on the chosen outline. The 585 um band trial placed its pins by
+  the rule although the rule breaks their order there, so its timing is that
+  of a layout with the wrong pin order.
+- Hold at the fast corner is +0.063 ns, on `scan_in[3]` into its chain, which
+  rests on the port's 0 ns early input budget.
+- Sign-off's `rtl` proof rests on random simulation for 527 of 13,432 compare
+  points (degamma `linear`), as in earlier releases; the equivalence checker
+  proves the layout netlist in full (`make compact-equivalence`).
+- Run 036 ran in a clean clone with no lock folder beside it, so its lock
+  check was not applicable; `signoff lock` passes in the working tree.
 
 Closed in release 2.0: every sign-off check of the 2.0 configuration with its
 goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, the die area of
@@ -346,7 +436,7 @@ Open or not checked in release 1.3 and earlier:
 | Document | Content |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified |
-| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix and the 140 MHz grade of release 2.0 |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix, the 140 MHz grade of release 2.0 and the compact block of release 3.0 |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
 | [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
@@ -365,7 +455,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, and the 2.0 flow to placement with early sign-off |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 flow to placement with early sign-off, and the 3.0 flow to placement with early sign-off |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
@@ -381,7 +471,12 @@ the command line.
 | `make spr140-synth`, `make spr140-final` | release 2.0: both patches applied to a copy of the sources and synthesized at 7.142 ns, and its layout from floorplan to GDS with the spare islands (`build/spr140/layout/final.def`, `final.gds`) |
 | `make spr140-handoff`, `make spr140-picture`, `make spr140-paths-picture`, `make spr140-equivalence` | the 2.0 views at three corners in both modes (`build/spr140/handoff/`), the layout picture, the worst paths over the die, and the equivalence checker's proof of the 2.0 layout netlist |
 | `make spare-check-140`, `make pin-check-140`, `make handoff-check-140` | the 2.0 islands with each removed in turn, the 2.0 abstract against that of release 1.3, and every 2.0 view against its sign-off run |
-| `make signoff` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
+| `make compact-final`, `make compact-handoff`, `make compact-equivalence` | release 3.0: the 2.0 netlist laid out on the smaller outline (`build/compact/layout/final.def`, `final.gds`), its views at three corners in both modes (`build/compact/handoff/`), and the equivalence checker's proof of its layout netlist |
+| `make compact-trial-NAME`, `make compact-trial-slack-NAME` | an outline trial (`goal`, `two_row`, `band585`, `goal_ceiling`, `two_row_ceiling`) through detailed routing in `build/compact-trials/NAME/`, and sign-off's slack check on it |
+| `make compact-paths-picture`, `make compact-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout by tile and layer |
+| `make spare-check-compact`, `make pin-check-compact`, `make handoff-check-compact`, `make idle-groups` | the 3.0 islands with each removed in turn and a fix of two registers, the 3.0 abstract against that of release 2.0 by the pin and grid rules, every 3.0 view against its sign-off run, and the power of each load by group |
+| `make signoff` | release 3.0: its layout, the five earlier layouts, the whole sign-off run of `signoff/spr_compact.toml` and the release's project checks |
+| `make signoff-2.0` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
 | `make signoff-1.3` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for releases 1.2, 1.1 and 1.0 on their own configurations and databases |
 
