@@ -54,7 +54,13 @@ and passed all 21 project checks of the release
 ([runs/036-signoff-compact.rst](runs/036-signoff-compact.rst),
 <a href="runs/036-paths.png">the worst paths over the die</a>). The run before
 it, from 2b62837, failed one project check on tie-high nets without a load
-([runs/035-signoff-first.rst](runs/035-signoff-first.rst)). `make
+([runs/035-signoff-first.rst](runs/035-signoff-first.rst)). Release 3.0 is
+commit 2a608ae (tagged release-3.0 locally), which adds the recorded figures
+and documents to 78a0d0c. The release run 037 from a clean clone of 2a608ae,
+beside the lock, with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave
+SIGNOFF PASS with the lock and all 22 recorded figures matching run 036, the
+same layout and views, and 21 of 21 project checks
+([runs/037-release-compact.rst](runs/037-release-compact.rst)). `make
 compact-handoff` builds the 3.0 views into `build/compact/handoff/`, and
 `make signoff-2.0` keeps release 2.0.
 
@@ -226,14 +232,16 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 Release 3.0 is **signed off** by sign-off: run 036 gave SIGNOFF PASS on the
 3.0 configuration with every goal, the locked power goal among them, and
-every project check of the release passed. Release 2.0 stays signed off at
+every project check of the release passed. The release run 037 gave SIGNOFF
+PASS under the release bars with the lock compared and every recorded figure
+matching run 036. Release 2.0 stays signed off at
 140 MHz on its own outline (runs 026 and 027), release 1.3 at 115 MHz (runs
 020, 021, 023 and 028, with one project check open), and releases 1.0 to 1.2
 as released; run 036 rebuilt all five earlier layouts byte for byte.
 `signoff lock` passes with the limits of all three configurations. The 3.0
 figures below come from run 036 (commit 78a0d0c), the 2.0 figures from run
 026 (commit 2de8172) and the 1.3 figures from run 020 (commit 801a50f).
-CI (`.ci/run`) on a clean clone with an empty HOME was last run on 877be82 (release 2.0, 12 steps passed); the 3.0 steps are added and not yet run there. The block is flat, so flat timing across a hierarchy does not
+CI (`.ci/run`) passed on a clean clone of 2a608ae with an empty HOME: 14 steps passed, 0 failed, in 6 minutes, the 3.0 flow to placement and its early sign-off among them. The block is flat, so flat timing across a hierarchy does not
 apply to it.
 
 ## Targets and results
@@ -315,7 +323,10 @@ Open or not checked in release 3.0:
   points (degamma `linear`), as in earlier releases; the equivalence checker
   proves the layout netlist in full (`make compact-equivalence`).
 - Run 036 ran in a clean clone with no lock folder beside it, so its lock
-  check was not applicable; `signoff lock` passes in the working tree.
+  check was not applicable; the release run 037 compared the lock and passed.
+- The release run 037 leaves out the kit's extra DRC rules at this size; run
+  036 ran them on the same layout and they passed. Density was not checked,
+  since the block carries no fill.
 
 Closed in release 2.0: every sign-off check of the 2.0 configuration with its
 goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, the die area of
