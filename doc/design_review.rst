@@ -343,7 +343,7 @@ utilisation and a logic band of about 620 um, and listed the findings below.
      - An outline chosen on the flow's timing after the tree with 0.1 ns to spare would sign off at -0.01 to -0.12 ns, since release 2.0 lost 0.11 to 0.22 ns from the tree to sign-off at 57%, and global-route trials cannot give the room for a fix.
      - Each candidate outline is taken through detailed routing and timed by sign-off's slack check on its routed DEF; the ceiling trial is made on the chosen outline before the outline and abstract are fixed (``plan.rst`` sections 14.2 and 14.3).
      - ``make compact-trial-NAME`` and ``make compact-trial-slack-NAME``; runs 029 to 033
-     - covered: the three outlines lost 0.07 to 0.16 ns from the tree to sign-off (goal +0.424 to +0.260, two-row +0.438 to +0.372, band585 +0.348 to +0.254 ns); each record gives sign-off's slack by class and the router's markers (0)
+     - covered: in the final round the three outlines lost 0.10 to 0.18 ns from the tree to sign-off (goal +0.444 to +0.346, two-row +0.432 to +0.322, band585 +0.338 to +0.154 ns); each record gives sign-off's slack by class, the global route's overflow and the router's markers (0)
    * - DR-20
      - medium
      - Pin places scaled with the edge put ``pclk`` 20.8 um over the middle north macro and 32 other pins over macros, where the SRAM abstract blocks Metal1 and Metal3.
@@ -361,7 +361,7 @@ utilisation and a logic band of about 620 um, and listed the findings below.
      - Two macro rows stop at the flow's 600 um band, about 77% of the 2.0 die at 1.6:1, and a trial below it stops.
      - The plan states the limit as a band height, next to the pin rule's own limit of a 104 um west column, and the trial below it lowers the minimum for itself with a written reason (``plan.rst`` section 14.1).
      - Trial table of ``plan.rst`` section 14.2; run 032
-     - covered: the band585 trial (585 um) routes and signs off at +0.254 ns but fails the pin rule, so the release stops at the two-row limit of 77.2%
+     - covered: the band585 trial (585 um) routes and signs off at +0.154 ns with +0.042 ns of hold, below the asked margin, and fails the pin rule, so the release stops at the two-row limit of 77.2%
    * - DR-23
      - low
      - The supply pins of a smaller outline cannot equal those of release 2.0 (16 straps a net, about 1,002 um long, against 18 and 1,126 um), so a pin check fails on them or skips them unseen.
@@ -391,13 +391,13 @@ RR-12 here.
      - The idle share rose from 6.7% (1.3) to 9.0% (2.0), put down to the 77 clocked spare flip-flops and a larger tree, with neither part measured.
      - ``scripts/idle_groups.py`` splits each load's cell power into the spare flip-flops with their share of the clock leaves, the rest of the tree and the other cells; the spare flip-flops' clock is chosen on that figure (``plan.rst`` section 14.8).
      - ``make idle-groups`` and its fault case, on 2.0 and 3.0
-     - covered: clocked, the 3.0 spares took 2.68% of full-load cell power at idle and the block over its power limit (run 034); unclocked, idle is 6.46% and full load 45.515 mW (run 036); the table without ``spare_00_flop0`` fails the split
+     - covered: clocked, the 3.0 spares took 2.68% of full-load cell power at idle and the block over its power limit (run 034); unclocked, idle is 6.45% and full load 45.512 mW (run 036); the table without ``spare_00_flop0`` fails the split
    * - RR-11
      - medium
      - The 2.0 ceiling of 57.5% rests on global routes alone, and the 0.4 points below it are the only documented room for a base-layer fix, which at a denser outline decides whether a functional ECO can be made.
      - The 3.0 ceiling comes from a trial on the chosen outline taken through detailed routing and sign-off's slack, and the plan states the room below it in um2 and cells (``plan.rst`` section 14.3).
      - Run 033; ``make utilisation`` with the ceiling
-     - covered: the two-row ceiling trial routes at 75.9% with no overflow or marker and signs off at +0.272 ns; the room is about 20,000 um2 or 1,400 cells
+     - covered: the two-row ceiling trial routes at 75.9% with no overflow or marker and signs off at +0.398 ns; the room is about 21,000 um2 or 1,450 cells
    * - RR-12
      - low
      - The 2.0 worst-paths picture draws seven paths with no legend, so the filter path cannot be told from the long west-to-east path.

@@ -30,8 +30,8 @@ The 2.0 netlist was taken through detailed routing and timed by sign-off on
 three outlines: the die-area goal (80.0%), the smallest two-row outline with
 the flow's 600 um logic band (77.2%) and a 585 um band (74.9%). All three
 route with no router marker and meet 140 MHz, but the 74.9% outline cannot
-hold the release 2.0 pins in order in its 97 um west column, so the release
-takes 77.2% ([runs/030-trial-goal.rst](runs/030-trial-goal.rst) to
+hold the release 2.0 pins in order in its 97 um west column and keeps less
+than the hold margin asked of a trial, so the release takes 77.2% ([runs/030-trial-goal.rst](runs/030-trial-goal.rst) to
 [runs/032-trial-band585.rst](runs/032-trial-band585.rst)). A ceiling trial on
 the chosen outline routed clean at 75.9%, which leaves about 21,000 um2
 (1,450 cells) for a base-layer fix ([runs/033-ceiling.rst](runs/033-ceiling.rst)).
