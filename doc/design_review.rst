@@ -397,7 +397,7 @@ RR-12 here.
      - The 2.0 ceiling of 57.5% rests on global routes alone, and the 0.4 points below it are the only documented room for a base-layer fix, which at a denser outline decides whether a functional ECO can be made.
      - The 3.0 ceiling comes from a trial on the chosen outline taken through detailed routing and sign-off's slack, and the plan states the room below it in um2 and cells (``plan.rst`` section 14.3).
      - Run 033; ``make utilisation`` with the ceiling
-     - covered: the two-row ceiling trial routes at 75.9% with no overflow or marker and signs off at +0.398 ns; the room is about 21,000 um2 or 1,450 cells
+     - covered: the two-row ceiling trial routes at 75.9% with no overflow or marker, passes sign-off's DRC with the extra rules and signs off at +0.398 ns; the room is about 21,000 um2 or 1,450 cells
    * - RR-12
      - low
      - The 2.0 worst-paths picture draws seven paths with no legend, so the filter path cannot be told from the long west-to-east path.

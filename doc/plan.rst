@@ -1363,8 +1363,9 @@ The utilisation ceiling of the release comes from a trial on the chosen
 outline taken through detailed routing. The ``two_row_ceiling`` trial plans
 the spare islands for four in reach instead of two, 125 islands, which adds
 about 21,600 um2 of cells spread over the band. It ends at 75.9%, with no
-global-route overflow, no router marker and no antenna violation, and signs
-off at +0.398 ns setup and +0.069 ns hold (run 033). The ceiling of the
+global-route overflow, no router marker and no antenna violation, passes
+sign-off's DRC with the kit's main and extra rules, and signs off at
++0.398 ns setup and +0.069 ns hold (run 033). The ceiling of the
 utilisation check is therefore 75.9% for the placed and the final layout.
 
 The release ends at 74.5% (685,390 um2 of cells), so the room below the

@@ -24,6 +24,7 @@ Global route overflow              0 edges                 1 edge, free tracks
 Detailed route markers, antennas   0, 0                    0, 0
 Congestion map, tiles over 90%     16                      2
 Sign-off setup, hold               +0.398 ns, +0.069 ns    not run
+Sign-off DRC, main and extra       0 markers, 862 rules    not run
 =================================  ======================  ======================
 
 The utilisation ceiling of release 3.0 is 75.9%, the two-row trial's, and the
@@ -32,6 +33,8 @@ about 1,450 cells at the release's mean of 14.3 um2 a cell (``plan.rst``
 section 14.3). The two-row ceiling's congestion map is
 ``runs/033-congestion.png`` and its layout ``runs/033-ceiling.png``.
 
-Not checked: the ceiling trials were judged by the router's own markers and
-antenna check and by sign-off's slack, not by the kit's DRC decks. A
-utilisation above 75.9% was not tried on this outline.
+The two-row ceiling trial's GDS was also run through sign-off's DRC alone
+(``signoff run build/compact-trials/two_row_ceiling/signoff.toml --only drc``,
+its own ``--out``, 13 minutes): the kit's main and extra rules, 862 in all,
+found no marker. Not checked: the goal ceiling trial's DRC and timing, and
+any utilisation above 75.9% on the chosen outline.

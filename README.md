@@ -312,9 +312,9 @@ Open or not checked in release 3.0:
   162 pins, because they describe the new wiring behind each pin. The pin
   check lists them without failing, so the top's antenna check must read the
   3.0 abstract.
-- The ceiling trials were judged by the router's markers, its antenna check
-  and sign-off's slack, not by the kit's DRC decks, and no trial above 75.9%
-  was made on the chosen outline. The 585 um band trial placed its pins by
+- The ceiling trial at 75.9% passed the router's markers, sign-off's slack
+  and sign-off's DRC with the extra rules; no trial above 75.9% was made on
+  the chosen outline. The 585 um band trial placed its pins by
   the rule although the rule breaks their order there, so its timing is that
   of a layout with the wrong pin order.
 - Hold at the fast corner is +0.063 ns, on `scan_in[3]` into its chain, which
