@@ -1446,7 +1446,12 @@ after legal placement) and the place density raised from 0.62 to 0.64, just
 above the minimum of 0.62 that the outline leaves. No RTL patch, useful skew
 or region was needed. The macro clock lead of 0.85 ns is kept; the tree
 gives each macro the tap nearest the lead over the mean of its read
-registers, at both corners (figures in run 036).
+registers. On the release layout (the flow's report after the tree) the
+north macros lead by 0.83 to 0.87 ns at the slow corner and 0.36 to 0.38 ns
+at the fast corner, and the south macros, whose nearest taps arrive later,
+by 0.67 to 0.71 ns and 0.29 to 0.30 ns. The SRAM read keeps +0.461 ns at
+sign-off, and hold into the macros +0.101 ns at the fast corner
+(``u_line1_green`` ``A_DIN[10]``, run 036).
 
 14.8 Spare islands
 ------------------

@@ -69,7 +69,11 @@ corner in ``func``: filter +0.322, SRAM read +0.461, decode +0.520, encode
 +0.556, crossing +0.859, pixel in +1.037, scan ports +1.066, control +1.201,
 SRAM input +1.267, settings +1.320, window +1.378, reset +1.483, pixel out
 +1.782 ns; the reset bypass in ``shift`` has +1.413 ns. The worst hold is
-+0.063 ns at the fast corner, ``scan_in[3]`` into its chain.
++0.063 ns at the fast corner, ``scan_in[3]`` into its chain. Hold into the
+macros is +0.101 ns at the fast corner (``u_line1_green`` ``A_DIN[10]``). The
+flow's report after the tree gives macro clock leads of 0.83 to 0.87 ns (north
+row) and 0.67 to 0.71 ns (south row) at the slow corner, and 0.29 to 0.38 ns
+at the fast corner.
 ``runs/036-paths.png`` draws the worst path of ten classes over the die with
 a legend of class, slack, start and end.
 
