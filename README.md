@@ -322,6 +322,9 @@ Open or not checked in release 3.0:
 - Sign-off's `rtl` proof rests on random simulation for 527 of 13,432 compare
   points (degamma `linear`), as in earlier releases; the equivalence checker
   proves the layout netlist in full (`make compact-equivalence`).
+- The plan's section 14 was committed after the first trial layouts had
+  been run (commit a5746cc after dc3ee74), not before any layout; the
+  outline and the abstract were fixed only after it and the trials.
 - Run 036 ran in a clean clone with no lock folder beside it, so its lock
   check was not applicable; the release run 037 compared the lock and passed.
 - The release run 037 leaves out the kit's extra DRC rules at this size; run
