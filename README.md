@@ -234,8 +234,9 @@ Release 3.0 is **signed off** by sign-off: run 036 gave SIGNOFF PASS on the
 3.0 configuration with every goal, the locked power goal among them, and
 every project check of the release passed. The release run 037 gave SIGNOFF
 PASS under the release bars with the lock compared and every recorded figure
-matching run 036. Release 2.0 stays signed off at
-140 MHz on its own outline (runs 026 and 027), release 1.3 at 115 MHz (runs
+matching run 036. Release 2.0 stays signed off at 140 MHz on its own outline
+(runs 026 and 027, and run 038 through `make signoff-2.0` after release 3.0,
+every recorded figure matching run 026 and 17 of 17 project checks), release 1.3 at 115 MHz (runs
 020, 021, 023 and 028, with one project check open), and releases 1.0 to 1.2
 as released; run 036 rebuilt all five earlier layouts byte for byte.
 `signoff lock` passes with the limits of all three configurations. The 3.0
