@@ -6,7 +6,8 @@
 Run 038: release 2.0 signed off again after release 3.0
 ==========================================================
 
-Run 038 ran ``make signoff-2.0`` in the working tree at commit 2d93108, after
+Run 038 ran ``make signoff-2.0`` in the working tree at commit 2a608ae (release
+3.0; the later commits change documents only), after
 the release 3.0 changes to the shared flow scripts (the spare stage, the
 spare plan and check, legal placement, the global-route stage and the
 flow's branch of the functional constraints). It took 36 minutes and exited

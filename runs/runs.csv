@@ -37,4 +37,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,2026-12-21,2b62837,signoff,0.335,0.000,0.067,0,0,1163709,first clean-clone make signoff of release 3.0 with --record: SIGNOFF PASS (28 checks; power 65.191 mW against 65.905) but the hand-off check failed on 64 tie-high nets without a load and so without parasitics; 20 of 21 project checks pass; figures not kept
 036,2026-12-21,78a0d0c,signoff,0.322,0.000,0.063,0,0,1163709,release 3.0 on 1608.48 x 1005.48 (1617294 um2; 77.2% of 2.0): whole sign-off of signoff/spr_compact.toml from a clean clone passes (SIGNOFF PASS) with every goal (power 65.188 mW against 65.905); 1.0 to 2.0 DEFs rebuilt byte for byte; 21 of 21 project checks pass; figures recorded
 037,2026-12-21,2a608ae,signoff,0.322,0.000,0.063,0,0,1163709,release 3.0: release run from a clean clone beside the lock (make signoff with --release) passes (SIGNOFF PASS, lock passed); all 22 recorded figures match run 036; layout and views equal to run 036 but the GDS date stamps; 1.0 to 2.0 DEFs rebuilt byte for byte; 21 of 21 project checks pass
-038,2026-12-22,2d93108,signoff,0.332,0.000,0.069,0,0,1164836,release 2.0 configuration after release 3.0 through make signoff-2.0 in the working tree: SIGNOFF PASS with the lock; all 22 recorded figures match run 026; 17 of 17 project checks pass
+038,2026-12-22,2a608ae,signoff,0.332,0.000,0.069,0,0,1164836,release 2.0 configuration after release 3.0 through make signoff-2.0 in the working tree: SIGNOFF PASS with the lock; all 22 recorded figures match run 026; 17 of 17 project checks pass
