@@ -112,6 +112,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include flow/spr140.mk
 -include signoff/scripts_140.mk
 -include flow/compact.mk
+-include flow/wide.mk
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

@@ -28,6 +28,9 @@ def main():
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD",
                         help="give this clock another period and target (ns), as a speed grade does")
     parser.add_argument("--flow-sdc", nargs="+", help="the flow's constraints of a speed grade")
+    parser.add_argument("--top", help="top module of a derivative with a cell name of its own")
+    parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
+                        help="a line-buffer macro that a derivative replaces")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -63,6 +66,15 @@ def main():
 
     if args.flow_sdc:
         design["flow"]["sdc"] = args.flow_sdc
+
+    # derivative's cell name and macros
+    if args.top:
+        design["top"] = args.top
+    for setting in args.macro:
+        old, _, new = setting.partition("=")
+        if old not in design["macros"] or not new:
+            sys.exit(f"eco_source: --macro {setting} names no macro of the design")
+        design["macros"] = [new if name == old else name for name in design["macros"]]
 
     for path in design["files"] + bench["files"]:
         if not os.path.isfile(path):
