@@ -1516,3 +1516,268 @@ five earlier layouts and signs it off with ``signoff/spr_compact.toml``,
 which includes the locked ``signoff/spr_compact.limits.toml``, the corners,
 power setup and design file of release 2.0 and the new chip-grid feed
 points, and then runs the project checks of ``signoff/scripts_compact.mk``.
+
+15 Wide-Line Derivative of Release 4.0
+======================================
+
+Release 4.0 is a derivative of the block, ``spr_wide``, for a 2,560 x 1,600
+diamond-PenTile tablet panel at 60 Hz, whose source lines are 2,560 pixels
+long. Six 512x32 macros hold 2,048 pixels a line, so the line buffers become
+six ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros (416.64 x 336.46 um), of which
+640 of 1,024 words are used at 2,560 pixels. The function is that of release
+1.3 with lines of up to 1,280 pairs (``interface.rst`` section 8), applied
+as one RTL patch to a copy of the sources with both released patches. The
+hard macro carries the cell name ``spr_wide`` in every view, so that it
+cannot be mixed up with the 140 MHz part in one library. The ports, the
+latency of LP + 12 cycles, ``cfg_clk`` and scan shift at 20 MHz, the corners,
+uncertainties, port budgets in ns, power ratios, clock gating, the IR-drop
+share, the spare rule, the 1.6:1 outline with the long side east-west and
+the pin edges and order of release 2.0 are kept.
+
+15.1 Clock
+----------
+
+The macro sets the clock. The kit's datasheet gives the 1024x32 macro a
+one-cycle access of 7.32 ns at 1.08 V and 125 C, and its Liberty gives a
+clock to output of 7.14 to 7.55 ns by load and slew, against 6.27 to 6.69 ns
+for the 512x32 macro. At full rate the line buffer reads a line's macros at
+one edge and writes them at the next, so a period shorter than the access
+would start each write before the read has finished. A clock skew moves
+both edges together, and the Liberty has no minimum-period arc, so neither
+the flow nor sign-off would see it. The derivative therefore runs at
+130 MHz (7.692 ns), which leaves the cycle margin below against the
+datasheet's access time at the slow corner. The kit gives no separate cycle
+time.
+
+==========================================  ==============  ==============
+Figure                                      140 MHz         130 MHz
+==========================================  ==============  ==============
+Period                                      7.142 ns        7.692 ns
+Worst access, datasheet, slow corner        7.32 ns         7.32 ns
+Cycle margin                                -0.178 ns       +0.372 ns
+Worst clock to output, Liberty              7.551 ns        7.551 ns
+Margin against the Liberty's worst          -0.409 ns       +0.141 ns
+==========================================  ==============  ==============
+
+At 2,560 pixels the shortest line period is 1,288 cycles (1,280 pairs and
+8 cycles of blanking, ``interface.rst`` section 8), and the shortest
+1,600-line frame 1,601 x 1,288 + 12 = 2,062,100 cycles, 63.0 Hz at 130 MHz.
+
+15.2 Area budget and outlines
+-----------------------------
+
+The budget below starts from release 3.0, whose netlist differs from the
+derivative's only in the widths of the line-buffer addresses and the line
+counters. The cell figures are estimates until the derivative's first
+floorplan replaces them.
+
+===================================================  ============  ===================
+Item                                                 Area (um2)    Note
+===================================================  ============  ===================
+Six macros, 416.64 x 336.46 um                       841,096       478,319 in 3.0
+Cells with scan flip-flops, at the floorplan         613,000       611,219 in 3.0
+Clock tree, repair, port buffers and diodes          54,000        53,734 in 3.0
+Spare islands, about 80 of 20 cells                  25,500        20,437 in 3.0
+Halos beside the macros, 12 of 20 x 336.46 um        80,750        no cells
+Rows given up beside the macros' pin edges           14,500        no cells
+===================================================  ============  ===================
+
+The die is at most 2,458,220 um2, the 2.0 die plus the 362,776 um2 that the
+taller macros add. The outlines below are given as dies at 1.6:1 on the
+0.48 um site and 3.78 um row grid, with the core inset 10.08 um in x and
+11.34 um in y. The logic room is the core less the macros and halos, the
+band the core height less two macro rows, and the column the core width
+west or east of the macro rows (3 x 416.64 + 2 x 40 = 1,329.92 um).
+
+==================  ===================  ============  ======  ========  ===========  ==========
+Outline             Die (um)             Area (um2)    Band    Column    Logic room   Expected
+                                                       (um)    (um)      (um2)        util.
+==================  ===================  ============  ======  ========  ===========  ==========
+goal                1,982.40 x 1,239.84  2,457,859     544.2   316.2     1,466,515    64.2%
+mid                 1,881.12 x 1,175.58  2,211,407     480.0   265.5     1,223,655    71.5%
+room of 3.0         1,777.92 x 1,111.32  1,975,837     415.7   213.9     991,725      80.1%
+==================  ===================  ============  ======  ========  ===========  ==========
+
+The expected utilisation is that of the final layout, cells of about
+692,500 um2 with the macros, over the core. The last outline gives the
+logic the room that it had in release 3.0. Release 3.0 routed at 74.5% and
+its ceiling trial at 75.9% with 3.9% of its core in halos; the derivative's
+halos take 4.4% of the mid core and 5.0% of the smallest, so at the same
+routed density the ceiling lies near 75% on the mid outline and near 74.8%
+on the smallest, below that outline's 80.1%. The budget therefore expects
+an outline between the goal and the mid one, and the trials of section
+15.5 decide.
+
+15.3 Floorplan
+--------------
+
+The data flow of release 2.0 is kept: pixels enter on the west edge, the
+line buffers sit in two rows of three macros, north and south, with their
+pin edges facing a logic band between them, and the output leaves on the
+east edge. The north row keeps R0 and the south row is mirrored (MX), with
+40 um channels and 20 um halos east and west of each macro, as in release
+2.0. The read registers sit along both pin edges, the decoders and the
+window in the west half of the band, the filters and the blend across the
+centre, the encoders and output registers at the east end.
+
+The taller macros shorten the band. At the goal it is 544 um high, below
+the flow's minimum of 600 um, which was set for the 1,586 um wide band of
+release 3.0, but it is 1,962 um wide, and west and east of the macro rows
+two columns of 316 um hold cells over the whole core height. A band height
+alone is therefore no longer the limit. The flow states the limit as the
+band's area and its cut:
+
+- The band and the four column areas beside the macro rows must hold the
+  logic at no more than the density of release 3.0's band, 65%
+  (685,000 um2 of cells in 1,052,000 um2), so at least 1,065,000 um2. This
+  holds on the goal (1,494,000 um2) and mid (1,247,000 um2) outlines and
+  fails on the smallest (1,020,000 um2).
+- The band must be at least 400 um high, so that the 96 read-data bits of
+  each row, the decoders' knots and the window's rows still pass north to
+  south over about 2.5 times the 160 um that the read registers and the
+  decoders' first stage take at each pin edge.
+
+Each limit is a setting of the flow, checked at the floorplan, in place of
+the 600 um height, which stays the rule of the earlier releases. Another
+arrangement (macros turned on their side in the columns, or one row of six)
+would lengthen the west-to-east flow or leave one row's read data 1,000 um
+from the window, and is not tried while two rows fit.
+
+15.4 SRAM read budget
+---------------------
+
+The read registers sit at the macro pins and capture at the next edge after
+the read, at full rate, at half rate and in the prefetch cycle. The read is
+therefore a single-cycle path at every rate, in both constraint sets, with
+no exception: a two-cycle exception cannot tell the half-rate read from the
+others and would pass a full-rate read short of its period. The class
+closes with an earlier macro clock, as in releases 2.0 and 3.0. The budget
+is taken at the slow corner with the 5% late derate, against 7.692 ns.
+
+==========================  ===================================================
+Path                        Budget
+==========================  ===================================================
+SRAM read                   clock to output 7.14 to 7.55 ns (7.50 to 7.93 ns
+                            derated), the read flip-flop's setup of about
+                            0.31 ns and 0.26 ns of uncertainty: 8.07 to
+                            8.50 ns against 7.692 ns, so the macro clock must
+                            lead its read registers by 0.38 to 0.81 ns and
+                            the wire's delay
+Lead                        1.15 ns at the slow corner, 0.30 ns over release
+                            2.0's 0.85 ns, for the 0.36 ns that the read
+                            gains over the period (0.91 ns derated, less the
+                            0.55 ns longer period); release 3.0's macros took
+                            0.67 to 0.87 ns and kept +0.461 ns
+SRAM input setup            7.692 - 0.26 - lead - macro setup (``A_MEN`` and
+                            ``A_WEN`` up to 0.97 ns): 5.31 ns at a 1.15 ns
+                            lead, for the register's clock to output and the
+                            address and enable logic
+SRAM input hold             ``A_ADDR`` hold up to 1.38 ns at the slow corner
+                            and 0.64 ns at the fast corner, less the lead at
+                            that corner (about 0.45 of the slow lead)
+Decode                      the read registers stay on ordinary leaves; a
+                            read register clocked later than its leaf
+                            neighbours is charged to the decode class that
+                            it feeds (+0.520 ns at 7.142 ns in run 036,
+                            about +1.0 ns at 7.692 ns), not to the read
+==========================  ===================================================
+
+The flow places one macro tap for each macro on the ungated part of the
+tree, chosen for the arrival nearest the lead over the mean of the macro's
+read registers, as in section 13.4. The closure is judged on the flow's
+and sign-off's slack of three classes: the SRAM read, the SRAM input and
+the decode, at the slow corner, and hold into the macros at the fast
+corner.
+
+15.5 Outline trials
+-------------------
+
+The derivative's netlist is laid out on the outlines of section 15.2, from
+the goal downward, each through the spare islands, the clock tree, global
+and detailed routing, and each routed DEF timed by sign-off's slack check
+with its own ``--out``. An outline is judged by the global route's
+overflow, the congestion map, the router's markers, sign-off's slack by
+class at the slow corner and hold at the fast corner, and the room for a
+fix. The release takes the smallest outline that routes clean and keeps at
+least 0.1 ns of setup and 0.05 ns of hold at sign-off, the margins asked of
+a trial in release 3.0. The utilisation ceiling and the room for a fix, in
+um2 and cells, come from a detailed-routed trial on the chosen outline with
+islands for four in reach, as in section 14.3.
+
+15.6 Pins
+---------
+
+The pins keep their release 2.0 names, edges, order, layers and shapes, and
+move by the rule of release 3.0 (section 14.5) on the derivative's outline:
+
+- A north or south pin keeps its offset from the nearer end of its segment
+  of the 2.0 edge (west column, channel 1, channel 2 or east column). The
+  macros are flush with the north and south core edges, so no pin lands over
+  a macro or a halo, and the four clock and reset pins stay in channel 1.
+- A west or east pin scales with the die height and is rounded half up to
+  the 0.42 um track grid. The macros stand 316 um or more from the west and
+  east edges, so these pins need no other rule.
+- The supply pins are the TopMetal1 straps of section 15.7.
+
+The pin check compares the 4.0 abstract with the 2.0 abstract: signal pins
+by this rule, supplies by the grid rule, and it must fail on two pins
+swapped.
+
+15.7 Power grid
+---------------
+
+The grid rule is that of release 2.0 on the new core: TopMetal1 straps of
+4 um at a 100.8 um pitch, the first VSS strap centred 30 um and the first VDD
+strap 50 um east of the core's west edge, each over the full die height,
+and Metal5 straps of 2 um at a 15 um pitch over each macro, joined to the
+macros' Metal4 supply pins and to the TopMetal1 straps. The taller macros
+take 22 Metal5 straps a macro instead of 12. On the goal core of
+1,962.24 um that gives 19 to 20 straps a net. The chip grid's crossings are
+written from the derivative's DEF into ``signoff/spr_wide.sources.toml``,
+and the project checks hold the static drop to the block's share of 1.0% at
+full load. The macros draw more: a read takes 48.27 pJ and a write
+58.92 pJ at the typical corner, against 36.01 and 42.32 pJ for the 512x32
+macro, so the SRAM addition to sign-off's power (``macro_mw``, section 6.5)
+is derived again from the 1024x32 energies and the workload's duties at
+2,560 pixels.
+
+15.8 Closure plan
+-----------------
+
+Synthesis maps the patched sources for 7.692 ns at the slow corner with the
+settings of release 2.0 (late derate 1.10, high effort). The flow is that
+of release 3.0 on the derivative's outline: ``scan_en`` and ``scan_mode``
+free in the flow's branch of the constraints, annealing after legal
+placement, spare islands before the tree, the macro taps of section 15.4.
+Judged at placement and after the tree, and confirmed on the routed DEF by
+sign-off's slack:
+
+1. The SRAM read, input and decode classes, by the lead of section 15.4.
+2. The filter class. In release 3.0 part of one sharpen stage was placed in
+   the west column beside the input pins, so the worst filter path ran
+   about 400 um west from the window (finding R-13). The wire by net class
+   and the routed-to-Steiner ratio are measured for 3.0 and 4.0, and the
+   filter's and sharpen's cells are looked at by site; placement guidance
+   is added only where it shortens the filter class and the wire at
+   placement.
+3. Hold at the fast corner with the 0.1 ns margin into the macros.
+4. Full-load cell power at most 42.926 mW, release 2.0's 46.228 mW at
+   130 MHz for the same work a cycle. Release 3.0 drew 45.512 mW at
+   140 MHz, about 42.26 mW at 130 MHz, so the margin is about 0.7 mW and the
+   longer wires of the larger die count against it.
+
+The last violations, if any, are fixed by a scripted ECO stage on the routed
+database.
+
+15.9 Spares
+-----------
+
+The islands follow the rule of release 3.0: two flip-flops an island, each
+kind within 200 um of every register, register-port and settings cell and
+port buffer, also with an island removed, and the fix-size item. They are
+placed before the tree. Clocked, release 3.0's spare flip-flops added
+1.36 mW at full load, more than the margin of section 15.8, so the spare
+flip-flops are held unclocked, as in release 3.0, unless the idle split by
+group of the derivative shows room. The spare plan names, for each island,
+the leaf clock net within reach that a fix would tap, with its free load,
+and the spare check fails when an island has none (finding R-14).
