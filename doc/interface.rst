@@ -427,7 +427,7 @@ ideal 2.2 curve (section 5.5).
 =========  ================  ====  ======  ===============================================
 Address    Name              Type  Reset   Content
 =========  ================  ====  ======  ===============================================
-0x00       ID                RO    0x5350  block identifier
+0x00       ID                RO    0x5350  block identifier, 0x5357 in ``spr_wide`` (section 8.3)
 0x01       CONTROL           RW    0x0000  bit 0 HOLD, acts at once and is not staged
 0x02       PHASE             RW    0x0000  bit 0 PHASE, the checkerboard phase (staged)
 0x03       STATUS            W1C   0x0000  sticky contract errors: bit 0 SOL_MISSING,
@@ -543,3 +543,86 @@ The block has no power modes of its own. When no valid pair arrives, every
 pipeline stage's clock is gated off within 13 cycles, and only the input
 qualifiers, the valid pipeline, the counters, the synchronisers and the register
 port keep running.
+
+8 Wide-Line Derivative
+======================
+
+The derivative ``spr_wide`` is the block of release 1.3 for source lines of up
+to 2,560 pixels, as a 2,560 x 1,600 panel needs. It is a cell of its own with
+the top module ``spr_wide``, its ``pclk`` runs at 130 MHz, and its two line
+buffers are built from 1024x32 macros. Sections 1 to 7 apply to it except
+where this section differs. The ports and data layout, the stream contract
+other than the pair count, the contract errors, the latency of LP + 12, the
+frame gap of 2 x LP + 12, the register map, the settings, LOAD_COUNT,
+FRAME_LONG, the resets and the clock gating are those of release 1.3.
+
+8.1 Differences
+---------------
+
+The items in which ``spr_wide`` differs from ``spr`` are listed below.
+
+============================  =====================  =====================
+Item                          ``spr``                ``spr_wide``
+============================  =====================  =====================
+Top module and cell name      ``spr``                ``spr_wide``
+``pclk``                      115 or 140 MHz         130 MHz
+Pairs P per line              2 to 720               2 to 1,280
+Width W per line              4 to 1,440 pixels      4 to 2,560 pixels
+WIDTH error                   P above 720            P above 1,280
+Line-buffer macro             512x32                 1024x32
+Words written per line        up to 360 of 512       up to 640 of 1,024
+Line-buffer address           9 bits                 10 bits
+ID register                   0x5350                 0x5357
+WIDTH register                bits 10:0              bits 11:0
+============================  =====================  =====================
+
+8.2 Line period and frame rate
+------------------------------
+
+The line buffers keep the schedule of section 3.1 at every width. While a line
+arrives, word k of the two stored lines is read at its pair 2k - 2, and word 0
+in the blanking before it, so the read address runs one word ahead of the
+input column. The last even pair of a line reads the word after the line,
+whose data is never used. At P = 1,280 the line takes words 0 to 639, and the
+highest address read is 640. None of the steps between the last pair of a line and the first
+read of the next one depends on the width, so the minimum horizontal blanking
+stays 8 cycles and the shortest line period for W pixels at cadence C is::
+
+    LP_min = C x W / 2 + 8
+
+The shortest line periods are given below for the widest lines of each part.
+
+=========  =======  ==========
+W          C        LP_min
+=========  =======  ==========
+1,440      1        728
+1,440      2        1,448
+2,560      1        1,288
+2,560      2        2,568
+=========  =======  ==========
+
+A 2,560 x 1,600 frame at full rate with the shortest horizontal and vertical
+blanking takes 1,601 x 1,288 + 12 = 2,062,100 cycles, which is 63.0 frames per
+second at 130 MHz. 60 frames per second needs LP of at most 1,353 cycles, a
+horizontal blanking of at most 73 cycles at full rate.
+
+8.3 Registers
+-------------
+
+ID reads 0x5357 in ``spr_wide``, so that software can tell the two parts
+apart, and 0x5350 in ``spr`` of every release. WIDTH holds W of up to 2,560 in
+bits 11:0, and bits 15:12 read 0. PERIOD keeps 16 bits, saturating at 65,535,
+and HEIGHT keeps bits 11:0. A line of 1,280 pairs is measured as 2,560 and
+sets no bit. A line of 1,281 pairs breaks the contract and sets WIDTH in
+STATUS (section 3.2).
+
+8.4 Line buffers
+----------------
+
+Each line buffer is three ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros, one
+per channel, with word k of a line at address k. The write schedule of section
+3.4 holds at every width, so every write to a macro goes to word 0 or to the
+word after that macro's previous write, up to word 639. Addresses 640 to 1,023
+are never written. As in ``spr``, the macros' read data is registered at
+their pins, ``A_DLY`` is tied to 1, every bit is written (``A_BM`` all ones),
+and the BIST inputs are tied inactive.
