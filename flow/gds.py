@@ -8,7 +8,7 @@ import klayout.db as db
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
-macro = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+macro = globals().get("macro", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 
 lef_files = [
     f"{platform}/lef/sg13g2_tech.lef",

@@ -14,16 +14,16 @@ set ::clock_tree_built 1
 set handoff_dir $::env(HANDOFF_DIR)
 read_db $out_dir/final.odb
 read_sdc $::env(HANDOFF_SDC)
-read_spef $handoff_dir/spr_$corner.spef
+read_spef $handoff_dir/${design_name}_$corner.spef
 
 # A view of another mode than func gets a name of its own (release 2.0:
 # spr_shift_slow), so that a top can load every view without a clash.
-set view_name spr_$corner
+set view_name ${design_name}_$corner
 if {[info exists ::env(HANDOFF_VIEW)]} {
     set view_name $::env(HANDOFF_VIEW)
 }
 
 write_timing_model -library_name $view_name -cell_name $design_name $handoff_dir/$view_name.lib
-if {$view_name eq "spr_slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/spr.lef
+if {$view_name eq "${design_name}_slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
 }

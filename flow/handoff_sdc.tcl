@@ -8,13 +8,13 @@ set timing_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
-set sdc_name    spr_${mode}_$corner
+set sdc_name    ${design_name}_${mode}_$corner
 
 # ------------------------------------------------------------------------------
 # Final layout at this corner
 # ------------------------------------------------------------------------------
 read_def $out_dir/final.def
-read_spef $handoff_dir/spr_$corner.spef
+read_spef $handoff_dir/${design_name}_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Reasons of the exceptions
@@ -283,8 +283,8 @@ foreach command $resolved {
 
 set stream [open $handoff_dir/sdc/$sdc_name.sdc w]
 set rule [string repeat = 78]
-puts $stream "# $rule\n# $sdc_name.sdc: spr in $mode mode at [dict get $corner_suffix $corner]\n# $rule"
-puts $stream "\ncurrent_design spr"
+puts $stream "# $rule\n# $sdc_name.sdc: $design_name in $mode mode at [dict get $corner_suffix $corner]\n# $rule"
+puts $stream "\ncurrent_design $design_name"
 dict for {title verbs} $sections {
     set lines [lmap command $resolved { expr {[verb $command] in $verbs ? $command : [continue]} }]
     if {![llength $lines]} {

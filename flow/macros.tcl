@@ -45,6 +45,16 @@ if {$band_height < $logic_band_min} {
     error [format "logic band of %.1f um is below %.1f um" $band_height $logic_band_min]
 }
 
+# The band with the columns west and east of both rows: the core less the two
+# macro rows with their channels
+if {$logic_band_min_area ne ""} {
+    set band_area [expr {([$core dx] * double([$core dy]) - 2.0 * $row_span * $macro_height) / ($dbu * $dbu)}]
+    puts [format "logic band and columns: %.0f um2, at least %.0f um2" $band_area $logic_band_min_area]
+    if {$band_area < $logic_band_min_area} {
+        error [format "logic band and columns of %.0f um2 are below %.0f um2" $band_area $logic_band_min_area]
+    }
+}
+
 set column 0
 foreach north $north_row south $south_row {
     set x [expr {$row_x + $column * ($macro_width + $channel)}]

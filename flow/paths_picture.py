@@ -42,13 +42,14 @@ for name in ("PDK_ROOT", "FLOW_HOME"):
         fail(f"{name} is not set")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
+macro = globals().get("macro", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 
 # ------------------------------------------------------------------------------
 # Cell sizes and macro pins
 # ------------------------------------------------------------------------------
 sizes = {}
 macro_pins = {}
-for lef in (f"{platform}/lef/sg13g2_stdcell.lef", f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"):
+for lef in (f"{platform}/lef/sg13g2_stdcell.lef", f"{kit}/sg13g2_sram/lef/{macro}.lef"):
     for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", read_file(lef), re.M | re.S):
         size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
         if not size:

@@ -9,12 +9,13 @@ import klayout.lay as lay
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
+macro = globals().get("macro", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [
     f"{platform}/lef/sg13g2_tech.lef",
     f"{platform}/lef/sg13g2_stdcell.lef",
-    f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+    f"{kit}/sg13g2_sram/lef/{macro}.lef",
 ]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_labels = False

@@ -9,6 +9,7 @@ set design_name        spr
 set site_name          CoreSite
 set row_height         3.78
 set site_width         0.48
+set macro_master       RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -24,6 +25,9 @@ set macro_halo         20.0
 set macro_north        {*u_line0_*}
 set macro_south        {*u_line1_*}
 set logic_band_min     600.0
+# Least area of the band and the columns beside the macro rows (um2), where a
+# release limits that as well as the band height
+set logic_band_min_area ""
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -16,8 +16,6 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set rc_file  $platform/setRC.tcl
 set sdc_file $::env(LAYOUT_SDC)
 
-set macro_master RM_IHPSG13_1P_512x32_c2_bm_bist
-
 # ------------------------------------------------------------------------------
 # Technology and cells
 # ------------------------------------------------------------------------------
