@@ -1,0 +1,62 @@
+# ==============================================================================
+# wide_handoff.mk: hand-off views of release 4.0
+# ==============================================================================
+
+WIDE_HANDOFF_DIR     := $(WIDE_DIR)/handoff
+WIDE_HANDOFF_MODES   := func shift
+WIDE_HANDOFF_CORNERS := slow typ fast
+
+RELEASE_INPUTS += WIDE_HANDOFF_DIR WIDE_HANDOFF_MODES WIDE_HANDOFF_CORNERS
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Sign-off times the slow corner at 1.12 and the fast corner at 0.88 times the
+# nominal extraction, and the typical corner at the nominal extraction itself.
+WIDE_HANDOFF_SCALES := slow:1.12 typ:1 fast:0.88
+
+WIDE_HANDOFF_SDC_RUN  = LAYOUT_DIR=$(WIDE_LAYOUT) LAYOUT_GRADE=$(WIDE_GRADE) HANDOFF_DIR=$(WIDE_HANDOFF_DIR) \
+                        $(STA_RUN) -no_splash -threads $(HANDOFF_THREADS)
+WIDE_HANDOFF_VIEW_RUN = LAYOUT_DIR=$(WIDE_LAYOUT) LAYOUT_GRADE=$(WIDE_GRADE) LAYOUT_SDC=$(WIDE_SDC) \
+                        HANDOFF_DIR=$(WIDE_HANDOFF_DIR) $(PNR_RUN) -no_splash -threads $(HANDOFF_THREADS)
+
+.PHONY: wide-handoff
+
+# Every view carries the cell name spr_wide. Each timing view is written in a
+# session of its own, from the stand-alone constraints of its mode and corner
+# without the input driving cells, which name the slow library. A func view is
+# named after its corner alone (spr_wide_slow.lib), a shift view after its
+# mode and corner (spr_wide_shift_slow.lib).
+wide-handoff: $(WIDE_LAYOUT)/final.def $(WIDE_LAYOUT)/final.gds $(WIDE_LAYOUT)/final.spef \
+              flow/handoff.tcl flow/handoff_sdc.tcl
+	rm -rf $(WIDE_HANDOFF_DIR)
+	mkdir -p $(WIDE_HANDOFF_DIR)/sdc $(WIDE_HANDOFF_DIR)/reports
+	cp $(WIDE_LAYOUT)/final.gds $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).gds
+	cp $(WIDE_LAYOUT)/final.v $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).v
+	cp $(WIDE_LAYOUT)/final.spef $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).spef
+	[ "$$(grep -m1 '^\*DESIGN' $(WIDE_LAYOUT)/final.spef)" = '*DESIGN "$(WIDE_TOP)"' ]
+	[ "$$(grep -m1 '^\*C_UNIT' $(WIDE_LAYOUT)/final.spef)" = '*C_UNIT 1 PF' ]
+	set -e; for pair in $(WIDE_HANDOFF_SCALES); do \
+	    sed "0,/^\*C_UNIT 1 PF\$$/s//*C_UNIT $${pair#*:} PF/" $(WIDE_LAYOUT)/final.spef \
+	        > $(WIDE_HANDOFF_DIR)/$(WIDE_TOP)_$${pair%%:*}.spef; \
+	done
+	set -e; for mode in $(WIDE_HANDOFF_MODES); do for corner in $(WIDE_HANDOFF_CORNERS); do \
+	    LAYOUT_SDC=constraints/spr_wide_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        $(WIDE_HANDOFF_SDC_RUN) -log $(WIDE_HANDOFF_DIR)/reports/sdc_$${mode}_$$corner.log \
+	        flow/handoff_sdc.tcl; \
+	    grep -q '^create_clock' $(WIDE_HANDOFF_DIR)/sdc/$(WIDE_TOP)_$${mode}_$$corner.sdc; \
+	    grep -q '^current_design $(WIDE_TOP)$$' $(WIDE_HANDOFF_DIR)/sdc/$(WIDE_TOP)_$${mode}_$$corner.sdc; \
+	done; done
+	set -e; for mode in $(WIDE_HANDOFF_MODES); do for corner in $(WIDE_HANDOFF_CORNERS); do \
+	    view=$(WIDE_TOP)_$$([ $$mode = func ] || echo $${mode}_)$$corner; \
+	    grep -v '^set_driving_cell' $(WIDE_HANDOFF_DIR)/sdc/$(WIDE_TOP)_$${mode}_$$corner.sdc \
+	        > $(WIDE_HANDOFF_DIR)/reports/$(WIDE_TOP)_$${mode}_$${corner}_views.sdc; \
+	    HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view \
+	    HANDOFF_SDC=$(WIDE_HANDOFF_DIR)/reports/$(WIDE_TOP)_$${mode}_$${corner}_views.sdc \
+	        $(WIDE_HANDOFF_VIEW_RUN) -log $(WIDE_HANDOFF_DIR)/reports/view_$${mode}_$$corner.log \
+	        flow/handoff.tcl; \
+	    grep -q "^library ($$view)" $(WIDE_HANDOFF_DIR)/$$view.lib; \
+	    grep -q "cell ($(WIDE_TOP))" $(WIDE_HANDOFF_DIR)/$$view.lib; \
+	done; done
+	grep -q '^MACRO $(WIDE_TOP)$$' $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).lef
+	ls -l $(WIDE_HANDOFF_DIR) $(WIDE_HANDOFF_DIR)/sdc
