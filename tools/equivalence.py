@@ -1,7 +1,7 @@
 # ==============================================================================
 # equivalence.py: eqcheck of a netlist against the RTL
 # ==============================================================================
-"""Prove a gate netlist of spr equal to the RTL with eqcheck.
+"""Prove a gate netlist of spr, or of another top (--top), equal to the RTL with eqcheck.
 
 --rename OLD=NEW gives an instance of the candidate, in eqcheck's copy of
 the netlist only, the name of the register or clock gate that it stands for
@@ -23,10 +23,8 @@ import sys
 from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-LIBERTY = [
-    KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
-]
+CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 CLOCKS = ["pclk", "cfg_clk"]
 LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 PHYSICAL_CELLS = ["sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antennanp"]
@@ -37,9 +35,11 @@ def run(command, log):
         return subprocess.run([str(word) for word in command], stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def without_scan_outputs(text):
+def without_scan_outputs(text, top):
     """The scan outputs become plain wires, since stitching drives them and the RTL does not."""
-    header = re.search(r"module\s+spr\s*\((.*?)\);", text, re.S)
+    header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
+    if header is None:
+        raise ValueError(f"no module {top} in the netlist")
     ports = [port.strip() for port in header[1].split(",") if port.strip() != "scan_out"]
     text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
     return re.sub(r"\boutput\s+(\[7:0\]\s+scan_out\s*;)", r"wire \1", text, count=1)
@@ -70,8 +70,11 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
                         help="declare candidate instance OLD as NEW in eqcheck's copy of the netlist")
+    parser.add_argument("--top", default="spr", help="top module of the RTL and the netlist")
+    parser.add_argument("--sram", default=SRAM, help="cell of the line-buffer SRAMs")
     parser.add_argument("rtl", nargs="+", type=Path)
     args = parser.parse_args()
+    liberty = [CELL_LIBERTY, KIT / f"sg13g2_sram/lib/{args.sram}_slow_1p08V_125C.lib"]
 
     # eqcheck refuses paths through links and inputs in its own folder
     out = args.out.resolve()
@@ -80,8 +83,8 @@ def main():
     inputs.mkdir(parents=True)
 
     # reference from the RTL
-    command = ["gatesyn", "ref", "--top", "spr", "-o", inputs / "ref.v", "--findings", inputs / "findings.txt"]
-    command += [word for library in LIBERTY for word in ("--lib", library)]
+    command = ["gatesyn", "ref", "--top", args.top, "-o", inputs / "ref.v", "--findings", inputs / "findings.txt"]
+    command += [word for library in liberty for word in ("--lib", library)]
     command += [word for parameter in args.parameter for word in ("-G", parameter)]
     command += ["--remove-port", "scan_out"] if args.scan else []
     command += [path.resolve() for path in args.rtl]
@@ -94,10 +97,11 @@ def main():
     text = args.netlist.read_text()
     try:
         text = renamed(text, args.rename)
+        text = without_scan_outputs(text, args.top) if args.scan else text
     except ValueError as error:
         print(f"candidate refused: {error}", file=sys.stderr)
         return 5
-    (inputs / "net.v").write_text(without_scan_outputs(text) if args.scan else text)
+    (inputs / "net.v").write_text(text)
     hints = []
     if args.stages and args.stages.is_dir():
         shutil.copytree(args.stages.resolve(), inputs / "stages")
@@ -110,9 +114,9 @@ def main():
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'spr'",
-        "verilog_design2_top: 'spr'",
-        f"liberty_files: {quoted(LIBERTY)}",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(liberty)}",
         "mode: replace",
         f"golden_x: {'dont_care' if kinds & LOOSE_FINDINGS else 'free'}",
         "coarse_cells: true",

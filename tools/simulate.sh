@@ -3,7 +3,8 @@
 # simulate.sh: four-state simulation run for the project scripts
 # ==============================================================================
 # tools/simulate.sh [--cells] [--timeout SECONDS] TOP LOG FILE...
-# --cells adds the kit's cell and SRAM models, with specify blocks off.
+# --cells adds the kit's cell and SRAM models (512x32 and 1024x32), with
+# specify blocks off.
 set -euo pipefail
 
 cells=0
@@ -30,7 +31,8 @@ if [[ $cells == 1 ]]; then
             -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
             -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
             -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-            -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v")
+            -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+            -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v")
 fi
 
 # One simulation thread and a fixed seed, so that runs repeat exactly
