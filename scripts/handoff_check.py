@@ -45,6 +45,7 @@ PIN_GROUPS = [
     ("register port", ["reg_*"], "north"),
     ("scan", ["scan_*"], "south"),
 ]
+SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 EDGE_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal4", "south": "Metal4"}
 SUPPLY_LAYER = "TopMetal1"
 CHIP_GRID_LAYER = "TopMetal2"
@@ -61,6 +62,8 @@ OUTPUT_GROUPS = [
     ("scan output", ["scan_out*"]),
 ]
 CLOCKS = ["pclk", "cfg_clk"]
+# Cell name of the hard macro, which names its views (--cell)
+CELL = "spr"
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
 # Releases 1.0 to 1.3 hand off the slow and fast corners, with timing views
@@ -71,7 +74,7 @@ DEFAULT_VIEW_MODES = ["func"]
 
 def view_name(mode, corner):
     """A func view is named after its corner alone (spr_slow), others after both."""
-    return f"spr_{corner}" if mode == "func" else f"spr_{mode}_{corner}"
+    return f"{CELL}_{corner}" if mode == "func" else f"{CELL}_{mode}_{corner}"
 
 
 def view_title(mode, corner):
@@ -99,9 +102,9 @@ class Report:
 # ------------------------------------------------------------------------------
 def rtl_ports(path):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
-    header = re.search(r"\bmodule\s+spr\b.*?\)\s*\(\s*(.*?)\)\s*;", text, re.S)
+    header = re.search(rf"\bmodule\s+{CELL}\b.*?\)\s*\(\s*(.*?)\)\s*;", text, re.S)
     if not header:
-        raise CheckFailed(f"no port list of module spr in {path}")
+        raise CheckFailed(f"no port list of module {CELL} in {path}")
     ports = []
     for declaration in header.group(1).split(","):
         match = re.fullmatch(r"\s*(input|output)\s+(?:wire|logic|reg)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*",
@@ -133,7 +136,7 @@ def write_wrapper(ports, path):
         declarations.append(f"    {direction} wire {bus}{name}")
     lines.append(",\n".join(declarations))
     lines.append(");")
-    lines.append("    spr u_spr (")
+    lines.append(f"    {CELL} u_spr (")
     lines.append(",\n".join(f"        .{name}({name})" for name, _, _ in ports))
     lines.append("    );")
     lines.append("endmodule")
@@ -305,20 +308,20 @@ def port_tolerance(report, signoff_dir, other_liberty):
 # Checks
 # ------------------------------------------------------------------------------
 def check_files(report, handoff, corners, view_modes):
-    names = ["spr.gds", "spr.lef", "spr.v", "spr.spef"]
+    names = [f"{CELL}.gds", f"{CELL}.lef", f"{CELL}.v", f"{CELL}.spef"]
     names += [f"{view_name(mode, corner)}.lib" for mode in view_modes for corner in corners]
-    names += [f"spr_{corner}.spef" for corner in corners]
-    names += [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in corners]
-    names += [f"reports/spr_{mode}_{corner}.ports.tsv" for mode in MODES for corner in corners]
+    names += [f"{CELL}_{corner}.spef" for corner in corners]
+    names += [f"sdc/{CELL}_{mode}_{corner}.sdc" for mode in MODES for corner in corners]
+    names += [f"reports/{CELL}_{mode}_{corner}.ports.tsv" for mode in MODES for corner in corners]
     missing = [name for name in names if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
     report.item("files", f"{len(names) - len(missing)} of {len(names)} present"
                 + (f", missing {' '.join(missing)}" if missing else ""), not missing)
-    expected = {f"spr_{mode}_{corner}.sdc" for mode in MODES for corner in corners}
+    expected = {f"{CELL}_{mode}_{corner}.sdc" for mode in MODES for corner in corners}
     stale = [name for name in (handoff / "sdc").glob("*.sdc")
              if name.name not in expected] if (handoff / "sdc").is_dir() else []
     report.item("files sdc", "only stand-alone constraints in sdc/" if not stale
                 else f"other files in sdc/: {' '.join(name.name for name in stale)}", not stale)
-    for name in [f"sdc/spr_{mode}_{corner}.sdc" for mode in MODES for corner in corners]:
+    for name in [f"sdc/{CELL}_{mode}_{corner}.sdc" for mode in MODES for corner in corners]:
         path = handoff / name
         if path.is_file():
             text = path.read_text()
@@ -335,12 +338,12 @@ def check_flow_variables(report, handoff):
     variable unless the netlist view has it (a pin such as RESET_B), and an
     environment lookup is one wherever it stands.
     """
-    netlist = handoff / "spr.v"
+    netlist = handoff / f"{CELL}.v"
     if not netlist.is_file():
         raise CheckFailed(f"{netlist} is missing")
     names = set(re.findall(r"[A-Za-z_][\w$]*", netlist.read_text()))
     pattern = re.compile(r"(?<![\w$./\[])[A-Z][A-Z0-9]*_[A-Z0-9_]*[A-Z0-9](?![\w/\[])")
-    for path in sorted((handoff / "sdc").glob("spr_*.sdc")):
+    for path in sorted((handoff / "sdc").glob(f"{CELL}_*.sdc")):
         found = set()
         for line in path.read_text().splitlines():
             if re.search(r"\benv\(|\$::|\$\{", line):
@@ -355,7 +358,7 @@ def check_pins(report, facts, log, bits, views):
     lef_boxes = [row for row in facts if row[0] == "lef_pin"]
     size = [row for row in facts if row[0] == "size"]
     if not lef_boxes or not size:
-        raise CheckFailed("no pins or no size read from spr.lef")
+        raise CheckFailed(f"no pins or no size read from {CELL}.lef")
     width, height = float(size[0][1]), float(size[0][2])
 
     signal_pins = {}
@@ -412,13 +415,13 @@ def check_pins(report, facts, log, bits, views):
     listing = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers",
                         log, re.S)
     if listing is None:
-        raise CheckFailed("no parasitic annotation report for spr.spef")
+        raise CheckFailed(f"no parasitic annotation report for {CELL}.spef")
     unannotated = {line.strip() for line in listing.group(2).splitlines() if line.strip()}
     if len(unannotated) != int(listing.group(1)):
         raise CheckFailed(f"{listing.group(1)} unannotated drivers counted, {len(unannotated)} listed")
     open_outputs = {row[1] for row in facts if row[0] == "open_output"}
     wired = sorted(unannotated - open_outputs)
-    report.item("netlist spr.spef", f"{len(unannotated)} drivers without parasitics, {len(wired)} of them on a net"
+    report.item(f"netlist {CELL}.spef", f"{len(unannotated)} drivers without parasitics, {len(wired)} of them on a net"
                 + (f" (first {wired[0]})" if wired else f", {len(open_outputs)} outputs open")
                 + f", {listing.group(3)} partly without", not wired and listing.group(3) == "0")
 
@@ -507,7 +510,7 @@ def check_view(report, mode, corner, rows, lib_path, signoff_dir, tolerance):
 def check_netlist(report, mode, corner, rows, handoff):
     timed = port_table(rows)
     recorded = {}
-    path = handoff / "reports" / f"spr_{mode}_{corner}.ports.tsv"
+    path = handoff / "reports" / f"{CELL}_{mode}_{corner}.ports.tsv"
     for line in path.read_text().splitlines()[1:]:
         name, direction, setup, hold = line.split("\t")
         recorded[name] = (direction, number(setup), number(hold))
@@ -527,6 +530,7 @@ def check_netlist(report, mode, corner, rows, handoff):
 
 
 def main():
+    global CELL
     parser = argparse.ArgumentParser(description="Checks the hand-off views against the block's sign-off figures.")
     parser.add_argument("--handoff", type=Path, required=True, help="hand-off folder")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off output folder of the same layout")
@@ -540,7 +544,10 @@ def main():
                         help="corners handed off (default: slow fast)")
     parser.add_argument("--view-modes", nargs="+", choices=MODES, default=DEFAULT_VIEW_MODES,
                         help="modes that have timing views (default: func)")
+    parser.add_argument("--cell", default=CELL, help="cell name of the hard macro and its views (default: spr)")
+    parser.add_argument("--sram", default=SRAM, help="cell of the line-buffer SRAMs")
     args = parser.parse_args()
+    CELL = args.cell
     views = [(mode, corner) for mode in args.view_modes for corner in args.corners]
 
     report = Report()
@@ -551,14 +558,14 @@ def main():
     try:
         check_files(report, handoff, args.corners, args.view_modes)
         tolerance = port_tolerance(report, args.signoff, args.other_liberty)
-        check_antennas(report, handoff / "spr.lef")
+        check_antennas(report, handoff / f"{CELL}.lef")
         ports = rtl_ports(args.rtl)
         bits = port_bits(ports)
         wrapper = args.out.resolve() / "spr_wrapper.v"
         write_wrapper(ports, wrapper)
 
         signoff_instances = signoff_ports(args.signoff / "timing" / "func" / CORNERS["slow"] / "sta.tsv")[2]
-        instances = netlist_instances(handoff / "spr.v")
+        instances = netlist_instances(handoff / f"{CELL}.v")
         differing = sum(1 for name in set(instances) | set(signoff_instances)
                         if instances.get(name) != signoff_instances.get(name))
         report.item("sign-off layout", f"{len(instances)} netlist instances, {differing} differ from the "
@@ -579,7 +586,8 @@ def main():
                 checked[f"netlist_{mode}_{corner}"] = (mode, corner)
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             runs = [pool.submit(run_session, args.timer, tcl, args.out, name,
-                                dict(environment, CHECK_HANDOFF=str(handoff)))
+                                dict(environment, CHECK_HANDOFF=str(handoff), CHECK_CELL=CELL,
+                                     CHECK_MACRO=args.sram))
                     for name, environment in sessions.items()]
             results = {}
             for run in runs:

@@ -6,7 +6,8 @@ set part        $::env(CHECK_PART)
 set handoff_dir $::env(CHECK_HANDOFF)
 set out         [open $::env(CHECK_OUT) w]
 set kit_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro       RM_IHPSG13_1P_512x32_c2_bm_bist
+set cell        [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : "spr"}]
+set macro       [expr {[info exists ::env(CHECK_MACRO)] ? $::env(CHECK_MACRO) : "RM_IHPSG13_1P_512x32_c2_bm_bist"}]
 set corners     [dict create slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} \
                     fast {fast_1p32V_m40C fast_1p32V_m55C}]
 
@@ -19,7 +20,7 @@ proc emit {args} {
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
-read_lef $handoff_dir/spr.lef
+read_lef $handoff_dir/$cell.lef
 
 proc read_kit {corner} {
     lassign [dict get $::corners $corner] cells memory
@@ -46,9 +47,9 @@ proc port_slacks {} {
 # Pins of the abstract, the timing views and the netlist
 # ------------------------------------------------------------------------------
 if {$part eq "pins"} {
-    set master [[ord::get_db] findMaster spr]
+    set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
-        error "spr.lef holds no macro spr"
+        error "$cell.lef holds no macro $cell"
     }
     set micron [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
     emit size [expr {[$master getWidth] / $micron}] [expr {[$master getHeight] / $micron}]
@@ -68,19 +69,19 @@ if {$part eq "pins"} {
 
     foreach view $::env(CHECK_VIEWS) {
         read_liberty $handoff_dir/$view.lib
-        foreach pin [get_lib_pins $view/spr/*] {
+        foreach pin [get_lib_pins $view/$cell/*] {
             emit lib_pin $view [get_name $pin] [get_property $pin direction]
         }
     }
 
     read_kit slow
-    read_verilog $handoff_dir/spr.v
-    link_design spr
+    read_verilog $handoff_dir/$cell.v
+    link_design $cell
     foreach port [get_ports *] {
         emit net_port [get_full_name $port] [get_property $port direction]
     }
-    read_spef $handoff_dir/spr.spef
-    puts "annotation of spr.spef"
+    read_spef $handoff_dir/$cell.spef
+    puts "annotation of $cell.spef"
     report_parasitic_annotation -report_unannotated
 
     # An output on no net has no wire to extract.
@@ -102,7 +103,7 @@ if {$part eq "view"} {
     read_liberty $handoff_dir/$::env(CHECK_VIEW).lib
     read_verilog $::env(CHECK_WRAPPER)
     link_design spr_wrapper
-    read_sdc $handoff_dir/sdc/spr_$::env(CHECK_MODE)_$corner.sdc
+    read_sdc $handoff_dir/sdc/${cell}_$::env(CHECK_MODE)_$corner.sdc
     # The slacks come first: an arrival asked for before the first timing
     # update crashes the timer.
     port_slacks
@@ -119,10 +120,10 @@ if {$part eq "view"} {
 if {$part eq "netlist"} {
     set corner $::env(CHECK_CORNER)
     read_kit $corner
-    read_verilog $handoff_dir/spr.v
-    link_design spr
-    read_spef $handoff_dir/spr_$corner.spef
-    read_sdc $handoff_dir/sdc/spr_$::env(CHECK_MODE)_$corner.sdc
+    read_verilog $handoff_dir/$cell.v
+    link_design $cell
+    read_spef $handoff_dir/${cell}_$corner.spef
+    read_sdc $handoff_dir/sdc/${cell}_$::env(CHECK_MODE)_$corner.sdc
     port_slacks
 }
 

@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports that the trees start from")
     parser.add_argument("--prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--out", type=Path, required=True, help="folder for idle_groups.txt and idle_groups.tsv")
+    parser.add_argument("--sram", default=SRAM_CELL, help="cell of the line-buffer SRAMs")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     lines = []
@@ -162,7 +163,7 @@ def main():
                         if name.replace("\\", "").startswith(args.prefix) and FLOP_CELL.match(entry["master"]))
         if not spares:
             raise ValueError(f"no spare flip-flop named {args.prefix}*")
-        srams = [name for name, master in components.items() if master == SRAM_CELL]
+        srams = [name for name, master in components.items() if master == args.sram]
         if len(srams) != SRAM_COUNT:
             raise ValueError(f"{len(srams)} SRAMs in the layout, expected {SRAM_COUNT}")
         tables = {load: read_table(args.power / load / "power" / "instances.tsv", components) for load in LOADS}
@@ -200,7 +201,7 @@ def main():
     for load, rows in tables.items():
         sums = {group: dict.fromkeys(PARTS, 0.0) for group in GROUPS + ("leaf share",) + TREE_KINDS}
         for name, row in rows.items():
-            if row["cell"] == SRAM_CELL:
+            if row["cell"] == args.sram:
                 group = "SRAM"
             elif name in spare_names:
                 group = "spare flip-flops"

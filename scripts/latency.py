@@ -20,10 +20,12 @@ PLANNED_OVER_LINE = 12
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("log", type=Path, nargs="+", help="bench logs of the workload run")
+    parser.add_argument("--width", type=int, help="line width in pixels that the workload must stream, at least")
     args = parser.parse_args()
 
     latencies = []
     periods = []
+    widths = []
     for log in args.log:
         if not log.is_file():
             print(f"latency: FAIL: {log} is missing")
@@ -34,6 +36,7 @@ def main():
             return 1
         latencies += [int(value) for value in re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.M)]
         periods += [int(value) for value in re.findall(r"^FIGURE line_period_cycles (\d+)\s*$", text, re.M)]
+        widths += [int(value) for value in re.findall(r"^FIGURE line_width_pixels (\d+)\s*$", text, re.M)]
 
     if not latencies or not periods:
         print("latency: FAIL: no 'FIGURE latency_cycles' or 'FIGURE line_period_cycles' line")
@@ -42,6 +45,11 @@ def main():
         print(f"latency: FAIL: the line period varies ({sorted(set(periods))})")
         return 1
     line_period = periods[0]
+    if args.width is not None:
+        print(f"line_width_pixels   {' '.join(str(width) for width in sorted(set(widths))) or 'not printed'}")
+        if not widths or min(widths) < args.width:
+            print(f"latency: FAIL: the workload's lines are not {args.width} pixels or wider")
+            return 1
     print(f"line_period_cycles  {line_period}")
     print(f"latency_cycles      {min(latencies)} to {max(latencies)} over {len(latencies)} rows")
     print(f"latency_over_line   {max(latencies) - line_period}")

@@ -11,6 +11,7 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 DEFAULT_LIBERTY = [
     KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
     KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
+    KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib",
 ]
 
 GROUP = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*\{")

@@ -284,22 +284,32 @@ def names_text(names, limit=6):
     return " ".join(names[:limit]) + (" ..." if len(names) > limit else "")
 
 
-def compare(report, new, old, settings, macro_size):
+def compare(report, new, old, settings, macro_size, start_macro_size=None, cell=None, side_rule="band"):
     new_header, new_macros = new
     old_header, old_macros = old
     report.item("header", "VERSION, BUSBITCHARS, DIVIDERCHAR and UNITS equal" if new_header == old_header
                 else f"{new_header} against {old_header}", new_header == old_header)
-    report.item("macro name", f"{' '.join(new_macros)} against {' '.join(old_macros)}",
-                list(new_macros) == list(old_macros))
+    if cell is None:
+        report.item("macro name", f"{' '.join(new_macros)} against {' '.join(old_macros)}",
+                    list(new_macros) == list(old_macros))
+    else:
+        report.item("macro name", f"{' '.join(new_macros)}, cell {cell}, start {' '.join(old_macros)}",
+                    list(new_macros) == [cell] and len(old_macros) == 1)
     new_macro = next(iter(new_macros.values()))
     old_macro = next(iter(old_macros.values()))
+    if cell is not None:
+        # The cell name of the new abstract stands in its FOREIGN statement too
+        foreign = f"FOREIGN {cell} "
+        new_macro = dict(new_macro, statements=[
+            f"FOREIGN {next(iter(old_macros))} " + statement[len(foreign):] if statement.startswith(foreign)
+            else statement for statement in new_macro["statements"]])
     statements_equal = Counter(new_macro["statements"]) == Counter(old_macro["statements"])
     report.item("macro statements", "; ".join(new_macro["statements"]) if statements_equal else
                 f"{'; '.join(new_macro['statements'])} against {'; '.join(old_macro['statements'])}",
                 statements_equal)
 
     # Outlines
-    start = Outline(tuple(nm(value) for value in old_macro["size"]), settings, macro_size)
+    start = Outline(tuple(nm(value) for value in old_macro["size"]), settings, start_macro_size or macro_size)
     outline = Outline(tuple(nm(value) for value in new_macro["size"]), settings, macro_size)
     report.say(f"NOTE  {'size':<24} {um(outline.width)} by {um(outline.height)} um, start "
                f"{um(start.width)} by {um(start.height)} um, not compared")
@@ -403,16 +413,29 @@ def compare(report, new, old, settings, macro_size):
                 + (f", outside on {names_text(outside)}" if outside else ""),
                 not outside and len(clocks) == len(settings["clock_pins"]))
 
+    # Where the columns beside the macro rows hold cells over the whole core
+    # height, a west or east pin faces a column and need not face the band.
+    if side_rule == "columns":
+        widths = {edge: high - low for edge, (_, low, high) in (("west", outline.segments[0]),
+                                                              ("east", outline.segments[-1]))}
+        sides = tally["west"] + tally["east"]
+        narrow = [edge for edge, width in widths.items() if width < settings["macro_halo"]]
+        report.item("pin columns", f"{sides} west and east pins facing columns of {um(widths['west'])} and "
+                    f"{um(widths['east'])} um beside the macro rows"
+                    + (f", {' and '.join(narrow)} narrower than a halo" if narrow else ""), not narrow)
     outside = []
     for name, edge in edges.items():
         box = pin_box(new_pins[name])
+        if side_rule == "columns":
+            continue
         if edge in ("west", "east") and not (outline.band[0] <= box[1] and box[3] <= outline.band[1]):
             outside.append(name)
             report.say(f"      {name}: y {um(box[1])} to {um(box[3])} um, outside the logic band")
     sides = tally["west"] + tally["east"]
-    report.item("pin band", f"{sides - len(outside)} of {sides} west and east pins within "
-                f"{um(outline.band[0])} to {um(outline.band[1])} um"
-                + (f", outside on {names_text(outside)}" if outside else ""), not outside)
+    if side_rule == "band":
+        report.item("pin band", f"{sides - len(outside)} of {sides} west and east pins within "
+                    f"{um(outline.band[0])} to {um(outline.band[1])} um"
+                    + (f", outside on {names_text(outside)}" if outside else ""), not outside)
 
     # Supply straps
     template = check_supply(report, "supply rule at start", old_macro, start, settings)
@@ -432,20 +455,27 @@ def main():
     parser.add_argument("--start", type=Path, required=True, help="release 2.0 abstract")
     parser.add_argument("--settings", type=Path, nargs="+", default=[Path("flow/settings.tcl")],
                         help="layout settings files in the flow's order, later ones overriding")
-    parser.add_argument("--macro-lef", type=Path, help=f"abstract of {SRAM}, from the PDK by default")
+    parser.add_argument("--macro-lef", type=Path, help="abstract of the SRAM, from the PDK by default")
+    parser.add_argument("--sram", default=SRAM, help=f"SRAM cell of the new abstract (default {SRAM})")
+    parser.add_argument("--start-sram", default=SRAM, help=f"SRAM cell of the start abstract (default {SRAM})")
+    parser.add_argument("--cell", help="cell name of the new abstract, when it differs from the start's")
+    parser.add_argument("--side-pins", choices=("band", "columns"), default="band",
+                        help="west and east pins face the logic band, or the columns beside the macro rows")
     parser.add_argument("--out", type=Path, help="folder for pin_check.txt")
     args = parser.parse_args()
     report = Report()
     report.say(f"pin_check_compact: {args.lef} against {args.start}")
     try:
-        macro_lef = args.macro_lef
-        if macro_lef is None:
-            if not os.environ.get("PDK_ROOT"):
-                raise LefError("PDK_ROOT is not set and --macro-lef not given")
-            macro_lef = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef" / f"{SRAM}.lef"
+        if args.macro_lef is None and not os.environ.get("PDK_ROOT"):
+            raise LefError("PDK_ROOT is not set and --macro-lef not given")
+        kit_lef = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+        macro_lef = args.macro_lef or kit_lef / f"{args.sram}.lef"
         settings = read_settings(args.settings)
-        macro_size = read_macro_size(macro_lef, SRAM)
-        compare(report, read_abstract(args.lef), read_abstract(args.start), settings, macro_size)
+        macro_size = read_macro_size(macro_lef, args.sram)
+        start_size = macro_size if args.start_sram == args.sram else \
+            read_macro_size(kit_lef / f"{args.start_sram}.lef", args.start_sram)
+        compare(report, read_abstract(args.lef), read_abstract(args.start), settings, macro_size, start_size,
+                args.cell, args.side_pins)
     except (LefError, OSError, UnicodeDecodeError, IndexError, ValueError, ArithmeticError) as error:
         report.item("abstract", f"cannot be compared: {error}", False)
     verdict = "PASS" if report.failures == 0 else f"FAIL ({report.failures} items)"

@@ -21,6 +21,7 @@ LOADS = [
 LIMITS = {"idle": 15.0, "half": 60.0}
 
 SRAM_CELL = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+SRAM_PREFIX = "RM_IHPSG13_1P_"
 SRAM_LIBRARIES = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 SRAM_COUNT = 6
 READ_WHEN = "A_MEN & !A_WEN & A_REN"
@@ -48,17 +49,31 @@ def clock_energies(liberty):
     return energies
 
 
-def configured_macro_mw(path):
-    """[power] macro_mw of the SRAM in a configuration and its includes."""
-    found = 0.0
+def configuration(path):
+    """A configuration and its includes, in the order read."""
+    tables = []
     pending = [Path(path)]
     while pending:
         with open(pending.pop(), "rb") as stream:
             config = tomllib.load(stream)
         include = config.get("include", [])
         pending += [Path(name) for name in ([include] if isinstance(include, str) else include)]
-        found += float(config.get("power", {}).get("macro_mw", {}).get(SRAM_CELL, 0.0))
-    return found
+        tables.append(config)
+    return tables
+
+
+def configured_sram(tables):
+    """The line-buffer SRAM cell of the [[macro]] tables, 512x32 where none is named."""
+    names = {macro.get("name") for config in tables for macro in config.get("macro", [])}
+    names = sorted(name for name in names if name and name.startswith(SRAM_PREFIX))
+    if len(names) > 1:
+        raise ValueError(f"several SRAM cells: {' '.join(names)}")
+    return names[0] if names else SRAM_CELL
+
+
+def configured_macro_mw(tables, cell):
+    """[power] macro_mw of the SRAM in a configuration and its includes."""
+    return sum(float(config.get("power", {}).get("macro_mw", {}).get(cell, 0.0)) for config in tables)
 
 
 def power_corner(report):
@@ -136,13 +151,19 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each power run")
     parser.add_argument("--cores", type=int, default=4, help="cores for each power run")
     parser.add_argument("--max-full-mw", type=float, help="limit of the standard-cell power at full load")
+    parser.add_argument("--require-macro-mw", action="store_true",
+                        help="fail when the configuration sets no macro_mw for its SRAM")
     args = parser.parse_args()
 
     try:
-        macro_mw = configured_macro_mw(args.config)
+        tables = configuration(args.config)
+        sram = configured_sram(tables)
+        macro_mw = configured_macro_mw(tables, sram)
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"power_loads: FAIL: {args.config}: {error}")
         return 1
+    if sram != SRAM_CELL:
+        print(f"SRAM cell {sram} from {args.config}")
     # macro_mw is a constant of the configuration, added to each SRAM in every
     # load, so it is taken out again with the engine's SRAM figure.
     constant_mw = SRAM_COUNT * macro_mw
@@ -172,7 +193,7 @@ def main():
             figures = power_figures(results)
             if corner is None:
                 corner = power_corner(results)
-                liberty = SRAM_LIBRARIES / f"{SRAM_CELL}_{corner}.lib"
+                liberty = SRAM_LIBRARIES / f"{sram}_{corner}.lib"
                 energies = clock_energies(liberty)
                 print(f"SRAM clock energy per read {energies[READ_WHEN]} pJ, per write {energies[WRITE_WHEN]} pJ "
                       f"({liberty.name}, the power corner)")
@@ -222,7 +243,9 @@ def main():
         print(f"full_cell_mw {cell_mw['full']:9.3f}  limit {args.max_full_mw:.3f}  {verdict}")
     if macro_mw == 0.0:
         print(f"macro_mw not set, so sign-off's power and IR leave out {SRAM_COUNT * left_out_mw['full']:.3f} mW "
-              f"of the SRAMs at full load")
+              f"of the SRAMs at full load" + (f", {left_out_mw['full']:.3f} mW each  FAIL" if args.require_macro_mw
+                                              else ""))
+        failed |= args.require_macro_mw
     else:
         verdict = "ok" if abs(macro_mw - left_out_mw["full"]) <= MACRO_MW_TOLERANCE * left_out_mw["full"] else "FAIL"
         failed |= verdict == "FAIL"

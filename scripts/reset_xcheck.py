@@ -17,14 +17,27 @@ SIMULATE = os.environ.get("SIMULATE", "tools/simulate.sh")
 OUTPUTS = ["out_valid", "out_sol", "out_eol", "out_sof", "reg_ack"]
 
 
-def run(name, sources, out, timeout):
+def bench_for(top, out):
+    """The bench itself for spr, or a copy that instantiates another top."""
+    if top == "spr":
+        return BENCH
+    text = BENCH.read_text()
+    if text.count("    spr dut (") != 1:
+        raise ValueError(f"{BENCH.name} has no single instance of spr")
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / f"reset_xcheck_{top}_tb.sv"
+    copy.write_text(text.replace("    spr dut (", f"    {top} dut ("))
+    return copy
+
+
+def run(name, sources, out, timeout, bench=BENCH):
     out.mkdir(parents=True, exist_ok=True)
     log = out / f"{name}.log"
     missing = [str(source) for source in sources if not Path(source).is_file()]
     if missing:
         print(f"{name:8s} FAIL: missing {', '.join(missing[:3])}")
         return False
-    command = [SIMULATE, "--cells", "--timeout", str(timeout), "reset_xcheck_tb", str(log), str(BENCH)]
+    command = [SIMULATE, "--cells", "--timeout", str(timeout), "reset_xcheck_tb", str(log), str(bench)]
     status = subprocess.run(command + [str(source) for source in sources]).returncode
     text = log.read_text(errors="replace") if log.is_file() else ""
     results = {match[0]: (int(match[1]), int(match[2]))
@@ -51,7 +64,14 @@ def main():
     parser.add_argument("--netlist", action="append", type=Path, default=[])
     parser.add_argument("--out", type=Path, default=Path("build/scripts/reset_xcheck"))
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--top", default="spr", help="module that the bench instantiates")
     args = parser.parse_args()
+
+    try:
+        bench = bench_for(args.top, args.out)
+    except (OSError, ValueError) as error:
+        print(f"reset_xcheck: FAIL: {error}")
+        return 1
 
     runs = []
     if not args.no_rtl:
@@ -70,7 +90,7 @@ def main():
         print("reset_xcheck: FAIL: nothing to simulate")
         return 1
 
-    failed = [name for name, sources in runs if not run(name, sources, args.out, args.timeout)]
+    failed = [name for name, sources in runs if not run(name, sources, args.out, args.timeout, bench)]
     if failed:
         print(f"reset_xcheck: FAIL: {', '.join(failed)}")
         return 1

@@ -14,6 +14,7 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 DEFAULT_LEF = [
     KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     KIT / "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+    KIT / "sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef",
 ]
 # Filler and decap cells hold no logic and are left out, as sign-off does
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)_")
@@ -96,7 +97,7 @@ def site_size(site):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
-    parser.add_argument("--lef", action="append", type=Path, help="default: the kit's cells and the SRAM")
+    parser.add_argument("--lef", action="append", type=Path, help="default: the kit's cells and both SRAMs")
     parser.add_argument("--expect", type=float, help="planned utilisation in percent")
     parser.add_argument("--placed", action="store_true", help="fail if any cell is unplaced")
     parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of --expect")
