@@ -6,7 +6,8 @@
 ties, the spare flip-flops' clock, scan enable and chain links, the 200 um
 reach of every spare kind, the same reach with each island removed in turn,
 and, where the configuration sets fix_flops, the spare flip-flops that a fix
-of that many registers finds with each island removed in turn."""
+of that many registers finds with each island removed in turn. With --taps,
+each island's named leaf clock net must still take a tap."""
 
 import argparse
 import json
@@ -17,6 +18,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_taps  # noqa: E402
 from spare_check import Report, centre, read_def, read_lef, sample  # noqa: E402
 
 REGISTER = re.compile(r"sg13g2_sdfrbpq_")
@@ -400,6 +402,38 @@ def check_flops(report, netlist, planned, spares, config):
                 f"scan input of a register or scan_out alone{sample(chain)}")
 
 
+def check_taps(report, layout, lef, plan, taps_path, reach, fanout):
+    """Each island has the leaf net that its tap table names, still an ungated
+    leaf of the pixel clock within reach and with a free load."""
+    named = {entry["island"]: entry for entry in json.loads(Path(taps_path).read_text())["islands"]}
+    leaves = spare_taps.leaf_nets(layout, lef, spare_taps.pin_capacitances(spare_taps.LIBERTY), spare_taps.CLOCK,
+                                  fanout, spare_taps.WIRE_FF_PER_UM)
+    failing = []
+    chosen = []
+    for island in plan["islands"]:
+        name = island["name"]
+        tap = named.get(name, {}).get("tap")
+        candidates = spare_taps.candidates_of(island, leaves, reach, spare_taps.WIRE_FF_PER_UM)
+        found = next((candidate for candidate in candidates if tap and candidate["net"] == tap["net"]), None)
+        if found is not None and found["free"] > 0:
+            chosen.append((found["free"], found["distance_um"], name))
+            continue
+        best = next((candidate["net"] for candidate in candidates if candidate["free"] > 0), "none")
+        why = ("not in the table" if name not in named else "none named" if tap is None
+               else f"{tap['net']} {'full' if found else 'not an ungated leaf within reach'}")
+        failing.append(f"{name}: {why}, free now {best}")
+    report.note(9, f"taps: {len(leaves)} ungated leaf nets of {spare_taps.CLOCK}, "
+                   f"{sum(entry['free_fanout'] > 0 for entry in leaves.values())} below the fanout of {fanout}")
+    detail = ""
+    if chosen:
+        fewest = min(chosen)
+        farthest = max(chosen, key=lambda entry: entry[1])
+        detail = (f"; fewest free {fewest[0]} ({fewest[2]}), farthest {farthest[1]:.1f} um ({farthest[2]})")
+    report.item(9, not failing,
+                f"taps: {len(chosen)} of {len(plan['islands'])} islands with their named leaf net within "
+                f"{reach:g} um and a free load{detail}{sample(failing)}")
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -411,6 +445,9 @@ def main():
     parser.add_argument("--lef", required=True, help="standard-cell LEF")
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM macro")
     parser.add_argument("--out", type=Path, required=True, help="folder for the report file")
+    parser.add_argument("--taps", type=Path, help="taps.json of scripts/spare_taps.py, for the leaf net of each island")
+    parser.add_argument("--tap-reach", type=float, default=200.0, help="reach of a tap from the island's centre, um")
+    parser.add_argument("--tap-fanout", type=int, default=8, help="fanout limit of a clock net")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     report = Report()
@@ -443,7 +480,9 @@ def main():
         check_ties(report, netlist, planned, spares, config)
         check_logic(report, netlist, planned, spares)
         check_flops(report, netlist, planned, spares, config)
-    except (ValueError, KeyError, IndexError, TypeError) as error:
+        if args.taps:
+            check_taps(report, layout, lef, plan, args.taps, args.tap_reach, args.tap_fanout)
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         report.item(0, False, f"check stopped: {error}")
     return report.finish(args.out)
 

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# spare_faults_140.py: release 2.0 or 3.0 DEF with one spare fault
+# spare_faults_140.py: release 2.0 to 4.0 DEF with one spare fault
 # ==============================================================================
 
 import json
+import os
 import re
 import sys
+from pathlib import Path
 
 mode, source, plan_path, target = sys.argv[1:5]
 text = open(source).read()
 plan = json.load(open(plan_path))
+taps_path = sys.argv[5] if len(sys.argv) > 5 else None
 
 
 # Removes the matching entries of one section and corrects its count
@@ -63,8 +66,58 @@ elif mode == "floating":
         sys.exit(f"no connection {connection} found")
     text = text[:place] + text[place + len(connection) + 1:]
     print(f"spare_faults_140: removed {connection} from its net")
+elif mode == "taps":
+    # A fix elsewhere used up the free loads of every leaf net in reach of one
+    # island: tied inputs of other islands' logic spares are moved onto those
+    # nets until each carries the fanout limit.
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+    import spare_taps
+    from spare_check import read_def, read_lef
+    if taps_path is None:
+        sys.exit("the taps mode needs the tap table as a fifth argument")
+    taps = json.load(open(taps_path))
+    layout = read_def(source)
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
+    lef = read_lef(Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
+    for path in (kit / "sg13g2_sram/lef").glob("RM_IHPSG13_1P_*x32_c2_bm_bist.lef"):
+        lef |= read_lef(path)
+    leaves = spare_taps.leaf_nets(layout, lef, spare_taps.pin_capacitances(spare_taps.LIBERTY), taps["clock"],
+                                  taps["fanout"], spare_taps.WIRE_FF_PER_UM)
+    islands = {island["name"]: island for island in plan["islands"]}
+    needs = {}
+    for entry in taps["islands"]:
+        if entry["tap"] is None:
+            continue
+        candidates = spare_taps.candidates_of(islands[entry["island"]], leaves, taps["reach_um"],
+                                              spare_taps.WIRE_FF_PER_UM)
+        needs[entry["island"]] = {c["net"]: c["free_by_fanout"] for c in candidates if c["free"] > 0}
+    if not needs:
+        sys.exit("no island has a named tap")
+    name = min(needs, key=lambda island: (sum(needs[island].values()), island))
+    loads = [(cell, pin) for island in plan["islands"] if island["name"] != name
+             for tie in island["ties"] for cell, pin in tie["loads"] if not cell.split("_")[-1].startswith("flop")]
+    nets = text.index("\nNETS ")
+    head, body = text[:nets], text[nets:]
+    moved = 0
+    for net, count in sorted(needs[name].items()):
+        taken, loads = loads[:count], loads[count:]
+        if len(taken) < count:
+            sys.exit("too few tied spare inputs to fill the leaf nets")
+        for cell, pin in taken:
+            body, found = re.subn(rf" \( {re.escape(cell)} {pin} \)", "", body, count=1)
+            if found != 1:
+                sys.exit(f"no connection ( {cell} {pin} ) found")
+        added = "".join(f" ( {cell} {pin} )" for cell, pin in taken)
+        body, found = re.subn(rf"^(\s*- {re.escape(net)})( )", lambda match: match[1] + added + match[2], body,
+                              count=1, flags=re.M)
+        if found != 1:
+            sys.exit(f"no net {net} found")
+        moved += len(taken)
+    text = head + body
+    print(f"spare_faults_140: {len(needs[name])} leaf nets in reach of {name} ({' '.join(sorted(needs[name]))}) "
+          f"filled to {taps['fanout']} loads with {moved} tied spare inputs of other islands")
 else:
-    sys.exit(f"unknown mode {mode}, expected inverters, flops or floating")
+    sys.exit(f"unknown mode {mode}, expected inverters, flops, floating or taps")
 
 with open(target, "w") as copy:
     copy.write(text)
