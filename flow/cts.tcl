@@ -62,6 +62,22 @@ estimate_parasitics -placement
 # of its read registers. A few candidates are timed for each macro.
 set tap_master [[ord::get_db] findMaster $macro_clock_cell]
 set taps {}
+
+# With macro_clock_root_cell set, a buffer of its own beside the root buffer,
+# on the clock port, drives only the macro taps, so that the root net cannot
+# fill to the fanout limit before every macro has an early tap. The search
+# below finds its net as one of the ungated nets.
+if {$macro_clock_root_cell ne ""} {
+    set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_root_cell] macro_clock_root]
+    $macro_root setLocation {*}$band_centre
+    $macro_root setPlacementStatus PLACED
+    [$macro_root findITerm A] connect [[$block findBTerm $clock_root_clock] getNet]
+    set macro_root_net [odb::dbNet_create $block macro_clock_root]
+    $macro_root_net setSigType CLOCK
+    [$macro_root findITerm X] connect $macro_root_net
+    estimate_parasitics -placement
+}
+
 foreach net [ungated_nets $clock_root_clock] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [load_count $net] >= $max_fanout} {

@@ -84,6 +84,8 @@ set clock_root_clock   pclk
 set macro_clock_cell   sg13g2_buf_4
 set macro_clock_lead   0.4
 set macro_clock_window {0.3 0.5}
+# Cell of a buffer on the clock port that drives the macro taps alone, or none
+set macro_clock_root_cell ""
 # Stage that the clock tree starts from
 set cts_input          5_placed
 set setup_margin       0.05
