@@ -15,10 +15,10 @@ set macro_master       RM_IHPSG13_1P_1024x32_c2_bm_bist
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Die 1,982.40 x 1,239.84 um (2,457,859 um2), the die-area goal
-# (doc/plan.rst section 15.2)
-set frozen_core_width  1962.24
-set frozen_core_height 1217.16
+# Die 1,881.12 x 1,175.58 um (2,211,407 um2, 90.0% of the goal), the mid
+# outline of the trials (doc/plan.rst section 15.2)
+set frozen_core_width  1860.96
+set frozen_core_height 1152.90
 
 # The taller macros leave a band of 544 um, but the band is 1,962 um wide and
 # the columns beside the macro rows hold cells over the whole core height. The
@@ -28,6 +28,13 @@ set logic_band_min      400.0
 set logic_band_min_area 1065000.0
 
 # ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# The cells fill about half of the room beside the macros, so the placer can
+# spread them further than on the 3.0 outline.
+set place_density      0.60
+
+# ------------------------------------------------------------------------------
 # Macro clock lead
 # ------------------------------------------------------------------------------
 # The 1024x32 read is 7.14 to 7.55 ns from the clock at the slow corner (7.93
@@ -35,3 +42,17 @@ set logic_band_min_area 1065000.0
 # a lead of up to 0.81 ns over the read registers before any wire
 # (doc/plan.rst section 15.4).
 set macro_clock_lead   1.15
+# The root net fills to the fanout limit before the six macros all have a tap
+# on it, so the taps get a buffer of their own on the clock port.
+set macro_clock_root_cell sg13g2_buf_16
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The trials' global routes ended one track over on one to five gcell edges,
+# under the north-west macro's pin edge and on Metal2 and Metal4 beside the
+# TopMetal1 straps of the west column, whose stacked vias take vertical
+# tracks, while the detailed router left no marker at about 20% mean track
+# usage. One track less is held back on Metal2, Metal3 and Metal5, and two
+# on Metal4, where the mid outline's last edge was over.
+set layer_adjustments  {Metal2 0.35 Metal3 0.25 Metal4 0.05 Metal5 0.10 TopMetal1 0.15}
