@@ -66,9 +66,11 @@ set taps {}
 # With macro_clock_root_cell set, a buffer of its own beside the root buffer,
 # on the clock port, drives only the macro taps, so that the root net cannot
 # fill to the fanout limit before every macro has an early tap. The search
-# below finds its net as one of the ungated nets.
+# below finds its net as one of the ungated nets. The buffer and its net are
+# named apart, because a SPEF node of a net named like an instance is read as
+# that instance's pin and its parasitics are lost.
 if {$macro_clock_root_cell ne ""} {
-    set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_root_cell] macro_clock_root]
+    set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_root_cell] macro_clock_root_buffer]
     $macro_root setLocation {*}$band_centre
     $macro_root setPlacementStatus PLACED
     [$macro_root findITerm A] connect [[$block findBTerm $clock_root_clock] getNet]
