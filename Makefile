@@ -113,6 +113,15 @@ PLACED_DEF    ?= build/spr/placed.def
 -include signoff/scripts_140.mk
 -include flow/compact.mk
 -include flow/wide.mk
+-include signoff/scripts_wide.mk
+
+# Release 4.0 bench, coverage and mutants on the derivative's patched copy
+.PHONY: ci-bench-wide
+ci-bench-wide:
+	$(MAKE) --no-print-directory wide-source
+	signoff run signoff/spr_wide.toml --only $(CI_BENCH_CHECKS) --out build/ci-bench-wide
+
+CI_STEPS += ci-bench-wide
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.
@@ -134,17 +143,28 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr_compact
+SIGNOFF_OUT   ?= build/signoff/spr_wide
+WIDE_SIGNOFF_CONFIG := signoff/spr_wide.toml
+
+# Release 4.0: the wide-line derivative spr_wide, its views and checks. The
+# earlier releases are built too, since their layouts must still come out
+# byte for byte as released.
+signoff: wide-final wide-handoff compact-final spr140-final final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-wide SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
+	exit $$(cat $(SIGNOFF_OUT).status)
+
+# Release 3.0: the 140 MHz block on the smaller outline, its views and checks
+SIGNOFF_3_0_OUT        ?= build/signoff/spr_compact
 COMPACT_SIGNOFF_CONFIG := signoff/spr_compact.toml
 
-# Release 3.0: the 140 MHz block on the smaller outline, its views and checks.
-# The earlier releases are built too, since their layouts must still come out
-# byte for byte as released.
-signoff: compact-final spr140-final final eco spares metal metal-synth
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory project-checks-compact SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
-	exit $$(cat $(SIGNOFF_OUT).status)
+.PHONY: signoff-3.0
+signoff-3.0: compact-final spr140-final final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_3_0_OUT)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_3_0_OUT); echo $$? > $(SIGNOFF_3_0_OUT).status
+	$(MAKE) --no-print-directory project-checks-compact SIGNOFF_OUT=$(SIGNOFF_3_0_OUT) || echo 1 > $(SIGNOFF_3_0_OUT).status
+	exit $$(cat $(SIGNOFF_3_0_OUT).status)
 
 # Release 2.0: the 140 MHz grade's layout from synthesis, its views and checks
 SIGNOFF_2_0_OUT       ?= build/signoff/spr_140
