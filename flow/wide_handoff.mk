@@ -56,7 +56,7 @@ wide-handoff: $(WIDE_LAYOUT)/final.def $(WIDE_LAYOUT)/final.gds $(WIDE_LAYOUT)/f
 	        $(WIDE_HANDOFF_VIEW_RUN) -log $(WIDE_HANDOFF_DIR)/reports/view_$${mode}_$$corner.log \
 	        flow/handoff.tcl; \
 	    grep -q "^library ($$view)" $(WIDE_HANDOFF_DIR)/$$view.lib; \
-	    grep -q "cell ($(WIDE_TOP))" $(WIDE_HANDOFF_DIR)/$$view.lib; \
+	    grep -qE 'cell \("?$(WIDE_TOP)"?\)' $(WIDE_HANDOFF_DIR)/$$view.lib; \
 	done; done
 	grep -q '^MACRO $(WIDE_TOP)$$' $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).lef
 	ls -l $(WIDE_HANDOFF_DIR) $(WIDE_HANDOFF_DIR)/sdc
