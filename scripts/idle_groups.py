@@ -156,9 +156,12 @@ def main():
         components = {name.replace("\\", ""): entry["master"] for name, entry in layout["components"].items()}
         tree, sinks = clock_tree(layout, args.clocks)
         kinds = {kind: sum(1 for entry in tree.values() if entry["kind"] == kind) for kind in TREE_KINDS}
-        if kinds["root"] != len(args.clocks):
-            raise ValueError(f"{kinds['root']} clock-tree cells on the ports {' '.join(args.clocks)}, "
-                             f"expected one on each")
+        # A port may feed more than one tree cell (release 4.0 gives the macro
+        # taps a buffer of their own on pclk), but each must feed one.
+        for clock in args.clocks:
+            port_net = next(net for net, entry in layout["nets"].items() if ("PIN", clock) in entry["pins"])
+            if not any(cell in tree for cell, _ in layout["nets"][port_net]["pins"]):
+                raise ValueError(f"no clock-tree cell on the port {clock}")
         spares = sorted(name for name, entry in layout["components"].items()
                         if name.replace("\\", "").startswith(args.prefix) and FLOP_CELL.match(entry["master"]))
         if not spares:
