@@ -76,13 +76,14 @@ WIDE_GRADE         := flow/settings_wide.tcl
 WIDE_THREADS       := 4
 WIDE_SPARES_CONFIG := flow/spares_wide.json
 WIDE_SPARES_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+WIDE_SPARES_RELEASE := 4.0
 WIDE_TRIALS_DIR    := build/wide-trials
 WIDE_TRIALS        := goal mid room
 # Ceiling trials: an outline with islands planned for four in reach
 WIDE_CEILING_TRIALS := $(addsuffix _ceiling,$(WIDE_TRIALS))
 WIDE_CEILING_SPARES := flow/trials/spares_ceiling.json
 
-RELEASE_INPUTS += WIDE_LAYOUT WIDE_GRADE WIDE_THREADS WIDE_SPARES_CONFIG WIDE_SPARES_LEF WIDE_TRIALS_DIR \
+RELEASE_INPUTS += WIDE_LAYOUT WIDE_GRADE WIDE_THREADS WIDE_SPARES_CONFIG WIDE_SPARES_LEF WIDE_SPARES_RELEASE WIDE_TRIALS_DIR \
                   WIDE_TRIALS WIDE_CEILING_TRIALS WIDE_CEILING_SPARES
 
 WIDE_FLOORPLAN_FILES := flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pins_rule.tcl \
@@ -113,7 +114,7 @@ $(1)/5_placed.sha: $(1)/4_gplace.sha FORCE
 	    $$($(1)/common.files) $$<,$(WIDE_SETTINGS))
 $(1)/spares/plan.sha: $(1)/5_placed.sha FORCE
 	$$(call content_stamp,scripts/spare_plan_140.py scripts/spare_plan.py scripts/spare_check.py \
-	    $(4) $$<,)
+	    $(4) $$<,RELEASE=$(WIDE_SPARES_RELEASE))
 $(1)/5_spares.sha: $(1)/spares/plan.sha FORCE
 	$$(call content_stamp,flow/spares_place.tcl flow/report_groups.tcl $$($(1)/common.files) $$<,$(WIDE_SETTINGS))
 $(1)/6_cts.sha: $(1)/5_spares.sha FORCE
@@ -147,7 +148,7 @@ $(1)/placed.def $(1)/placed.v: $(1)/5_placed.odb
 # A plan that fails leaves no plan behind, so that no stage runs on an old one.
 $(1)/spares/plan.tcl: $(1)/spares/plan.sha $(1)/5_placed.odb
 	rm -f $$@ $(1)/spares/plan.json
-	python3 scripts/spare_plan_140.py --def $(1)/5_placed.def --config $(4) \
+	python3 scripts/spare_plan_140.py --def $(1)/5_placed.def --config $(4) --release $(WIDE_SPARES_RELEASE) \
 	    --lef $(WIDE_SPARES_LEF) --macro-lef $(WIDE_MACRO_LEF) --out $(1)/spares/plan.json \
 	    --png $(1)/spares/plan.png > $(1)/spares/plan.log 2>&1 || { cat $(1)/spares/plan.log; exit 1; }
 	cat $(1)/spares/plan.log
@@ -197,6 +198,13 @@ $(foreach trial,$(WIDE_TRIALS),\
     $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial).tcl,,$(WIDE_SPARES_CONFIG))))
 $(foreach trial,$(WIDE_CEILING_TRIALS),\
     $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial:_ceiling=).tcl,,$(WIDE_CEILING_SPARES))))
+
+# Utilisation of the release's floorplan, and the ceiling from the trial on the
+# release outline with islands for four in reach (mid_ceiling: 72.3%, no
+# router marker, one gcell edge one track over beside a TopMetal1 strap,
+# +0.085 ns setup and +0.068 ns hold at sign-off), for the utilisation check
+WIDE_PLANNED_UTIL := 67.6
+WIDE_UTIL_CEILING := 72.3
 
 # ------------------------------------------------------------------------------
 # Targets
