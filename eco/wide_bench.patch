@@ -279,7 +279,7 @@
    frame = random_frame("one_pair", 8, 3, 1);
    send_line(frame, 0, 1, 1, period, 1'b1, 1'b1, 1'b1);
    contract_error(pclk_edge - period + 2);
-@@ -759,12 +788,26 @@
+@@ -759,12 +788,33 @@
    send_line(frame, 2, 1, 1, period, 1'b1, 1'b0, 1'b0);
    idle(period + 12);
    error_result('h02, "WIDTH of one pair");
@@ -293,6 +293,13 @@
 +  send_line(frame, 1, MAX_PAIRS + 1, 1, frame.period, 1'b1, 1'b0, 1'b0);
 +  idle(frame.period + 12);
 +  error_result('h02, "WIDTH of 1,281 pairs");
++
++  // a pair past the flagged one would fill word 640, which is never written
++  frame = random_frame("wider", 2 * MAX_PAIRS + 4, 2, 1);
++  send_line(frame, 0, MAX_PAIRS + 2, 1, frame.period, 1'b1, 1'b1, 1'b1);
++  contract_error(pclk_edge - frame.period + 1 + MAX_PAIRS);
++  idle(frame.period + 12);
++  error_result('h02, "WIDTH of 1,282 pairs");
 +
 +  // 1,280 pairs are no error, at full and half rate
 +  send_frame(random_frame("widest", 2 * MAX_PAIRS, 2, 1));
