@@ -78,7 +78,7 @@ WIDE_SPARES_CONFIG := flow/spares_wide.json
 WIDE_SPARES_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 WIDE_SPARES_RELEASE := 4.0
 WIDE_TRIALS_DIR    := build/wide-trials
-WIDE_TRIALS        := goal mid room
+WIDE_TRIALS        := goal mid room mid_stock
 # Ceiling trials: an outline with islands planned for four in reach
 WIDE_CEILING_TRIALS := $(addsuffix _ceiling,$(WIDE_TRIALS))
 WIDE_CEILING_SPARES := flow/trials/spares_ceiling.json
