@@ -8,7 +8,7 @@ WIDE_TAPS         := $(WIDE_LAYOUT)/spares/taps.json
 WIDE_LINE_PIXELS  := 2560
 # The floorplan figure is the one measured on the release's floorplan, and the
 # ceiling the utilisation of the ceiling trial that routes clean on the chosen
-# outline. Both come from the flow's runs; a check without them fails.
+# outline. flow/wide.mk sets both from its runs; a check without them fails.
 WIDE_PLANNED_UTIL ?=
 WIDE_UTIL_CEILING ?=
 # Release 2.0's 46.228 mW at 130 MHz, the same work a cycle
