@@ -866,3 +866,121 @@ Check                            Result  Detail
 The first clean-clone run (035) failed the hand-off check on 64 tie-high
 cells whose nets had no load and so no parasitics in the SPEF; the spare
 stage now leaves such an output open (``runs/035-signoff-first.rst``).
+
+15 Release 4.0
+==============
+
+Release 4.0 is a derivative of the block for a 2,560 x 1,600 panel, with lines
+of up to 2,560 pixels, at a pixel clock of 130 MHz. It is a separate hard
+macro with the cell name ``spr_wide``, so that it cannot be mixed up with
+``spr`` in one library, and a chip uses one or the other. ``make
+wide-handoff`` builds its views into ``build/wide/handoff/``, made as section
+13.2 describes, with ``spr_wide`` in place of ``spr`` in every file name.
+
+15.1 Equal and Different
+------------------------
+
+What the top sees as equal to release 2.0 is listed below.
+
+=======================  =====================================================
+Item                     Release 4.0 against release 2.0
+=======================  =====================================================
+Port names and widths    equal: 160 signal ports and two supplies
+Pin edges and order      equal on every edge (``make pin-check-wide``)
+Pin layers and shapes    equal: Metal4 on the north and south edges and
+                         Metal3 on the west and east edges, 0.2 x 0.72 um
+Register map             equal but the ID value and the width of WIDTH
+Latency                  LP + 12 ``pclk`` edges, as before
+Port budgets             equal in ns: 3.5 ns in and 4.3 ns out on the pixel
+                         ports, 22 ns on the register port, 20 ns in shift
+Corners and modes        equal: slow, typical and fast, ``func`` and
+                         ``shift``, with the same constraint structure
+=======================  =====================================================
+
+What differs is listed below.
+
+=======================  =====================================================
+Item                     Release 4.0 against release 2.0
+=======================  =====================================================
+Cell name                ``spr_wide`` in the netlist, LEF, GDS, SPEF and
+                         Liberty (``spr_wide_slow.lib``,
+                         ``spr_wide_shift_slow.lib`` and so on)
+ID register              0x5357 against 0x5350 (``interface.rst`` section 8)
+Line width               2 to 1,280 pairs (4 to 2,560 pixels), WIDTH error
+                         above 1,280 pairs; WIDTH reads bits 11:0
+Clock                    ``pclk`` at 130 MHz (7.692 ns) against 140 MHz;
+                         a 2,560 x 1,600 frame at the shortest blanking runs
+                         at 63.0 Hz
+Size                     1,881.12 x 1,175.58 um (2,211,407 um2) against
+                         1,823.52 x 1,149.12 um, with six 1024x32 macros
+Pin places               moved by the rule of ``plan.rst`` section 15.6;
+                         ``pclk`` stands at x = 731.52 um on the north edge
+Supply straps            19 VSS and 18 VDD TopMetal1 straps, 4 um at a
+                         100.8 um pitch over the full height of 1,175.58 um;
+                         the chip grid's crossings are in
+                         ``signoff/spr_wide.sources.toml``
+Abstract                 new: size, pin places, straps, obstructions and the
+                         antenna figures of 148 of 162 pins
+Netlist, GDS, SPEF       new layout; 48,071 cells with 1,480 spare and tie
+                         cells in 74 islands; the scan chains are stitched
+                         anew, so test patterns must be generated again
+Clock insertion          new figures (section 15.2)
+Power                    42.882 mW of standard cells at full load and
+                         24.748 mW in the macros (section 15.3)
+=======================  =====================================================
+
+15.2 Clock Insertion
+--------------------
+
+The mean clock arrival at the registers of the signed-off layout is given
+below at each corner, from sign-off's ``clocks`` check with the 5% derate
+midway (run 043). The six macros are clocked from a buffer of their own on
+the ``pclk`` port, 1.17 to 1.21 ns ahead of their read registers at the slow
+corner, so the port's load is two buffers.
+
+=======  ======  =========
+Clock    Corner  Mean (ns)
+=======  ======  =========
+pclk     slow    1.786
+pclk     typ     1.117
+pclk     fast    0.734
+cfg_clk  slow    0.726
+cfg_clk  typ     0.454
+cfg_clk  fast    0.300
+=======  ======  =========
+
+15.3 Power
+----------
+
+Power is measured as in section 13.4, with ``macro_mw`` at 1.884 mW for the
+1024x32 macro (``plan.rst`` section 15.7). The figures of run 043 are listed
+below; the SRAM column is counted from the reads and writes of each run.
+
+=========  ==========  ==========  ==========  ====================
+Load       Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share of full
+=========  ==========  ==========  ==========  ====================
+Full       42.882      24.073      66.956      100%
+Half rate  24.432      12.087      36.519      57.0%
+Idle       3.208       0.000       3.208       7.5%
+=========  ==========  ==========  ==========  ====================
+
+Sign-off's own power figure at full load is 67.631 mW. The cell limit is
+release 2.0's 46.228 mW at 130 MHz, 42.926 mW, and the layout keeps
+0.044 mW of it.
+
+15.4 Checks
+-----------
+
+``make handoff-check-wide`` checks every 4.0 view as section 13.6 describes,
+against the sign-off run in ``build/signoff/spr_wide``. ``make
+pin-check-wide`` compares ``spr_wide.lef`` with the release 2.0 abstract by
+the rules of section 14.4, with the west and east pins facing the columns
+beside the macro rows instead of the band. Its fault case exchanges two west
+pins and moves one VDD strap.
+
+On run 043 the pin check passed (160 signal pins at the rule's places in the
+release 2.0 order, 19 VSS and 18 VDD straps by the grid rule), and the
+hand-off check passed every item but one: the slow ``func`` view gives
+``scan_out[5]`` 1.630 ns of output setup against sign-off's 1.678 ns,
+0.049 ns apart against the check's 0.04 ns. The view is pessimistic there,
+and ``scan_out`` carries no data in ``func``.

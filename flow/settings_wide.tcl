@@ -49,10 +49,9 @@ set macro_clock_root_cell sg13g2_buf_16
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# The trials' global routes ended one track over on one to five gcell edges,
-# under the north-west macro's pin edge and on Metal2 and Metal4 beside the
-# TopMetal1 straps of the west column, whose stacked vias take vertical
-# tracks, while the detailed router left no marker at about 20% mean track
-# usage. One track less is held back on Metal2, Metal3 and Metal5, and two
-# on Metal4, where the mid outline's last edge was over.
+# With release 3.0's reserve the release placement ends its global route one
+# track over on one Metal2 gcell edge beside a TopMetal1 strap of the west
+# column, at 25% mean usage, and the detailed router leaves no marker either
+# way. One track less is held back on Metal2, Metal3 and Metal5, and two on
+# Metal4, which ends the global route with no overflow.
 set layer_adjustments  {Metal2 0.35 Metal3 0.25 Metal4 0.05 Metal5 0.10 TopMetal1 0.15}
