@@ -121,7 +121,15 @@ ci-bench-wide:
 	$(MAKE) --no-print-directory wide-source
 	signoff run signoff/spr_wide.toml --only $(CI_BENCH_CHECKS) --out build/ci-bench-wide
 
-CI_STEPS += ci-bench-wide
+# The equivalence checker's proof of the 4.0 placed netlist, scan chains
+# included, against the derivative's sources with scan held off
+.PHONY: ci-equivalence-wide
+ci-equivalence-wide:
+	$(MAKE) --no-print-directory $(WIDE_LAYOUT)/placed.v
+	$(EQUIV_RUN) --netlist $(WIDE_LAYOUT)/placed.v --stages $(WIDE_SYNTH)/stages --out build/ci-equivalence-wide \
+	    --parameter SEGMENTS=$(SEGMENTS) --scan --top $(WIDE_TOP) --sram $(WIDE_MACRO) $(WIDE_RTL)
+
+CI_STEPS += ci-bench-wide ci-equivalence-wide
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.
