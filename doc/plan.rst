@@ -1781,3 +1781,102 @@ flip-flops are held unclocked, as in release 3.0, unless the idle split by
 group of the derivative shows room. The spare plan names, for each island,
 the leaf clock net within reach that a fix would tap, with its free load,
 and the spare check fails when an island has none (finding R-14).
+
+15.10 Trials and choice
+-----------------------
+
+The derivative's netlist has 41,124 cells and 557,375 um2 before scan, and
+608,439 um2 with its scan flip-flops at the floorplan, 0.7% under the
+budget's estimate. It was laid out on the three outlines of section 15.2,
+each through detailed routing and timed by sign-off's slack check (runs 039
+to 041), with the release's settings. ``make wide-trial-NAME`` builds a
+trial and ``make wide-trial-slack-NAME`` times it.
+
+==============  ==============  ======  ======  ========  =====  ==========  ========
+Trial           Die area (um2)  Band    Util.   Overflow  DRC    Sign-off    Hold
+                                (um)                             setup (ns)  (ns)
+==============  ==============  ======  ======  ========  =====  ==========  ========
+goal            2,457,859       544.2   63.9%   1         0      +0.233      +0.080
+mid             2,211,407       480.0   71.3%   0         0      +0.467      +0.059
+room of 3.0     1,975,837       415.7   79.5%   6         0      +0.155      +0.076
+==============  ==============  ======  ======  ========  =====  ==========  ========
+
+Overflow counts the global route's gcell edges over the adjusted capacity,
+DRC the detailed router's markers, and setup is the worst of every class at
+the slow corner. The goal outline is slower than the mid one: at the same
+placement density the placer spreads the cells over a fifth more room, and
+the encoder's and filter's paths run longer. The room outline fails the
+band and column area of section 15.3, so its trial lowers the limit for
+itself, and its global route overflows on six edges. The release takes the
+mid outline, 1,881.12 x 1,175.58 um (90.0% of the die limit), the smallest
+that routes with no overflow and no marker and keeps more than 0.1 ns of
+setup and 0.05 ns of hold at sign-off. Its band and columns hold
+1,250,571 um2 against the limit of 1,065,000 um2.
+
+15.11 Room for a fix
+--------------------
+
+The ceiling trial on the chosen outline plans the spare islands for four in
+reach, 138 islands instead of 74 (run 042). It routes through detailed
+routing with no marker at 72.3%, with one global-route edge over and
++0.085 ns of setup, below the trial margin, because the packed islands push
+the filter's and read registers' cells apart. The utilisation check's
+ceiling is 72.3%, a figure known to route. The release ends at 71.3%
+(689,372 um2 of cells), which leaves about 21,000 um2 of the 2,145,501 um2
+core, about 1,450 cells at the layout's mean cell area or 330 scan
+flip-flops, for a base-layer fix, at the cost of setup margin as it is
+used.
+
+15.12 Closure
+-------------
+
+The first layouts on the mid outline found two faults of the flow, each
+fixed in the release's settings:
+
+1. The pixel clock's root net filled to the fanout limit of 8 before every
+   macro had its tap on it, and two macros took late leaf taps with a lead
+   of 0.72 ns. The macro taps now hang from a buffer of their own on the
+   clock port (``macro_clock_root_cell``). A first version named that buffer
+   like its net, and the timer then read the net's SPEF nodes as the
+   buffer's pins and dropped the net's parasitics; the buffer is now named
+   apart.
+2. The global route left three edges one track over, on Metal2 and Metal4
+   beside the TopMetal1 straps of the west column, at about 23% mean usage.
+   A placement density of 0.60 instead of 0.64 and one to two tracks less of
+   routing reserve on Metal2 to Metal5 end with none. With release 3.0's
+   reserve the release placement still leaves one Metal2 edge over, while
+   the detailed router leaves no marker either way (run 042).
+
+The SRAM read closed as budgeted. The macros lead their read registers by
+1.17 to 1.21 ns at the slow corner and 0.50 to 0.52 ns at the fast corner.
+Sign-off gives the SRAM read +0.511 ns, the SRAM inputs +0.811 ns and decode
++0.788 ns at the slow corner, and hold into the macros +0.185 ns at the fast
+corner. The flow's figures after the tree were +0.478, +0.790 and +0.632 ns.
+The worst class is the filter (+0.467 ns), whose second path still runs
+from the window's weight row into the west column, where part of one
+resample stage is placed beside the input pins. The routed wire is 2.178 m
+of signal, 0.135 m of clock and 0.114 m of scan, 1.038, 1.024 and 1.034 of
+the Steiner estimate, the same ratios as releases 2.0 and 3.0, so the wire
+is set at placement; no placement guidance was added, since the filter
+keeps more than 0.4 ns.
+
+Full-load cell power is 42.882 mW against the limit of 42.926 mW, and
+``macro_mw`` is 1.884 mW a macro: the engine leaves out 14.495 pJ a cycle of
+the 1024x32 energies at the workload's duties (each macro read in 39.73% and
+written in 19.83% of the cycles). Idle is 7.5% and half rate 57.0% of full
+load.
+
+15.13 Spares and their taps
+---------------------------
+
+The plan has 74 islands of 20 cells (1,480 cells, 1,036 spares,
+23,631 um2), with every kind and two spare flip-flops within 200 um of
+every target also with an island removed (worst second flip-flop 177.0 um).
+The spare flip-flops are unclocked, as planned. The taps named from the
+final layout leave 10 of 74 islands without an ungated leaf net of ``pclk``
+with a free load within 200 um: the eight islands in the south corners of
+the columns beside the macro rows and two in the west column, where only
+gated registers and port buffers stand. Clocking those islands' spare clock
+gates from the tree would add about 0.05 mW, more than the 0.044 mW left
+below the power limit, so the spare check's tap item stays failing and is
+listed as pending.

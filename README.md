@@ -8,10 +8,58 @@ a 3x3 area filter, blended with a sharpening kernel under a green-gradient
 detector, and clamped to the local green range at edges. The block is hardened
 flat on IHP SG13G2 with six 512x32 single-port SRAMs as line buffers, in two
 speed grades, 115 MHz (releases 1.0 to 1.3) and 140 MHz (release 2.0), and at
-140 MHz on an outline 22.8% smaller (release 3.0). It is handed to chip
-integration as a hard macro.
+140 MHz on an outline 22.8% smaller (release 3.0). Its wide-line derivative
+`spr_wide` (release 4.0) takes lines of up to 2,560 pixels in six 1024x32
+SRAMs at 130 MHz. Each is handed to chip integration as a hard macro.
 
-<img src="runs/031-two-row.png" alt="routed layout of spr, release 3.0" width="480">
+<img src="runs/040-mid.png" alt="routed layout of spr_wide, release 4.0" width="480">
+
+## Release 4.0
+
+Release 4.0 is `spr_wide`, a derivative for a 2,560 x 1,600 tablet panel at
+60 Hz, whose source lines are 2,560 pixels long. The line buffers are six
+1024x32 macros (640 of 1,024 words used), lines run from 2 to 1,280 pairs,
+the WIDTH error starts above 1,280 pairs, and the ID register reads 0x5357
+([doc/interface.rst](doc/interface.rst) section 8). The change is one RTL
+patch (`eco/wide_rtl.patch`) and one bench patch (`eco/wide_bench.patch`),
+applied by make after both released patches to a copy of the locked
+sources. The cell name is `spr_wide` in the netlist, LEF, GDS, SPEF and
+Liberty. Everything else is that of release 1.3 at the 140 MHz grade's
+budgets: latency LP + 12, ports, corners, port budgets in ns, power ratios,
+clock gating, the IR share and the pin edges and order of release 2.0
+([doc/plan.rst](doc/plan.rst) section 15,
+[doc/integration.rst](doc/integration.rst) section 15).
+
+The clock is 130 MHz (7.692 ns). The 1024x32 macro's access of 7.32 ns at the
+slow corner is longer than the 140 MHz period, and each line's macros are
+read at one edge and written at the next, so 130 MHz leaves a cycle margin
+of 0.372 ns over the datasheet's access time (0.141 ns over the Liberty's
+worst clock to output). A 2,560 x 1,600 frame at the shortest blanking
+(a line period of 1,288 cycles) then runs at 63.0 Hz.
+
+The SRAM read closes without an exception: the read registers capture at the
+next edge at every rate, and the macros are clocked from a buffer of their
+own on the clock port, 1.17 to 1.21 ns ahead of their read registers at the
+slow corner (0.50 to 0.52 ns at the fast corner), for a planned lead of
+1.15 ns. At sign-off the SRAM read keeps +0.511 ns, the SRAM inputs
++0.811 ns and the decoders that the read registers feed +0.788 ns.
+
+The die is 1,881.12 x 1,175.58 um (2,211,407 um2), 90.0% of the limit of
+2,458,220 um2. The netlist was taken through detailed routing and timed by
+sign-off on three outlines: the die goal (+0.233 ns, one global-route edge
+over), the chosen mid outline (+0.467 ns, no overflow, no marker) and one
+with the logic room of release 3.0 (+0.155 ns, six edges over, below the
+plan's band and column area). Two rows of taller macros leave a band of
+480 um, below the 600 um of the earlier releases, but 1,861 um wide and
+with 265 um columns beside the macro rows, so the plan states the limit as
+the area of band and columns and a 400 um band
+([runs/039-trial-goal-wide.rst](runs/039-trial-goal-wide.rst) to
+[runs/042-ceiling-wide.rst](runs/042-ceiling-wide.rst)). A ceiling trial
+on the chosen outline routed through detailed routing at 72.3% with setup
+falling to +0.085 ns, which leaves about 21,000 um2 (1,450 cells) for a
+base-layer fix.
+
+RELEASE_4_0_RUNS
 
 ## Release 3.0
 
@@ -61,8 +109,9 @@ beside the lock, with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave
 SIGNOFF PASS with the lock and all 22 recorded figures matching run 036, the
 same layout and views, and 21 of 21 project checks
 ([runs/037-release-compact.rst](runs/037-release-compact.rst)). `make
-compact-handoff` builds the 3.0 views into `build/compact/handoff/`, and
-`make signoff-2.0` keeps release 2.0.
+compact-handoff` builds the 3.0 views into `build/compact/handoff/`. Since
+release 4.0, `make signoff-3.0` keeps release 3.0 and `make signoff-2.0`
+release 2.0.
 
 ## Release 2.0
 
@@ -247,37 +296,100 @@ apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 036 (release
-3.0, 140 MHz on the smaller outline), run 026 (release 2.0, 140 MHz) and run
-020 (release 1.3, 115 MHz): slow corner at 1.08 V and
+The table lists the targets of the specification against run 044 (release
+4.0, `spr_wide` at 130 MHz), run 036 (release 3.0, 140 MHz on the smaller
+outline), run 026 (release 2.0, 140 MHz) and run 020 (release 1.3, 115 MHz):
+slow corner at 1.08 V and
 125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
 every corner.
 
-| Target | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
-|---|---|---|---|---|---|---|---|
-| `pclk` setup, func | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
-| SRAM read | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
-| Crossings and reset inputs | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
-| Throughput | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
-| Latency | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
-| Full-load cell power | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
-| Idle cell power | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
-| Half-rate cell power | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 96.6% of 4,145 (93.8% with the 128 unclocked spares as ungated) | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
-| Scan | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
-| Outline | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-compact`, `make pin-check-140` |
-| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
-| Size | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
-| Spares | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
-| DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
-| Hand-off views | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
+| Target | 4.0 limit | 4.0 measured (run 044) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+|---| --- | --- |---|---|---|---|---|---|---|
+| `pclk` setup, func | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.467 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.059 ns, at the fast corner (`scan_in[5]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
+| SRAM read | within one period, no exception | +0.511 ns, macro clock 1.17 to 1.21 ns ahead; SRAM inputs +0.811 ns, decode +0.788 ns | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
+| Crossings and reset inputs | bounded at 7.0 ns | +0.860 ns (crossing), +1.375 ns (reset bypass in shift) | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
+| Scan shift mode | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +2.130 ns in, +2.274 ns out, port skew 0.095 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
+| Throughput | 2 pixels a cycle; lines of 2,560 pixels with at least 8 cycles of blanking; 60 Hz at 2560x1600 and 130 MHz | 2.0; 2,560 pixels read back from WIDTH, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
+| Latency | LP + 12 exactly | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
+| Full-load cell power | at most 42.926 mW (2.0 at 130 MHz) | 42.882 mW (SRAM 24.073 mW more); sign-off 67.631 mW | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
+| Idle cell power | at most 15% of full load | 7.5% | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
+| Half-rate cell power | at most 60% of full load | 57.0% | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
+| Clock gating | at least 90% of flip-flops | 96.6% of 4,150 (93.3% with the 148 unclocked spares as ungated) | at least 90% of flip-flops | 96.6% of 4,145 (93.8% with the 128 unclocked spares as ungated) | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.097% (1.17 mV) | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
+| Scan | every flip-flop on a chain of its clock | 8 chains, 4,150 flip-flops; 148 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
+| Outline | at most 2,458,220 um2, 1.6:1 | 1,881.12 x 1,175.58 um (2,211,407 um2, 90.0% of the limit), pins by the rule (160 of 160) | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-wide`, `make pin-check-compact`, `make pin-check-140` |
+| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.3% final (ceiling 72.3%) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
+| Size | about 34,000 cells (estimate) | 41,124 synthesized; 48,071 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
+| Spares | as 3.0, and a leaf net with a free load within 200 um of each island | as 3.0 met with 74 islands; **not met**: 10 of 74 islands without a leaf net in reach | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
+| DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
+| Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
+| Hand-off views | every view as signed off, slow, typical and fast, func and shift | **136 of 137** items: one port figure 0.049 ns from sign-off against 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
+
+Closed in release 4.0: every sign-off check of `signoff/spr_wide.toml` with
+its goals (two pixels a cycle, lines of 2,560 pixels read back from WIDTH, 8
+cycles of blanking, 63.04 Hz at 2560x1600 and 130 MHz, a die of 2,211,407 um2
+against at most 2,458,220) and its planted blanking fault, DRC with the
+kit's main and extra rules, LVS and antennas, and 23 of the 25 project checks
+of the release: scan shift through all eight chains, the four-state reset
+check, clock gating both ways, utilisation against the floorplan figure and
+the ceiling of a detail-routed trial, latency at 2,560-pixel lines, the three
+power loads with the 42.926 mW limit and the 1024x32 SRAM addition, the idle
+power by group, the IR share under the chip grid, the spare fault cases, the
+pin check against the release 2.0 abstract with its faults, the equivalence
+proof of the layout netlist against the derivative's sources, the FRAME_LONG
+mutants on the derivative's bench, the release names of the 4.0 stages, and
+the 1.0 to 3.0 DEFs rebuilt byte for byte. The findings DR-24 to DR-28 of the
+release's plan review and RR-15 of the release 3.0 review are answered
+([doc/design_review.rst](doc/design_review.rst) sections 1.10 and 1.11).
+
+Open or not checked in release 4.0 (`signoff/pending` holds a row for each
+failing project check):
+
+- The spare check's new item fails: 10 of 74 islands (`spare_00` to
+  `spare_07` in the south corners of the columns beside the macro rows,
+  `spare_65` and `spare_67` in the west column) have no ungated leaf net of
+  `pclk` with a free load within 200 um, so a fix there would need a longer
+  clock tap. Release 3.0 fails the same item on 6 of its 64 islands. Clocking
+  those islands' spare clock gates from the tree would cost about 0.05 mW,
+  more than the 0.044 mW left below the power limit (finding RR-14).
+- The hand-off check fails one item of 137: the slow `func` view gives
+  `scan_out[5]` 1.630 ns of output setup against sign-off's 1.678 ns,
+  0.049 ns apart against the check's 0.04 ns. The view is the pessimistic
+  one, and the port carries no data in `func`.
+- The full-load cell power is 42.882 mW against the limit of 42.926 mW, a
+  margin of 0.1%. Power leaves out glitches.
+- The ceiling trial at 72.3% routes with no marker but leaves one
+  global-route edge over and +0.085 ns of setup, below the 0.1 ns asked of a
+  trial; sign-off's DRC decks were not run on it. The room for a fix of about
+  21,000 um2 therefore costs setup margin as it is used.
+- The worst filter paths still run into the west column, where part of one
+  resample stage is placed beside the input pins (finding RR-13); no
+  placement guidance was added, since the filter class keeps +0.467 ns. The
+  routed wire is 1.034 to 1.038 of the Steiner estimate by class on 4.0, as
+  on 2.0 and 3.0, so the router adds no extra detour.
+- The release layout holds back less routing capacity on Metal2 to Metal5
+  than release 3.0; with the 3.0 reserve its global route leaves one Metal2
+  edge over (run 042).
+- Hold at the fast corner is +0.059 ns, on `scan_in[5]` into its chain, which
+  rests on the port's 0 ns early input budget.
+- Sign-off's `rtl` proof leaves 527 of 13,459 compare points to random
+  simulation (degamma `linear`); the equivalence checker proves the layout
+  netlist in full (`make wide-equivalence`).
+- Under other mutant draws than sign-off's default (seeds 1 and 2), one to
+  three mutants survive, all in logic unchanged from release 1.3 (the
+  saturating count, the window's weight reload gate after a contract error,
+  a prefetch in the blanking, the acknowledge flop's reset); no test that
+  the specification supports was found for them. Two branches stay
+  uncovered: the saturations at 65,535 and 262,143 cycles between line
+  starts.
+- The CI floorplan check (`make check-floorplan`) covers the release 1.0
+  flow only; the 4.0 placed layout is held in CI by its early sign-off and
+  the equivalence proof, and by the utilisation and pin checks of `make
+  signoff`.
 
 Closed in release 3.0: every sign-off check of `signoff/spr_compact.toml`
 with its goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, a die
@@ -450,8 +562,8 @@ Open or not checked in release 1.3 and earlier:
 
 | Document | Content |
 |---|---|
-| [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified |
-| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix, the 140 MHz grade of release 2.0 and the compact block of release 3.0 |
+| [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified; section 8 for `spr_wide` |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix, the 140 MHz grade of release 2.0, the compact block of release 3.0 and the wide-line derivative of release 4.0 |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
 | [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
@@ -470,7 +582,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 flow to placement with early sign-off, and the 3.0 flow to placement with early sign-off |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, and for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off and the equivalence proof of its placed netlist |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
@@ -490,7 +602,12 @@ the command line.
 | `make compact-trial-NAME`, `make compact-trial-slack-NAME` | an outline trial (`goal`, `two_row`, `band585`, `goal_ceiling`, `two_row_ceiling`) through detailed routing in `build/compact-trials/NAME/`, and sign-off's slack check on it |
 | `make compact-paths-picture`, `make compact-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout by tile and layer |
 | `make spare-check-compact`, `make pin-check-compact`, `make handoff-check-compact`, `make idle-groups` | the 3.0 islands with each removed in turn and a fix of two registers, the 3.0 abstract against that of release 2.0 by the pin and grid rules, every 3.0 view against its sign-off run, and the power of each load by group |
-| `make signoff` | release 3.0: its layout, the five earlier layouts, the whole sign-off run of `signoff/spr_compact.toml` and the release's project checks |
+| `make wide-source`, `make wide-synth`, `make wide-final`, `make wide-handoff` | release 4.0: the derivative's patched copy of the sources, its synthesis at 7.692 ns, its layout (`build/wide/layout/final.def`, `final.gds`) and its views at three corners in both modes (`build/wide/handoff/`) |
+| `make wide-trial-NAME`, `make wide-trial-slack-NAME` | an outline trial (`goal`, `mid`, `room`, `mid_stock` and the ceiling trials `NAME_ceiling`) through detailed routing in `build/wide-trials/NAME/`, and sign-off's slack check on it |
+| `make wide-paths-picture`, `make wide-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout |
+| `make spare-check-wide`, `make spare-taps-wide`, `make pin-check-wide`, `make handoff-check-wide`, `make wide-equivalence`, `make wire-classes` | the 4.0 islands with their clock taps, the 4.0 abstract against that of release 2.0, every 4.0 view against its sign-off run, the equivalence proof of the layout netlist, and the routed wire by net class against the Steiner estimate |
+| `make signoff` | release 4.0: its layout and views, the six earlier layouts, the whole sign-off run of `signoff/spr_wide.toml` and the release's project checks |
+| `make signoff-3.0` | release 3.0: its layout, the five earlier layouts, the whole sign-off run of `signoff/spr_compact.toml` and the release's project checks |
 | `make signoff-2.0` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
 | `make signoff-1.3` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for releases 1.2, 1.1 and 1.0 on their own configurations and databases |
