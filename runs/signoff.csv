@@ -38,6 +38,26 @@ spr_140,setup_slack_ns,0.332048
 spr_140,synth_cells,41588
 spr_140,timed_endpoints,20256
 spr_140,wire_length_um,2.32318e+06
+spr_compact,bench_frame_hz,61.68
+spr_compact,bench_latency_cycles,740
+spr_compact,bench_line_period_cycles,728
+spr_compact,bench_pixels_per_cycle,2
+spr_compact,bench_power_from_ns,1153.3
+spr_compact,bench_power_to_ns,53343.6
+spr_compact,cell_area_um2,685390
+spr_compact,core_area_um2,1.561e+06
+spr_compact,die_area_um2,1.61729e+06
+spr_compact,excepted_endpoints,5084
+spr_compact,exceptions,16
+spr_compact,frame_hz_1440x3120_140mhz,61.6159
+spr_compact,hold_slack_ns,0.063339
+spr_compact,max_delays_ns,7
+spr_compact,period_ns,7.142
+spr_compact,power_mw,65.188
+spr_compact,setup_slack_ns,0.321887
+spr_compact,synth_cells,41588
+spr_compact,timed_endpoints,20102
+spr_compact,wire_length_um,2.32583e+06
 spr_eco,bench_frame_hz,61.68
 spr_eco,bench_latency_cycles,740
 spr_eco,bench_line_period_cycles,728
@@ -95,23 +115,25 @@ spr_spares,setup_slack_ns,0.71357
 spr_spares,synth_cells,40788
 spr_spares,timed_endpoints,20094
 spr_spares,wire_length_um,2.39793e+06
-spr_compact,bench_frame_hz,61.68
-spr_compact,bench_latency_cycles,740
-spr_compact,bench_line_period_cycles,728
-spr_compact,bench_pixels_per_cycle,2
-spr_compact,bench_power_from_ns,1153.3
-spr_compact,bench_power_to_ns,53343.6
-spr_compact,cell_area_um2,685390
-spr_compact,core_area_um2,1.561e+06
-spr_compact,die_area_um2,1.61729e+06
-spr_compact,excepted_endpoints,5084
-spr_compact,exceptions,16
-spr_compact,frame_hz_1440x3120_140mhz,61.6159
-spr_compact,hold_slack_ns,0.063339
-spr_compact,max_delays_ns,7
-spr_compact,period_ns,7.142
-spr_compact,power_mw,65.188
-spr_compact,setup_slack_ns,0.321887
-spr_compact,synth_cells,41588
-spr_compact,timed_endpoints,20102
-spr_compact,wire_length_um,2.32583e+06
+spr_wide,bench_frame_hz,63.04
+spr_wide,bench_latency_cycles,1300
+spr_wide,bench_line_period_cycles,1288
+spr_wide,bench_line_width_pixels,2560
+spr_wide,bench_pixels_per_cycle,2
+spr_wide,bench_power_from_ns,1153.3
+spr_wide,bench_power_to_ns,100434
+spr_wide,cell_area_um2,689372
+spr_wide,core_area_um2,2.1455e+06
+spr_wide,die_area_um2,2.21141e+06
+spr_wide,excepted_endpoints,5092
+spr_wide,exceptions,16
+spr_wide,frame_hz_2560x1600_130mhz,63.0425
+spr_wide,hold_slack_ns,0.058927
+spr_wide,max_delays_ns,7
+spr_wide,period_ns,7.692
+spr_wide,power_mw,67.6306
+spr_wide,setup_slack_ns,0.467437
+spr_wide,synth_cells,41124
+spr_wide,timed_endpoints,20142
+spr_wide,wire_length_um,2.42668e+06
+spr_wide,workload_blanking_cycles,8

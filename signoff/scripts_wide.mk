@@ -18,7 +18,7 @@ WIDE_POWER_MW     := 42.926
         power-loads-wide-fault idle-groups-wide idle-groups-wide-fault utilisation-wide latency-wide \
         handoff-check-wide spare-taps-wide spare-check-wide spare-check-wide-faults pin-check-wide \
         pin-check-wide-faults wide-equivalence frame-long-mutants-wide wide-release-names \
-        wide-release-names-fault wire-classes
+        wide-release-names-fault wire-classes wide-blanking-fault
 
 # The release 3.0 layout is byte for byte the DEF of the sign-off run 036.
 release-3.0-def:
@@ -197,6 +197,29 @@ wide-equivalence: $(WIDE_LAYOUT)/final.def $(WIDE_NETLIST)
 	touch $(WIDE_EQUIV_DIR)/passed
 
 # ------------------------------------------------------------------------------
+# Planted fault of the blanking goal
+# ------------------------------------------------------------------------------
+# A workload that reports the line period of 1,440-pixel lines with its width
+# of 2,560 must fail the blanking goal, although its frame rate would pass.
+# Sign-off's goals cannot be the target of a [[fault]], so the fault is
+# planted here in a copy of the tracked files and run through sign-off's
+# design, bench and goals checks. The die-area goal has no layout there and
+# is left out of the verdict.
+WIDE_BLANKING_FAULT := tests/faults/wide_period_of_1440.patch
+WIDE_FAULT_DIR       = $(SCRIPTS_DIR)/blanking_fault
+
+wide-blanking-fault:
+	rm -rf $(WIDE_FAULT_DIR)
+	mkdir -p $(WIDE_FAULT_DIR)/copy
+	git ls-files -z | xargs -0 cp --parents -t $(WIDE_FAULT_DIR)/copy
+	patch -p1 -s -d $(WIDE_FAULT_DIR)/copy < $(WIDE_BLANKING_FAULT)
+	$(MAKE) --no-print-directory -C $(WIDE_FAULT_DIR)/copy wide-source > $(WIDE_FAULT_DIR)/source.log
+	cd $(WIDE_FAULT_DIR)/copy && signoff run signoff/spr_wide.toml --only design,bench,goals --out ../run \
+	    > ../run.log 2>&1 || true
+	python3 scripts/goal_items.py $(WIDE_FAULT_DIR)/run/report.json workload_blanking_cycles=fail \
+	    frame_hz_2560x1600_130mhz=pass bench_line_width_pixels=pass
+
+# ------------------------------------------------------------------------------
 # FRAME_LONG mutants on the derivative's sources and bench
 # ------------------------------------------------------------------------------
 # The derivative keeps the fix of release 1.3 unchanged, so each of its
@@ -256,7 +279,7 @@ WIDE_CHECK_VARS = CHECKED_SYNTH=$(WIDE_NETLIST) \
                                   latency-wide ir-chip-grid handoff-check-wide spare-check-wide \
                                   spare-check-wide-faults pin-check-wide pin-check-wide-faults wide-equivalence \
                                   frame-long-mutants-wide wide-release-names wide-release-names-fault \
-                                  release-1.0-def release-1.1-def release-1.2-def release-1.3-def \
+                                  wide-blanking-fault release-1.0-def release-1.1-def release-1.2-def release-1.3-def \
                                   release-2.0-def release-3.0-def"
 
 project-checks-wide:

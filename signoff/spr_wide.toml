@@ -146,13 +146,3 @@ corner   = "typ_1p20V_25C"
 # writing it in 19.83% of the cycles, the engine leaves out 14.495 pJ a
 # cycle, which come 130.005 million times a second.
 macro_mw.RM_IHPSG13_1P_1024x32_c2_bm_bist = 1.884
-
-# ------------------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------------------
-# A workload that reports the line period of 1,440-pixel lines with a width of
-# 2,560 must fail the blanking goal, although its frame rate would pass.
-[[fault]]
-patch = "tests/faults/wide_period_of_1440.patch"
-build = "make wide-source"
-fails = "goals:workload_blanking_cycles"
