@@ -430,31 +430,31 @@ to 130 MHz.
      - The 1024x32 macro's access of 7.32 ns at 1.08 V and 125 C (Liberty 7.14 to 7.55 ns) is longer than the 7.142 ns period, and at full rate each macro is read at one edge and written at the next, so each write would start before the read had finished. Neither the flow nor sign-off would flag it.
      - The derivative runs at 130 MHz (7.692 ns), 0.372 ns above the datasheet's access time; the plan states the cycle margin (``plan.rst`` section 15.1).
      - The locked period of 7.692 ns in ``signoff/spr_wide.limits.toml``; the margin table of ``plan.rst`` section 15.1
-     - covered: every ``func`` check of run 043 is at 7.692 ns, and the macro's worst Liberty clock to output leaves 0.141 ns of the period
+     - covered: every ``func`` check of run 044 is at 7.692 ns, and the macro's worst Liberty clock to output leaves 0.141 ns of the period
    * - DR-25
      - high
      - A two-cycle read exception, which the half-rate read would allow, would also cover the full-rate and prefetch reads that capture at the next edge, and pass a read about 0.45 ns short.
      - The read is a single-cycle path at every rate with no exception, closed by the macro clock lead (``plan.rst`` section 15.4).
      - ``constraints/spr_wide_func.sdc`` and ``spr_wide_shift.sdc`` (no multicycle or false path on the SRAM read); sign-off's slack on the class
-     - covered: the only exceptions in either set are the 7 ns bounds on the crossings and reset inputs with their hold cut; in run 043 the SRAM read class has +0.511 ns at the slow corner and sign-off's ``exceptions`` check passes
+     - covered: the only exceptions in either set are the 7 ns bounds on the crossings and reset inputs with their hold cut; in run 044 the SRAM read class has +0.511 ns at the slow corner and sign-off's ``exceptions`` check passes
    * - DR-26
      - medium
      - A read-register clock 0.5 ns late fails the decode class that the read registers feed (+0.520 ns at 7.142 ns in run 036), and the macro input figure of 0.85 ns was the address hold, not the ``A_MEN`` and ``A_WEN`` setup of up to 0.97 ns.
      - The read budget takes the lead from the macro clock (1.15 ns), keeps the read registers on ordinary leaves, charges any later read-register clock to decode, and takes the macro's setup and hold from its Liberty (``plan.rst`` section 15.4).
-     - The flow's class slacks after the tree and at the final stage, sign-off's in run 043
+     - The flow's class slacks after the tree and at the final stage, sign-off's in run 044
      - covered: after the tree the flow has the SRAM read at +0.478, the SRAM input at +0.790 and decode at +0.632 ns; sign-off has +0.511, +0.811 and +0.788 ns; the leads are 1.17 to 1.21 ns at the slow and 0.50 to 0.52 ns at the fast corner (run 040)
    * - DR-27
      - medium
      - A frame-rate goal on the line period alone passes at 111 Hz when the workload keeps 1,440-pixel lines and another run prints the width.
      - A locked goal on the workload's blanking (its line period less half its width, at least 8 cycles); the workload prints the width read back from WIDTH and its own line period.
-     - The goals of ``signoff/spr_wide.limits.toml``; the planted fault ``tests/faults/wide_period_of_1440.patch`` as a ``[[fault]]`` of ``signoff/spr_wide.toml``
-     - covered: with the fault the blanking goal fails at -552 cycles while the frame rate passes at 111.5 Hz; in run 043 the workload gives 2,560 pixels, 1,288 cycles, 8 cycles of blanking and 63.04 Hz
+     - The goals of ``signoff/spr_wide.limits.toml``; the planted fault ``tests/faults/wide_period_of_1440.patch`` through sign-off's goals on a patched copy (``make wide-blanking-fault``, since sign-off's goals cannot be the target of a ``[[fault]]``, run 044)
+     - covered: with the fault the blanking goal fails at -552 cycles while the frame rate passes at 111.54 Hz; in run 044 the workload gives 2,560 pixels, 1,288 cycles, 8 cycles of blanking and 63.04 Hz
    * - DR-28
      - medium
      - The patched 1.3 bench already has twelve runs, sign-off's limit, so new runs at 2,560 pixels would exceed it and a second workload run would make the source of the figures unclear.
      - The ``workload``, ``half_rate`` and ``idle`` runs move to 2,560-pixel lines, and the new cases go into existing runs: twelve runs, one ``workload``.
      - ``signoff run signoff/spr_wide.toml --only design,bench``
-     - covered: twelve runs pass in 18.0 s of simulation, and ``report.json`` has ``bench_line_period_cycles`` 1,288 and ``bench_line_width_pixels`` 2,560 (run 043)
+     - covered: twelve runs pass in 18.0 s of simulation, and ``report.json`` has ``bench_line_period_cycles`` 1,288 and ``bench_line_width_pixels`` 2,560 (run 044)
 
 1.11 Review of release 3.0
 --------------------------
@@ -490,4 +490,4 @@ RR-15 here.
      - The 3.0 spare plan's Tcl header says release 2.0, and some 3.0 reports land under a doubled ``compact/compact/`` folder.
      - The spare plan takes the release it is made for (``--release``), and the 4.0 reports go to ``build/scripts/wide/``; ``scripts/release_names.py`` checks the plan header, tap table and report folders.
      - ``make wide-release-names`` and its fault case (the 3.0 plan presented as 4.0)
-     - covered: the 4.0 plan header, tap table and report folders name release 4.0 (run 043); the 3.0 plan presented as 4.0 fails
+     - covered: the 4.0 plan header, tap table and report folders name release 4.0 (run 044); the 3.0 plan presented as 4.0 fails

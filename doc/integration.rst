@@ -934,7 +934,7 @@ Power                    42.882 mW of standard cells at full load and
 
 The mean clock arrival at the registers of the signed-off layout is given
 below at each corner, from sign-off's ``clocks`` check with the 5% derate
-midway (run 043). The six macros are clocked from a buffer of their own on
+midway (run 044). The six macros are clocked from a buffer of their own on
 the ``pclk`` port, 1.17 to 1.21 ns ahead of their read registers at the slow
 corner, so the port's load is two buffers.
 
@@ -953,7 +953,7 @@ cfg_clk  fast    0.300
 ----------
 
 Power is measured as in section 13.4, with ``macro_mw`` at 1.884 mW for the
-1024x32 macro (``plan.rst`` section 15.7). The figures of run 043 are listed
+1024x32 macro (``plan.rst`` section 15.7). The figures of run 044 are listed
 below; the SRAM column is counted from the reads and writes of each run.
 
 =========  ==========  ==========  ==========  ====================
@@ -978,7 +978,7 @@ the rules of section 14.4, with the west and east pins facing the columns
 beside the macro rows instead of the band. Its fault case exchanges two west
 pins and moves one VDD strap.
 
-On run 043 the pin check passed (160 signal pins at the rule's places in the
+On run 044 the pin check passed (160 signal pins at the rule's places in the
 release 2.0 order, 19 VSS and 18 VDD straps by the grid rule), and the
 hand-off check passed every item but one: the slow ``func`` view gives
 ``scan_out[5]`` 1.630 ns of output setup against sign-off's 1.678 ns,
