@@ -11,7 +11,7 @@ of commit 372f58a.
 
 ``mid_ceiling`` plans the spare islands for four in reach instead of two
 (``flow/trials/spares_ceiling.json``), 138 islands instead of 74, which adds
-about 20,400 um2 of cells spread over the core, the room that a base-layer
+about 20,700 um2 of cells spread over the core, the room that a base-layer
 functional fix would take. ``mid_stock`` is the release layout with release
 3.0's routing reserve.
 

@@ -38,3 +38,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 036,2026-12-21,78a0d0c,signoff,0.322,0.000,0.063,0,0,1163709,release 3.0 on 1608.48 x 1005.48 (1617294 um2; 77.2% of 2.0): whole sign-off of signoff/spr_compact.toml from a clean clone passes (SIGNOFF PASS) with every goal (power 65.188 mW against 65.905); 1.0 to 2.0 DEFs rebuilt byte for byte; 21 of 21 project checks pass; figures recorded
 037,2026-12-21,2a608ae,signoff,0.322,0.000,0.063,0,0,1163709,release 3.0: release run from a clean clone beside the lock (make signoff with --release) passes (SIGNOFF PASS, lock passed); all 22 recorded figures match run 036; layout and views equal to run 036 but the GDS date stamps; 1.0 to 2.0 DEFs rebuilt byte for byte; 21 of 21 project checks pass
 038,2026-12-22,2a608ae,signoff,0.332,0.000,0.069,0,0,1164836,release 2.0 configuration after release 3.0 through make signoff-2.0 in the working tree: SIGNOFF PASS with the lock; all 22 recorded figures match run 026; 17 of 17 project checks pass
+039,2026-12-22,372f58a,routed,0.233,0.000,0.080,1,0,1526484,release 4.0 outline trial at the die goal 1982.40 x 1239.84 (2457859 um2): 63.9% utilisation; one Metal4 edge over at global route; no marker; sign-off encode +0.233 and hold +0.080; slower than the mid outline because the placer spreads the cells over more room
+040,2026-12-22,372f58a,routed,0.467,0.000,0.059,0,0,1530468,release 4.0 outline trial on the mid outline 1881.12 x 1175.58 (2211407 um2; 90.0% of the limit): 71.3% utilisation; no overflow or marker after the macro-tap buffer and density 0.60 with a smaller routing reserve; sign-off filter +0.467 and hold +0.059; chosen for release 4.0 (same DEF)
+041,2026-12-22,372f58a,routed,0.155,0.000,0.076,6,0,1521908,release 4.0 outline trial at the 3.0 logic room 1777.92 x 1111.32 (1975837 um2): 79.5% utilisation; six edges over at global route; no marker; sign-off filter and crossing +0.155 and hold +0.076; below the band and column area; rejected
+042,2026-12-22,372f58a,routed,0.085,0.000,0.068,1,0,1551125,release 4.0 ceiling trial on the mid outline with islands for four in reach: 72.3% with one edge over and no marker; sign-off +0.085 (below the trial margin) and +0.068; ceiling set at 72.3%; the release placement with release 3.0's routing reserve (mid_stock) leaves one Metal2 edge over and signs off +0.419
+043,2026-12-22,1bf23af,signoff,0.467,0.000,0.059,0,0,1530468,first whole sign-off of release 4.0 in the working tree: every check passes but record (no row yet); DRC with extra rules clean; 23 of 25 project checks pass (hand-off scan_out[5] 0.049 ns from sign-off against 0.04; spare taps missing on 10 of 74 islands)
+044,2026-12-22,b755715,signoff,0.467,0.000,0.059,0,0,1530468,release 4.0 from a clean clone beside the lock with --record: every sign-off check and goal passes but the planted fault (sign-off cannot aim a fault at its goals; now a project check); figures recorded; 1.0 to 3.0 DEFs rebuilt byte for byte; 23 of 25 project checks pass as in run 043
