@@ -1877,6 +1877,8 @@ final layout leave 10 of 74 islands without an ungated leaf net of ``pclk``
 with a free load within 200 um: the eight islands in the south corners of
 the columns beside the macro rows and two in the west column, where only
 gated registers and port buffers stand. Clocking those islands' spare clock
-gates from the tree would add about 0.05 mW, more than the 0.044 mW left
+gates from the tree would add about 0.1 mW (about 11 uW a clock pin with
+its share of the leaves, as the 126 clocked spare flip-flops of run 034
+drew 1.36 mW), more than the 0.044 mW left
 below the power limit, so the spare check's tap item stays failing and is
 listed as pending.

@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 042,2026-12-22,372f58a,routed,0.085,0.000,0.068,1,0,1551125,release 4.0 ceiling trial on the mid outline with islands for four in reach: 72.3% with one edge over and no marker; sign-off +0.085 (below the trial margin) and +0.068; ceiling set at 72.3%; the release placement with release 3.0's routing reserve (mid_stock) leaves one Metal2 edge over and signs off +0.419
 043,2026-12-22,1bf23af,signoff,0.467,0.000,0.059,0,0,1530468,first whole sign-off of release 4.0 in the working tree: every check passes but record (no row yet); DRC with extra rules clean; 23 of 25 project checks pass (hand-off scan_out[5] 0.049 ns from sign-off against 0.04; spare taps missing on 10 of 74 islands)
 044,2026-12-22,b755715,signoff,0.467,0.000,0.059,0,0,1530468,release 4.0 from a clean clone beside the lock with --record: every sign-off check and goal passes but the planted fault (sign-off cannot aim a fault at its goals; now a project check); figures recorded; 1.0 to 3.0 DEFs rebuilt byte for byte; 23 of 25 project checks pass as in run 043
+045,2026-12-22,2d0c793,signoff,0.467,0.000,0.059,0,0,1530468,release 4.0 release run from a clean clone beside the lock (make signoff with --release): SIGNOFF PASS with the lock; all 24 recorded figures match run 044; layout and views equal to run 044; 24 of 26 project checks pass (hand-off scan_out[5] and spare taps fail as listed)

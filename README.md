@@ -77,6 +77,15 @@ new tap item (10 of 74 islands have no free leaf of the clock tree within
 0.04 ns). The first whole sign-off, run 043 in the working tree, gave the
 same figures ([runs/043-signoff-wide-first.rst](runs/043-signoff-wide-first.rst)).
 
+Release 4.0 is commit 2d0c793 (tagged release-4.0 locally), which adds the
+recorded figures, the blanking fault's project check and documents to
+b755715. The release run 045 from a clean clone of 2d0c793, beside the lock,
+with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF PASS with
+the lock and all 24 recorded figures matching run 044, the same layout and
+views, and 24 of 26 project checks, the two above failing as listed
+([runs/045-release-wide.rst](runs/045-release-wide.rst)). `make signoff`
+therefore still exits with 1.
+
 
 ## Release 3.0
 
@@ -296,12 +305,13 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 4.0 (`spr_wide`) is **not yet signed off as a whole**. Every
-sign-off check of its configuration passes with every goal (run 044), and
-the release run is recorded below when it has run; two of its project checks
-fail and stand in `signoff/pending` under the project's keys: the spare
-check's tap item on 10 of 74 islands, and one hand-off figure 0.049 ns from
-sign-off against the check's 0.04 ns. Release 3.0 is **signed off** by
+Release 4.0 (`spr_wide`) passes sign-off but is **not signed off as a
+whole**, because two project checks fail. Sign-off gave SIGNOFF PASS on its
+configuration under the release bars with the lock compared and every
+recorded figure matching run 044 (release run 045), with every goal. The two
+project checks stand in `signoff/pending` under the project's keys: the
+spare check's tap item on 10 of 74 islands, and one hand-off figure
+0.049 ns from sign-off against the check's 0.04 ns. Release 3.0 is **signed off** by
 sign-off: run 036 gave SIGNOFF PASS on the 3.0 configuration with every
 goal, the locked power goal among them, and every project check of the
 release passed; the release run 037 gave SIGNOFF PASS under the release bars
@@ -315,7 +325,7 @@ passes with the limits of all four configurations. The 4.0 figures below
 come from run 044 (commit b755715), the 3.0 figures from run 036 (commit
 78a0d0c), the 2.0 figures from run 026 (commit 2de8172) and the 1.3 figures
 from run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of
-b755715 with an empty HOME: 18 steps passed, 0 failed, in 12 minutes, among
+2d0c793 with an empty HOME: 18 steps passed, 0 failed, in 12 minutes, among
 them the 4.0 bench with coverage and mutants, its flow to placement with
 early sign-off, and the equivalence proof of its placed netlist. The block is
 flat, so flat timing across a hierarchy does not apply to it.
@@ -380,8 +390,10 @@ failing project check):
   `spare_65` and `spare_67` in the west column) have no ungated leaf net of
   `pclk` with a free load within 200 um, so a fix there would need a longer
   clock tap. Release 3.0 fails the same item on 6 of its 64 islands. Clocking
-  those islands' spare clock gates from the tree would cost about 0.05 mW,
-  more than the 0.044 mW left below the power limit (finding RR-14).
+  those islands' spare clock gates from the tree would cost about 0.1 mW
+  (about 11 uW a clock pin with its share of the leaves, as the clocked
+  spare flip-flops of run 034 drew), more than the 0.044 mW left below the
+  power limit (finding RR-14).
 - The hand-off check fails one item of 137: the slow `func` view gives
   `scan_out[5]` 1.630 ns of output setup against sign-off's 1.678 ns,
   0.049 ns apart against the check's 0.04 ns. The view is the pessimistic
