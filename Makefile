@@ -129,7 +129,23 @@ ci-equivalence-wide:
 	$(EQUIV_RUN) --netlist $(WIDE_LAYOUT)/placed.v --stages $(WIDE_SYNTH)/stages --out build/ci-equivalence-wide \
 	    --parameter SEGMENTS=$(SEGMENTS) --scan --top $(WIDE_TOP) --sram $(WIDE_MACRO) $(WIDE_RTL)
 
-CI_STEPS += ci-bench-wide ci-equivalence-wide
+# The 4.0 placed layout against its floorplan and scan targets, with the
+# floorplan's measured utilisation as the start; the second run must fail on
+# a copy with one macro mirrored.
+WIDE_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --limits signoff/spr_wide.limits.toml \
+                       --settings flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl \
+                       flow/settings_wide.tcl --planned-pct $(WIDE_PLANNED_UTIL)
+
+.PHONY: ci-floorplan-wide
+ci-floorplan-wide:
+	$(MAKE) --no-print-directory $(WIDE_LAYOUT)/placed.def
+	$(WIDE_FLOORPLAN_CHECK) --def $(WIDE_LAYOUT)/placed.def
+	python3 tests/cases/flip_macro_def.py $(WIDE_LAYOUT)/placed.def $(WIDE_LAYOUT)/flipped.def
+	@if $(WIDE_FLOORPLAN_CHECK) --def $(WIDE_LAYOUT)/flipped.def > $(WIDE_LAYOUT)/flipped.txt; then \
+	    echo "check_floorplan.py passed a mirrored macro" >&2; exit 1; fi
+	@grep FAIL $(WIDE_LAYOUT)/flipped.txt
+
+CI_STEPS += ci-bench-wide ci-equivalence-wide ci-floorplan-wide
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

@@ -17,6 +17,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 LEFS = [
     f"{PLATFORM}/lef/sg13g2_stdcell.lef",
     f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+    f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef",
 ]
 UTILISATION_GROWTH = 0.10
 TOLERANCE_UM = 0.01
@@ -25,12 +26,14 @@ TOLERANCE_UM = 0.01
 # ------------------------------------------------------------------------------
 # Readers
 # ------------------------------------------------------------------------------
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -188,8 +191,11 @@ def clock_port(net, drivers, ports, masters, components):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/spr/placed.def")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="settings files of the release, a later one overriding an earlier")
     parser.add_argument("--limits", default="signoff/spr.limits.toml")
+    parser.add_argument("--planned-pct", type=float,
+                        help="utilisation measured at the release's floorplan (%%), in place of core_utilisation")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -242,9 +248,9 @@ def main():
     macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                      for c in macros.values())
     utilisation = (cell_area + macro_area) / (core_width * core_height)
-    target = float(settings["core_utilisation"])
+    target = arguments.planned_pct / 100 if arguments.planned_pct else float(settings["core_utilisation"])
     report.check("utilisation", target - 0.02 <= utilisation <= target + UTILISATION_GROWTH,
-                 f"{100 * utilisation:.1f}% against a start of {100 * target:.0f}%")
+                 f"{100 * utilisation:.1f}% against a start of {100 * target:.1f}%")
 
     # --------------------------------------------------------------------------
     # Macros
