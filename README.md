@@ -84,8 +84,9 @@ with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF PASS with
 the lock and all 24 recorded figures matching run 044, the same layout and
 views, and 24 of 26 project checks, the two above failing as listed
 ([runs/045-release-wide.rst](runs/045-release-wide.rst)). `make signoff`
-therefore still exits with 1.
-
+therefore still exits with 1. The commits after 2d0c793 add records,
+documents and the CI floorplan check of the 4.0 placed layout; none changes
+a layout, a netlist or a sign-off configuration.
 
 ## Release 3.0
 
@@ -325,9 +326,10 @@ passes with the limits of all four configurations. The 4.0 figures below
 come from run 044 (commit b755715), the 3.0 figures from run 036 (commit
 78a0d0c), the 2.0 figures from run 026 (commit 2de8172) and the 1.3 figures
 from run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of
-2d0c793 with an empty HOME: 18 steps passed, 0 failed, in 12 minutes, among
+4b6f29d with an empty HOME: 19 steps passed, 0 failed, in 12 minutes, among
 them the 4.0 bench with coverage and mutants, its flow to placement with
-early sign-off, and the equivalence proof of its placed netlist. The block is
+early sign-off, the equivalence proof of its placed netlist and the
+floorplan check of its placed layout. The block is
 flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
@@ -424,10 +426,10 @@ failing project check):
   the specification supports was found for them. Two branches stay
   uncovered: the saturations at 65,535 and 262,143 cycles between line
   starts.
-- The CI floorplan check (`make check-floorplan`) covers the release 1.0
-  flow only; the 4.0 placed layout is held in CI by its early sign-off and
-  the equivalence proof, and by the utilisation and pin checks of `make
-  signoff`.
+- The CI floorplan check holds the placed 1.0 and 4.0 layouts to their
+  floorplan and scan targets (`make check-floorplan`, `make
+  ci-floorplan-wide`); the 2.0 and 3.0 placed layouts are held in CI by
+  their early sign-off alone.
 
 Closed in release 3.0: every sign-off check of `signoff/spr_compact.toml`
 with its goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, a die
@@ -620,7 +622,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, and for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off and the equivalence proof of its placed netlist |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, and for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist and the floorplan check of its placed layout |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
