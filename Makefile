@@ -129,23 +129,30 @@ ci-equivalence-wide:
 	$(EQUIV_RUN) --netlist $(WIDE_LAYOUT)/placed.v --stages $(WIDE_SYNTH)/stages --out build/ci-equivalence-wide \
 	    --parameter SEGMENTS=$(SEGMENTS) --scan --top $(WIDE_TOP) --sram $(WIDE_MACRO) $(WIDE_RTL)
 
-# The 4.0 placed layout against its floorplan and scan targets, with the
-# floorplan's measured utilisation as the start; the second run must fail on
-# a copy with one macro mirrored.
-WIDE_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --limits signoff/spr_wide.limits.toml \
-                       --settings flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl \
-                       flow/settings_wide.tcl --planned-pct $(WIDE_PLANNED_UTIL)
-
-.PHONY: ci-floorplan-wide
-ci-floorplan-wide:
-	$(MAKE) --no-print-directory $(WIDE_LAYOUT)/placed.def
-	$(WIDE_FLOORPLAN_CHECK) --def $(WIDE_LAYOUT)/placed.def
-	python3 tests/cases/flip_macro_def.py $(WIDE_LAYOUT)/placed.def $(WIDE_LAYOUT)/flipped.def
-	@if $(WIDE_FLOORPLAN_CHECK) --def $(WIDE_LAYOUT)/flipped.def > $(WIDE_LAYOUT)/flipped.txt; then \
+# The placed layouts of releases 2.0, 3.0 and 4.0 against their floorplan and
+# scan targets, with each floorplan's measured utilisation as the start; the
+# second run of each must fail on a copy with one macro mirrored.
+# $(1) name, $(2) layout folder, $(3) limits, $(4) settings files, $(5) floorplan %
+define floorplan_check
+.PHONY: ci-floorplan-$(1)
+ci-floorplan-$(1):
+	$$(MAKE) --no-print-directory $(2)/placed.def
+	python3 scripts/check_floorplan.py --def $(2)/placed.def --limits $(3) --settings $(4) --planned-pct $(5)
+	python3 tests/cases/flip_macro_def.py $(2)/placed.def $(2)/flipped.def
+	@if python3 scripts/check_floorplan.py --def $(2)/flipped.def --limits $(3) --settings $(4) \
+	        --planned-pct $(5) > $(2)/flipped.txt; then \
 	    echo "check_floorplan.py passed a mirrored macro" >&2; exit 1; fi
-	@grep FAIL $(WIDE_LAYOUT)/flipped.txt
+	@grep FAIL $(2)/flipped.txt
+endef
 
-CI_STEPS += ci-bench-wide ci-equivalence-wide ci-floorplan-wide
+$(eval $(call floorplan_check,140,$(SPR140_LAYOUT),signoff/spr_140.limits.toml,\
+    flow/settings.tcl flow/settings_140.tcl,$(SPR140_PLANNED_UTIL)))
+$(eval $(call floorplan_check,compact,$(COMPACT_LAYOUT),signoff/spr_compact.limits.toml,\
+    flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl,$(COMPACT_PLANNED_UTIL)))
+$(eval $(call floorplan_check,wide,$(WIDE_LAYOUT),signoff/spr_wide.limits.toml,\
+    flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl flow/settings_wide.tcl,$(WIDE_PLANNED_UTIL)))
+
+CI_STEPS += ci-bench-wide ci-equivalence-wide ci-floorplan-140 ci-floorplan-compact ci-floorplan-wide
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.

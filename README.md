@@ -426,10 +426,6 @@ failing project check):
   the specification supports was found for them. Two branches stay
   uncovered: the saturations at 65,535 and 262,143 cycles between line
   starts.
-- The CI floorplan check holds the placed 1.0 and 4.0 layouts to their
-  floorplan and scan targets (`make check-floorplan`, `make
-  ci-floorplan-wide`); the 2.0 and 3.0 placed layouts are held in CI by
-  their early sign-off alone.
 
 Closed in release 3.0: every sign-off check of `signoff/spr_compact.toml`
 with its goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, a die
@@ -622,7 +618,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, and for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist and the floorplan check of its placed layout |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, and for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist, and the floorplan check of the 2.0, 3.0 and 4.0 placed layouts |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
