@@ -326,10 +326,10 @@ passes with the limits of all four configurations. The 4.0 figures below
 come from run 044 (commit b755715), the 3.0 figures from run 036 (commit
 78a0d0c), the 2.0 figures from run 026 (commit 2de8172) and the 1.3 figures
 from run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of
-4b6f29d with an empty HOME: 19 steps passed, 0 failed, in 12 minutes, among
+13ffd63 with an empty HOME: 21 steps passed, 0 failed, in 12 minutes, among
 them the 4.0 bench with coverage and mutants, its flow to placement with
-early sign-off, the equivalence proof of its placed netlist and the
-floorplan check of its placed layout. The block is
+early sign-off, the equivalence proof of its placed netlist, and the
+floorplan check of the 2.0, 3.0 and 4.0 placed layouts. The block is
 flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
