@@ -45,3 +45,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043,2026-12-22,1bf23af,signoff,0.467,0.000,0.059,0,0,1530468,first whole sign-off of release 4.0 in the working tree: every check passes but record (no row yet); DRC with extra rules clean; 23 of 25 project checks pass (hand-off scan_out[5] 0.049 ns from sign-off against 0.04; spare taps missing on 10 of 74 islands)
 044,2026-12-22,b755715,signoff,0.467,0.000,0.059,0,0,1530468,release 4.0 from a clean clone beside the lock with --record: every sign-off check and goal passes but the planted fault (sign-off cannot aim a fault at its goals; now a project check); figures recorded; 1.0 to 3.0 DEFs rebuilt byte for byte; 23 of 25 project checks pass as in run 043
 045,2026-12-22,2d0c793,signoff,0.467,0.000,0.059,0,0,1530468,release 4.0 release run from a clean clone beside the lock (make signoff with --release): SIGNOFF PASS with the lock; all 24 recorded figures match run 044; layout and views equal to run 044; 24 of 26 project checks pass (hand-off scan_out[5] and spare taps fail as listed)
+046,2026-12-22,13ffd63,signoff,0.467,0.000,0.059,0,0,1530468,release 4.0 from a clean clone beside the lock with --record after the release run: SIGNOFF PASS (DRC with extra rules; lock passed); figures equal to run 044; 24 of 26 project checks pass (hand-off scan_out[5] and spare taps fail as listed)

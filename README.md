@@ -85,8 +85,12 @@ the lock and all 24 recorded figures matching run 044, the same layout and
 views, and 24 of 26 project checks, the two above failing as listed
 ([runs/045-release-wide.rst](runs/045-release-wide.rst)). `make signoff`
 therefore still exits with 1. The commits after 2d0c793 add records,
-documents and the CI floorplan check of the 4.0 placed layout; none changes
-a layout, a netlist or a sign-off configuration.
+documents and the CI floorplan checks of the placed layouts; none changes a
+layout, a netlist or a sign-off configuration. Run 046, from a clean clone of
+13ffd63 beside the lock with `--record`, gave SIGNOFF PASS with the extra DRC
+rules and the lock, the figures of run 044 to the last digit, and the same
+24 of 26 project checks
+([runs/046-signoff-wide-record.rst](runs/046-signoff-wide-record.rst)).
 
 ## Release 3.0
 
@@ -309,7 +313,8 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 Release 4.0 (`spr_wide`) passes sign-off but is **not signed off as a
 whole**, because two project checks fail. Sign-off gave SIGNOFF PASS on its
 configuration under the release bars with the lock compared and every
-recorded figure matching run 044 (release run 045), with every goal. The two
+recorded figure matching run 044 (release run 045), with every goal, and
+again with `--record` and the extra DRC rules (run 046). The two
 project checks stand in `signoff/pending` under the project's keys: the
 spare check's tap item on 10 of 74 islands, and one hand-off figure
 0.049 ns from sign-off against the check's 0.04 ns. Release 3.0 is **signed off** by
