@@ -37,3 +37,10 @@ OPENROAD_EXE := $(shell command -v $(PNR))
 # Timing and pictures
 # ------------------------------------------------------------------------------
 STA_RUN       = openroad -no_init -exit
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+# OpenRCX in OpenROAD, on the final DEF with the kit's rules: the hand-off
+# parasitics of release 4.0 (flow/extract.tcl)
+EXTRACT_RUN   = openroad -no_init -exit
