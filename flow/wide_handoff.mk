@@ -15,6 +15,16 @@ RELEASE_INPUTS += WIDE_HANDOFF_DIR WIDE_HANDOFF_MODES WIDE_HANDOFF_CORNERS
 # nominal extraction, and the typical corner at the nominal extraction itself.
 WIDE_HANDOFF_SCALES := slow:1.12 typ:1 fast:0.88
 
+# The hand-off parasitics are extracted again from the final DEF by OpenRCX,
+# with the kit's rules and the technology LEF's cut resistances, as sign-off
+# extracts the block (flow/extract.tcl). The flow's own extraction keeps the
+# platform's via resistances, a tenth of the LEF's, and the layout tool's own
+# engine; views written from it put scan_out[5] 0.049 ns from sign-off at the
+# slow corner (run 046), against the hand-off check's 0.04 ns.
+WIDE_EXTRACT_RUN      = LAYOUT_DIR=$(WIDE_LAYOUT) LAYOUT_GRADE=$(WIDE_GRADE) \
+                        EXTRACT_SPEF=$(WIDE_HANDOFF_DIR)/reports/final_rcx.spef \
+                        $(EXTRACT_RUN) -no_splash -threads $(HANDOFF_THREADS)
+
 WIDE_HANDOFF_SDC_RUN  = LAYOUT_DIR=$(WIDE_LAYOUT) LAYOUT_GRADE=$(WIDE_GRADE) HANDOFF_DIR=$(WIDE_HANDOFF_DIR) \
                         $(STA_RUN) -no_splash -threads $(HANDOFF_THREADS)
 WIDE_HANDOFF_VIEW_RUN = LAYOUT_DIR=$(WIDE_LAYOUT) LAYOUT_GRADE=$(WIDE_GRADE) LAYOUT_SDC=$(WIDE_SDC) \
@@ -28,16 +38,17 @@ WIDE_HANDOFF_VIEW_RUN = LAYOUT_DIR=$(WIDE_LAYOUT) LAYOUT_GRADE=$(WIDE_GRADE) LAY
 # named after its corner alone (spr_wide_slow.lib), a shift view after its
 # mode and corner (spr_wide_shift_slow.lib).
 wide-handoff: $(WIDE_LAYOUT)/final.def $(WIDE_LAYOUT)/final.gds $(WIDE_LAYOUT)/final.spef \
-              flow/handoff.tcl flow/handoff_sdc.tcl
+              flow/handoff.tcl flow/handoff_sdc.tcl flow/extract.tcl
 	rm -rf $(WIDE_HANDOFF_DIR)
 	mkdir -p $(WIDE_HANDOFF_DIR)/sdc $(WIDE_HANDOFF_DIR)/reports
+	$(WIDE_EXTRACT_RUN) -log $(WIDE_HANDOFF_DIR)/reports/extract.log flow/extract.tcl
 	cp $(WIDE_LAYOUT)/final.gds $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).gds
 	cp $(WIDE_LAYOUT)/final.v $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).v
-	cp $(WIDE_LAYOUT)/final.spef $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).spef
-	[ "$$(grep -m1 '^\*DESIGN' $(WIDE_LAYOUT)/final.spef)" = '*DESIGN "$(WIDE_TOP)"' ]
-	[ "$$(grep -m1 '^\*C_UNIT' $(WIDE_LAYOUT)/final.spef)" = '*C_UNIT 1 PF' ]
+	cp $(WIDE_HANDOFF_DIR)/reports/final_rcx.spef $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).spef
+	[ "$$(grep -m1 '^\*DESIGN' $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).spef)" = '*DESIGN "$(WIDE_TOP)"' ]
+	[ "$$(grep -m1 '^\*C_UNIT' $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).spef)" = '*C_UNIT 1 PF' ]
 	set -e; for pair in $(WIDE_HANDOFF_SCALES); do \
-	    sed "0,/^\*C_UNIT 1 PF\$$/s//*C_UNIT $${pair#*:} PF/" $(WIDE_LAYOUT)/final.spef \
+	    sed "0,/^\*C_UNIT 1 PF\$$/s//*C_UNIT $${pair#*:} PF/" $(WIDE_HANDOFF_DIR)/$(WIDE_TOP).spef \
 	        > $(WIDE_HANDOFF_DIR)/$(WIDE_TOP)_$${pair%%:*}.spef; \
 	done
 	set -e; for mode in $(WIDE_HANDOFF_MODES); do for corner in $(WIDE_HANDOFF_CORNERS); do \

@@ -23,7 +23,10 @@ from pathlib import Path
 # Liberty. Sign-off extracts again with the same rules. On the run 009 layout
 # the two extractions put the mean register clock arrival 0.021 ns apart, and
 # a view's tables stand up to 0.013 ns from the netlist they were written
-# from, so a port figure of a view may stand 0.04 ns from sign-off's.
+# from, so a port figure of a view may stand 0.04 ns from sign-off's. Release
+# 4.0's views come from an OpenRCX extraction of the final DEF, which equals
+# sign-off's net for net (run 047); the tolerance is the same for every
+# release.
 EXTRACTION_NS = 0.021
 VIEW_TABLES_NS = 0.013
 # A sign-off run on the flow platform's older copy of the cell Liberty
@@ -410,8 +413,11 @@ def check_pins(report, facts, log, bits, views):
     grid += sum(1 for row in facts if row[0] == "obstruction" and row[1] == CHIP_GRID_LAYER)
     report.item("supply chip grid", f"{grid} shapes on {CHIP_GRID_LAYER}, which the chip grid owns", grid == 0)
 
-    # Outputs left open (the spare cells') have no net to extract, so they
-    # are the only drivers that may lack parasitics.
+    # Outputs left open (the spare cells') and input ports that reach no cell
+    # have no wire to extract, so they are the only drivers that may lack
+    # parasitics. OpenRCX writes no net for such a port (release 4.0's
+    # hand-off SPEF); the layout tool's extraction gives it its pin's
+    # capacitance.
     listing = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers",
                         log, re.S)
     if listing is None:
@@ -420,9 +426,11 @@ def check_pins(report, facts, log, bits, views):
     if len(unannotated) != int(listing.group(1)):
         raise CheckFailed(f"{listing.group(1)} unannotated drivers counted, {len(unannotated)} listed")
     open_outputs = {row[1] for row in facts if row[0] == "open_output"}
-    wired = sorted(unannotated - open_outputs)
+    unloaded_inputs = {row[1] for row in facts if row[0] == "unloaded_input"}
+    wired = sorted(unannotated - open_outputs - unloaded_inputs)
     report.item(f"netlist {CELL}.spef", f"{len(unannotated)} drivers without parasitics, {len(wired)} of them on a net"
-                + (f" (first {wired[0]})" if wired else f", {len(open_outputs)} outputs open")
+                + (f" (first {wired[0]})" if wired else
+                   f", {len(open_outputs)} outputs open, {len(unannotated & unloaded_inputs)} inputs unloaded")
                 + f", {listing.group(3)} partly without", not wired and listing.group(3) == "0")
 
 

@@ -92,6 +92,14 @@ if {$part eq "pins"} {
             }
         }
     }
+    # Nor has an input port whose net reaches no cell pin (unused register
+    # data bits). A port whose net is not found by its name is not listed.
+    foreach port [get_ports -filter "direction == input" *] {
+        set net [get_nets -quiet [get_full_name $port]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
+            emit unloaded_input [get_full_name $port]
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
