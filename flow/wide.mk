@@ -82,9 +82,12 @@ WIDE_TRIALS        := goal mid room mid_stock
 # Ceiling trials: an outline with islands planned for four in reach
 WIDE_CEILING_TRIALS := $(addsuffix _ceiling,$(WIDE_TRIALS))
 WIDE_CEILING_SPARES := flow/trials/spares_ceiling.json
+# The outline trials keep the spare configuration that they were made with,
+# before the release's clock-gate rule
+WIDE_TRIAL_SPARES  := flow/trials/spares_wide_trials.json
 
 RELEASE_INPUTS += WIDE_LAYOUT WIDE_GRADE WIDE_THREADS WIDE_SPARES_CONFIG WIDE_SPARES_LEF WIDE_SPARES_RELEASE WIDE_TRIALS_DIR \
-                  WIDE_TRIALS WIDE_CEILING_TRIALS WIDE_CEILING_SPARES
+                  WIDE_TRIALS WIDE_CEILING_TRIALS WIDE_CEILING_SPARES WIDE_TRIAL_SPARES
 
 WIDE_FLOORPLAN_FILES := flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pins_rule.tcl \
                         flow/pins_115.tcl flow/scan_swap.tcl
@@ -195,7 +198,7 @@ endef
 
 $(eval $(call wide_layout,$(WIDE_LAYOUT),$(WIDE_GRADE),gate,$(WIDE_SPARES_CONFIG)))
 $(foreach trial,$(WIDE_TRIALS),\
-    $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial).tcl,,$(WIDE_SPARES_CONFIG))))
+    $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial).tcl,,$(WIDE_TRIAL_SPARES))))
 $(foreach trial,$(WIDE_CEILING_TRIALS),\
     $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial:_ceiling=).tcl,,$(WIDE_CEILING_SPARES))))
 
