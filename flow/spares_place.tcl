@@ -9,9 +9,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The plan sets spare_prefix, spare_flop_pins and spare_islands.
+# The plan sets spare_prefix, spare_flop_pins and spare_islands, and from
+# release 4.0 on spare_gate_clock_reach.
 source $::env(SPARES_PLAN)
 set prefix $spare_prefix
+if {![info exists spare_gate_clock_reach]} {
+    set spare_gate_clock_reach 0
+}
 
 set report [open $out_dir/spares.rpt w]
 proc note {text} {
@@ -249,6 +253,67 @@ foreach flop $flops {
     incr spare_links
     note [format "chain link: %s -> %s -> %s, %.1f um more wire" [$previous getName] $name [$next getName] \
         [expr {$detour / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Spare clock gates on the tree
+# ------------------------------------------------------------------------------
+# A fix clocks its spare flip-flops from a leaf net of the ungated tree near
+# its island. The leaves reach the ungated sinks of the pixel clock, its
+# clock gates and the registers on the clock net itself, so an island with
+# none of them within spare_gate_clock_reach (um, from the plan's
+# configuration) of its clock gate gets that gate's clock pin
+# on the pixel clock net: the tree then brings a leaf to it, and its enable
+# stays tied low, so that its output stays low. The tie net loses that load,
+# and goes with it if it has no other.
+set gated_islands {}
+if {$spare_gate_clock_reach > 0} {
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "BLOCK" || [string match "${prefix}*" [$inst getName]]} {
+            continue
+        }
+        lappend sinks [centre $inst]
+    }
+    if {![llength $sinks]} {
+        error "no ungated sink on $clock_root_clock"
+    }
+    set reach [expr {$spare_gate_clock_reach * $dbu}]
+    foreach island $spare_islands {
+        set gate NULL
+        foreach cell [dict get $island cells] {
+            if {[dict get $cell kind] eq "icg"} {
+                set gate [$block findInst [dict get $cell name]]
+            }
+        }
+        if {$gate eq "NULL"} {
+            error "[dict get $island name] has no clock gate"
+        }
+        set here [centre $gate]
+        set nearest {}
+        foreach sink $sinks {
+            set d [distance $here $sink]
+            if {$nearest eq "" || $d < $nearest} {
+                set nearest $d
+            }
+        }
+        if {$nearest <= $reach} {
+            continue
+        }
+        set pin [$gate findITerm CLK]
+        set tie_net [$pin getNet]
+        $pin disconnect
+        $pin connect $clock_net
+        if {$tie_net ne "NULL" && [input_count $tie_net] == 0} {
+            set logic [lsearch -all -inline -not -exact $logic $tie_net]
+            odb::dbNet_destroy $tie_net
+        }
+        lappend gated_islands [dict get $island name]
+        note [format "spare clock gate: %s on %s, nearest ungated sink %.1f um away" \
+            [$gate getName] $clock_root_clock [expr {$nearest / double($dbu)}]]
+    }
+    note "spare clock gates on the tree: [llength $gated_islands] islands ([join $gated_islands { }])"
 }
 
 # ------------------------------------------------------------------------------

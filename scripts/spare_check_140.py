@@ -7,7 +7,10 @@ ties, the spare flip-flops' clock, scan enable and chain links, the 200 um
 reach of every spare kind, the same reach with each island removed in turn,
 and, where the configuration sets fix_flops, the spare flip-flops that a fix
 of that many registers finds with each island removed in turn. With --taps,
-each island's named leaf clock net must still take a tap."""
+each island's named leaf clock net must still take a tap. Where the
+configuration sets gate_clock_reach_um (release 4.0), the clock gates of the
+islands with no ungated pixel-clock sink that near at placement must be on
+the ungated tree, and every other spare clock gate's clock tied low."""
 
 import argparse
 import json
@@ -19,6 +22,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import spare_taps  # noqa: E402
+from idle_groups import clock_tree, tree_cell  # noqa: E402
 from spare_check import Report, centre, read_def, read_lef, sample  # noqa: E402
 
 REGISTER = re.compile(r"sg13g2_sdfrbpq_")
@@ -280,7 +284,83 @@ def check_fix_size(report, targets, layout, lef, planned, spares, config):
                 f"({farthest[2]} without {farthest[1]})")
 
 
-def check_ties(report, netlist, planned, spares, config):
+# ------------------------------------------------------------------------------
+# Spare clock gates on the tree (release 4.0)
+# ------------------------------------------------------------------------------
+def gated_by_rule(plan, config, lef):
+    """Clock gates that the rule puts on the pixel clock: those of the islands
+    with no ungated sink of the clock (a cell on the clock port's net, macros
+    and spares aside) within gate_clock_reach_um of the gate, on the layout
+    that the plan was made from, with the nearest sink's distance (um)."""
+    if "gate_clock_reach_um" not in config:
+        return {}
+    reach = float(config["gate_clock_reach_um"])
+    layout = read_def(plan["layout"])
+    units = layout["units"]
+    port_nets = [net for net, entry in layout["nets"].items() if ("PIN", spare_taps.CLOCK) in entry["pins"]]
+    if len(port_nets) != 1:
+        raise ValueError(f"{plan['layout']}: {len(port_nets)} nets on the port {spare_taps.CLOCK}")
+    sinks = []
+    for cell, _pin in layout["nets"][port_nets[0]]["pins"]:
+        if cell == "PIN" or cell.replace("\\", "").startswith(config["prefix"]):
+            continue
+        component = layout["components"][cell]
+        if lef[component["master"]]["size"][1] > 10:
+            continue
+        sinks.append(centre(component, lef, units))
+    if not sinks:
+        raise ValueError(f"{plan['layout']}: no ungated sink of {spare_taps.CLOCK}")
+    sinks = np.array(sinks)
+    gated = {}
+    for island in plan["islands"]:
+        gates = [cell for cell in island["cells"] if cell["kind"] == "icg"]
+        if len(gates) != 1:
+            raise ValueError(f"{island['name']}: {len(gates)} clock gates in the plan")
+        width, height = lef[gates[0]["master"]]["size"]
+        x, y = gates[0]["x"] / units + width / 2, gates[0]["y"] / units + height / 2
+        nearest = float(np.min(np.abs(sinks[:, 0] - x) + np.abs(sinks[:, 1] - y)))
+        if nearest > reach:
+            gated[gates[0]["name"]] = nearest
+    return gated
+
+
+def ungated_nets(layout, clock):
+    """Nets of a clock's tree that no clock gate lies ahead of."""
+    components = layout["components"]
+    tree, sinks = clock_tree(layout, [clock])
+    net_of = {(cell, pin): net for net, entry in layout["nets"].items() for cell, pin in entry["pins"]}
+    ungated = set()
+    pending = [net_of[("PIN", clock)]]
+    while pending:
+        net = pending.pop()
+        if net in ungated:
+            continue
+        ungated.add(net)
+        for cell, pin in sinks.get(net, []):
+            pins = tree_cell(components[cell]["master"])
+            if pins and pin == pins[0] and tree[cell]["kind"] != "gate" and tree[cell]["drives"]:
+                pending.append(tree[cell]["drives"])
+    return ungated
+
+
+def check_gate_clocks(report, netlist, planned, spares, config, gated):
+    """The spare clock gates that the rule names, and only those, have their
+    clock pin on an ungated net of the pixel clock."""
+    ungated = ungated_nets(netlist.layout, spare_taps.CLOCK)
+    gates = [name for name in spares if planned[name]["kind"] == "icg"]
+    clocked = {name for name in gates if netlist.net_of.get((name, "CLK")) in ungated}
+    missing = sorted(set(gated) - clocked)
+    extra = sorted(clocked - set(gated))
+    named = sorted(gated, key=lambda name: -gated[name])
+    report.item(7, bool(gates) and not missing and not extra,
+                f"gate clocks: {len(clocked)} of {len(gates)} spare clock gates on an ungated net of "
+                f"{spare_taps.CLOCK}, {len(gated)} by the rule (no ungated sink within "
+                f"{float(config['gate_clock_reach_um']):g} um at placement, farthest "
+                f"{max(gated.values(), default=0.0):.1f} um{sample(named)}), "
+                f"{len(missing)} of them off the tree{sample(missing)}, {len(extra)} others on it{sample(extra)}")
+
+
+def check_ties(report, netlist, planned, spares, config, gated=()):
     limit = config["tie_max_loads"]
     roles = config["flop_pins"]
     lef = netlist.lef
@@ -295,6 +375,8 @@ def check_ties(report, netlist, planned, spares, config):
             role = roles.get(pin) if planned[name]["kind"] == "flop" else None
             if role not in (None, "tie_high"):
                 continue
+            if name in gated and pin == "CLK":
+                continue
             total += 1
             net = netlist.net_of.get((name, pin))
             tie = netlist.driver.get(net) if net else None
@@ -302,9 +384,10 @@ def check_ties(report, netlist, planned, spares, config):
             if tie is None or tie[0] not in planned or planned[tie[0]]["island"] != island \
                     or netlist.layout["components"][tie[0]]["master"] != want:
                 wrong.append(f"{name}/{pin} on {net or 'no net'}")
+    on_tree = f", {len(gated)} clock gates' clock pins on the tree apart" if gated else ""
     report.item(5, total > 0 and not wrong,
                 f"ties: {total - len(wrong)} of {total} tied spare inputs on a tie cell of their own island"
-                f"{sample(wrong)}")
+                f"{sample(wrong)}{on_tree}")
 
     loads = {}
     foreign = []
@@ -325,7 +408,7 @@ def check_ties(report, netlist, planned, spares, config):
                 f"{limit}{sample(over)}, {len(foreign)} reaching beyond their island{sample(foreign)}")
 
 
-def check_logic(report, netlist, planned, spares):
+def check_logic(report, netlist, planned, spares, gated=()):
     """Logic spares drive nothing and share no net with other cells."""
     lef = netlist.lef
     loaded = []
@@ -341,12 +424,17 @@ def check_logic(report, netlist, planned, spares):
             if net and len(netlist.pins(net)) > 1:
                 loaded.append(f"{name}/{pin}")
         for pin in lef[master]["inputs"]:
+            # A clock gate that the rule puts on the tree shares its clock net
+            # (check_gate_clocks).
+            if name in gated and pin == "CLK":
+                continue
             net = netlist.net_of.get((name, pin))
             if net and any(cell not in planned for cell, _pin in netlist.pins(net)):
                 shared.append(f"{name}/{pin}")
+    on_tree = f", {len(gated)} clock gates' clock pins on the tree apart" if gated else ""
     report.item(6, count > 0 and not loaded and not shared,
                 f"logic spares: {count}, {len(loaded)} outputs loaded{sample(loaded)}, {len(shared)} inputs on a "
-                f"net with other cells{sample(shared)}")
+                f"net with other cells{sample(shared)}{on_tree}")
 
 
 def check_unclocked_flops(report, netlist, planned, spares, config):
@@ -477,9 +565,12 @@ def main():
         check_removal(report, targets, islands, table, config["reach_um"])
         if "fix_flops" in config:
             check_fix_size(report, targets, layout, lef, planned, spares, config)
-        check_ties(report, netlist, planned, spares, config)
-        check_logic(report, netlist, planned, spares)
+        gated = gated_by_rule(plan, config, lef)
+        check_ties(report, netlist, planned, spares, config, gated)
+        check_logic(report, netlist, planned, spares, gated)
         check_flops(report, netlist, planned, spares, config)
+        if "gate_clock_reach_um" in config:
+            check_gate_clocks(report, netlist, planned, spares, config, gated)
         if args.taps:
             check_taps(report, layout, lef, plan, args.taps, args.tap_reach, args.tap_fanout)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:

@@ -139,7 +139,7 @@ spare-check-wide: $(WIDE_LAYOUT)/final.def $(WIDE_TAPS)
 spare-check-wide-faults: $(WIDE_LAYOUT)/final.def $(WIDE_TAPS)
 	mkdir -p $(SCRIPTS_DIR)/spare_faults
 	set -e; faults=$(SCRIPTS_DIR)/spare_faults; \
-	for fault in "inverters removal inv" "flops fix size" "floating ties" "taps taps"; do \
+	for fault in "inverters removal inv" "flops fix size" "floating ties" "taps taps" "ungated gate clocks"; do \
 	    set -- $$fault; \
 	    name=$$1; \
 	    python3 tests/cases/spare_faults_140.py $$name $< $(WIDE_LAYOUT)/spares/plan.json $$faults/$$name.def \

@@ -116,8 +116,29 @@ elif mode == "taps":
     text = head + body
     print(f"spare_faults_140: {len(needs[name])} leaf nets in reach of {name} ({' '.join(sorted(needs[name]))}) "
           f"filled to {taps['fanout']} loads with {moved} tied spare inputs of other islands")
+elif mode == "ungated":
+    # Release 4.0: the first spare clock gate on the tree goes back onto a tie
+    # net of its island, as if the rule had left it out
+    nets = text.index("\nNETS ")
+    head, body = text[:nets], text[nets:]
+    found = None
+    for match in re.finditer(r"^\s*- (\S+)((?: \( [^)]+ \))+)", body, re.M):
+        gate = re.search(r" \( (spare_\d+)_icg0 CLK \)", match[2])
+        if gate and not re.search(r"_lo\d+$", match[1]):
+            found = (match[1], gate[1])
+            break
+    if found is None:
+        sys.exit("no spare clock gate on a clock net found")
+    net, island = found
+    body, removed = re.subn(rf"(^\s*- {re.escape(net)}\b[^;]*?) \( {island}_icg0 CLK \)", r"\1", body, count=1,
+                            flags=re.M | re.S)
+    body, added = re.subn(rf"^(\s*- {island}_lo0)( )", rf"\1 ( {island}_icg0 CLK )\2", body, count=1, flags=re.M)
+    if removed != 1 or added != 1:
+        sys.exit(f"{island}_icg0 CLK could not be moved from {net} to {island}_lo0")
+    text = head + body
+    print(f"spare_faults_140: {island}_icg0 CLK moved from {net} to the tie net {island}_lo0")
 else:
-    sys.exit(f"unknown mode {mode}, expected inverters, flops, floating or taps")
+    sys.exit(f"unknown mode {mode}, expected inverters, flops, floating, taps or ungated")
 
 with open(target, "w") as copy:
     copy.write(text)
