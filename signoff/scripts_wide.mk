@@ -124,6 +124,12 @@ $(WIDE_TAPS): $(WIDE_LAYOUT)/final.def $(WIDE_LAYOUT)/spares/plan.tcl scripts/sp
 	    || { cat $(@D)/taps.log; exit 1; }
 	cat $(@D)/taps.log
 
+# Picture of the islands and their taps (runs/)
+.PHONY: wide-taps-picture
+wide-taps-picture: $(WIDE_TAPS) scripts/taps_picture.py
+	python3 scripts/taps_picture.py --def $(WIDE_LAYOUT)/final.def --plan $(WIDE_LAYOUT)/spares/plan.json \
+	    --taps $(WIDE_TAPS) --lef $(WIDE_SPARES_LEF) --macro-lef $(WIDE_MACRO_LEF) --png $(WIDE_LAYOUT)/spares/taps.png
+
 # The release 3.0 items, and each island's named leaf net still in reach with
 # a free load
 SPARE_CHECK_WIDE = python3 scripts/spare_check_140.py --config $(WIDE_SPARES_CONFIG) \
