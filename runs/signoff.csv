@@ -122,18 +122,18 @@ spr_wide,bench_line_width_pixels,2560
 spr_wide,bench_pixels_per_cycle,2
 spr_wide,bench_power_from_ns,1153.3
 spr_wide,bench_power_to_ns,100434
-spr_wide,cell_area_um2,689372
+spr_wide,cell_area_um2,684370
 spr_wide,core_area_um2,2.1455e+06
 spr_wide,die_area_um2,2.21141e+06
 spr_wide,excepted_endpoints,5092
 spr_wide,exceptions,16
 spr_wide,frame_hz_2560x1600_130mhz,63.0425
-spr_wide,hold_slack_ns,0.058927
+spr_wide,hold_slack_ns,0.0447
 spr_wide,max_delays_ns,7
 spr_wide,period_ns,7.692
-spr_wide,power_mw,67.6306
-spr_wide,setup_slack_ns,0.467437
+spr_wide,power_mw,67.4042
+spr_wide,setup_slack_ns,0.283493
 spr_wide,synth_cells,41124
 spr_wide,timed_endpoints,20142
-spr_wide,wire_length_um,2.42668e+06
+spr_wide,wire_length_um,2.41126e+06
 spr_wide,workload_blanking_cycles,8
