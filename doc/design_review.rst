@@ -478,13 +478,13 @@ RR-15 here.
      - The 3.0 layout is 77.2% of the 2.0 die, yet routes 2.326 m of wire against 2.323 m, and the saving in power was put down to the spares alone; part of one sharpen stage sits in the west column, so the worst filter path runs about 400 um west from the window.
      - ``scripts/wire_classes.py`` gives the routed wire by net class and the routed-to-Steiner ratio from a final DEF; the filter's and sharpen's placement was looked at by site on the 4.0 layout (``plan.rst`` section 15.8).
      - ``make wire-classes`` on 2.0, 3.0 and 4.0; the worst-paths picture of run 040
-     - open: signal wire is 2.097 (2.0), 2.092 (3.0) and 2.178 m (4.0) at 1.038 to 1.041 of the Steiner estimate, so the router adds the same detour on every die and the wire is set at placement; the 4.0 filter path 2 still runs into the west column (+0.473 ns), and no placement guidance was added, since the filter class keeps +0.467 ns
+     - open: signal wire is 2.097 (2.0), 2.092 (3.0) and 2.178 m (4.0) at 1.038 to 1.041 of the Steiner estimate, so the router adds the same detour on every die and the wire is set at placement; the 4.0 filter path 2 still runs into the west column (+0.473 ns), and no placement guidance was added, since the filter class kept +0.467 ns (run 046) and keeps +0.378 ns on the release layout with the spare clock gates (run 049, 2.192 m of signal wire at 1.038 of the Steiner estimate)
    * - RR-14
      - low
      - The 3.0 spare flip-flops are unclocked, and the claim that a fix can clock them from a free load of a nearby leaf net is not shown.
-     - The spare taps script names, for each island, the nearest ungated leaf net of ``pclk`` with a free load within 200 um, and the spare check fails when an island has none (``scripts/spare_taps.py``, ``spare_check_140.py --taps``).
-     - ``make spare-taps-wide``, ``make spare-check-wide`` and its fault case (leaf nets filled to the fanout limit)
-     - open: the check fails on the 4.0 layout, where 10 of 74 islands (``spare_00`` to ``spare_07`` in the south corners of the side columns, ``spare_65`` and ``spare_67`` in the west column) have no ungated leaf net within 200 um; on 3.0 6 of 64 islands have none, so the 3.0 claim did not hold there either
+     - The spare taps script names, for each island, the nearest ungated leaf net of ``pclk`` with a free load within 200 um, and the spare check fails when an island has none (``scripts/spare_taps.py``, ``spare_check_140.py --taps``). On 4.0, an island with no ungated sink of ``pclk`` within 200 um of its clock gate at placement gets that gate's clock pin on the clock net before the tree, enable tied low, so that the tree brings a leaf to it (``gate_clock_reach_um``, ``flow/spares_place.tcl``); the spare check holds the clocked gates to that rule.
+     - ``make spare-taps-wide``, ``make spare-check-wide`` and its fault cases (leaf nets filled to the fanout limit; a clocked gate moved back onto its tie net)
+     - covered on 4.0: 74 of 74 islands have a leaf net with a free load within 200 um, 15 of them through their clock gate on the tree, at 29 uW (runs 048, 049); before the rule 10 of 74 had none (runs 043 to 046). On 3.0 6 of 64 islands have none, so the 3.0 claim did not hold there; release 3.0 is not changed
    * - RR-15
      - low
      - The 3.0 spare plan's Tcl header says release 2.0, and some 3.0 reports land under a doubled ``compact/compact/`` folder.

@@ -921,12 +921,14 @@ Supply straps            19 VSS and 18 VDD TopMetal1 straps, 4 um at a
                          ``signoff/spr_wide.sources.toml``
 Abstract                 new: size, pin places, straps, obstructions and the
                          antenna figures of 148 of 162 pins
-Netlist, GDS, SPEF       new layout; 48,071 cells with 1,480 spare and tie
+Netlist, GDS, SPEF       new layout; 47,462 cells with 1,480 spare and tie
                          cells in 74 islands; the scan chains are stitched
-                         anew, so test patterns must be generated again
+                         anew, so test patterns must be generated again;
+                         the SPEF is OpenRCX's extraction of the final DEF,
+                         the one that sign-off times (section 15.4)
 Clock insertion          new figures (section 15.2)
-Power                    42.882 mW of standard cells at full load and
-                         24.748 mW in the macros (section 15.3)
+Power                    42.657 mW of standard cells at full load and
+                         24.747 mW in the macros (section 15.3)
 =======================  =====================================================
 
 15.2 Clock Insertion
@@ -934,39 +936,40 @@ Power                    42.882 mW of standard cells at full load and
 
 The mean clock arrival at the registers of the signed-off layout is given
 below at each corner, from sign-off's ``clocks`` check with the 5% derate
-midway (run 044). The six macros are clocked from a buffer of their own on
-the ``pclk`` port, 1.17 to 1.21 ns ahead of their read registers at the slow
-corner, so the port's load is two buffers.
+midway (run 049). The six macros are clocked from a buffer of their own on
+the ``pclk`` port and from the root net, 1.00 to 1.10 ns ahead of their read
+registers at the slow corner, so the port's load is two buffers.
 
 =======  ======  =========
 Clock    Corner  Mean (ns)
 =======  ======  =========
-pclk     slow    1.786
-pclk     typ     1.117
-pclk     fast    0.734
-cfg_clk  slow    0.726
-cfg_clk  typ     0.454
-cfg_clk  fast    0.300
+pclk     slow    1.624
+pclk     typ     1.019
+pclk     fast    0.671
+cfg_clk  slow    0.743
+cfg_clk  typ     0.464
+cfg_clk  fast    0.305
 =======  ======  =========
 
 15.3 Power
 ----------
 
 Power is measured as in section 13.4, with ``macro_mw`` at 1.884 mW for the
-1024x32 macro (``plan.rst`` section 15.7). The figures of run 044 are listed
+1024x32 macro (``plan.rst`` section 15.7). The figures of run 049 are listed
 below; the SRAM column is counted from the reads and writes of each run.
 
 =========  ==========  ==========  ==========  ====================
 Load       Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share of full
 =========  ==========  ==========  ==========  ====================
-Full       42.882      24.073      66.956      100%
-Half rate  24.432      12.087      36.519      57.0%
-Idle       3.208       0.000       3.208       7.5%
+Full       42.657      24.073      66.730      100%
+Half rate  24.248      12.087      36.335      56.8%
+Idle       3.093       0.000       3.093       7.3%
 =========  ==========  ==========  ==========  ====================
 
-Sign-off's own power figure at full load is 67.631 mW. The cell limit is
+Sign-off's own power figure at full load is 67.404 mW. The cell limit is
 release 2.0's 46.228 mW at 130 MHz, 42.926 mW, and the layout keeps
-0.044 mW of it.
+0.269 mW of it. Fifteen spare clock gates have their clock pin on the tree
+(``plan.rst`` section 15.13) and draw 29 uW of it; their outputs stay low.
 
 15.4 Checks
 -----------
@@ -978,9 +981,18 @@ the rules of section 14.4, with the west and east pins facing the columns
 beside the macro rows instead of the band. Its fault case exchanges two west
 pins and moves one VDD strap.
 
-On run 044 the pin check passed (160 signal pins at the rule's places in the
+The views and stand-alone constraints of release 4.0 are made from an
+extraction of the final DEF by OpenRCX in OpenROAD, with the kit's rules
+and the technology LEF's cut resistances (``flow/extract.tcl``), whose SPEF
+equals sign-off's net for net. The flow's own extraction keeps the
+platform's via resistances, a tenth of the LEF's, and the layout tool's own
+engine; views written from it put ``scan_out[5]`` 0.049 ns from sign-off at
+the slow corner, against the check's 0.04 ns (runs 043 to 047). OpenRCX
+writes no net for an input port that reaches no cell (``reg_wdata[13]`` to
+``reg_wdata[15]``, which no register takes), and the hand-off check lets
+such ports lack parasitics.
+
+On run 049 the pin check passed (160 signal pins at the rule's places in the
 release 2.0 order, 19 VSS and 18 VDD straps by the grid rule), and the
-hand-off check passed every item but one: the slow ``func`` view gives
-``scan_out[5]`` 1.630 ns of output setup against sign-off's 1.678 ns,
-0.049 ns apart against the check's 0.04 ns. The view is pessimistic there,
-and ``scan_out`` carries no data in ``func``.
+hand-off check passed every item; the slow ``func`` scan output figure is
+0.018 ns from sign-off's.

@@ -1821,11 +1821,13 @@ reach, 138 islands instead of 74 (run 042). It routes through detailed
 routing with no marker at 72.3%, with one global-route edge over and
 +0.085 ns of setup, below the trial margin, because the packed islands push
 the filter's and read registers' cells apart. The utilisation check's
-ceiling is 72.3%, a figure known to route. The release ends at 71.3%
-(689,372 um2 of cells), which leaves about 21,000 um2 of the 2,145,501 um2
-core, about 1,450 cells at the layout's mean cell area or 330 scan
-flip-flops, for a base-layer fix, at the cost of setup margin as it is
-used.
+ceiling is 72.3%, a figure known to route. The release ends at 71.1%
+(684,370 um2 of cells, run 049; 71.3% before the spare clock gates of
+section 15.13), which leaves about 25,000 um2 of the 2,145,501 um2 core,
+about 1,700 cells at the layout's mean cell area or 390 scan flip-flops, for
+a base-layer fix, at the cost of setup margin as it is used. The ceiling
+trial was made with the spare configuration of the outline trials, before
+the spare clock gates; it was not repeated.
 
 15.12 Closure
 -------------
@@ -1847,24 +1849,56 @@ fixed in the release's settings:
    reserve the release placement still leaves one Metal2 edge over, while
    the detailed router leaves no marker either way (run 042).
 
-The SRAM read closed as budgeted. The macros lead their read registers by
-1.17 to 1.21 ns at the slow corner and 0.50 to 0.52 ns at the fast corner.
-Sign-off gives the SRAM read +0.511 ns, the SRAM inputs +0.811 ns and decode
-+0.788 ns at the slow corner, and hold into the macros +0.185 ns at the fast
-corner. The flow's figures after the tree were +0.478, +0.790 and +0.632 ns.
-The worst class is the filter (+0.467 ns), whose second path still runs
-from the window's weight row into the west column, where part of one
-resample stage is placed beside the input pins. The routed wire is 2.178 m
-of signal, 0.135 m of clock and 0.114 m of scan, 1.038, 1.024 and 1.034 of
-the Steiner estimate, the same ratios as releases 2.0 and 3.0, so the wire
-is set at placement; no placement guidance was added, since the filter
-keeps more than 0.4 ns.
+On the first release layout (runs 043 to 046) the SRAM read closed as
+budgeted. The macros led their read registers by 1.17 to 1.21 ns at the slow
+corner and 0.50 to 0.52 ns at the fast corner. Sign-off gave the SRAM read
++0.511 ns, the SRAM inputs +0.811 ns and decode +0.788 ns at the slow
+corner, and hold into the macros +0.185 ns at the fast corner. The flow's
+figures after the tree were +0.478, +0.790 and +0.632 ns. The worst class
+was the filter (+0.467 ns), whose second path still runs from the window's
+weight row into the west column, where part of one resample stage is placed
+beside the input pins. The routed wire was 2.178 m of signal, 0.135 m of
+clock and 0.114 m of scan, 1.038, 1.024 and 1.034 of the Steiner estimate,
+the same ratios as releases 2.0 and 3.0, so the wire is set at placement; no
+placement guidance was added, since the filter kept more than 0.4 ns.
 
-Full-load cell power is 42.882 mW against the limit of 42.926 mW, and
+Full-load cell power was 42.882 mW against the limit of 42.926 mW, and
 ``macro_mw`` is 1.884 mW a macro: the engine leaves out 14.495 pJ a cycle of
 the 1024x32 energies at the workload's duties (each macro read in 39.73% and
-written in 19.83% of the cycles). Idle is 7.5% and half rate 57.0% of full
+written in 19.83% of the cycles). Idle was 7.5% and half rate 57.0% of full
 load.
+
+The spare clock gates of section 15.13 give the tree 15 more sinks, and the
+tree that the builder makes with them has 0.16 ns less latency at the slow
+corner (mean register arrival 1.624 ns against 1.786 ns), 28 fewer buffers
+and 0.18 mW less power. The macros were already on the earliest nets (their
+own buffer on the clock port and the root net), so their lead fell with the
+registers' arrival: 1.00 to 1.10 ns at the slow corner and 0.41 to 0.47 ns
+at the fast corner, below the planned 1.15 ns. Sign-off of the release
+layout (run 049) gives:
+
+==========================  =============  =============
+Class (slow corner)         Run 049        Run 046
+==========================  =============  =============
+SRAM read                   +0.283 ns      +0.511 ns
+SRAM inputs                 +0.915 ns      +0.811 ns
+Decode                      +0.544 ns      +0.788 ns
+Filter                      +0.378 ns      +0.467 ns
+Encode                      +0.323 ns
+Hold into macros (fast)     +0.146 ns      +0.185 ns
+Hold, worst (fast)          +0.045 ns      +0.059 ns
+==========================  =============  =============
+
+The SRAM read is now the worst class, with 0.283 ns of the 7.692 ns period
+left. The lead of 1.00 to 1.10 ns is still above the 0.38 to 0.81 ns that
+the budget of section 15.4 asks before the wire, and the worst path's clock
+to output is 7.65 ns derated against the budget's worst case of 7.93 ns. A
+larger lead would need the macro taps to arrive earlier than the root net,
+or the registers later; neither was tried. The routed wire is 2.192 m of signal,
+0.139 m of clock and 0.080 m of scan, 1.038, 1.025 and 1.043 of the Steiner
+estimate (``make wire-classes``). Full-load cell power is 42.657 mW
+(0.269 mW below the limit), idle 7.3% and half rate 56.8% of full load
+(run 049).
 
 15.13 Spares and their taps
 ---------------------------
@@ -1872,13 +1906,28 @@ load.
 The plan has 74 islands of 20 cells (1,480 cells, 1,036 spares,
 23,631 um2), with every kind and two spare flip-flops within 200 um of
 every target also with an island removed (worst second flip-flop 177.0 um).
-The spare flip-flops are unclocked, as planned. The taps named from the
-final layout leave 10 of 74 islands without an ungated leaf net of ``pclk``
-with a free load within 200 um: the eight islands in the south corners of
-the columns beside the macro rows and two in the west column, where only
-gated registers and port buffers stand. Clocking those islands' spare clock
-gates from the tree would add about 0.1 mW (about 11 uW a clock pin with
-its share of the leaves, as the 126 clocked spare flip-flops of run 034
-drew 1.36 mW), more than the 0.044 mW left
-below the power limit, so the spare check's tap item stays failing and is
-listed as pending.
+The spare flip-flops are unclocked, as planned. On the first release
+layout (runs 043 to 046) the taps named from the final layout left 10 of 74
+islands without an ungated leaf net of ``pclk`` with a free load within
+200 um: the eight islands in the south corners of the columns beside the
+macro rows and two in the west column, where every register within 200 um
+is behind a clock gate and no clock gate stands within 200 um (run 048).
+Clocking those islands' spare clock gates was then estimated at about
+0.1 mW from the 126 clocked spare flip-flops of run 034, more than the
+0.044 mW left below the power limit, and the tap item failed.
+
+The release now applies a rule at the spare stage, before the tree: an
+island whose clock gate has no ungated sink of the pixel clock (a clock gate
+or a register on the clock port's net, macros and spares aside) within
+200 um gets that gate's clock pin on the clock net, with its enable and test
+enable still tied low, so its output stays low; the tree builder then brings
+a leaf net into the island (``gate_clock_reach_um`` in
+``flow/spares_wide.json``). The rule names 15 islands: the ten above and
+five whose nearest ungated sink stood 204 to 241 um away. With them every
+island has a leaf net with a free load within 200 um, the farthest tap
+132 um away, and the fewest free loads one (run 049). The 15 gates draw
+29 uW at full load, and the tree built with them draws 0.18 mW less than
+the tree before, so full-load cell power fell from 42.882 to 42.657 mW. The
+spare check holds the clocked gates to the rule, recomputed on the placed
+layout that the plan was made from, and fails on a gate moved back onto its
+tie net (run 048). ``runs/048-taps.png`` shows each island with its tap.
