@@ -54,7 +54,9 @@ pass near them). The nearest ungated
 sink of ``spare_00`` to ``spare_07`` stands up to 512 um away.
 
 The outline trials keep the spare configuration that they were made with
-(``flow/trials/spares_wide_trials.json``).
+(``flow/trials/spares_wide_trials.json``). The ``mid`` trial was rebuilt
+from its stages with it after the change and gave the DEF of runs 040 and
+043 to 046 byte for byte (sha256 f3c4f2ae...).
 
 3 Layout and sign-off
 =====================

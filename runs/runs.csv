@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 047,2026-12-22,add1c5f,handoff,0.467,0.000,0.059,0,0,1530468,release 4.0 hand-off parasitics on the run 046 layout: the flow's extraction keeps the platform's via resistances (a tenth of the LEF's) and the layout tool's engine; the hand-off SPEF is now OpenRCX's extraction of the final DEF (equal to sign-off's but for the header); hand-off check passes (slow scan_out 0.018 ns from sign-off); input ports that reach no cell may lack parasitics
 048,2026-12-22,3de1c31,routed,0.283,0.000,0.045,0,0,1525466,release 4.0 spare clock gates on the tree where no ungated sink is within 200 um at placement (15 islands): 74 of 74 islands with a tap; new tree with 0.16 ns less latency leaves the macro lead at 1.00 to 1.10 ns and the SRAM read at +0.283; sign-off power 67.404 mW (was 67.631)
 049,2026-12-22,0fd4c95,signoff,0.283,0.000,0.045,0,0,1525466,release 4.0 from a clean clone beside the lock with --record: SIGNOFF PASS (DRC with extra rules; lock passed); figures recorded; all 26 project checks pass; full-load cells 42.657 mW of 42.926; make signoff exits 0
+050,2026-12-22,db6c8cb,signoff,0.283,0.000,0.045,0,0,1525466,release 4.0 release run from a clean clone beside the lock (make signoff with --release): SIGNOFF PASS with the lock; all 24 recorded figures match run 049; same DEF; all 26 project checks pass; make signoff exits 0; tagged release-4.0 locally

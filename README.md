@@ -12,7 +12,7 @@ speed grades, 115 MHz (releases 1.0 to 1.3) and 140 MHz (release 2.0), and at
 `spr_wide` (release 4.0) takes lines of up to 2,560 pixels in six 1024x32
 SRAMs at 130 MHz. Each is handed to chip integration as a hard macro.
 
-<img src="runs/040-mid.png" alt="routed layout of spr_wide, release 4.0" width="480">
+<img src="runs/049-layout.png" alt="routed layout of spr_wide, release 4.0" width="480">
 
 ## Release 4.0
 
@@ -39,10 +39,14 @@ worst clock to output). A 2,560 x 1,600 frame at the shortest blanking
 
 The SRAM read closes without an exception: the read registers capture at the
 next edge at every rate, and the macros are clocked from a buffer of their
-own on the clock port, 1.17 to 1.21 ns ahead of their read registers at the
-slow corner (0.50 to 0.52 ns at the fast corner), for a planned lead of
-1.15 ns. At sign-off the SRAM read keeps +0.511 ns, the SRAM inputs
-+0.811 ns and the decoders that the read registers feed +0.788 ns.
+own on the clock port and from the root net, 1.00 to 1.10 ns ahead of their
+read registers at the slow corner (0.41 to 0.47 ns at the fast corner),
+against a planned lead of 1.15 ns. At sign-off the SRAM read keeps
++0.283 ns, the worst class of the block, the SRAM inputs +0.915 ns and the
+decoders that the read registers feed +0.544 ns (run 049). The first release
+layout had leads of 1.17 to 1.21 ns and +0.511 ns; the tree rebuilt with the
+spare clock gates below has 0.16 ns less latency at the registers, while
+the macros were already on the earliest nets.
 
 The die is 1,881.12 x 1,175.58 um (2,211,407 um2), 90.0% of the limit of
 2,458,220 um2. The netlist was taken through detailed routing and timed by
@@ -56,41 +60,56 @@ the area of band and columns and a 400 um band
 ([runs/039-trial-goal-wide.rst](runs/039-trial-goal-wide.rst) to
 [runs/042-ceiling-wide.rst](runs/042-ceiling-wide.rst)). A ceiling trial
 on the chosen outline routed through detailed routing at 72.3% with setup
-falling to +0.085 ns, which leaves about 21,000 um2 (1,450 cells) for a
-base-layer fix.
+falling to +0.085 ns; the release ends at 71.1%, which leaves about
+25,000 um2 (about 1,700 cells) for a base-layer fix.
 
-Run 044, from a clean clone of b755715 beside the lock with `make signoff
+Every island of spare cells has an ungated leaf net of `pclk` with a free
+load within 200 um, which a fix taps to clock a spare flip-flop (finding
+RR-14). On the first release layout 10 of 74 islands had none, in the south
+corners of the columns beside the macro rows and in the west column, where
+every register is behind a clock gate that stands far away. An island with
+no ungated sink of the clock within 200 um of its spare clock gate at
+placement now gets that gate's clock pin on the clock net before the tree,
+its enable tied low, so that the tree brings a leaf to it: 15 islands, at
+29 uW ([runs/048-spare-gates-wide.rst](runs/048-spare-gates-wide.rst),
+<a href="runs/048-taps.png">the islands and their taps</a>). The hand-off
+SPEF, and the views and constraints made from it, come from OpenRCX's
+extraction of the final DEF, the one that sign-off times; the flow's own
+extraction kept the platform's via resistances, a tenth of the LEF's, and
+put one port figure of the slow view 0.049 ns from sign-off
+([runs/047-handoff-parasitics-wide.rst](runs/047-handoff-parasitics-wide.rst)).
+
+Run 049, from a clean clone of 0fd4c95 beside the lock with `make signoff
 SIGNOFF_FLAGS="-j 8 --record"`, built release 4.0 and the six earlier layouts
-(byte for byte as released, 3.0 against run 036), and passed every sign-off
-check of `signoff/spr_wide.toml` with every goal (two pixels a cycle, 2,560
-pixels read back from WIDTH, a line period of 1,288 cycles with 8 cycles of
+(byte for byte as released, 3.0 against run 036), and gave SIGNOFF PASS on
+`signoff/spr_wide.toml` with every goal (two pixels a cycle, 2,560 pixels
+read back from WIDTH, a line period of 1,288 cycles with 8 cycles of
 blanking, 63.04 Hz for 2,560 x 1,600 at 130 MHz, the die area), DRC with the
-kit's main and extra rules, LVS and antennas
-([runs/044-signoff-wide.rst](runs/044-signoff-wide.rst),
-<a href="runs/040-paths.png">the worst paths over the die</a>). Its verdict
-was SIGNOFF FAIL on one item alone: the planted fault of the blanking goal,
-whose entry named the goals, which sign-off cannot aim a fault at; the fault
-now runs through sign-off's goals on a patched copy as a project check.
-Two project checks fail and stand in `signoff/pending`: the spare check's
-new tap item (10 of 74 islands have no free leaf of the clock tree within
-200 um) and one figure of the hand-off check (0.049 ns from sign-off against
-0.04 ns). The first whole sign-off, run 043 in the working tree, gave the
-same figures ([runs/043-signoff-wide-first.rst](runs/043-signoff-wide-first.rst)).
+kit's main and extra rules, LVS, antennas and the lock; all 26 project checks
+passed and `make signoff` exited with 0
+([runs/049-signoff-wide-record.rst](runs/049-signoff-wide-record.rst)). Setup
+is +0.283 ns (SRAM read), hold +0.045 ns (`scan_in[4]` into its chain at the
+fast corner), full-load cell power 42.657 mW against 42.926 mW, sign-off's
+power 67.404 mW.
 
-Release 4.0 is commit 2d0c793 (tagged release-4.0 locally), which adds the
-recorded figures, the blanking fault's project check and documents to
-b755715. The release run 045 from a clean clone of 2d0c793, beside the lock,
-with `make signoff SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF PASS with
-the lock and all 24 recorded figures matching run 044, the same layout and
-views, and 24 of 26 project checks, the two above failing as listed
-([runs/045-release-wide.rst](runs/045-release-wide.rst)). `make signoff`
-therefore still exits with 1. The commits after 2d0c793 add records,
-documents and the CI floorplan checks of the placed layouts; none changes a
-layout, a netlist or a sign-off configuration. Run 046, from a clean clone of
-13ffd63 beside the lock with `--record`, gave SIGNOFF PASS with the extra DRC
-rules and the lock, the figures of run 044 to the last digit, and the same
-24 of 26 project checks
-([runs/046-signoff-wide-record.rst](runs/046-signoff-wide-record.rst)).
+Release 4.0 is commit db6c8cb (tagged release-4.0 locally), which adds the
+recorded figures and run records to 0fd4c95. The release run 050 from a
+clean clone of db6c8cb, beside the lock, with `make signoff
+SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF PASS with the lock and all 24
+recorded figures matching run 049, the same layout, and all 26 project
+checks; `make signoff` exited with 0
+([runs/050-release-wide.rst](runs/050-release-wide.rst)). Under the release
+bars sign-off leaves out the kit's extra DRC rules at this size; run 049 ran
+them on the same DEF. The commits after db6c8cb add documents only; none
+changes a layout, a netlist, a script or a configuration.
+
+The earlier runs of release 4.0 are kept as records: run 044 (first
+recorded sign-off; its verdict failed only on a planted fault that sign-off
+cannot aim at its goals, now a project check), run 045 (the first release
+run, from 2d0c793, with two project checks failing), and run 046, each on
+the first release layout with the spare tap item and one hand-off figure
+failing ([runs/044-signoff-wide.rst](runs/044-signoff-wide.rst) to
+[runs/046-signoff-wide-record.rst](runs/046-signoff-wide-record.rst)).
 
 ## Release 3.0
 
@@ -310,14 +329,13 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 4.0 (`spr_wide`) passes sign-off but is **not signed off as a
-whole**, because two project checks fail. Sign-off gave SIGNOFF PASS on its
-configuration under the release bars with the lock compared and every
-recorded figure matching run 044 (release run 045), with every goal, and
-again with `--record` and the extra DRC rules (run 046). The two
-project checks stand in `signoff/pending` under the project's keys: the
-spare check's tap item on 10 of 74 islands, and one hand-off figure
-0.049 ns from sign-off against the check's 0.04 ns. Release 3.0 is **signed off** by
+Release 4.0 (`spr_wide`) is **signed off** by sign-off: run 049 gave
+SIGNOFF PASS on `signoff/spr_wide.toml` with every goal, the kit's extra DRC
+rules and the lock, and every project check of the release passed; the
+release run 050 gave SIGNOFF PASS under the release bars with the lock
+compared and every recorded figure matching run 049, and again every project
+check passed, so `make signoff` exits with 0. `signoff/pending` holds no row
+of release 4.0. Release 3.0 is **signed off** by
 sign-off: run 036 gave SIGNOFF PASS on the 3.0 configuration with every
 goal, the locked power goal among them, and every project check of the
 release passed; the release run 037 gave SIGNOFF PASS under the release bars
@@ -328,10 +346,10 @@ after release 3.0, every recorded figure matching run 026 and 17 of 17
 project checks), release 1.3 at 115 MHz (runs 020, 021, 023 and 028, with
 one project check open), and releases 1.0 to 1.2 as released. `signoff lock`
 passes with the limits of all four configurations. The 4.0 figures below
-come from run 044 (commit b755715), the 3.0 figures from run 036 (commit
+come from run 049 (commit 0fd4c95), the 3.0 figures from run 036 (commit
 78a0d0c), the 2.0 figures from run 026 (commit 2de8172) and the 1.3 figures
 from run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of
-13ffd63 with an empty HOME: 21 steps passed, 0 failed, in 12 minutes, among
+db6c8cb with an empty HOME: 21 steps passed, 0 failed, in 14 minutes, among
 them the 4.0 bench with coverage and mutants, its flow to placement with
 early sign-off, the equivalence proof of its placed netlist, and the
 floorplan check of the 2.0, 3.0 and 4.0 placed layouts. The block is
@@ -339,36 +357,36 @@ flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 044 (release
+The table lists the targets of the specification against run 049 (release
 4.0, `spr_wide` at 130 MHz), run 036 (release 3.0, 140 MHz on the smaller
 outline), run 026 (release 2.0, 140 MHz) and run 020 (release 1.3, 115 MHz):
 slow corner at 1.08 V and
 125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
 every corner.
 
-| Target | 4.0 limit | 4.0 measured (run 044) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+| Target | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
 |---| --- | --- |---|---|---|---|---|---|---|
-| `pclk` setup, func | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.467 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.059 ns, at the fast corner (`scan_in[5]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
-| SRAM read | within one period, no exception | +0.511 ns, macro clock 1.17 to 1.21 ns ahead; SRAM inputs +0.811 ns, decode +0.788 ns | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
-| Crossings and reset inputs | bounded at 7.0 ns | +0.860 ns (crossing), +1.375 ns (reset bypass in shift) | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
+| `pclk` setup, func | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.283 ns worst slack (SRAM read), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.045 ns, at the fast corner (`scan_in[4]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
+| SRAM read | within one period, no exception | +0.283 ns, macro clock 1.00 to 1.10 ns ahead (planned 1.15 ns); SRAM inputs +0.915 ns, decode +0.544 ns | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
+| Crossings and reset inputs | bounded at 7.0 ns | +0.612 ns (crossing), +1.182 ns (reset in shift) | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
 | Scan shift mode | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +2.130 ns in, +2.274 ns out, port skew 0.095 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
+| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +2.015 ns in, +2.246 ns out, port skew 0.060 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
 | Throughput | 2 pixels a cycle; lines of 2,560 pixels with at least 8 cycles of blanking; 60 Hz at 2560x1600 and 130 MHz | 2.0; 2,560 pixels read back from WIDTH, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
 | Latency | LP + 12 exactly | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
-| Full-load cell power | at most 42.926 mW (2.0 at 130 MHz) | 42.882 mW (SRAM 24.073 mW more); sign-off 67.631 mW | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
-| Idle cell power | at most 15% of full load | 7.5% | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
-| Half-rate cell power | at most 60% of full load | 57.0% | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
+| Full-load cell power | at most 42.926 mW (2.0 at 130 MHz) | 42.657 mW (SRAM 24.073 mW more); sign-off 67.404 mW | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
+| Idle cell power | at most 15% of full load | 7.3% | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
+| Half-rate cell power | at most 60% of full load | 56.8% | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
 | Clock gating | at least 90% of flip-flops | 96.6% of 4,150 (93.3% with the 148 unclocked spares as ungated) | at least 90% of flip-flops | 96.6% of 4,145 (93.8% with the 128 unclocked spares as ungated) | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.097% (1.17 mV) | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
+| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.173% (2.08 mV) | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
 | Scan | every flip-flop on a chain of its clock | 8 chains, 4,150 flip-flops; 148 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
 | Outline | at most 2,458,220 um2, 1.6:1 | 1,881.12 x 1,175.58 um (2,211,407 um2, 90.0% of the limit), pins by the rule (160 of 160) | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-wide`, `make pin-check-compact`, `make pin-check-140` |
-| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.3% final (ceiling 72.3%) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
-| Size | about 34,000 cells (estimate) | 41,124 synthesized; 48,071 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
-| Spares | as 3.0, and a leaf net with a free load within 200 um of each island | as 3.0 met with 74 islands; **not met**: 10 of 74 islands without a leaf net in reach | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
+| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.1% final (ceiling 72.3%) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
+| Size | about 34,000 cells (estimate) | 41,124 synthesized; 47,462 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
+| Spares | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
 | DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
-| Hand-off views | every view as signed off, slow, typical and fast, func and shift | **136 of 137** items: one port figure 0.049 ns from sign-off against 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
+| Hand-off views | every view as signed off, slow, typical and fast, func and shift | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
 
@@ -376,51 +394,55 @@ Closed in release 4.0: every sign-off check of `signoff/spr_wide.toml` with
 its goals (two pixels a cycle, lines of 2,560 pixels read back from WIDTH, 8
 cycles of blanking, 63.04 Hz at 2560x1600 and 130 MHz, a die of 2,211,407 um2
 against at most 2,458,220), DRC with the kit's main and extra rules, LVS and
-antennas, and 24 of the 26 project checks of the release: the planted fault
-of the blanking goal, run through sign-off's goals on a patched copy, scan shift through all eight chains, the four-state reset
-check, clock gating both ways, utilisation against the floorplan figure and
+antennas, and all 26 project checks of the release: the planted fault
+of the blanking goal, run through sign-off's goals on a patched copy, scan
+shift through all eight chains, the four-state reset check, clock gating
+both ways, utilisation against the floorplan figure and
 the ceiling of a detail-routed trial, latency at 2,560-pixel lines, the three
 power loads with the 42.926 mW limit and the 1024x32 SRAM addition, the idle
-power by group, the IR share under the chip grid, the spare fault cases, the
+power by group, the IR share under the chip grid, the spare check with a
+tapped leaf net within 200 um of every island and the spare clock gates held
+to their rule, with its fault cases, the hand-off check of every view, the
 pin check against the release 2.0 abstract with its faults, the equivalence
 proof of the layout netlist against the derivative's sources, the FRAME_LONG
 mutants on the derivative's bench, the release names of the 4.0 stages, and
 the 1.0 to 3.0 DEFs rebuilt byte for byte. The findings DR-24 to DR-28 of the
-release's plan review and RR-15 of the release 3.0 review are answered
+release's plan review and RR-14 and RR-15 of the release 3.0 review are answered
 ([doc/design_review.rst](doc/design_review.rst) sections 1.10 and 1.11).
 
-Open or not checked in release 4.0 (`signoff/pending` holds a row for each
-failing project check):
+Open or not checked in release 4.0 (`signoff/pending` holds no row of the
+release):
 
-- The spare check's new item fails: 10 of 74 islands (`spare_00` to
-  `spare_07` in the south corners of the columns beside the macro rows,
-  `spare_65` and `spare_67` in the west column) have no ungated leaf net of
-  `pclk` with a free load within 200 um, so a fix there would need a longer
-  clock tap. Release 3.0 fails the same item on 6 of its 64 islands. Clocking
-  those islands' spare clock gates from the tree would cost about 0.1 mW
-  (about 11 uW a clock pin with its share of the leaves, as the clocked
-  spare flip-flops of run 034 drew), more than the 0.044 mW left below the
-  power limit (finding RR-14).
-- The hand-off check fails one item of 137: the slow `func` view gives
-  `scan_out[5]` 1.630 ns of output setup against sign-off's 1.678 ns,
-  0.049 ns apart against the check's 0.04 ns. The view is the pessimistic
-  one, and the port carries no data in `func`.
-- The full-load cell power is 42.882 mW against the limit of 42.926 mW, a
-  margin of 0.1%. Power leaves out glitches.
+- The SRAM read is the worst class at +0.283 ns: the macros lead their read
+  registers by 1.00 to 1.10 ns at the slow corner, below the planned
+  1.15 ns, because the tree rebuilt with the spare clock gates has 0.16 ns
+  less latency and the macro taps already hang from the earliest nets. No
+  earlier macro tap was tried.
+- The full-load cell power is 42.657 mW against the limit of 42.926 mW, a
+  margin of 0.6%; power leaves out glitches. The spare flip-flops stay
+  unclocked and off the chains, as in release 3.0: a fix clocks them from
+  the named leaf net, or from its island's clock gate where that is on the
+  tree, and stitches them into a chain in metal.
+- Release 3.0 keeps 6 of its 64 islands without a leaf net in reach; it is
+  not changed.
 - The ceiling trial at 72.3% routes with no marker but leaves one
   global-route edge over and +0.085 ns of setup, below the 0.1 ns asked of a
-  trial; sign-off's DRC decks were not run on it. The room for a fix of about
-  21,000 um2 therefore costs setup margin as it is used.
+  trial; sign-off's DRC decks were not run on it, and it was made before the
+  spare clock gates. The room for a fix of about 25,000 um2 therefore costs
+  setup margin as it is used.
 - The worst filter paths still run into the west column, where part of one
   resample stage is placed beside the input pins (finding RR-13); no
-  placement guidance was added, since the filter class keeps +0.467 ns. The
-  routed wire is 1.034 to 1.038 of the Steiner estimate by class on 4.0, as
+  placement guidance was added, since the filter class keeps +0.378 ns. The
+  routed wire is 1.025 to 1.043 of the Steiner estimate by class on 4.0, as
   on 2.0 and 3.0, so the router adds no extra detour.
 - The release layout holds back less routing capacity on Metal2 to Metal5
   than release 3.0; with the 3.0 reserve its global route leaves one Metal2
   edge over (run 042).
-- Hold at the fast corner is +0.059 ns, on `scan_in[5]` into its chain, which
+- Hold at the fast corner is +0.045 ns, on `scan_in[4]` into its chain, which
   rests on the port's 0 ns early input budget.
+- The static IR drop on VDD rose from 0.097% to 0.173% with the new tree, at
+  a clock buffer of a gated branch in the west column; it stays within the
+  block's 1.0% share.
 - Sign-off's `rtl` proof leaves 527 of 13,459 compare points to random
   simulation (degamma `linear`); the equivalence checker proves the layout
   netlist in full (`make wide-equivalence`).
@@ -643,10 +665,10 @@ the command line.
 | `make compact-trial-NAME`, `make compact-trial-slack-NAME` | an outline trial (`goal`, `two_row`, `band585`, `goal_ceiling`, `two_row_ceiling`) through detailed routing in `build/compact-trials/NAME/`, and sign-off's slack check on it |
 | `make compact-paths-picture`, `make compact-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout by tile and layer |
 | `make spare-check-compact`, `make pin-check-compact`, `make handoff-check-compact`, `make idle-groups` | the 3.0 islands with each removed in turn and a fix of two registers, the 3.0 abstract against that of release 2.0 by the pin and grid rules, every 3.0 view against its sign-off run, and the power of each load by group |
-| `make wide-source`, `make wide-synth`, `make wide-final`, `make wide-handoff` | release 4.0: the derivative's patched copy of the sources, its synthesis at 7.692 ns, its layout (`build/wide/layout/final.def`, `final.gds`) and its views at three corners in both modes (`build/wide/handoff/`) |
+| `make wide-source`, `make wide-synth`, `make wide-final`, `make wide-handoff` | release 4.0: the derivative's patched copy of the sources, its synthesis at 7.692 ns, its layout (`build/wide/layout/final.def`, `final.gds`) and its views at three corners in both modes from an OpenRCX extraction of the final DEF (`build/wide/handoff/`) |
 | `make wide-trial-NAME`, `make wide-trial-slack-NAME` | an outline trial (`goal`, `mid`, `room`, `mid_stock` and the ceiling trials `NAME_ceiling`) through detailed routing in `build/wide-trials/NAME/`, and sign-off's slack check on it |
 | `make wide-paths-picture`, `make wide-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout |
-| `make spare-check-wide`, `make spare-taps-wide`, `make pin-check-wide`, `make handoff-check-wide`, `make wide-equivalence`, `make wire-classes` | the 4.0 islands with their clock taps, the 4.0 abstract against that of release 2.0, every 4.0 view against its sign-off run, the equivalence proof of the layout netlist, and the routed wire by net class against the Steiner estimate |
+| `make spare-check-wide`, `make spare-taps-wide`, `make wide-taps-picture`, `make pin-check-wide`, `make handoff-check-wide`, `make wide-equivalence`, `make wire-classes` | the 4.0 islands with their clock taps and a picture of them, the 4.0 abstract against that of release 2.0, every 4.0 view against its sign-off run, the equivalence proof of the layout netlist, and the routed wire by net class against the Steiner estimate |
 | `make signoff` | release 4.0: its layout and views, the six earlier layouts, the whole sign-off run of `signoff/spr_wide.toml` and the release's project checks |
 | `make signoff-3.0` | release 3.0: its layout, the five earlier layouts, the whole sign-off run of `signoff/spr_compact.toml` and the release's project checks |
 | `make signoff-2.0` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
