@@ -476,9 +476,9 @@ RR-15 here.
    * - RR-13
      - medium
      - The 3.0 layout is 77.2% of the 2.0 die, yet routes 2.326 m of wire against 2.323 m, and the saving in power was put down to the spares alone; part of one sharpen stage sits in the west column, so the worst filter path runs about 400 um west from the window.
-     - ``scripts/wire_classes.py`` gives the routed wire by net class and the routed-to-Steiner ratio from a final DEF; the filter's and sharpen's placement was looked at by site on the 4.0 layout (``plan.rst`` section 15.8).
-     - ``make wire-classes`` on 2.0, 3.0 and 4.0; the worst-paths picture of run 040
-     - open: signal wire is 2.097 (2.0), 2.092 (3.0) and 2.178 m (4.0) at 1.038 to 1.041 of the Steiner estimate, so the router adds the same detour on every die and the wire is set at placement; the 4.0 filter path 2 still runs into the west column (+0.473 ns), and no placement guidance was added, since the filter class kept +0.467 ns (run 046) and keeps +0.378 ns on the release layout with the spare clock gates (run 049, 2.192 m of signal wire at 1.038 of the Steiner estimate)
+     - ``scripts/wire_classes.py`` gives the routed wire by net class and the routed-to-Steiner ratio from a final DEF; the filter's and sharpen's placement was looked at by site on the 4.0 layout (``plan.rst`` section 15.8); the flow takes placement guides that hold named registers in the band (``place_guides``, ``plan.rst`` section 15.14).
+     - ``make wire-classes`` on 2.0, 3.0 and 4.0; the worst-paths picture of run 040; the guide trials of run 052 (``make build/wide-trials/guided/5_placed.odb`` and ``guided_weights``)
+     - covered: signal wire is 2.097 (2.0), 2.092 (3.0) and 2.192 m (4.0, run 049) at 1.038 to 1.041 of the Steiner estimate, so the router adds the same detour on every die and the wire is set at placement; on 4.0 the first resample and sharpen stages sit beside the 540 weight-setting registers in the west column; a guide holding 622 filter registers in the band lengthened the placed wire by 2.9% and took the filter class from +0.385 to +0.130 ns at placement, and one that also held the weights overfilled the band (-0.788 ns), so the release takes no guide and its filter class keeps +0.378 ns at sign-off (run 049)
    * - RR-14
      - low
      - The 3.0 spare flip-flops are unclocked, and the claim that a fix can clock them from a free load of a nearby leaf net is not shown.

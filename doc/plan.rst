@@ -1817,17 +1817,29 @@ setup and 0.05 ns of hold at sign-off. Its band and columns hold
 --------------------
 
 The ceiling trial on the chosen outline plans the spare islands for four in
-reach, 138 islands instead of 74 (run 042). It routes through detailed
-routing with no marker at 72.3%, with one global-route edge over and
-+0.085 ns of setup, below the trial margin, because the packed islands push
-the filter's and read registers' cells apart. The utilisation check's
-ceiling is 72.3%, a figure known to route. The release ends at 71.1%
-(684,370 um2 of cells, run 049; 71.3% before the spare clock gates of
-section 15.13), which leaves about 25,000 um2 of the 2,145,501 um2 core,
-about 1,700 cells at the layout's mean cell area or 390 scan flip-flops, for
-a base-layer fix, at the cost of setup margin as it is used. The ceiling
-trial was made with the spare configuration of the outline trials, before
-the spare clock gates; it was not repeated.
+reach, 138 islands instead of 74. The first one (run 042), made with the
+spare configuration of the outline trials, routed through detailed routing
+with no marker at 72.3%, with one global-route edge over and +0.085 ns of
+setup, below the trial margin, because the packed islands push the filter's
+and read registers' cells apart. It was repeated with the release's spare
+rule, the clock gates of section 15.13 included (run 051). The table
+compares the two.
+
+==========================  =============  =============
+Figure                      Run 042        Run 051
+==========================  =============  =============
+Final utilisation           72.3%          72.1%
+Global route overflow       1 edge         1 edge
+Detailed route markers      0              0
+Sign-off setup (ns)         +0.085         +0.147
+Sign-off hold (ns)          +0.068         +0.059
+==========================  =============  =============
+
+The utilisation check's ceiling is 72.1%, the figure of the release's own
+configuration. The release ends at 71.1% (684,370 um2 of cells, run 049;
+71.3% before the spare clock gates), which leaves the 22,194 um2 that the
+trial adds, about 1,540 cells at the layout's mean cell area or 340 scan
+flip-flops, for a base-layer fix, at the cost of setup margin as it is used.
 
 15.12 Closure
 -------------
@@ -1931,3 +1943,34 @@ the tree before, so full-load cell power fell from 42.882 to 42.657 mW. The
 spare check holds the clocked gates to the rule, recomputed on the placed
 layout that the plan was made from, and fails on a gate moved back onto its
 tie net (run 048). ``runs/048-taps.png`` shows each island with its tap.
+
+15.14 Placement guides
+----------------------
+
+The first resample and sharpen stages of both sites (their ``row_sum``
+registers) and the window's weight rows are placed in the west column and
+the west end of the band, beside the 540 weight-setting registers, which sit
+near the register port on the north-west edge. The worst filter path runs
+from the window in the band west to these row sums (finding R-13).
+
+The flow takes placement guides (``place_guides`` in a settings file). After
+the first global placement, each guide's registers outside the band are
+moved to the nearest point 10 um inside it and held, and the rest is placed
+again around them. A placement region does not serve here, because the
+placer and the legaliser keep every other cell out of it. Two guides were
+tried on the release outline and judged at placement (run 052).
+
+==============================  ==========  ==========  ================
+Figure at placement             Release     Guide 1     Guide 2
+==============================  ==========  ==========  ================
+Registers held in the band      --          622         1,162
+Legalised HPWL (m)              2.145       2.206       2.193
+First sharpen stage (ns)        +0.244      +0.086      -1.033
+Filters (ns)                    +0.385      +0.130      -0.788
+==============================  ==========  ==========  ================
+
+Guide 1 holds the row sums, the window's weight rows and its value window;
+guide 2 adds the weight settings. The first leaves the weights in the west
+column and stretches the logic between them and the row sums over the same
+distance as before. The second overfills the band. The placer's choice
+follows the weight registers and their nets, so the release takes no guide.

@@ -13,6 +13,73 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 set_max_fanout $max_fanout [current_design]
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+
+# ------------------------------------------------------------------------------
+# Placement guides
+# ------------------------------------------------------------------------------
+# A guide moves the registers that its patterns name into the band between the
+# two macro rows, at the nearest point to where they were placed, and holds
+# them there while the rest is placed again around them. Their logic is
+# unnamed after flat synthesis and follows them by its nets. A region would
+# fence every other cell out of the band.
+if {[info exists place_guides]} {
+    set band_x0 {}
+    set band_x1 {}
+    set band_y0 {}
+    set band_y1 {}
+    set core_mid [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend band_x0 [$box xMin]
+        lappend band_x1 [$box xMax]
+        if {[$box yMax] < $core_mid} {
+            lappend band_y0 [$box yMax]
+        } else {
+            lappend band_y1 [$box yMin]
+        }
+    }
+    set margin [expr {round($guide_margin_um * $dbu)}]
+    set x0 [expr {[tcl::mathfunc::min {*}$band_x0] + $margin}]
+    set x1 [expr {[tcl::mathfunc::max {*}$band_x1] - $margin}]
+    set y0 [expr {[tcl::mathfunc::max {*}$band_y0] + $margin}]
+    set y1 [expr {[tcl::mathfunc::min {*}$band_y1] - $margin}]
+
+    set held {}
+    foreach {guide_name patterns} $place_guides {
+        set members 0
+        set moved   0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {![string match $pattern [$inst getName]]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set new_x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+                set new_y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+                if {$new_x != $x || $new_y != $y} {
+                    $inst setLocation $new_x $new_y
+                    incr moved
+                }
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+                incr members
+                break
+            }
+        }
+        if {$members == 0} {
+            error "guide $guide_name names no register"
+        }
+        puts "guide $guide_name: $members registers, $moved moved into the band"
+    }
+
+    global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
 global_connect
 
 # ------------------------------------------------------------------------------

@@ -85,9 +85,16 @@ WIDE_CEILING_SPARES := flow/trials/spares_ceiling.json
 # The outline trials keep the spare configuration that they were made with,
 # before the release's clock-gate rule
 WIDE_TRIAL_SPARES  := flow/trials/spares_wide_trials.json
+# Ceiling trial with the release's spare rule, clock gates on the tree included
+WIDE_GATE_CEILING_TRIALS := mid_gate_ceiling
+WIDE_GATE_CEILING_SPARES := flow/trials/spares_wide_ceiling.json
+# Placement guide trial on the release outline with the release's spares
+WIDE_GUIDED_TRIALS := guided guided_weights
+WIDE_ALL_TRIALS    := $(WIDE_TRIALS) $(WIDE_CEILING_TRIALS) $(WIDE_GATE_CEILING_TRIALS) $(WIDE_GUIDED_TRIALS)
 
 RELEASE_INPUTS += WIDE_LAYOUT WIDE_GRADE WIDE_THREADS WIDE_SPARES_CONFIG WIDE_SPARES_LEF WIDE_SPARES_RELEASE WIDE_TRIALS_DIR \
-                  WIDE_TRIALS WIDE_CEILING_TRIALS WIDE_CEILING_SPARES WIDE_TRIAL_SPARES
+                  WIDE_TRIALS WIDE_CEILING_TRIALS WIDE_CEILING_SPARES WIDE_TRIAL_SPARES \
+                  WIDE_GATE_CEILING_TRIALS WIDE_GATE_CEILING_SPARES WIDE_GUIDED_TRIALS
 
 WIDE_FLOORPLAN_FILES := flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pins_rule.tcl \
                         flow/pins_115.tcl flow/scan_swap.tcl
@@ -201,19 +208,23 @@ $(foreach trial,$(WIDE_TRIALS),\
     $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial).tcl,,$(WIDE_TRIAL_SPARES))))
 $(foreach trial,$(WIDE_CEILING_TRIALS),\
     $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial:_ceiling=).tcl,,$(WIDE_CEILING_SPARES))))
+$(foreach trial,$(WIDE_GATE_CEILING_TRIALS),\
+    $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial:_gate_ceiling=).tcl,,$(WIDE_GATE_CEILING_SPARES))))
+$(foreach trial,$(WIDE_GUIDED_TRIALS),\
+    $(eval $(call wide_layout,$(WIDE_TRIALS_DIR)/$(trial),flow/trials/wide_$(trial).tcl,,$(WIDE_SPARES_CONFIG))))
 
 # Utilisation of the release's floorplan, and the ceiling from the trial on the
-# release outline with islands for four in reach (mid_ceiling: 72.3%, no
-# router marker, one gcell edge one track over beside a TopMetal1 strap,
-# +0.085 ns setup and +0.068 ns hold at sign-off), for the utilisation check
+# release outline with the release's spare rule and islands for four in reach
+# (mid_gate_ceiling: 72.1%, no router marker, one gcell edge one track over,
+# +0.147 ns setup and +0.059 ns hold at sign-off), for the utilisation check
 WIDE_PLANNED_UTIL := 67.6
-WIDE_UTIL_CEILING := 72.3
+WIDE_UTIL_CEILING := 72.1
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 .PHONY: wide-floorplan wide-place wide-spares wide-cts wide-groute wide-route wide-final wide-picture \
-        $(addprefix wide-trial-,$(WIDE_TRIALS) $(WIDE_CEILING_TRIALS))
+        $(addprefix wide-trial-,$(WIDE_ALL_TRIALS))
 
 wide-floorplan: $(WIDE_LAYOUT)/1_floorplan.odb
 wide-place:     $(WIDE_LAYOUT)/5_placed.odb
@@ -225,7 +236,7 @@ wide-final:     $(WIDE_LAYOUT)/final.def $(WIDE_LAYOUT)/final.gds
 wide-picture:   $(WIDE_LAYOUT)/final.png
 
 # A trial outline through detailed routing, with its picture
-$(foreach trial,$(WIDE_TRIALS) $(WIDE_CEILING_TRIALS),$(eval wide-trial-$(trial): \
+$(foreach trial,$(WIDE_ALL_TRIALS),$(eval wide-trial-$(trial): \
     $(WIDE_TRIALS_DIR)/$(trial)/final.def $(WIDE_TRIALS_DIR)/$(trial)/final.gds \
     $(WIDE_TRIALS_DIR)/$(trial)/final.png))
 
@@ -245,7 +256,7 @@ wide-trial-slack-$(1): $(WIDE_TRIALS_DIR)/$(1)/final.def $(WIDE_TRIALS_DIR)/$(1)
 	signoff run $(WIDE_TRIALS_DIR)/$(1)/signoff.toml --only slack $$(SIGNOFF_FLAGS) --out $(WIDE_TRIALS_DIR)/$(1)/slack
 endef
 
-$(foreach trial,$(WIDE_TRIALS) $(WIDE_CEILING_TRIALS),$(eval $(call wide_trial_slack,$(trial))))
+$(foreach trial,$(WIDE_ALL_TRIALS),$(eval $(call wide_trial_slack,$(trial))))
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -273,7 +284,7 @@ wide-congestion-picture$(2): $(1)/8_route.def
 endef
 
 $(eval $(call wide_pictures,$(WIDE_LAYOUT),,$(WIDE_PATHS_RUN)))
-$(foreach trial,$(WIDE_TRIALS) $(WIDE_CEILING_TRIALS),\
+$(foreach trial,$(WIDE_ALL_TRIALS),\
     $(eval $(call wide_pictures,$(WIDE_TRIALS_DIR)/$(trial),-$(trial),$(WIDE_TRIALS_DIR)/$(trial)/slack)))
 
 # ------------------------------------------------------------------------------

@@ -59,9 +59,10 @@ with 265 um columns beside the macro rows, so the plan states the limit as
 the area of band and columns and a 400 um band
 ([runs/039-trial-goal-wide.rst](runs/039-trial-goal-wide.rst) to
 [runs/042-ceiling-wide.rst](runs/042-ceiling-wide.rst)). A ceiling trial
-on the chosen outline routed through detailed routing at 72.3% with setup
-falling to +0.085 ns; the release ends at 71.1%, which leaves about
-25,000 um2 (about 1,700 cells) for a base-layer fix.
+on the chosen outline with the release's spare rule routed through detailed
+routing at 72.1% with no marker and +0.147 ns of setup; the release ends at
+71.1%, which leaves 22,194 um2 (about 1,540 cells) for a base-layer fix
+([runs/051-ceiling-gates-wide.rst](runs/051-ceiling-gates-wide.rst)).
 
 Every island of spare cells has an ungated leaf net of `pclk` with a free
 load within 200 um, which a fix taps to clock a spare flip-flop (finding
@@ -381,7 +382,7 @@ every corner.
 | Static IR drop | 3% per rail, of which the block takes 1.0% | 0.173% (2.08 mV) | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
 | Scan | every flip-flop on a chain of its clock | 8 chains, 4,150 flip-flops; 148 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
 | Outline | at most 2,458,220 um2, 1.6:1 | 1,881.12 x 1,175.58 um (2,211,407 um2, 90.0% of the limit), pins by the rule (160 of 160) | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-wide`, `make pin-check-compact`, `make pin-check-140` |
-| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.1% final (ceiling 72.3%) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
+| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.1% final (ceiling 72.1%, run 051) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
 | Size | about 34,000 cells (estimate) | 41,124 synthesized; 47,462 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
 | Spares | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
 | DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
@@ -407,7 +408,7 @@ pin check against the release 2.0 abstract with its faults, the equivalence
 proof of the layout netlist against the derivative's sources, the FRAME_LONG
 mutants on the derivative's bench, the release names of the 4.0 stages, and
 the 1.0 to 3.0 DEFs rebuilt byte for byte. The findings DR-24 to DR-28 of the
-release's plan review and RR-14 and RR-15 of the release 3.0 review are answered
+release's plan review and RR-13 to RR-15 of the release 3.0 review are answered
 ([doc/design_review.rst](doc/design_review.rst) sections 1.10 and 1.11).
 
 Open or not checked in release 4.0 (`signoff/pending` holds no row of the
@@ -425,16 +426,17 @@ release):
   tree, and stitches them into a chain in metal.
 - Release 3.0 keeps 6 of its 64 islands without a leaf net in reach; it is
   not changed.
-- The ceiling trial at 72.3% routes with no marker but leaves one
-  global-route edge over and +0.085 ns of setup, below the 0.1 ns asked of a
-  trial; sign-off's DRC decks were not run on it, and it was made before the
-  spare clock gates. The room for a fix of about 25,000 um2 therefore costs
-  setup margin as it is used.
-- The worst filter paths still run into the west column, where part of one
-  resample stage is placed beside the input pins (finding RR-13); no
-  placement guidance was added, since the filter class keeps +0.378 ns. The
-  routed wire is 1.025 to 1.043 of the Steiner estimate by class on 4.0, as
-  on 2.0 and 3.0, so the router adds no extra detour.
+- The ceiling trial at 72.1% (run 051) routes with no marker and keeps
+  +0.147 ns of setup, but its global route leaves one Metal2 edge one track
+  over; sign-off's DRC decks were not run on it. The room for a fix of
+  22,194 um2 costs setup margin as it is used.
+- The worst filter paths still run into the west column, where the first
+  resample and sharpen stages sit beside the 540 weight-setting registers
+  (finding RR-13). Two placement guides that held these registers in the
+  band lengthened the placed wire by 2.2 to 2.9% and cost the filter class
+  0.16 ns or more at placement, so none was taken (run 052). The routed
+  wire is 1.025 to 1.043 of the Steiner estimate by class on 4.0, as on 2.0
+  and 3.0, so the router adds no extra detour.
 - The release layout holds back less routing capacity on Metal2 to Metal5
   than release 3.0; with the 3.0 reserve its global route leaves one Metal2
   edge over (run 042).
