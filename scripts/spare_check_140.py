@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# spare_check_140.py: spare islands of releases 2.0 and 3.0 against their plan
+# spare_check_140.py: spare islands of releases 2.0 to 4.0 against their plan
 # ==============================================================================
-"""Holds a layout of release 2.0 or 3.0 to its spare plan: counts, places,
+"""Holds a layout of release 2.0, 3.0 or 4.0 to its spare plan: counts, places,
 ties, the spare flip-flops' clock, scan enable and chain links, the 200 um
 reach of every spare kind, the same reach with each island removed in turn,
 and, where the configuration sets fix_flops, the spare flip-flops that a fix

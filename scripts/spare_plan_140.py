@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# spare_plan_140.py: spare islands of release 2.0 on the placed layout
+# spare_plan_140.py: spare islands of releases 2.0 to 4.0 on the placed layout
 # ==============================================================================
-"""Island places for the spare cells of release 2.0 (doc/plan.rst section 13.7).
+"""Island places for the spare cells of releases 2.0 to 4.0 (doc/plan.rst
+sections 13.7, 14.8 and 15.9).
 
 Every register, every cell of the register port and the settings, and every
 port buffer must have a spare of each kind within reach in two islands or
