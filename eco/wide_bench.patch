@@ -270,16 +270,48 @@
    // a frame taller than 2,048 lines
    frame = random_frame("tall", 4, 2050, 1);
    send_frame(frame);
-@@ -751,7 +780,7 @@
+@@ -587,6 +616,7 @@
+ task automatic run_edges();
+   spr_frame frame;
+   string    name;
++  int       threshold[2] = '{1100, 2200};
+ 
+   // corners and edges with distinct values
+   frame = new("distinct", 8, 4, 1);
+@@ -628,6 +658,14 @@
+     send_frame(random_frame($sformatf("random_phase%0d", phase), 32, 5, 1));
+     send_frame(random_frame($sformatf("random_half_phase%0d", phase), 20, 3, 2));
+   end
++
++  // detector thresholds above 1,023, with full gain and no fringe clamp
++  reg_write_value('h09, 255);
++  reg_write_value('h0a, 4095);
++  foreach (threshold[i]) begin
++    reg_write_value('h08, threshold[i]);
++    send_frame(random_frame($sformatf("threshold%0d", threshold[i]), 32, 4, 1));
++  end
+   drain();
+   check_status(0, "after the cycle frames");
+ endtask
+@@ -751,7 +789,16 @@
    send_frame(random_frame("inside", 8, 3, 1));
    error_result('h10, "SOF_EARLY inside a frame");
  
 -  // WIDTH: a first line of one pair, and one of 721 pairs
++  // PERIOD saturates at 65,535 after a line of 65,536 cycles, and in_sof then cuts the frame
++  frame = random_frame("long_period", 8, 3, 1, 65536);
++  send_line(frame, 0, pairs, 1, frame.period, 1'b1, 1'b1, 1'b1);
++  send_line(frame, 1, pairs, 1, period, 1'b1, 1'b0, 1'b1);
++  reg_expect('h05, 'hffff, "PERIOD after a line period of 65,536");
++  error_at_next_sof = 1'b1;
++  send_frame(random_frame("after_long_period", 8, 3, 1));
++  error_result('h10, "SOF_EARLY after a line period of 65,536");
++
 +  // WIDTH: a first line of one pair, and one of 1,281 pairs
    frame = random_frame("one_pair", 8, 3, 1);
    send_line(frame, 0, 1, 1, period, 1'b1, 1'b1, 1'b1);
    contract_error(pclk_edge - period + 2);
-@@ -759,12 +788,33 @@
+@@ -759,12 +806,33 @@
    send_line(frame, 2, 1, 1, period, 1'b1, 1'b0, 1'b0);
    idle(period + 12);
    error_result('h02, "WIDTH of one pair");
