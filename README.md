@@ -448,13 +448,17 @@ release):
 - Sign-off's `rtl` proof leaves 527 of 13,459 compare points to random
   simulation (degamma `linear`); the equivalence checker proves the layout
   netlist in full (`make wide-equivalence`).
-- Under other mutant draws than sign-off's default (seeds 1 and 2), one to
-  three mutants survive, all in logic unchanged from release 1.3 (the
-  saturating count, the window's weight reload gate after a contract error,
-  a prefetch in the blanking, the acknowledge flop's reset); no test that
-  the specification supports was found for them. Two branches stay
-  uncovered: the saturations at 65,535 and 262,143 cycles between line
-  starts.
+- Under other mutant draws than sign-off's default, mutants survive that
+  change nothing which the interface specification defines: three of seed
+  1, two of seed 2 and one of seed 3, all in logic unchanged from release
+  1.3 (the count since `in_sol` stopping one short of 262,143, the window's
+  weight reload gate, the accept without its error term, a prefetch in the
+  blanking, the acknowledge flop's asynchronous reset). Two more of seed 3
+  are caught by tests added to the derivative's bench (PERIOD saturating at
+  65,535 after a line of 65,536 cycles, and detector thresholds above
+  1,023). The saturation of the count since `in_sol` at 262,143 stays
+  uncovered: it needs 262,143 cycles without a line start, about 9 s more
+  of simulation, beyond the bench's time budget.
 
 Closed in release 3.0: every sign-off check of `signoff/spr_compact.toml`
 with its goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, a die
