@@ -454,7 +454,7 @@ to 130 MHz.
      - The patched 1.3 bench already has twelve runs, sign-off's limit, so new runs at 2,560 pixels would exceed it and a second workload run would make the source of the figures unclear.
      - The ``workload``, ``half_rate`` and ``idle`` runs move to 2,560-pixel lines, and the new cases go into existing runs: twelve runs, one ``workload``.
      - ``signoff run signoff/spr_wide.toml --only design,bench``
-     - covered: twelve runs pass in 18.0 s of simulation, and ``report.json`` has ``bench_line_period_cycles`` 1,288 and ``bench_line_width_pixels`` 2,560 (run 044)
+     - covered: twelve runs pass in 18.0 s of simulation, and ``report.json`` has ``bench_line_period_cycles`` 1,288 and ``bench_line_width_pixels`` 2,560 (run 044); with the two tests added later to the ``errors`` and ``edges`` runs, still twelve runs, in 22.9 s of sign-off's simulation (run 053)
 
 1.11 Review of release 3.0
 --------------------------

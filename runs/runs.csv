@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 051,2026-12-22,001bc64,routed,0.147,0.000,0.059,1,0,1547660,release 4.0 ceiling trial again with the release's spare rule (clock gates on the tree) and islands for four in reach: 72.1% with one Metal2 edge over and no marker; sign-off +0.147 (encode) and +0.059; ceiling set at 72.1%; room 22194 um2 (about 1540 cells)
 052,2026-12-22,001bc64,placed,-0.540,-99.834,-0.536,,,,release 4.0 placement guide trials (RR-13) at placement with ideal clocks (worst: SRAM read before the macro lead; release -0.525): the filter's first-stage registers held in the band (622) lengthen placed HPWL by 2.9% and cost the filter class 0.16 to 0.25 ns; with the 540 weight settings too the band overflows (filter -1.033 ns); no guide taken
 053,2026-12-22,41ed7d0,signoff,0.283,0.000,0.045,0,0,1525466,release 4.0 from a clean clone beside the lock with --record after the two new bench tests: SIGNOFF PASS (DRC with extra rules; lock passed); figures equal to run 049; branches 99.5%; all 26 project checks pass (ceiling 72.1%); make signoff exits 0
+054,2026-12-22,2f37f93,signoff,0.283,0.000,0.045,0,0,1525466,release 4.0 release run from a clean clone beside the lock (make signoff with --release) after the two new bench tests: SIGNOFF PASS with the lock; all 24 recorded figures match; same DEF; all 26 project checks pass; make signoff exits 0; tagged release-4.0 locally in place of db6c8cb; CI 21 steps passed on the same commit

@@ -93,16 +93,25 @@ is +0.283 ns (SRAM read), hold +0.045 ns (`scan_in[4]` into its chain at the
 fast corner), full-load cell power 42.657 mW against 42.926 mW, sign-off's
 power 67.404 mW.
 
-Release 4.0 is commit db6c8cb (tagged release-4.0 locally), which adds the
-recorded figures and run records to 0fd4c95. The release run 050 from a
-clean clone of db6c8cb, beside the lock, with `make signoff
-SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF PASS with the lock and all 24
-recorded figures matching run 049, the same layout, and all 26 project
-checks; `make signoff` exited with 0
-([runs/050-release-wide.rst](runs/050-release-wide.rst)). Under the release
-bars sign-off leaves out the kit's extra DRC rules at this size; run 049 ran
-them on the same DEF. The commits after db6c8cb add documents only; none
-changes a layout, a netlist, a script or a configuration.
+Run 053, from a clean clone of 41ed7d0 with two more tests in the
+derivative's bench (PERIOD saturating at 65,535, and detector thresholds
+above 1,023), gave the same verdict with the extra DRC rules and the lock,
+the same 22 recorded figures, 99.5% branch coverage, and all 26 project
+checks ([runs/053-signoff-wide-record.rst](runs/053-signoff-wide-record.rst)).
+
+Release 4.0 is commit 2f37f93 (tagged release-4.0 locally), which adds the
+record of run 053 to 41ed7d0. The release run 054 from a clean clone of
+2f37f93, beside the lock, with `make signoff SIGNOFF_FLAGS="-j 8
+--release"`, gave SIGNOFF PASS with the lock and all 24 recorded figures
+matching, the same layout, and all 26 project checks; `make signoff`
+exited with 0
+([runs/054-release-wide.rst](runs/054-release-wide.rst)). Under the release
+bars sign-off leaves out the kit's extra DRC rules at this size; runs 049
+and 053 ran them on the same DEF. The commits after 2f37f93 add documents
+only; none changes a layout, a netlist, a script or a configuration. The
+first release commit with this layout, db6c8cb (release run 050), differs
+from it only in the bench's two tests, the ceiling, the unused placement
+guides and the spare scripts' banners.
 
 The earlier runs of release 4.0 are kept as records: run 044 (first
 recorded sign-off; its verdict failed only on a planted fault that sign-off
@@ -330,12 +339,12 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
-Release 4.0 (`spr_wide`) is **signed off** by sign-off: run 049 gave
+Release 4.0 (`spr_wide`) is **signed off** by sign-off: run 053 gave
 SIGNOFF PASS on `signoff/spr_wide.toml` with every goal, the kit's extra DRC
 rules and the lock, and every project check of the release passed; the
-release run 050 gave SIGNOFF PASS under the release bars with the lock
-compared and every recorded figure matching run 049, and again every project
-check passed, so `make signoff` exits with 0. `signoff/pending` holds no row
+release run 054 gave SIGNOFF PASS under the release bars with the lock
+compared and every recorded figure matching, and again every project check
+passed, so `make signoff` exits with 0. `signoff/pending` holds no row
 of release 4.0. Release 3.0 is **signed off** by
 sign-off: run 036 gave SIGNOFF PASS on the 3.0 configuration with every
 goal, the locked power goal among them, and every project check of the
@@ -347,10 +356,11 @@ after release 3.0, every recorded figure matching run 026 and 17 of 17
 project checks), release 1.3 at 115 MHz (runs 020, 021, 023 and 028, with
 one project check open), and releases 1.0 to 1.2 as released. `signoff lock`
 passes with the limits of all four configurations. The 4.0 figures below
-come from run 049 (commit 0fd4c95), the 3.0 figures from run 036 (commit
+come from run 049 (commit 0fd4c95), which run 053 (commit 41ed7d0) repeated
+with the same recorded figures and the same DEF, the 3.0 figures from run 036 (commit
 78a0d0c), the 2.0 figures from run 026 (commit 2de8172) and the 1.3 figures
 from run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of
-db6c8cb with an empty HOME: 21 steps passed, 0 failed, in 14 minutes, among
+2f37f93 with an empty HOME: 21 steps passed, 0 failed, in 11 minutes, among
 them the 4.0 bench with coverage and mutants, its flow to placement with
 early sign-off, the equivalence proof of its placed netlist, and the
 floorplan check of the 2.0, 3.0 and 4.0 placed layouts. The block is
@@ -386,7 +396,7 @@ every corner.
 | Size | about 34,000 cells (estimate) | 41,124 synthesized; 47,462 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
 | Spares | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
 | DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
+| Coverage, mutants | per sign-off | 100% lines, 99.5% branches (run 053); 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
 | Hand-off views | every view as signed off, slow, typical and fast, func and shift | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
@@ -672,7 +682,7 @@ the command line.
 | `make compact-paths-picture`, `make compact-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout by tile and layer |
 | `make spare-check-compact`, `make pin-check-compact`, `make handoff-check-compact`, `make idle-groups` | the 3.0 islands with each removed in turn and a fix of two registers, the 3.0 abstract against that of release 2.0 by the pin and grid rules, every 3.0 view against its sign-off run, and the power of each load by group |
 | `make wide-source`, `make wide-synth`, `make wide-final`, `make wide-handoff` | release 4.0: the derivative's patched copy of the sources, its synthesis at 7.692 ns, its layout (`build/wide/layout/final.def`, `final.gds`) and its views at three corners in both modes from an OpenRCX extraction of the final DEF (`build/wide/handoff/`) |
-| `make wide-trial-NAME`, `make wide-trial-slack-NAME` | an outline trial (`goal`, `mid`, `room`, `mid_stock` and the ceiling trials `NAME_ceiling`) through detailed routing in `build/wide-trials/NAME/`, and sign-off's slack check on it |
+| `make wide-trial-NAME`, `make wide-trial-slack-NAME` | an outline trial (`goal`, `mid`, `room`, `mid_stock`, the ceiling trials `NAME_ceiling` and `mid_gate_ceiling` with the release's spare rule, and the placement guide trials `guided` and `guided_weights`) through detailed routing in `build/wide-trials/NAME/`, and sign-off's slack check on it |
 | `make wide-paths-picture`, `make wide-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout |
 | `make spare-check-wide`, `make spare-taps-wide`, `make wide-taps-picture`, `make pin-check-wide`, `make handoff-check-wide`, `make wide-equivalence`, `make wire-classes` | the 4.0 islands with their clock taps and a picture of them, the 4.0 abstract against that of release 2.0, every 4.0 view against its sign-off run, the equivalence proof of the layout netlist, and the routed wire by net class against the Steiner estimate |
 | `make signoff` | release 4.0: its layout and views, the six earlier layouts, the whole sign-off run of `signoff/spr_wide.toml` and the release's project checks |
