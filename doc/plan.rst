@@ -1974,3 +1974,166 @@ guide 2 adds the weight settings. The first leaves the weights in the west
 column and stretches the logic between them and the row sums over the same
 distance as before. The second overfills the band. The placer's choice
 follows the weight registers and their nets, so the release takes no guide.
+
+16 Power Recovery of Release 5.0
+================================
+
+Release 5.0 is a new base-layer layout of ``spr_wide`` whose standard cells
+draw at least 8% less power at full load than release 4.0's: at most
+39.24 mW against 42.657 mW, a saving of 3.417 mW. The cell name, function,
+ID value (0x5357), latency, ports, pin places and shapes, outline, layers,
+clocks, corners, uncertainties, port budgets, power grid, macro places, spare
+rule and taps are those of release 4.0, so the top level swaps the GDS,
+netlist, SPEF and Liberty and keeps the abstract. What changes inside is the
+synthesis settings, the clock tree, cell sizes and the placement. The limit
+is set on the cells alone (sign-off's power less its macro power), so that
+the SRAM addition of 1.884 mW a macro and the macros' access duties neither
+help nor hurt it, and the macro clock stays ungated. Setup must keep
++0.10 ns at sign-off and no timing exception is added.
+
+16.1 Measured split
+-------------------
+
+The split below is taken from sign-off's power run of the release 4.0
+layout at full load (the workload run, typical corner, DEF 6d10911b). Each
+cell's internal, switching and leakage power is that of sign-off's own
+instance table, sorted by cell class. Switching power is charged to the
+cell that drives the net.
+
+==========================  ======  =========  ==========  =========  =======
+Class                       Cells   Internal   Switching   Total      Share
+==========================  ======  =========  ==========  =========  =======
+Flip-flops                  4,298   17.826     3.114       20.943     49.1%
+Combinational cells         33,190  3.684      5.857       9.545      22.4%
+Signal buffers, inverters   8,894   0.599      3.723       4.322      10.1%
+Clock-tree buffers          863     3.467      3.768       7.235      17.0%
+Clock gates                 217     0.434      0.178       0.612      1.4%
+==========================  ======  =========  ==========  =========  =======
+
+Figures are in mW (leakage is below 0.01 mW in every class). The
+flip-flops' internal power is mostly their clock pins: at about 0.021 pJ a
+cycle in the typical Liberty, the 3,000 registers of the window and the two
+filter sites, clocked on the 79.4% of cycles on which their half of the
+pipeline has valid pairs, take about 6.5 mW, and the registers of the whole
+block about 11 mW. The clock-tree buffers' switching power is the tree's
+wire and the registers' clock pins. Neither moves without fewer registers
+clocked.
+
+The clock-tree buffers are larger than their loads need. The tree below the
+root holds 104 buffers of drive 16 (78 upper-level buffers, most at the top
+of a gated branch, and 26 leaf buffers) and 174 of drive 8, and their
+internal power alone grows with their size:
+
+==========================  ======  ===================  =====================
+Clock-tree cell             Cells   Internal (mW)        Internal a cell (uW)
+==========================  ======  ===================  =====================
+Leaf, drive 2               203     0.226                1.1
+Leaf, drive 4               371     1.029                2.8
+Leaf, drive 8               123     0.704                5.7
+Leaf, drive 16              26      0.404                15.5
+Upper level, drive 8        51      0.299                5.9
+Upper level, drive 16       78      0.801                10.3
+==========================  ======  ===================  =====================
+
+Among the signal buffers, the setup repair's rebuffers (3,893 cells,
+1.6 mW) and the 3,808 inverters of synthesis (2.0 mW) are the largest
+groups. The split by unit and by switched capacitance (pins against wire,
+clock nets against signal nets), and each clock gate's enable duty against
+the share of cycles in which one of its registers changes, come from
+``make power-split-wide`` (finding R-18).
+
+16.2 Levers
+-----------
+
+Three levers of a first draft are already spent in release 4.0 and are not
+counted: the line-buffer read and write registers are enabled on exactly
+their load cycles at every rate, every flip-flop is the scan cell without
+the inverted output, and the SRAM enables are raised only on accesses. The
+levers below are estimated from the split, with the saving over the
+workload's full window. Each is judged on its own as a routed trial of the
+release 4.0 netlist, by sign-off's power and slack checks on that layout,
+before it goes into the release. A routed trial takes about three minutes
+and sign-off's power and slack three more, so each lever is judged on the
+measure of the goal itself rather than an estimate at placement.
+
+=====  ==============================  ==========  ==================================
+Lever  Change                          Estimate    Cost
+=====  ==============================  ==========  ==================================
+L1     Clock tree of drive 2 to 8       0.8 mW     Later register clocks: the SRAM
+       below the root                              read gains, the SRAM inputs and
+                                                   ports lose the same
+L2     Power recovery: cells on paths   0.9 mW     Setup slack given up down to the
+       with slack above a guard band               guard band; more hold buffers
+       downsized
+L3     Synthesis without the 1.10      0.5 mW     Setup at placement; fewer upsized
+       late derate                                 cells and rebuffers
+L4     Higher placement density         0.3 mW     Routing congestion, room for a fix
+       (0.60 to 0.70)
+L5     Placement that prices register   0.5 mW     Setup of the filter sites
+       clock pins and keeps each
+       gate's registers together
+L6     Leaf buffers of drive 2 and 4    0.4 mW     Clock slew at the registers
+       only
+=====  ==============================  ==========  ==================================
+
+The estimates add up to 3.4 mW. L1 takes the 104 buffers of drive 16 below
+the root to drive 8 or less (0.6 mW of internal power) and the input pins
+that they load off the nets above them. L2 counts about 7% of the 13.8 mW
+of combinational cells and signal buffers, the share of cells that a
+downsizing pass reaches with 0.3 ns of slack held back. L3 is the share of
+the signal buffers and upsized cells that the derate added. L4 counts 5%
+less signal wire at about half of the signal switching power. L5 counts a
+fifth of the tree's wire. L6 takes the leaf buffers of drive 8 to drive 4
+and a part of those of drive 4 to drive 2.
+
+The register enables are the last lever. A register clocked on a cycle in
+which it holds can be gated more narrowly in the RTL, with a proof or an
+assertion that its held value is never read. The enable duties of
+``make power-split-wide`` show whether any group does so; the lever is taken
+only if the levers above fall short, because it changes the sources that the
+locked bench judges.
+
+The workload's full window holds two frames of four lines, in which each
+half of the pipeline has valid pairs on 79.4% of the cycles, against 99.3%
+on a 2,560 x 1,600 frame. A lever that saves power while half of the
+pipeline is stopped counts about thirty times more in the workload than on
+the panel, so ``make power-loads`` also reports the full load over the
+steady part of each frame (from LP + 12 to 4 x LP cycles after the frame
+starts), and the results give both figures (finding DR-32). The levers
+above act on every cycle, so the two figures should move together.
+
+16.3 Tree and SRAM read lead
+----------------------------
+
+The macros take their clock from their own buffer on the clock port and the
+root net, so their lead over the read registers is the read registers'
+latency less a fixed macro path. A tree with less latency at the read
+registers shortens the lead one for one and costs the SRAM read its slack.
+In release 4.0 the worst macro leads by about 1.04 ns, and the SRAM read has
++0.283 ns. The lead floor therefore comes from the locked setup goal: a
+macro's lead may fall by no more than its SRAM read slack less 0.10 ns,
+about 0.86 ns for the worst macro (findings R-16 and DR-29). Hold into the
+macros at the fast corner (+0.146 ns in release 4.0) falls by about 0.45 of
+any cut in the slow lead. The read registers' branch keeps its latency, or
+is delayed on purpose and charged to the decode class (+0.544 ns in release
+4.0). The lead check reports each macro's lead over the mean and the
+earliest of its read registers at both corners after every tree trial.
+
+Smaller tree buffers (L1, L6) make the tree later, not earlier, so they
+raise the lead. The SRAM input class (registers that drive the macros'
+address, data and enables, captured by the early macro clock) and the
+output ports then lose what the SRAM read gains.
+
+A clock gate clocked earlier than the registers that launch its enable, as
+a gate high in the tree is, gives the enable less time; one clocked later
+gives it more and costs hold on the enable (finding DR-33). The
+gating-enable class is reported in setup and hold at both corners with the
+other classes.
+
+16.4 Power measurement
+----------------------
+
+Power is measured as in release 4.0: the workload run, its streaming
+window, the typical corner and ``macro_mw`` of 1.884 mW a macro. No lever
+changes the macros' access duties, so ``macro_mw`` stays. Glitch power is
+not counted by sign-off's zero-delay activity, as before.
