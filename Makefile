@@ -113,6 +113,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include signoff/scripts_140.mk
 -include flow/compact.mk
 -include flow/wide.mk
+-include flow/lp.mk
 -include signoff/scripts_wide.mk
 
 # Release 4.0 bench, coverage and mutants on the derivative's patched copy

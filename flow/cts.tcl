@@ -27,8 +27,12 @@ foreach macro [line_macros] {
 # ------------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds clock nets too, leaves and root alike.
 set_max_fanout $max_fanout [current_design]
+set cluster_options {}
+if {[info exists clock_cluster_diameter]} {
+    lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
 clock_tree_synthesis -sink_clustering_size $max_fanout -root_buf $clock_root_cell \
-    -buf_list $clock_cells
+    -buf_list $clock_cells {*}$cluster_options
 
 # ------------------------------------------------------------------------------
 # Root buffer

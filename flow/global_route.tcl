@@ -31,6 +31,13 @@ set_max_fanout $max_fanout [current_design]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Power recovery
+# Cells on paths with more slack than the guard band are downsized for power.
+# Hold repair comes after, so that it sees the smaller cells.
+if {[info exists power_recovery]} {
+    repair_timing -recover_power $power_recovery -setup_margin $power_guard_band
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # repair_design can put a slew buffer between an input pin and its antenna

@@ -104,15 +104,17 @@ WIDE_FLOW_ENV        := SPR_SCAN_EN_FREE=1 SPR_SCAN_MODE_FREE=1
 WIDE_SETTINGS        := THREADS=$(WIDE_THREADS) $(WIDE_FLOW_ENV)
 
 # $(1) folder, $(2) settings file, $(3) gate for the release's overflow gate,
-# $(4) spare-island configuration
+# $(4) spare-island configuration, $(5) netlist (the release's if empty),
+# $(6) more files that every stage reads
 define wide_layout
+$(1)/netlist := $(or $(5),$(WIDE_NETLIST))
 $(1)/common.files := flow/setup.tcl flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl \
-                     $(WIDE_GRADE) $(2) $(WIDE_SDC)
-$(1)/run := LAYOUT_DIR=$(1) LAYOUT_NETLIST=$(WIDE_NETLIST) LAYOUT_SDC=$(WIDE_SDC) LAYOUT_GRADE=$(2) \
+                     $(WIDE_GRADE) $(2) $(WIDE_SDC) $(6)
+$(1)/run := LAYOUT_DIR=$(1) LAYOUT_NETLIST=$$($(1)/netlist) LAYOUT_SDC=$(WIDE_SDC) LAYOUT_GRADE=$(2) \
             $(WIDE_FLOW_ENV) $(PNR_RUN) -no_splash -threads $(WIDE_THREADS)
 
-$(1)/1_floorplan.sha: $(WIDE_NETLIST) FORCE
-	$$(call content_stamp,$(WIDE_FLOORPLAN_FILES) $$($(1)/common.files) $(WIDE_NETLIST),$(WIDE_SETTINGS))
+$(1)/1_floorplan.sha: $$($(1)/netlist) FORCE
+	$$(call content_stamp,$(WIDE_FLOORPLAN_FILES) $$($(1)/common.files) $$($(1)/netlist),$(WIDE_SETTINGS))
 $(1)/2_pdn.sha: $(1)/1_floorplan.sha FORCE
 	$$(call content_stamp,flow/pdn.tcl $$($(1)/common.files) $$<,$(WIDE_SETTINGS))
 $(1)/3_scan.sha: $(1)/2_pdn.sha FORCE

@@ -1,0 +1,107 @@
+# ==============================================================================
+# lp.mk: release 5.0, power recovery of spr_wide
+# ==============================================================================
+# The function, outline, pins and clocks of release 4.0, in folders of their
+# own. Changes are in synthesis settings, the clock tree and the layout.
+
+LP_DIR      := build/lp
+LP_SRC      := $(LP_DIR)/src
+LP_PATCHES  := $(WIDE_PATCHES)
+LP_RTL      := $(addprefix $(LP_SRC)/,$(RTL))
+LP_CONFIG   := signoff/spr_wide_lp.toml
+
+RELEASE_INPUTS += LP_DIR LP_SRC LP_PATCHES LP_RTL LP_CONFIG
+
+.PHONY: lp-source
+
+# ------------------------------------------------------------------------------
+# Patched copy of the sources
+# ------------------------------------------------------------------------------
+lp-source: $(LP_SRC)/design.json
+
+$(LP_DIR)/source.sha: FORCE
+	$(call content_stamp,$(WIDE_RUNS) $(LP_PATCHES) design.json scripts/eco_source.py \
+	    $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*" | sort),PERIOD=$(WIDE_PERIOD) SDC=$(WIDE_SDC))
+
+$(LP_SRC)/design.json: $(LP_DIR)/source.sha
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_COPIED) $(LP_SRC)/
+	set -e; for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) < $$patch; done
+	python3 scripts/eco_source.py --design design.json --copy $(LP_SRC) --copied $(ECO_COPIED) \
+	    --runs $(WIDE_RUNS) --clock pclk=$(WIDE_PERIOD) --flow-sdc $(WIDE_SDC) \
+	    --top $(WIDE_TOP) --macro RM_IHPSG13_1P_512x32_c2_bm_bist=$(WIDE_MACRO)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+LP_SYNTH      := $(LP_DIR)/synth
+LP_NETLIST    := $(LP_SYNTH)/$(WIDE_TOP).v
+LP_SYNTH_TOOL_FILES := tools/tools.mk tools/synth_lp.tcl tools/unit_counts.py
+
+RELEASE_INPUTS += LP_SYNTH LP_NETLIST
+
+.PHONY: lp-synth
+
+$(LP_SYNTH)/inputs.sha: $(LP_SRC)/design.json FORCE
+	[ "$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" = "$(LP_RTL)" ]
+	$(call content_stamp,$(LP_RTL) $(WIDE_SDC) $(LP_SYNTH_TOOL_FILES),SEGMENTS=$(SEGMENTS))
+
+$(LP_NETLIST): $(LP_SYNTH)/inputs.sha
+	$(SYNTH) tools/synth_lp.tcl $(@D) $(SEGMENTS) $(WIDE_SDC) $(LP_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	$(UNIT_COUNTS) $(@D)/$(WIDE_TOP)_hier.v --top $(WIDE_TOP) $(addprefix --lib ,$(WIDE_LIBERTY)) > $(@D)/units.txt
+	cat $(@D)/units.txt
+
+lp-synth: $(LP_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+LP_LAYOUT     := $(LP_DIR)/layout
+LP_GRADE      := flow/settings_lp.tcl
+LP_TRIALS_DIR := build/lp-trials
+# Trials of single levers on the release 4.0 netlist
+LP_TRIALS     := tree tree_small recover density
+# Trials on the release 5.0 netlist
+LP_NEW_TRIALS :=
+
+RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS
+
+$(eval $(call wide_layout,$(LP_LAYOUT),$(LP_GRADE),gate,$(WIDE_SPARES_CONFIG),$(LP_NETLIST)))
+$(foreach trial,$(LP_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG))))
+$(foreach trial,$(LP_NEW_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST))))
+
+.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_NEW_TRIALS))
+
+lp-place:   $(LP_LAYOUT)/5_spares.odb
+lp-cts:     $(LP_LAYOUT)/6_cts.odb
+lp-groute:  $(LP_LAYOUT)/7_groute.odb
+lp-final:   $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final.gds
+lp-picture: $(LP_LAYOUT)/final.png
+
+$(foreach trial,$(LP_TRIALS) $(LP_NEW_TRIALS),$(eval lp-trial-$(trial): \
+    $(LP_TRIALS_DIR)/$(trial)/final.def $(LP_TRIALS_DIR)/$(trial)/final.gds))
+
+# ------------------------------------------------------------------------------
+# Sign-off power and slack of a trial
+# ------------------------------------------------------------------------------
+# The release's configuration with the trial's routed layout in its place,
+# and sign-off's power and slack checks on it, each into a folder of its own
+define lp_trial_checks
+.PHONY: lp-trial-checks-$(1)
+lp-trial-checks-$(1): $(LP_TRIALS_DIR)/$(1)/final.def $(LP_TRIALS_DIR)/$(1)/final.gds $(LP_CONFIG) $(LP_SRC)/design.json
+	sed -e 's|^def   = "$(LP_LAYOUT)/final.def"|def   = "$(LP_TRIALS_DIR)/$(1)/final.def"|' \
+	    -e 's|^gds   = "$(LP_LAYOUT)/final.gds"|gds   = "$(LP_TRIALS_DIR)/$(1)/final.gds"|' \
+	    $(LP_CONFIG) > $(LP_TRIALS_DIR)/$(1)/signoff.toml
+	grep -q '^def   = "$(LP_TRIALS_DIR)/$(1)/final.def"' $(LP_TRIALS_DIR)/$(1)/signoff.toml
+	signoff run $(LP_TRIALS_DIR)/$(1)/signoff.toml --only power $$(SIGNOFF_FLAGS) --out $(LP_TRIALS_DIR)/$(1)/power \
+	    > $(LP_TRIALS_DIR)/$(1)/power.txt 2>&1 || true
+	signoff run $(LP_TRIALS_DIR)/$(1)/signoff.toml --only slack $$(SIGNOFF_FLAGS) --out $(LP_TRIALS_DIR)/$(1)/slack \
+	    > $(LP_TRIALS_DIR)/$(1)/slack.txt 2>&1 || true
+	tail -3 $(LP_TRIALS_DIR)/$(1)/power.txt $(LP_TRIALS_DIR)/$(1)/slack.txt
+endef
+
+$(foreach trial,$(LP_TRIALS) $(LP_NEW_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
