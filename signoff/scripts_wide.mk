@@ -15,9 +15,9 @@ WIDE_UTIL_CEILING ?=
 WIDE_POWER_MW     := 42.926
 
 .PHONY: release-3.0-def project-checks-wide scan-flush-wide reset-xcheck-wide gating-coverage-wide \
-        power-loads-wide-fault idle-groups-wide idle-groups-wide-fault utilisation-wide latency-wide \
-        handoff-check-wide spare-taps-wide spare-check-wide spare-check-wide-faults pin-check-wide \
-        pin-check-wide-faults wide-equivalence frame-long-mutants-wide wide-release-names \
+        power-loads-wide-fault idle-groups-wide idle-groups-wide-fault power-split-wide power-split-wide-fault \
+        utilisation-wide latency-wide handoff-check-wide spare-taps-wide spare-check-wide spare-check-wide-faults \
+        pin-check-wide pin-check-wide-faults wide-equivalence frame-long-mutants-wide wide-release-names \
         wide-release-names-fault wire-classes wide-blanking-fault
 
 # The release 3.0 layout is byte for byte the DEF of the sign-off run 036.
@@ -76,6 +76,34 @@ idle-groups-wide-fault: $(FINAL_DEF)
 	    echo "idle_groups.py passed a table without spare_00_flop0" >&2; exit 1; fi; \
 	grep -F "not in the table (spare_00_flop0)" $(SCRIPTS_DIR)/idle_fault/run.txt
 	rm -rf $(SCRIPTS_DIR)/idle_fault/power
+
+# Full-load cell power by class, unit, switched capacitance and clock gate.
+# Any sign-off power run of the layout will do (POWER_SPLIT_RUN=build/pw).
+POWER_SPLIT_RUN    ?= $(SCRIPTS_DIR)/power/full
+POWER_SPLIT_REPORT ?= $(SCRIPTS_DIR)/power_split.txt
+POWER_SPLIT_FAULTS  = $(SCRIPTS_DIR)/power_split_fault
+
+power-split-wide:
+	python3 scripts/power_split.py --power $(POWER_SPLIT_RUN) --out $(POWER_SPLIT_REPORT) \
+	    --command "make power-split-wide POWER_SPLIT_RUN=$(POWER_SPLIT_RUN)"
+
+# A table without its first flip-flop, and one with a field that is not a
+# number, must each fail.
+power-split-wide-fault:
+	rm -rf $(POWER_SPLIT_FAULTS)
+	mkdir -p $(POWER_SPLIT_FAULTS)
+	awk -F'\t' '$$2 ~ /^sg13g2_sdfrbpq_/ && !dropped { dropped = 1; next } { print }' \
+	    $(POWER_SPLIT_RUN)/power/instances.tsv > $(POWER_SPLIT_FAULTS)/dropped.tsv
+	awk -F'\t' -v OFS='\t' '$$2 ~ /^sg13g2_sdfrbpq_/ && !corrupted { corrupted = 1; $$4 = "0.0.1" } { print }' \
+	    $(POWER_SPLIT_RUN)/power/instances.tsv > $(POWER_SPLIT_FAULTS)/corrupted.tsv
+	set -e; for fault in dropped corrupted; do \
+	    if python3 scripts/power_split.py --power $(POWER_SPLIT_RUN) --instances $(POWER_SPLIT_FAULTS)/$$fault.tsv \
+	            --out $(POWER_SPLIT_FAULTS)/$$fault.txt > $(POWER_SPLIT_FAULTS)/$$fault.log; then \
+	        echo "power_split.py passed the $$fault table" >&2; exit 1; fi; \
+	done
+	grep -E '^power_split: FAIL: .* 1 instances of the layout not in the table' $(POWER_SPLIT_FAULTS)/dropped.log
+	grep -E '^power_split: FAIL: .*corrupted.tsv:[0-9]+: ' $(POWER_SPLIT_FAULTS)/corrupted.log
+	rm -f $(POWER_SPLIT_FAULTS)/*.tsv
 
 # ------------------------------------------------------------------------------
 # Layout figures
