@@ -115,6 +115,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include flow/wide.mk
 -include flow/lp.mk
 -include signoff/scripts_wide.mk
+-include signoff/scripts_lp.mk
 
 # Release 4.0 bench, coverage and mutants on the derivative's patched copy
 .PHONY: ci-bench-wide

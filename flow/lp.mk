@@ -62,7 +62,7 @@ LP_LAYOUT     := $(LP_DIR)/layout
 LP_GRADE      := flow/settings_lp.tcl
 LP_TRIALS_DIR := build/lp-trials
 # Trials of single levers on the release 4.0 netlist
-LP_TRIALS     := tree tree_small recover density
+LP_TRIALS     := tree tree_small recover density tree8 dense80 combined
 # Trials on the release 5.0 netlist
 LP_NEW_TRIALS :=
 
@@ -71,10 +71,15 @@ RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS
 $(eval $(call wide_layout,$(LP_LAYOUT),$(LP_GRADE),gate,$(WIDE_SPARES_CONFIG),$(LP_NETLIST)))
 $(foreach trial,$(LP_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG))))
+# Trials with the layout tool's power pricing in every stage
+LP_PRICED_TRIALS := priced
+LP_POWER_HOOK    := tools/power_placement.tcl
+$(foreach trial,$(LP_PRICED_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),,$(LP_POWER_HOOK),$(LP_POWER_HOOK))))
 $(foreach trial,$(LP_NEW_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST))))
 
-.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_NEW_TRIALS))
+.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS))
 
 lp-place:   $(LP_LAYOUT)/5_spares.odb
 lp-cts:     $(LP_LAYOUT)/6_cts.odb
@@ -82,7 +87,7 @@ lp-groute:  $(LP_LAYOUT)/7_groute.odb
 lp-final:   $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final.gds
 lp-picture: $(LP_LAYOUT)/final.png
 
-$(foreach trial,$(LP_TRIALS) $(LP_NEW_TRIALS),$(eval lp-trial-$(trial): \
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS),$(eval lp-trial-$(trial): \
     $(LP_TRIALS_DIR)/$(trial)/final.def $(LP_TRIALS_DIR)/$(trial)/final.gds))
 
 # ------------------------------------------------------------------------------
@@ -104,4 +109,14 @@ lp-trial-checks-$(1): $(LP_TRIALS_DIR)/$(1)/final.def $(LP_TRIALS_DIR)/$(1)/fina
 	tail -3 $(LP_TRIALS_DIR)/$(1)/power.txt $(LP_TRIALS_DIR)/$(1)/slack.txt
 endef
 
-$(foreach trial,$(LP_TRIALS) $(LP_NEW_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The worst setup paths of the release layout from its sign-off run, and the
+# track usage of its routed layout: make lp-paths-picture and
+# lp-congestion-picture
+LP_PATHS_RUN ?= build/signoff/spr_wide_lp
+
+$(eval $(call wide_pictures,$(LP_LAYOUT),,$(LP_PATHS_RUN),lp))

@@ -2,6 +2,8 @@
 # paths_picture.py: worst setup paths by class drawn over the die
 # ==============================================================================
 
+import hashlib
+import json
 import os
 import re
 import sys
@@ -43,6 +45,21 @@ for name in ("PDK_ROOT", "FLOW_HOME"):
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
 macro = globals().get("macro", "RM_IHPSG13_1P_512x32_c2_bm_bist")
+
+# ------------------------------------------------------------------------------
+# Layout of the sign-off run
+# ------------------------------------------------------------------------------
+# The slacks belong to the layout that the run read, so a DEF rebuilt or
+# replaced after the run is refused.
+run_path = globals().get("run", "")
+if run_path:
+    try:
+        run_inputs = json.loads(read_file(run_path))["inputs"]
+    except (ValueError, KeyError, TypeError):
+        fail(f"{run_path}: no inputs of a sign-off run")
+    digest = hashlib.sha256(read_file(def_path).encode()).hexdigest()
+    if not isinstance(run_inputs, dict) or digest not in run_inputs.values():
+        fail(f"{def_path} is not a layout that {run_path} read")
 
 # ------------------------------------------------------------------------------
 # Cell sizes and macro pins
@@ -259,12 +276,13 @@ for number, path in enumerate(chosen):
     top.shapes(strokes[number]).insert(db.DPath([db.DPoint(*point) for point in path["points"]], 2.5 * pixel))
     marks(strokes[number], path["points"][0], path["points"][-1], 4 * pixel)
 
-# Path numbers beside the start points, one label for paths that share one
+# Path numbers beside the start points, one label for starts closer than a
+# line of text, whose numbers would overlap
 starts = []
 for number, path in enumerate(chosen):
     x, y = path["points"][0]
     for entry in starts:
-        if abs(entry[0] - x) + abs(entry[1] - y) < 8 * pixel:
+        if abs(entry[0] - x) + abs(entry[1] - y) < line_height * pixel:
             entry[2].append(number + 1)
             break
     else:
@@ -312,6 +330,8 @@ for index, row in enumerate(rows):
     y -= step
 sources = [report_paths[0]] + ([slack_path] if slack_path else [])
 notes = ["Square: start point, diamond: end point. Slacks of " + " and ".join(tail(path) for path in sources) + "."]
+if run_path:
+    notes.append(f"Layout {tail(def_path)} (sha256 {digest[:12]}), as read by the sign-off run {tail(run_path)}.")
 for source in range(1, len(report_paths)):
     numbers = [str(number + 1) for number, path in enumerate(chosen) if path["report"] == source]
     if numbers:

@@ -56,6 +56,9 @@ proc load_stage {name} {
     read_db $out_dir/$name.odb
     read_sdc $sdc_file
     source $rc_file
+    if {[info exists ::env(LAYOUT_STAGE_HOOK)] && $::env(LAYOUT_STAGE_HOOK) ne ""} {
+        source $::env(LAYOUT_STAGE_HOOK)
+    }
 }
 
 proc save_stage {name} {

@@ -105,13 +105,14 @@ WIDE_SETTINGS        := THREADS=$(WIDE_THREADS) $(WIDE_FLOW_ENV)
 
 # $(1) folder, $(2) settings file, $(3) gate for the release's overflow gate,
 # $(4) spare-island configuration, $(5) netlist (the release's if empty),
-# $(6) more files that every stage reads
+# $(6) more files that every stage reads, $(7) a script that each stage
+# sources after loading its input
 define wide_layout
 $(1)/netlist := $(or $(5),$(WIDE_NETLIST))
 $(1)/common.files := flow/setup.tcl flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl \
                      $(WIDE_GRADE) $(2) $(WIDE_SDC) $(6)
 $(1)/run := LAYOUT_DIR=$(1) LAYOUT_NETLIST=$$($(1)/netlist) LAYOUT_SDC=$(WIDE_SDC) LAYOUT_GRADE=$(2) \
-            $(WIDE_FLOW_ENV) $(PNR_RUN) -no_splash -threads $(WIDE_THREADS)
+            LAYOUT_STAGE_HOOK=$(7) $(WIDE_FLOW_ENV) $(PNR_RUN) -no_splash -threads $(WIDE_THREADS)
 
 $(1)/1_floorplan.sha: $$($(1)/netlist) FORCE
 	$$(call content_stamp,$(WIDE_FLOORPLAN_FILES) $$($(1)/common.files) $$($(1)/netlist),$(WIDE_SETTINGS))
@@ -270,15 +271,21 @@ $(foreach trial,$(WIDE_ALL_TRIALS),$(eval $(call wide_trial_slack,$(trial))))
 # wide-congestion-picture-NAME, from the trial's slack run.
 WIDE_PATHS_RUN ?= build/signoff/spr_wide
 
+# $(1) layout folder, $(2) target suffix, $(3) sign-off run, $(4) target prefix
+# (wide if empty)
+#
+# The paths picture draws the layout as it stands and does not make it, since
+# a stage script changed for a later release would rebuild the layout under a
+# finished sign-off run. It fails unless the DEF is the one the run read.
 define wide_pictures
-.PHONY: wide-paths-picture$(2) wide-congestion-picture$(2)
-wide-paths-picture$(2): $(1)/final.def
+.PHONY: $(or $(4),wide)-paths-picture$(2) $(or $(4),wide)-congestion-picture$(2)
+$(or $(4),wide)-paths-picture$(2):
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/paths_picture.py -rd def=$(1)/final.def -rd macro=$(WIDE_MACRO) \
 	    -rd report=$(3)/timing/func/slow_1p08V_125C/setup.rpt,$(1)/9_final.timing.rpt \
-	    -rd slacks=$(3)/timing/func/slow_1p08V_125C/sta.tsv \
+	    -rd slacks=$(3)/timing/func/slow_1p08V_125C/sta.tsv -rd run=$(3)/report.json \
 	    -rd png=$(1)/paths.png
 
-wide-congestion-picture$(2): $(1)/8_route.def
+$(or $(4),wide)-congestion-picture$(2): $(1)/8_route.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_picture.py -rd def=$(1)/8_route.def \
 	    $$$$([ -f $(1)/7_groute.congestion.rpt ] && echo -rd congestion=$(1)/7_groute.congestion.rpt) \
 	    -rd png=$(1)/congestion.png > $(1)/congestion.rpt
