@@ -2109,10 +2109,13 @@ The macros take their clock from their own buffer on the clock port and the
 root net, so their lead over the read registers is the read registers'
 latency less a fixed macro path. A tree with less latency at the read
 registers shortens the lead one for one and costs the SRAM read its slack.
-In release 4.0 the worst macro leads by about 1.04 ns, and the SRAM read has
-+0.283 ns. The lead floor therefore comes from the locked setup goal: a
-macro's lead may fall by no more than its SRAM read slack less 0.10 ns,
-about 0.86 ns for the worst macro (findings R-16 and DR-29). Hold into the
+In release 4.0 the worst macro (``u_line0_blue``) leads the mean of its read
+registers by 0.975 ns at the slow corner, and its SRAM read has +0.283 ns.
+The lead floor therefore comes from the locked setup goal: a macro's lead
+may fall by no more than its SRAM read slack less 0.10 ns, which puts the
+floor of the worst macro at 0.792 ns and those of the others at 0.73 to
+0.79 ns (findings R-16 and DR-29). A floor from the read budget (0.38 to
+0.81 ns) would pass a lead that fails the goal. Hold into the
 macros at the fast corner (+0.146 ns in release 4.0) falls by about 0.45 of
 any cut in the slow lead. The read registers' branch keeps its latency, or
 is delayed on purpose and charged to the decode class (+0.544 ns in release

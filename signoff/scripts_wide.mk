@@ -287,6 +287,65 @@ wide-release-names-fault:
 	grep -E '^FAIL  plan header' $(SCRIPTS_DIR)/release_names_fault.txt
 
 # ------------------------------------------------------------------------------
+# Macro clock lead
+# ------------------------------------------------------------------------------
+# Each macro's lead over the mean and the earliest of its read registers, with
+# the SRAM read and the hold into the macro, at both corners on the final DEF
+# and its extracted parasitics. The layout folder and its settings can name
+# another release (MACRO_LEAD_LAYOUT=build/lp/layout). The flow's own
+# extraction puts the worst SRAM read of release 4.0 0.028 ns above sign-off;
+# MACRO_LEAD_SPEF=$(WIDE_HANDOFF_DIR)/$(WIDE_TOP)_%.spef times each corner on
+# the hand-off parasitics, which give sign-off's figures.
+MACRO_LEAD_LAYOUT ?= $(WIDE_LAYOUT)
+MACRO_LEAD_GRADE  ?= $(WIDE_GRADE)
+MACRO_LEAD_SPEF   ?= $(MACRO_LEAD_LAYOUT)/final.spef
+MACRO_LEAD_LIMITS ?= signoff/spr_wide_lp.limits.toml
+MACRO_LEAD_DIR     = $(SCRIPTS_DIR)/macro_lead
+MACRO_LEAD_FAULTS  = $(SCRIPTS_DIR)/macro_lead_fault
+
+MACRO_LEAD_RUN     = LAYOUT_DIR=$(MACRO_LEAD_LAYOUT) LAYOUT_GRADE=$(MACRO_LEAD_GRADE) LAYOUT_SDC=$(WIDE_SDC) \
+                     $(STA_RUN) -no_splash -threads 2
+MACRO_LEAD_CHECK   = python3 scripts/macro_lead.py --limits $(MACRO_LEAD_LIMITS)
+
+# $(1) folder, $(2) DEF, $(3) SPEF, or none for parasitics estimated from placement
+define macro_lead_timing
+set -e; for corner in slow fast; do \
+    LEAD_CORNER=$$corner LEAD_DEF=$(2) LEAD_SPEF=$(3) LEAD_REPORT=$(1)/$$corner.rpt \
+        $(MACRO_LEAD_RUN) flow/report_macro_lead.tcl > $(1)/$$corner.log 2>&1 \
+        || { tail -5 $(1)/$$corner.log; exit 1; }; \
+done
+endef
+
+.PHONY: macro-lead-wide macro-lead-wide-fault
+
+macro-lead-wide:
+	rm -rf $(MACRO_LEAD_DIR)
+	mkdir -p $(MACRO_LEAD_DIR)
+	$(call macro_lead_timing,$(MACRO_LEAD_DIR),$(MACRO_LEAD_LAYOUT)/final.def,$(MACRO_LEAD_SPEF))
+	$(MACRO_LEAD_CHECK) --slow $(MACRO_LEAD_DIR)/slow.rpt --fast $(MACRO_LEAD_DIR)/fast.rpt
+
+# A copy of the final layout with the first macro's tap on the latest leaf of
+# the ungated tree must fail on that macro alone. The moved tap has no routed
+# wire, so the copy is timed on parasitics estimated from placement.
+macro-lead-wide-fault:
+	rm -rf $(MACRO_LEAD_FAULTS)
+	mkdir -p $(MACRO_LEAD_FAULTS)
+	FAULT_INPUT_DEF=$(MACRO_LEAD_LAYOUT)/final.def FAULT_DEF=$(MACRO_LEAD_FAULTS)/final.def \
+	    $(MACRO_LEAD_RUN) tests/cases/macro_tap_fault.tcl > $(MACRO_LEAD_FAULTS)/fault.log 2>&1 \
+	    || { tail -5 $(MACRO_LEAD_FAULTS)/fault.log; exit 1; }
+	grep -E '^macro_clock_buffer_0 ' $(MACRO_LEAD_FAULTS)/fault.log
+	$(call macro_lead_timing,$(MACRO_LEAD_FAULTS),$(MACRO_LEAD_FAULTS)/final.def,)
+	if $(MACRO_LEAD_CHECK) --slow $(MACRO_LEAD_FAULTS)/slow.rpt --fast $(MACRO_LEAD_FAULTS)/fast.rpt \
+	        > $(MACRO_LEAD_FAULTS)/run.txt; then \
+	    echo "macro_lead.py passed a macro tap on a late leaf" >&2; exit 1; fi
+	grep -E '^FAIL  |^macro_lead: FAIL' $(MACRO_LEAD_FAULTS)/run.txt
+	set -e; macro=$$(sed -n 's/^macro_clock_buffer_0 clocks \(\S*\),.*/\1/p' $(MACRO_LEAD_FAULTS)/fault.log); \
+	    [ -n "$$macro" ]; \
+	    grep -qF "FAIL  $$macro " $(MACRO_LEAD_FAULTS)/run.txt; \
+	    [ "$$(grep -c '^FAIL  ' $(MACRO_LEAD_FAULTS)/run.txt)" = 1 ]
+	rm -f $(MACRO_LEAD_FAULTS)/final.def
+
+# ------------------------------------------------------------------------------
 # Checks on the 4.0 layout
 # ------------------------------------------------------------------------------
 # The checks of release 3.0 with the derivative's top, macro and figures, the
