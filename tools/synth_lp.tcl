@@ -4,8 +4,10 @@
 # gatesyn tools/synth_lp.tcl OUT SEGMENTS SDC RTL...
 # SEGMENTS may be "-" for a top without that parameter.
 #
-# The settings of synth_140.tcl (late derate 1.10, effort high) for the top
-# spr_wide with the 1024x32 line-buffer macro.
+# The settings of synth_wide.tcl (late derate 1.10, effort high) with the
+# switching of the bench's workload run (SYNTH_ACTIVITY, a value dump whose
+# spr_tb.dut holds the ports) priced at SYNTH_POWER_WEIGHT: 1% of power is
+# worth that many % of area.
 
 lassign $argv out segments sdc
 set top         spr_wide
@@ -52,9 +54,10 @@ set_timing_derate -late -net_delay  $late_derate
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
-synthesize -effort $effort -stages $out/stages
+read_activity -scope spr_tb.dut $::env(SYNTH_ACTIVITY)
+synthesize -effort $effort -power $::env(SYNTH_POWER_WEIGHT) -stages $out/stages
 
-report_results
+report_results -power
 report_estimate -path_count 2
 stat
 report_design_area
