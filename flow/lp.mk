@@ -33,6 +33,24 @@ $(LP_SRC)/design.json: $(LP_DIR)/source.sha
 	    --top $(WIDE_TOP) --macro RM_IHPSG13_1P_512x32_c2_bm_bist=$(WIDE_MACRO)
 
 # ------------------------------------------------------------------------------
+# Workload activity
+# ------------------------------------------------------------------------------
+# The bench's workload run on the sources, dumped for synthesis, which sizes
+# and structures the logic by the switching that the ports drive
+LP_ACTIVITY   := $(LP_DIR)/activity
+LP_VCD        := $(LP_ACTIVITY)/workload.vcd
+LP_BENCH      := $(LP_SRC)/tb/spr_ref_pkg.sv $(LP_SRC)/tb/spr_tb.sv
+LP_SRAM_MODEL := $(LP_SRC)/tb/spr_sram_model.sv
+
+RELEASE_INPUTS += LP_ACTIVITY LP_VCD LP_BENCH LP_SRAM_MODEL
+
+$(LP_ACTIVITY)/inputs.sha: $(LP_SRC)/design.json FORCE
+	$(call content_stamp,$(LP_RTL) $(LP_BENCH) $(LP_SRAM_MODEL) $(LP_SRC)/tb/spr_tb_runs.svh tools/workload_vcd.sh,)
+
+$(LP_VCD): $(LP_ACTIVITY)/inputs.sha
+	tools/workload_vcd.sh $@ $(@D)/workload.log +incdir+$(LP_SRC)/tb $(LP_RTL) $(LP_SRAM_MODEL) $(LP_BENCH)
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 LP_SYNTH      := $(LP_DIR)/synth
@@ -43,15 +61,25 @@ RELEASE_INPUTS += LP_SYNTH LP_NETLIST
 
 .PHONY: lp-synth
 
-$(LP_SYNTH)/inputs.sha: $(LP_SRC)/design.json FORCE
-	[ "$$(python3 -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" = "$(LP_RTL)" ]
-	$(call content_stamp,$(LP_RTL) $(WIDE_SDC) $(LP_SYNTH_TOOL_FILES),SEGMENTS=$(SEGMENTS))
+# $(1) folder, $(2) power weight
+define lp_synthesis
+$(1)/inputs.sha: $(LP_SRC)/design.json $(LP_ACTIVITY)/inputs.sha FORCE
+	[ "$$$$(python3 -c 'import json; print(" ".join(json.load(open("$$<"))["files"]))')" = "$(LP_RTL)" ]
+	$$(call content_stamp,$(LP_RTL) $(WIDE_SDC) $(LP_SYNTH_TOOL_FILES) $(LP_ACTIVITY)/inputs.sha,SEGMENTS=$(SEGMENTS) POWER=$(2))
 
-$(LP_NETLIST): $(LP_SYNTH)/inputs.sha
-	$(SYNTH) tools/synth_lp.tcl $(@D) $(SEGMENTS) $(WIDE_SDC) $(LP_RTL) > $(@D)/synth.log 2>&1 \
-	    || { tail -30 $(@D)/synth.log; exit 1; }
-	$(UNIT_COUNTS) $(@D)/$(WIDE_TOP)_hier.v --top $(WIDE_TOP) $(addprefix --lib ,$(WIDE_LIBERTY)) > $(@D)/units.txt
-	cat $(@D)/units.txt
+$(1)/$(WIDE_TOP).v: $(1)/inputs.sha $(LP_VCD)
+	SYNTH_ACTIVITY=$(LP_VCD) SYNTH_POWER_WEIGHT=$(2) $(SYNTH) tools/synth_lp.tcl $$(@D) $(SEGMENTS) $(WIDE_SDC) $(LP_RTL) \
+	    > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	$(UNIT_COUNTS) $$(@D)/$(WIDE_TOP)_hier.v --top $(WIDE_TOP) $(addprefix --lib ,$(WIDE_LIBERTY)) > $$(@D)/units.txt
+	cat $$(@D)/units.txt
+endef
+
+LP_POWER_WEIGHT := 3
+$(eval $(call lp_synthesis,$(LP_SYNTH),$(LP_POWER_WEIGHT)))
+
+# Synthesis trials at other power weights, each laid out as trial synth_wN
+LP_SYNTH_TRIALS := 1
+$(foreach weight,$(LP_SYNTH_TRIALS),$(eval $(call lp_synthesis,$(LP_DIR)/synth-w$(weight),$(weight))))
 
 lp-synth: $(LP_NETLIST)
 
@@ -62,11 +90,16 @@ LP_LAYOUT     := $(LP_DIR)/layout
 LP_GRADE      := flow/settings_lp.tcl
 LP_TRIALS_DIR := build/lp-trials
 # Trials of single levers on the release 4.0 netlist
-LP_TRIALS     := tree tree_small recover density tree8 dense80 combined
+LP_TRIALS     := tree tree_small recover density tree8 dense80 combined d80_tree8 d90 d80_tree4
 # Trials on the release 5.0 netlist
-LP_NEW_TRIALS :=
+LP_NEW_TRIALS := syn3 syn3_d80_tree8 syn3_rec10 syn3_rec05
+# Trials on the netlist of weight 3 with slack spent on power in every stage
+LP_SPEND_TRIALS := syn3_spend
+LP_SPEND_HOOK   := tools/power_spend.tcl
+# Trials on the netlist of power weight 1
+LP_W1_TRIALS  := syn1
 
-RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS
+RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS LP_W1_TRIALS LP_SPEND_TRIALS
 
 $(eval $(call wide_layout,$(LP_LAYOUT),$(LP_GRADE),gate,$(WIDE_SPARES_CONFIG),$(LP_NETLIST)))
 $(foreach trial,$(LP_TRIALS),\
@@ -76,10 +109,14 @@ LP_PRICED_TRIALS := priced
 LP_POWER_HOOK    := tools/power_placement.tcl
 $(foreach trial,$(LP_PRICED_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),,$(LP_POWER_HOOK),$(LP_POWER_HOOK))))
+$(foreach trial,$(LP_W1_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_DIR)/synth-w1/$(WIDE_TOP).v)))
+$(foreach trial,$(LP_SPEND_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST),$(LP_SPEND_HOOK),$(LP_SPEND_HOOK))))
 $(foreach trial,$(LP_NEW_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST))))
 
-.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS))
+.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_SPEND_TRIALS))
 
 lp-place:   $(LP_LAYOUT)/5_spares.odb
 lp-cts:     $(LP_LAYOUT)/6_cts.odb
@@ -87,7 +124,7 @@ lp-groute:  $(LP_LAYOUT)/7_groute.odb
 lp-final:   $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final.gds
 lp-picture: $(LP_LAYOUT)/final.png
 
-$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS),$(eval lp-trial-$(trial): \
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_SPEND_TRIALS),$(eval lp-trial-$(trial): \
     $(LP_TRIALS_DIR)/$(trial)/final.def $(LP_TRIALS_DIR)/$(trial)/final.gds))
 
 # ------------------------------------------------------------------------------
@@ -109,7 +146,7 @@ lp-trial-checks-$(1): $(LP_TRIALS_DIR)/$(1)/final.def $(LP_TRIALS_DIR)/$(1)/fina
 	tail -3 $(LP_TRIALS_DIR)/$(1)/power.txt $(LP_TRIALS_DIR)/$(1)/slack.txt
 endef
 
-$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_SPEND_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
 
 # ------------------------------------------------------------------------------
 # Pictures
