@@ -19,6 +19,8 @@ LOADS = [
     ("idle", "test=idle"),
 ]
 LIMITS = {"idle": 15.0, "half": 60.0}
+# The steady runs point this [vars] entry at a file that holds their window
+WINDOW_VAR = "power_window"
 
 SRAM_CELL = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_PREFIX = "RM_IHPSG13_1P_"
@@ -50,14 +52,18 @@ def clock_energies(liberty):
 
 
 def configuration(path):
-    """A configuration and its includes, in the order read."""
-    tables = []
+    """A configuration and its includes, in the order read, with [vars] in the include names."""
+    tables, variables = [], {}
     pending = [Path(path)]
     while pending:
         with open(pending.pop(), "rb") as stream:
             config = tomllib.load(stream)
+        for name, value in config.get("vars", {}).items():
+            variables.setdefault(name, str(value))
         include = config.get("include", [])
-        pending += [Path(name) for name in ([include] if isinstance(include, str) else include)]
+        for name in [include] if isinstance(include, str) else include:
+            name = re.sub(r"\$\{(\w+)\}|\$(\w+)", lambda found: variables.get(found[1] or found[2], found[0]), name)
+            pending.append(Path(name))
         tables.append(config)
     return tables
 
@@ -143,6 +149,51 @@ def power_figures(report):
             if key.endswith("_mw") or key == "workload_ns"}
 
 
+def steady_windows(run_log):
+    """The steady part of each frame of the workload, from what the bench prints.
+
+    The bench takes power_from_ns just before it queues the first line, whose
+    in_sof is driven at the next falling edge of pclk and sampled at the rising
+    edge after that, so each window starts less than one period early. The
+    frames follow at the spacing of their last checked pairs, which must be
+    (lines + 1) x LP + 12 cycles.
+    """
+    text = Path(run_log).read_text()
+    figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M)}
+    clock = re.search(r"\bpclk period ([0-9.]+) ns\b", text)
+    frames = [(float(time), int(pairs))
+              for time, pairs in re.findall(r"^([0-9.]+) ns: frame \S+: (\d+) pairs checked$", text, re.M)]
+    missing = [name for name in ("power_from_ns", "power_to_ns", "line_period_cycles", "line_width_pixels")
+               if name not in figures]
+    if missing or not clock:
+        raise ValueError(f"{run_log} prints no {' or '.join(missing or ['pclk period'])}")
+    if len(frames) < 2 or len({pairs for _, pairs in frames}) != 1:
+        raise ValueError(f"{run_log}: {len(frames)} frames checked, not two or more of one size")
+    period_ns = float(clock.group(1))
+    line_cycles = int(figures["line_period_cycles"])
+    lines, rest = divmod(frames[0][1], int(figures["line_width_pixels"]) // 2)
+    if rest or lines < 2:
+        raise ValueError(f"{run_log}: {frames[0][1]} pairs a frame are not whole lines")
+
+    frame_cycles = (lines + 1) * line_cycles + 12
+    for (earlier, _), (later, _) in zip(frames, frames[1:]):
+        spacing = (later - earlier) / period_ns
+        if abs(spacing - frame_cycles) > 0.1:
+            raise ValueError(f"{run_log}: frames {spacing:.1f} cycles apart, not {frame_cycles}")
+
+    start_ns = figures["power_from_ns"]
+    windows = []
+    for frame in range(len(frames)):
+        first = frame * frame_cycles + line_cycles + 12
+        last = frame * frame_cycles + lines * line_cycles
+        windows.append((round(start_ns + first * period_ns, 1), round(start_ns + last * period_ns, 1)))
+    if windows[-1][1] > figures["power_to_ns"]:
+        raise ValueError(f"{run_log}: the last steady window ends after power_to_ns {figures['power_to_ns']}")
+    print(f"steady windows from power_from_ns {start_ns} with pclk {period_ns} ns: {len(frames)} frames of "
+          f"{lines} lines, LP {line_cycles} cycles, {frame_cycles} cycles a frame, LP + 12 to {lines} x LP of each")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--config", default="signoff/spr.toml")
@@ -153,6 +204,8 @@ def main():
     parser.add_argument("--max-full-mw", type=float, help="limit of the standard-cell power at full load")
     parser.add_argument("--require-macro-mw", action="store_true",
                         help="fail when the configuration sets no macro_mw for its SRAM")
+    parser.add_argument("--steady", action="store_true",
+                        help="also measure the full load over the steady part of each frame")
     args = parser.parse_args()
 
     try:
@@ -161,6 +214,9 @@ def main():
         macro_mw = configured_macro_mw(tables, sram)
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"power_loads: FAIL: {args.config}: {error}")
+        return 1
+    if args.steady and not any(WINDOW_VAR in config.get("vars", {}) for config in tables):
+        print(f"power_loads: FAIL: {args.config} has no [vars] entry {WINDOW_VAR} for the steady window")
         return 1
     if sram != SRAM_CELL:
         print(f"SRAM cell {sram} from {args.config}")
@@ -230,6 +286,59 @@ def main():
         left_out_mw[load] = sum(macro["left_out_mw"] for macro in macros.values()) / len(macros)
         print(f"{load:5s} engine_sram_mw {figures.get('macro_power_mw', 0.0) - constant_mw:9.3f}  without macro_mw, "
               f"leaving out {left_out_mw[load]:.3f} mW for each SRAM")
+
+    if args.steady:
+        try:
+            windows = steady_windows(args.out / "full" / "activity" / "run.log")
+        except (OSError, ValueError) as error:
+            print(f"power_loads: FAIL: no steady window: {error}")
+            return 1
+        full_run = dict(LOADS)["full"]
+        steady_mw, steady_ns = [], []
+        for frame, (start_ns, end_ns) in enumerate(windows):
+            load = f"steady{frame}"
+            out = args.out / load
+            window = args.out / "windows" / f"{load}.toml"
+            if not args.reuse:
+                window.parent.mkdir(parents=True, exist_ok=True)
+                window.write_text(f"[power]\nfrom_ns = {start_ns:.1f}\nto_ns   = {end_ns:.1f}\n")
+                command = ["signoff", "run", args.config, "--only", "power", "-j", str(args.cores),
+                           "-D", f"power_run={full_run}", "-D", f"{WINDOW_VAR}={window}",
+                           "--out", str(out)]
+                print("power_loads:", " ".join(command), flush=True)
+                try:
+                    status = subprocess.run(command, timeout=args.timeout).returncode
+                except subprocess.TimeoutExpired:
+                    print(f"power_loads: FAIL: the {load} run took over {args.timeout} s")
+                    return 1
+                if status != 0:
+                    print(f"power_loads: FAIL: the {load} run ended with exit {status}")
+                    return 1
+            try:
+                results = json.loads((out / "report.json").read_text())
+                figures = power_figures(results)
+                if power_corner(results) != corner:
+                    raise ValueError(f"corner {power_corner(results)}, not {corner} as the full load")
+                if figures.get("power_mw", 0.0) <= 0:
+                    raise ValueError("no power_mw")
+                # A window that the run did not take shows in its length
+                if abs(figures.get("workload_ns", 0.0) - (end_ns - start_ns)) > 0.05:
+                    raise ValueError(f"the run counted {figures.get('workload_ns', 0.0):.1f} ns, "
+                                     f"not the window of {end_ns - start_ns:.1f} ns")
+            except (OSError, ValueError, AttributeError) as error:
+                print(f"power_loads: FAIL: no power figures for the {load} window: {error}")
+                return 1
+            steady_mw.append(figures["power_mw"] - figures.get("macro_power_mw", 0.0)
+                             - figures.get("pad_power_mw", 0.0))
+            steady_ns.append(end_ns - start_ns)
+            print(f"{load} {full_run:15s} power_mw {figures['power_mw']:9.3f}  "
+                  f"macro_power_mw {figures.get('macro_power_mw', 0.0):9.3f}  cell_power_mw {steady_mw[-1]:9.3f}  "
+                  f"from {start_ns:.1f} to {end_ns:.1f} ns")
+
+        # Frames weigh by the length of their window
+        steady = sum(mw * ns for mw, ns in zip(steady_mw, steady_ns)) / sum(steady_ns)
+        print(f"steady_cell_mw {steady:9.3f}  full_cell_mw {cell_mw['full']:9.3f}  "
+              f"steady_over_full_pct {100.0 * steady / cell_mw['full']:6.1f}")
 
     failed = False
     for load, limit in LIMITS.items():

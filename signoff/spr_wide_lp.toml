@@ -8,11 +8,12 @@
 # the patched sources (doc/plan.rst section 16).
 # The supply feed points are those of release 4.0: the same outline and grid.
 
-include = ["signoff/spr_wide_lp.limits.toml", "signoff/spr_wide.sources.toml"]
+include = ["signoff/spr_wide_lp.limits.toml", "signoff/spr_wide.sources.toml", "$power_window"]
 design  = "build/lp/src/design.json"
 
 [vars]
-power_run = "test=workload"
+power_run    = "test=workload"
+power_window = "signoff/spr_wide_lp.window.toml"
 
 # ------------------------------------------------------------------------------
 # Files
@@ -135,10 +136,12 @@ reason = "read data is loaded on pclk with the access and held until the next ac
 # The bench run that gives the activity is a variable, so that the project's
 # power check can measure the half-rate and idle runs on the same layout. The
 # window is the streaming part of each run, which the bench prints.
+# The window stands in the file that power_window names, because a variable
+# always gives text and the power check reads text only as a FIGURE name.
+# make power-loads points it at a file of its own with the steady part of a
+# frame in ns.
 [power]
 workload = "$power_run"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
 corner   = "typ_1p20V_25C"
 # The engine weighs each SRAM's clock energies as if its three enables were
 # independent, which underrates an SRAM that reads or writes on most cycles.
