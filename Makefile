@@ -114,6 +114,7 @@ PLACED_DEF    ?= build/spr/placed.def
 -include flow/compact.mk
 -include flow/wide.mk
 -include flow/lp.mk
+-include flow/lp_handoff.mk
 -include signoff/scripts_wide.mk
 -include signoff/scripts_lp.mk
 
@@ -176,17 +177,27 @@ size: synth
 
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF_OUT   ?= build/signoff/spr_wide
-WIDE_SIGNOFF_CONFIG := signoff/spr_wide.toml
+SIGNOFF_OUT   ?= build/signoff/spr_wide_lp
 
-# Release 4.0: the wide-line derivative spr_wide, its views and checks. The
+# Release 5.0: the power recovery of spr_wide, its views and checks. The
 # earlier releases are built too, since their layouts must still come out
 # byte for byte as released.
-signoff: wide-final wide-handoff compact-final spr140-final final eco spares metal metal-synth
+signoff: lp-final lp-handoff wide-final wide-handoff compact-final spr140-final final eco spares metal metal-synth
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) --no-print-directory project-checks-wide SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) --no-print-directory project-checks-lp SIGNOFF_OUT=$(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_OUT).status
 	exit $$(cat $(SIGNOFF_OUT).status)
+
+# Release 4.0: the wide-line derivative spr_wide, its views and checks
+SIGNOFF_4_0_OUT     ?= build/signoff/spr_wide
+WIDE_SIGNOFF_CONFIG := signoff/spr_wide.toml
+
+.PHONY: signoff-4.0
+signoff-4.0: wide-final wide-handoff compact-final spr140-final final eco spares metal metal-synth
+	mkdir -p $(SIGNOFF_4_0_OUT)
+	signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_4_0_OUT); echo $$? > $(SIGNOFF_4_0_OUT).status
+	$(MAKE) --no-print-directory project-checks-wide SIGNOFF_OUT=$(SIGNOFF_4_0_OUT) || echo 1 > $(SIGNOFF_4_0_OUT).status
+	exit $$(cat $(SIGNOFF_4_0_OUT).status)
 
 # Release 3.0: the 140 MHz block on the smaller outline, its views and checks
 SIGNOFF_3_0_OUT        ?= build/signoff/spr_compact

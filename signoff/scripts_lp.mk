@@ -1,10 +1,10 @@
 # ==============================================================================
 # scripts_lp.mk: project checks of release 5.0
 # ==============================================================================
-# Read after flow/lp.mk and signoff/scripts_wide.mk, whose folders and names
-# these targets use.
+# Read after flow/lp.mk, flow/lp_handoff.mk and signoff/scripts_wide.mk, whose
+# folders, names and checks these targets use.
 
-.PHONY: pin-check-lp pin-check-lp-fault
+.PHONY: pin-check-lp pin-check-lp-fault release-4.0-def project-checks-lp
 
 # ------------------------------------------------------------------------------
 # Pin check against release 4.0
@@ -38,3 +38,52 @@ pin-check-lp-fault:
 	grep -E '^FAIL|^pin_check: FAIL' $(LP_PIN_FAULTS)/strap.txt
 	grep -qE '^FAIL  pin shapes .* differ on VDD$$' $(LP_PIN_FAULTS)/strap.txt
 	[ "$$(grep -c '^FAIL' $(LP_PIN_FAULTS)/strap.txt)" = 1 ]
+
+# ------------------------------------------------------------------------------
+# Earlier layouts
+# ------------------------------------------------------------------------------
+# The release 4.0 layout is byte for byte the DEF of the release run 054.
+release-4.0-def:
+	sha256sum --check --strict runs/release-4.0-def.sha256
+
+# ------------------------------------------------------------------------------
+# Checks on the 5.0 layout
+# ------------------------------------------------------------------------------
+# Full-load cell power at most 8% under the 42.657 mW of release 4.0
+LP_POWER_MW    := 39.24
+LP_POWER_FLAGS := --max-full-mw $(LP_POWER_MW) --require-macro-mw --steady
+
+RELEASE_INPUTS += LP_POWER_MW LP_POWER_FLAGS
+
+# The checks of release 4.0 on the 5.0 folders, with the utilisation figures
+# of the 4.0 floorplan and ceiling, since the outline is the same. The spare
+# plan and taps follow the 4.0 rule and name release 4.0, so the release names
+# check expects 4.0.
+LP_CHECK_VARS = CHECK_RELEASE=5.0 \
+                CHECKED_SYNTH=$(LP_NETLIST) \
+                FLOORPLAN_DEF=$(LP_LAYOUT)/1_floorplan.def \
+                PLACED_DEF=$(LP_LAYOUT)/placed.def \
+                FINAL_DEF=$(LP_LAYOUT)/final.def \
+                FINAL_NETLIST=$(LP_LAYOUT)/final.v \
+                START_NETLIST= \
+                SPARE_PREFIX=spare_ \
+                DESIGN_JSON=$(LP_SRC)/design.json \
+                TOP_RTL=$(LP_SRC)/rtl/spr.sv \
+                SIGNOFF_CONFIG=$(LP_CONFIG) \
+                SIGNOFF_RUN=$(SIGNOFF_OUT) \
+                WORKLOAD_LOG=$(SIGNOFF_OUT)/bench/run.test=workload.log \
+                POWER_FLAGS="$(LP_POWER_FLAGS)" \
+                POWER_SPLIT_RUN=$(SCRIPTS_DIR)/lp/power/full \
+                CHIP_GRID_SOURCES=signoff/spr_wide.sources.toml \
+                SCRIPTS_DIR=$(SCRIPTS_DIR)/lp \
+                PROJECT_CHECKS="scan-flush-wide reset-xcheck-wide gating-coverage-wide power-loads \
+                                power-loads-wide-fault idle-groups-wide idle-groups-wide-fault power-split-wide \
+                                power-split-wide-fault utilisation-wide latency-wide ir-chip-grid handoff-check-wide \
+                                spare-taps-wide spare-check-wide spare-check-wide-faults pin-check-lp pin-check-lp-fault \
+                                wide-equivalence frame-long-mutants-wide wide-release-names wide-release-names-fault \
+                                wide-blanking-fault macro-lead-wide macro-lead-wide-fault release-1.0-def \
+                                release-1.1-def release-1.2-def release-1.3-def release-2.0-def release-3.0-def \
+                                release-4.0-def"
+
+project-checks-lp:
+	$(MAKE) --no-print-directory project-checks $(LP_CHECK_VARS)

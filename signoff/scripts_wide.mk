@@ -1,7 +1,8 @@
 # ==============================================================================
 # scripts_wide.mk: project checks of release 4.0
 # ==============================================================================
-# Read after flow/wide.mk, whose folders and names these targets use.
+# Read after flow/wide.mk and flow/lp_handoff.mk, whose folders and names
+# these targets use.
 
 WIDE_RELEASE      := 4.0
 WIDE_TAPS         := $(WIDE_LAYOUT)/spares/taps.json
@@ -13,6 +14,46 @@ WIDE_PLANNED_UTIL ?=
 WIDE_UTIL_CEILING ?=
 # Release 2.0's 46.228 mW at 130 MHz, the same work a cycle
 WIDE_POWER_MW     := 42.926
+
+# ------------------------------------------------------------------------------
+# Release under check
+# ------------------------------------------------------------------------------
+# The checks below hold the layout of release 4.0, or with CHECK_RELEASE=5.0
+# that of release 5.0, which keeps the cell name, function, outline, pins,
+# views and spare rule of 4.0 in folders of its own.
+CHECK_RELEASE ?= 4.0
+
+ifeq ($(CHECK_RELEASE),4.0)
+CHECK_SOURCE      := wide-source
+CHECK_SRC         := $(WIDE_SRC)
+CHECK_RTL         := $(WIDE_RTL)
+CHECK_SYNTH       := $(WIDE_SYNTH)
+CHECK_NETLIST     := $(WIDE_NETLIST)
+CHECK_LAYOUT      := $(WIDE_LAYOUT)
+CHECK_GRADE       := $(WIDE_GRADE)
+CHECK_CONFIG      := signoff/spr_wide.toml
+CHECK_HANDOFF     := wide-handoff
+CHECK_HANDOFF_DIR := $(WIDE_HANDOFF_DIR)
+CHECK_EQUIV_DIR   := $(WIDE_DIR)/equivalence
+else ifeq ($(CHECK_RELEASE),5.0)
+CHECK_SOURCE      := lp-source
+CHECK_SRC         := $(LP_SRC)
+CHECK_RTL         := $(LP_RTL)
+CHECK_SYNTH       := $(LP_SYNTH)
+CHECK_NETLIST     := $(LP_NETLIST)
+CHECK_LAYOUT      := $(LP_LAYOUT)
+CHECK_GRADE       := $(LP_GRADE)
+CHECK_CONFIG      := $(LP_CONFIG)
+CHECK_HANDOFF     := lp-handoff
+CHECK_HANDOFF_DIR := $(LP_HANDOFF_DIR)
+CHECK_EQUIV_DIR   := $(LP_DIR)/equivalence
+else
+$(error CHECK_RELEASE must be 4.0 or 5.0, not '$(CHECK_RELEASE)')
+endif
+CHECK_TAPS := $(CHECK_LAYOUT)/spares/taps.json
+
+RELEASE_INPUTS += CHECK_SOURCE CHECK_SRC CHECK_RTL CHECK_SYNTH CHECK_NETLIST CHECK_LAYOUT CHECK_GRADE CHECK_CONFIG \
+                  CHECK_HANDOFF CHECK_HANDOFF_DIR CHECK_EQUIV_DIR CHECK_TAPS
 
 .PHONY: release-3.0-def project-checks-wide scan-flush-wide reset-xcheck-wide gating-coverage-wide \
         power-loads-wide-fault idle-groups-wide idle-groups-wide-fault power-split-wide power-split-wide-fault \
@@ -134,8 +175,8 @@ wire-classes:
 # Every view of the cell spr_wide against the sign-off run of the same layout:
 # both modes at the three corners.
 handoff-check-wide:
-	$(MAKE) --no-print-directory wide-handoff
-	python3 scripts/handoff_check.py --handoff $(WIDE_HANDOFF_DIR) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
+	$(MAKE) --no-print-directory $(CHECK_HANDOFF)
+	python3 scripts/handoff_check.py --handoff $(CHECK_HANDOFF_DIR) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
 	    --out $(SCRIPTS_DIR)/handoff_check --timer "$(STA_RUN) -no_splash -threads 2" \
 	    --corners $(WIDE_HANDOFF_CORNERS) --view-modes $(WIDE_HANDOFF_MODES) --cell $(WIDE_TOP) --sram $(WIDE_MACRO)
 
@@ -143,11 +184,12 @@ handoff-check-wide:
 # Spare checks
 # ------------------------------------------------------------------------------
 # The plan is made before the clock tree, so each island's leaf clock net for a
-# fix is named from the final layout into the plan's folder.
-spare-taps-wide: $(WIDE_TAPS)
+# fix is named from the final layout into the plan's folder. The 5.0 layout
+# places its islands by the 4.0 rule, and its plan and taps name release 4.0.
+spare-taps-wide: $(CHECK_TAPS)
 
-$(WIDE_TAPS): $(WIDE_LAYOUT)/final.def $(WIDE_LAYOUT)/spares/plan.tcl scripts/spare_taps.py
-	python3 scripts/spare_taps.py --def $< --plan $(WIDE_LAYOUT)/spares/plan.json --lef $(WIDE_SPARES_LEF) \
+$(WIDE_TAPS) $(LP_LAYOUT)/spares/taps.json: %/spares/taps.json: %/final.def %/spares/plan.tcl scripts/spare_taps.py
+	python3 scripts/spare_taps.py --def $< --plan $*/spares/plan.json --lef $(WIDE_SPARES_LEF) \
 	    --macro-lef $(WIDE_MACRO_LEF) --release $(WIDE_RELEASE) --out $@ > $(@D)/taps.log \
 	    || { cat $(@D)/taps.log; exit 1; }
 	cat $(@D)/taps.log
@@ -161,23 +203,23 @@ wide-taps-picture: $(WIDE_TAPS) scripts/taps_picture.py
 # The release 3.0 items, and each island's named leaf net still in reach with
 # a free load
 SPARE_CHECK_WIDE = python3 scripts/spare_check_140.py --config $(WIDE_SPARES_CONFIG) \
-                       --plan $(WIDE_LAYOUT)/spares/plan.json --lef $(WIDE_SPARES_LEF) --macro-lef $(WIDE_MACRO_LEF) \
-                       --taps $(WIDE_TAPS)
+                       --plan $(CHECK_LAYOUT)/spares/plan.json --lef $(WIDE_SPARES_LEF) --macro-lef $(WIDE_MACRO_LEF) \
+                       --taps $(CHECK_TAPS)
 
-spare-check-wide: $(WIDE_LAYOUT)/final.def $(WIDE_TAPS)
+spare-check-wide: $(CHECK_LAYOUT)/final.def $(CHECK_TAPS)
 	$(SPARE_CHECK_WIDE) --def $< --out $(SCRIPTS_DIR)/spare_check
 
 # Each faulty copy of the final layout must fail its own item: the faults of
 # release 3.0, and the leaf nets in reach of one island filled to the fanout
 # limit by other loads.
-spare-check-wide-faults: $(WIDE_LAYOUT)/final.def $(WIDE_TAPS)
+spare-check-wide-faults: $(CHECK_LAYOUT)/final.def $(CHECK_TAPS)
 	mkdir -p $(SCRIPTS_DIR)/spare_faults
 	set -e; faults=$(SCRIPTS_DIR)/spare_faults; \
 	for fault in "inverters removal inv" "flops fix size" "floating ties" "taps taps" "ungated gate clocks"; do \
 	    set -- $$fault; \
 	    name=$$1; \
-	    python3 tests/cases/spare_faults_140.py $$name $< $(WIDE_LAYOUT)/spares/plan.json $$faults/$$name.def \
-	        $(WIDE_TAPS); \
+	    python3 tests/cases/spare_faults_140.py $$name $< $(CHECK_LAYOUT)/spares/plan.json $$faults/$$name.def \
+	        $(CHECK_TAPS); \
 	    if $(SPARE_CHECK_WIDE) --def $$faults/$$name.def --out $$faults/$$name > $$faults/$$name.txt; then \
 	        echo "spare_check_140.py passed the $$name fault" >&2; exit 1; fi; \
 	    shift; \
@@ -222,13 +264,11 @@ pin-check-wide-faults:
 # ------------------------------------------------------------------------------
 # Equivalence of the final netlist against the derivative's sources
 # ------------------------------------------------------------------------------
-WIDE_EQUIV_DIR := $(WIDE_DIR)/equivalence
-
-wide-equivalence: $(WIDE_LAYOUT)/final.def $(WIDE_NETLIST)
-	rm -f $(WIDE_EQUIV_DIR)/passed
-	$(EQUIV_RUN) --netlist $(WIDE_LAYOUT)/final.v --stages $(WIDE_SYNTH)/stages --out $(WIDE_EQUIV_DIR)/run \
-	    --parameter SEGMENTS=$(SEGMENTS) --scan --top $(WIDE_TOP) --sram $(WIDE_MACRO) $(WIDE_RTL)
-	touch $(WIDE_EQUIV_DIR)/passed
+wide-equivalence: $(CHECK_LAYOUT)/final.def $(CHECK_NETLIST)
+	rm -f $(CHECK_EQUIV_DIR)/passed
+	$(EQUIV_RUN) --netlist $(CHECK_LAYOUT)/final.v --stages $(CHECK_SYNTH)/stages --out $(CHECK_EQUIV_DIR)/run \
+	    --parameter SEGMENTS=$(SEGMENTS) --scan --top $(WIDE_TOP) --sram $(WIDE_MACRO) $(CHECK_RTL)
+	touch $(CHECK_EQUIV_DIR)/passed
 
 # ------------------------------------------------------------------------------
 # Planted fault of the blanking goal
@@ -247,8 +287,8 @@ wide-blanking-fault:
 	mkdir -p $(WIDE_FAULT_DIR)/copy
 	git ls-files -z | xargs -0 cp --parents -t $(WIDE_FAULT_DIR)/copy
 	patch -p1 -s -d $(WIDE_FAULT_DIR)/copy < $(WIDE_BLANKING_FAULT)
-	$(MAKE) --no-print-directory -C $(WIDE_FAULT_DIR)/copy wide-source > $(WIDE_FAULT_DIR)/source.log
-	cd $(WIDE_FAULT_DIR)/copy && signoff run signoff/spr_wide.toml --only design,bench,goals --out ../run \
+	$(MAKE) --no-print-directory -C $(WIDE_FAULT_DIR)/copy $(CHECK_SOURCE) > $(WIDE_FAULT_DIR)/source.log
+	cd $(WIDE_FAULT_DIR)/copy && signoff run $(CHECK_CONFIG) --only design,bench,goals --out ../run \
 	    > ../run.log 2>&1 || true
 	python3 scripts/goal_items.py $(WIDE_FAULT_DIR)/run/report.json workload_blanking_cycles=fail \
 	    frame_hz_2560x1600_130mhz=pass bench_line_width_pixels=pass
@@ -258,8 +298,8 @@ wide-blanking-fault:
 # ------------------------------------------------------------------------------
 # The derivative keeps the fix of release 1.3 unchanged, so each of its
 # mutants must still make a run of the derivative's bench fail.
-FRAME_LONG_MUTANTS_WIDE = python3 scripts/frame_long_mutants.py --design $(WIDE_SRC)/design.json \
-                              --model $(WIDE_SRC)/tb/spr_sram_model.sv \
+FRAME_LONG_MUTANTS_WIDE = python3 scripts/frame_long_mutants.py --design $(CHECK_SRC)/design.json \
+                              --model $(CHECK_SRC)/tb/spr_sram_model.sv \
                               --model $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                               --model tests/unit/cells/sg13g2_slgcp_1.sv
 
@@ -274,8 +314,8 @@ frame-long-mutants-wide:
 # the release's checks is doubled under another release's name.
 RELEASE_NAME_CHECK = python3 scripts/release_names.py
 
-wide-release-names: $(WIDE_TAPS)
-	$(RELEASE_NAME_CHECK) --release $(WIDE_RELEASE) --plan-tcl $(WIDE_LAYOUT)/spares/plan.tcl --taps $(WIDE_TAPS) \
+wide-release-names: $(CHECK_TAPS)
+	$(RELEASE_NAME_CHECK) --release $(WIDE_RELEASE) --plan-tcl $(CHECK_LAYOUT)/spares/plan.tcl --taps $(CHECK_TAPS) \
 	    --reports $(SCRIPTS_DIR)
 
 # The 3.0 plan, whose header says release 2.0, must fail as a 4.0 plan.
@@ -291,13 +331,14 @@ wide-release-names-fault:
 # ------------------------------------------------------------------------------
 # Each macro's lead over the mean and the earliest of its read registers, with
 # the SRAM read and the hold into the macro, at both corners on the final DEF
-# and its extracted parasitics. The layout folder and its settings can name
-# another release (MACRO_LEAD_LAYOUT=build/lp/layout). The flow's own
+# and its extracted parasitics. The layout folder and its settings are those
+# of the release under check, and can name another layout
+# (MACRO_LEAD_LAYOUT=build/lp-trials/tree). The flow's own
 # extraction puts the worst SRAM read of release 4.0 0.028 ns above sign-off;
 # MACRO_LEAD_SPEF=$(WIDE_HANDOFF_DIR)/$(WIDE_TOP)_%.spef times each corner on
 # the hand-off parasitics, which give sign-off's figures.
-MACRO_LEAD_LAYOUT ?= $(WIDE_LAYOUT)
-MACRO_LEAD_GRADE  ?= $(WIDE_GRADE)
+MACRO_LEAD_LAYOUT ?= $(CHECK_LAYOUT)
+MACRO_LEAD_GRADE  ?= $(CHECK_GRADE)
 MACRO_LEAD_SPEF   ?= $(MACRO_LEAD_LAYOUT)/final.spef
 MACRO_LEAD_LIMITS ?= signoff/spr_wide_lp.limits.toml
 MACRO_LEAD_DIR     = $(SCRIPTS_DIR)/macro_lead
