@@ -27,6 +27,9 @@ foreach macro [line_macros] {
 # ------------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds clock nets too, leaves and root alike.
 set_max_fanout $max_fanout [current_design]
+if {[info exists clock_max_slew]} {
+    set_max_transition $clock_max_slew -clock_path [all_clocks]
+}
 set cluster_options {}
 if {[info exists clock_cluster_diameter]} {
     lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter

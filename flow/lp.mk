@@ -92,15 +92,15 @@ LP_TRIALS_DIR := build/lp-trials
 # Trials of single levers on the release 4.0 netlist
 LP_TRIALS     := tree tree_small recover density tree8 dense80 combined d80_tree8 d90 d80_tree4
 # Trials on the release 5.0 netlist
-LP_NEW_TRIALS := syn3 syn3_d80_tree8 syn3_rec10 syn3_rec05
+LP_NEW_TRIALS := syn3 syn3_d80_tree8 syn3_rec10 syn3_rec05 syn3_d80_tree4
 # Trials on the netlist of weight 3 with slack spent on power in every stage
-LP_SPEND_TRIALS := syn3_spend
-LP_SPEND_HOOK   := tools/power_spend.tcl
+LP_SPEND_TRIALS := syn3_spend syn3_slew
 # Trials on the netlist of power weight 1
 LP_W1_TRIALS  := syn1
 
 RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS LP_W1_TRIALS LP_SPEND_TRIALS
 
+LP_SPEND_HOOK := tools/power_spend.tcl
 $(eval $(call wide_layout,$(LP_LAYOUT),$(LP_GRADE),gate,$(WIDE_SPARES_CONFIG),$(LP_NETLIST)))
 $(foreach trial,$(LP_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG))))
@@ -157,3 +157,18 @@ $(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS
 LP_PATHS_RUN ?= build/signoff/spr_wide_lp
 
 $(eval $(call wide_pictures,$(LP_LAYOUT),,$(LP_PATHS_RUN),lp))
+
+# ------------------------------------------------------------------------------
+# CI of the release
+# ------------------------------------------------------------------------------
+# The 5.0 flow from the workload dump and synthesis to the placed layout with
+# its spare islands, and the early sign-off of its constraints and taps
+.PHONY: ci-place-lp ci-early-lp
+
+ci-place-lp:
+	$(MAKE) --no-print-directory $(LP_LAYOUT)/5_spares.odb
+
+ci-early-lp:
+	signoff run $(LP_CONFIG) --early $(LP_LAYOUT)/5_spares.def --out build/ci-early-lp
+
+CI_STEPS += ci-place-lp ci-early-lp
