@@ -94,7 +94,7 @@ LP_TRIALS     := tree tree_small recover density tree8 dense80 combined d80_tree
 # Trials on the release 5.0 netlist
 LP_NEW_TRIALS := syn3 syn3_d80_tree8 syn3_rec10 syn3_rec05 syn3_d80_tree4
 # Trials on the netlist of weight 3 with slack spent on power in every stage
-LP_SPEND_TRIALS := syn3_spend syn3_slew
+LP_SPEND_TRIALS := syn3_spend
 # Trials on the netlist of power weight 1
 LP_W1_TRIALS  := syn1
 
