@@ -12,7 +12,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Placement
 # ------------------------------------------------------------------------------
 set_max_fanout $max_fanout [current_design]
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+set resize_options {}
+if {[info exists place_keep_resize]} {
+    lappend resize_options -keep_resize_below_overflow $place_keep_resize
+}
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place {*}$resize_options
 
 # ------------------------------------------------------------------------------
 # Placement guides
@@ -75,7 +79,7 @@ if {[info exists place_guides]} {
         puts "guide $guide_name: $members registers, $moved moved into the band"
     }
 
-    global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+    global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place {*}$resize_options
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }

@@ -72,6 +72,51 @@ foreach bterm [$block getBTerms] {
     $diode setPlacementStatus PLACED
     puts "antenna diode of [$bterm getName] moved back onto the pin net, beside [$gate getName]"
 }
+
+# Input ports behind a buffer
+# Repair can hang a gate's pin straight on an input port's net beside the
+# port's buffer. Such a pin moves behind that buffer, so that each input
+# meets logic through a buffer only.
+if {[info exists port_loads_behind_buffer] && $port_loads_behind_buffer} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}
+                || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set net [$bterm getNet]
+        set buffer ""
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq $diode_cell} {
+                continue
+            }
+            if {$buffer eq "" && [string match sg13g2_buf_* [$master getName]]} {
+                set buffer [$iterm getInst]
+            } else {
+                lappend others $iterm
+            }
+        }
+        if {$buffer eq "" || $others eq {}} {
+            continue
+        }
+        set buffered [[$buffer findITerm X] getNet]
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $buffered
+            puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$bterm getName] behind [$buffer getName]"
+        }
+    }
+}
 detailed_placement
 global_route -end_incremental -guide_file $out_dir/route.guide \
     -congestion_report_file $out_dir/7_groute.congestion.rpt -allow_congestion

@@ -78,7 +78,7 @@ LP_POWER_WEIGHT := 3
 $(eval $(call lp_synthesis,$(LP_SYNTH),$(LP_POWER_WEIGHT)))
 
 # Synthesis trials at other power weights, each laid out as trial synth_wN
-LP_SYNTH_TRIALS := 1
+LP_SYNTH_TRIALS := 1 2 5 10
 $(foreach weight,$(LP_SYNTH_TRIALS),$(eval $(call lp_synthesis,$(LP_DIR)/synth-w$(weight),$(weight))))
 
 lp-synth: $(LP_NETLIST)
@@ -92,13 +92,16 @@ LP_TRIALS_DIR := build/lp-trials
 # Trials of single levers on the release 4.0 netlist
 LP_TRIALS     := tree tree_small recover density tree8 dense80 combined d80_tree8 d90 d80_tree4
 # Trials on the release 5.0 netlist
-LP_NEW_TRIALS := syn3 syn3_d80_tree8 syn3_rec10 syn3_rec05 syn3_d80_tree4
-# Trials on the netlist of weight 3 with slack spent on power in every stage
+LP_NEW_TRIALS := syn3 syn3_d80_tree8 syn3_rec10 syn3_rec05 syn3_d80_tree4 syn3_d85 syn3_margin syn3_buf4 syn3_rec25 syn3_keep0 syn3_t12 syn3_t24r4 syn3_t124r4 syn3_t12r8 syn3_t12m15 syn3_keep0d70 syn3_t1m15 syn3_t12r2m15 syn3_t12m10 r5_d82 r5_h07 r5_port2 r5_c40
+# Trials on the netlist of power weight 10
+LP_W10_TRIALS := syn10
+# Trials on the netlist of weight 3 with slack spent on power, or register
+# clock pins priced, in every stage
 LP_SPEND_TRIALS := syn3_spend
 # Trials on the netlist of power weight 1
 LP_W1_TRIALS  := syn1
 
-RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS LP_W1_TRIALS LP_SPEND_TRIALS
+RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS LP_W1_TRIALS LP_W10_TRIALS LP_SPEND_TRIALS
 
 LP_SPEND_HOOK := tools/power_spend.tcl
 $(eval $(call wide_layout,$(LP_LAYOUT),$(LP_GRADE),gate,$(WIDE_SPARES_CONFIG),$(LP_NETLIST)))
@@ -109,14 +112,23 @@ LP_PRICED_TRIALS := priced
 LP_POWER_HOOK    := tools/power_placement.tcl
 $(foreach trial,$(LP_PRICED_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),,$(LP_POWER_HOOK),$(LP_POWER_HOOK))))
+# The release settings on the netlists of other power weights
+LP_WEIGHT_TRIALS := w2 w5
+$(foreach trial,$(LP_WEIGHT_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_weight.tcl,,$(WIDE_SPARES_CONFIG),$(LP_DIR)/synth-$(trial)/$(WIDE_TOP).v)))
+$(foreach trial,$(LP_W10_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_DIR)/synth-w10/$(WIDE_TOP).v)))
 $(foreach trial,$(LP_W1_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_DIR)/synth-w1/$(WIDE_TOP).v)))
+LP_PRICED_NEW_TRIALS := syn3_t12m15p
+$(foreach trial,$(LP_PRICED_NEW_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST),$(LP_POWER_HOOK),$(LP_POWER_HOOK))))
 $(foreach trial,$(LP_SPEND_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST),$(LP_SPEND_HOOK),$(LP_SPEND_HOOK))))
 $(foreach trial,$(LP_NEW_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST))))
 
-.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_SPEND_TRIALS))
+.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS))
 
 lp-place:   $(LP_LAYOUT)/5_spares.odb
 lp-cts:     $(LP_LAYOUT)/6_cts.odb
@@ -124,7 +136,7 @@ lp-groute:  $(LP_LAYOUT)/7_groute.odb
 lp-final:   $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final.gds
 lp-picture: $(LP_LAYOUT)/final.png
 
-$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_SPEND_TRIALS),$(eval lp-trial-$(trial): \
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS),$(eval lp-trial-$(trial): \
     $(LP_TRIALS_DIR)/$(trial)/final.def $(LP_TRIALS_DIR)/$(trial)/final.gds))
 
 # ------------------------------------------------------------------------------
@@ -143,10 +155,10 @@ lp-trial-checks-$(1): $(LP_TRIALS_DIR)/$(1)/final.def $(LP_TRIALS_DIR)/$(1)/fina
 	    > $(LP_TRIALS_DIR)/$(1)/power.txt 2>&1 || true
 	signoff run $(LP_TRIALS_DIR)/$(1)/signoff.toml --only slack $$(SIGNOFF_FLAGS) --out $(LP_TRIALS_DIR)/$(1)/slack \
 	    > $(LP_TRIALS_DIR)/$(1)/slack.txt 2>&1 || true
-	tail -3 $(LP_TRIALS_DIR)/$(1)/power.txt $(LP_TRIALS_DIR)/$(1)/slack.txt
+	tail -n 3 $(LP_TRIALS_DIR)/$(1)/power.txt $(LP_TRIALS_DIR)/$(1)/slack.txt
 endef
 
-$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_SPEND_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -15,8 +15,22 @@ set place_density      0.80
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Tree buffers of drive 2 and 4, and drive 8 at the roots of the clock and of
+# Tree buffers of drive 1 and 2, and drive 4 at the roots of the clock and of
 # each gated branch. The macro taps' own buffer on the clock port keeps
-# drive 16.
-set clock_cells        {sg13g2_buf_2 sg13g2_buf_4}
-set clock_root_cell    sg13g2_buf_8
+# drive 16. The later register clocks raise the SRAM read's lead.
+set clock_cells        {sg13g2_buf_1 sg13g2_buf_2}
+set clock_root_cell    sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# The smaller tree leaves the decoders and the filters' detector about
+# 0.1 ns short of release 4.0, so setup repair aims 0.15 ns ahead.
+set setup_margin       0.15
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+# A gate pin that repair hangs on an input port's net moves behind the port's
+# buffer (flow/global_route.tcl).
+set port_loads_behind_buffer 1

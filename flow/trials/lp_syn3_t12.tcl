@@ -1,0 +1,8 @@
+# ==============================================================================
+# lp_syn3_t12.tcl: fifth round, tree buffers of drive 1 and 2 under roots of drive 4
+# ==============================================================================
+
+source [file join [file dirname [info script]] lp_round5_base.tcl]
+
+set clock_cells     {sg13g2_buf_1 sg13g2_buf_2}
+set clock_root_cell sg13g2_buf_4
