@@ -40,6 +40,31 @@ pin-check-lp-fault:
 	[ "$$(grep -c '^FAIL' $(LP_PIN_FAULTS)/strap.txt)" = 1 ]
 
 # ------------------------------------------------------------------------------
+# Slack by class
+# ------------------------------------------------------------------------------
+# Setup and hold of the SRAM read, the SRAM inputs, decode, the clock gates'
+# enables and the other classes at the slow and fast corners, on the final DEF
+# and the flow's extraction (doc/plan.rst section 16.6). A report: sign-off
+# judges the slack. Another layout can be named, such as release 4.0's
+# (CLASS_LAYOUT=build/wide/layout CLASS_GRADE=flow/settings_wide.tcl).
+CLASS_LAYOUT ?= $(LP_LAYOUT)
+CLASS_GRADE  ?= $(LP_GRADE)
+CLASS_DIR    ?= $(SCRIPTS_DIR)/lp/classes
+
+.PHONY: timing-classes-lp
+
+timing-classes-lp: $(CLASS_LAYOUT)/final.def
+	rm -rf $(CLASS_DIR)
+	mkdir -p $(CLASS_DIR)
+	set -e; for corner in slow fast; do \
+	    CLASS_CORNER=$$corner CLASS_DEF=$(CLASS_LAYOUT)/final.def CLASS_SPEF=$(CLASS_LAYOUT)/final.spef \
+	    CLASS_REPORT=$(CLASS_DIR)/$$corner.rpt LAYOUT_DIR=$(CLASS_LAYOUT) LAYOUT_GRADE=$(CLASS_GRADE) \
+	    LAYOUT_SDC=$(WIDE_SDC) $(STA_RUN) -no_splash -threads 2 flow/report_classes.tcl \
+	        > $(CLASS_DIR)/$$corner.log 2>&1 || { tail -5 $(CLASS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cat $(CLASS_DIR)/slow.rpt $(CLASS_DIR)/fast.rpt
+
+# ------------------------------------------------------------------------------
 # Earlier layouts
 # ------------------------------------------------------------------------------
 # The release 4.0 layout is byte for byte the DEF of the release run 054.
