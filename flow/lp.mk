@@ -101,7 +101,7 @@ LP_SPEND_TRIALS := syn3_spend
 # Trials on the netlist of power weight 1
 LP_W1_TRIALS  := syn1
 
-RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS LP_W1_TRIALS LP_W10_TRIALS LP_SPEND_TRIALS
+RELEASE_INPUTS += LP_LAYOUT LP_GRADE LP_TRIALS_DIR LP_TRIALS LP_NEW_TRIALS LP_W1_TRIALS LP_W10_TRIALS LP_SPEND_TRIALS LP_CEILING_TRIALS
 
 LP_SPEND_HOOK := tools/power_spend.tcl
 $(eval $(call wide_layout,$(LP_LAYOUT),$(LP_GRADE),gate,$(WIDE_SPARES_CONFIG),$(LP_NETLIST)))
@@ -125,10 +125,16 @@ $(foreach trial,$(LP_PRICED_NEW_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST),$(LP_POWER_HOOK),$(LP_POWER_HOOK))))
 $(foreach trial,$(LP_SPEND_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST),$(LP_SPEND_HOOK),$(LP_SPEND_HOOK))))
+# Ceiling trial: the release settings and netlist with the spare islands
+# planned for four in reach instead of two, as release 4.0's run 051, for the
+# room left for a base-layer fix (settings in flow/trials/lp_release_ceiling.tcl)
+LP_CEILING_TRIALS := release_ceiling
+$(foreach trial,$(LP_CEILING_TRIALS),\
+    $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_GATE_CEILING_SPARES),$(LP_NETLIST))))
 $(foreach trial,$(LP_NEW_TRIALS),\
     $(eval $(call wide_layout,$(LP_TRIALS_DIR)/$(trial),flow/trials/lp_$(trial).tcl,,$(WIDE_SPARES_CONFIG),$(LP_NETLIST))))
 
-.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS))
+.PHONY: lp-place lp-cts lp-groute lp-final lp-picture $(addprefix lp-trial-,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS) $(LP_CEILING_TRIALS))
 
 lp-place:   $(LP_LAYOUT)/5_spares.odb
 lp-cts:     $(LP_LAYOUT)/6_cts.odb
@@ -136,7 +142,7 @@ lp-groute:  $(LP_LAYOUT)/7_groute.odb
 lp-final:   $(LP_LAYOUT)/final.def $(LP_LAYOUT)/final.gds
 lp-picture: $(LP_LAYOUT)/final.png
 
-$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS),$(eval lp-trial-$(trial): \
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS) $(LP_CEILING_TRIALS),$(eval lp-trial-$(trial): \
     $(LP_TRIALS_DIR)/$(trial)/final.def $(LP_TRIALS_DIR)/$(trial)/final.gds))
 
 # ------------------------------------------------------------------------------
@@ -158,7 +164,7 @@ lp-trial-checks-$(1): $(LP_TRIALS_DIR)/$(1)/final.def $(LP_TRIALS_DIR)/$(1)/fina
 	tail -n 3 $(LP_TRIALS_DIR)/$(1)/power.txt $(LP_TRIALS_DIR)/$(1)/slack.txt
 endef
 
-$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
+$(foreach trial,$(LP_TRIALS) $(LP_PRICED_TRIALS) $(LP_NEW_TRIALS) $(LP_W1_TRIALS) $(LP_W10_TRIALS) $(LP_SPEND_TRIALS) $(LP_PRICED_NEW_TRIALS) $(LP_WEIGHT_TRIALS) $(LP_CEILING_TRIALS),$(eval $(call lp_trial_checks,$(trial))))
 
 # ------------------------------------------------------------------------------
 # Pictures
