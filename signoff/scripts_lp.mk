@@ -112,3 +112,14 @@ LP_CHECK_VARS = CHECK_RELEASE=5.0 \
 
 project-checks-lp:
 	$(MAKE) --no-print-directory project-checks $(LP_CHECK_VARS)
+
+# ------------------------------------------------------------------------------
+# Picture of the clock trees
+# ------------------------------------------------------------------------------
+# The pixel clock's tree of release 4.0 (left) and 5.0 (right): tree buffers
+# by drive, clock gates, and each leaf's cluster of clock pins (runs/)
+.PHONY: lp-clock-picture
+
+lp-clock-picture: $(WIDE_LAYOUT)/final.def $(LP_LAYOUT)/final.def scripts/clock_picture.py
+	python3 scripts/clock_picture.py --def $(WIDE_LAYOUT)/final.def --def $(LP_LAYOUT)/final.def \
+	    --lef $(WIDE_SPARES_LEF) --macro-lef $(WIDE_MACRO_LEF) --png $(LP_LAYOUT)/clock.png
