@@ -54,3 +54,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 052,2026-12-22,001bc64,placed,-0.540,-99.834,-0.536,,,,release 4.0 placement guide trials (RR-13) at placement with ideal clocks (worst: SRAM read before the macro lead; release -0.525): the filter's first-stage registers held in the band (622) lengthen placed HPWL by 2.9% and cost the filter class 0.16 to 0.25 ns; with the 540 weight settings too the band overflows (filter -1.033 ns); no guide taken
 053,2026-12-22,41ed7d0,signoff,0.283,0.000,0.045,0,0,1525466,release 4.0 from a clean clone beside the lock with --record after the two new bench tests: SIGNOFF PASS (DRC with extra rules; lock passed); figures equal to run 049; branches 99.5%; all 26 project checks pass (ceiling 72.1%); make signoff exits 0
 054,2026-12-22,2f37f93,signoff,0.283,0.000,0.045,0,0,1525466,release 4.0 release run from a clean clone beside the lock (make signoff with --release) after the two new bench tests: SIGNOFF PASS with the lock; all 24 recorded figures match; same DEF; all 26 project checks pass; make signoff exits 0; tagged release-4.0 locally in place of db6c8cb; CI 21 steps passed on the same commit
+055,2026-12-22,057ba39,signoff,0.283,0.000,,,,1525466,"release 4.0 worst-paths picture (finding R-17): sign-off's slack check on the release 4.0 layout (DEF 6d10911b) and make wide-paths-picture; worst class SRAM read +0.283 ns (runs/055-paths-4.0.png)"
+056,2026-12-22,55995b1,routed,0.269,0.000,0.082,0,,1538118,release 5.0 lever trials (18 layouts through detailed routing; sign-off power and slack on each): tree sizes, density 0.70 to 0.90, power recovery, priced registers, slack spending and netlists priced by the workload's switching; best that keeps setup syn3_d80_tree4 at 40.449 mW of cells (42.657 in 4.0; goal 39.24) with +0.269 ns; recovery and spending fail setup at sign-off
+057,2026-12-22,cfe378c,routed,0.227,0.000,0.077,0,,1544207,"release 5.0 lever trials, rounds five and six (17 routed trials and the ceiling trial, sign-off power and slack on each; six stopped before routing): tree of drive 1 and 2 under roots of drive 4 with setup repair 0.15 ns ahead (t12m15) 39.572 mW of cells with +0.227 ns; ceiling trial 72.8% at density 0.75 with +0.108 ns; macro lead check on every routed trial"
+058,2026-12-22,ad5094a,signoff,0.267,0.000,0.066,0,0,1544202,"release 5.0 from a clean clone with --record (DEF a8970dba): SIGNOFF OPEN (cell power goal 39.575 mW, pending); project checks 30 passed, 2 failed (power-loads on the pending figure; hand-off check on the unrouted net of the idle macro clock buffer on the port); record not kept"
+059,2026-12-22,ae85fb9,signoff,0.243,0.000,0.070,0,0,1544156,"release 5.0 from a clean clone beside the lock with --record (DEF 7683b006, idle port buffer taken out): SIGNOFF OPEN, 28 passed, cell power goal open at 39.541 mW (7.3% below 4.0, goal 39.24); project checks 31 passed, 1 failed (power-loads on the same pending figure); 1.0 to 4.0 DEFs byte for byte; make signoff exits 2"

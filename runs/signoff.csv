@@ -137,3 +137,26 @@ spr_wide,synth_cells,41124
 spr_wide,timed_endpoints,20142
 spr_wide,wire_length_um,2.41126e+06
 spr_wide,workload_blanking_cycles,8
+spr_wide_lp,bench_frame_hz,63.04
+spr_wide_lp,bench_latency_cycles,1300
+spr_wide_lp,bench_line_period_cycles,1288
+spr_wide_lp,bench_line_width_pixels,2560
+spr_wide_lp,bench_pixels_per_cycle,2
+spr_wide_lp,bench_power_from_ns,1153.3
+spr_wide_lp,bench_power_to_ns,100434
+spr_wide_lp,cell_area_um2,703060
+spr_wide_lp,cell_power_mw,39.5411
+spr_wide_lp,core_area_um2,2.1455e+06
+spr_wide_lp,die_area_um2,2.21141e+06
+spr_wide_lp,excepted_endpoints,5092
+spr_wide_lp,exceptions,16
+spr_wide_lp,frame_hz_2560x1600_130mhz,63.0425
+spr_wide_lp,hold_slack_ns,0.069992
+spr_wide_lp,max_delays_ns,7
+spr_wide_lp,period_ns,7.692
+spr_wide_lp,power_mw,64.2884
+spr_wide_lp,setup_slack_ns,0.24317
+spr_wide_lp,synth_cells,43521
+spr_wide_lp,timed_endpoints,20142
+spr_wide_lp,wire_length_um,2.19584e+06
+spr_wide_lp,workload_blanking_cycles,8
