@@ -491,3 +491,86 @@ RR-15 here.
      - The spare plan takes the release it is made for (``--release``), and the 4.0 reports go to ``build/scripts/wide/``; ``scripts/release_names.py`` checks the plan header, tap table and report folders.
      - ``make wide-release-names`` and its fault case (the 3.0 plan presented as 4.0)
      - covered: the 4.0 plan header, tap table and report folders name release 4.0 (run 044); the 3.0 plan presented as 4.0 fails
+
+1.12 Review of the power recovery plan
+--------------------------------------
+
+The findings of the review of the release 5.0 plan (``plan.rst`` section
+16) are listed below, each with its fix and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR-29
+     - high
+     - The macros already hang from the earliest nets, so a tree with less latency at the read registers shortens the lead one for one; a cut of about 0.13 ns fails the locked +0.10 ns setup goal on the SRAM read, and a floor from the read budget would pass it.
+     - The lead floor comes from the setup goal: a macro's lead may fall by no more than its SRAM read slack less 0.10 ns (``plan.rst`` section 16.3). The release tree is smaller, which makes the read registers later, not earlier.
+     - ``make macro-lead-wide`` with ``CHECK_RELEASE=5.0`` (a project check of the release) and on any trial with ``MACRO_LEAD_LAYOUT``; ``make timing-classes-lp`` for the SRAM read, decode and hold into the macros by class
+     - covered on the release layout: every macro above its floor, the least by +0.172 ns (``u_line1_blue``, lead 0.954 ns, SRAM read +0.272 ns in the flow's extraction); hold into the macros +0.114 ns at the fast corner (plan section 16.6). On the trials the SRAM read was judged by sign-off's slack only; the lead check ran on the trials listed in run 057
+   * - DR-30
+     - high
+     - Three levers of the draft (alternate-cycle read and write registers, flip-flops without an inverted output, SRAM enables on accesses only) are already in release 4.0, and about 13 mW of the flip-flops' and buffers' power is clock pins that no layout change moves.
+     - The measured split of release 4.0 and a lever table that adds up to 3.4 mW with an estimate for each, committed in the plan before any layout work (``plan.rst`` sections 16.1 and 16.2).
+     - ``make power-split-wide`` (``runs/power-split-4.0.txt``, ``runs/power-split-5.0.txt``); the plan's sections 16.1 and 16.2, committed before the first trial
+     - covered: the split and the lever table are in commit eb32e7b, before the trial flow; the levers' measured savings are in section 16.5
+   * - DR-31
+     - medium
+     - A goal on sign-off's ``power_mw`` moves with the SRAM addition and the macro pins (24.747 mW in release 4.0), so a layout could pass the project's cell limit and fail the goal, or pass by a change to ``macro_mw`` or a gated macro clock.
+     - The goal is on ``power_mw - macro_power_mw`` (locked), the macro clock stays ungated and ``macro_mw`` stays 1.884 mW a macro, since no lever changes the macros' access duties (``plan.rst`` section 16.4).
+     - The locked goal ``cell_power_mw``; ``make power-loads`` with ``--require-macro-mw``; the macro clock pins in the lead check, on their own buffer and the root net
+     - covered: sign-off's ``macro_power_mw`` is 24.747 mW on release 5.0 as on 4.0, and the project's full-load figure equals the goal's figure (39.541 mW, run 059); the goal itself is missed and pending
+   * - DR-32
+     - medium
+     - The workload's full load is a four-line frame in which each half of the pipeline is busy on 79.4% of the cycles, so a saving while half the pipeline is stopped is credited about thirty times what it gives on a 1,600-line frame.
+     - ``make power-loads --steady`` reports the full load over the steady part of each frame (from LP + 12 to 4 x LP cycles) beside the full window, and the plan gives both.
+     - ``make power-loads`` in the release's project checks (``--steady``), on releases 4.0 and 5.0
+     - covered: over the steady windows release 5.0's cells draw 48.289 mW against release 4.0's 52.072 mW (7.3% less), and over the full window 39.541 against 42.657 mW (7.3% less), so the levers are not over-credited (run 059); the full-load figure itself fails the project's 39.24 mW limit and is pending
+   * - DR-33
+     - low
+     - The draft had the clock-gate timing backwards: a gate clocked later gives its enable more time and costs hold; a gate clocked earlier than its enable's launching registers gives the enable less.
+     - The plan states it the right way round (``plan.rst`` section 16.3), and the gating-enable class (every working clock gate's ``GATE`` pin) is timed with the other classes.
+     - ``make timing-classes-lp`` at the slow and fast corners, in setup and hold
+     - covered: on release 5.0 the gating enables have +1.106 ns of setup at the slow corner and +0.245 ns of hold at the fast corner (4.0: +1.373 and +0.251 ns), flow extraction
+
+1.13 Review of release 4.0
+--------------------------
+
+Release 4.0 was reviewed after its release run, and release 5.0 answers the
+findings listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R-16
+     - medium
+     - The SRAM read is the worst class and rests on a macro clock lead that nothing holds: the lead fell from 1.17 to 1.21 ns to 1.00 to 1.10 ns when the spare clock gates changed the tree, and the slack from +0.511 to +0.283 ns, with no check.
+     - The lead of every macro over the mean and the earliest of its read registers at both corners is a flow report (``flow/report_macro_lead.tcl``) and a project check (``scripts/macro_lead.py``) with the floor that the setup goal gives.
+     - ``make macro-lead-wide`` and its fault case (``tests/cases/macro_tap_fault.tcl``: the clock pin of one macro moved to a late leaf), in the project checks of release 5.0
+     - covered: on release 5.0 every macro stays above its floor, the least by +0.172 ns (``u_line1_blue``), with leads of 0.95 to 1.25 ns at the slow corner, and the fault case fails on the moved macro alone (``u_line0_blue``); the check ran on release 4.0 too (least margin +0.211 ns) and on every routed trial of run 057
+   * - R-17
+     - low
+     - The worst-paths picture of release 4.0 is from the mid-outline trial (run 040), whose worst path is the filter; the release layout's worst class is the SRAM read, and no picture shows it.
+     - The worst-paths picture of each release layout, with its legend, from that layout's sign-off run; the picture script checks that the run is of the same DEF.
+     - ``runs/055-paths-4.0.png`` (release 4.0, run 053's layout) and ``runs/058-paths-5.0.png`` (release 5.0), linked from the README
+     - covered: both pictures are committed with the run records that made them
+   * - R-18
+     - low
+     - The full-load power of release 4.0 is given as one figure with a margin of 0.6%, and no split by cell class, unit or switched capacitance is committed, so no reader can tell where a saving could come from.
+     - ``make power-split-wide``: cell power by class, unit and switched capacitance, and each clock gate's enable duty against the share of cycles in which one of its registers changes, from any sign-off power run.
+     - ``make power-split-wide`` and its fault case (a table without its first flip-flop, and a field that is not a number), in the project checks of release 5.0; ``runs/power-split-4.0.txt`` and ``runs/power-split-5.0.txt``
+     - covered: the two reports are committed; on 5.0 the clock-tree buffers draw 5.067 mW against 7.328 mW and the flip-flops 20.450 against 20.942 mW (run 059's layout)

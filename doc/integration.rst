@@ -996,3 +996,133 @@ On run 049 the pin check passed (160 signal pins at the rule's places in the
 release 2.0 order, 19 VSS and 18 VDD straps by the grid rule), and the
 hand-off check passed every item; the slow ``func`` scan output figure is
 0.018 ns from sign-off's.
+
+16 Release 5.0
+==============
+
+Release 5.0 is a new base-layer layout of ``spr_wide`` (release 4.0) whose
+standard cells draw less power at full load, on the same outline and pins.
+The cell name stays ``spr_wide``, and the function, the ID value (0x5357),
+the latency, the ports, the register map, the clocks, corners, port budgets
+and the power grid are those of release 4.0. The top swaps the GDS,
+netlist, SPEF and Liberty, and keeps the release 4.0 abstract. ``make
+lp-handoff`` builds the views into ``build/lp/handoff/``, made as section 15
+describes. Section 16 of ``plan.rst`` gives the levers and the trials.
+
+16.1 Equal and Different
+------------------------
+
+=======================  =====================================================
+Item                     Release 5.0 against release 4.0
+=======================  =====================================================
+Cell name, function      equal: ``spr_wide``, release 4.0's patched sources
+                         without change, ID 0x5357, latency LP + 12
+Abstract                 equal to release 4.0's in header, cell name, size
+                         and every pin's name, direction, use, layers and
+                         shapes, supplies included (``make pin-check-lp``);
+                         the antenna figures of 154 of 162 pins differ, since
+                         they describe the new wiring behind each pin; the
+                         12 obstruction statements were not compared
+Pins and supplies        equal: 160 signal pins, 19 VSS and 18 VDD straps,
+                         every name, direction, use, layer and shape
+                         (``make pin-check-lp``)
+Outline, macros, grid    equal: 1,881.12 x 1,175.58 um, the six macros where
+                         release 4.0 placed them, the same straps and chip
+                         grid crossings
+Clocks and budgets       equal: ``pclk`` at 130 MHz, ``cfg_clk``, scan shift
+                         at 20 MHz, the same uncertainties, corners, modes
+                         and port budgets; no timing exception added
+Netlist, GDS, SPEF       new: the netlist of synthesis priced by the
+                         workload's switching, placed at a density of 0.80,
+                         with a clock tree of drive 1 and 2 under roots of
+                         drive 4; 50,709 cells with 1,340 spare and tie cells in 67 islands (4.0: 47,462 with 1,480 in 74); the scan chains are stitched
+                         anew, so test patterns must be generated again
+Liberty                  new tables at every corner and mode (the port
+                         timing of the new layout); as in release 4.0 the
+                         views hold timing and pin capacitance and no power
+                         tables, so the top takes power from section 16.3;
+                         the ``pclk`` pin falls from 0.138 to 0.107 pF at
+                         the slow corner, since the port drives the tree's
+                         root buffer alone
+Clock insertion          later at the registers (section 16.2)
+Power                    less at full load (section 16.3)
+=======================  =====================================================
+
+16.2 Clock Insertion
+--------------------
+
+The mean clock arrival at the registers of the release 5.0 layout is given
+below at each corner, from sign-off's ``clocks`` check with the 5% derate
+midway: the mean over the port registers that its port skew item gives
+(run 059, and release 4.0's layout checked the same way). The tree of drive
+1 and 2 is later at the registers. The macros hang from leaf and
+third-level nets of the tree, 0.95 to 1.25 ns ahead of their read
+registers at the slow corner (``plan.rst`` section 16.6), and the
+``pclk`` port now drives the tree's root buffer alone (release 4.0: the
+root buffer and the macros' own buffer). Every port budget counts from the
+mean arrival, so the block's port timing holds; a top that balances its
+clock tree to the block must allow for the later insertion.
+
+========  ======  =========  =========  ==========  ==========
+Clock     Corner  4.0 (ns)   5.0 (ns)   Skew 4.0    Skew 5.0
+========  ======  =========  =========  ==========  ==========
+pclk      slow    1.624      2.545      0.060       0.223
+pclk      typ     1.019      1.526      0.039       0.135
+pclk      fast    0.671      0.937      0.022       0.084
+cfg_clk   slow    0.743      0.684      0.009       0.012
+cfg_clk   typ     0.464      0.421      0.008       0.007
+cfg_clk   fast    0.305      0.270      0.004       0.004
+========  ======  =========  =========  ==========  ==========
+
+Mean arrival and spread (port skew) over the registers at the ports, in ns,
+from sign-off's ``clocks`` check: release 5.0 in run 059, release 4.0 on
+its layout with the same check (``signoff run signoff/spr_wide.toml --only
+clocks``, the same figures as section 15.2). The port skew limit is 0.5 ns
+in ``func``. ``pclk`` arrives 0.921 ns later at the slow corner, 0.507 ns
+at the typical and 0.266 ns at the fast corner; ``cfg_clk`` arrives up to
+0.06 ns earlier.
+
+16.3 Power
+----------
+
+Power is measured as in section 15.3: the same workload, window, typical
+corner and ``macro_mw`` of 1.884 mW for the 1024x32 macro, whose access
+duties are unchanged. Glitch power is not counted (zero-delay activity).
+
+=========  ==========  ==========  ==========  ====================  ==========
+Load       Cells (mW)  SRAMs (mW)  Total (mW)  Cells, share of full  Cells 4.0
+=========  ==========  ==========  ==========  ====================  ==========
+Full       39.541      24.073      63.614      100%                  42.657
+Half rate  22.410      12.087      34.497      56.7%                 24.248
+Idle       2.517       0.000       2.517       6.4%                  3.093
+=========  ==========  ==========  ==========  ====================  ==========
+
+The figures are those of run 059 at the typical corner (``make
+power-loads``); the SRAM column is counted from the reads and writes of each
+run, as in release 4.0, whose cell figures are in the last column (run 049).
+Sign-off's own power figure at full load is 64.288 mW (4.0: 67.404 mW), of
+which 24.747 mW is the macros' (unchanged). Over the steady part of each
+frame (from LP + 12 to 4 x LP cycles after its start) the cells draw
+48.289 mW against 52.072 mW in release 4.0: the workload's four-line frames
+hold half the pipeline stopped for part of the full window, and a panel's
+1,600-line frame is nearer the steady figure. Power is given at the typical
+corner only, as for every release; the goal on it (at most 39.24 mW) is
+missed and pending (``plan.rst`` section 16.8).
+
+16.4 Checks
+-----------
+
+``make handoff-check-wide`` with ``CHECK_RELEASE=5.0`` checks every 5.0
+view against the sign-off run in ``build/signoff/spr_wide_lp``, as section
+15.4 describes, and ``make pin-check-lp`` compares the 5.0 abstract with the
+4.0 abstract: cell name, size, and every pin's name, direction, use, layers
+and shapes, supplies included; the antenna figures describe the new wiring
+behind each pin and are listed, not failed on. Its fault cases exchange two
+west pins and move one VDD strap.
+
+On run 059 the pin check passed with the notes above, and the hand-off check
+passed all 137 items, every port figure of the views within 0.04 ns of
+sign-off's (the slow pixel input setup 0.012 ns from it). On run 058 the
+hand-off check failed on the SPEF: the macros' own clock buffer on the port
+drove a net without wires, which the extraction leaves out; release 5.0 now
+takes that buffer out (``plan.rst`` section 16.6).

@@ -2065,7 +2065,7 @@ L1     Clock tree of drive 2 to 8       0.8 mW     Later register clocks: the SR
 L2     Power recovery: cells on paths   0.9 mW     Setup slack given up down to the
        with slack above a guard band               guard band; more hold buffers
        downsized
-L3     Synthesis without the 1.10      0.5 mW     Setup at placement; fewer upsized
+L3     Synthesis without the 1.10       0.5 mW     Setup at placement; fewer upsized
        late derate                                 cells and rebuffers
 L4     Higher placement density         0.3 mW     Routing congestion, room for a fix
        (0.60 to 0.70)
@@ -2140,3 +2140,303 @@ Power is measured as in release 4.0: the workload run, its streaming
 window, the typical corner and ``macro_mw`` of 1.884 mW a macro. No lever
 changes the macros' access duties, so ``macro_mw`` stays. Glitch power is
 not counted by sign-off's zero-delay activity, as before.
+
+16.5 Lever trials
+-----------------
+
+Each lever was laid out through detailed routing as a trial (``make
+lp-trial-NAME``) and judged by sign-off's power and slack checks on that
+layout (``make lp-trial-checks-NAME``), in six rounds (runs 056 and 057).
+The first two rounds change one setting of release 4.0 on its own netlist,
+the third combines them, and the fourth adds the netlists that synthesis
+priced by the workload's switching. The table gives the cells' power at full load
+(sign-off's power less its macro power), its parts as sign-off sorts them,
+sign-off's worst setup and hold slack, and the overflow left by global
+routing.
+
+==================  ========  =======  =========  ======  =======  ======  ========
+Trial               Cells     Clock    Registers  Logic   Setup    Hold    Overflow
+==================  ========  =======  =========  ======  =======  ======  ========
+Release 4.0         42.657    7.91     20.94      13.80   +0.283   +0.045  0
+tree                42.437    7.53     20.99      13.92   +0.449   +0.031  0
+tree_small          42.421    7.51     20.95      13.97   +0.357   +0.054  1
+tree8               41.897    7.26     20.91      13.72   +0.212   +0.073  1
+recover             42.659    7.91     20.94      13.80   +0.297   +0.043  0
+density (0.70)      42.165    7.78     20.86      13.52   +0.187   +0.028  0
+dense80             41.516    7.16     20.70      13.65   +0.077   +0.083  2
+combined            41.505    7.10     20.84      13.56   +0.230   +0.071  2
+priced              42.521    7.68     20.99      13.84   +0.294   +0.073  0
+d80_tree8           41.739    7.38     20.75      13.62   +0.167   +0.077  1
+d80_tree4           41.179    6.72     20.74      13.72   +0.111   +0.057  0
+syn3                42.343    7.80     20.84      13.70   +0.342   +0.067  1
+syn1                43.166    8.64     20.89      13.64   +0.099   +0.081  2
+syn3_d80_tree8      40.756    6.93     20.53      13.29   +0.132   +0.082  2
+syn3_d80_tree4      40.449    6.59     20.56      13.29   +0.269   +0.082  0
+syn3_rec10          40.612    6.94     20.55      13.12   -0.146   +0.084  2
+syn3_rec05          40.579    6.95     20.54      13.10   -0.375   +0.081  2
+syn3_spend          40.732    6.66     20.54      13.53   -0.012   +0.073  0
+==================  ========  =======  =========  ======  =======  ======  ========
+
+Power is in mW and slack in ns. ``tree`` builds the tree of drive 2 to 8
+below a root of drive 16, ``tree8`` and ``tree4`` also take the roots of the
+gated branches to drive 8 (with buffers of drive 2 to 8, or 2 and 4),
+``tree_small`` uses drive 2 and 4 below roots of drive 16. ``density`` and
+``dense80`` place at 0.70 and 0.80 against 0.60 in release 4.0 (0.90 left no
+room for the spare islands). ``recover`` downsizes above 0.30 ns of slack on
+global routes, ``rec10`` and ``rec05`` above 0.10 and 0.05 ns. ``priced``
+and ``spend`` are the layout tool's own pricing of register clock pins, and
+with ``spend`` also of slack beyond the target. ``syn1`` and ``syn3`` are the
+netlists that synthesis built with the workload's switching priced at 1 and
+3 times the area; the latter has 43,527 cells against 41,130.
+
+The fourth round's best, ``syn3_d80_tree4`` (40.449 mW, +0.269 ns), was
+the first release setting. Two more rounds followed (run 057). The fifth
+starts from ``syn3_d80_tree4`` (``flow/trials/lp_round5_base.tcl``) and
+changes the tree's cells and roots, the setup repair's aim, density, power
+recovery above 0.25 ns and the placer's resizing; the sixth starts from the
+release settings (``flow/settings_lp.tcl``) and changes one setting, or
+takes the netlists of power weight 2 and 5. ``tNN`` names the tree's cells
+by drive (``t12`` is drive 1 and 2), ``rN`` the drive of the roots (4 where
+not named in a ``t`` trial, 8 in the base), and ``mNN`` the setup repair's
+aim ahead of the target in hundredths of a ns.
+
+=====================  ========  =======  =========  ======  =======  ======  ========
+Trial                  Cells     Clock    Registers  Logic   Setup    Hold    Overflow
+=====================  ========  =======  =========  ======  =======  ======  ========
+syn3_d80_tree4         40.449    6.59     20.56      13.29   +0.269   +0.082  0
+*Fifth round*
+syn3_margin            40.434    6.59     20.56      13.28   +0.286   +0.069  0
+syn3_rec25             40.449    6.59     20.56      13.30   +0.312   +0.079  0
+syn3_buf4              40.959    6.97     20.59      13.39   +0.312   +0.059  0
+syn3_t24r4             40.123    6.26     20.55      13.31   +0.203   +0.065  0
+syn3_t124r4            40.517    6.50     20.58      13.43   +0.294   +0.078  0
+syn3_t12r8             39.921    5.93     20.46      13.53   +0.049   +0.069  3
+syn3_t12               39.609    5.65     20.43      13.53   +0.081   +0.066  0
+syn3_t12m10            39.571    5.64     20.44      13.49   +0.034   +0.074  0
+syn3_t12m15            39.572    5.61     20.45      13.50   +0.227   +0.077  0
+syn3_t12m15p           39.749    5.64     20.45      13.66   +0.156   +0.075  1
+syn3_t12r2m15          39.661    5.49     20.46      13.71   +0.109   +0.062  2
+syn3_t1m15             40.761    6.03     20.42      14.32   +0.154   +0.067  0
+syn10                  41.438    6.63     20.70      14.12   +0.239   +0.069  0
+*Sixth round*
+Release (run 059)      39.541    5.59     20.45      13.50   +0.243   +0.070  0
+r5_h07                 39.553    5.61     20.45      13.49   +0.179   +0.055  0
+r5_c40                 40.526    6.25     20.53      13.75   +0.362   +0.009  1
+w2                     40.138    5.87     20.60      13.67   -0.135   +0.012  1
+=====================  ========  =======  =========  ======  =======  ======  ========
+
+Power in mW, slack in ns, as in the table above. ``margin`` aims setup
+repair 0.05 ns short of the target and ``rec25`` recovers power above
+0.25 ns, which changed nothing; ``buf4`` builds the tree of drive 4 alone;
+``t12m15p`` is ``t12m15`` with the layout tool's pricing of register clock
+pins; ``syn10`` is the netlist of power weight 10 on the fifth round's base.
+In the sixth round ``h07`` aims hold repair at 0.07 ns, ``c40`` limits the
+leaf clusters to 40 um, and ``w2`` lays out the netlist of power weight 2.
+Five trials stopped before routing: ``syn3_d85`` (density 0.85), ``r5_d82``
+(0.82) and ``w5`` (weight 5) at the spare plan, which found 38, 19 and 12
+registers with fewer than two candidate windows within reach; ``syn3_keep0``
+(the placer's resizing kept at every overflow) at the spare plan too (95
+registers); ``syn3_keep0d70`` (the same at 0.70) at the clock tree, which
+found 38 cells under the names of ``u_line0_blue``'s read registers where
+the flow expects 32; and ``r5_port2`` (port buffers of
+drive 2) at the spare plan, which found no port buffer of the cell it
+looks for.
+
+Drive 1 and 2 in the tree is the largest step of the last rounds: the clock
+tree's buffers fall from 7.33 mW in release 4.0 to 5.07 mW (``make
+power-split-wide``): 1,163 buffers against 870, at 1.4 uW of internal power
+each against 4.0 uW. It makes the register clocks
+later, and with them the read registers' clock, so the SRAM read keeps its
+slack (section 16.6); what it costs is the decode class, whose launching
+settings registers (``u_settings.g_decode[*].active``) sit on short
+branches: sign-off's setup fell to +0.081 ns in ``t12``, below the goal's
++0.10 ns. Setup repair aimed 0.15 ns ahead of the target gives +0.227 ns
+with no loss of power in the measure (``t12m15`` against ``t12``). Roots of drive 2 leave overflow, and drive 1 alone, or
+drive 4 beside 1 and 2, draws more.
+
+The levers and what they gave against their estimates:
+
+=====  ==============================  ==========  ==========================
+Lever  Change                          Estimate    Measured
+=====  ==============================  ==========  ==========================
+L1     Clock tree of drive 2 to 8       0.8 mW     0.22 mW (tree), 0.76 mW
+       below the root                              with the gated roots at 8
+L2     Power recovery                   0.9 mW     0 at 0.30 ns; 0.14 to
+                                                   0.18 mW at 0.10 and
+                                                   0.05 ns, at the cost of
+                                                   setup (-0.146, -0.375 ns)
+L3     Synthesis priced by switching    0.5 mW     0.31 mW alone, 0.73 to
+                                                   0.98 mW with L1 and L4
+L4     Placement density 0.60 to 0.80   0.3 mW     0.49 mW at 0.70, 1.14 mW
+                                                   at 0.80; above 0.80 the
+                                                   spare plan has no room
+L5     Register clock pins priced       0.5 mW     0.14 mW; with slack
+                                                   spent, setup -0.012 ns
+L6     Tree buffers of drive 2 and 4,   0.4 mW     0.31 to 0.56 mW with L4
+       then 1 and 2                                (drive 2 and 4), 0.87 mW
+                                                   more with drive 1 and 2
+=====  ==============================  ==========  ==========================
+
+Two estimates were wrong in kind. Nearly every logic cell is already of the
+smallest drive (39,621 of 40,884 signal cells), so downsizing has little to
+act on, and power recovery mostly takes out buffers that the setup repair
+then needs. The clock tree's power varies by 0.3 to 0.5 mW between trees
+built from nearly equal placements, more than some levers give, so a lever
+is only taken where it shows in more than one trial. The split's flip-flop
+clock pins (12.3 mW) and the data energy of the registers (5.4 mW) are set
+by the locked function and workload, and no layout lever moves them.
+
+The release takes ``t12m15`` on the release settings: the netlist of weight
+3 placed at 0.80, a tree of drive 1 and 2 under roots of drive 4, and setup
+repair aimed 0.15 ns ahead. A gate pin that the repair hangs on an input
+port's net beside the port buffer moves behind the buffer
+(``port_loads_behind_buffer``), since sign-off's port buffer rule failed the
+first build of these settings on ``pclk_rst_n``, and the macros' own clock
+buffer on the port, which no macro tap takes with this tree, is taken out
+before detailed routing (section 16.6), since the hand-off check failed its
+unrouted net in run 058. Its cells draw 39.541 mW at full load, 3.116 mW
+(7.3%) below release 4.0, with +0.243 ns of setup, +0.070 ns of hold and no
+overflow (run 059). The goal of 39.24 mW is missed by 0.301 mW after three attempts that each combine the levers in another
+way (tree and density, priced synthesis with them, and power recovery or
+spent slack on top) and two further rounds on the tree, and stays pending
+(section 16.8).
+
+The steady part of each frame (finding DR-32) is measured by ``make
+power-loads`` on the sign-off run: release 5.0's cells draw 48.289 mW over
+the steady windows against release 4.0's 52.072 mW, 3.783 mW (7.3%) less,
+the same share as over the full window (3.116 mW of 42.657). The levers act
+on every cycle, as section 16.2 expected, so the workload's short frames do
+not over-credit them. Idle draws 2.517 mW (6.4% of full load, limit 15%)
+and half rate 22.410 mW (56.7%, limit 60%), run 059.
+
+16.6 Closure, tree and lead
+---------------------------
+
+Closure is judged by class at the slow corner in setup and at the fast
+corner in hold, on the final DEF and the flow's extraction (``make
+timing-classes-lp``, ``flow/report_classes.tcl``), and by sign-off's slack
+over every mode and corner. The gating-enable class (every working clock
+gate's ``GATE`` pin) is one of the classes (finding DR-33).
+
+=============  ==============  ==============  ==============  ==============
+Class          Setup slow 4.0  Setup slow 5.0  Hold fast 4.0   Hold fast 5.0
+=============  ==============  ==============  ==============  ==============
+SRAM read      +0.311          +0.272          +2.039          +1.989
+SRAM input     +1.010          +1.726          +0.148          +0.114
+Decode         +0.624          +0.405          +0.086          +0.084
+Gate enable    +1.373          +1.106          +0.251          +0.245
+Window         +1.356          +1.371          +0.084          +0.101
+Filters        +0.529          +0.417          +0.117          +0.090
+Blend          +0.397          +0.317          +0.091          +0.083
+Encode         +0.368          +0.327          +0.119          +0.062
+Settings       +1.373          +1.106          +0.101          +0.083
+Inputs         +2.167          +1.900          +0.107          +0.122
+Outputs        +2.263          +2.166          +0.142          +0.164
+All            +0.311          +0.272          +0.062          +0.062
+=============  ==============  ==============  ==============  ==============
+
+Slack in ns, from the flow's extraction, which puts the SRAM read about
+0.03 ns above sign-off. Sign-off's own worst setup on release 5.0 is
++0.243 ns, on the decode class (``u_settings.g_decode[6].active`` into a
+degamma stage), and its worst hold +0.070 ns at the fast corner; the locked
+goal asks +0.10 ns of setup. Decode loses most against release 4.0
+(+0.405 against +0.624 ns in the flow), since its launching settings
+registers sit on short branches of the later tree.
+
+The smaller tree makes the registers' clocks later, the read registers'
+too. The flow's tap search (``flow/cts.tcl``) hangs each macro from the
+ungated net whose arrival brings it nearest the planned lead over the mean
+of its read registers. In release 4.0 those were the earliest nets, the
+macros' own buffer on the clock port and the root net (macro clock
+arrivals of 0.57 to 0.66 ns at the slow corner in the flow's estimate after
+the tree). With the later tree of release 5.0 the search takes later nets,
+leaf and third-level nets of the tree (arrivals of 1.32 to 1.54 ns), so the
+macros' clock moves later with their read registers and the lead stays near
+the plan. The macros' own buffer on the port is then left driving nothing,
+and the detailed-route stage takes it out (``flow/detail_route.tcl``), so
+that the port drives the tree's root alone. The leads after routing (``make
+macro-lead-wide CHECK_RELEASE=5.0``, flow extraction):
+
+===================  ===========  ===========  ===========  ===========  ========
+Macro                Lead 4.0     Lead 5.0     Read 5.0     Floor 5.0    Margin
+===================  ===========  ===========  ===========  ===========  ========
+``u_line0_blue``     0.997        1.095        +0.382       0.813        +0.282
+``u_line0_green``    1.082        1.245        +0.604       0.741        +0.504
+``u_line0_red``      1.046        1.018        +0.358       0.761        +0.258
+``u_line1_blue``     1.028        0.954        +0.272       0.782        +0.172
+``u_line1_green``    1.095        1.137        +0.506       0.731        +0.406
+``u_line1_red``      1.050        1.193        +0.557       0.737        +0.457
+===================  ===========  ===========  ===========  ===========  ========
+
+Leads in ns at the slow corner over the mean of the read registers; the
+floor is the lead less the read slack less 0.10 ns (section 16.3). Every
+macro stays above its floor, the least by 0.172 ns (``u_line1_blue``,
+whose tap gives the shortest lead). Hold into the macros at the fast
+corner falls from +0.148 to +0.114 ns, with the SRAM input's setup up from
++1.010 to +1.726 ns. No timing exception is added: the constraints are release 4.0's, and
+sign-off's ``exceptions`` check counts them against the limit of 16.
+
+16.7 Spares, scan and room
+--------------------------
+
+The spare rule and its taps are release 4.0's (section 15.13): the same
+configuration (``flow/spares_wide.json``), islands planned for two in reach,
+and a spare clock gate put on the clock net where an island has no ungated
+leaf within 200 um. At densities of 0.82 and above the plan came out short
+of candidate windows (trials ``r5_d82`` and ``syn3_d85``), which bounds
+lever L4. The spare checks, the scan flush and the clock
+gating coverage run on the 5.0 layout as project checks (run 058).
+
+The release layout has 67 islands, 10 of whose clock gates go on the clock
+net by the 200 um rule (release 4.0: 74 and 15), and ends at 72.0% of the
+core (703,060 um2 of cells; release 4.0: 71.1%). The room for a base-layer
+fix comes from a ceiling trial (``make lp-trial-release_ceiling``, run 057):
+the release settings and netlist with the islands planned for four in reach,
+as in release 4.0's run 051. At the release's density of 0.80 the doubled
+plan found no window within 120 um of one of its points, so the trial places
+at 0.75 (``flow/trials/lp_release_ceiling.tcl``). It places 128 islands and
+routes through detailed routing with no overflow and no router marker at
+72.8% (720,702 um2), with +0.108 ns of setup and +0.071 ns of hold at
+sign-off. The room is the 17,642 um2 of cells that the trial adds to the
+release layout, about 270 scan flip-flops, with the setup margin falling
+toward +0.108 ns as it is used: less than release 4.0's 22,194 um2, since
+the release's own cells take 18,690 um2 more than release 4.0's (the priced
+netlist's 2,400 more cells, and 1,075 hold buffers against 193). The utilisation
+check keeps release 4.0's ceiling of 72.1% on the same outline, which the
+release layout meets.
+
+16.8 What stays open
+--------------------
+
+The cell power goal is missed by 0.301 mW (0.71% of release 4.0's figure).
+What limits it is the part of the split that no layout setting moves: the
+flip-flops' clock pins (12.3 mW) and data energy (5.4 mW), which the locked
+function and workload set, and the combinational and buffer power of the
+filter sites, which the priced netlist already trims. Of the remaining
+levers:
+
+- The 71 clock gates of the settings, the register port and the stream's
+  measurement registers are clocked on every cycle and never enabled in the
+  workload (``make power-split-wide``, section 4). Their own power is
+  0.134 mW on the release layout; with the tree's leaves and wire that feed
+  them, an outer clock gate in the RTL on the register-write strobe could
+  save an estimated 0.2 to 0.25 mW, short of the 0.301 mW alone. It needs a
+  second level of clock gating, which the flow's tree, the spare plan and
+  the gating checks have not been built or tested for, and a change to the
+  sources that the locked bench judges. A probe outside the repository put
+  such a gate in front of the eight families of staged-register gates on a
+  copy of the release's sources and laid it out with the release settings:
+  the spare plan found six registers short of candidate windows at a
+  density of 0.80, and at 0.79 global routing left one edge over, so the
+  release gates stopped both builds and the saving was not measured. The
+  release settings leave little room for a change of the netlist.
+- The 47 ungated flip-flops of the top level, the valid and tag pipeline
+  (``valid``, ``first_tag``, ``last_tag``, ``frame_tag``, ``odd_tag``), are
+  clocked on every cycle and change on few (section 4 of the split). Gating them
+  needs an enable on the pipeline's valid bits, an RTL change of the
+  control path that was not tried.
+- Higher density than 0.80 would need a spare plan with fewer or smaller
+  islands, which the release 4.0 rule does not allow.
+
+The release therefore stands at 39.541 mW with the goal listed as pending,
+and everything else of release 4.0 kept.
