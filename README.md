@@ -10,9 +10,89 @@ flat on IHP SG13G2 with six 512x32 single-port SRAMs as line buffers, in two
 speed grades, 115 MHz (releases 1.0 to 1.3) and 140 MHz (release 2.0), and at
 140 MHz on an outline 22.8% smaller (release 3.0). Its wide-line derivative
 `spr_wide` (release 4.0) takes lines of up to 2,560 pixels in six 1024x32
-SRAMs at 130 MHz. Each is handed to chip integration as a hard macro.
+SRAMs at 130 MHz, and release 5.0 is a new base-layer layout of it with
+7.3% less standard-cell power at full load on the same outline and pins.
+Each is handed to chip integration as a hard macro.
 
-<img src="runs/049-layout.png" alt="routed layout of spr_wide, release 4.0" width="480">
+<img src="runs/059-layout.png" alt="routed layout of spr_wide, release 5.0" width="480">
+
+## Release 5.0
+
+Release 5.0 is a new base-layer layout of `spr_wide` (release 4.0) whose
+standard cells draw less power at full load, on the same outline and pins:
+the cell name, function and ID value (0x5357), latency LP + 12, ports, pin
+places and shapes, outline, layers, clocks, corners, uncertainties, port
+budgets, power grid, macro places, spare rule and taps are those of release
+4.0, so the top swaps the GDS, netlist, SPEF and Liberty and keeps the 4.0
+abstract ([doc/plan.rst](doc/plan.rst) section 16,
+[doc/integration.rst](doc/integration.rst) section 16). The sources are
+release 4.0's patched copy without change; what changes is synthesis, the
+clock tree and the placement.
+
+The goal is at most 39.24 mW of cells at full load (sign-off's power less
+its macro power), 8% below release 4.0's 42.657 mW. Release 5.0 draws
+**39.541 mW**, 3.116 mW (7.3%) less, and misses the goal by 0.301 mW; the
+goal stays pending (`signoff/pending`). The split by class against release
+4.0 (`make power-split-wide`, [runs/power-split-4.0.txt](runs/power-split-4.0.txt),
+[runs/power-split-5.0.txt](runs/power-split-5.0.txt)):
+
+| Class (mW at full load) | 4.0 (run 049 layout) | 5.0 (run 059 layout) | Change |
+|---|---|---|---|
+| Flip-flops | 20.942 (clock pins 12.435) | 20.450 (clock pins 12.334) | -0.492 |
+| Combinational cells | 9.515 | 9.128 | -0.387 |
+| Signal buffers and inverters | 4.259 (hold buffers 0.030) | 4.354 (hold buffers 0.208) | +0.095 |
+| Clock-tree buffers | 7.328 (870 cells) | 5.067 (1,163 cells) | -2.261 |
+| Clock gates | 0.582 | 0.522 | -0.060 |
+| Spare cells | 0.029 | 0.020 | -0.009 |
+| Cells | 42.657 | 39.541 | -3.116 |
+
+What each lever gave, from routed trials judged by sign-off's power and
+slack (runs 056 and 057, [doc/plan.rst](doc/plan.rst) section 16.5):
+
+| Lever | Estimate | Measured |
+|---|---|---|
+| Placement density 0.60 to 0.80 (0.82 and above leave no room for the spare islands) | 0.3 mW | 0.49 mW at 0.70, 1.14 mW at 0.80 |
+| Synthesis priced by the workload's switching (power weight 3) | 0.5 mW | 0.31 mW alone, 0.73 to 0.98 mW beside the others |
+| Clock tree of smaller buffers: drive 2 to 8, then 2 and 4 with roots of 8 | 0.8 + 0.4 mW | 0.22 to 0.76 mW, then 0.31 to 0.56 mW more |
+| Tree of drive 1 and 2 under roots of drive 4, setup repair aimed 0.15 ns ahead | (not estimated) | 0.877 mW more (40.449 to 39.572 mW) |
+| Power recovery above a guard band of 0.05 to 0.30 ns | 0.9 mW | 0 to 0.18 mW, with sign-off setup down to -0.375 ns: not taken |
+| Register clock pins priced in placement, slack spent on power | 0.5 mW | 0.14 mW, setup -0.012 ns with slack spent: not taken |
+
+The flip-flops' clock pins (12.3 mW) and data energy (5.4 mW) are set by the
+locked function and workload and no layout lever moves them. An RTL lever
+remains, not tried: the 71 clock gates of the settings, register port and
+stream measurement registers are clocked on every cycle and never enabled
+in the workload, and an outer gate on the register write strobe is
+estimated at 0.2 to 0.25 mW, short of the gap alone.
+
+The smaller tree makes the registers' clocks later, the read registers' too,
+and the flow's tap search hangs the macros from later nets of the tree to
+keep their lead, so the macros' own buffer on the clock port is left idle and
+is taken out before detailed routing. The SRAM read keeps its lead: every macro stays above the lead floor
+that the +0.10 ns setup goal gives, the least by +0.172 ns (`make
+macro-lead-wide`, finding R-16), and sign-off's worst setup is +0.243 ns on
+the decode class, hold +0.070 ns. The worst paths of the release layout are
+<a href="runs/059-paths-5.0.png">drawn over the die</a> (finding R-17), and
+the clock trees of 4.0 and 5.0 side by side in
+<a href="runs/059-clock-tree.png">the clock-tree picture</a>.
+
+Run 059, from a clean clone of ae85fb9 beside the lock with `make signoff
+SIGNOFF_FLAGS="-j 8 --record"`, built release 5.0 and the seven earlier
+layouts (byte for byte as released) and gave SIGNOFF OPEN on
+`signoff/spr_wide_lp.toml`: 28 checks passed, among them the lock, DRC with
+the kit's main and extra rules, LVS, antennas, IR, coverage (99.5% of
+branches) and mutants on the release's copy of the sources, and 7 of the 8
+goals; the cell power goal is open at 39.541 mW. Of the 32 project checks,
+31 passed and `power-loads` failed on the same figure
+([runs/059-signoff-lp-record.rst](runs/059-signoff-lp-record.rst)). Run
+058, on the layout before the idle port buffer was taken out, failed the
+hand-off check on that buffer's unrouted net
+([runs/058-signoff-lp-first.rst](runs/058-signoff-lp-first.rst)); the lever
+trials are runs 056 and 057
+([runs/056-levers-lp.rst](runs/056-levers-lp.rst),
+[runs/057-levers-lp.rst](runs/057-levers-lp.rst)). CI passed on a clean
+clone of ae85fb9 with an empty HOME: 23 steps, 0 failed, in 21 minutes,
+with the 5.0 flow to placement and its early sign-off.
 
 ## Release 4.0
 
@@ -339,6 +419,18 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 
 ## Status
 
+Release 5.0 (`spr_wide`, the power recovery of release 4.0) is **not signed
+off**: run 059 gave SIGNOFF OPEN on `signoff/spr_wide_lp.toml`, with every
+check passing and one goal open, the cell power of 39.541 mW against at most
+39.24 mW (`signoff/pending`); every project check of the release passed but the
+power-loads check on the same figure, which is pending too, so `make
+signoff` exits with 2. No release run was made, since
+the release bars allow nothing open. `make signoff` now builds and signs
+off release 5.0, and `make signoff-4.0` keeps release 4.0. The 5.0 figures
+below come from run 059 (commit ae85fb9, whose later commits add documents
+and run records only). CI passed on a clean clone of ae85fb9 with an empty
+HOME: 23 steps, 0 failed, in 21 minutes.
+
 Release 4.0 (`spr_wide`) is **signed off** by sign-off: run 053 gave
 SIGNOFF PASS on `signoff/spr_wide.toml` with every goal, the kit's extra DRC
 rules and the lock, and every project check of the release passed; the
@@ -368,38 +460,94 @@ flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 049 (release
+The table lists the targets of the specification against run 059 (release
+5.0, the power recovery of `spr_wide`), run 049 (release
 4.0, `spr_wide` at 130 MHz), run 036 (release 3.0, 140 MHz on the smaller
 outline), run 026 (release 2.0, 140 MHz) and run 020 (release 1.3, 115 MHz):
 slow corner at 1.08 V and
 125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
 every corner.
 
-| Target | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
-|---| --- | --- |---|---|---|---|---|---|---|
-| `pclk` setup, func | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.283 ns worst slack (SRAM read), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.045 ns, at the fast corner (`scan_in[4]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
-| SRAM read | within one period, no exception | +0.283 ns, macro clock 1.00 to 1.10 ns ahead (planned 1.15 ns); SRAM inputs +0.915 ns, decode +0.544 ns | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
-| Crossings and reset inputs | bounded at 7.0 ns | +0.612 ns (crossing), +1.182 ns (reset in shift) | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
-| Scan shift mode | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
-| Pixel input and output budgets | 3.5 ns in, 4.3 ns out | +2.015 ns in, +2.246 ns out, port skew 0.060 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
-| Throughput | 2 pixels a cycle; lines of 2,560 pixels with at least 8 cycles of blanking; 60 Hz at 2560x1600 and 130 MHz | 2.0; 2,560 pixels read back from WIDTH, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
-| Latency | LP + 12 exactly | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
-| Full-load cell power | at most 42.926 mW (2.0 at 130 MHz) | 42.657 mW (SRAM 24.073 mW more); sign-off 67.404 mW | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
-| Idle cell power | at most 15% of full load | 7.3% | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
-| Half-rate cell power | at most 60% of full load | 56.8% | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
-| Clock gating | at least 90% of flip-flops | 96.6% of 4,150 (93.3% with the 148 unclocked spares as ungated) | at least 90% of flip-flops | 96.6% of 4,145 (93.8% with the 128 unclocked spares as ungated) | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
-| Static IR drop | 3% per rail, of which the block takes 1.0% | 0.173% (2.08 mV) | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
-| Scan | every flip-flop on a chain of its clock | 8 chains, 4,150 flip-flops; 148 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
-| Outline | at most 2,458,220 um2, 1.6:1 | 1,881.12 x 1,175.58 um (2,211,407 um2, 90.0% of the limit), pins by the rule (160 of 160) | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-wide`, `make pin-check-compact`, `make pin-check-140` |
-| Utilisation | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.1% final (ceiling 72.1%, run 051) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
-| Size | about 34,000 cells (estimate) | 41,124 synthesized; 47,462 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
-| Spares | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
-| DRC, LVS, antennas | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | per sign-off | 100% lines, 99.5% branches (run 053); 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
-| Hand-off views | every view as signed off, slow, typical and fast, func and shift | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
+| Target | 5.0 limit | 5.0 measured (run 059) | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+|---|---|---| --- | --- |---|---|---|---|---|---|---|
+| `pclk` setup, func | as 4.0; at least +0.10 ns (goal) | +0.243 ns worst slack (decode), TNS 0 | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.283 ns worst slack (SRAM read), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
+| Hold, every mode and corner | as 4.0 | +0.070 ns, at the fast corner (into `u_settings.g_decode[8]`'s scan input) | 0.05 ns uncertainty | +0.045 ns, at the fast corner (`scan_in[4]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
+| SRAM read | as 4.0; lead above the floor of the setup goal | +0.272 ns in the flow (sign-off's worst is decode); leads 0.95 to 1.25 ns, least margin over the floor +0.172 ns; hold into the macros +0.114 ns | within one period, no exception | +0.283 ns, macro clock 1.00 to 1.10 ns ahead (planned 1.15 ns); SRAM inputs +0.915 ns, decode +0.544 ns | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
+| Crossings and reset inputs | as 4.0 | +0.468 ns (crossing), +1.367 ns (reset in shift) | bounded at 7.0 ns | +0.612 ns (crossing), +1.182 ns (reset in shift) | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
+| Scan shift mode | as 4.0 | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
+| Pixel input and output budgets | as 4.0 | +1.900 ns in, +2.166 ns out (flow extraction), port skew 0.223 ns | 3.5 ns in, 4.3 ns out | +2.015 ns in, +2.246 ns out, port skew 0.060 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
+| Throughput | as 4.0 | 2.0; 2,560 pixels, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; lines of 2,560 pixels with at least 8 cycles of blanking; 60 Hz at 2560x1600 and 130 MHz | 2.0; 2,560 pixels read back from WIDTH, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
+| Latency | as 4.0 | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
+| Full-load cell power | at most 39.24 mW (8% below 4.0), sign-off's power less its macro power | **39.541 mW, not met** (7.3% below 4.0; SRAM 24.073 mW more); sign-off 64.288 mW; steady window 48.289 mW (4.0: 52.072 mW) | at most 42.926 mW (2.0 at 130 MHz) | 42.657 mW (SRAM 24.073 mW more); sign-off 67.404 mW | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
+| Idle cell power | as 4.0 | 6.4% | at most 15% of full load | 7.3% | at most 15% of full load | 6.5% | at most 15% of full load | 9.0% | the same | 6.7% | `make power-loads`, `make idle-groups` |
+| Half-rate cell power | as 4.0 | 56.7% | at most 60% of full load | 56.8% | at most 60% of full load | 56.6% | at most 60% of full load | 57.8% | the same | 56.8% | `make power-loads` |
+| Clock gating | as 4.0 | 96.6% of 4,150 (93.6% with the 134 unclocked spares as ungated) | at least 90% of flip-flops | 96.6% of 4,150 (93.3% with the 148 unclocked spares as ungated) | at least 90% of flip-flops | 96.6% of 4,145 (93.8% with the 128 unclocked spares as ungated) | at least 90% of flip-flops | 94.9% of 4,222 (77 clocked spares counted as ungated) | the same | 96.6% | `make gating-coverage` |
+| Static IR drop | as 4.0 | 0.112% (1.34 mV) | 3% per rail, of which the block takes 1.0% | 0.173% (2.08 mV) | 3% per rail, of which the block takes 1.0% | 0.095% (1.13 mV) | 3% per rail, of which the block takes 1.0% | 0.089% (1.06 mV) | the same | 0.066% | sign-off `ir`, `make ir-chip-grid` |
+| Scan | as 4.0 | 8 chains, 4,150 flip-flops; 134 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,150 flip-flops; 148 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,145 flip-flops; 128 spare flip-flops unclocked, off the chains | every flip-flop on a chain of its clock | 8 chains, 4,222 flip-flops | the same | 8 chains, 4,145 | `make scan-flush` |
+| Outline | 4.0's outline, pins and straps | equal to 4.0 (`make pin-check-lp`: every pin and strap) | at most 2,458,220 um2, 1.6:1 | 1,881.12 x 1,175.58 um (2,211,407 um2, 90.0% of the limit), pins by the rule (160 of 160) | at most 1,676,355 um2, 1.6:1 | 1,608.48 x 1,005.48 um (1,617,294 um2, 77.2% of 2.0), pins by the rule (160 of 160) | die of the 115 MHz part | 1,823.52 x 1,149.12 um, pins of 1.3 (162 of 162 equal) | 1.6:1 at 53% | the same die | sign-off `goals`, `make pin-check-wide`, `make pin-check-compact`, `make pin-check-140` |
+| Utilisation | ceiling from a detail-routed trial | 72.0% final (4.0's ceiling 72.1%; 5.0 ceiling trial 72.8% at density 0.75, run 057) | floorplan figure measured, ceiling from a detail-routed trial | 67.6% at the floorplan, 71.1% final (ceiling 72.1%, run 051) | floorplan figure measured, ceiling from a detail-routed trial | 69.8% at the floorplan, 74.5% final (ceiling 75.9%) | floorplan figure measured, ceiling from trial global routes | 53.6% at the floorplan, 57.1% final (ceiling 57.5%) | 53% at the floorplan | 53.0%, 56.7% final | `make utilisation` |
+| Size | as 4.0 | 43,521 synthesized (power weight 3); 50,709 in the layout with 1,340 spare and tie cells | about 34,000 cells (estimate) | 41,124 synthesized; 47,462 in the layout with 1,480 spare and tie cells | about 34,000 cells (estimate) | 41,588 synthesized (as 2.0); 47,833 in the layout with 1,280 spare and tie cells | about 34,000 cells (estimate) | 41,588 logic cells synthesized at 7.142 ns; 47,816 in the layout with 1,386 spare and tie cells | the same | 40,755; 46,943 with 720 spare and tie cells | sign-off `size` |
+| Spares | 4.0's rule | met: 67 islands by the 4.0 rule (4.0: 74), each with a leaf net with a free load within 200 um (farthest 170 um), 10 of them through their spare clock gate on the tree | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
+| DRC, LVS, antennas | as 4.0 | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
+| Coverage, mutants | per sign-off | 100% lines, 99.5% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.5% branches (run 053); 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
+| Hand-off views | as 4.0 | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
+
+Closed in release 5.0: every sign-off check of `signoff/spr_wide_lp.toml`
+but the cell power goal: the lock, the bench, coverage and mutants on the
+release's copy of the sources, the equivalence proofs, DRC with the kit's
+main and extra rules, LVS, antennas, IR, slack at every corner (setup
++0.243 ns against the goal's +0.10 ns), clocks, electrical rules, the 16
+timing exceptions of release 4.0 and no more, and the goals of release 4.0;
+and 31 of the 32 project checks of the release: scan shift through all eight
+chains, the four-state reset check, clock gating both ways, the power
+loads' fault case, idle power by group, the power split against 4.0 and its
+fault case, utilisation and latency, the IR share under the chip grid, the
+hand-off check of every view, the spare taps and spare checks with their
+faults, the pin check against the release 4.0 abstract with its faults, the
+equivalence proof of the layout netlist, the FRAME_LONG mutants, the release
+names, the planted blanking fault, the macro lead check with its fault, and
+the 1.0 to 4.0 DEFs rebuilt byte for byte (run 059). The findings DR-29 to DR-33 of the release's plan review
+and R-16 to R-18 of the release 4.0 review are answered
+([doc/design_review.rst](doc/design_review.rst) sections 1.12 and 1.13).
+
+Open or not checked in release 5.0:
+
+- The cell power goal: 39.541 mW at full load against at most 39.24 mW,
+  7.3% below release 4.0 where 8% is asked, after three attempts that each
+  combine the levers in another way and two further rounds on the clock tree
+  (runs 056 and 057). The project's `power-loads` check fails on the same
+  figure. Both are in `signoff/pending`. What limits it: the flip-flops'
+  clock pins (12.3 mW) and data energy (5.4 mW) are set by the locked
+  function and workload; the RTL lever of an outer clock gate on the
+  settings' write strobe (an estimated 0.2 to 0.25 mW) and the gating of the
+  top level's valid and tag pipeline were not tried in the release; a probe
+  of the first outside the repository was stopped by the spare plan at a
+  density of 0.80 and by one global-route edge over at 0.79, so its saving
+  was not measured ([doc/plan.rst](doc/plan.rst) section 16.8).
+- The clock insertion at the registers is later than in release 4.0: the
+  mean arrival at the port registers is 2.545 ns at the slow corner against
+  1.624 ns, and the port skew 0.223 ns against 0.060 ns (limit 0.5 ns). The
+  port budgets count from the mean arrival, so the block's own port timing
+  holds, but a top that balances its clock to the block must allow for the
+  later insertion ([doc/integration.rst](doc/integration.rst) section 16.2).
+- Hold into the macros at the fast corner falls from +0.148 to +0.114 ns
+  (flow extraction), and sign-off's worst hold is +0.070 ns.
+- The room for a base-layer fix is smaller than in release 4.0: a ceiling
+  trial at a density of 0.75 routes with no overflow and no router marker
+  at 72.8% with +0.108 ns of setup, 17,642 um2 of cells more than the
+  release (4.0: 22,194 um2); at the release's density of 0.80 the ceiling's
+  doubled spare plan found no window for one point, and sign-off's DRC
+  decks were not run on the trial (run 057). The utilisation check keeps
+  release 4.0's ceiling of 72.1%, which the release layout (72.0%) meets.
+- The lever trials of runs 056 and 057 were judged by sign-off's power and
+  slack checks only; their DRC, LVS, IR and project checks were not run.
+  They were built before the idle port buffer was taken out, so a rebuild
+  of some now gives another layout.
+- The RTL is release 4.0's, so no RTL patch, no power-fault check of new
+  gating logic and no equivalence proof of changed sources apply.
+- Power leaves out glitches, as before.
 
 Closed in release 4.0: every sign-off check of `signoff/spr_wide.toml` with
 its goals (two pixels a cycle, lines of 2,560 pixels read back from WIDTH, 8
@@ -642,7 +790,7 @@ Open or not checked in release 1.3 and earlier:
 | Document | Content |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, stream contract, processing, registers, resets: what is verified; section 8 for `spr_wide` |
-| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix, the 140 MHz grade of release 2.0, the compact block of release 3.0 and the wide-line derivative of release 4.0 |
+| [doc/plan.rst](doc/plan.rst) | pipeline, line-buffer schedule, budgets, floorplan, power grid, clocking, scan, the release 1.1 ECO, the release 1.2 spares, the release 1.3 metal-only fix, the 140 MHz grade of release 2.0, the compact block of release 3.0, the wide-line derivative of release 4.0 and its power recovery in release 5.0 |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | notes for the DDI top level and the hand-off views |
 | [runs/](runs/) | run table (`runs.csv`), run records and layout pictures |
@@ -661,7 +809,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, and for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist, and the floorplan check of the 2.0, 3.0 and 4.0 placed layouts |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist, and the floorplan check of the 2.0, 3.0 and 4.0 placed layouts, and the release 5.0 flow (workload dump, priced synthesis, placement with spares) with early sign-off |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
@@ -685,7 +833,11 @@ the command line.
 | `make wide-trial-NAME`, `make wide-trial-slack-NAME` | an outline trial (`goal`, `mid`, `room`, `mid_stock`, the ceiling trials `NAME_ceiling` and `mid_gate_ceiling` with the release's spare rule, and the placement guide trials `guided` and `guided_weights`) through detailed routing in `build/wide-trials/NAME/`, and sign-off's slack check on it |
 | `make wide-paths-picture`, `make wide-congestion-picture` | the worst paths over the die with a legend, and the track usage of the routed layout |
 | `make spare-check-wide`, `make spare-taps-wide`, `make wide-taps-picture`, `make pin-check-wide`, `make handoff-check-wide`, `make wide-equivalence`, `make wire-classes` | the 4.0 islands with their clock taps and a picture of them, the 4.0 abstract against that of release 2.0, every 4.0 view against its sign-off run, the equivalence proof of the layout netlist, and the routed wire by net class against the Steiner estimate |
-| `make signoff` | release 4.0: its layout and views, the six earlier layouts, the whole sign-off run of `signoff/spr_wide.toml` and the release's project checks |
+| `make lp-synth`, `make lp-final`, `make lp-handoff` | release 5.0: the workload's value dump (poppy) and synthesis priced by it at power weight 3 on the release's copy of the 4.0 sources, its layout (`build/lp/layout/final.def`, `final.gds`) and its views at three corners in both modes (`build/lp/handoff/`) |
+| `make lp-trial-NAME`, `make lp-trial-checks-NAME` | a lever trial of `doc/plan.rst` section 16.5 (settings in `flow/trials/lp_NAME.tcl`, the ceiling trial `release_ceiling`) through detailed routing in `build/lp-trials/NAME/`, and sign-off's power and slack checks on it |
+| `make power-split-wide`, `make macro-lead-wide`, `make timing-classes-lp`, `make pin-check-lp`, `make lp-clock-picture`, `make lp-paths-picture` | cell power by class, unit, switched capacitance and clock gate from a sign-off power run; each macro's clock lead over its read registers against the floor of the setup goal (`CHECK_RELEASE=5.0` for release 5.0); setup and hold by class at the slow and fast corners; the 5.0 abstract against 4.0's; the clock trees of 4.0 and 5.0; the worst paths over the die |
+| `make signoff` | release 5.0: its layout and views, the seven earlier layouts, the whole sign-off run of `signoff/spr_wide_lp.toml` and the release's 32 project checks |
+| `make signoff-4.0` | release 4.0: its layout and views, the six earlier layouts, the whole sign-off run of `signoff/spr_wide.toml` and the release's project checks |
 | `make signoff-3.0` | release 3.0: its layout, the five earlier layouts, the whole sign-off run of `signoff/spr_compact.toml` and the release's project checks |
 | `make signoff-2.0` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
 | `make signoff-1.3` | release 1.3: the 1.0 database, the 1.1 ECO, the spares, the metal fix, the whole sign-off run and the project's own checks |
