@@ -2385,7 +2385,7 @@ and a spare clock gate put on the clock net where an island has no ungated
 leaf within 200 um. At densities of 0.82 and above the plan came out short
 of candidate windows (trials ``r5_d82`` and ``syn3_d85``), which bounds
 lever L4. The spare checks, the scan flush and the clock
-gating coverage run on the 5.0 layout as project checks (run 058).
+gating coverage run on the 5.0 layout as project checks (run 059).
 
 The release layout has 67 islands, 10 of whose clock gates go on the clock
 net by the 200 um rule (release 4.0: 74 and 15), and ends at 72.0% of the
