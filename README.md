@@ -90,9 +90,9 @@ hand-off check on that buffer's unrouted net
 ([runs/058-signoff-lp-first.rst](runs/058-signoff-lp-first.rst)); the lever
 trials are runs 056 and 057
 ([runs/056-levers-lp.rst](runs/056-levers-lp.rst),
-[runs/057-levers-lp.rst](runs/057-levers-lp.rst)). CI passed on a clean
-clone of ae85fb9 with an empty HOME: 23 steps, 0 failed, in 21 minutes,
-with the 5.0 flow to placement and its early sign-off.
+[runs/057-levers-lp.rst](runs/057-levers-lp.rst)). CI passed on clean
+clones of ae85fb9 and 473ac5e with an empty HOME: 23 steps, 0 failed, with
+the 5.0 flow to placement and its early sign-off.
 
 ## Release 4.0
 
@@ -428,8 +428,8 @@ signoff` exits with 2. No release run was made, since
 the release bars allow nothing open. `make signoff` now builds and signs
 off release 5.0, and `make signoff-4.0` keeps release 4.0. The 5.0 figures
 below come from run 059 (commit ae85fb9, whose later commits add documents
-and run records only). CI passed on a clean clone of ae85fb9 with an empty
-HOME: 23 steps, 0 failed, in 21 minutes.
+and run records only). CI passed on clean clones of ae85fb9 and 473ac5e
+with an empty HOME: 23 steps, 0 failed, in 21 and 23 minutes.
 
 Release 4.0 (`spr_wide`) is **signed off** by sign-off: run 053 gave
 SIGNOFF PASS on `signoff/spr_wide.toml` with every goal, the kit's extra DRC
