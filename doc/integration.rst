@@ -241,8 +241,10 @@ register range.
 
 Each reset may be asserted at any time, alone or together. After a release,
 the first pixel pair and the first register request are taken at the third
-rising edge of their clock (``interface.rst`` section 6.1). Only
-``pclk_rst_n`` returns the settings to their reset values.
+rising edge of their clock, and a register access that waits for the end of
+``pclk_rst_n`` is performed in the cycle that ``pclk`` edge 17 starts
+(``interface.rst`` section 6.1). Only ``pclk_rst_n`` returns the settings to
+their reset values.
 
 5 Power
 =======

@@ -82,7 +82,8 @@ and blue when it is odd, where PHASE is the checkerboard phase setting. Both
 sites of a pair therefore carry different colours.
 
 While ``out_valid`` is low, ``out_sol``, ``out_eol`` and ``out_sof`` are low and
-``out_data`` holds the value of the last output pair (0 after reset).
+``out_data`` holds the value of the last output pair (0 from the assertion of
+``pclk_rst_n`` on).
 
 3 Pixel Stream
 ==============
@@ -134,15 +135,16 @@ are listed below.
 Bit             Condition
 ==============  ===========================================================================
 SOL_MISSING     a valid pair inside a frame that is neither at the next cadence slot of its
-                line nor carries ``in_sol``, or a pair with ``in_sof`` but not ``in_sol``
+                line nor carries ``in_sol``, or a pair with ``in_sof`` but not ``in_sol``,
+                which sets SOL_MISSING alone, also inside a frame
 WIDTH           a line whose pair count differs from the first line of its frame, or is
                 below 2 or above 720
 CADENCE         a line whose second pair comes 1 or 2 cycles after its first, unlike the
                 first line of its frame
 PERIOD          an ``in_sol`` whose line period differs from the first one of its frame, a
                 horizontal blanking below 8 cycles, or a valid pair without ``in_sof``
-                between the start of the last row's flush and the next ``in_sof`` (a line
-                that came late)
+                from the edge LP cycles after the last ``in_sol``, where the last row's
+                flush starts, to the next ``in_sof`` (a line that came late)
 SOF_EARLY       an ``in_sof`` less than 2 x LP + 12 cycles after the previous ``in_sol``,
                 inside a frame or during the flush of its last row
 FRAME_SHORT     an ``in_sof`` that ends a frame of one line
@@ -150,7 +152,11 @@ FRAME_SHORT     an ``in_sof`` that ends a frame of one line
 
 A line's cadence is the gap between its first two pairs. A line whose second
 pair comes more than 2 cycles after its first has one pair and breaks WIDTH.
-Only the first error of a frame is flagged, because the frame is abandoned at
+An ``in_sol`` that arrives before the line has ended, that is before a cadence
+slot of the line has passed without a pair, sets PERIOD, and WIDTH as well
+when the line has fewer pairs than the first line of its frame. In the first
+line of a frame, one that follows a single pair sets WIDTH alone. Only the
+first error of a frame is flagged, because the frame is abandoned at
 once. Two errors found in the same cycle set both bits. An early ``in_sof``
 starts the new frame at once, and the last row of the old frame is not output.
 A one-line frame never flushes, and the ``in_sof`` that ends it starts the next
@@ -177,8 +183,8 @@ are output as in any frame. This holds for every release.
 
 Output pairs that leave between the error and the twelfth cycle after the next
 ``in_sof`` are not specified. From then on the output follows the new frame.
-Valid pairs that arrive while no frame is open (after reset, or after an error,
-before the next ``in_sof``) are ignored and set no bit.
+Valid pairs without ``in_sof`` that arrive while no frame is open (after reset,
+or after an error, before the next ``in_sof``) are ignored and set no bit.
 
 3.3 Latency and output timing
 -----------------------------
@@ -347,9 +353,15 @@ all four until ``reg_ack`` is high. The block raises ``reg_ack`` once the access
 has been performed in the ``pclk`` domain, with ``reg_rdata`` valid for a read,
 and holds ``reg_ack`` high until ``reg_req`` is low. The master then lowers
 ``reg_req``, and the block lowers ``reg_ack`` a few cycles later. The next
-request may start only once ``reg_ack`` is low. With ``pclk`` running at 115
-MHz or faster, ``reg_ack`` rises within 8 ``cfg_clk`` cycles of the edge that first samples
-``reg_req`` high, and falls within 8 cycles of the edge that first samples it low.
+request may start only once ``reg_ack`` is low.
+
+The register port needs ``pclk`` at 115 to 140 MHz and ``cfg_clk`` at 20 MHz.
+The pixel path does not use ``cfg_clk``, which may stop between accesses.
+``reg_ack`` rises within 8 ``cfg_clk`` cycles of the edge that first samples
+``reg_req`` high, and falls within 8 cycles of the edge that first samples it
+low. The bound also holds for the first request after ``cfg_rst_n``, counted
+from edge 3 (section 6.1) at the earliest, and does not apply to a request
+that waits for the end of a ``pclk_rst_n``.
 
 ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises. For a read it
 returns the register's value in the ``pclk`` cycle of the access. For a write it
@@ -435,8 +447,13 @@ Address    Name              Type  Reset   Content
                                            5 FRAME_SHORT. Bit 6 FRAME_LONG, a frame
                                            of more than 4,095 lines (section 3.2,
                                            new in release 1.3)
-0x04       WIDTH             RO    0x0000  pixels W of the last complete line
-0x05       PERIOD            RO    0x0000  line period LP of the last line, in cycles,
+0x04       WIDTH             RO    0x0000  pixels W of the last line that ended at an
+                                           empty cadence slot or at an ``in_sol``
+                                           without ``in_sof``, also one that breaks
+                                           WIDTH
+0x05       PERIOD            RO    0x0000  line period LP in cycles at the last
+                                           ``in_sol`` without ``in_sof`` of a frame
+                                           before its flush, also one flagged PERIOD,
                                            saturating at 65,535
 0x06       HEIGHT            RO    0x0000  lines H of the last complete frame
 0x07       LOAD_COUNT        RO    0x0000  loads of the active settings, modulo 65,536
@@ -455,13 +472,18 @@ Address    Name              Type  Reset   Content
 =========  ================  ====  ======  ===============================================
 
 With SEGMENTS = 8 only knots 0 to 8 exist, and 0x19 to 0x20 and 0x39 to 0x40
-are unmapped. A write of 1 to a STATUS bit clears it. An error in the same
-cycle as the clear sets it again. FRAME_LONG likewise stays set when the write
-that clears it is performed in the cycle before its set edge (section 3.2),
-and a write performed in the cycle that the set edge starts clears it. WIDTH
-and PERIOD are updated at each line (the gap between frames is not a line
-period), HEIGHT when the flush of a frame's last row starts, so a read returns
-one consistent value.
+are unmapped. A write of 1 to a STATUS bit clears it. A contract error sets
+its bit at the second edge after the edge that samples its cause. An access
+performed in the cycle before that edge reads the bit clear, and a clear
+performed in that cycle does not clear it. FRAME_LONG likewise stays set when
+the write that clears it is performed in the cycle before its set edge
+(section 3.2), and a write performed in the cycle that the set edge starts
+clears it. WIDTH and PERIOD are updated at each line (the gap between frames
+is not a line period), HEIGHT when the flush of a frame's last row starts, or
+at that edge when it samples a pair with neither ``in_sol`` nor ``in_sof``.
+WIDTH, PERIOD and HEIGHT change at the edge after the one that samples the
+line end, the ``in_sol`` or the start of the flush, so a read returns one
+consistent value.
 
 5.5 Reset values of knots and weights
 -------------------------------------
@@ -514,11 +536,12 @@ Reset            Effect
                  open frame is lost and the block waits for the next ``in_sof``.
                  ``out_valid`` is low from the assertion on. A register access is
                  not performed while the reset is asserted. A request that is
-                 waiting is performed 16 cycles after the release, and one that was
-                 performed just before the assertion may be performed again after
-                 it. The 16 cycles keep a repeated read from changing the read data
-                 while ``cfg_clk`` loads it. ``reg_ack`` never rises for an access
-                 that the reset interrupted without performing it.
+                 waiting is performed in the cycle that edge 17 starts. An access
+                 whose ``reg_req`` is still high when ``pclk_rst_n`` is asserted,
+                 acknowledged or not, may be performed again after the release.
+                 The delay keeps a repeated read from changing the read data while
+                 ``cfg_clk`` loads it. ``reg_ack`` never rises for an access that
+                 the reset interrupted without performing it.
 ``cfg_rst_n``    Resets the register port: ``reg_ack`` and ``reg_rdata`` go to 0.
                  Settings, status, LOAD_COUNT and the pixel path are unchanged. An
                  access in progress is either performed once, whole, or not at all.
