@@ -29,8 +29,9 @@ set_timing_derate -late  -net_delay  1.05
 # ------------------------------------------------------------------------------
 # The tester owns reset during scan, so the reset synchronisers are bypassed.
 set_case_analysis 1 [get_ports scan_mode]
-# Every flip-flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left switching, so that its paths to the scan and clock-gate
+# enables are timed. The capture cycles between loads are timed here too, at
+# the shift clock.
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -65,13 +66,21 @@ set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 set_output_delay {*}$config_clock -min 0.0  $register_outputs
 set_output_delay {*}$config_clock -max 20.0 $register_outputs
 
+# scan enable, to the flip-flops and clock gates of both domains
+set_input_delay {*}$pixel_clock  -min 0.0  [get_ports scan_en]
+set_input_delay {*}$pixel_clock  -max 20.0 [get_ports scan_en]
+set_input_delay {*}$config_clock -min 0.0  -add_delay [get_ports scan_en]
+set_input_delay {*}$config_clock -max 20.0 -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
-# The clocks stay asynchronous in shift. Paths between them are bounded to 7 ns
-# as in functional mode, and their hold check is cut.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pclk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks cfg_clk]
+# The clocks stay asynchronous in shift. Paths from the registers of one clock
+# to those of the other are bounded to 7 ns as in functional mode, and their
+# hold check is cut. The bound starts at the registers, because scan_en has a
+# budget on both clocks, and its 20 ns would otherwise count against the bound.
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock cfg_clk] -to [get_clocks pclk]
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks cfg_clk]
 # Hold between unrelated clocks has no meaning, and the bounds above set the timing.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks cfg_clk]

@@ -278,7 +278,7 @@ findings below.
      - covered: 41,588 cells and 558,952 um2 by unit; the final layout's global route ends with no overflow at 57.1%
    * - DR-17
      - medium
-     - The flow's branch of the functional constraints gives the freed ``scan_en`` a 3.5 ns input delay, a class of some 4,000 pins at about -0.49 ns at 7.142 ns that sign-off never times.
+     - The flow's branch of the functional constraints gives the freed ``scan_en`` a 3.5 ns input delay, a class of some 4,000 pins at about -0.49 ns at 7.142 ns that sign-off times only in ``shift``, with 20 ns of the 50 ns.
      - The branch gives ``scan_en`` a late budget of 0 ns, the whole period, with the reason in ``constraints/spr_140_func.sdc`` (``plan.rst`` section 13.5).
      - Class list of the flow's timing, run 025
      - covered: no scan-enable class misses in the flow (+1.37 ns after the tree); with the 3.5 ns budget repair closed it at +0.29 ns and the filter fell from +0.41 to +0.25 ns

@@ -157,7 +157,9 @@ Scan data           ``scan_in[7:0]``,     in,    south,        Metal4  both     
 ==================  ====================  =====  ============  ======  ========  ===============================
 
 In ``shift`` every port has 20 ns of input and output delay on its clock at
-20 MHz, with ``scan_en`` and ``scan_mode`` held at 1. ``reg_wdata[15:13]``
+20 MHz, with ``scan_mode`` held at 1. ``scan_en`` has its 20 ns on both
+clocks in releases 2.0 to 5.0 and is held at 1 in releases 1.0 to 1.3.
+``reg_wdata[15:13]``
 are not read, because no register has a field above bit 12. The side and
 layer of every group, and the pin counts of the abstract, both timing views
 and the netlist against the RTL's 160 ports, are checked by
@@ -652,16 +654,21 @@ flip-flops are clocked, and because the tree of the faster clock is larger.
 ----------------
 
 Release 2.0 hands off a timing view of ``shift`` at each corner, because the
-top times its scan paths to and from the block in that mode, where every
-flip-flop takes its scan input, every clock gate is held open and the reset
-synchronisers are bypassed. The ``func`` views cannot stand for that: there
+top times its scan paths to and from the block in that mode, where
+``scan_en`` moves the flip-flops to their scan inputs and holds every clock
+gate open, and the reset synchronisers are bypassed. The ``func`` views cannot
+stand for that: there
 ``scan_en`` and ``scan_mode`` are held at 0, so the clock gates and the reset
 paths are those of normal operation. A top that runs several modes loads
 ``spr_shift_*.lib`` in its shift mode and ``spr_*.lib`` in ``func``. The
 cell is ``spr`` in every view.
 
 In ``shift`` both clocks run at 20 MHz, every port has 20 ns of input and
-output delay on its clock, and ``scan_en`` and ``scan_mode`` are held at 1.
+output delay on its clock, and ``scan_mode`` is held at 1. ``scan_en`` has its
+20 ns on both clocks, so the shift views carry its setup and hold arcs to
+``pclk`` and ``cfg_clk``, and the capture cycles between loads are timed at
+20 MHz as well. The crossing bounds of 7 ns start at the registers of each
+clock, so that they do not take the budget of ``scan_en`` on the other clock.
 The reset inputs are bounded to 7 ns with ``-ignore_clock_latency`` in both
 modes, which a view cannot follow (section 1.2), so the top sees up to one
 insertion delay more slack on them than the block's sign-off gives.

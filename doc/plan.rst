@@ -37,8 +37,9 @@ Clock        func period  shift period  Setup uncertainty  Hold uncertainty
 ===========  ===========  ============  =================  =================
 
 The pixel clock is written as 8.695 ns so that rounding never makes the block
-slower than 115 MHz. In ``shift`` both clocks run at 20 MHz, and ``scan_en`` and
-``scan_mode`` are held at 1 by case analysis. In ``func`` both are held at 0.
+slower than 115 MHz. In ``shift`` both clocks run at 20 MHz, and ``scan_mode``
+is held at 1 by case analysis. In ``func`` both ``scan_mode`` and ``scan_en``
+are held at 0.
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchroniser (``spr_reset_sync``). With ``scan_mode`` at 1
@@ -960,8 +961,8 @@ the fast corner, both at ``A_DIN`` of ``u_line1_green``.
 The flow's branch of the functional constraints leaves ``scan_en`` free so
 that hold repair sees the shift paths. At 8.695 ns it had a 3.5 ns input
 delay on ``pclk``, which at 7.142 ns makes a class of 8,576 scan-enable and
-test-enable pins that sign-off never times: ``scan_en`` is held at 0 in
-``func`` and moves in ``shift`` at 20 MHz, with 20 ns of its 50 ns. The grade
+test-enable pins that ``func`` does not time: ``scan_en`` is held at 0 there,
+and sign-off times it in ``shift`` at 20 MHz, with 20 ns of its 50 ns. The grade
 gives it a late budget of 0 ns in the flow's branch, which keeps the whole
 period and is stricter than its use, so repair and the routing decision do
 not chase it. With the 3.5 ns budget, the tree stage of the grade closed that

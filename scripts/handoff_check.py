@@ -58,6 +58,10 @@ INPUT_GROUPS = [
     ("register input", ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]),
     ("scan input", ["scan_in*"]),
 ]
+# scan_en is held at 0 in func and has a budget on both clocks in shift.
+SHIFT_INPUT_GROUPS = [
+    ("scan enable", ["scan_en"]),
+]
 RESETS = {"pclk_rst_n": "pclk", "cfg_rst_n": "cfg_clk"}
 OUTPUT_GROUPS = [
     ("pixel output", ["out_*"]),
@@ -473,7 +477,8 @@ def check_view(report, mode, corner, rows, lib_path, signoff_dir, tolerance):
     view = port_table(rows)
     setup, hold, _ = signoff_ports(signoff_dir / "timing" / mode / CORNERS[corner] / "sta.tsv")
     title_prefix = view_title(mode, corner)
-    for direction, groups in (("input", INPUT_GROUPS), ("output", OUTPUT_GROUPS)):
+    inputs = INPUT_GROUPS + (SHIFT_INPUT_GROUPS if mode == "shift" else [])
+    for direction, groups in (("input", inputs), ("output", OUTPUT_GROUPS)):
         for title, patterns in groups:
             ports = [port for port, (side, _, _) in view.items() if side == direction and matches(port, patterns)]
             if not ports:

@@ -31,7 +31,8 @@ HANDOFF_BUILD       ?= handoff
 HANDOFF_VIEWS       ?= build/handoff
 
 .PHONY: scan-flush reset-xcheck gating-coverage power-loads utilisation latency ir-chip-grid \
-        chip-grid-sources handoff-check release-1.0-def release-1.1-def spare-check spare-check-faults lef-unchanged \
+        chip-grid-sources handoff-check scan-enable-timing scan-enable-timing-fault release-1.0-def release-1.1-def \
+        spare-check spare-check-faults lef-unchanged \
         project-checks project-checks-eco project-checks-spares \
         release-1.2-def mask-check mask-check-faults spare-check-metal spare-check-metal-faults \
         scan-flush-metal-faults lef-unchanged-metal project-checks-metal \
@@ -78,6 +79,26 @@ handoff-check:
 	$(MAKE) --no-print-directory $(HANDOFF_BUILD)
 	python3 scripts/handoff_check.py --handoff $(HANDOFF_VIEWS) --signoff $(SIGNOFF_RUN) --rtl $(TOP_RTL) \
 	    --out $(HANDOFF_CHECK_DIR) --timer "$(STA_RUN) -no_splash -threads 2" $(HANDOFF_CHECK_FLAGS)
+
+# Every scan-enable pin of the layout netlist ends a setup and a hold path
+# from scan_en in sign-off's shift timing. The fault is a copy of the slow and
+# fast timing with one such hold path taken out, which must fail.
+SCAN_ENABLE_FAULT = $(SCRIPTS_DIR)/scan_enable_fault
+
+scan-enable-timing:
+	python3 scripts/scan_enable_timing.py --netlist $(FINAL_NETLIST) --signoff $(SIGNOFF_RUN)
+
+scan-enable-timing-fault:
+	rm -rf $(SCAN_ENABLE_FAULT)
+	mkdir -p $(SCAN_ENABLE_FAULT)/timing/shift/slow_1p08V_125C $(SCAN_ENABLE_FAULT)/timing/shift/fast_1p32V_m40C
+	cp $(SIGNOFF_RUN)/timing/shift/slow_1p08V_125C/sta.tsv $(SCAN_ENABLE_FAULT)/timing/shift/slow_1p08V_125C/
+	awk -F'\t' 'dropped || $$1 != "slack" || $$2 != "min" || $$7 != "scan_en" {print; next} {dropped = 1}' \
+	    $(SIGNOFF_RUN)/timing/shift/fast_1p32V_m40C/sta.tsv > $(SCAN_ENABLE_FAULT)/timing/shift/fast_1p32V_m40C/sta.tsv
+	if python3 scripts/scan_enable_timing.py --netlist $(FINAL_NETLIST) --signoff $(SCAN_ENABLE_FAULT) \
+	        > $(SCAN_ENABLE_FAULT)/run.txt; then \
+	    echo "scan_enable_timing.py passed a scan-enable pin without a hold path" >&2; exit 1; fi
+	grep -E '^fast_1p32V_m40C +hold +[0-9]+ +1 .*FAIL$$' $(SCAN_ENABLE_FAULT)/run.txt
+	[ "$$(grep -c 'FAIL$$' $(SCAN_ENABLE_FAULT)/run.txt)" = 2 ]
 
 # The release 1.0 layout that the ECO starts from is byte for byte the DEF
 # that a clean clone of 09325e1 built in run 013 (sha256sum of that file).

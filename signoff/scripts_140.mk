@@ -40,8 +40,9 @@ SPR140_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
                     SPR140_SIGNOFF_RUN=$(SIGNOFF_OUT) \
                     SCRIPTS_DIR=$(SCRIPTS_DIR)/spr140 \
                     PROJECT_CHECKS="scan-flush reset-xcheck gating-coverage power-loads utilisation latency \
-                                    ir-chip-grid handoff-check-140 spare-check-140 spare-check-140-faults \
-                                    pin-check-140 pin-check-140-faults frame-long-mutants \
+                                    ir-chip-grid handoff-check-140 scan-enable-timing scan-enable-timing-fault \
+                                    spare-check-140 spare-check-140-faults pin-check-140 pin-check-140-faults \
+                                    frame-long-mutants \
                                     release-1.0-def release-1.1-def release-1.2-def release-1.3-def"
 
 project-checks-140:

@@ -107,7 +107,8 @@ COMPACT_CHECK_VARS = CHECKED_SYNTH=$(SPR140_SYNTH)/spr.v \
                      COMPACT_SIGNOFF_RUN=$(SIGNOFF_OUT) \
                      SCRIPTS_DIR=$(SCRIPTS_DIR)/compact \
                      PROJECT_CHECKS="scan-flush reset-xcheck gating-coverage power-loads idle-groups idle-groups-fault \
-                                     utilisation latency ir-chip-grid handoff-check-compact spare-check-compact \
+                                     utilisation latency ir-chip-grid handoff-check-compact scan-enable-timing \
+                                     scan-enable-timing-fault spare-check-compact \
                                      spare-check-compact-faults pin-check-compact pin-check-compact-faults \
                                      compact-equivalence frame-long-mutants \
                                      release-1.0-def release-1.1-def release-1.2-def release-1.3-def release-2.0-def"

@@ -104,7 +104,8 @@ LP_CHECK_VARS = CHECK_RELEASE=5.0 \
                 PROJECT_CHECKS="scan-flush-wide reset-xcheck-wide gating-coverage-wide power-loads \
                                 power-loads-wide-fault idle-groups-wide idle-groups-wide-fault power-split-wide \
                                 power-split-wide-fault utilisation-wide latency-wide ir-chip-grid handoff-check-wide \
-                                spare-taps-wide spare-check-wide spare-check-wide-faults pin-check-lp pin-check-lp-fault \
+                                scan-enable-timing scan-enable-timing-fault spare-taps-wide spare-check-wide \
+                                spare-check-wide-faults pin-check-lp pin-check-lp-fault \
                                 wide-equivalence frame-long-mutants-wide wide-release-names wide-release-names-fault \
                                 wide-blanking-fault macro-lead-wide macro-lead-wide-fault release-1.0-def \
                                 release-1.1-def release-1.2-def release-1.3-def release-2.0-def release-3.0-def \

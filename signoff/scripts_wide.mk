@@ -410,7 +410,8 @@ WIDE_CHECK_VARS = CHECKED_SYNTH=$(WIDE_NETLIST) \
                   SCRIPTS_DIR=$(SCRIPTS_DIR)/wide \
                   PROJECT_CHECKS="scan-flush-wide reset-xcheck-wide gating-coverage-wide power-loads \
                                   power-loads-wide-fault idle-groups-wide idle-groups-wide-fault utilisation-wide \
-                                  latency-wide ir-chip-grid handoff-check-wide spare-check-wide \
+                                  latency-wide ir-chip-grid handoff-check-wide scan-enable-timing \
+                                  scan-enable-timing-fault spare-check-wide \
                                   spare-check-wide-faults pin-check-wide pin-check-wide-faults wide-equivalence \
                                   frame-long-mutants-wide wide-release-names wide-release-names-fault \
                                   wide-blanking-fault release-1.0-def release-1.1-def release-1.2-def release-1.3-def \
