@@ -132,6 +132,34 @@ ci-equivalence-wide:
 	$(EQUIV_RUN) --netlist $(WIDE_LAYOUT)/placed.v --stages $(WIDE_SYNTH)/stages --out build/ci-equivalence-wide \
 	    --parameter SEGMENTS=$(SEGMENTS) --scan --top $(WIDE_TOP) --sram $(WIDE_MACRO) $(WIDE_RTL)
 
+# The last netlist that CI builds in the flows of releases 2.0, 3.0 and 5.0:
+# the placed layout with its spare islands, scan chains and spare flip-flops
+# included, proven against the release's sources with scan held off. A copy
+# with one gate changed must then be found different (exit 1).
+# $(1) name, $(2) layout folder, $(3) run command of that folder,
+# $(4) synthesis folder, $(5) sources, $(6) more options
+define placed_equivalence
+$(2)/5_spares.v: $(2)/5_spares.odb flow/stage_netlist.tcl
+	LAYOUT_STAGE=5_spares $(3) -log $(2)/5_spares.v.log flow/stage_netlist.tcl
+	grep -q '^module ' $$@
+
+.PHONY: ci-equivalence-$(1)
+ci-equivalence-$(1):
+	$$(MAKE) --no-print-directory $(2)/5_spares.v
+	$$(EQUIV_RUN) --netlist $(2)/5_spares.v --stages $(4)/stages --out build/ci-equivalence-$(1) \
+	    --parameter SEGMENTS=$$(SEGMENTS) --scan $(6) $(5)
+	python3 tests/cases/swap_gate_netlist.py $(2)/5_spares.v build/ci-equivalence-$(1)-swapped.v
+	status=0; $$(EQUIV_RUN) --netlist build/ci-equivalence-$(1)-swapped.v --stages $(4)/stages \
+	    --out build/ci-equivalence-$(1)-swapped --parameter SEGMENTS=$$(SEGMENTS) --scan $(6) $(5) || status=$$$$?; \
+	if [ $$$$status != 1 ]; then \
+	    echo "ci-equivalence-$(1): the copy with a changed gate ended with exit $$$$status, not 1" >&2; exit 1; fi
+endef
+
+$(eval $(call placed_equivalence,140,$(SPR140_LAYOUT),$(SPR140_RUN),$(SPR140_SYNTH),$(SPR140_RTL),))
+$(eval $(call placed_equivalence,compact,$(COMPACT_LAYOUT),$($(COMPACT_LAYOUT)/run),$(SPR140_SYNTH),$(SPR140_RTL),))
+$(eval $(call placed_equivalence,lp,$(LP_LAYOUT),$($(LP_LAYOUT)/run),$(LP_SYNTH),$(LP_RTL),\
+    --top $(WIDE_TOP) --sram $(WIDE_MACRO)))
+
 # The placed layouts of releases 2.0, 3.0 and 4.0 against their floorplan and
 # scan targets, with each floorplan's measured utilisation as the start; the
 # second run of each must fail on a copy with one macro mirrored.
@@ -155,7 +183,8 @@ $(eval $(call floorplan_check,compact,$(COMPACT_LAYOUT),signoff/spr_compact.limi
 $(eval $(call floorplan_check,wide,$(WIDE_LAYOUT),signoff/spr_wide.limits.toml,\
     flow/settings.tcl flow/settings_140.tcl flow/settings_compact.tcl flow/settings_wide.tcl,$(WIDE_PLANNED_UTIL)))
 
-CI_STEPS += ci-bench-wide ci-equivalence-wide ci-floorplan-140 ci-floorplan-compact ci-floorplan-wide
+CI_STEPS += ci-bench-wide ci-equivalence-wide ci-equivalence-140 ci-equivalence-compact ci-equivalence-lp \
+            ci-floorplan-140 ci-floorplan-compact ci-floorplan-wide
 
 # Stages that flow/layout.mk does not define yet (floorplan, place, cts,
 # route, final) fail here rather than pass as empty targets.
