@@ -20,7 +20,7 @@ set macro_master       RM_IHPSG13_1P_1024x32_c2_bm_bist
 set frozen_core_width  1860.96
 set frozen_core_height 1152.90
 
-# The taller macros leave a band of 544 um, but the band is 1,962 um wide and
+# The taller macros leave a band of 480 um, but the band is 1,861 um wide and
 # the columns beside the macro rows hold cells over the whole core height. The
 # band keeps 400 um for the read data and decoders that cross it, and band and
 # columns together must hold the cells at release 3.0's band density.
