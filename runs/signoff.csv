@@ -27,8 +27,8 @@ spr_140,bench_power_to_ns,53343.6
 spr_140,cell_area_um2,682378
 spr_140,core_area_um2,2.03138e+06
 spr_140,die_area_um2,2.09544e+06
-spr_140,excepted_endpoints,5084
-spr_140,exceptions,16
+spr_140,excepted_endpoints,9449
+spr_140,exceptions,15
 spr_140,frame_hz_1440x3120_140mhz,61.6159
 spr_140,hold_slack_ns,0.069255
 spr_140,max_delays_ns,7
@@ -36,7 +36,7 @@ spr_140,period_ns,7.142
 spr_140,power_mw,65.9047
 spr_140,setup_slack_ns,0.332048
 spr_140,synth_cells,41588
-spr_140,timed_endpoints,20256
+spr_140,timed_endpoints,24621
 spr_140,wire_length_um,2.32318e+06
 spr_compact,bench_frame_hz,61.68
 spr_compact,bench_latency_cycles,740
@@ -125,8 +125,8 @@ spr_wide,bench_power_to_ns,100434
 spr_wide,cell_area_um2,684370
 spr_wide,core_area_um2,2.1455e+06
 spr_wide,die_area_um2,2.21141e+06
-spr_wide,excepted_endpoints,5092
-spr_wide,exceptions,16
+spr_wide,excepted_endpoints,9385
+spr_wide,exceptions,15
 spr_wide,frame_hz_2560x1600_130mhz,63.0425
 spr_wide,hold_slack_ns,0.0447
 spr_wide,max_delays_ns,7
@@ -134,7 +134,7 @@ spr_wide,period_ns,7.692
 spr_wide,power_mw,67.4042
 spr_wide,setup_slack_ns,0.283493
 spr_wide,synth_cells,41124
-spr_wide,timed_endpoints,20142
+spr_wide,timed_endpoints,24435
 spr_wide,wire_length_um,2.41126e+06
 spr_wide,workload_blanking_cycles,8
 spr_wide_lp,bench_frame_hz,63.04
