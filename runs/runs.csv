@@ -59,3 +59,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 057,2026-12-22,cfe378c,routed,0.227,0.000,0.077,0,,1544207,"release 5.0 lever trials, rounds five and six (17 routed trials and the ceiling trial, sign-off power and slack on each; six stopped before routing): tree of drive 1 and 2 under roots of drive 4 with setup repair 0.15 ns ahead (t12m15) 39.572 mW of cells with +0.227 ns; ceiling trial 72.8% at density 0.75 with +0.108 ns; macro lead check on every routed trial"
 058,2026-12-22,ad5094a,signoff,0.267,0.000,0.066,0,0,1544202,"release 5.0 from a clean clone with --record (DEF a8970dba): SIGNOFF OPEN (cell power goal 39.575 mW, pending); project checks 30 passed, 2 failed (power-loads on the pending figure; hand-off check on the unrouted net of the idle macro clock buffer on the port); record not kept"
 059,2026-12-22,ae85fb9,signoff,0.243,0.000,0.070,0,0,1544156,"release 5.0 from a clean clone beside the lock with --record (DEF 7683b006, idle port buffer taken out): SIGNOFF OPEN, 28 passed, cell power goal open at 39.541 mW (7.3% below 4.0, goal 39.24); project checks 31 passed, 1 failed (power-loads on the same pending figure); 1.0 to 4.0 DEFs byte for byte; make signoff exits 2"
+060,2026-12-23,1f0f86b,signoff,0.243,0.000,0.070,0,,1544156,"scan_en timed in shift (20 ns on both clocks, crossing bounds from the registers; 15 exceptions) on the 5.0, 4.0, 3.0 and 2.0 layouts with sign-off's timing checks: every SCE pin timed, hold at least +0.151 ns; hand-off views pass but 2.0's fast shift scan_en setup (0.046 ns against 0.04); CI proofs of the 2.0, 3.0 and 5.0 placed netlists with a changed-gate copy each"
+061,2026-12-23,ae91ed8,signoff,0.243,0.000,0.070,0,0,1544156,"release 5.0 from a clean clone beside the lock with --record, shift timing of run 060 (DEF 7683b006 as run 059): SIGNOFF OPEN, 28 passed, cell power goal open at 39.541 mW; project checks 33 passed, 1 failed (power-loads on the pending figure); make signoff exits 2"
+062,2026-12-23,ae91ed8,signoff,0.322,0.000,0.063,0,0,1163709,"release 3.0 in the clone of run 061 beside the lock with --record, scan_en timed in shift (DEF e3e05cb6 as released): SIGNOFF PASS, 29 passed; 23 of 23 project checks; make signoff-3.0 exits 0"

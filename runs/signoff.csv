@@ -47,8 +47,8 @@ spr_compact,bench_power_to_ns,53343.6
 spr_compact,cell_area_um2,685390
 spr_compact,core_area_um2,1.561e+06
 spr_compact,die_area_um2,1.61729e+06
-spr_compact,excepted_endpoints,5084
-spr_compact,exceptions,16
+spr_compact,excepted_endpoints,9372
+spr_compact,exceptions,15
 spr_compact,frame_hz_1440x3120_140mhz,61.6159
 spr_compact,hold_slack_ns,0.063339
 spr_compact,max_delays_ns,7
@@ -56,7 +56,7 @@ spr_compact,period_ns,7.142
 spr_compact,power_mw,65.188
 spr_compact,setup_slack_ns,0.321887
 spr_compact,synth_cells,41588
-spr_compact,timed_endpoints,20102
+spr_compact,timed_endpoints,24390
 spr_compact,wire_length_um,2.32583e+06
 spr_eco,bench_frame_hz,61.68
 spr_eco,bench_latency_cycles,740
@@ -148,8 +148,8 @@ spr_wide_lp,cell_area_um2,703060
 spr_wide_lp,cell_power_mw,39.5411
 spr_wide_lp,core_area_um2,2.1455e+06
 spr_wide_lp,die_area_um2,2.21141e+06
-spr_wide_lp,excepted_endpoints,5092
-spr_wide_lp,exceptions,16
+spr_wide_lp,excepted_endpoints,9385
+spr_wide_lp,exceptions,15
 spr_wide_lp,frame_hz_2560x1600_130mhz,63.0425
 spr_wide_lp,hold_slack_ns,0.069992
 spr_wide_lp,max_delays_ns,7
@@ -157,6 +157,6 @@ spr_wide_lp,period_ns,7.692
 spr_wide_lp,power_mw,64.2884
 spr_wide_lp,setup_slack_ns,0.24317
 spr_wide_lp,synth_cells,43521
-spr_wide_lp,timed_endpoints,20142
+spr_wide_lp,timed_endpoints,24435
 spr_wide_lp,wire_length_um,2.19584e+06
 spr_wide_lp,workload_blanking_cycles,8

@@ -94,6 +94,21 @@ trials are runs 056 and 057
 clones of ae85fb9 and 473ac5e with an empty HOME: 23 steps, 0 failed, with
 the 5.0 flow to placement and its early sign-off.
 
+The shift mode times `scan_en` with the locked budget of 0 to 20 ns on both
+clocks (it was held at 1 there before and at 0 in `func`, so no mode timed
+its tree), and the crossing bounds of `shift` start at the registers of each
+clock so that they do not take its `cfg_clk` budget to the `pclk` registers
+(15 exceptions, one fewer). Every one of the 4,293 scan-enable pins of the
+5.0 layout is timed from `scan_en`: setup +24.198 ns at the slow corner,
+hold +0.326 ns at the fast corner (`make scan-enable-timing`), and the shift
+views carry its arcs. Run 061, from a clean clone of ae91ed8 beside the lock
+with `make signoff SIGNOFF_FLAGS="-j 8 --record"`, gave SIGNOFF OPEN again on
+the same DEF with the same figures but the endpoint counts and exceptions,
+the cell power goal open at 39.541 mW, and 33 of the 34 project checks
+passed, `power-loads` failing on the same figure
+([runs/060-scan-enable-shift.rst](runs/060-scan-enable-shift.rst),
+[runs/061-signoff-lp-scan-enable.rst](runs/061-signoff-lp-scan-enable.rst)).
+
 ## Release 4.0
 
 Release 4.0 is `spr_wide`, a derivative for a 2,560 x 1,600 tablet panel at
@@ -420,16 +435,19 @@ checks passed ([runs/016-signoff-1.0.rst](runs/016-signoff-1.0.rst)).
 ## Status
 
 Release 5.0 (`spr_wide`, the power recovery of release 4.0) is **not signed
-off**: run 059 gave SIGNOFF OPEN on `signoff/spr_wide_lp.toml`, with every
+off**: run 061 gave SIGNOFF OPEN on `signoff/spr_wide_lp.toml`, with every
 check passing and one goal open, the cell power of 39.541 mW against at most
 39.24 mW (`signoff/pending`); every project check of the release passed but the
 power-loads check on the same figure, which is pending too, so `make
 signoff` exits with 2. No release run was made, since
-the release bars allow nothing open. `make signoff` now builds and signs
+the release bars allow nothing open. `make signoff` builds and signs
 off release 5.0, and `make signoff-4.0` keeps release 4.0. The 5.0 figures
-below come from run 059 (commit ae85fb9, whose later commits add documents
-and run records only). CI passed on clean clones of ae85fb9 and 473ac5e
-with an empty HOME: 23 steps, 0 failed, in 21 and 23 minutes.
+below come from run 061 (commit ae91ed8, with `scan_en` timed in `shift`;
+run 059 on commit ae85fb9 gave the same layout and figures but the shift
+timing). CI (`.ci/run`) passed on a clean clone of 3343253 with an empty
+HOME: 26 steps, 0 failed, in 14 minutes, among them the equivalence proofs
+of the placed netlists of releases 2.0, 3.0 and 5.0, each with a copy of one
+gate changed that was found different.
 
 Release 4.0 (`spr_wide`) is **signed off** by sign-off: run 053 gave
 SIGNOFF PASS on `signoff/spr_wide.toml` with every goal, the kit's extra DRC
@@ -460,7 +478,7 @@ flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
-The table lists the targets of the specification against run 059 (release
+The table lists the targets of the specification against run 061 (release
 5.0, the power recovery of `spr_wide`), run 049 (release
 4.0, `spr_wide` at 130 MHz), run 036 (release 3.0, 140 MHz on the smaller
 outline), run 026 (release 2.0, 140 MHz) and run 020 (release 1.3, 115 MHz):
@@ -468,14 +486,14 @@ slow corner at 1.08 V and
 125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
 every corner.
 
-| Target | 5.0 limit | 5.0 measured (run 059) | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+| Target | 5.0 limit | 5.0 measured (run 061) | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
 |---|---|---| --- | --- |---|---|---|---|---|---|---|
 | `pclk` setup, func | as 4.0; at least +0.10 ns (goal) | +0.243 ns worst slack (decode), TNS 0 | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.283 ns worst slack (SRAM read), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
 | Hold, every mode and corner | as 4.0 | +0.070 ns, at the fast corner (into `u_settings.g_decode[8]`'s scan input) | 0.05 ns uncertainty | +0.045 ns, at the fast corner (`scan_in[4]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
 | SRAM read | as 4.0; lead above the floor of the setup goal | +0.272 ns in the flow (sign-off's worst is decode); leads 0.95 to 1.25 ns, least margin over the floor +0.172 ns; hold into the macros +0.114 ns | within one period, no exception | +0.283 ns, macro clock 1.00 to 1.10 ns ahead (planned 1.15 ns); SRAM inputs +0.915 ns, decode +0.544 ns | within one period | +0.461 ns | within one period | +0.497 ns, macro clock 0.74 to 0.91 ns ahead | within one period | +1.198 ns (run 005) | sign-off `slack`, flow `clocks.rpt` |
 | Crossings and reset inputs | as 4.0 | +0.468 ns (crossing), +1.367 ns (reset in shift) | bounded at 7.0 ns | +0.612 ns (crossing), +1.182 ns (reset in shift) | bounded at 7.0 ns | +0.859 ns (crossing), +1.413 ns (reset bypass in shift) | bounded at 7.0 ns | +1.206 ns | bounded at 8.0 ns | +0.713 ns | sign-off `slack`, `crossings` |
-| Scan shift mode | as 4.0 | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | 20 MHz, 20 ns port budgets | met | the same | met | sign-off `slack` |
-| Pixel input and output budgets | as 4.0 | +1.900 ns in, +2.166 ns out (flow extraction), port skew 0.223 ns | 3.5 ns in, 4.3 ns out | +2.015 ns in, +2.246 ns out, port skew 0.060 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
+| Scan shift mode | as 4.0 | met; `scan_en` to 4,293 scan-enable pins +24.198 ns setup, +0.326 ns hold | 20 MHz, 20 ns port budgets, `scan_en` on both clocks | met; `scan_en` to 4,293 pins +24.873 ns, +0.165 ns (run 060) | 20 MHz, 20 ns port budgets, `scan_en` on both clocks | met; `scan_en` to 4,288 pins +24.811 ns, +0.151 ns | 20 MHz, 20 ns port budgets, `scan_en` on both clocks | met; `scan_en` to 4,365 pins +25.525 ns, +0.155 ns (run 060) | the same, `scan_en` held at 1 | met, `scan_en` not timed | sign-off `slack`, `make scan-enable-timing` |
+| Pixel input and output budgets | as 4.0 | +1.900 ns in, +2.166 ns out (flow extraction), port skew 0.223 ns in func, 0.366 ns with the `scan_en` registers of shift | 3.5 ns in, 4.3 ns out | +2.015 ns in, +2.246 ns out, port skew 0.060 ns | 3.5 ns in, 4.3 ns out | +1.037 ns in, +1.782 ns out, port skew 0.094 ns | 3.5 ns in, 4.3 ns out | +1.486 ns in, +1.873 ns out, port skew 0.072 ns | the same | met, port skew 0.083 ns | sign-off `slack`, `clocks` |
 | Throughput | as 4.0 | 2.0; 2,560 pixels, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; lines of 2,560 pixels with at least 8 cycles of blanking; 60 Hz at 2560x1600 and 130 MHz | 2.0; 2,560 pixels read back from WIDTH, line period 1,288 (8 cycles of blanking); 63.04 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x3120 and 140 MHz | 2.0; 61.62 Hz | 2 pixels a cycle; 60 Hz at 1440x2560 | 2.0; 61.68 Hz | bench `workload`, sign-off `goals` |
 | Latency | as 4.0 | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (1,300 cycles at LP 1,288) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | LP + 12 exactly | LP + 12 (740 cycles at LP 728) | at most LP + 14 | LP + 12 | bench, `make latency` |
 | Full-load cell power | at most 39.24 mW (8% below 4.0), sign-off's power less its macro power | **39.541 mW, not met** (7.3% below 4.0; SRAM 24.073 mW more); sign-off 64.288 mW; steady window 48.289 mW (4.0: 52.072 mW) | at most 42.926 mW (2.0 at 130 MHz) | 42.657 mW (SRAM 24.073 mW more); sign-off 67.404 mW | at most 46.228 mW (2.0); sign-off power at most 65.905 mW | 45.512 mW (SRAM 18.962 mW more); sign-off 65.188 mW | at most 49.2 mW (1.3's energy a pixel + 10%) | 46.228 mW (SRAM 18.962 mW more) | none | 36.752 mW (SRAM 15.575 mW more) | `make power-loads` |
@@ -490,7 +508,7 @@ every corner.
 | Spares | 4.0's rule | met: 67 islands by the 4.0 rule (4.0: 74), each with a leaf net with a free load within 200 um (farthest 170 um), 10 of them through their spare clock gate on the tree | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
 | DRC, LVS, antennas | as 4.0 | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | per sign-off | 100% lines, 99.5% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.5% branches (run 053); 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
-| Hand-off views | as 4.0 | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 137 of 137 items, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
+| Hand-off views | as 4.0 | 143 of 143 items with `scan_en` in shift, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 143 of 143 items with `scan_en` in shift (run 060), ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items (run 026); with `scan_en` in shift 142 of 143 (run 060): the fast shift view's `scan_en` setup is 0.046 ns from sign-off, **not met** (views from the flow's extraction) | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
 
@@ -498,9 +516,11 @@ Closed in release 5.0: every sign-off check of `signoff/spr_wide_lp.toml`
 but the cell power goal: the lock, the bench, coverage and mutants on the
 release's copy of the sources, the equivalence proofs, DRC with the kit's
 main and extra rules, LVS, antennas, IR, slack at every corner (setup
-+0.243 ns against the goal's +0.10 ns), clocks, electrical rules, the 16
-timing exceptions of release 4.0 and no more, and the goals of release 4.0;
-and 31 of the 32 project checks of the release: scan shift through all eight
++0.243 ns against the goal's +0.10 ns), clocks, electrical rules, 15
+timing exceptions (release 4.0's 16 less the case analysis of `scan_en` in
+shift), and the goals of release 4.0; and 33 of the 34 project checks of the
+release: every scan-enable pin timed from `scan_en` in shift with its fault
+case, scan shift through all eight
 chains, the four-state reset check, clock gating both ways, the power
 loads' fault case, idle power by group, the power split against 4.0 and its
 fault case, utilisation and latency, the IR share under the chip grid, the
@@ -508,7 +528,7 @@ hand-off check of every view, the spare taps and spare checks with their
 faults, the pin check against the release 4.0 abstract with its faults, the
 equivalence proof of the layout netlist, the FRAME_LONG mutants, the release
 names, the planted blanking fault, the macro lead check with its fault, and
-the 1.0 to 4.0 DEFs rebuilt byte for byte (run 059). The findings DR-29 to DR-33 of the release's plan review
+the 1.0 to 4.0 DEFs rebuilt byte for byte (run 061). The findings DR-29 to DR-33 of the release's plan review
 and R-16 to R-18 of the release 4.0 review are answered
 ([doc/design_review.rst](doc/design_review.rst) sections 1.12 and 1.13).
 
@@ -571,6 +591,12 @@ release's plan review and RR-13 to RR-15 of the release 3.0 review are answered
 
 Open or not checked in release 4.0 (`signoff/pending` holds no row of the
 release):
+
+- The shift constraints, shared with release 5.0, now time `scan_en`. On
+  the 4.0 layout sign-off's timing checks pass with them (4,293 scan-enable
+  pins, setup +24.873 ns, hold +0.165 ns) and its hand-off check passes 143
+  of 143 items, and the timing figures in `runs/signoff.csv` were renewed
+  (run 060); the whole sign-off of 4.0 was not run again.
 
 - The SRAM read is the worst class at +0.283 ns: the macros lead their read
   registers by 1.00 to 1.10 ns at the slow corner, below the planned
@@ -688,6 +714,17 @@ review and RR-8 and RR-9 of the release 1.3 review are answered
 
 Open or not checked in release 2.0:
 
+- The shift constraints, shared with release 3.0, now time `scan_en`. On
+  the 2.0 layout sign-off's timing checks pass with them (4,365 scan-enable
+  pins, setup +25.525 ns, hold +0.155 ns) and its timing figures in
+  `runs/signoff.csv` were renewed, but the hand-off check fails one item:
+  the fast shift view puts the `scan_en` setup 0.046 ns from sign-off
+  against the check's 0.04 ns (27.551 against 27.506 ns), because the 2.0
+  views come from the flow's own extraction, whose via resistances are a
+  tenth of the LEF's, and the `scan_en` tree is the block's longest net
+  tree. The 2.0 views were left as released; the item is in
+  `signoff/pending` (run 060). The whole sign-off of 2.0 was not run again.
+
 - The antenna figures of the 2.0 abstract differ from those of release 1.3
   on 116 of 162 pins, because they describe the new wiring and gates behind
   each pin. The pin check lists them without failing, so the top's antenna
@@ -724,6 +761,10 @@ sources, and each finding of the earlier design reviews.
 the spare check's free-spare reach below; no sign-off check is pending.
 
 Open or not checked in release 1.3 and earlier:
+
+- Their shift constraints (`constraints/spr_shift.sdc`) still hold `scan_en`
+  at 1, so their sign-off does not time the `scan_en` tree; they were not
+  changed.
 
 - The spare check of release 1.3 fails the 200 um rule for the free spares.
   Each island holds one clock gate, AOI21, OAI21, mux, XOR2 and buffer, so a
@@ -809,7 +850,7 @@ the command line.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist, and the floorplan check of the 2.0, 3.0 and 4.0 placed layouts, and the release 5.0 flow (workload dump, priced synthesis, placement with spares) with early sign-off |
+| `make ci` | the test command: model tests, bench, coverage and mutants through sign-off (release 1.0 and the patched sources of 1.1 and 1.3, which release 2.0 shares), layout to placement, equivalence, early sign-off, floorplan and scan checks, the 2.0 and 3.0 flows to placement with early sign-off, for release 4.0 the bench, coverage and mutants on its patched sources, its flow to placement with early sign-off, the equivalence proof of its placed netlist, and the floorplan check of the 2.0, 3.0 and 4.0 placed layouts, the release 5.0 flow (workload dump, priced synthesis, placement with spares) with early sign-off, and the equivalence proofs of the placed netlists with their spares of releases 2.0, 3.0 and 5.0, each with a copy of one gate changed that must be found different |
 | `make synth` | synthesized netlist and count by unit (`build/synth/`) |
 | `make final` | release 1.0 layout from floorplan to GDS (`build/spr/final.def`, `final.gds`) |
 | `make eco` | release 1.1: the patch applied to a copy of the sources, synthesized, and brought into the 1.0 database (`build/eco/layout/final.def`, `final.gds`) |
@@ -836,7 +877,8 @@ the command line.
 | `make lp-synth`, `make lp-final`, `make lp-handoff` | release 5.0: the workload's value dump (poppy) and synthesis priced by it at power weight 3 on the release's copy of the 4.0 sources, its layout (`build/lp/layout/final.def`, `final.gds`) and its views at three corners in both modes (`build/lp/handoff/`) |
 | `make lp-trial-NAME`, `make lp-trial-checks-NAME` | a lever trial of `doc/plan.rst` section 16.5 (settings in `flow/trials/lp_NAME.tcl`, the ceiling trial `release_ceiling`) through detailed routing in `build/lp-trials/NAME/`, and sign-off's power and slack checks on it |
 | `make power-split-wide`, `make macro-lead-wide`, `make timing-classes-lp`, `make pin-check-lp`, `make lp-clock-picture`, `make lp-paths-picture` | cell power by class, unit, switched capacitance and clock gate from a sign-off power run; each macro's clock lead over its read registers against the floor of the setup goal (`CHECK_RELEASE=5.0` for release 5.0); setup and hold by class at the slow and fast corners; the 5.0 abstract against 4.0's; the clock trees of 4.0 and 5.0; the worst paths over the die |
-| `make signoff` | release 5.0: its layout and views, the seven earlier layouts, the whole sign-off run of `signoff/spr_wide_lp.toml` and the release's 32 project checks |
+| `make scan-enable-timing`, `make scan-enable-timing-fault` | every scan-enable pin of a layout netlist (`FINAL_NETLIST`) timed for setup and hold from `scan_en` in a sign-off run's shift mode (`SIGNOFF_RUN`), and the same check on a copy with one path taken out, which must fail; project checks of releases 2.0 to 5.0 |
+| `make signoff` | release 5.0: its layout and views, the seven earlier layouts, the whole sign-off run of `signoff/spr_wide_lp.toml` and the release's 34 project checks |
 | `make signoff-4.0` | release 4.0: its layout and views, the six earlier layouts, the whole sign-off run of `signoff/spr_wide.toml` and the release's project checks |
 | `make signoff-3.0` | release 3.0: its layout, the five earlier layouts, the whole sign-off run of `signoff/spr_compact.toml` and the release's project checks |
 | `make signoff-2.0` | release 2.0: its layout, the four 115 MHz layouts, the whole sign-off run of `signoff/spr_140.toml` and the grade's project checks |
