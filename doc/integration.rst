@@ -669,6 +669,10 @@ output delay on its clock, and ``scan_mode`` is held at 1. ``scan_en`` has its
 ``pclk`` and ``cfg_clk``, and the capture cycles between loads are timed at
 20 MHz as well. The crossing bounds of 7 ns start at the registers of each
 clock, so that they do not take the budget of ``scan_en`` on the other clock.
+The ``scan_en`` setup of release 2.0's fast shift view stands 0.046 ns above
+the block's sign-off (27.551 against 27.506 ns), because the 2.0 views come
+from the flow's own extraction; the other ``scan_en`` arcs of the 2.0 and
+3.0 views stand within 0.04 ns.
 The reset inputs are bounded to 7 ns with ``-ignore_clock_latency`` in both
 modes, which a view cannot follow (section 1.2), so the top sees up to one
 insertion delay more slack on them than the block's sign-off gives.

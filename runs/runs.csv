@@ -62,3 +62,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 060,2026-12-23,1f0f86b,signoff,0.243,0.000,0.070,0,,1544156,"scan_en timed in shift (20 ns on both clocks, crossing bounds from the registers; 15 exceptions) on the 5.0, 4.0, 3.0 and 2.0 layouts with sign-off's timing checks: every SCE pin timed, hold at least +0.151 ns; hand-off views pass but 2.0's fast shift scan_en setup (0.046 ns against 0.04); CI proofs of the 2.0, 3.0 and 5.0 placed netlists with a changed-gate copy each"
 061,2026-12-23,ae91ed8,signoff,0.243,0.000,0.070,0,0,1544156,"release 5.0 from a clean clone beside the lock with --record, shift timing of run 060 (DEF 7683b006 as run 059): SIGNOFF OPEN, 28 passed, cell power goal open at 39.541 mW; project checks 33 passed, 1 failed (power-loads on the pending figure); make signoff exits 2"
 062,2026-12-23,ae91ed8,signoff,0.322,0.000,0.063,0,0,1163709,"release 3.0 in the clone of run 061 beside the lock with --record, scan_en timed in shift (DEF e3e05cb6 as released): SIGNOFF PASS, 29 passed; 23 of 23 project checks; make signoff-3.0 exits 0"
+063,2026-12-23,8abe3c7,signoff,0.322,0.000,0.063,0,0,1163709,"release 3.0 release run from a clean clone beside the lock with --release, scan_en timed in shift: SIGNOFF PASS, 30 passed, record 22 of 22; 23 of 23 project checks; make signoff-3.0 exits 0"

@@ -268,6 +268,19 @@ compact-handoff` builds the 3.0 views into `build/compact/handoff/`. Since
 release 4.0, `make signoff-3.0` keeps release 3.0 and `make signoff-2.0`
 release 2.0.
 
+The shift constraints now time `scan_en` with its 20 ns budget on both
+clocks: its 4,288 scan-enable pins have +24.811 ns of setup at the slow
+corner and +0.151 ns of hold at the fast corner, and the shift views carry
+its arcs. Run 062, in the clean clone of run 061 beside the lock with `make
+signoff-3.0 SIGNOFF_FLAGS="-j 8 --record"`, gave SIGNOFF PASS on the same
+DEF with 23 of 23 project checks, the recorded figures moving only in the
+endpoint counts and the exceptions (15)
+([runs/062-signoff-compact-scan-enable.rst](runs/062-signoff-compact-scan-enable.rst)).
+The release run 063, from a clean clone of 8abe3c7 beside the lock with `make
+signoff-3.0 SIGNOFF_FLAGS="-j 8 --release"`, gave SIGNOFF PASS with the lock
+and all 22 recorded figures matching run 062, and 23 of 23 project checks
+([runs/063-release-compact-scan-enable.rst](runs/063-release-compact-scan-enable.rst)).
+
 ## Release 2.0
 
 Release 2.0 is the 140 MHz grade (7.142 ns), enough for a 1440x3120 panel at
@@ -454,39 +467,39 @@ SIGNOFF PASS on `signoff/spr_wide.toml` with every goal, the kit's extra DRC
 rules and the lock, and every project check of the release passed; the
 release run 054 gave SIGNOFF PASS under the release bars with the lock
 compared and every recorded figure matching, and again every project check
-passed, so `make signoff` exits with 0. `signoff/pending` holds no row
-of release 4.0. Release 3.0 is **signed off** by
-sign-off: run 036 gave SIGNOFF PASS on the 3.0 configuration with every
-goal, the locked power goal among them, and every project check of the
-release passed; the release run 037 gave SIGNOFF PASS under the release bars
-with the lock compared and every recorded figure matching run 036, and run
-044 rebuilt its DEF byte for byte. Release 2.0 stays signed off at 140 MHz
-on its own outline (runs 026 and 027, and run 038 through `make signoff-2.0`
-after release 3.0, every recorded figure matching run 026 and 17 of 17
-project checks), release 1.3 at 115 MHz (runs 020, 021, 023 and 028, with
-one project check open), and releases 1.0 to 1.2 as released. `signoff lock`
-passes with the limits of all four configurations. The 4.0 figures below
-come from run 049 (commit 0fd4c95), which run 053 (commit 41ed7d0) repeated
-with the same recorded figures and the same DEF, the 3.0 figures from run 036 (commit
-78a0d0c), the 2.0 figures from run 026 (commit 2de8172) and the 1.3 figures
-from run 020 (commit 801a50f). CI (`.ci/run`) passed on a clean clone of
-2f37f93 with an empty HOME: 21 steps passed, 0 failed, in 11 minutes, among
-them the 4.0 bench with coverage and mutants, its flow to placement with
-early sign-off, the equivalence proof of its placed netlist, and the
-floorplan check of the 2.0, 3.0 and 4.0 placed layouts. The block is
+passed. Both ran before the shift constraints, which 4.0 shares with 5.0,
+timed `scan_en`; with them the 4.0 layout passes sign-off's timing checks and
+its hand-off check (run 060), but its whole sign-off was not run again.
+`signoff/pending` holds no row of release 4.0. Release 3.0 is **signed
+off** by sign-off with `scan_en` timed in shift: run 062 gave SIGNOFF PASS on
+the 3.0 configuration with every goal, the locked power goal among them, and
+all 23 project checks of the release passed; the release run 063 from a clean clone of 8abe3c7 beside the lock gave SIGNOFF PASS under the release bars with the lock compared and all 22 recorded figures matching run 062, and again 23 of 23 project checks. Its DEF is
+byte for byte that of runs 036 and 037. Release 2.0 stays signed off at
+140 MHz on its own outline (runs 026 and 027, and run 038 through `make
+signoff-2.0` after release 3.0, every recorded figure matching run 026 and
+17 of 17 project checks); with the shared shift constraints its timing
+checks pass, but its hand-off check fails one item (run 060,
+`signoff/pending`). Release 1.3 stays signed off at 115 MHz (runs 020, 021,
+023 and 028, with one project check open), and releases 1.0 to 1.2 as
+released. `signoff lock` passes with the limits of all five configurations.
+The 4.0 figures below come from run 049 (commit 0fd4c95), which run 053
+(commit 41ed7d0) repeated with the same recorded figures and the same DEF,
+with the `scan_en` figures of run 060; the 3.0 figures from run 062 (commit
+ae91ed8), the 2.0 figures from run 026 (commit 2de8172) with those of run
+060, and the 1.3 figures from run 020 (commit 801a50f). The block is
 flat, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
 The table lists the targets of the specification against run 061 (release
 5.0, the power recovery of `spr_wide`), run 049 (release
-4.0, `spr_wide` at 130 MHz), run 036 (release 3.0, 140 MHz on the smaller
+4.0, `spr_wide` at 130 MHz), run 062 (release 3.0, 140 MHz on the smaller
 outline), run 026 (release 2.0, 140 MHz) and run 020 (release 1.3, 115 MHz):
 slow corner at 1.08 V and
 125 C with 5% OCV for setup, every corner for hold, the kit's cell Liberty at
 every corner.
 
-| Target | 5.0 limit | 5.0 measured (run 061) | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 036) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
+| Target | 5.0 limit | 5.0 measured (run 061) | 4.0 limit | 4.0 measured (run 049) | 3.0 limit | 3.0 measured (run 062) | 2.0 limit | 2.0 measured (run 026) | 1.3 limit | 1.3 measured (run 020) | Source |
 |---|---|---| --- | --- |---|---|---|---|---|---|---|
 | `pclk` setup, func | as 4.0; at least +0.10 ns (goal) | +0.243 ns worst slack (decode), TNS 0 | 130 MHz (7.692 ns), 0.26 ns uncertainty | +0.283 ns worst slack (SRAM read), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.322 ns worst slack (filter), TNS 0 | 140 MHz (7.142 ns), 0.26 ns uncertainty | +0.332 ns worst slack (filter), TNS 0 | 115 MHz (8.695 ns) | +0.713 ns (register read crossing), TNS 0 | sign-off `slack` |
 | Hold, every mode and corner | as 4.0 | +0.070 ns, at the fast corner (into `u_settings.g_decode[8]`'s scan input) | 0.05 ns uncertainty | +0.045 ns, at the fast corner (`scan_in[4]` into its chain) | 0.05 ns uncertainty | +0.063 ns, at the fast corner (`scan_in[3]` into its chain) | 0.05 ns uncertainty | +0.069 ns, at the fast corner | the same | +0.041 ns, into the SRAM write data | sign-off `slack` |
@@ -508,7 +521,7 @@ every corner.
 | Spares | 4.0's rule | met: 67 islands by the 4.0 rule (4.0: 74), each with a leaf net with a free load within 200 um (farthest 170 um), 10 of them through their spare clock gate on the tree | as 3.0, and a leaf net with a free load within 200 um of each island | met: 74 islands as 3.0, each with a leaf net with a free load within 200 um (farthest 132 um), 15 of them through their spare clock gate on the tree | each kind, and two flip-flops, within 200 um with the nearest island used up | met: 64 islands, worst 188.2 um with one island removed, second spare flip-flop at most 180.6 um | each kind within 200 um of every register and port cell, also with the nearest island used up | met: 77 islands, worst second island 195.8 um | each kind within 200 um | not met after the fix (worst 262 um) | `make spare-check-wide`, `make spare-check-compact`, `make spare-check-140`, `make spare-check-metal` |
 | DRC, LVS, antennas | as 4.0 | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | no marker, main and extra rules | 0, pass, 0 | the same | 0, pass, 0 | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | per sign-off | 100% lines, 99.5% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.5% branches (run 053); 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20; the fix's 11 of 11 | per sign-off | 100% lines, 99.1% branches; 30 of 30, control 20 of 20 | sign-off `coverage`, `mutants` |
-| Hand-off views | as 4.0 | 143 of 143 items with `scan_en` in shift, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 143 of 143 items with `scan_en` in shift (run 060), ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items (run 026); with `scan_en` in shift 142 of 143 (run 060): the fast shift view's `scan_en` setup is 0.046 ns from sign-off, **not met** (views from the flow's extraction) | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
+| Hand-off views | as 4.0 | 143 of 143 items with `scan_en` in shift, ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 143 of 143 items with `scan_en` in shift (run 060), ports within 0.04 ns (views from OpenRCX's extraction) | every view as signed off, slow, typical and fast, func and shift | 143 of 143 items with `scan_en` in shift, ports within 0.04 ns | every view as signed off, slow, typical and fast, func and shift | 138 of 138 items (run 026); with `scan_en` in shift 142 of 143 (run 060): the fast shift view's `scan_en` setup is 0.046 ns from sign-off, **not met** (views from the flow's extraction) | func, slow and fast | 63 of 63 | `make handoff-check-wide`, `make handoff-check-compact`, `make handoff-check-140`, `make handoff-check` |
 
 ## Closed and open
 
@@ -648,10 +661,11 @@ Closed in release 3.0: every sign-off check of `signoff/spr_compact.toml`
 with its goals (two pixels a cycle, 61.62 Hz at 1440x3120 and 140 MHz, a die
 of 1,617,294 um2 against at most 1,676,355, and sign-off power 65.188 mW
 against at most 65.905), DRC with the kit's main and extra rules, LVS and
-antennas, and every project check of the release: scan shift through all
-eight chains, the four-state reset check, clock gating both ways, utilisation
-against the floorplan figure and the ceiling of a detail-routed trial,
-latency, the three power loads with the 46.228 mW limit, the idle power by
+antennas, and every project check of the release (run 062): every
+scan-enable pin timed from `scan_en` in shift with its fault case, scan shift
+through all eight chains, the four-state reset check, clock gating both
+ways, utilisation against the floorplan figure and the ceiling of a
+detail-routed trial, latency, the three power loads with the 46.228 mW limit, the idle power by
 group, the IR share under the chip grid, the spare check with each island
 removed in turn and a fix of two registers, the hand-off check of every
 view, the pin check against the release 2.0 abstract with the supply straps
